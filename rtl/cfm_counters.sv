@@ -1,0 +1,120 @@
+module cfm_counters
+  import cfm_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_async_n,
+  input  logic                       rst_sync_n,
+
+  input  logic [NUM_DEV-1:0]         cfg_dev_enable,
+  input  logic [HOLD_REACT_W-1:0]    cfg_hold_react,
+  output logic [NUM_DEV-1:0]         dev_enable,
+  output logic [HOLD_REACT_W-1:0]    hold_react,
+
+  input  logic                       write_strobe,
+  input  logic [REG_AW-3:0]          write_word,
+  input  logic [31:0]                write_data,
+  input  logic [3:0]                 write_bytes,
+
+  input  logic [NUM_DEV-1:0]         evt_fail,
+  input  logic [NUM_DEV-1:0]         evt_drop,
+  input  logic [NUM_DEV-1:0]         evt_skip,
+  input  logic [NUM_QUAD-1:0]        quad_busy,
+  input  logic [FIFO_PTR_W-1:0]      accepted_inc,
+  input  logic                       discard_valid,
+  input  logic [FIFO_PTR_W-1:0]      discard_amount,
+  input  logic                       fifo_restarting,
+  input  logic                       fifo_full,
+
+  output logic [NUM_DEV*32-1:0]      fail_count,
+  output logic [NUM_DEV*32-1:0]      drop_count,
+  output logic [NUM_DEV*32-1:0]      skip_count,
+  output logic [31:0]                upload_count,
+  output logic [31:0]                discard_count,
+  output logic [NUM_DEV-1:0]         drop_sticky,
+  output logic [NUM_QUAD+1:0]        status
+);
+
+  localparam logic [REG_AW-3:0] STICKY_WORD  = 10'h003;
+  localparam logic [REG_AW-3:0] UPLOAD_WORD  = 10'h005;
+  localparam logic [REG_AW-3:0] DISCARD_WORD = 10'h006;
+  localparam logic [REG_AW-3:0] FAIL_WORD    = 10'h040;
+  localparam logic [REG_AW-3:0] DROP_WORD    = 10'h050;
+  localparam logic [REG_AW-3:0] SKIP_WORD    = 10'h060;
+
+  logic        write_strobe_seen;
+  logic        write_now;
+  logic [31:0] write_mask;
+
+  function automatic logic [31:0] after_write(logic [31:0] old_value);
+    return (old_value & ~write_mask) | (write_data & write_mask);
+  endfunction
+
+  // configuration shadows
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      dev_enable <= '0;
+      hold_react <= HOLD_REACT_W'(HOLD_REACT_MAX);
+    end else begin
+      dev_enable <= cfg_dev_enable;
+      hold_react <= cfg_hold_react;
+    end
+  end
+
+  // the strobe is a clk_cfg level seen in two clk_core cycles, so only its
+  // rising edge writes
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      write_strobe_seen <= 1'b0;
+    end else begin
+      write_strobe_seen <= write_strobe;
+    end
+  end
+
+  assign write_now  = write_strobe && !write_strobe_seen;
+  assign write_mask = {{8{write_bytes[3]}}, {8{write_bytes[2]}}, {8{write_bytes[1]}}, {8{write_bytes[0]}}};
+
+  // per-device counters
+  for (genvar d = 0; d < NUM_DEV; d++) begin : g_device
+    logic [31:0] fail_value;
+    logic [31:0] drop_value;
+    logic [31:0] skip_value;
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        fail_value <= '0;
+        drop_value <= '0;
+        skip_value <= '0;
+      end else begin
+        fail_value <= ((write_now && write_word == FAIL_WORD + d) ? after_write(fail_value) : fail_value) + evt_fail[d];
+        drop_value <= ((write_now && write_word == DROP_WORD + d) ? after_write(drop_value) : drop_value) + evt_drop[d];
+        skip_value <= ((write_now && write_word == SKIP_WORD + d) ? after_write(skip_value) : skip_value) + evt_skip[d];
+      end
+    end
+
+    assign fail_count[d*32 +: 32] = fail_value;
+    assign drop_count[d*32 +: 32] = drop_value;
+    assign skip_count[d*32 +: 32] = skip_value;
+  end
+
+  // upload counters and status
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      upload_count  <= '0;
+      discard_count <= '0;
+      drop_sticky   <= '0;
+      status        <= '0;
+    end else begin
+      upload_count  <= ((write_now && write_word == UPLOAD_WORD) ? after_write(upload_count) : upload_count) + 32'(accepted_inc);
+      discard_count <= ((write_now && write_word == DISCARD_WORD) ? after_write(discard_count) : discard_count) + (discard_valid ? 32'(discard_amount) : 32'd0);
+      status        <= {fifo_full, fifo_restarting, quad_busy};
+
+      // a drop in the cycle of the clear keeps its bit
+      if (write_now && write_word == STICKY_WORD) begin
+        drop_sticky <= (drop_sticky & ~write_mask[NUM_DEV-1:0]) | evt_drop;
+      end else begin
+        drop_sticky <= drop_sticky | evt_drop;
+      end
+    end
+  end
+
+endmodule
