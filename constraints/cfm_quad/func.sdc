@@ -1,0 +1,68 @@
+set role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set role $::env(SIGNOFF_ROLE)
+}
+
+# clk_core
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# The top's trunk, from the north clock pin through the root mux and the
+# region gate to this pin. These are estimates from the trunk budget until
+# the top's trunk report gives the routed arrival at each corner.
+set trunk_latency [dict get {slow 2.8 typical 1.8 fast 1.2} $role]
+set_clock_latency -source $trunk_latency [get_clocks clk_core]
+
+# scan_en 0 selects the functional data input of every scan flop and leaves
+# the clock gates to their own enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk_core]
+set_load 0.020 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# capture words and hold flags, the top's budgets plus the south band
+set band [dict get {slow 0.45 typical 0.28 fast 0.19} $role]
+set_input_delay {*}$core -max [expr {3.3 + $band}] [get_ports dev_cap*]
+set_input_delay {*}$core -min 0.0 [get_ports dev_cap*]
+set_output_delay {*}$core -max [expr {3.75 + $band}] [get_ports dev_hold*]
+set_output_delay {*}$core -min 0.0 [get_ports dev_hold*]
+
+# expected stream from the top's input register
+set_input_delay {*}$core -max 2.5 [get_ports exp_*]
+set_input_delay {*}$core -min 0.0 [get_ports exp_*]
+
+# configuration from the top's shadow registers
+set_input_delay {*}$core -max 3.0 [get_ports cfg_*]
+set_input_delay {*}$core -min 0.0 [get_ports cfg_*]
+
+# records to the drain arbiter, credits back
+set_output_delay {*}$core -max 3.0 [get_ports {drn_valid drn_dev* drn_data*}]
+set_output_delay {*}$core -min 0.0 [get_ports {drn_valid drn_dev* drn_data*}]
+set_input_delay {*}$core -max 2.5 [get_ports drn_credit]
+set_input_delay {*}$core -min 0.0 [get_ports drn_credit]
+
+# events to the counters
+set_output_delay {*}$core -max 4.0 [get_ports evt_*]
+set_output_delay {*}$core -min 0.0 [get_ports evt_*]
+
+# core reset, released by the top's synchroniser
+set_input_delay {*}$core -max 3.0 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]
+
+# scan ports, which the chains use only in shift
+set_input_delay {*}$core -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

@@ -1,0 +1,88 @@
+# clk_core
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_cfg, from the same source at half the rate. 16.666 ns is exactly two
+# clk_core periods, so the rising edges stay aligned. 16.667 would slip one
+# picosecond every other clk_core cycle and leave a 1 ps window between them.
+create_clock -name clk_cfg -period 16.666 [get_ports clk_cfg]
+set_clock_uncertainty -setup 0.50 [get_clocks clk_cfg]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
+
+# clk_up
+create_clock -name clk_up -period 10.0 [get_ports clk_up]
+set_clock_uncertainty -setup 0.30 [get_clocks clk_up]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_up]
+
+# test_mode 0 selects the functional clock at each root mux and the
+# synchronised resets.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en 0 selects the functional data input of every scan flop and leaves
+# the clock gates to their own enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_cfg clk_up scan_clk}]
+set_load 0.020 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set config [at_mean_arrival clk_cfg]
+set upload [at_mean_arrival clk_up]
+
+# capture words and hold flags
+set_input_delay {*}$core -max 3.3 [get_ports dev_cap*]
+set_input_delay {*}$core -min 0.0 [get_ports dev_cap*]
+set_output_delay {*}$core -max 3.75 [get_ports dev_hold*]
+set_output_delay {*}$core -min 0.0 [get_ports dev_hold*]
+
+# expected stream
+set_input_delay {*}$core -max 4.2 [get_ports exp_*]
+set_input_delay {*}$core -min 0.0 [get_ports exp_*]
+
+# upload port
+set_output_delay {*}$upload -max 4.0 [get_ports {up_data* up_valid}]
+set_output_delay {*}$upload -min 0.0 [get_ports {up_data* up_valid}]
+set_input_delay {*}$upload -max 4.5 [get_ports up_ready]
+set_input_delay {*}$upload -min 0.0 [get_ports up_ready]
+
+# AXI4-Lite
+set axil_inputs [get_ports {axil_awaddr* axil_awvalid axil_wdata* axil_wstrb* axil_wvalid axil_bready axil_araddr* axil_arvalid axil_rready}]
+set axil_outputs [get_ports {axil_awready axil_wready axil_bresp* axil_bvalid axil_arready axil_rdata* axil_rresp* axil_rvalid}]
+set_input_delay {*}$config -max 8.3 $axil_inputs
+set_input_delay {*}$config -min 0.0 $axil_inputs
+set_output_delay {*}$config -max 8.3 $axil_outputs
+set_output_delay {*}$config -min 0.0 $axil_outputs
+
+# The reset pins are asynchronous and reach only their synchronisers here.
+# Each route is bounded to one period of its own clock, and hold is dropped
+# because the two stages retime the release.
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 16.666 -from [get_ports rst_cfg_n]
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_up_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_up_n}]
+
+# The upload FIFO's Gray pointers, its flush handshake and the core reset
+# state cross between clk_core and clk_up through two-stage synchronisers.
+# Each path is bounded to one clk_core period, so that every bit of a pointer
+# lands within one cycle of either clock, and hold is dropped between the
+# unrelated clocks.
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks clk_up]
+set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_up] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_up]
+set_false_path -hold -from [get_clocks clk_up] -to [get_clocks clk_core]
+
+# scan ports, which the chains use only in shift
+set_input_delay {*}$core -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

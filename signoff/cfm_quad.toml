@@ -1,0 +1,93 @@
+include = "signoff/cfm_quad.limits.toml"
+design = "signoff/designs/cfm_quad.json"
+
+[files]
+synth = "build/cfm_quad/1_synth/cfm_quad.v"
+def = "build/cfm_quad/6_final/cfm_quad.def"
+gds = "build/cfm_quad/6_final/cfm_quad.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfm_quad/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfm_quad/shift.sdc"]
+
+# port budgets derived from the top's, at the fast corner where they are least
+[[timing.port]]
+name = "dev_cap*"
+modes = ["func"]
+input_ns = [0.0, 3.49]
+
+[[timing.port]]
+name = "dev_hold*"
+modes = ["func"]
+output_ns = [0.0, 3.94]
+
+[[timing.port]]
+name = "exp_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["cfg_*", "rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "drn_credit"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["drn_valid", "drn_dev*", "drn_data*"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+# drivers and loads, as the top's cells present them
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the bench runs the partition where it stands in the top
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement; the RTL declares the scan ports and ties scan_out low"
+
+[power]
+mode = "func"
