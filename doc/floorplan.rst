@@ -1,0 +1,321 @@
+Floorplan
+=========
+
+Kanpur-CFM is laid out as the top level ``cfm_top`` over four copies of the hardened partition ``cfm_quad``. The partitions stand in a row from west to east, ``u_quad0`` to ``u_quad3``, between a south band that meets the capture, hold and expected-stream pins and a north band that holds the register block, the counters, the drain arbiter, the clock root and the upload FIFO. Each partition is placed and abstracted first, and the top is placed over the partition's abstract and timing view.
+
+The flow under ``flow/`` is one OpenROAD Tcl script per stage, with the settings of each level by stage in ``flow/cfm_quad.tcl`` and ``flow/cfm_top.tcl``. Every macro, port and chain is found by query on the netlist, so the scripts follow the RTL's names without a list of instances. The commands that run the scripts come from ``tools/``.
+
+All figures in this chapter come from the netlists synthesized from the current RTL and are recomputed by the flow on each run. Timing at the top rests on the partition's timing view written from the placed partition, so those figures are estimates.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The starting utilisation is 53%, counted as standard-cell area over the core area less the bank footprints and their halos. The cell area is that of the synthesized netlist with every flop counted at the size of its scan twin, because the flops are swapped before placement and the swap adds about 19% to the cell area of this design. The core width is fixed and the height follows from the utilisation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - source
+   * - cells of the netlist
+     - 19,883
+     - synthesis
+   * - cell area, flops as scan flops
+     - 414,095 um2
+     - ``A``
+   * - bank footprint with a 10 um halo above, below and east
+     - 794.48 x 211.34 um
+     - ``B`` = 4 x 167,905 um2
+   * - core width
+     - 990.24 um
+     - ``W``, see the top's outline
+   * - core height, (A / 0.53 + B) / W rounded up to 3.78 um rows
+     - 1,470.42 um
+     - 389 rows
+   * - core margin, west and east
+     - 10.08 um
+     - 21 sites
+   * - core margin, south and north
+     - 11.34 um
+     - 3 rows from the die origin
+   * - die
+     - 1,010.40 x 1,493.10 um
+     -
+
+The margins keep the rows and the tracks of Metal1 to Metal5 (0.48 um in x, 0.42 um in y) on one grid from the die origin, so the partition's pins land on the top's tracks.
+
+Banks
+~~~~~
+
+The four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks (784.48 x 191.34 um, pins on the south edge in R0) stand in one column flush with the west core edge. They are paired so that each pair faces one logic channel, which holds both banks' write muxes and read registers next to the pins. The two banks of a pair are mirrored against each other, so only R0 and MX are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - pins face
+   * - ``u_bank3.u_sram.u_macro``
+     - R0
+     - 10.08, 1,247.40
+     - channel B below
+   * - ``u_bank2.u_sram.u_macro``
+     - MX
+     - 10.08, 975.24
+     - channel B above
+   * - ``u_bank1.u_sram.u_macro``
+     - R0
+     - 10.08, 771.12
+     - channel A below
+   * - ``u_bank0.u_sram.u_macro``
+     - MX
+     - 10.08, 498.96
+     - channel A above
+
+Each logic channel is 80 um between the facing pin edges, of which 60 um carry rows after the 10 um halos. The backs of banks 1 and 2 are 10 um apart. A north channel of 40 um above ``u_bank3`` leads the north pins to the crossbar strip. Positions are rounded down to the row grid, so the channels come out a little wider than set.
+
+The parts of the core are these:
+
+- The device channels fill the south part below ``u_bank0``, 478 um high and the full core width, in pin order from west to east.
+- The crossbar strip runs east of the bank column, 195.8 um wide, and holds the allocator, the merge crossbar and the drain. It joins both logic channels and the north channel.
+- The two logic channels and the north channel take the bank-side logic and the drain's port registers.
+
+Pins
+~~~~
+
+Signal pins are on Metal2 at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - edge
+     - ports, west to east
+     - spacing
+   * - south
+     - local device 0 and 1, then ``exp_data``, ``exp_mask``, ``exp_addr`` and ``exp_valid`` with ``clk_core`` after the first 46 of these 93 bits, then local device 2 and 3
+     - 1.44 um in the stream, ``clk_core`` at the centre of the edge, devices spread evenly over a quarter each (6.3 um)
+   * - north
+     - ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``cfg_dev_enable``, ``cfg_hold_react``, ``drn_credit``, ``drn_valid``, ``drn_dev``, ``drn_data``, ``evt_fail``, ``evt_drop``, ``evt_skip``, ``evt_busy``
+     - 1.92 um, centred on the edge
+
+Each device group holds its 32 capture bits in bit order followed by its hold flag. Buses are placed in bit order.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The die is about 2.2:1 with its long side south. Its width is four partitions, three channels, the upload strip and the margins. Its height is the partition, the two bands and the margins. The partition's core width of 990.24 um was chosen to give that aspect at the partition height that 53% gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - note
+   * - partition die
+     - 1,010.40 x 1,493.10 um
+     - from its abstract
+   * - channels between partitions
+     - 24.96 um
+     - at most 25 um, on the site grid
+   * - upload strip east of ``u_quad3``
+     - 40.32 um
+     -
+   * - south band
+     - 98.28 um
+     - 26 rows
+   * - north band
+     - 264.60 um
+     - FIFO RAM height 219.77 um plus its channel
+   * - core
+     - 4,156.80 x 1,855.98 um
+     - 491 rows
+   * - die
+     - 4,176.96 x 1,878.66 um
+     - 2.22:1
+
+Partitions and RAMs
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 22 30
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - note
+   * - ``u_quad0`` to ``u_quad3``
+     - R0
+     - x = 10.08, 1,045.44, 2,080.80, 3,116.16, y = 109.62
+     - plain channels between them
+   * - ``u_up_fifo.u_sram_high.u_macro``
+     - R0
+     - 2,775.84, 1,644.30
+     - pins face south
+   * - ``u_up_fifo.u_sram_low.u_macro``
+     - R0
+     - 3,480.96, 1,644.30
+     - flush with the north-east corner
+
+The two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` are placed about 20 um apart. Rows are cut 5 um around every macro, and a hard placement blockage covers each channel between partitions, which carries wires only. The strip east of ``u_quad3`` carries the upload read path from the FIFO RAMs down to the south-east pins.
+
+Pins
+~~~~
+
+Every capture and hold pin of device d is placed under the matching pin of its partition, so the south band carries those bits straight up. The expected stream (93 pins) spans 150 um centred on the channel between ``u_quad1`` and ``u_quad2``. The pins of devices 6 and 7 that it displaces are pushed west, and those of devices 8 and 9 east, at no less than 0.96 um. The upload port (``up_data``, ``up_valid``, ``up_ready``) takes the east end of the south edge at 0.96 um, and device 15's pins give way to it in the same way.
+
+The north edge holds, from west to east, the AXI4-Lite ports, ``rst_cfg_n``, ``rst_core_n``, ``clk_cfg``, ``clk_core``, ``clk_up``, ``scan_clk``, ``rst_up_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` at 4.8 um. ``clk_core`` is at the centre of the edge, 20 um east of the middle channel that the trunk follows. The pins end west of the FIFO RAMs.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - level
+     - layer
+     - use
+   * - both
+     - Metal1
+     - rails along the rows, 0.44 um
+   * - partition
+     - Metal5
+     - straps over each bank, 2.0 um at 15 um pitch, crossing its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+   * - partition
+     - TopMetal1
+     - stripes of 2.2 um at 75.6 um pitch, joined to the rails and to the bank straps, and made the partition's supply pins
+   * - top
+     - Metal5
+     - straps over each FIFO RAM as in the partition
+   * - top
+     - TopMetal1
+     - stripes of 2.2 um at 75.6 um pitch in the bands and the strip
+   * - top
+     - TopMetal2
+     - the chip's grid, 4.0 um at 75.6 um pitch, joined to the top's TopMetal1 stripes and to the partitions' TopMetal1 pins, and made the top's supply pins
+
+``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. The top joins a partition with vias alone, since the partition brings its own stripes.
+
+Layers
+------
+
+Signals are routed on Metal2 to TopMetal1. Metal1 carries only the cells' own wiring and the rails, and TopMetal2 carries only the chip's grid. The partition's abstract blocks Metal1 to TopMetal1 over its whole area, so the top's signals run in the bands, the channels and the strip.
+
+Scan
+----
+
+Every flop is swapped for its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and the other sizes and kinds alike) after the floorplan and before the power grid. The twin's ``SCE`` pin joins ``scan_en``. A flop that has no twin stops the flow.
+
+The chains are stitched after the first global placement. The flops are grouped by the clock port that their clock pin reaches through buffers, clock gates and the functional input of the test muxes. Each domain gets one chain, and the rest go one at a time to the domain whose chains are longest. Within a domain the flops are ordered in bands 60 um high from north to south, alternately west to east and east to west, and cut into chains of equal length. A chain whose last flop is a synchroniser's first stage takes another flop as its end. The chain ports are the ``scan_in`` bits that drive nothing and the ``scan_out`` bits that synthesis tied off, which in ``cfm_top`` are bits 5 to 0, the other bits being the partitions' own chains. ``scan_en`` gets its buffer tree in the repair after stitching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - flops
+     - chains
+   * - ``cfm_quad``
+     - 4,472
+     - six on ``clk_core``, 742 to 746 flops each
+   * - ``cfm_top``
+     - 4,474
+     - one on ``clk_cfg`` (121), four on ``clk_core`` (986 to 988), one on ``clk_up`` (403)
+
+Placement
+---------
+
+Global placement is timing-driven, at a target density of 0.66 in the partition and 0.60 at the top, with the constraints of ``constraints/<level>/flow.sdc``. After the stitch, the design is repaired for slew, capacitance and fanout and legalised. Setup is then repaired on the legal placement and the design legalised again. The first legalisation moves a few cells by more than 200 um, and a setup repair run before it was lost there (+0.8 ns before it, -1.2 ns after).
+
+Timing is reported at the slow corner with the 5% derate and the uncertainty of the constraints, on wires estimated from the placement and ideal clocks. At the top, each partition is its timing view, which leaves out the partition's clock tree, its routed wires and the trunk, so the top's figures are estimates.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads a placed DEF and the level's settings and fails with one line for each rule that is missed. ``make check-floorplan`` runs it on both levels, and then on a copy of the partition's DEF with ``u_bank0`` turned to R180, which must fail on the orientation rule alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - rule
+     - limit
+   * - utilisation
+     - partition set to start at 53%, and placed at 53% to 70% of the rows, top at most 70%
+   * - halos
+     - no cell within 10 um of a bank or 5 um of a top-level macro
+   * - macro orientation
+     - R0 or MX
+   * - channels
+     - partitions at most 25 um apart, no cell in a channel
+   * - die
+     - 2.0:1 to 2.4:1 with the long side south
+   * - pin sides
+     - capture, hold, expected stream and upload (at the top) or ``clk_core`` (in the partition) on the south edge, all other ports on the north edge
+   * - south pin order
+     - devices west to east, each its capture bits in bit order and then its hold flag, the expected stream as one group between the two halves, the upload as one group at the east end
+   * - clocks
+     - ``clk_core`` within 5 um of the edge's centre, the top's other clocks within 30 um
+   * - expected stream at the top
+     - at most 160 um, centred within 10 um of the middle channel
+   * - scan chains
+     - every flop a scan flop and on a chain, one clock domain per chain, at most 1,000 flops, no chain ending on a synchroniser's first stage, six chains per level, ``scan_en`` reaching every scan enable through buffers
+   * - layers
+     - signal layers within Metal1 to TopMetal1 and ending at TopMetal1, signal pins within them, supply pins on TopMetal1 (partition) or TopMetal2 (top)
+   * - RAM delay select
+     - every ``*_DLY`` pin driven by a tie-high cell
+
+The placement stage itself writes ``build/<level>/reports/<level>_place_checks.rpt`` with the number of unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supply pins, which must all be zero.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after detailed placement
+     - ``cfm_quad``
+     - ``cfm_top``
+   * - die (um)
+     - 1,010.40 x 1,493.10
+     - 4,176.96 x 1,878.66
+   * - cells of the netlist
+     - 19,883
+     - 17,949
+   * - cells placed, of which buffers
+     - 23,101, 2,512
+     - 23,871, 5,903
+   * - cell area (um2)
+     - 439,927
+     - 478,615
+   * - utilisation of the rows
+     - 56.4%
+     - 38.5%
+   * - worst slack on ``clk_core`` (ns)
+     - +0.823
+     - +0.309 (estimate)
+   * - total negative slack (ns)
+     - 0
+     - 0 (estimate)
+   * - floorplan and placement run time
+     - 1 s and 16 s
+     - 1 s and 30 s
+   * - picture
+     - ``build/cfm_quad/reports/cfm_quad_place.png``
+     - ``build/cfm_top/reports/cfm_top_place.png``
+
+The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. At the top they run from the partitions' ``evt_fail`` outputs into the failing-word counters in the north band, and their launch (1.6 ns) comes from the partition's view with an unbuffered output net.
