@@ -1,0 +1,331 @@
+Specification
+=============
+
+Kanpur-CFM is the compare and fail-merge slice of the DRAM test head ASIC. It compares the capture words of sixteen DRAM devices, one 32-bit word per device per cycle, against one broadcast expected stream at 120 MHz. Each failing word becomes a 64-bit fail record, and the records are uploaded in order per device on a valid/ready port. A hold flag per device stops that device's sequencer before its buffer overflows, and a full buffer holds only the device it belongs to. The compare ASIC carries two slices for 32 devices.
+
+The slice is built in IHP SG13G2 as the top level ``cfm_top`` over four copies of the hardened partition ``cfm_quad``. Partition ``u_quad<q>`` serves devices 4q to 4q+3 and is placed q-th from the west. Ports, registers, the hold protocol, resets and collisions are defined in the interface chapter, and this chapter does not repeat them. Constants are given in the package ``cfm_pkg``.
+
+Units
+-----
+
+Each unit is one module file. SRAMs, clock gates, clock muxes and synchronisers are reached only through the wrappers ``cfm_sram_1p``, ``cfm_sram_2p``, ``cfm_clk_gate``, ``cfm_clk_mux`` and ``cfm_sync``, and reset synchronisers through ``cfm_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - unit
+     - level
+     - job
+   * - ``cfm_dev_channel`` (4)
+     - quad
+     - capture port register and alignment stage, masked compare, record formatter, skid buffer, occupancy and hold flag, active-word history
+   * - ``cfm_alloc``
+     - quad
+     - round-robin allocator and 4x4 merge crossbar, with grant, write-data mux and bank write setup in one cycle
+   * - ``cfm_bank`` (4)
+     - quad
+     - 512x64 single-port fail bank (``RM_IHPSG13_1P_512x64_c2_bm_bist``), its clock gate and its read register
+   * - ``cfm_quad_drain``
+     - quad
+     - drain pointers per device, bank read requests, credit counter and record push to the top
+   * - ``cfm_bcast``
+     - top
+     - expected-stream input register in the south band and its fan-out to the four partitions
+   * - ``cfm_drain_arb``
+     - top
+     - merge buffers, round-robin merge of the four partition streams, device tag and credit return
+   * - ``cfm_up_fifo``
+     - top
+     - 512x64 asynchronous FIFO in two ``RM_IHPSG13_2P_512x32_c2_bm_bist``, Gray pointers and the restart handshake
+   * - ``cfm_upload``
+     - top
+     - read prefetch and the valid/ready output stage at the south-east pins
+   * - ``cfm_regs``
+     - top
+     - AXI4-Lite slave and register file on ``clk_cfg``, and the ``clk_core`` shadow registers
+   * - ``cfm_counters``
+     - top
+     - failing-word, dropped-record and skipped-word counters per device, sticky drop bits
+   * - ``cfm_clock_root``
+     - top
+     - test clock muxes under the north clock pins, the trunk, the four region gates and their enable registers
+
+Record path
+-----------
+
+Pipeline
+~~~~~~~~
+
+A broadcast word and the capture words presented with it travel in step through stages C1 to C5 of the interface chapter. The capture word is registered at the partition pins (C1) and aligned one stage later with the expected stream, which the top registers in the south band before it fans out to the partitions (C2). The compare result is registered in C3, the record ``{exp_addr, fail_bits}`` is written into the skid buffer in C4, and the hold decision is registered in the ``dev_hold`` port register in C5. The allocator moves the head of each skid buffer into a fail bank in the same cycle as its grant.
+
+A failing word captured at edge k raises its hold flag at edge k+4. The flag is therefore at the pins five cycles after the word was presented, which is four cycles inside the nine that the Kanpur-CFM requirements allow. Each stage added to that path also adds one word to the hold reserve below.
+
+Hold reserve and skid depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Device d is held when the free entries of its skid buffer fall to the reserve. Because a full ring stops the skid from draining, the same rule covers a full ring. A rule on skid and ring space together was rejected, because it lets a skid overflow while its ring is nearly empty.
+
+The reserve counts the words that can still arrive after the hold decision:
+
+* four words in C1 to C4,
+* one word at the pins while the flag is in the output stage,
+* ``HOLD_REACT`` words during the sequencer's reaction.
+
+The first two items make up ``HOLD_STAGES`` (5), and the reserve is 5 + ``HOLD_REACT``. Three conditions fix the skid depth and the cap on ``HOLD_REACT``:
+
+1. An empty skid must not be held. This needs ``SKID_DEPTH`` >= reserve + 1 = 6 + ``HOLD_REACT``.
+2. A device whose records leave as fast as they arrive keeps one entry occupied, and a bank collision or a drain read can briefly make it two. These two entries (``HOLD_WORK``) must also stay clear of the reserve, so that such a device is not held while its banks are taking records. This gives ``SKID_DEPTH`` >= 8 + ``HOLD_REACT``.
+3. ``HOLD_REACT`` is therefore capped at ``HOLD_REACT_MAX`` = ``SKID_DEPTH`` - 8, and a write above the cap stores the cap. Because the register resets to the cap, a ``clk_cfg`` reset alone cannot shrink the reserve below the sequencer's reaction.
+
+Of the accepted skid depths (4 to 16), only 8 to 16 leave a usable reaction. At a depth of 8 the cap is 0 cycles, and each entry above 8 allows one more cycle. The 4-bit field (``HOLD_REACT_W``) covers the largest cap, 8. The device keeps ``HOLD_REACT_MAX`` + 1 cycles of history of its hold flag (``HOLD_HIST``) to decide whether an arriving word is active or stopped.
+
+``SKID_DEPTH`` moves the partition size more than any other constant, at about 60 flops per entry and device. It is set once, at the first synthesis, to the value within 8 to 16 that brings the partition nearest 17,000 cells. The value is given in the package, and the partition is instantiated without parameter overrides.
+
+Fail banks and allocator
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition has four single-port 512x64 fail banks, and each local device owns a quarter of each bank. Local device d's k-th record goes to bank (k + d) mod 4 at entry 128d + (k / 4) mod 128. Each device thus has a ring of 512 records striped over all four banks. A hot-spot device spreads its records over the four banks, and the drain can read its older records from one bank while it writes to another. Because the stripe offset is d, four devices that start failing together write to four different banks in each cycle and do not collide.
+
+Each bank takes one access a cycle. The allocator gives each bank, each cycle, to one of the devices whose next write bank it is, round-robin, unless the drain reads that bank. A partition therefore writes up to four records a cycle, or three while the drain reads one. Grant, crossbar mux and bank write setup share one cycle, which makes this the longest path in the partition. The bank clock gates are therefore enabled from registered state a cycle ahead, not from the grant, because a gate sees the clock before its SRAM does.
+
+Bank read data is registered next to the macro pins with no logic in between. The SRAM's clock-to-output is about 6.4 ns of the 8.333 ns period at the slow corner.
+
+Drain and credits
+~~~~~~~~~~~~~~~~~
+
+The drain reads at most one record a cycle. It chooses round-robin among the local devices whose ring holds records and whose next read bank no writer with a pending record wants in that cycle. A device passed over for ``DRAIN_WAIT`` (4) cycles takes its bank ahead of the writers. Both rules are needed. A drain that always wins its bank costs four writes per read when four devices fail on each word, and the writers fall into a convoy at one write a cycle. A hot-spot device also meets its read on its write bank whenever its ring holds a multiple of four records.
+
+A read is issued only while the partition holds a credit. The credit returns when the top writes the record into the upload FIFO, and the round trip is counted in ``clk_core`` edges from the read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - step
+   * - t
+     - read issued to the bank, credit taken
+   * - t+1
+     - record in the bank read register
+   * - t+2
+     - record in the ``drn_*`` port register of the partition
+   * - t+3
+     - record in the top's merge buffer for the partition
+   * - t+4
+     - record merged into the upload FIFO, credit launched on ``drn_credit``
+   * - t+5
+     - credit counter of the partition incremented (the counter is the port register of ``drn_credit``)
+   * - t+6
+     - earliest read paid for by the returned credit
+
+Six reads are in flight when one partition alone drains one record a cycle. ``CREDITS`` = 8 covers them with two credits to spare, which absorb cycles in which the merge serves other partitions first. Each register added to the loop uses up one of the spare credits, and the 4-bit counter (``CREDIT_W``) allows up to 15. Because ``drn_*`` has no ready signal, the top's merge buffer for each partition holds ``CREDITS`` records, so a pushed record is always accepted. The upload FIFO holds 512 records. While it is full the top stops merging, the partitions run out of credits and their rings fill, and the hold flags then stop the sequencers.
+
+The merge takes at most one record a ``clk_core`` cycle (120 million records a second), and the upload port delivers at most one a ``clk_up`` cycle (100 million). The upload port is thus the bottleneck of a sustained workload.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - source
+     - setup uncertainty (ns)
+     - hold uncertainty (ns)
+   * - ``clk_core``
+     - 8.333
+     - chip clock block, 120 MHz
+     - 0.25
+     - 0.05
+   * - ``clk_cfg``
+     - 16.667
+     - same source, synchronous 2:1
+     - 0.50
+     - 0.05
+   * - ``clk_up``
+     - 10.0
+     - test controller, asynchronous
+     - 0.30
+     - 0.05
+   * - ``scan_clk``
+     - 40.0
+     - test, shift mode only
+     - 1.20
+     - 0.05
+
+Setup uncertainty is 3% of each period. The record path runs on ``clk_core`` alone. Rising edges of ``clk_cfg`` are aligned with alternate ``clk_core`` edges, and paths between the two are timed. ``clk_up`` is asynchronous to both, and records reach it through the upload FIFO.
+
+Trunk
+~~~~~
+
+``clk_core`` enters at the north clock pin and passes the test mux in ``cfm_clock_root``. It runs down the middle channel, between ``u_quad1`` and ``u_quad2``, on TopMetal1. In the south band it splits into a balanced tree on Metal5 with one tap under each partition clock pin. The region gate for partition q is placed at tap q and drives that partition's ``clk_core`` pin. Inside the partition, one gate serves each device channel and one each fail bank.
+
+The taps see the clock about 2 ns before the registers of the balanced tree. A region gate enable is therefore launched from a register on the balanced tree in the register block, and the latch inside the gate takes the clock-gating check against the early tap clock. The check leaves about 5 ns for the 1.5 mm route from the north band (8.333 ns less 2 ns of early clock, 0.25 ns of uncertainty and about 1 ns of clock-to-output, latch setup and derate). Hold on the same path gains the 2 ns. Because no ``clk_core`` register sits on a tap, the skew target applies to all ``clk_core`` registers.
+
+A region gate is open while any of its devices is enabled, while its partition reports ``evt_busy``, and while the top holds any of the partition's credits or records. It also stays open through a core reset until the hold flags have settled, and for ``GATE_LINGER`` (8) cycles after the last device is disabled. Without the last condition, a failing word still in the compare pipeline could lose its clock before it became a record. The credit counter and the hold registers are behind the gate, so a gate that closed earlier would lose credits or freeze the flags.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - insertion delay to any ``clk_core`` sink
+     - at most 5.1 ns
+   * - skew over all ``clk_core`` sinks of both levels
+     - at most 0.6 ns
+   * - spread of the four partition clock pins
+     - at most 0.2 ns
+   * - ``clk_core`` registers behind a clock gate
+     - at least 85%
+
+The top's ``clk_core`` registers are balanced to the partitions' registers. The trunk is budgeted to reach the taps at about 2.5 ns at the slow corner, which leaves about 2.6 ns for the region gate, the partition pin and the tree inside the partition.
+
+The gated share is estimated from the flop counts under Floorplan and sizes. At a skid depth of 8 the partitions hold about 12,000 ``clk_core`` flops, all behind their region gates, and the top about 3,800. Region gates alone reach 12,000 / 15,800 = 76%, which misses the target. The top's merge buffers (about 2,000 flops) and counters (about 1,500 flops) are therefore written with load enables that synthesis turns into clock gates, which brings the share to about 98%.
+
+Crossing between clk_cfg and clk_core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_cfg`` is built to the same insertion delay as ``clk_core``, because timed paths cross between them. The two trees share no pin. No common path is credited, and the 5% derate falls on both whole insertions. At the slow corner, with about 5 ns of insertion on each side, a crossing bit loses about 0.5 ns of setup. At the fast corner, with about 3 ns on each side, it needs about 0.3 ns of hold padding. Each configuration bit crosses once, into a ``clk_core`` shadow register in the top. No ``clk_cfg`` register samples a one-cycle ``clk_core`` event, because half of those events fall between ``clk_cfg`` edges. Sticky bits and counters are kept on ``clk_core`` and read across the timed path.
+
+Resets
+------
+
+``rst_core_n``, ``rst_cfg_n`` and ``rst_up_n`` are each synchronised in the domain they reset, in the top. ``rst_core_n`` reaches the partitions already synchronised and is timed there by recovery and removal. Release is synchronous everywhere. Assertion depends on what the register feeds:
+
+* Registers that drive ports take a reset asserted asynchronously. ``dev_hold`` then rises and ``up_valid`` falls as soon as the pin is applied, with or without a clock.
+* Registers that another domain samples across the timed ``clk_cfg`` and ``clk_core`` paths take a reset asserted synchronously. An asynchronous assertion would change such a register between clock edges and turn a timed path into an untimed one, with a metastable capture as the result.
+
+``cfm_reset_sync`` provides both forms. The behaviour that each reset shows in the other domains, including the upload FIFO restart, is defined in the interface chapter.
+
+Test
+----
+
+Scan shift is the test mode (``shift``). In it, ``test_mode`` selects ``scan_clk`` at each clock root, ``scan_en`` opens all clock gates through its test enable, and the reset synchronisers pass the reset pins straight through. Scan flops are swapped in after the floorplan and stitched by location after a first global placement.
+
+Each chain stays in one clock domain and holds at most about 1,000 flops. No chain ends on the first stage of a synchroniser, to avoid shifting out a value straight from a flop that samples another domain. There are 30 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - domain
+     - chains
+     - flops (estimate)
+     - flops per chain
+   * - ``cfm_quad``
+     - ``clk_core``
+     - 6
+     - 3,000 to 4,900
+     - 500 to 820
+   * - ``cfm_top``
+     - ``clk_core``
+     - 4
+     - 3,800
+     - 950
+   * - ``cfm_top``
+     - ``clk_cfg``
+     - 1
+     - 300
+     - 300
+   * - ``cfm_top``
+     - ``clk_up``
+     - 1
+     - 400
+     - 400
+
+The partition range covers skid depths 8 to 16. The top's ``clk_core`` chains have little room, because the 30 scan pins are fixed by the interface. The top's ``clk_core`` flops must stay below about 4,000.
+
+Floorplan and sizes
+-------------------
+
+The floorplan chapter gives the placement in detail. In outline, the four partitions stand in a row from west to east with 25 um plain channels between them. A south band under them holds the port buffers, the broadcast input stage at the centre, the trunk and the region gates. A north band holds the register block, the counters, the drain arbiter, the clock root under the clock pins and the two FIFO SRAMs at the north-east. A strip east of ``u_quad3`` carries the upload read path down to the south-east pins. Inside a partition, the device channels lie in the south part in pin order, each above its pins, and the four banks stand in one column in the north part.
+
+The sizes below are derived from estimates and are redone from the first synthesis.
+
+Cells and macros
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - cells per partition
+     - about 17,000 (estimate)
+   * - cells of the top alone
+     - about 10,000 (estimate)
+   * - cells in all
+     - 4 x 17,000 + 10,000 = 78,000
+   * - fail banks
+     - 4 partitions x 4 = 16 single-port 512x64
+   * - upload FIFO
+     - 2 two-port 512x32
+   * - SRAMs in all
+     - 18
+
+A partition at the smallest skid depth holds about 3,000 flops. Each device channel has about 140 flops of capture, alignment, compare and pointers, and 60 per skid entry (about 620 at depth 8). The partition's shared logic (expected-stream registers, bank read registers, drain and allocator) adds about 500. The top's ``clk_core`` flops are mostly its merge buffers (4 x 8 records of 62 bits, about 2,000) and counters (48 x 32, about 1,500).
+
+Partition
+~~~~~~~~~
+
+The partition area follows from 53% starting utilisation, counted as standard-cell area over the core area less the macros and their halos. The cell area assumes scan flops of 68.9 um\ :sup:`2` (``sg13g2_sdfrbp_1``) and about 15 um\ :sup:`2` for other cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - flops
+     - 3,000 x 68.9 um\ :sup:`2` = 0.207 mm\ :sup:`2`
+   * - other cells
+     - 14,000 x 15 um\ :sup:`2` = 0.210 mm\ :sup:`2`
+   * - rows at 53%
+     - 0.417 / 0.53 = 0.79 mm\ :sup:`2`
+   * - banks with a 10 um halo
+     - 4 x 804.5 um x 211.3 um = 0.68 mm\ :sup:`2`
+   * - partition
+     - 1.47 mm\ :sup:`2`, laid out as 1,000 x 1,480 um
+
+The width of 1,000 um is set by the banks, which are 784.5 um wide. It leaves about 195 um beside the bank column for the crossbar bus and the logic channels that hold each bank's write mux and read register. The bank column is about 850 um high, and the device channels take the remaining 630 um in the south part.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - sum
+     - result
+   * - width
+     - 4 x 1,000 + 3 x 25 (channels) + 40 (upload strip) + 25 (edges)
+     - 4,140 um
+   * - height
+     - 100 (south band) + 1,480 + 260 (north band) + 20 (edges)
+     - 1,860 um
+
+The outline is 4,140 / 1,860 = 2.2:1 with the long side south. The north band is set by the FIFO SRAMs (685.5 x 219.8 um each, side by side at the north-east). The top's cells take about 0.4 mm\ :sup:`2` of about 1.2 mm\ :sup:`2` in the bands and the strip. The top is sized by its pins, trunk and SRAMs, not by its cells.
+
+The south edge carries 687 pins: 512 capture bits, 16 hold flags, 93 expected-stream bits and 66 upload pins. Under each partition, its four devices have 132 pins in 1,000 um (a pitch of about 7.6 um). The 93 expected-stream pins cannot fit in the 25 um middle channel. They span about 150 um centred on it (a pitch of about 1.6 um), and the pins of devices 6 to 9 are packed outward. The north edge carries the clocks, resets, AXI4-Lite and scan pins (175 in all).
+
+Power
+-----
+
+Signals use Metal1 to TopMetal1, and TopMetal2 is the chip's grid. The partition's supply pins are TopMetal1 stripes over Metal5 straps that cross the SRAMs' Metal4 supply pins. The top joins them from TopMetal2.
+
+The static IR-drop limit of 2.5% per rail is shared out between the levels, because the partition's drop adds to the top's. The partition is allowed 1.5% and the top 1.0% (18 mV and 12 mV at 1.2 V).
+
+Budgets between levels
+----------------------
+
+The partition's constraints carry the top's figures, and the constraints chapter gives them per mode and corner. Both levels set port delays against the mean clock arrival at their own port registers, which the 0.6 ns skew target keeps together. The partition's ``dev_*`` budgets are the top's budgets plus the top's wire and buffer delay in the south band at each corner. Its ``exp_*``, ``drn_*``, ``cfg_*`` and ``evt_*`` ports are budgeted from the top's launch and capture registers. All partition ports are timed on ``clk_core``. The partition's clock has a source latency equal to the trunk's arrival at its pin, which its timing views carry to the top. A budget check holds the figures that the partition assumes against those that the top delivers, and flat timing of both levels is run on the routed design.
+
+Models
+------
+
+The record path and the allocator pipeline are model-checked in Murphi at the smallest size at which requests collide (two devices, two banks, two-entry rings, skid and credits at their smallest). The models check record order, loss, ownership of ring entries and deadlock. The model chapter describes them and what each leaves out. Each counterexample becomes a testbench run. The models have not yet been run, so this chapter records no finding or decision from them.
