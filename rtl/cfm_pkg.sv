@@ -17,7 +17,7 @@ package cfm_pkg;
   localparam int RING_PTR_W   = 9;
 
   // skid and hold reserve
-  localparam int SKID_DEPTH     = 14;
+  localparam int SKID_DEPTH     = 12;
   localparam int HOLD_STAGES    = 5;
   localparam int HOLD_WORK      = 2;
   localparam int HOLD_REACT_W   = 4;

@@ -28,3 +28,14 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      - 10,851 to 20,085
      -
+   * - R01
+     - 04feaa0
+     - cfm_quad
+     - project synthesis (SKID_DEPTH 8 to 16)
+     -
+     -
+     -
+     -
+     -
+     - 12,476 to 22,059
+     -
