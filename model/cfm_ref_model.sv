@@ -1,0 +1,273 @@
+package cfm_ref_model_pkg;
+
+  import cfm_pkg::*;
+
+  typedef bit [UP_W-1:0] record_t;
+
+  class cfm_ref_model;
+
+    // register state
+    int unsigned      react;
+    bit [NUM_DEV-1:0] enabled;
+
+    // hold history, entry 0 is the flag of the previous cycle
+    bit [NUM_DEV-1:0] history [$];
+
+    // records owed per device, oldest first
+    record_t expected [NUM_DEV][$];
+    longint  made_in  [NUM_DEV][$];
+
+    // records queued before the last core reset
+    record_t stale [NUM_DEV][$];
+    int      stale_edges;
+    int      stale_taken;
+    bit      stale_offer;
+    record_t stale_offer_value;
+
+    // records that rst_up_n may have discarded, per device
+    bit          gap_open [NUM_DEV];
+    int unsigned discarded;
+
+    // counters
+    int unsigned fail_count [NUM_DEV];
+    int unsigned skip_count [NUM_DEV];
+    int unsigned skip_slack [NUM_DEV];
+    int unsigned drop_count [NUM_DEV];
+    int unsigned upload_count;
+    int unsigned upload_slack;
+    int unsigned discard_count;
+
+    // skipped words of these devices are not predicted exactly
+    bit [NUM_DEV-1:0] skip_open;
+    bit               in_core_reset;
+
+    longint cycle;
+    int     made_now;
+    longint made_total;
+    longint taken_total;
+
+    function new();
+      react         = HOLD_REACT_MAX;
+      enabled       = '0;
+      skip_open     = '0;
+      in_core_reset = 1'b1;
+      stale_edges   = 0;
+      stale_taken   = 0;
+      stale_offer   = 1'b0;
+      discarded     = 0;
+      upload_count  = 0;
+      upload_slack  = 0;
+      discard_count = 0;
+      cycle         = 0;
+      made_now      = 0;
+      made_total    = 0;
+      taken_total   = 0;
+      for (int d = 0; d < NUM_DEV; d++) begin
+        gap_open[d]   = 1'b0;
+        fail_count[d] = 0;
+        skip_count[d] = 0;
+        skip_slack[d] = 0;
+        drop_count[d] = 0;
+      end
+      for (int i = 0; i <= HOLD_HIST; i++)
+        history.push_back('1);
+    endfunction
+
+    function void set_react(int unsigned value);
+      react = (value > HOLD_REACT_MAX) ? HOLD_REACT_MAX : value;
+    endfunction
+
+    function void set_enable(bit [NUM_DEV-1:0] value);
+      enabled = value;
+    endfunction
+
+    // hold flags seen in the cycle that just ended
+    function void hold(bit [NUM_DEV-1:0] flags);
+      history.push_front(flags);
+      void'(history.pop_back());
+    endfunction
+
+    function bit stopped(int d);
+      return history[react][d];
+    endfunction
+
+    // one clk_core cycle at the pins
+    function void word(bit valid, bit [ADDR_W-1:0] addr, bit [CAP_W-1:0] data, bit [CAP_W-1:0] mask,
+                       bit [NUM_DEV*CAP_W-1:0] cap);
+      bit [CAP_W-1:0] fail_bits;
+      cycle++;
+      made_now = 0;
+      if (!valid || in_core_reset)
+        return;
+      for (int d = 0; d < NUM_DEV; d++) begin
+        if (!enabled[d])
+          continue;
+        if (stopped(d)) begin
+          if (skip_open[d])
+            skip_slack[d]++;
+          else
+            skip_count[d]++;
+          continue;
+        end
+        fail_bits = (cap[CAP_W*d +: CAP_W] ^ data) & mask;
+        if (fail_bits == '0)
+          continue;
+        fail_count[d]++;
+        expected[d].push_back({4'(d), addr, fail_bits});
+        made_in[d].push_back(cycle);
+        made_now++;
+        made_total++;
+      end
+    endfunction
+
+    // core reset applied: the partitions and the FIFO lose what they hold
+    function void core_reset();
+      in_core_reset = 1'b1;
+      for (int d = 0; d < NUM_DEV; d++) begin
+        for (int i = 0; i < expected[d].size(); i++)
+          stale[d].push_back(expected[d][i]);
+        expected[d].delete();
+        made_in[d].delete();
+        fail_count[d] = 0;
+        skip_count[d] = 0;
+        skip_slack[d] = 0;
+        drop_count[d] = 0;
+        gap_open[d]   = 1'b0;
+      end
+      upload_count  = 0;
+      upload_slack  = 0;
+      discard_count = 0;
+      discarded     = 0;
+      // three clk_up cycles of fetching after the pin, and one more edge to take the last record fetched
+      stale_edges   = 4;
+      stale_taken   = 0;
+    endfunction
+
+    function void core_release();
+      in_core_reset = 1'b0;
+    endfunction
+
+    // rst_up_n applied: FIFO contents are discarded, partitions keep theirs
+    function void up_reset();
+      for (int d = 0; d < NUM_DEV; d++)
+        gap_open[d] = 1'b1;
+      stale_offer = 1'b0;
+    endfunction
+
+    // once per clk_up cycle, before its edge; offered tells whether a record waits untaken
+    function void up_edge(bit offered, record_t value);
+      if (stale_edges > 0) begin
+        stale_edges--;
+        if (stale_edges == 0) begin
+          stale_offer       = offered;
+          stale_offer_value = value;
+          if (!offered)
+            drop_stale();
+        end
+      end
+    endfunction
+
+    function void drop_stale();
+      for (int d = 0; d < NUM_DEV; d++)
+        stale[d].delete();
+      stale_offer = 1'b0;
+    endfunction
+
+    function int unsigned outstanding();
+      int unsigned total = 0;
+      for (int d = 0; d < NUM_DEV; d++)
+        total += expected[d].size();
+      return total;
+    endfunction
+
+    function int unsigned owed(int d);
+      return expected[d].size();
+    endfunction
+
+    // a record taken at the upload port; returns an empty string when it was due
+    function string take(record_t value);
+      int d = value[UP_W-1 -: 4];
+      int at;
+      taken_total++;
+
+      // late records from before a core reset
+      if (stale[d].size() > 0 && stale[d][0] == value) begin
+        if (stale_edges > 0 || (stale_offer && stale_offer_value == value)) begin
+          void'(stale[d].pop_front());
+          stale_taken++;
+          upload_slack++;
+          if (stale_edges == 0)
+            drop_stale();
+          if (stale_taken > 4)
+            return $sformatf("record %h is the %0d-th taken after the core reset", value, stale_taken);
+          return "";
+        end
+        return $sformatf("record %h from before the core reset arrived after the read side should have stopped", value);
+      end
+
+      upload_count++;
+
+      // first record of a device after rst_up_n may follow a discarded run
+      at = -1;
+      if (gap_open[d]) begin
+        for (int i = 0; i < expected[d].size(); i++)
+          if (expected[d][i] == value) begin
+            at = i;
+            break;
+          end
+        if (at < 0)
+          return $sformatf("record %h is not owed by device %0d after the upload reset", value, d);
+        repeat (at) begin
+          void'(expected[d].pop_front());
+          void'(made_in[d].pop_front());
+          discarded++;
+        end
+        gap_open[d] = 1'b0;
+      end
+
+      if (expected[d].size() == 0)
+        return $sformatf("record %h taken but device %0d owes none", value, d);
+      if (expected[d][0] != value) begin
+        at = -1;
+        for (int i = 0; i < expected[d].size(); i++)
+          if (expected[d][i] == value) begin
+            at = i;
+            break;
+          end
+        if (at < 0)
+          return $sformatf("record %h is not owed by device %0d (next due %h)", value, d, expected[d][0]);
+        return $sformatf("record %h out of order: %0d older records of device %0d are still due, next %h",
+                         value, at, d, expected[d][0]);
+      end
+      void'(expected[d].pop_front());
+      void'(made_in[d].pop_front());
+      return "";
+    endfunction
+
+    // records still owed once the port has been drained; discards left behind by rst_up_n are counted
+    function int unsigned missing(output string first);
+      int unsigned total = 0;
+      first = "";
+      for (int d = 0; d < NUM_DEV; d++) begin
+        if (gap_open[d]) begin
+          discarded += expected[d].size();
+          expected[d].delete();
+          made_in[d].delete();
+          gap_open[d] = 1'b0;
+        end
+        if (expected[d].size() > 0 && first == "")
+          first = $sformatf("device %0d owes %0d records, the first %h from cycle %0d",
+                            d, expected[d].size(), expected[d][0], made_in[d][0]);
+        total += expected[d].size();
+      end
+      return total;
+    endfunction
+
+    function void record_discards();
+      discard_count += discarded;
+      discarded = 0;
+    endfunction
+
+  endclass
+
+endpackage
