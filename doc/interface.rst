@@ -228,7 +228,7 @@ Pipeline
 Skid buffer and hold reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each device channel has a skid buffer of ``SKID_DEPTH`` records. Let ``free`` be the number of empty entries after edge n, and R the value of ``HOLD_REACT``. At edge n+1 the hold flag becomes
+Each device channel has a skid buffer of ``SKID_DEPTH`` records. A failing word is dropped when the skid buffer was full at the start of its C4 cycle, even if the head record leaves at the same edge. Let ``free`` be the number of empty entries after edge n, and R the value of ``HOLD_REACT``. At edge n+1 the hold flag becomes
 
 ``hold = (free <= 5 + R)``
 
@@ -253,12 +253,12 @@ Fail banks and allocator
 
 Each partition has four single-port 512x64 fail banks. Each local device owns a quarter of every bank (entries 128d to 128d+127). Local device d's k-th record goes to bank (k + d) mod 4 at entry 128d + (k / 4) mod 128, so each device has a ring of 512 records striped over all four banks. A record occupies bits 59..0 of its entry as ``{address, fail_bits}``. Bits 63..60 are written as 0.
 
-Each cycle, each bank takes at most one access. A device requests bank b when the head of its skid buffer is valid, its ring is not full and its next write bank is b. The allocator grants each bank round-robin among its requesters, unless the drain reads that bank in that cycle. Two devices can never collide on one bank once their stripes are aligned, but when they do, one is granted and the other waits a cycle; the order between devices is free.
+Each cycle, each bank takes at most one access. A device requests bank b when the head of its skid buffer is valid, its ring is not full and its next write bank is b. The allocator grants each bank round-robin among its requesters, unless the drain reads that bank in that cycle. A bank's round-robin pointer moves only on a grant. Two devices can never collide on one bank once their stripes are aligned, but when they do, one is granted and the other waits a cycle; the order between devices is free.
 
 Drain and credits
 ~~~~~~~~~~~~~~~~~
 
-The partition's drain reads at most one record a cycle, round-robin over local devices whose ring holds records and whose next read bank no requesting writer wants that cycle. A device passed over for ``DRAIN_WAIT`` (4) consecutive cycles takes its bank ahead of the writers. When the drain and a writer meet on one bank, the writer wins unless the drain's device has waited ``DRAIN_WAIT`` cycles. A read is issued only while the partition holds a credit. Each record read is pushed on ``drn_*`` two cycles later, one per cycle at most, and costs one credit. The partition resets to ``CREDITS`` (8) credits. The top returns one credit on ``drn_credit`` for each record that it writes into the upload FIFO. When a partition is idle, its credit count equals ``CREDITS``.
+The partition's drain reads at most one record a cycle, round-robin over local devices whose ring holds records and whose next read bank no requesting writer wants that cycle. A device passed over for ``DRAIN_WAIT`` (4) consecutive cycles in which the partition held a credit takes its bank ahead of the writers. Devices that have waited that long go first, round-robin among themselves. Ring space is returned in ring order, at the edge at which the read is issued, and reads finish in the order they were issued. When the drain and a writer meet on one bank, the writer wins unless the drain's device has waited ``DRAIN_WAIT`` cycles. A read is issued only while the partition holds a credit. Each record read is pushed on ``drn_*`` two cycles later, one per cycle at most, and costs one credit. The partition resets to ``CREDITS`` (8) credits. The top returns one credit on ``drn_credit`` for each record that it writes into the upload FIFO. When a partition is idle, its credit count equals ``CREDITS``.
 
 The top merges the four partitions' streams round-robin, writes ``{4q + drn_dev, drn_data}`` into the upload FIFO, and returns the credit. The upload FIFO holds 512 records. While it is full, the top stops taking records, the partitions run out of credits and their rings fill.
 
