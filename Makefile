@@ -193,8 +193,9 @@ FINAL = $(foreach suffix,gds def v,build/$(1)/6_final/$(1).$(suffix))
 HANDOFF := $(call FINAL,cfm_quad) $(call FINAL,cfm_top) \
   $(or $(QUAD_VIEWS),build/cfm_quad/views/cfm_quad.lef)
 
-# The project's own sign-off scripts, which flow/flow.mk and tb/ provide.
-OWN_CHECKS := scan-shift four-state flat-timing trunk-report
+# the project's own sign-off scripts, from scripts/checks.mk; targets reads
+# the trunk report, so it comes last
+OWN_CHECKS := scan-sim four-state trunk-report flat-timing budget-check targets
 
 handoff: $(HANDOFF)
 
@@ -210,3 +211,6 @@ signoff-top: $(call FINAL,cfm_top) build/cfm_quad/views/cfm_quad.lef
 
 versions:
 	@echo "$(TOOL_VERSIONS)"
+
+# own checks
+include scripts/checks.mk

@@ -1,0 +1,279 @@
+Own checks
+==========
+
+Sign-off judges each level of Kanpur-CFM on its own and leaves some of the specification's targets unmeasured. It does not shift the scan chains, it times ``cfm_top`` through the partition's timing view rather than flat, and it does not compare the partition's budgets with what the top delivers. The checks below cover these gaps. Each one runs from ``make`` in the project's root, writes under ``build/checks`` and exits non-zero on a miss. A check whose input is missing, whose report cannot be read or whose tool fails also exits non-zero and names the cause, so no check passes by skipping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - target
+     - scripts
+     - pass rule
+   * - ``scan-sim``
+     - ``scan_chains.py``, the simulator
+     - every chain of both levels is traced, and the pattern shifted in appears at its ``scan_out`` after exactly the chain's length
+   * - ``four-state``
+     - ``four_state_tb.sv``, the simulator
+     - no control output is X or Z after its reset has acted
+   * - ``trunk-report``
+     - ``clock_arrivals.tcl``, ``trunk_report.py``
+     - every clock tree figure of the specification is met at the slow and fast corners
+   * - ``flat-timing``
+     - ``flat_timing.tcl``
+     - no negative setup or hold slack in ``func`` or ``shift`` at either corner
+   * - ``budget-check``
+     - ``partition_pins.tcl``, ``clock_arrivals.tcl``, ``budget_check.py``
+     - every partition port's budget is at least what the top delivers
+   * - ``targets``
+     - ``outline_targets.tcl``, ``check_floorplan.tcl``, ``targets.py``
+     - each outline, channel, pin order and gating target is met
+   * - ``checks-selftest``
+     - all of the above
+     - each check fails on its bad input in ``tests/cases`` for the expected reason
+
+``own-checks`` runs the first six. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
+
+Inputs
+------
+
+Each check takes the latest database of a level, in the order ``6_final``, ``5_route``, ``4_cts``, ``3_place``. Its netlist is written afresh into ``build/checks/netlists`` for every run. Parasitics of a routed level are sign-off's extraction of the corner where it is newer than the level's final database, and the flow's own SPEF otherwise. Every loaded net must then carry parasitics, so a stale SPEF fails the session.
+
+The top is timed in one of two sessions. The flat session links both levels' routed netlists (``link_design -hier``) and reads the partition's SPEF into each copy with ``read_spef -path``. It is used once both levels are routed and extracted. Before that, the abstract session times the top's latest database with the partition's Liberty view of the corner, and a separate session on the partition's database supplies the arrivals inside it, measured from its ``clk_core`` pin. The trunk report prints which session was used.
+
+Scan shift
+----------
+
+``scan_chains.py`` follows each ``scan_in`` port through buffers and inverters from one ``SCD`` pin to the next until it reaches a ``scan_out`` port. A chain that forks, stops, loops or ends on a shared ``scan_out`` fails. At the top, a chain that enters a partition copy continues with the length and polarity found in the partition's own netlist, so all 30 chains of ``cfm_top`` run through both netlists. The script then writes a testbench that holds ``test_mode``, ``scan_en`` and the resets at 1 and clocks ``scan_clk`` (``clk_core`` in the partition) at 40 ns.
+
+Every chain is shifted at once for its longest length plus 100 cycles, from an unknown start. The first 100 bits of each pattern are checked at ``scan_out``, starting exactly one chain length after they entered. These bits are 16 alternating bits, a single one behind gaps of 1 to 8 zeros, and the output of a 16-bit LFSR seeded per chain, so a chain that is one flop longer or shorter fails. The gate-level run uses the kit's cell and SRAM models without timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops per chain
+   * - ``cfm_quad`` (``6_final``)
+     - 6
+     - 664
+   * - ``cfm_top`` own (``4_cts``)
+     - 6
+     - 121 (``clk_cfg``), 988, 988, 988, 986, 403 (``clk_up``)
+   * - ``cfm_top`` through the copies
+     - 24
+     - 664
+
+Both levels pass, with 600 and 3,000 bits checked.
+
+The run has no delays, so it cannot find a hold fault in the chains. That is left to the ``shift`` mode of sign-off and of the flat timing.
+
+Four-state reset
+----------------
+
+``four_state_tb.sv`` holds four copies of the RTL of ``cfm_top`` from an all-X start. Three copies receive one reset each and the fourth receives all three together, 5 ``clk_core`` cycles after the start. Every test input other than the clocks is held at a known value, with ``test_mode`` and ``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outputs checked
+     - checked from
+     - checked until
+   * - ``rst_core_n`` alone
+     - ``dev_hold``
+     - 6 ``clk_cfg`` cycles after assertion
+     - release
+   * - ``rst_cfg_n`` alone
+     - ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid``, ``axil_rvalid``
+     - as above
+     - release
+   * - ``rst_up_n`` alone
+     - ``up_valid``
+     - as above
+     - release
+   * - all three
+     - all of the above and ``scan_out``
+     - as above
+     - 200 ``clk_core`` cycles after release
+
+A reset applied alone leaves the other domains unknown, and the specification lets its outputs follow them after release, so those copies are checked only while the reset is held. Each output is sampled at every falling edge of ``clk_core``. The design's own assertions are turned off with ``$assertoff``, because they fire on the unknown state before the first reset. The run passes 1,960 checks in under a second. The netlist is not run in four states.
+
+Clock trunk
+-----------
+
+``clock_arrivals.tcl`` reports the rising-edge arrival of ``clk_core`` (early and late) at every register and SRAM clock pin, at each copy's ``clk_core`` pin and at the clock pin of the region gate that drives it. The region gate is found by walking back from a register of the copy, through buffers and the partition's own gates, to the first ``sg13g2_slgcp_1`` outside the copy. In the flat session the copy's pin is hierarchical, so the latest arrival at the loads inside the copy on the gate's net stands in for it. ``trunk_report.py`` prints one table for each corner and judges these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - target
+   * - partition pin spread
+     - largest minus smallest midpoint arrival at the four ``clk_core`` pins
+     - at most 0.2 ns
+   * - insertion
+     - latest late arrival at any register or SRAM clock pin of both levels
+     - at most 5.1 ns
+   * - skew
+     - largest minus smallest midpoint arrival over every ``clk_core`` register of both levels
+     - at most 0.6 ns
+   * - gated share
+     - ``clk_core`` flops with at least one clock gate between them and the port, counted from both netlists
+     - at least 85%
+
+The midpoint is halfway between the early and late arrival, as in the SDC's ``at_mean_arrival`` reference. Region skew is printed for each copy and is not judged apart from the skew over both levels. A flop counts as gated when any gate lies on its clock path, so every partition flop counts through its region gate. The report also prints how many partition flops sit behind a channel or bank gate.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the sign-off SDC of the top (``constraints/cfm_top/func.sdc`` or ``shift.sdc``) in the flat session, with the tree marked as built so that port budgets count from the mean register arrival. It prints setup and hold WNS and TNS for each mode and corner and reports the three worst paths of each group when slack is negative. It needs the routed netlists of both levels and parasitics for both corners.
+
+Budgets
+-------
+
+The partition's budgets are read from ``constraints/cfm_quad/func.sdc`` for each corner by running the file with its commands recorded instead of applied, and ``SIGNOFF_ROLE`` set to the corner. The top's side is measured at each copy's pins. In the abstract session these are the pins of the partition view. In the flat session the pins are hierarchical, so the leaf pins on each port's net inside the copy stand in for them, which charges the wire inside the copy to the top.
+
+* For an input, the delivered delay is the latest data arrival at the pin less the reference.
+* For an output, it is the clock period plus the reference less the earliest required time at the pin.
+* The reference is the midpoint arrival at the copy's ``clk_core`` pin plus the mean arrival at the partition's registers measured from that pin, which is the mean register arrival that the partition's SDC counts from.
+
+A port passes when its budget is at least the delivered delay. A port without a budget (``scan_en``, which both levels hold by case analysis in ``func``) is skipped, and a budgeted port that the top leaves untimed fails. The partition's assumed source latency is printed beside the delivered pin arrival but is not judged. The full table of pins is written to ``build/checks/budget/pins.tsv``.
+
+Targets
+-------
+
+``outline_targets.tcl`` measures the partition's starting utilisation on its floorplan database, as standard-cell area over the core less the SRAMs and their 10 um halos. On the top's latest database it measures the die's aspect ratio, whether the wide side is south and carries every ``dev_`` pin, and the width of each channel between the copies and the cells inside it. The south pin order of both levels comes from ``scripts/check_floorplan.tcl``, which the target runs on each level's DEF, and the gated share from the trunk report, so ``trunk-report`` must run first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - rule
+   * - starting utilisation
+     - 0.53 within 0.005
+   * - outline
+     - aspect 2.2 within 0.1, long side south
+   * - channels
+     - at most 25 um, with no cell in them
+   * - south pin order
+     - the floorplan check's pin order line is ``ok`` at both levels
+   * - gated share
+     - as in the trunk report
+
+Results
+-------
+
+The checks were run on the routed partition (``6_final``, with the flow's own SPEF) and on the top after its clock tree (``4_cts``, with parasitics estimated from placement). Figures that rest on the top's estimated parasitics are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - ``scan-sim``
+     - pass
+     - 6 and 30 chains, lengths as above, 600 and 3,000 bits
+   * - ``four-state``
+     - pass
+     - 1,960 checks
+   * - ``trunk-report``
+     - pass (abstract session, estimate)
+     - pin spread 0.008 and 0.004 ns, insertion 4.22 and 1.99 ns, skew 0.37 and 0.26 ns (slow, fast), gated share 90.1% of 19,886 flops
+   * - ``budget-check``
+     - fail (estimate)
+     - 1,351 pins over budget, listed below
+   * - ``targets``
+     - fail
+     - starting utilisation 0.536, aspect 2.34 (4,177 x 1,784 um), channels 24.96 um with no cells, pin order correct, gated share 90.1%
+   * - ``flat-timing``
+     - not run
+     - the top is not routed yet
+
+The worst bit of each port group over budget is listed below. The scan ports in ``func`` get the same 4.0 ns at both levels, which leaves nothing for the top's route to the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ports
+     - delivered (ns)
+     - budget (ns)
+   * - slow
+     - ``dev_cap``
+     - 4.01
+     - 3.75
+   * - slow
+     - ``dev_hold``
+     - 4.21
+     - 4.20
+   * - slow
+     - ``exp_data``, ``exp_mask``, ``exp_addr``
+     - 3.83
+     - 2.5
+   * - slow
+     - ``cfg_dev_enable``, ``cfg_hold_react``
+     - 3.07
+     - 3.0
+   * - slow
+     - ``drn_valid``, ``drn_data``
+     - 5.42
+     - 3.0
+   * - slow
+     - ``evt_fail``, ``evt_drop``, ``evt_skip``
+     - 7.17
+     - 4.0
+   * - slow
+     - ``rst_core_n``
+     - 3.05
+     - 3.0
+   * - slow
+     - ``scan_in``, ``scan_out``
+     - 5.94
+     - 4.0
+   * - fast
+     - ``dev_cap``
+     - 3.71
+     - 3.49
+   * - fast
+     - ``dev_hold``
+     - 4.00
+     - 3.94
+   * - fast
+     - ``scan_in``, ``scan_out``
+     - 5.04
+     - 4.0
+
+Self-test
+---------
+
+``checks-selftest`` runs each check on a small bad input and passes only if every one fails, and fails for the stated reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - expected failure
+   * - ``scan-sim``
+     - ``scan_enable_tied.v``, two chains, one flop's ``SCE`` tied low
+     - a wrong bit on ``scan_out[1]``
+   * - ``four-state``
+     - ``four_state_no_reset.sv``, a top whose ``up_valid`` has no reset
+     - ``up_valid`` is X
+   * - ``trunk-report``
+     - ``trunk_pins_apart.tsv``, partition pins 0.5 ns apart
+     - the pin spread fails, the other timing figures pass
+   * - ``budget-check``
+     - ``budget_pins_over.tsv`` and its budgets, one configuration pin 0.4 ns over
+     - ``cfg_dev_enable[0]`` fails
+   * - ``flat-timing``
+     - no parasitics given
+     - the missing SPEF is named
+   * - ``targets``
+     - a report of the wrong form
+     - a line not read
+
+The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.

@@ -1,0 +1,174 @@
+# the project's own checks beside sign-off
+
+CHECKS := build/checks
+CHECK_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/ihp-sg13g2)
+CHECK_CORNERS := slow fast
+
+# latest database of a level, routed before placed
+latest_db = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,build/$(1)/$(stage)/$(1).odb)))
+QUAD_CHECK_DB = $(call latest_db,cfm_quad)
+TOP_CHECK_DB = $(call latest_db,cfm_top)
+
+# Routed netlists for the flat session. Sign-off's parasitics of a corner are
+# taken where they are newer than the level's final database, and the flow's
+# own extraction otherwise.
+QUAD_FINAL_NETLIST := build/cfm_quad/6_final/cfm_quad.v
+TOP_FINAL_NETLIST := build/cfm_top/6_final/cfm_top.v
+CORNER_NAME_slow := slow_1p08V_125C
+CORNER_NAME_fast := fast_1p32V_m40C
+newer = $(shell test '$(1)' -nt '$(2)' && echo '$(1)')
+spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),build/$(1)/6_final/$(1).odb)) $(wildcard build/$(1)/6_final/$(1).spef))
+
+# $(call need,CHECK,FILES) fails the recipe on a missing input
+need = for file in $(2) ''; do \
+  if [[ -z $$file ]]; then continue; fi; \
+  if [[ ! -r $$file ]]; then echo "$(1): $$file is missing"; exit 1; fi; done; \
+  if [[ -z "$(strip $(2))" ]]; then echo "$(1): its inputs are not built"; exit 1; fi
+
+.PHONY: own-checks scan-sim four-state trunk-report flat-timing budget-check targets checks-selftest
+
+own-checks: scan-sim four-state trunk-report flat-timing budget-check targets
+
+# netlists of the latest databases, shared by the scan and gating counts
+$(CHECKS)/netlists: FORCE
+	@$(call need,netlists,$(QUAD_CHECK_DB) $(TOP_CHECK_DB))
+	mkdir -p $@
+	$(call logged,DB=$(QUAD_CHECK_DB) NETLIST=$@/cfm_quad.v $(PNR) scripts/write_netlist.tcl,$@/cfm_quad.log)
+	$(call logged,DB=$(TOP_CHECK_DB) NETLIST=$@/cfm_top.v $(PNR) scripts/write_netlist.tcl,$@/cfm_top.log)
+	echo "netlists: $(QUAD_CHECK_DB) $(TOP_CHECK_DB)"
+
+# scan shift through every chain, the partition's chains also through the top's pins
+SCAN_DIR := $(CHECKS)/scan
+
+scan-sim: $(CHECKS)/netlists
+	@$(call need,scan-sim,$(SIM_MODELS))
+	mkdir -p $(SCAN_DIR)
+	scripts/scan_chains.py $</cfm_quad.v cfm_quad --chains 6 --table $(SCAN_DIR)/cfm_quad.tsv --bench $(SCAN_DIR)/cfm_quad_tb.sv
+	scripts/scan_chains.py $</cfm_top.v cfm_top --chains 30 --block cfm_quad=$</cfm_quad.v:6 \
+	  --table $(SCAN_DIR)/cfm_top.tsv --bench $(SCAN_DIR)/cfm_top_tb.sv
+	printf '%s\n' $(SCAN_DIR)/cfm_quad_tb.sv $</cfm_quad.v $(SIM_MODELS) > $(SCAN_DIR)/cfm_quad.f
+	printf '%s\n' $(SCAN_DIR)/cfm_top_tb.sv $</cfm_top.v $</cfm_quad.v $(SIM_MODELS) > $(SCAN_DIR)/cfm_top.f
+	for level in cfm_quad cfm_top; do
+	  $(call logged,$(call simulate,$(SCAN_DIR)/$$level.f,scan_shift_tb,1,),$(SCAN_DIR)/$$level.log)
+	  grep -q '^SCAN PASS' $(SCAN_DIR)/$$level.log || { echo "scan-sim: $$level gave no SCAN PASS"; exit 1; }
+	  echo "$$level: $$(grep '^SCAN PASS' $(SCAN_DIR)/$$level.log)"
+	done
+
+# four-state reset run of the top's RTL from an unknown start
+FOUR_STATE_DIR := $(CHECKS)/four_state
+
+four-state:
+	@$(call need,four-state,$(RTL) $(SIM_MODELS))
+	mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' $(RTL) scripts/four_state_tb.sv $(SIM_MODELS) > $(FOUR_STATE_DIR)/files.f
+	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/files.f,four_state_tb,1,),$(FOUR_STATE_DIR)/sim.log)
+	grep '^FOURSTATE PASS' $(FOUR_STATE_DIR)/sim.log
+
+# The top is timed flat once both levels are routed and extracted, and with
+# the partition's view on its latest database before that. Either way the
+# partition's own database gives the arrivals inside it.
+TRUNK_DIR := $(CHECKS)/trunk
+FLAT_READY = $(and $(wildcard $(QUAD_FINAL_NETLIST)),$(wildcard $(TOP_FINAL_NETLIST)),$(call spef,cfm_quad,slow),$(call spef,cfm_quad,fast),$(call spef,cfm_top,slow),$(call spef,cfm_top,fast))
+flat_session = SESSION=flat CORNER=$(1) QUAD_NETLIST=$(QUAD_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+  QUAD_SPEF=$(call spef,cfm_quad,$(1)) TOP_SPEF=$(call spef,cfm_top,$(1))
+abstract_session = SESSION=abstract CORNER=$(1) TOP_DB=$(TOP_CHECK_DB) QUAD_VIEW=build/cfm_quad/views/cfm_quad_$(1).lib \
+  CLOCK_TREE=$(if $(filter build/cfm_top/3_place/%,$(TOP_CHECK_DB)),0,1) \
+  $(if $(filter build/cfm_top/6_final/%,$(TOP_CHECK_DB)),TOP_SPEF=$(call spef,cfm_top,$(1)))
+partition_session = SESSION=partition CORNER=$(1) QUAD_DB=$(QUAD_CHECK_DB) SDC=constraints/cfm_quad/func.sdc \
+  $(if $(filter build/cfm_quad/6_final/%,$(QUAD_CHECK_DB)),QUAD_SPEF=$(call spef,cfm_quad,$(1)))
+
+define trunk_run
+$(if $(FLAT_READY),,$(call logged,env $(call partition_session,$(1)) OUT=$(TRUNK_DIR)/cfm_quad_$(1).tsv $(CHECK_ENV) $(PNR) scripts/clock_arrivals.tcl,$(TRUNK_DIR)/cfm_quad_$(1).log))
+$(call logged,env $(if $(FLAT_READY),$(call flat_session,$(1)),$(call abstract_session,$(1))) SDC=constraints/cfm_top/func.sdc OUT=$(TRUNK_DIR)/cfm_top_$(1).tsv $(CHECK_ENV) $(PNR) scripts/clock_arrivals.tcl,$(TRUNK_DIR)/cfm_top_$(1).log)
+endef
+
+trunk-report: $(CHECKS)/netlists
+	@$(if $(FLAT_READY),,$(call need,trunk-report,$(TOP_CHECK_DB) $(QUAD_CHECK_DB) $(foreach corner,$(CHECK_CORNERS),build/cfm_quad/views/cfm_quad_$(corner).lib)))
+	mkdir -p $(TRUNK_DIR)
+	echo "trunk-report: $(if $(FLAT_READY),flat on the routed netlists,$(TOP_CHECK_DB) with the partition's views and $(QUAD_CHECK_DB))"
+	$(foreach corner,$(CHECK_CORNERS),$(call trunk_run,$(corner))
+	)
+	scripts/trunk_report.py --top $(TRUNK_DIR)/cfm_top_slow.tsv $(TRUNK_DIR)/cfm_top_fast.tsv \
+	  $(if $(FLAT_READY),,--partition $(TRUNK_DIR)/cfm_quad_slow.tsv $(TRUNK_DIR)/cfm_quad_fast.tsv) \
+	  --netlists $</cfm_top.v $</cfm_quad.v | tee $(TRUNK_DIR)/report.txt
+
+# flat timing of both routed levels in every mode and corner
+FLAT_DIR := $(CHECKS)/flat
+
+define flat_run
+log=$(FLAT_DIR)/$(1)_$(2).log
+env $(call flat_session,$(2)) MODE=$(1) SDC=constraints/cfm_top/$(1).sdc $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || failed=1
+grep -h '^flat_timing:' $$log || { echo "flat-timing: $(1) $(2) gave no result, see $$log"; failed=1; }
+endef
+
+flat-timing:
+	@$(call need,flat-timing,$(QUAD_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	@$(call need,flat-timing,$(foreach level,cfm_quad cfm_top,$(foreach corner,$(CHECK_CORNERS),$(or $(call spef,$(level),$(corner)),build/$(level)/6_final/$(level).spef))))
+	mkdir -p $(FLAT_DIR)
+	failed=0
+	$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(call flat_run,$(mode),$(corner))
+	))
+	(( failed == 0 ))
+
+# the partition's budgets against what the top delivers at its pins
+BUDGET_DIR := $(CHECKS)/budget
+
+define budget_run
+$(call logged,env $(call partition_session,$(1)) OUT=$(BUDGET_DIR)/cfm_quad_$(1).tsv $(CHECK_ENV) $(PNR) scripts/clock_arrivals.tcl,$(BUDGET_DIR)/cfm_quad_$(1).log)
+$(call logged,env $(if $(FLAT_READY),$(call flat_session,$(1)),$(call abstract_session,$(1))) SDC=constraints/cfm_top/func.sdc QUAD_SDC=constraints/cfm_quad/func.sdc OUT=$(BUDGET_DIR)/pins_$(1).tsv BUDGETS=$(BUDGET_DIR)/budgets_$(1).tsv $(CHECK_ENV) $(PNR) scripts/partition_pins.tcl,$(BUDGET_DIR)/pins_$(1).log)
+endef
+
+budget-check:
+	@$(call need,budget-check,$(QUAD_CHECK_DB) $(if $(FLAT_READY),,$(TOP_CHECK_DB) $(foreach corner,$(CHECK_CORNERS),build/cfm_quad/views/cfm_quad_$(corner).lib)))
+	mkdir -p $(BUDGET_DIR)
+	echo "budget-check: $(if $(FLAT_READY),flat on the routed netlists,$(TOP_CHECK_DB) with the partition's views)"
+	$(foreach corner,$(CHECK_CORNERS),$(call budget_run,$(corner))
+	)
+	scripts/budget_check.py --detail $(BUDGET_DIR)/pins.tsv \
+	  $(foreach corner,$(CHECK_CORNERS),--corner $(corner) $(BUDGET_DIR)/pins_$(corner).tsv $(BUDGET_DIR)/budgets_$(corner).tsv $(BUDGET_DIR)/cfm_quad_$(corner).tsv) \
+	  | tee $(BUDGET_DIR)/report.txt
+
+# targets that sign-off does not measure
+TARGETS_DIR := $(CHECKS)/targets
+
+targets:
+	@$(call need,targets,build/cfm_quad/2_floorplan/cfm_quad.odb $(TOP_CHECK_DB) $(QUAD_CHECK_DB:.odb=.def) $(TOP_CHECK_DB:.odb=.def))
+	mkdir -p $(TARGETS_DIR)
+	$(call logged,LEVEL=cfm_quad DB=build/cfm_quad/2_floorplan/cfm_quad.odb OUT=$(TARGETS_DIR)/cfm_quad.tsv $(CHECK_ENV) $(PNR) scripts/outline_targets.tcl,$(TARGETS_DIR)/cfm_quad.log)
+	$(call logged,LEVEL=cfm_top PARTITION=cfm_quad DB=$(TOP_CHECK_DB) OUT=$(TARGETS_DIR)/cfm_top.tsv $(CHECK_ENV) $(PNR) scripts/outline_targets.tcl,$(TARGETS_DIR)/cfm_top.log)
+	for level in cfm_quad cfm_top; do
+	  def=$$( [[ $$level == cfm_quad ]] && echo $(QUAD_CHECK_DB:.odb=.def) || echo $(TOP_CHECK_DB:.odb=.def) )
+	  DESIGN=$$level DEF=$$def $(CHECK_ENV) $(PNR) scripts/check_floorplan.tcl > $(TARGETS_DIR)/$${level}_floorplan.log 2>&1 || true
+	done
+	test -s $(TRUNK_DIR)/report.txt || { echo "targets: run trunk-report first, its gated share is one of the targets"; exit 1; }
+	scripts/targets.py --outline $(TARGETS_DIR)/cfm_quad.tsv $(TARGETS_DIR)/cfm_top.tsv \
+	  --floorplan-log $(TARGETS_DIR)/cfm_quad_floorplan.log $(TARGETS_DIR)/cfm_top_floorplan.log \
+	  --trunk-log $(TRUNK_DIR)/report.txt | tee $(TARGETS_DIR)/report.txt
+
+# Each check must fail on its bad input in tests/cases, for the reason named.
+SELFTEST_DIR := $(CHECKS)/selftest
+
+define expect_failure
+if ( $(2) ) > $(SELFTEST_DIR)/$(1).log 2>&1; then echo "checks-selftest: $(1) passed a bad input"; failed=1;
+elif ! grep -q -- '$(3)' $(SELFTEST_DIR)/$(1).log; then echo "checks-selftest: $(1) failed without '$(3)'"; failed=1;
+else echo "checks-selftest: $(1) rejected its bad input"; fi
+endef
+
+checks-selftest: $(CHECKS)/netlists
+	mkdir -p $(SELFTEST_DIR)
+	failed=0
+	printf '%s\n' $(SELFTEST_DIR)/scan_tb.sv tests/cases/scan_enable_tied.v $(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(SIM_MODELS)) > $(SELFTEST_DIR)/scan.f
+	printf '%s\n' rtl/cfm_pkg.sv tests/cases/four_state_no_reset.sv scripts/four_state_tb.sv > $(SELFTEST_DIR)/four_state.f
+	$(call expect_failure,scan-sim,scripts/scan_chains.py tests/cases/scan_enable_tied.v scan_case --chains 2 \
+	  --table $(SELFTEST_DIR)/scan.tsv --bench $(SELFTEST_DIR)/scan_tb.sv && \
+	  $(call simulate,$(SELFTEST_DIR)/scan.f,scan_shift_tb,1,),chain scan_in\[1\] to scan_out\[1\])
+	$(call expect_failure,four-state,$(call simulate,$(SELFTEST_DIR)/four_state.f,four_state_tb,1,),up_valid\[0\] is x)
+	$(call expect_failure,trunk-report,scripts/trunk_report.py --top tests/cases/trunk_pins_apart.tsv tests/cases/trunk_pins_apart.tsv \
+	  --netlists $</cfm_top.v $</cfm_quad.v,slow partition pin spread .*FAIL)
+	$(call expect_failure,budget-check,scripts/budget_check.py --detail $(SELFTEST_DIR)/budget.tsv \
+	  --corner slow tests/cases/budget_pins_over.tsv tests/cases/budget_budgets.tsv tests/cases/budget_partition_arrivals.tsv,cfg_dev_enable\[0\] FAIL)
+	$(call expect_failure,flat-timing,SESSION=flat CORNER=slow MODE=func QUAD_NETLIST=tests/cases/scan_enable_tied.v \
+	  TOP_NETLIST=tests/cases/scan_enable_tied.v SDC=constraints/cfm_top/func.sdc $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl,is not set)
+	$(call expect_failure,targets,scripts/targets.py --outline $(SELFTEST_DIR)/scan.tsv --floorplan-log $(SELFTEST_DIR)/scan.tsv \
+	  --trunk-log $(SELFTEST_DIR)/scan.tsv,not read)
+	(( failed == 0 ))
