@@ -6,9 +6,12 @@ package cfm_ref_model_pkg;
 
   class cfm_ref_model;
 
-    // register state
+    // register state, HOLD_REACT changing at react_edge
     int unsigned      react;
+    int unsigned      react_before;
+    longint           react_edge;
     bit [NUM_DEV-1:0] enabled;
+    bit [NUM_DEV-1:0] drop_sticky;
 
     // hold history, entry 0 is the flag of the previous cycle
     bit [NUM_DEV-1:0] history [$];
@@ -41,14 +44,39 @@ package cfm_ref_model_pkg;
     bit [NUM_DEV-1:0] skip_open;
     bit               in_core_reset;
 
+    // skid occupancy of devices whose records cannot leave
+    bit [NUM_DEV-1:0] stalled;
+    bit [NUM_DEV-1:0] skid_known;
+    bit [NUM_DEV-1:0] hold_checked;
+    bit [NUM_DEV-1:0] drop_allowed;
+    int               skid_free [NUM_DEV];
+    int unsigned      held_at_rise [NUM_DEV];
+    bit [NUM_DEV-1:0] last_flags;
+    bit [NUM_DEV-1:0] recent [$];
+    string            faults [$];
+
     longint cycle;
     int     made_now;
     longint made_total;
     longint taken_total;
 
+    // records taken per device, and the longest run of one device
+    int unsigned taken_by [NUM_DEV];
+    int          last_taken;
+    int unsigned run_now;
+    int unsigned longest_run;
+
     function new();
       react         = HOLD_REACT_MAX;
+      react_before  = HOLD_REACT_MAX;
+      react_edge    = 0;
       enabled       = '0;
+      drop_sticky   = '0;
+      stalled       = '0;
+      skid_known    = '0;
+      hold_checked  = '0;
+      drop_allowed  = '0;
+      last_flags    = '1;
       skip_open     = '0;
       in_core_reset = 1'b1;
       stale_edges   = 0;
@@ -62,41 +90,116 @@ package cfm_ref_model_pkg;
       made_now      = 0;
       made_total    = 0;
       taken_total   = 0;
+      last_taken    = -1;
+      run_now       = 0;
+      longest_run   = 0;
       for (int d = 0; d < NUM_DEV; d++) begin
-        gap_open[d]   = 1'b0;
-        fail_count[d] = 0;
-        skip_count[d] = 0;
-        skip_slack[d] = 0;
-        drop_count[d] = 0;
+        gap_open[d]     = 1'b0;
+        fail_count[d]   = 0;
+        skip_count[d]   = 0;
+        skip_slack[d]   = 0;
+        drop_count[d]   = 0;
+        skid_free[d]    = 0;
+        held_at_rise[d] = 0;
+        taken_by[d]     = 0;
       end
       for (int i = 0; i <= HOLD_HIST; i++)
         history.push_back('1);
+      for (int i = 0; i < HOLD_STAGES; i++)
+        recent.push_back('0);
     endfunction
 
-    function void set_react(int unsigned value);
-      react = (value > HOLD_REACT_MAX) ? HOLD_REACT_MAX : value;
+    // the hold decision at that edge and the word captured at it use the new value
+    function void set_react(int unsigned value, longint clock_edge);
+      react_before = react_at(clock_edge - 1);
+      react        = (value > HOLD_REACT_MAX) ? HOLD_REACT_MAX : value;
+      react_edge   = clock_edge;
+    endfunction
+
+    function int unsigned react_at(longint clock_edge);
+      return (clock_edge >= react_edge) ? react : react_before;
+    endfunction
+
+    // the bench keeps the upload stopped, so once the ring of device d is full
+    // no record leaves its skid buffer
+    function void stall(int d);
+      stalled[d]    = 1'b1;
+      skid_known[d] = 1'b0;
+    endfunction
+
+    function void unstall(int d);
+      stalled[d]      = 1'b0;
+      skid_known[d]   = 1'b0;
+      hold_checked[d] = 1'b0;
+      drop_allowed[d] = 1'b0;
+    endfunction
+
+    // records taken at the port, once they have left the skid
+    function void release_skid(int d, int count);
+      if (skid_known[d])
+        skid_free[d] += count;
+    endfunction
+
+    function int unsigned in_flight(int d);
+      int unsigned total = 0;
+      foreach (recent[i])
+        total += recent[i][d];
+      return total;
+    endfunction
+
+    function void clear_sticky(bit [NUM_DEV-1:0] bits);
+      drop_sticky &= ~bits;
     endfunction
 
     function void set_enable(bit [NUM_DEV-1:0] value);
       enabled = value;
     endfunction
 
-    // hold flags seen in the cycle that just ended
+    // hold flags seen in the cycle that just ended. the words of the last
+    // HOLD_STAGES cycles have not reached c4, so they still count as free.
     function void hold(bit [NUM_DEV-1:0] flags);
+      int unsigned reserve;
+      int          free_now;
+      bit          due;
+      reserve = HOLD_STAGES + react_at(cycle);
+      for (int d = 0; d < NUM_DEV; d++) begin
+        if (!stalled[d] || in_core_reset)
+          continue;
+        if (!skid_known[d]) begin
+          // the first rise comes with exactly the reserve free
+          if (flags[d] && !last_flags[d] && cycle > react_edge + HOLD_HIST + HOLD_STAGES) begin
+            skid_known[d]   = 1'b1;
+            skid_free[d]    = int'(reserve) - int'(in_flight(d));
+            held_at_rise[d] = outstanding() - in_flight(d);
+          end
+          continue;
+        end
+        free_now = skid_free[d] + int'(in_flight(d));
+        due = free_now <= int'(reserve);
+        if (hold_checked[d] && flags[d] != due)
+          faults.push_back($sformatf("dev_hold[%0d] is %0b in cycle %0d, expected %0b with %0d entries free and HOLD_REACT %0d",
+                                     d, flags[d], cycle, due, free_now, react_at(cycle)));
+      end
+      last_flags = flags;
       history.push_front(flags);
       void'(history.pop_back());
     endfunction
 
+    // a word presented now is captured at the next edge
     function bit stopped(int d);
-      return history[react][d];
+      return history[react_at(cycle + 1)][d];
     endfunction
 
     // one clk_core cycle at the pins
     function void word(bit valid, bit [ADDR_W-1:0] addr, bit [CAP_W-1:0] data, bit [CAP_W-1:0] mask,
                        bit [NUM_DEV*CAP_W-1:0] cap);
-      bit [CAP_W-1:0] fail_bits;
+      bit [CAP_W-1:0]   fail_bits;
+      bit [NUM_DEV-1:0] pushed;
       cycle++;
       made_now = 0;
+      pushed   = '0;
+      void'(recent.pop_front());
+      recent.push_back(pushed);
       if (!valid || in_core_reset)
         return;
       for (int d = 0; d < NUM_DEV; d++) begin
@@ -113,6 +216,20 @@ package cfm_ref_model_pkg;
         if (fail_bits == '0)
           continue;
         fail_count[d]++;
+        // nothing leaves a stalled skid, so the word that finds no entry left
+        // by the words ahead of it is the one dropped
+        if (stalled[d] && skid_known[d]) begin
+          if (skid_free[d] <= 0) begin
+            drop_count[d]++;
+            drop_sticky[d] = 1'b1;
+            if (!drop_allowed[d])
+              faults.push_back($sformatf("the failing word of device %0d in cycle %0d finds its skid buffer full", d, cycle));
+            continue;
+          end
+          skid_free[d]--;
+        end
+        pushed[d] = 1'b1;
+        recent[HOLD_STAGES-1] = pushed;
         expected[d].push_back({4'(d), addr, fail_bits});
         made_in[d].push_back(cycle);
         made_now++;
@@ -134,6 +251,8 @@ package cfm_ref_model_pkg;
         drop_count[d] = 0;
         gap_open[d]   = 1'b0;
       end
+      drop_sticky   = '0;
+      skid_known    = '0;
       upload_count  = 0;
       upload_slack  = 0;
       discard_count = 0;
@@ -241,6 +360,10 @@ package cfm_ref_model_pkg;
       end
       void'(expected[d].pop_front());
       void'(made_in[d].pop_front());
+      taken_by[d]++;
+      run_now     = (d == last_taken) ? run_now + 1 : 1;
+      last_taken  = d;
+      longest_run = (run_now > longest_run) ? run_now : longest_run;
       return "";
     endfunction
 

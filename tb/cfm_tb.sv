@@ -19,6 +19,7 @@ module cfm_tb;
   localparam int UP_LOW    = 0;
   localparam int UP_HIGH   = 1;
   localparam int UP_RANDOM = 2;
+  localparam int UP_COUNT  = 3;
 
   // design ports
   logic                     clk_core;
@@ -129,6 +130,8 @@ module cfm_tb;
   bit               core_reset_req;
   int               up_mode;
   int               up_pct;
+  int               up_budget;
+  int               response_stall;
 
   // what the world saw
   bit [NUM_DEV-1:0] hold_now;
@@ -149,6 +152,7 @@ module cfm_tb;
   bit [UP_W-1:0]    offer_value;
   bit [NUM_DEV-1:0] sequencer_history [HOLD_HIST+1];
   bit [ADDR_W-1:0]  address;
+  bit               cfg_edge_odd;
 
   task automatic error(string text);
     errors++;
@@ -195,6 +199,9 @@ module cfm_tb;
     core_reset_req = 1'b1;
     up_mode        = UP_LOW;
     up_pct         = 50;
+    up_budget      = 0;
+    response_stall = 0;
+    cfg_edge_odd   = 1'b0;
     hold_now       = '1;
     hold_ever      = '0;
     release_cycle  = 0;
@@ -275,6 +282,8 @@ module cfm_tb;
     bit               stopped;
 
     cycle++;
+    if (clk_cfg)
+      cfg_edge_odd = cycle[0];
     if (core_reset_req && rst_core_n) begin
       rst_core_n = 1'b0;
       model.core_reset();
@@ -293,7 +302,7 @@ module cfm_tb;
       mask = 32'h0000_0001;
 
     for (int d = 0; d < NUM_DEV; d++) begin
-      stopped = !disobey[d] && sequencer_history[model.react][d];
+      stopped = !disobey[d] && sequencer_history[model.react_at(cycle + 1)][d];
       flip = data ^ $urandom;
       if (stopped) begin
         cap[CAP_W*d +: CAP_W] = flip;
@@ -338,6 +347,8 @@ module cfm_tb;
       sequencer_history[i] = sequencer_history[i-1];
     sequencer_history[0] = flags;
     model.hold(flags);
+    while (model.faults.size() > 0)
+      error(model.faults.pop_front());
     -> tick;
   end
 
@@ -346,6 +357,7 @@ module cfm_tb;
     case (up_mode)
       UP_LOW:  up_ready = 1'b0;
       UP_HIGH: up_ready = 1'b1;
+      UP_COUNT: up_ready = up_budget > 0;
       default: up_ready = $urandom_range(99) < up_pct;
     endcase
   end
@@ -371,6 +383,8 @@ module cfm_tb;
           error(verdict);
         offer_pending   = 1'b0;
         last_take_cycle = cycle;
+        if (up_mode == UP_COUNT)
+          up_budget--;
         if (queued)
           measure_taken++;
       end else begin
@@ -397,6 +411,7 @@ module cfm_tb;
     responded = -1;
     if (!now)
       @(cfg_drive);
+    axil_bready = response_stall == 0;
     forever begin
       axil_awvalid = !aw_done && step >= aw_delay;
       axil_awaddr  = addr;
@@ -410,6 +425,17 @@ module cfm_tb;
         if (axil_bresp !== 2'b00)
           error($sformatf("write response %b at %h", axil_bresp, addr));
         responded = cycle;
+        if (!axil_bready) begin
+          repeat (response_stall) begin
+            @(cfg_drive);
+            @(cfg_sample);
+            if (axil_bvalid !== 1'b1)
+              error($sformatf("write response at %h withdrawn before bready", addr));
+          end
+          @(cfg_drive);
+          axil_bready = 1'b1;
+          @(cfg_sample);
+        end
         break;
       end
       if (axil_awvalid && axil_awready === 1'b1) begin
@@ -430,6 +456,8 @@ module cfm_tb;
     @(cfg_drive);
     axil_awvalid = 1'b0;
     axil_wvalid  = 1'b0;
+    if (axil_bvalid !== 1'b0 && responded >= 0)
+      error($sformatf("write response at %h still valid after it was taken", addr));
   endtask
 
   task automatic axi_read(input bit [11:0] addr, input bit now, output bit [31:0] data, output longint accepted);
@@ -439,6 +467,7 @@ module cfm_tb;
     accepted = -1;
     if (!now)
       @(cfg_drive);
+    axil_rready = response_stall == 0;
     forever begin
       axil_arvalid = !ar_done;
       axil_araddr  = addr;
@@ -449,6 +478,17 @@ module cfm_tb;
         if (axil_rresp !== 2'b00)
           error($sformatf("read response %b at %h", axil_rresp, addr));
         data = axil_rdata;
+        if (!axil_rready) begin
+          repeat (response_stall) begin
+            @(cfg_drive);
+            @(cfg_sample);
+            if (axil_rvalid !== 1'b1 || axil_rdata !== data)
+              error($sformatf("read data at %h changed or withdrawn before rready", addr));
+          end
+          @(cfg_drive);
+          axil_rready = 1'b1;
+          @(cfg_sample);
+        end
         break;
       end
       if (axil_arvalid && axil_arready === 1'b1) begin
@@ -466,6 +506,8 @@ module cfm_tb;
     end
     @(cfg_drive);
     axil_arvalid = 1'b0;
+    if (axil_rvalid !== 1'b0 && ar_done)
+      error($sformatf("read data at %h still valid after it was taken", addr));
   endtask
 
   task automatic write(bit [11:0] addr, bit [31:0] data);
@@ -550,6 +592,95 @@ module cfm_tb;
     rate = (measure_cycles > 0) ? real'(measure_taken) / real'(measure_cycles) : 0.0;
   endtask
 
+  // writes started from a tick of one parity keep their timing against clk_core
+  task automatic align_cfg();
+    @(tick);
+    if (cycle[0] != cfg_edge_odd)
+      @(tick);
+  endtask
+
+  // no word is presented while the sequencers and the model change over
+  task automatic set_react(int unsigned value);
+    bit               streaming;
+    bit [NUM_DEV-1:0] checked;
+    longint           accepted;
+    longint           responded;
+    streaming = stream_on;
+    checked   = model.hold_checked;
+    stream_on = 1'b0;
+    model.hold_checked = '0;
+    cycles(8);
+    axi_write(REG_HOLD_REACT, 32'(value), 4'hF, 0, 0, 1'b0, accepted, responded);
+    cycles(16);
+    model.set_react(value, cycle + 1);
+    cycles(HOLD_HIST + 2);
+    model.hold_checked = checked;
+    stream_on = streaming;
+  endtask
+
+  task automatic take_records(int count);
+    longint limit;
+    limit     = cycle + 200 * count;
+    up_budget = count;
+    up_mode   = UP_COUNT;
+    while (up_budget > 0 && cycle < limit)
+      @(tick);
+    up_mode = UP_LOW;
+    if (up_budget > 0)
+      error($sformatf("%0d of %0d records could not be taken", up_budget, count));
+  endtask
+
+  // each record taken frees one skid entry once the chain behind the FIFO has moved up
+  task automatic free_skid(int d, int count);
+    model.hold_checked[d] = 1'b0;
+    take_records(count);
+    cycles(100);
+    model.release_skid(d, count);
+    model.hold_checked[d] = 1'b1;
+    cycles(4);
+  endtask
+
+  // single words, none in flight, until the hold flag rises
+  task automatic feed_until_held(int d, int limit, string what);
+    longint word_cycle;
+    longint delay;
+    int     words;
+    bit     raised;
+    raised = 1'b0;
+    words  = 0;
+    repeat (limit) begin
+      fail_once[d] = 1'b1;
+      words++;
+      @(tick);
+      word_cycle = once_cycle[d];
+      repeat (12) begin
+        @(tick);
+        if (hold_now[d] && !raised) begin
+          raised = 1'b1;
+          delay  = rise_cycle[d] - word_cycle;
+        end
+      end
+      if (raised)
+        break;
+    end
+    if (!raised)
+      error($sformatf("%s: device %0d was never held behind a stopped upload", what, d));
+    else if (delay > 9 || delay < 1)
+      error($sformatf("%s: hold of device %0d rose %0d cycles after the failing word at the pins", what, d, delay));
+    else
+      $display("%s: hold of device %0d rose %0d cycles after the word that filled its reserve, %0d single words",
+               what, d, delay, words);
+  endtask
+
+  // behind a stopped upload the FIFO, the credits and the ring are full when hold rises
+  task automatic check_held_records(int d, string what);
+    int unsigned due;
+    due = 512 + CREDITS + NUM_BANK * RING_ENTRIES + SKID_DEPTH - HOLD_STAGES - model.react_at(cycle);
+    if (model.held_at_rise[d] != due)
+      error($sformatf("%s: hold of device %0d rose with %0d records held, expected %0d",
+                      what, d, model.held_at_rise[d], due));
+  endtask
+
   task automatic check_counters(string what);
     bit [31:0] value;
     int        mode;
@@ -568,7 +699,7 @@ module cfm_tb;
         error($sformatf("%s: SKIP_COUNT[%0d] is %0d, expected %0d to %0d", what, d, value,
                         model.skip_count[d], model.skip_count[d] + model.skip_slack[d]));
     end
-    expect_read(REG_DROP_STICKY, 32'h0, 32'h0000_FFFF, {what, ": DROP_STICKY"});
+    expect_read(REG_DROP_STICKY, 32'(model.drop_sticky), 32'h0000_FFFF, {what, ": DROP_STICKY"});
     read(REG_UPLOAD, value);
     if (value < model.upload_count || value > model.upload_count + model.upload_slack)
       error($sformatf("%s: UPLOAD_COUNT is %0d, expected %0d to %0d", what, value,
@@ -602,6 +733,7 @@ module cfm_tb;
   // runs
 
   task automatic run_records();
+    set_react(seed % (HOLD_REACT_MAX + 1));
     up_mode = UP_RANDOM;
     up_pct  = 60;
     set_traffic(60, 20);
@@ -614,75 +746,144 @@ module cfm_tb;
   endtask
 
   task automatic run_hotspot();
-    real rate;
+    localparam int HOT = 2;
+    real         rate;
+    int unsigned taken_before [QUAD_DEV];
+    int unsigned share  [QUAD_DEV];
+    int unsigned total;
+    bit [3:0]    backlogs [3] = '{4'b1111, 4'b0011, 4'b0101};
     up_mode = UP_HIGH;
     set_traffic(100, 0);
-    fail_pct[6] = 100;
+    fail_pct[HOT] = 100;
     stream_on = 1'b1;
     cycles(300);
     measure_upload(8100, 32, rate);
-    $display("hotspot: device 6 held from cycle %0d, upload %0.3f records per clk_up cycle over %0d cycles",
-             rise_cycle[6], rate, measure_cycles);
-    if (!hold_ever[6])
-      error("hotspot: device 6 was never held, so its ring did not reach the hold level");
-    if (hold_ever & ~(16'h1 << 6))
+    $display("hotspot: device %0d held from cycle %0d, upload %0.3f records per clk_up cycle over %0d cycles",
+             HOT, rise_cycle[HOT], rate, measure_cycles);
+    if (!hold_ever[HOT])
+      error("hotspot: the device was never held, so its ring did not reach the hold level");
+    if (hold_ever & ~(16'h1 << HOT))
       error($sformatf("hotspot: other devices were held: %h", hold_ever));
     if (rate < 0.95)
       error($sformatf("hotspot: upload gave %0.3f records per clk_up cycle while records were queued", rate));
     drain("hotspot");
+
+    // four devices of one partition share its banks and its drain
+    set_traffic(100, 0);
+    for (int d = 0; d < QUAD_DEV; d++) begin
+      fail_pct[d] = 100;
+      taken_before[d] = model.taken_by[d];
+    end
+    stream_on = 1'b1;
+    cycles(100);
+    measure_upload(500, 32, rate);
+    total = 0;
+    for (int d = 0; d < QUAD_DEV; d++) begin
+      share[d] = model.taken_by[d] - taken_before[d];
+      total   += share[d];
+    end
+    $display("hotspot: partition 0 uploaded %0d, %0d, %0d and %0d records of its devices, %0.3f per clk_up cycle",
+             share[0], share[1], share[2], share[3], rate);
+    for (int d = 0; d < QUAD_DEV; d++)
+      if (share[d] * 5 < total)
+        error($sformatf("hotspot: device %0d got %0d of the %0d records that partition 0 uploaded", d, share[d], total));
+    if (rate < 0.95)
+      error($sformatf("hotspot: partition 0 uploaded %0.3f records per clk_up cycle with its four devices failing", rate));
+
+    drain("hotspot partition");
+
+    // ring backlogs drain in turn once the writers are idle
+    foreach (backlogs[i]) begin
+      int active;
+      active = 0;
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        fail_pct[d] = backlogs[i][d] ? 100 : 0;
+        active     += backlogs[i][d];
+      end
+      up_mode   = UP_LOW;
+      stream_on = 1'b1;
+      cycles(400);
+      stream_on = 1'b0;
+      cycles(20);
+      up_mode = UP_HIGH;
+      while (model.outstanding() > 300 && cycle < 60000)
+        @(tick);
+      for (int d = 0; d < QUAD_DEV; d++)
+        taken_before[d] = model.taken_by[d];
+      model.longest_run = 0;
+      while (model.outstanding() > 100 && cycle < 60000)
+        @(tick);
+      total = 0;
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        share[d] = model.taken_by[d] - taken_before[d];
+        total   += share[d];
+      end
+      $display("hotspot: backlogs of devices %b gave %0d, %0d, %0d and %0d records, at most %0d in a row",
+               backlogs[i], share[0], share[1], share[2], share[3], model.longest_run);
+      if (model.longest_run > 1)
+        error($sformatf("hotspot: %0d records of one device in a row while devices %b had backlogs",
+                        model.longest_run, backlogs[i]));
+      for (int d = 0; d < QUAD_DEV; d++)
+        if (backlogs[i][d] && share[d] * 5 * active < total * 4)
+          error($sformatf("hotspot: device %0d got %0d of %0d records drained from the backlogs of devices %b",
+                          d, share[d], total, backlogs[i]));
+      drain("hotspot backlog");
+    end
     check_counters("hotspot");
   endtask
 
   task automatic run_all_fail();
-    longint word_cycle;
-    longint delay;
-    bit     raised;
 
     // idle after reset
     cycles(100);
     if (hold_ever != '0)
       error($sformatf("all_fail: dev_hold %h rose at idle after the reset", hold_ever));
 
-    // an isolated failing word
-    fail_once[3] = 1'b1;
+    // isolated failing words at the reset value of HOLD_REACT
+    fail_once[3:0] = 4'hF;
     cycles(20);
     if (hold_ever != '0)
-      error("all_fail: an isolated failing word raised its hold flag");
+      error("all_fail: an isolated failing word raised its hold flag at HOLD_REACT 4");
 
     // fill device 3 behind a stopped upload, then feed single words until its hold rises
     up_mode = UP_LOW;
     set_traffic(100, 0);
     fail_pct[3] = 100;
+    model.stall(3);
     stream_on = 1'b1;
     cycles(1000);
     if (hold_ever != '0)
       error($sformatf("all_fail: hold %h rose before the FIFO and the ring of device 3 could be full", hold_ever));
     fail_pct[3] = 0;
     cycles(12);
-    raised = 1'b0;
-    repeat (200) begin
-      fail_once[3] = 1'b1;
-      @(tick);
-      word_cycle = once_cycle[3];
-      repeat (12) begin
-        @(tick);
-        if (hold_now[3] && !raised) begin
-          raised = 1'b1;
-          delay  = rise_cycle[3] - word_cycle;
-        end
-      end
-      if (raised)
-        break;
-    end
-    if (!raised)
-      error("all_fail: device 3 was never held behind a stopped upload");
-    else if (delay > 9 || delay < 1)
-      error($sformatf("all_fail: hold of device 3 rose %0d cycles after the failing word at the pins", delay));
-    else
-      $display("all_fail: hold of device 3 rose %0d cycles after the word that filled its reserve", delay);
+    feed_until_held(3, 200, "all_fail at HOLD_REACT 4");
+    if (!model.skid_known[3])
+      error("all_fail: the hold rise of device 3 gave no skid occupancy");
+    check_held_records(3, "all_fail");
+    stream_on = 1'b0;
+    cycles(12);
+    expect_read(REG_STATUS, 32'h21, 32'h3F, "all_fail: STATUS with partition 0 holding records");
+    model.hold_checked[3] = 1'b1;
+    cycles(20);
+
+    // the same skid at HOLD_REACT 0
+    set_react(0);
+    if (hold_now[3])
+      error("all_fail: hold of device 3 stayed set after HOLD_REACT was lowered to 0");
+    hold_ever = '0;
+    fail_once[2:0] = 3'h7;
+    fail_once[8]   = 1'b1;
+    cycles(20);
+    if (hold_ever != '0)
+      error("all_fail: an isolated failing word raised its hold flag at HOLD_REACT 0");
+    feed_until_held(3, 20, "all_fail at HOLD_REACT 0");
+    cycles(20);
+    set_react(HOLD_REACT_MAX);
+    model.unstall(3);
 
     // all sixteen failing every cycle, upload running, then stopped
     set_traffic(100, 100);
+    stream_on = 1'b1;
     up_mode = UP_HIGH;
     cycles(1200);
     if (hold_ever != '1)
@@ -745,6 +946,7 @@ module cfm_tb;
     int          held;
     longint      held_from;
     int unsigned skipped;
+    set_react(HOLD_REACT_MAX - 1);
     up_mode = UP_RANDOM;
     up_pct  = 70;
     set_traffic(80, 20);
@@ -818,6 +1020,18 @@ module cfm_tb;
       error($sformatf("region: upload gave %0.3f records per clk_up cycle after re-enable", rate));
     drain("region traffic");
 
+    // disabled partition in a running stream
+    set_traffic(100, 0);
+    stream_on = 1'b1;
+    for (int q = 0; q < NUM_QUAD; q++) begin
+      set_enable(~(16'hF << (QUAD_DEV * q)));
+      cycles(40);
+      expect_read(REG_STATUS, 32'hF & ~(32'h1 << q), 32'h0000_000F,
+                  $sformatf("region: STATUS with partition %0d disabled in a running stream", q));
+    end
+    set_enable(16'hFFFF);
+    stream_on = 1'b0;
+
     // one failing word after a long idle
     cycles(300);
     hold_ever = '0;
@@ -826,6 +1040,35 @@ module cfm_tb;
     if (hold_ever != '0)
       error("region: a single failing word after idle raised its hold flag");
     drain("region single word");
+
+    // partition 0 stays busy from a lone failing word until its credit returns
+    up_mode = UP_HIGH;
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [31:0] status;
+      string     trace;
+      int        edges;
+      align_cfg();
+      fork
+        begin
+          cycles(offset + 8);
+          fail_once[1] = 1'b1;
+        end
+        begin
+          trace = "";
+          edges = 0;
+          repeat (14) begin
+            read(REG_STATUS, status);
+            trace = {trace, status[0] ? "1" : "0"};
+          end
+        end
+      join
+      for (int i = 1; i < trace.len(); i++)
+        if (trace[i] != trace[i-1])
+          edges++;
+      if (trace[0] != "0" || edges != 2)
+        error($sformatf("region: STATUS bit 0 read %s around a single failing word of device 1", trace));
+    end
+    drain("region busy");
 
     // device 12 disabled while its failing word is in the compare pipeline
     fail_once[12] = 1'b1;
@@ -1008,6 +1251,12 @@ module cfm_tb;
     bit        counted;
     bit [11:0] unmapped [5] = '{12'h01C, 12'h0FC, 12'h1C0, 12'h400, 12'hFFC};
     bit [11:0] pattern_regs [3] = '{REG_FAIL, REG_DROP, REG_SKIP};
+    bit [11:0] read_addresses [2] = '{REG_ID, REG_DEV_ENABLE};
+    bit [31:0] read_values [2] = '{ID_VALUE, 32'h0000_FFFF};
+    int        reads_sent;
+    int        reads_done;
+    bit        held_valid;
+    bit [31:0] held_data;
 
     // identification, address bits 1..0 ignored
     expect_read(REG_ID, ID_VALUE, '1, "axil: ID");
@@ -1124,6 +1373,47 @@ module cfm_tb;
     if (seen_old == 0 || seen_new == 0)
       error($sformatf("axil: the sweep did not cross the write (%0d old, %0d counted)", seen_old, seen_new));
 
+    // stalled responses
+    response_stall = 3;
+    write(REG_FAIL + 12'h028, 32'h0000_0C0C);
+    expect_read(REG_FAIL + 12'h028, 32'h0000_0C0C, '1, "axil: FAIL_COUNT[10] with stalled responses");
+    model.fail_count[10] = 32'h0000_0C0C;
+    response_stall = 0;
+
+    // two reads outstanding, araddr moving after each is taken
+    reads_sent = 0;
+    @(cfg_drive);
+    axil_rready = 1'b0;
+    repeat (12) begin
+      axil_arvalid = reads_sent < 2;
+      axil_araddr  = (reads_sent < 2) ? read_addresses[reads_sent] : 12'($urandom);
+      @(cfg_sample);
+      if (axil_arvalid && axil_arready === 1'b1)
+        reads_sent++;
+      if (axil_rvalid === 1'b1 && held_valid && axil_rdata !== held_data)
+        error("axil: read data changed while rready was low");
+      held_valid = axil_rvalid === 1'b1;
+      held_data  = axil_rdata;
+      @(cfg_drive);
+    end
+    axil_arvalid = 1'b0;
+    axil_rready  = 1'b1;
+    reads_done = 0;
+    for (int step = 0; step < 20 && reads_done < reads_sent; step++) begin
+      @(cfg_sample);
+      if (axil_rvalid === 1'b1) begin
+        if (axil_rdata !== read_values[reads_done])
+          error($sformatf("axil: read %0d of two outstanding returned %h, expected %h",
+                          reads_done, axil_rdata, read_values[reads_done]));
+        reads_done++;
+      end
+      @(cfg_drive);
+    end
+    if (reads_done != reads_sent)
+      error($sformatf("axil: %0d of %0d outstanding reads returned data", reads_done, reads_sent));
+    if (reads_sent < 2)
+      $display("axil: the second read address waited for the first data");
+
     // traffic after all the writes
     up_mode = UP_RANDOM;
     set_traffic(70, 20);
@@ -1133,27 +1423,179 @@ module cfm_tb;
     check_counters("axil");
   endtask
 
+  // cycles from an aligned tick to the hold flag's response to HOLD_REACT
+  task automatic react_response(int unsigned value, int d, output int latency);
+    longint start_tick;
+    longint changed;
+    longint accepted;
+    longint responded;
+    bit     previous;
+    align_cfg();
+    start_tick = cycle;
+    previous   = hold_now[d];
+    changed    = -1;
+    fork
+      axi_write(REG_HOLD_REACT, 32'(value), 4'hF, 0, 0, 1'b0, accepted, responded);
+      repeat (40) begin
+        @(tick);
+        if (hold_now[d] != previous && changed < 0)
+          changed = cycle;
+      end
+    join
+    latency = -1;
+    if (changed < 0) begin
+      error($sformatf("drop_phase: hold of device %0d did not respond to HOLD_REACT %0d", d, value));
+    end else begin
+      model.set_react(value, changed);
+      latency = int'(changed - start_tick);
+    end
+    cycles(HOLD_HIST + 4);
+  endtask
+
+  // seven failing words meet six free entries while HOLD_REACT rises from 0 to
+  // 4, so the device treats words as active that its reserve at 0 did not
+  // cover. the seventh is dropped if the new value reaches the channel 2 to 7
+  // cycles after the first word, and the schedule aims at the middle.
   task automatic run_drop_phase();
-    int devices [2] = '{1, 14};
+    localparam int DROPPER = 1;
+    localparam int PROBE   = 9;
+    int        react_latency;
+    int        fall_latency;
+    int        collide_at;
+    int        offsets [3] = '{0, -1, 1};
+    int        last_word;
+    int        first_word;
+    int        lead;
+    int        drop_edge;
+    string     phase;
+    string     clear;
+    bit [31:0] value;
+    int        drops;
+    longint    start_tick;
+    longint    accepted;
+    longint    responded;
+
+    set_react(0);
+
+    // counter write against a failing word
+    // the sweep runs first so that its records sit in the FIFO and never take
+    // the places freed later for the dropping device
+    collide_at = -1;
+    for (int offset = 0; offset <= 24 && collide_at < 0; offset++) begin
+      align_cfg();
+      fork
+        begin
+          axi_write(REG_HOLD_REACT, 32'h0, 4'hF, 0, 0, 1'b0, accepted, responded);
+          axi_write(REG_FAIL + 12'(4 * PROBE), 32'h0000_2000, 4'hF, 0, 0, 1'b0, accepted, responded);
+        end
+        begin
+          cycles(offset);
+          fail_once[PROBE] = 1'b1;
+        end
+      join
+      cycles(16);
+      read(REG_FAIL + 12'(4 * PROBE), value);
+      if (value == 32'h0000_2001)
+        collide_at = offset;
+      else if (value != 32'h0000_2000)
+        error($sformatf("drop_phase: FAIL_COUNT[%0d] read %h after a write of 2000 and one failing word", PROBE, value));
+      model.fail_count[PROBE] = value;
+    end
+    if (collide_at < 0)
+      error("drop_phase: no failing word was kept by a FAIL_COUNT write");
+
+    // one device fails every word behind a stopped upload until its skid is full
     up_mode = UP_LOW;
     set_traffic(100, 0);
+    fail_pct[DROPPER] = 100;
+    model.stall(DROPPER);
     stream_on = 1'b1;
-    foreach (devices[i]) begin
+    while (!model.skid_known[DROPPER] && cycle < 6000)
       @(tick);
-      fail_pct[devices[i]] = 100;
-      disobey[devices[i]]  = 1'b1;
-    end
-    while (!(hold_now[1] && hold_now[14]) && cycle < 4000)
-      @(tick);
-    if (!(hold_now[1] && hold_now[14]))
-      error($sformatf("drop_phase: devices 1 and 14 were not both held, hold %h", hold_now));
-    $display("drop_phase: hold rose on device 1 in cycle %0d (%s), device 14 in cycle %0d (%s)",
-             rise_cycle[1], rise_cycle[1] % 2 ? "odd" : "even", rise_cycle[14], rise_cycle[14] % 2 ? "odd" : "even");
-    cycles(300);
+    if (!model.skid_known[DROPPER])
+      error($sformatf("drop_phase: device %0d was never held behind the stopped upload", DROPPER));
+    check_held_records(DROPPER, "drop_phase");
+    model.hold_checked[DROPPER] = 1'b1;
+    cycles(40);
     stream_on = 1'b0;
+    fail_pct[DROPPER] = 0;
     cycles(12);
-    check_counters("drop_phase held");
-    disobey = '0;
+    expect_read(REG_STATUS, 32'h20 | (32'h1 << (DROPPER / QUAD_DEV)), 32'h3F, "drop_phase: STATUS with the upload stopped");
+    check_counters("drop_phase with a full skid");
+    free_skid(DROPPER, 6);
+
+    // HOLD_REACT latency, six entries free
+    model.hold_checked[DROPPER] = 1'b0;
+    react_response(HOLD_REACT_MAX, DROPPER, react_latency);
+    react_response(0, DROPPER, fall_latency);
+    model.hold_checked[DROPPER] = 1'b1;
+    if (fall_latency != react_latency)
+      error($sformatf("drop_phase: HOLD_REACT took %0d cycles to raise hold and %0d to lower it",
+                      react_latency, fall_latency));
+    $display("drop_phase: HOLD_REACT reaches the hold decision %0d cycles and a counter write meets a word %0d cycles after an aligned tick",
+             react_latency, collide_at);
+
+    // drops against a DROP_STICKY clear
+    // the clear is taken to reach its register at the edge where a counter
+    // write lands, as both are clk_core registers written from clk_cfg
+    foreach (offsets[i]) begin
+      last_word  = collide_at + offsets[i];
+      first_word = last_word - 6;
+      lead       = react_latency - first_word - 1;
+      if (react_latency < 0 || collide_at < 0 || first_word < 0 || lead < 2 || lead > 7) begin
+        error($sformatf("drop_phase: no schedule places a drop %0d cycles from the sticky clear", offsets[i]));
+        break;
+      end
+      if (i > 0) begin
+        set_react(0);
+        free_skid(DROPPER, 6);
+      end
+      align_cfg();
+      start_tick = cycle;
+      drops      = model.drop_count[DROPPER];
+      model.set_react(HOLD_REACT_MAX, start_tick + react_latency);
+      model.drop_allowed[DROPPER] = 1'b1;
+      disobey[DROPPER] = 1'b1;
+      fork
+        begin
+          axi_write(REG_HOLD_REACT, 32'(HOLD_REACT_MAX), 4'hF, 0, 0, 1'b0, accepted, responded);
+          axi_write(REG_DROP_STICKY, 32'(1) << DROPPER, 4'hF, 0, 0, 1'b0, accepted, responded);
+        end
+        begin
+          cycles(first_word);
+          repeat (7) begin
+            fail_once[DROPPER] = 1'b1;
+            @(tick);
+          end
+        end
+      join
+      cycles(20);
+      disobey[DROPPER] = 1'b0;
+      model.drop_allowed[DROPPER] = 1'b0;
+
+      // a clear after the drop leaves the bit clear
+      if (offsets[i] < 0)
+        model.clear_sticky(16'(1) << DROPPER);
+      drop_edge = int'(start_tick) + last_word + 5;
+      phase     = (drop_edge % 2 == int'(cfg_edge_odd)) ? "with" : "between";
+      clear     = (offsets[i] == 0) ? "in the same cycle" : (offsets[i] < 0) ? "a cycle later" : "a cycle earlier";
+      $display("drop_phase: drop at clk_core edge %0d, %s clk_cfg edges, DROP_STICKY cleared %s",
+               drop_edge, phase, clear);
+      if (model.drop_count[DROPPER] != drops + 1)
+        error($sformatf("drop_phase: the model expects %0d drops from the schedule, not one",
+                        model.drop_count[DROPPER] - drops));
+      expect_read(REG_DROP + 12'(4 * DROPPER), model.drop_count[DROPPER], '1, "drop_phase: DROP_COUNT");
+      expect_read(REG_FAIL + 12'(4 * DROPPER), model.fail_count[DROPPER], '1, "drop_phase: FAIL_COUNT");
+      expect_read(REG_DROP_STICKY, 32'(model.drop_sticky), 32'h0000_FFFF, "drop_phase: DROP_STICKY after the drop");
+      write(REG_DROP_STICKY, 32'(1) << DROPPER);
+      model.clear_sticky(16'(1) << DROPPER);
+      expect_read(REG_DROP_STICKY, 32'h0, 32'h0000_FFFF, "drop_phase: DROP_STICKY after its clear");
+    end
+
+    write(REG_DROP + 12'(4 * DROPPER), 32'h0);
+    model.drop_count[DROPPER] = 0;
+    expect_read(REG_DROP + 12'(4 * DROPPER), 32'h0, '1, "drop_phase: DROP_COUNT after its clear");
+    model.unstall(DROPPER);
     drain("drop_phase");
     check_counters("drop_phase");
   endtask
