@@ -195,7 +195,7 @@ HANDOFF := $(call FINAL,cfm_quad) $(call FINAL,cfm_top) \
 
 # the project's own sign-off scripts, from scripts/checks.mk; targets reads
 # the trunk report, so it comes last
-OWN_CHECKS := scan-sim four-state trunk-report flat-timing budget-check targets
+OWN_CHECKS := scan-sim four-state reset-crossing trunk-report flat-timing budget-check targets
 
 handoff: $(HANDOFF)
 

@@ -277,3 +277,53 @@ Self-test
      - a line not read
 
 The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.
+
+Reset assertion across clk_cfg and clk_core
+-------------------------------------------
+
+``clk_cfg`` and ``clk_core`` come from one source, and the paths between them are timed like any other. A register that the other domain samples must therefore change only at its own clock edge. If its reset were asserted asynchronously, its output could move inside the setup window of the sampling flop, which neither the timing checks nor a zero-delay run can show. Such registers take the synchronously asserted ``rst_sync_n`` of ``cfm_reset_sync`` as data, so synthesis ties their ``RESET_B`` inactive. Only registers that no other domain samples take ``rst_async_n``.
+
+``reset_crossing.tcl`` reads the synthesized netlist of ``cfm_top`` with the slow Liberty, the partition's slow timing view and ``constraints/cfm_top/func.sdc``. Where the view is not built, the partition is linked through its LEF as a black box and the log says so, because paths through it are then not seen. The script finds every endpoint with a timed path from ``clk_cfg`` to ``clk_core`` and back, and lists all startpoints of each endpoint. From each asynchronous pin of a startpoint register (``RESET_B``, ``SET_B``) it walks back through combinational cells to the sources below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source of the asynchronous pin
+     - verdict
+   * - tie-high cell
+     - pass
+   * - register whose own asynchronous pins are tied high or driven only from such registers
+     - pass
+   * - input port
+     - fail
+   * - register whose own asynchronous pin is reached from a port, such as a synchroniser's ``stage2``
+     - fail
+   * - tie-low cell, undriven net, or cell without a timing view
+     - fail
+
+A startpoint that is a macro pin fails, because the register behind it cannot be inspected. An input port startpoint is listed and passes. The walk ignores case analysis, so ``test_mode`` counts as a port wherever it reaches a reset pin. The check also fails when either direction has no timed path, or when a search returns its limit of 100,000 paths.
+
+``make reset-crossing`` prints the result of each direction and the log in ``build/checks/reset_crossing`` lists every startpoint with its source. On the current synthesized netlist, with the partition's view, the check passes in 16 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - endpoints
+     - startpoints
+     - startpoint registers
+     - asynchronous pin
+   * - ``clk_cfg`` to ``clk_core``
+     - 1,637
+     - 67
+     - ``write_word`` (10), ``write_data`` (32), ``write_bytes`` (4), ``write_strobe``, ``dev_enable`` (16), ``hold_react`` (4)
+     - ``RESET_B`` tied high on all 67
+   * - ``clk_core`` to ``clk_cfg``
+     - 32 (``axil_rdata``)
+     - 1,622
+     - fail, drop and skip counters (1,536), ``upload_count`` and ``discard_count`` (64), ``drop_sticky`` (16), ``status`` (6)
+     - ``RESET_B`` tied high on all 1,622
+
+The same counts are found with the partition as a black box, because every partition pin is timed on ``clk_core`` alone. The registers inside the partition and the netlists after synthesis are not checked.
+
+For the self-test, ``tests/cases/reset_crossing_async.v`` holds four flops. ``u_flag`` on ``clk_cfg`` takes ``RESET_B`` from ``rst_cfg_n`` through a buffer, and ``u_word`` beside it is tied high. Both are sampled through one AND gate by ``u_seen`` on ``clk_core``, which is tied high and feeds ``u_echo`` on ``clk_cfg``. The check must fail on ``u_flag`` with the port named, and pass ``u_word`` and ``u_seen``.

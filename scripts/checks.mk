@@ -27,7 +27,7 @@ need = for file in $(2) ''; do \
 
 .PHONY: own-checks scan-sim four-state trunk-report flat-timing budget-check targets checks-selftest
 
-own-checks: scan-sim four-state trunk-report flat-timing budget-check targets
+own-checks: scan-sim four-state reset-crossing trunk-report flat-timing budget-check targets
 
 # netlists of the latest databases, shared by the scan and gating counts
 $(CHECKS)/netlists: FORCE
@@ -171,4 +171,23 @@ checks-selftest: $(CHECKS)/netlists
 	  TOP_NETLIST=tests/cases/scan_enable_tied.v SDC=constraints/cfm_top/func.sdc $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl,is not set)
 	$(call expect_failure,targets,scripts/targets.py --outline $(SELFTEST_DIR)/scan.tsv --floorplan-log $(SELFTEST_DIR)/scan.tsv \
 	  --trunk-log $(SELFTEST_DIR)/scan.tsv,not read)
+	$(call expect_failure,reset-crossing,DESIGN=reset_case NETLIST=tests/cases/reset_crossing_async.v \
+	  SDC=tests/cases/reset_crossing_async.sdc $(CHECK_ENV) $(PNR) scripts/reset_crossing.tcl,FAIL u_flag RESET_B from port rst_cfg_n)
 	(( failed == 0 ))
+
+# Registers that another domain samples over the timed clk_cfg and clk_core
+# paths, judged on the top's synthesized netlist. The partition is timed
+# through its slow view where that is built and is a black box otherwise.
+RESET_CROSSING_DIR := $(CHECKS)/reset_crossing
+RESET_CROSSING_NETLIST := build/cfm_top/1_synth/cfm_top.v
+QUAD_ABSTRACT := build/cfm_quad/views/cfm_quad.lef
+
+.PHONY: reset-crossing
+
+reset-crossing:
+	@$(call need,reset-crossing,$(RESET_CROSSING_NETLIST) $(QUAD_ABSTRACT))
+	mkdir -p $(RESET_CROSSING_DIR)
+	$(call logged,DESIGN=cfm_top NETLIST=$(RESET_CROSSING_NETLIST) SDC=constraints/cfm_top/func.sdc \
+	  PARTITION_LEF=$(QUAD_ABSTRACT) PARTITION_VIEW=$(wildcard build/cfm_quad/views/cfm_quad_slow.lib) \
+	  $(CHECK_ENV) $(PNR) scripts/reset_crossing.tcl,$(RESET_CROSSING_DIR)/reset_crossing.log)
+	grep -E '^reset_crossing: (partition|clk_[a-z]+ to |PASS)' $(RESET_CROSSING_DIR)/reset_crossing.log
