@@ -52,3 +52,7 @@ yaml_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 equivalence = cd $(1) && $(EQUIV) --config job.yaml
 
 TOOL_VERSIONS := $(SYNTH_VERSION) / $(PNR_VERSION) / $(SIM_VERSION) / $(EQUIV_VERSION)
+
+# clock tree builder: skew bound, which the router's tree builder otherwise
+# trades for slack
+PNR_CTS_OPTIONS := -max_skew 0.15
