@@ -42,3 +42,28 @@ set sync_first_stages {*.stage1* *.level1*}
 
 # detailed placement
 set setup_margin 0.0
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set tree_cluster_size 8
+set tree_cluster_diameter 60.0
+set repair_setup_margin 0.3
+set hold_margin 0.03
+set slew_margin 30
+set cap_margin 30
+set port_buffer sg13g2_buf_4
+set macro_hold_margin 0.1
+set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_*lgcp_1}
+
+# global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set global_route_options {}
+set route_slack_limit -0.05
+
+# antennas and detailed route
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# fill, plain cells only since the decap cells break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

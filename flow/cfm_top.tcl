@@ -46,3 +46,53 @@ set sync_first_stages {*.stage1* *.level1*}
 
 # detailed placement
 set setup_margin 0.0
+
+# clock trunk
+set partition_clock_pin clk_core
+set trunk_buffer sg13g2_buf_16
+set branch_buffer sg13g2_buf_16
+set own_root_buffer sg13g2_buf_8
+set trunk_mouth_offset 10.0
+set gate_offset 8.0
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set tree_cluster_size 8
+set tree_cluster_diameter 60.0
+set repair_setup_margin 0.35
+set hold_margin 0.1
+set slew_margin 30
+set cap_margin 30
+set port_buffer sg13g2_buf_4
+set macro_hold_margin 0.1
+set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_*lgcp_1}
+
+# balance of the top's trees
+set long_delay_cell sg13g2_dlygate4sd3_1
+set long_delay 0.5
+set short_delay_cell sg13g2_buf_2
+set balance_tolerance 0.05
+set balance_limit 12
+
+# global route, lighter than in the partition because the bands are narrow
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# The gcells on the partitions' edges count every pin as overflow, and the strip's mouth stays a little
+# over, so the global route is accepted with congestion and the detailed router is left to clear it.
+set global_route_options {-allow_congestion}
+
+# The gate lies far lower than in the partition. The scan outputs miss by 0.3 to 0.5 ns because the
+# partition's own 4 ns budget on scan_out leaves nothing for the top's wire, and the long band-to-band
+# nets read about 0.4 ns worse on global routes than once extracted.
+set route_slack_limit -1.0
+
+# antennas and detailed route
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# fill, plain cells only since the decap cells break M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# trunk report
+set partition_pin_spread 0.2

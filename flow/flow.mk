@@ -33,19 +33,6 @@ $(QUAD)/3_place/cfm_quad.odb $(QUAD)/3_place/cfm_quad.def &: $(QUAD)/3_place/inp
 	$(call logged,DESIGN=cfm_quad SDC=$(QUAD_SDC) $(FLOW_ENV) $(PNR) flow/run_place.tcl,$(@D)/place.log)
 	@cat $(QUAD)/reports/cfm_quad_place_slack.rpt
 
-# the partition's abstract and its timing view at each corner, one corner a session
-# the views are written without the drivers of the slow library, which would count at every corner
-VIEW_SDC := $(QUAD)/views/sdc/$(notdir $(QUAD_SDC))
-$(VIEW_SDC): $(wildcard $(dir $(QUAD_SDC))*.sdc)
-	mkdir -p $(@D)
-	for sdc in $^; do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
-
-$(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib &: $(QUAD)/3_place/cfm_quad.odb $(VIEW_SDC) flow/views.tcl
-	$(call logged,DESIGN=cfm_quad CORNER=slow SIGNOFF_ROLE=slow SDC=$(VIEW_SDC) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/slow.log)
-
-$(QUAD)/views/cfm_quad_fast.lib $(QUAD)/views/cfm_quad_typ.lib: $(QUAD)/views/cfm_quad_%.lib: $(QUAD)/3_place/cfm_quad.odb $(VIEW_SDC) flow/views.tcl
-	$(call logged,DESIGN=cfm_quad CORNER=$* SIGNOFF_ROLE=$(if $(filter typ,$*),typical,$*) SDC=$(VIEW_SDC) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/$*.log)
-
 # top
 $(eval $(call stage,$(TOP)/2_floorplan,$(TOP)/1_synth/cfm_top.v $(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib flow/cfm_top.tcl $(FLOORPLAN_TCL),$(PNR_VERSION)))
 
@@ -90,3 +77,6 @@ check-floorplan-rejects: $(QUAD)/3_place/cfm_quad.def
 	grep -h 'FAIL' $(REJECT)/check_floorplan.log
 	test "$$(grep -c 'FAIL' $(REJECT)/check_floorplan.log)" = 1
 	grep -q 'FAIL macro orientation of u_bank0' $(REJECT)/check_floorplan.log
+
+# clock trees, routing, views and GDS
+include flow/backend.mk

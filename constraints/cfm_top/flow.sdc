@@ -14,3 +14,12 @@ set_false_path -hold -from [get_ports test_mode]
 # scan enable
 set_input_delay {*}$core -max 4.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+
+# scan_en is held by case analysis in both sign-off modes, so its setup
+# paths only cost buffers here; its hold paths stay for the shift repair.
+set_false_path -setup -from [get_ports scan_en]
+
+# The clk_up chain is shifted by scan_clk in sign-off. Here its ends would
+# otherwise be held to the clk_core to clk_up crossing bound.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_up]
+set_false_path -setup -from [get_clocks clk_up] -to [get_ports scan_out*]

@@ -1,0 +1,89 @@
+CTS_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_cts.tcl flow/cts.tcl flow/rc.tcl
+ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_route.tcl flow/route.tcl flow/rc.tcl
+FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl
+PYTHON_EXE ?= python3
+
+# Tree options that only the tool understands come from tools/tools.mk.
+CTS_OPTIONS ?= $(PNR_CTS_OPTIONS)
+
+SRAM_LEF_DIR := $(KIT)/sg13g2_sram/lef
+SRAM_GDS_DIR := $(KIT)/sg13g2_sram/gds
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+
+.PHONY: cts-quad cts-top route-quad route-top final-quad final-top gds-quad gds-top
+.PHONY: views-quad-slow views-quad-typ views-quad-fast
+
+# $(call backend,LEVEL,SHORT,SDC,EXTRA_INPUTS)
+define backend
+$$(eval $$(call stage,build/$(1)/4_cts,build/$(1)/3_place/$(1).odb $(3) flow/$(1).tcl $$(CTS_TCL) $(4),$$(PNR_VERSION) $$(CTS_OPTIONS)))
+
+build/$(1)/4_cts/$(1).odb: build/$(1)/4_cts/inputs.sha256
+	$$(call logged,DESIGN=$(1) SDC=$(3) CTS_OPTIONS='$$(CTS_OPTIONS)' $$(FLOW_ENV) $$(PNR) flow/run_cts.tcl,$$(@D)/cts.log)
+	@cat build/$(1)/reports/$(1)_cts.rpt
+
+$$(eval $$(call stage,build/$(1)/5_route,build/$(1)/4_cts/$(1).odb $(3) flow/$(1).tcl $$(ROUTE_TCL),$$(PNR_VERSION)))
+
+build/$(1)/5_route/$(1).odb: build/$(1)/5_route/inputs.sha256
+	$$(call logged,DESIGN=$(1) SDC=$(3) $$(FLOW_ENV) $$(PNR) flow/run_route.tcl,$$(@D)/route.log)
+	@cat build/$(1)/reports/$(1)_grt.rpt build/$(1)/reports/$(1)_route.rpt
+
+$$(eval $$(call stage,build/$(1)/6_final,build/$(1)/5_route/$(1).odb $(3) flow/$(1).tcl $$(FINAL_TCL),$$(PNR_VERSION)))
+
+build/$(1)/6_final/$(1).odb build/$(1)/6_final/$(1).def build/$(1)/6_final/$(1).v build/$(1)/6_final/$(1).spef &: build/$(1)/6_final/inputs.sha256
+	$$(call logged,DESIGN=$(1) SDC=$(3) $$(FLOW_ENV) $$(PNR) flow/run_final.tcl,$$(@D)/final.log)
+	@cat build/$(1)/reports/$(1)_final_checks.rpt build/$(1)/reports/$(1)_final.rpt
+
+build/$(1)/reports/$(1)_route.png: build/$(1)/6_final/$(1).def flow/image.tcl
+	$$(call logged,$$(call picture,$(1),$$<,$$@),$$(@D)/$(1)_route_image.log)
+
+cts-$(2): build/$(1)/4_cts/$(1).odb
+route-$(2): build/$(1)/5_route/$(1).odb
+final-$(2): build/$(1)/6_final/$(1).def build/$(1)/reports/$(1)_route.png
+gds-$(2): build/$(1)/6_final/$(1).gds
+endef
+
+# partition
+$(eval $(call backend,cfm_quad,quad,$(QUAD_SDC)))
+
+$(QUAD)/6_final/cfm_quad.gds: $(QUAD)/6_final/cfm_quad.def flow/gds.py
+	$(call logged,DESIGN=cfm_quad DEF=$< GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  LEFS="$(PLATFORM_LEFS) $(SRAM_LEF_DIR)/$(SRAM_1P).lef" \
+	  GDS_FILES="$(CELL_GDS) $(SRAM_GDS_DIR)/$(SRAM_1P).gds" \
+	  $(PYTHON_EXE) flow/gds.py,$(@D)/gds.log)
+	@cat $(@D)/gds.log
+
+# The views are written from the routed partition without the drivers of the slow library, which
+# would count at every corner, and each in a session with only its own corner loaded.
+VIEW_SDC := $(QUAD)/views/sdc/$(notdir $(QUAD_SDC))
+$(VIEW_SDC): $(wildcard $(dir $(QUAD_SDC))*.sdc)
+	mkdir -p $(@D)
+	for sdc in $^; do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+
+VIEW_INPUTS := $(QUAD)/6_final/cfm_quad.odb $(QUAD)/6_final/cfm_quad.spef $(VIEW_SDC) flow/views.tcl
+
+$(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib &: $(VIEW_INPUTS)
+	$(call logged,DESIGN=cfm_quad CORNER=slow SIGNOFF_ROLE=slow SDC=$(VIEW_SDC) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/slow.log)
+
+$(QUAD)/views/cfm_quad_fast.lib $(QUAD)/views/cfm_quad_typ.lib: $(QUAD)/views/cfm_quad_%.lib: $(VIEW_INPUTS)
+	$(call logged,DESIGN=cfm_quad CORNER=$* SIGNOFF_ROLE=$(if $(filter typ,$*),typical,$*) SDC=$(VIEW_SDC) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/$*.log)
+
+views-quad-slow: $(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib
+views-quad-typ views-quad-fast: views-quad-%: $(QUAD)/views/cfm_quad_%.lib
+
+# top, whose timing reads the partition's views
+$(eval $(call backend,cfm_top,top,$(TOP_SDC),$(QUAD_VIEWS) flow/trunk.tcl flow/balance.tcl))
+
+$(TOP)/6_final/cfm_top.gds: $(TOP)/6_final/cfm_top.def $(QUAD)/6_final/cfm_quad.gds $(QUAD)/views/cfm_quad.lef flow/gds.py
+	$(call logged,DESIGN=cfm_top DEF=$< GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  LEFS="$(PLATFORM_LEFS) $(SRAM_LEF_DIR)/$(SRAM_2P).lef $(QUAD)/views/cfm_quad.lef" \
+	  GDS_FILES="$(CELL_GDS) $(SRAM_GDS_DIR)/$(SRAM_2P).gds $(QUAD)/6_final/cfm_quad.gds" \
+	  $(PYTHON_EXE) flow/gds.py,$(@D)/gds.log)
+	@cat $(@D)/gds.log
+
+# arrivals of the trunk at each region gate and partition clock pin from the top's own database, and
+# the layers of its wires
+.PHONY: trunk-top
+trunk-top: $(TOP)/6_final/cfm_top.odb $(TOP)/6_final/cfm_top.spef flow/trunk_report.tcl
+	$(call logged,DESIGN=cfm_top SDC=$(TOP_SDC) $(FLOW_ENV) $(PNR) flow/trunk_report.tcl,$(TOP)/reports/cfm_top_trunk.log)
+	@cat $(TOP)/reports/cfm_top_trunk.rpt

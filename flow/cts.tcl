@@ -1,0 +1,65 @@
+# port buffers, which sign-off wants on every port that switches
+buffer_ports -buffer_cell $port_buffer
+
+# buffer_ports leaves out some inputs that drive only clock pins or that it takes as constant
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name [$bterm getName]_port \
+      -net_name [$bterm getName]_buffered -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+detailed_placement
+
+# tree
+set tree_options {}
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set tree_options $::env(CTS_OPTIONS)
+}
+if {[info exists tree_nets]} {
+  lappend tree_options -clk_nets $tree_nets
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter {*}$tree_options
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {$design eq "cfm_top"} {
+  source [file join $flow_dir balance.tcl]
+}
+
+# Hold into the SRAMs gets extra margin through the uncertainty at their clock pins, because their fast
+# view is characterised at -55 C and the cells' at -40 C. This stays in the session and is not written out.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[string match *CLK [[$iterm getMTerm] getName]]} {
+        lappend macro_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+if {$macro_clock_pins ne {}} {
+  set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] [get_pins $macro_clock_pins]
+}
+
+# repair against the tree
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
