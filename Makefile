@@ -95,7 +95,7 @@ endif
 # bench
 bench: bench-quad bench-top
 bench-quad bench-top: bench-%:
-	signoff run signoff/cfm_$*.toml -j 4 --only lock,design,bench --out build/ci/bench_cfm_$*
+	signoff run signoff/cfm_$*.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bench_cfm_$*
 
 # simulator runs of the bench
 SIM_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
