@@ -77,3 +77,14 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 mode = "func"
+
+# AXI4-Lite ports that the register map leaves idle
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every response is OKAY, as the interface chapter states"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers sit at word addresses, so the byte-offset bits are ignored"

@@ -81,8 +81,26 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_up] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_up]
 set_false_path -hold -from [get_clocks clk_up] -to [get_clocks clk_core]
 
-# scan ports, which the chains use only in shift
-set_input_delay {*}$core -max 4.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# scan ports, which the chains use only in shift. Each takes the clock of
+# the domain its chain stitches (chain 0 clk_cfg, chain 5 clk_up, the rest
+# clk_core), so a chain end is never a crossing in this mode.
+set scan_core_in {}
+set scan_core_out {}
+for {set index 1} {$index < 30} {incr index} {
+  if {$index != 5} {
+    lappend scan_core_in [get_ports "scan_in\[$index\]"]
+    lappend scan_core_out [get_ports "scan_out\[$index\]"]
+  }
+}
+set_input_delay {*}$core -max 4.0 $scan_core_in
+set_input_delay {*}$core -min 0.0 $scan_core_in
+set_output_delay {*}$core -max 4.0 $scan_core_out
+set_output_delay {*}$core -min 0.0 $scan_core_out
+set_input_delay {*}$config -max 8.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$config -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$config -max 8.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$config -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$upload -max 4.5 [get_ports {scan_in[5]}]
+set_input_delay {*}$upload -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay {*}$upload -max 4.5 [get_ports {scan_out[5]}]
+set_output_delay {*}$upload -min 0.0 [get_ports {scan_out[5]}]
