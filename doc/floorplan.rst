@@ -5,7 +5,7 @@ Kanpur-CFM is laid out as the top level ``cfm_top`` over four copies of the hard
 
 The flow under ``flow/`` is one OpenROAD Tcl script per stage, with the settings of each level by stage in ``flow/cfm_quad.tcl`` and ``flow/cfm_top.tcl``. Every macro, port and chain is found by query on the netlist, so the scripts follow the RTL's names without a list of instances. The commands that run the scripts come from ``tools/``.
 
-All figures in this chapter come from the netlists synthesized from the current RTL and are recomputed by the flow on each run. Timing at the top rests on the partition's timing view written from the placed partition, so those figures are estimates.
+All figures in this chapter come from the netlists synthesized from the current RTL at ``SKID_DEPTH`` 12 and are recomputed by the flow on each run (run R02). Timing at the top rests on the partition's timing view, so those figures are estimates.
 
 Partition
 ---------
@@ -23,10 +23,10 @@ The starting utilisation is 53%, counted as standard-cell area over the core are
      - value
      - source
    * - cells of the netlist
-     - 19,883
+     - 17,260
      - synthesis
    * - cell area, flops as scan flops
-     - 414,095 um2
+     - 364,375 um2
      - ``A``
    * - bank footprint with a 10 um halo above, below and east
      - 794.48 x 211.34 um
@@ -35,8 +35,8 @@ The starting utilisation is 53%, counted as standard-cell area over the core are
      - 990.24 um
      - ``W``, see the top's outline
    * - core height, (A / 0.53 + B) / W rounded up to 3.78 um rows
-     - 1,470.42 um
-     - 389 rows
+     - 1,375.92 um
+     - 364 rows
    * - core margin, west and east
      - 10.08 um
      - 21 sites
@@ -44,8 +44,10 @@ The starting utilisation is 53%, counted as standard-cell area over the core are
      - 11.34 um
      - 3 rows from the die origin
    * - die
-     - 1,010.40 x 1,493.10 um
+     - 1,010.40 x 1,398.60 um
      -
+
+The core width was set when the partition was synthesized at a skid depth of 14 (19,883 cells, 1,493.10 um high) and was kept at depth 12, so only the height changed. The targets check measures a starting utilisation of 53.6% on this floorplan, outside 0.53 within 0.005 (commit 1b45803). The cause of the difference from the flow's 53% was not traced.
 
 The margins keep the rows and the tracks of Metal1 to Metal5 (0.48 um in x, 0.42 um in y) on one grid from the die origin, so the partition's pins land on the top's tracks.
 
@@ -64,26 +66,26 @@ The four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks (784.48 x 191.34 um, pins on 
      - pins face
    * - ``u_bank3.u_sram.u_macro``
      - R0
-     - 10.08, 1,247.40
+     - 10.08, 1,152.90
      - channel B below
    * - ``u_bank2.u_sram.u_macro``
      - MX
-     - 10.08, 975.24
+     - 10.08, 880.74
      - channel B above
    * - ``u_bank1.u_sram.u_macro``
      - R0
-     - 10.08, 771.12
+     - 10.08, 676.62
      - channel A below
    * - ``u_bank0.u_sram.u_macro``
      - MX
-     - 10.08, 498.96
+     - 10.08, 404.46
      - channel A above
 
 Each logic channel is 80 um between the facing pin edges, of which 60 um carry rows after the 10 um halos. The backs of banks 1 and 2 are 10 um apart. A north channel of 40 um above ``u_bank3`` leads the north pins to the crossbar strip. Positions are rounded down to the row grid, so the channels come out a little wider than set.
 
 The parts of the core are these:
 
-- The device channels fill the south part below ``u_bank0``, 478 um high and the full core width, in pin order from west to east.
+- The device channels fill the south part below ``u_bank0``, about 383 um high and the full core width, in pin order from west to east.
 - The crossbar strip runs east of the bank column, 195.8 um wide, and holds the allocator, the merge crossbar and the drain. It joins both logic channels and the north channel.
 - The two logic channels and the north channel take the bank-side logic and the drain's port registers.
 
@@ -114,7 +116,7 @@ Top level
 Outline
 ~~~~~~~
 
-The die is about 2.2:1 with its long side south. Its width is four partitions, three channels, the upload strip and the margins. Its height is the partition, the two bands and the margins. The partition's core width of 990.24 um was chosen to give that aspect at the partition height that 53% gives.
+The die is meant to be about 2.2:1 with its long side south. Its width is four partitions, three channels, the upload strip and the margins. Its height is the partition, the two bands and the margins. The partition's core width of 990.24 um was chosen to give that aspect at the partition height that 53% gave at a skid depth of 14. At depth 12 the partition is 94.5 um lower, and the die comes out at 2.34:1, which the targets check fails (commit 1b45803).
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +126,7 @@ The die is about 2.2:1 with its long side south. Its width is four partitions, t
      - value
      - note
    * - partition die
-     - 1,010.40 x 1,493.10 um
+     - 1,010.40 x 1,398.60 um
      - from its abstract
    * - channels between partitions
      - 24.96 um
@@ -139,11 +141,11 @@ The die is about 2.2:1 with its long side south. Its width is four partitions, t
      - 264.60 um
      - FIFO RAM height 219.77 um plus its channel
    * - core
-     - 4,156.80 x 1,855.98 um
-     - 491 rows
+     - 4,156.80 x 1,761.48 um
+     - 466 rows
    * - die
-     - 4,176.96 x 1,878.66 um
-     - 2.22:1
+     - 4,176.96 x 1,784.16 um
+     - 2.34:1
 
 Partitions and RAMs
 ~~~~~~~~~~~~~~~~~~~
@@ -162,11 +164,11 @@ Partitions and RAMs
      - plain channels between them
    * - ``u_up_fifo.u_sram_high.u_macro``
      - R0
-     - 2,775.84, 1,644.30
+     - 2,775.84, 1,549.80
      - pins face south
    * - ``u_up_fifo.u_sram_low.u_macro``
      - R0
-     - 3,480.96, 1,644.30
+     - 3,480.96, 1,549.80
      - flush with the north-east corner
 
 The two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` are placed about 20 um apart. Rows are cut 5 um around every macro, and a hard placement blockage covers each channel between partitions, which carries wires only. The strip east of ``u_quad3`` carries the upload read path from the FIFO RAMs down to the south-east pins.
@@ -229,8 +231,8 @@ The chains are stitched after the first global placement. The flops are grouped 
      - flops
      - chains
    * - ``cfm_quad``
-     - 4,472
-     - six on ``clk_core``, 742 to 746 flops each
+     - 3,984
+     - six on ``clk_core``, 664 flops each
    * - ``cfm_top``
      - 4,474
      - one on ``clk_cfg`` (121), four on ``clk_core`` (986 to 988), one on ``clk_up`` (403)
@@ -238,9 +240,9 @@ The chains are stitched after the first global placement. The flops are grouped 
 Placement
 ---------
 
-Global placement is timing-driven, at a target density of 0.66 in the partition and 0.60 at the top, with the constraints of ``constraints/<level>/flow.sdc``. After the stitch, the design is repaired for slew, capacitance and fanout and legalised. Setup is then repaired on the legal placement and the design legalised again. The first legalisation moves a few cells by more than 200 um, and a setup repair run before it was lost there (+0.8 ns before it, -1.2 ns after).
+Global placement is timing-driven, at a target density of 0.66 in the partition and 0.60 at the top, with the constraints of ``constraints/<level>/flow.sdc``. After the stitch, the design is repaired for slew, capacitance and fanout and legalised. Setup is then repaired on the legal placement and the design legalised again. The first legalisation moves a few cells by more than 200 um (at most 211.5 um in the partition and 706.4 um at the top), and a setup repair run before it was lost there.
 
-Timing is reported at the slow corner with the 5% derate and the uncertainty of the constraints, on wires estimated from the placement and ideal clocks. At the top, each partition is its timing view, which leaves out the partition's clock tree, its routed wires and the trunk, so the top's figures are estimates.
+Timing is reported at the slow corner with the 5% derate and the uncertainty of the constraints, on wires estimated from the placement and ideal clocks. At the top, each partition is its timing view written from the routed partition, which leaves out the trunk, so the top's figures are estimates.
 
 Checks
 ------
@@ -291,31 +293,33 @@ Results
      - ``cfm_quad``
      - ``cfm_top``
    * - die (um)
-     - 1,010.40 x 1,493.10
-     - 4,176.96 x 1,878.66
+     - 1,010.40 x 1,398.60
+     - 4,176.96 x 1,784.16
    * - cells of the netlist
-     - 19,883
-     - 17,949
-   * - cells placed, of which buffers
-     - 23,101, 2,512
-     - 23,871, 5,903
-   * - cell area (um2)
-     - 439,927
-     - 478,615
-   * - utilisation of the rows
-     - 56.4%
-     - 38.5%
+     - 17,260
+     - 18,115
+   * - standard cells placed, of which buffers
+     - 20,128, 2,328
+     - 23,781, 5,859
+   * - standard-cell area (um2)
+     - 388,773
+     - 470,913
+   * - starting utilisation
+     - 53.6%
+     -
    * - worst slack on ``clk_core`` (ns)
-     - +0.823
-     - +0.309 (estimate)
+     - +0.945
+     - +0.560 (estimate)
    * - total negative slack (ns)
      - 0
      - 0 (estimate)
-   * - floorplan and placement run time
-     - 1 s and 16 s
-     - 1 s and 30 s
-   * - picture
-     - ``build/cfm_quad/reports/cfm_quad_place.png``
-     - ``build/cfm_top/reports/cfm_top_place.png``
+   * - unconstrained endpoints
+     - 0
+     - 2
+   * - picture after routing
+     - ``build/cfm_quad/reports/cfm_quad_route.png``
+     - ``build/cfm_top/reports/cfm_top_route.png``
 
-The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. At the top they run from the partitions' ``evt_fail`` outputs into the failing-word counters in the north band, and their launch (1.6 ns) comes from the partition's view with an unbuffered output net.
+Placed cells and areas are counted in the placed DEF. The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. The top's placement check counts 2 unconstrained endpoints against the required zero, and they have not been traced. The floorplan check passed on both levels in the CI trial after commit 6268a5c, which builds them from a clean checkout.
+
+After routing (R03) the partition holds 22,682 cells of 419,587 um2 and the top 32,562 cells of 568,511 um2 on the same outlines.

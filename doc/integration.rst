@@ -16,10 +16,10 @@ Each item is rebuilt by the make flow from a clean checkout into ``build/``, whi
      - file
      - use
    * - partition abstract
-     - ``build/cfm_quad/views/cfm_quad.lef``
-     - placement of the four instances in the top
+     - ``build/cfm_quad/views/cfm_quad.lef``, written from the routed partition
+     - placement and routing of the four instances in the top
    * - partition timing views
-     - ``build/cfm_quad/views/cfm_quad_<corner>.lib``
+     - ``build/cfm_quad/views/cfm_quad_slow.lib``, ``cfm_quad_typ.lib``, ``cfm_quad_fast.lib``, each written from the routed partition and its extraction in a session of its own corner
      - timing of the top at each corner
    * - partition layout
      - ``build/cfm_quad/6_final/cfm_quad.gds``
@@ -34,8 +34,8 @@ Each item is rebuilt by the make flow from a clean checkout into ``build/``, whi
      - ``constraints/<level>/func.sdc``, ``constraints/<level>/shift.sdc``
      - functional and scan shift modes of each level
    * - trunk report
-     - ``build/cfm_top/reports/``
-     - clock arrival at each partition pin and region gate, and skew per region, at the slow and fast corners
+     - ``build/cfm_top/reports/cfm_top_trunk.rpt``
+     - clock arrival at each partition pin and region gate, the spread of the partition pins and the mean arrival at the top's registers, at the slow and fast corners, and the layers of the trunk's wires
 
 Timing views are written for three corners: ``slow_1p08V_125C`` (setup), ``fast_1p32V_m40C`` (hold) and ``typ_1p20V_25C``. The SRAMs have no Liberty at -40 C, and their ``fast_1p32V_m55C`` views stand in at the fast corner. Figures that rest on the partition abstract instead of its layout are estimates.
 
@@ -50,6 +50,8 @@ Clock latency
 ~~~~~~~~~~~~~
 
 Each partition's single clock pin, ``clk_core``, is driven by region gate q at tap q of the trunk. The partition's constraints give its clock a source latency equal to the trunk's arrival at that pin at each corner, and its timing views carry the latency to the top. The top must deliver that arrival, with the four partition pins within 0.2 ns of each other, and the trunk report shows whether it does. A change to the trunk that moves the arrival requires new partition constraints and views.
+
+The routed top delivers 1.86 to 2.10 ns at the slow corner and 0.80 to 0.92 ns at the fast corner, with the four pins 0.006 and 0.007 ns apart (run R03). The partition's constraints still assume 2.8 ns at the slow corner, so they and the views must be redone for the built trunk before the budgets can be held against it.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -94,6 +96,18 @@ The make include that names the tools is kept under ``tools/``, whose README say
      - partition floorplan, pins, macros, power grid, scan flops, global placement, stitched chains and detailed placement in ``build/cfm_quad/2_floorplan`` and ``3_place``
    * - ``place-top``
      - the same steps for the top in ``build/cfm_top``
+   * - ``cts-quad``, ``cts-top``
+     - the clock tree of each level in ``4_cts``, at the top with the trunk, the region gates and the balanced south band split
+   * - ``route-quad``, ``route-top``
+     - global and detailed routing with antenna repair in ``5_route``
+   * - ``final-quad``, ``final-top``
+     - fill, final extraction, the routed DEF, netlist and SPEF in ``6_final``, and a picture of the routed level
+   * - ``gds-quad``, ``gds-top``
+     - the merged GDS of each level, the top's with the partition's GDS and the SRAMs
+   * - ``views-quad-slow``, ``views-quad-typ``, ``views-quad-fast``
+     - the partition's abstract (with the slow view) and its timing view at each corner in ``build/cfm_quad/views``
+   * - ``trunk-top``
+     - the trunk report of the routed top
    * - ``bench``
      - the sign-off command's lock, design and testbench checks at both levels
    * - ``sim``

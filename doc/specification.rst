@@ -80,7 +80,7 @@ The first two items make up ``HOLD_STAGES`` (5), and the reserve is 5 + ``HOLD_R
 
 Of the accepted skid depths (4 to 16), only 8 to 16 leave a usable reaction. At a depth of 8 the cap is 0 cycles, and each entry above 8 allows one more cycle. The 4-bit field (``HOLD_REACT_W``) covers the largest cap, 8. The device keeps ``HOLD_REACT_MAX`` + 1 cycles of history of its hold flag (``HOLD_HIST``) to decide whether an arriving word is active or stopped.
 
-``SKID_DEPTH`` moves the partition size more than any other constant, at about 60 flops per entry and device. It is set once, at the first synthesis, to the value within 8 to 16 that brings the partition nearest 17,000 cells. The value is given in the package, and the partition is instantiated without parameter overrides.
+``SKID_DEPTH`` moves the partition size more than any other constant, at about 60 flops per entry and device. It is set once, at the first synthesis, to the value within 8 to 16 that brings the partition nearest 17,000 cells. The project's synthesis puts depth 12 nearest (17,264 cells, run R01), so ``SKID_DEPTH`` is 12, ``HOLD_REACT_MAX`` is 4 and the hold reserve is at most 5 + 4 = 9 entries, which leaves ``HOLD_WORK`` (2) and one empty entry above it. The value is given in the package, and the partition is instantiated without parameter overrides.
 
 Fail banks and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +160,7 @@ Setup uncertainty is 3% of each period. The record path runs on ``clk_core`` alo
 Trunk
 ~~~~~
 
-``clk_core`` enters at the north clock pin and passes the test mux in ``cfm_clock_root``. It runs down the middle channel, between ``u_quad1`` and ``u_quad2``, on TopMetal1. In the south band it splits into a balanced tree on Metal5 with one tap under each partition clock pin. The region gate for partition q is placed at tap q and drives that partition's ``clk_core`` pin. Inside the partition, one gate serves each device channel and one each fail bank.
+``clk_core`` enters at the north clock pin and passes the test mux in ``cfm_clock_root``. It runs down the middle channel, between ``u_quad1`` and ``u_quad2``, on Metal4. The plan put this run on TopMetal1, but reserving a layer in the channel for the trunk made other nets detour round it and cost slack at global route, so the built trunk uses the router's layers there (run R03). In the south band it splits into a balanced tree on Metal5 with one tap under each partition clock pin. The region gate for partition q is placed at tap q and drives that partition's ``clk_core`` pin. Inside the partition, one gate serves each device channel and one each fail bank.
 
 The taps see the clock about 2 ns before the registers of the balanced tree. A region gate enable is therefore launched from a register on the balanced tree in the register block, and the latch inside the gate takes the clock-gating check against the early tap clock. The check leaves about 5 ns for the 1.5 mm route from the north band (8.333 ns less 2 ns of early clock, 0.25 ns of uncertainty and about 1 ns of clock-to-output, latch setup and derate). Hold on the same path gains the 2 ns. Because no ``clk_core`` register sits on a tap, the skew target applies to all ``clk_core`` registers.
 
@@ -183,9 +183,9 @@ Targets
    * - ``clk_core`` registers behind a clock gate
      - at least 85%
 
-The top's ``clk_core`` registers are balanced to the partitions' registers. The trunk is budgeted to reach the taps at about 2.5 ns at the slow corner, which leaves about 2.6 ns for the region gate, the partition pin and the tree inside the partition.
+The top's ``clk_core`` registers are balanced to the partitions' registers. The trunk is budgeted to reach the taps at about 2.5 ns at the slow corner, which leaves about 2.6 ns for the region gate, the partition pin and the tree inside the partition. As built, the region gates see the clock at 1.24 to 1.40 ns and the partition pins at 1.86 to 2.10 ns at the slow corner, with a spread of 0.006 ns between the four pins (R03, partitions by their timing views).
 
-The gated share is estimated from the flop counts under Floorplan and sizes. At a skid depth of 8 the partitions hold about 12,000 ``clk_core`` flops, all behind their region gates, and the top about 3,800. Region gates alone reach 12,000 / 15,800 = 76%, which misses the target. The top's merge buffers (about 2,000 flops) and counters (about 1,500 flops) are therefore written with load enables that synthesis turns into clock gates, which brings the share to about 98%.
+The gated share is estimated from the flop counts under Floorplan and sizes. At a skid depth of 8 the partitions hold about 12,000 ``clk_core`` flops, all behind their region gates, and the top about 3,800. Region gates alone reach 12,000 / 15,800 = 76%, which misses the target. The top's merge buffers (about 2,000 flops) and counters (about 1,500 flops) are therefore written with load enables that synthesis turns into clock gates, which brings the share to about 98%. The built design has 19,886 ``clk_core`` flops at a skid depth of 12, of which 90.1% are behind a gate. The top gates 1,984 of its 3,950 (trunk report on estimated parasitics, commit 1b45803).
 
 Crossing between clk_cfg and clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,14 +238,14 @@ Each chain stays in one clock domain and holds at most about 1,000 flops. No cha
      - 400
      - 400
 
-The partition range covers skid depths 8 to 16. The top's ``clk_core`` chains have little room, because the 30 scan pins are fixed by the interface. The top's ``clk_core`` flops must stay below about 4,000.
+The partition range covers skid depths 8 to 16. The top's ``clk_core`` chains have little room, because the 30 scan pins are fixed by the interface. The top's ``clk_core`` flops must stay below about 4,000. As built, the partition has six chains of 664 flops, and the top has 121 on ``clk_cfg``, four of 986 to 988 on ``clk_core`` and 403 on ``clk_up``.
 
 Floorplan and sizes
 -------------------
 
 The floorplan chapter gives the placement in detail. In outline, the four partitions stand in a row from west to east with 25 um plain channels between them. A south band under them holds the port buffers, the broadcast input stage at the centre, the trunk and the region gates. A north band holds the register block, the counters, the drain arbiter, the clock root under the clock pins and the two FIFO SRAMs at the north-east. A strip east of ``u_quad3`` carries the upload read path down to the south-east pins. Inside a partition, the device channels lie in the south part in pin order, each above its pins, and the four banks stand in one column in the north part.
 
-The sizes below are derived from estimates and are redone from the first synthesis.
+The sizes below are derived from the estimates of the Kanpur-CFM requirements. The build departs from them where the counts differ, as the last table of each part shows.
 
 Cells and macros
 ~~~~~~~~~~~~~~~~
@@ -270,6 +270,30 @@ Cells and macros
 
 A partition at the smallest skid depth holds about 3,000 flops. Each device channel has about 140 flops of capture, alignment, compare and pointers, and 60 per skid entry (about 620 at depth 8). The partition's shared logic (expected-stream registers, bank read registers, drain and allocator) adds about 500. The top's ``clk_core`` flops are mostly its merge buffers (4 x 8 records of 62 bits, about 2,000) and counters (48 x 32, about 1,500).
 
+The synthesized design at ``SKID_DEPTH`` 12 has these counts, with buffers and ties included in the cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - built
+     - limit planned
+   * - cells per partition
+     - 17,000
+     - 17,264 (16,734 logic, 3,984 flops, 8 clock gates)
+     - 34,000
+   * - cells of the top alone
+     - 10,000
+     - 18,121 (16,712 logic, 4,474 flops, 36 clock gates)
+     - 20,000
+   * - cells in all
+     - 78,000
+     - 4 x 17,264 + 18,121 = 87,177
+     -
+
+The partition is 1.6% over its estimate. Each device channel holds 841 flops at this depth, and the skid depth was chosen as the one nearest the estimate (R01). The top is 81% over its estimate. Its flops are those that this chapter calls for: the drain arbiter's merge buffers (2,030 flops), the counters and sticky bits (1,643), the upload stage (333), the upload FIFO (224) and the expected-stream register (93). Nothing was added or removed to meet the estimates, and both levels stay within the planned cells.
+
 Partition
 ~~~~~~~~~
 
@@ -293,6 +317,8 @@ The partition area follows from 53% starting utilisation, counted as standard-ce
 
 The width of 1,000 um is set by the banks, which are 784.5 um wide. It leaves about 195 um beside the bank column for the crossbar bus and the logic channels that hold each bank's write mux and read register. The bank column is about 850 um high, and the device channels take the remaining 630 um in the south part.
 
+The built partition has 364,375 um\ :sup:`2` of cells with flops counted as scan flops, and a die of 1,010.40 x 1,398.60 um (R02). The core width of 990.24 um was set for the netlist at a skid depth of 14, and at depth 12 only the height follows the smaller netlist. The floorplan chapter gives the derivation.
+
 Die
 ~~~
 
@@ -309,7 +335,7 @@ Die
      - 100 (south band) + 1,480 + 260 (north band) + 20 (edges)
      - 1,860 um
 
-The outline is 4,140 / 1,860 = 2.2:1 with the long side south. The north band is set by the FIFO SRAMs (685.5 x 219.8 um each, side by side at the north-east). The top's cells take about 0.4 mm\ :sup:`2` of about 1.2 mm\ :sup:`2` in the bands and the strip. The top is sized by its pins, trunk and SRAMs, not by its cells.
+The outline is 4,140 / 1,860 = 2.2:1 with the long side south. The built die is 4,176.96 x 1,784.16 um (2.34:1), because the shorter partition at depth 12 lowers the height while the width stays. This is outside the 2.2:1 target within 0.1, and the partition's outline must be derived again for depth 12 to restore it. The north band is set by the FIFO SRAMs (685.5 x 219.8 um each, side by side at the north-east). The top's cells take about 0.4 mm\ :sup:`2` of about 1.2 mm\ :sup:`2` in the bands and the strip. The top is sized by its pins, trunk and SRAMs, not by its cells.
 
 The south edge carries 687 pins: 512 capture bits, 16 hold flags, 93 expected-stream bits and 66 upload pins. Under each partition, its four devices have 132 pins in 1,000 um (a pitch of about 7.6 um). The 93 expected-stream pins cannot fit in the 25 um middle channel. They span about 150 um centred on it (a pitch of about 1.6 um), and the pins of devices 6 to 9 are packed outward. The north edge carries the clocks, resets, AXI4-Lite and scan pins (175 in all).
 
@@ -318,7 +344,7 @@ Power
 
 Signals use Metal1 to TopMetal1, and TopMetal2 is the chip's grid. The partition's supply pins are TopMetal1 stripes over Metal5 straps that cross the SRAMs' Metal4 supply pins. The top joins them from TopMetal2.
 
-The static IR-drop limit of 2.5% per rail is shared out between the levels, because the partition's drop adds to the top's. The partition is allowed 1.5% and the top 1.0% (18 mV and 12 mV at 1.2 V).
+The static IR-drop limit of 2.5% per rail is shared out between the levels, because the partition's drop adds to the top's. The partition is allowed 1.5% and the top 1.0% (18 mV and 12 mV at 1.2 V). The routed partition drops 0.096% (1.15 mV) on ``VSS`` (R04), and the top's IR check passes (R05).
 
 Budgets between levels
 ----------------------
@@ -328,4 +354,4 @@ The partition's constraints carry the top's figures, and the constraints chapter
 Models
 ------
 
-The record path and the allocator pipeline are model-checked in Murphi at the smallest size at which requests collide (two devices, two banks, two-entry rings, skid and credits at their smallest). The models check record order, loss, ownership of ring entries and deadlock. The model chapter describes them and what each leaves out. Each counterexample becomes a testbench run. The models have not yet been run, so this chapter records no finding or decision from them.
+The record path and the allocator pipeline are model-checked in Murphi at the smallest size at which requests collide (two devices, two banks, two-entry rings, skid and credits at their smallest). The models check record order, loss, ownership of ring entries and deadlock. The model chapter describes them and what each leaves out. Each counterexample becomes a testbench run. Both models pass at that size with no counterexample (commit 9581f52), and the points that they fixed are stated in the interface chapter.

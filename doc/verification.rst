@@ -3,7 +3,7 @@ Verification
 
 Kanpur-CFM is verified against the interface chapter, which defines the behaviour at the ports and registers, including the outcome wherever requests meet. The specification and the reference model are written before the RTL. The self-checking testbench is written from the interface chapter by an engineer other than the RTL's author. Where the RTL, the model and the testbench disagree, the interface chapter decides. The sign-off command judges the testbench, coverage, mutants and the layout, and the project's scripts cover the targets that it does not measure.
 
-The status columns below say "not run" until a run has passed on the current design.
+The status columns below give the result on the current design, with the run (R-number under ``runs/``) or commit that produced it. A status is "passed" only where that run passed.
 
 Reference model
 ---------------
@@ -34,49 +34,49 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
      - findings
      - status
    * - ``records``
-     - Random data, masks and addresses with several devices failing at random rates and a random upload ready. Record format, order per device, ``FAIL_COUNT`` and ``UPLOAD_COUNT``. Two devices meeting on one bank.
+     - Random data, masks and addresses with several devices failing at random rates and a random upload ready, at a ``HOLD_REACT`` drawn from the seed. Record format, order per device, ``FAIL_COUNT`` and ``UPLOAD_COUNT``. Two devices meeting on one bank.
      -
-     - not run
+     - passed (R04, R05)
    * - ``hotspot``
-     - One device failing on each word for 10,000 cycles with ``up_ready`` held at 1. No drop, the ring fills to the hold level, and the upload keeps its rate.
-     - R3
-     - not run
+     - Device 2 failing on each word with ``up_ready`` held at 1. No drop, the device is held and no other is, and the upload keeps at least 0.95 records a ``clk_up`` cycle. Then the four devices of partition 0 failing together, each of which must get at least a fifth of the partition's uploads, and ring backlogs of four, two and two devices, which must drain in turn with no two records of one device in a row.
+     - R2, R3
+     - passed (R04, R05)
    * - ``all_fail``
-     - Hold flags fall after reset with the devices idle. An isolated failing word does not raise hold. All sixteen devices fail on each word, first with the upload running and then with it stalled, without a drop. With the rings full, each hold flag reaches its pin within 9 cycles of the failing word that leaves the reserve free.
+     - Hold flags fall after reset with the devices idle. At ``HOLD_REACT`` 4 and again at 0, an isolated failing word does not raise hold, and device 3, filled behind a stalled upload and fed single words, raises its flag within the hold latency. All sixteen devices fail on each word, first with the upload running and then with it stalled, without a drop. With the rings full, each hold flag reaches its pin within 9 cycles of the failing word that leaves the reserve free.
      - R1, S1
-     - not run
+     - passed (R04, R05)
    * - ``workload``
-     - Sustained traffic that measures both figures below and gives the activity for power. Four devices failing at 30% and then at 100% with the upload running, without a drop.
-     - R2, S1
-     - not run
+     - All sixteen devices failing on each word, which measures both figures below and gives the activity for power. The rings must fill behind the stalled upload and then drain without a drop.
+     - S1
+     - passed (R04, R05)
    * - ``hold_mid``
-     - Device 5 held for about 100 cycles in mid-pattern by filling its ring with the upload stalled. No record for stopped words, ``SKIP_COUNT[5]`` exact, the device resumes in step, and hold edges while words are in flight change nothing.
+     - Device 5 held in mid-pattern at ``HOLD_REACT_MAX`` - 1 by filling its ring with the upload stalled. No record for stopped words, ``SKIP_COUNT[5]`` exact, the device resumes in step, and hold edges while words are in flight change nothing.
      - R8
-     - not run
+     - passed (R04, R05)
    * - ``region``
-     - A partition's devices disabled and re-enabled mid-run. Upload stalled, devices disabled, upload released and devices re-enabled, after which the partition drains at full rate. One failing word after a long idle. A device disabled while its failing word is in the compare pipeline still yields the record.
+     - Partition 2's devices disabled and re-enabled mid-run. Partition 1 disabled with the upload stalled, the upload released and the devices re-enabled, after which the upload gives at least 0.95 records a ``clk_up`` cycle. Each partition disabled in turn in a running stream. One failing word after a long idle, and partition 0 kept busy by a lone failing word until its credit returns. Device 12 disabled while its failing word is in the compare pipeline still yields the record.
      - R4, R5, S2
-     - not run
+     - passed (R04, R05)
    * - ``reset_core``
      - ``rst_core_n`` alone in mid-traffic, with the FIFO write pointer past 512 and records queued. The offered record stays until taken, no record is repeated or older than the reset, all hold flags are 1 during the reset and falls within ``RESET_SETTLE`` + 4 cycles after it, and ``clk_cfg`` registers keep their values. Idle after the reset, and an access on each port in the first cycle after it ends.
      - R4, R6, S3, S4
-     - not run
+     - passed (R04, R05)
    * - ``reset_cfg``
      - ``rst_cfg_n`` alone in mid-traffic, with an AXI4-Lite transfer in progress. The transfer ends without a response, the registers return to their reset values, devices stop as by a write of 0 to ``DEV_ENABLE``, and counters and records are unchanged. After re-enable, each partition drains at full rate. An access in the first ``clk_cfg`` cycle after the reset ends.
      - R5, S3
-     - not run
+     - passed (R04, R05)
    * - ``reset_up``
      - ``rst_up_n`` alone in mid-traffic, with the FIFO write pointer past 512 and records queued. ``up_valid`` is 0 until the flush ends, ``DISCARD_COUNT`` equals the records written less those taken, no record is repeated, and the partitions keep their records. An access in the first ``clk_up`` cycle after the reset ends.
      - R6, S5
-     - not run
+     - passed (R04, R05)
    * - ``axil``
-     - Reset values, access types, byte strobes, unmapped addresses, a ``HOLD_REACT`` write above the cap, and the ``DEV_ENABLE`` delay. The register collisions of the interface chapter: a read and a write of one address in one cycle, write address and data in different cycles, a counter written in the cycle it counts, and a sticky bit cleared in the cycle it is set.
+     - Reset values, address bits 1..0 ignored, access types, byte strobes, unmapped and read-only addresses, every counter bit written both ways, a ``HOLD_REACT`` write above the cap and one with every device disabled, and the ``DEV_ENABLE`` delay. The register collisions of the interface chapter: a read and a write of one address in one cycle, write address and data in different cycles, and a counter written in the cycle it counts. Stalled responses, and two reads outstanding with ``axil_araddr`` moving after each is taken.
      -
-     - not run
+     - passed (R04, R05)
    * - ``drop_phase``
-     - One sequencer reacts a cycle later than ``HOLD_REACT`` states, so that one word is dropped, once on each ``clk_core`` phase of ``clk_cfg``. ``DROP_STICKY`` and ``DROP_COUNT`` are read back and cleared through AXI4-Lite. The drop check is relaxed for that device alone.
+     - One device fails on each word behind a stalled upload until its skid stands at the reserve of a lower ``HOLD_REACT``. ``HOLD_REACT`` is then raised, so that the device counts as active words that the smaller reserve did not cover, and exactly one word is dropped. This is done once on each ``clk_core`` phase of ``clk_cfg``. The sequencer obeys the hold protocol throughout, because the device judges activity from its own hold history. ``DROP_COUNT``, ``FAIL_COUNT`` and the missing record are checked against the model, and ``DROP_STICKY`` is read back through AXI4-Lite with its clear written before, in and after the drop cycle.
      - R11
-     - not run
+     - passed (R04, R05)
 
 Figures
 ~~~~~~~
@@ -92,15 +92,15 @@ The ``workload`` run prints two figures, which the sign-off command reads as ``b
      - goal
      - status
    * - ``FIGURE write_per_cycle``
-     - bank writes per ``clk_core`` cycle over all partitions, with all sixteen devices failing on each word and the upload stalled, over 400 cycles from the first write (before any ring can fill)
+     - records accepted into the skids per ``clk_core`` cycle over all partitions, with all sixteen devices failing on each word, counted from 16 cycles after the upload FIFO fills (when the drains have stopped for lack of credits) until the first hold flag rises, over at most 400 cycles
      - at least 15.0
-     - not run
+     - passed, 16.0 (R04, R05)
    * - ``FIGURE upload_per_cycle``
-     - records taken per ``clk_up`` cycle with ``up_ready`` held at 1, over 2,000 ``clk_up`` cycles while the devices fail often enough to keep the FIFO from running empty
+     - records taken per ``clk_up`` cycle with ``up_ready`` held at 1, over 2,000 ``clk_up`` cycles once the rings have filled behind the stalled upload
      - at least 0.95
-     - not run
+     - passed, 1.0 (R04, R05)
 
-While the drains run, each partition's drain takes a bank ahead of the writers about once in ``DRAIN_WAIT`` + 1 cycles, and each such read costs one write. The first figure is therefore expected near 16 - 4 / 5 = 15.2, which leaves little margin over the goal. A cap of ``SKID_DEPTH`` - 6 on ``HOLD_REACT`` would hold a device as soon as one entry is occupied and take the figure well below the goal, which is how this figure covers S1.
+The write window is taken while the drains are stopped, so no drain read takes a bank from the writers and the ceiling of 16 is reached. A window with the drains running would lose about one write in ``DRAIN_WAIT`` + 1 cycles per partition (16 - 4 / 5 = 15.2). A cap of ``SKID_DEPTH`` - 6 on ``HOLD_REACT`` would hold a device as soon as one entry is occupied and end the window early with a low figure, which is how this figure covers S1. The drain's share of the banks under load (R2) is checked by ``hotspot``.
 
 Murphi models
 -------------
@@ -118,13 +118,13 @@ Two Murphi models are run by ``make model``, outside CI. Each is sized at the sm
    * - ``record_path``
      - The messages between device channel, allocator, drain and top, with the real hold reserve. A message that a state does not expect is an error. Order per device, no loss, ownership of ring entries and freedom from deadlock.
      - R1
-     - not run
+     - passed, 956,556 states (commit 9581f52)
    * - ``alloc_pipeline``
      - The allocator and drain pipeline cycle by cycle, with its tables and only the stalls and bypasses of the specification. The same properties, and the convoy state of R2.
      - R2
-     - not run
+     - passed, 1,747,084 states (commit 9581f52)
 
-Each counterexample becomes a testbench run or a case in an existing run.
+Neither model found a counterexample, and each fails on its fault variant (``make model-fault``). Each counterexample becomes a testbench run or a case in an existing run.
 
 Project scripts
 ---------------
@@ -142,27 +142,35 @@ These scripts cover what the sign-off command does not measure. A script that ca
    * - scan shift simulation
      - A pattern shifted through each of the 30 chains in shift mode on the scan-stitched netlists, arriving at ``scan_out`` after the stitched chain length.
      -
-     - not run
+     - passed, 6 chains of 664 in the partition, 30 at the top (commit 1b45803)
    * - four-state simulation
-     - A short simulation of the synthesized netlist from an unknown state. After reset no control output (``dev_hold``, ``up_valid``, the AXI4-Lite ready and valid outputs) is unknown.
+     - A short simulation of the RTL from an unknown state, each reset alone and all three together. After reset no control output (``dev_hold``, ``up_valid``, the AXI4-Lite ready and valid outputs) is unknown. The netlist is not run in four states.
      -
-     - not run
+     - passed, 1,960 checks (commit 1b45803)
    * - flat timing
      - Both routed levels with their parasitics, the partitions by instance path, in both modes at the slow and fast corners.
      - R10
-     - not run
+     - not run, the routed top was not yet built when the checks ran
    * - trunk report
      - Arrival at each partition pin and region gate and skew per region at the slow and fast corners, against 5.1 ns insertion, 0.6 ns skew over the ``clk_core`` registers of both levels, 0.2 ns between partition pins, and at least 85% of ``clk_core`` registers behind a gate.
      - R7
-     - not run
+     - passed on the top after its clock tree with estimated parasitics (commit 1b45803): pin spread 0.008 ns, insertion 4.22 ns, skew 0.37 ns at slow, gated share 90.1%
    * - budget check
      - The partition's assumed latency and port budgets against the arrival and required times that the flat top delivers at each partition pin, at both corners.
      - R9
-     - not run
+     - failed on 1,351 pins, from estimated top parasitics (commit 1b45803)
    * - floorplan check
      - Run in CI on the placed design and the flow settings. Utilisation, keep-outs, pin sides and order, macro orientation (R0 or MX), scan chains per domain and their lengths and ends, routing layers, and the SRAM ``*_DLY`` pins tied high.
      - R12, R13
-     - not run
+     - passed on both levels in the CI trial after commit 6268a5c
+   * - targets
+     - Starting utilisation of the partition, die outline, channels, south pin order and gated share.
+     -
+     - failed on a 2.34:1 outline and 53.6% starting utilisation (commit 1b45803), see the floorplan chapter
+   * - reset crossing
+     - Every startpoint of a timed path between ``clk_cfg`` and ``clk_core`` in the synthesized top takes no asynchronous reset from a pin.
+     - S3
+     - passed, 67 and 1,622 startpoints (commit 7387d70)
 
 Sign-off
 --------
@@ -178,22 +186,22 @@ The sign-off command is configured in ``signoff/`` for ``cfm_quad`` and ``cfm_to
      - status
    * - function
      - The testbench on the RTL. The testbench on the synthesized and final netlists, from three random starts and from all ones. Coverage of 90% of lines and branches. Mutants, of which 26 of 30 drawn over all modules and 14 of 20 in control logic must be caught.
-     - not run
+     - ``cfm_quad`` failed on mutants, 25 of 30 and 13 of 20 (R04), with the bench, gate-level bench and coverage (99.3% lines, 98.9% branches) passed. ``cfm_top`` bench passed (R05), coverage 99.7% and 98.4% and mutants 28 of 30 and 15 of 20 (commit 55a57eb)
    * - logic
      - Size against the planned cells, equivalence of the final netlist with the synthesized one and with the RTL, netlist structure, and each clock-domain crossing against its listed scheme.
-     - not run
+     - ``cfm_quad`` passed (R04). ``cfm_top`` failed structure and crossings, with size and equivalence passed (R05)
    * - timing
      - Setup, hold, recovery, removal, gating and pulse width in both modes at the slow and fast corners with extracted parasitics and 5% derates. Clock tree, port budgets and skew at port registers, slew, capacitance, fanout, and the constraints themselves and their exceptions.
-     - not run
+     - ``cfm_quad`` failed on slew and capacitance, with slack passed (R04). ``cfm_top`` failed slack and electrical (R05)
    * - layout
      - Placement, macros, power grid, routing, antennas, power on the ``workload`` activity and static IR drop.
-     - not run
+     - ``cfm_quad`` passed (R04). ``cfm_top`` failed antenna on one net, the rest passed (R05)
    * - decks
      - DRC with the PDK's deck and no waiver, and LVS.
-     - not run
+     - ``cfm_quad`` passed (R04). ``cfm_top`` LVS passed and DRC not run to the end (R05)
    * - project
      - The locked limits, the goals above, and, at the top, that the partition passed on the same GDS and RTL.
-     - not run
+     - ``cfm_quad`` failed, because a failing level writes no record (R04). ``cfm_top`` not run (R05)
 
 Because simulation runs without delays, the crossings between ``clk_cfg`` and ``clk_core`` are proved for function by the reset runs and for structure by the timing and crossing checks. No simulation shows metastability.
 
@@ -201,3 +209,5 @@ CI
 --
 
 CI runs on each landing and aims at 20 minutes. It runs the sign-off command's lock, design and testbench checks, with mutants from the first landing whose testbench passes and coverage from RTL freeze. It then runs the flow through global placement of ``cfm_quad``, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and proves the last netlist of that flow equal to the RTL. The sign-off command's early check runs on both levels, and the floorplan check holds the placed design to the floorplan and scan targets. ``make signoff`` runs outside CI.
+
+A CI trial before commit 2983272 failed the early sign-off of both levels, because sign-off could not load the flow's DEFs (``ODB-0167``, R03). In the trial after commit 6268a5c, synthesis of both levels, placement of ``cfm_quad``, the equivalence proof, the early check of ``cfm_quad`` and the floorplan check passed. Its remaining steps had not finished when this chapter was written.

@@ -71,7 +71,9 @@ set partition_bottom [expr {[$west_box yMin] / double($dbu)}]
 set partition_top [expr {[$west_box yMax] / double($dbu)}]
 set band_y [expr {([[$block getCoreArea] yMin] / double($dbu) + $partition_bottom) / 2.0}]
 
-# trunk: a buffer at each mouth of the channel and one wire on TopMetal1 between them
+# trunk: a buffer at each mouth of the channel and one wire between them; the
+# router puts it on Metal4, since closing the lower layers in the channel
+# detoured the nets that cross it
 set north [add_cell $trunk_buffer clock_trunk_north $channel_x [expr {$partition_top + $trunk_mouth_offset}]]
 set south [add_cell $trunk_buffer clock_trunk_south $channel_x $band_y]
 [$north findITerm A] connect $root_net

@@ -39,3 +39,76 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      - 12,476 to 22,059
      -
+   * - R02
+     - 40b5cc4 flow, 516ea46 RTL
+     - cfm_quad
+     - detailed placement
+     - +0.945
+     - 0
+     -
+     -
+     -
+     - 20,128 placed
+     - 388,773
+   * - R02
+     - 40b5cc4 flow, 516ea46 RTL
+     - cfm_top
+     - detailed placement, 2 unconstrained endpoints
+     - +0.560 (estimate)
+     - 0 (estimate)
+     -
+     -
+     -
+     - 23,781 placed
+     - 470,913
+   * - R03
+     - 2983272
+     - cfm_quad
+     - final (routed, filled, GDS, views)
+     - +0.804
+     - 0
+     - +0.045 (fast)
+     - 803 gcells in report
+     - 0
+     - 22,682
+     - 419,587
+   * - R03
+     - 2983272
+     - cfm_top
+     - final (routed, filled, GDS)
+     - -0.486 (estimate)
+     - -8.43 (estimate)
+     - +0.017 (fast, estimate)
+     - 2,632 gcells, congestion allowed
+     - 0
+     - 32,562
+     - 568,511
+   * - R04
+     - 2983272 (scripts just before it)
+     - cfm_quad
+     - whole sign-off, FAIL (mutants, electrical, record)
+     - +0.757
+     - 0
+     - +0.071 (fast)
+     -
+     - 0 (deck)
+     - 22,682
+     - 419,587
+   * - R05
+     - 2983272
+     - cfm_top
+     - whole sign-off stopped in DRC, partial FAIL (slack, electrical, antenna, structure, crossings)
+     - -1.323 (estimate)
+     - -6.14 (estimate)
+     - -0.865 (shift, slow, estimate)
+     -
+     - not run
+     -
+     -
+
+Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. R05 figures come from the run's log, because the run wrote no report.
+
+CI
+--
+
+A CI trial run before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixes (R03). Its summary line was not kept. In the trial after commit 6268a5c, ``synth-quad``, ``synth-top``, ``place-quad``, ``equiv``, ``early-quad`` and ``check-floorplan`` had passed when this table was written, and ``early-top``, ``bench-quad`` and ``bench-top`` were still running.
