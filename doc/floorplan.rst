@@ -147,6 +147,15 @@ The die is meant to be about 2.2:1 with its long side south. Its width is four p
      - 4,176.96 x 1,784.16 um
      - 2.34:1
 
+Outline at 53% starting utilisation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline that meets both the partition's 53% starting utilisation and the die's 2.2:1 follows from the partition's core area and the top's fixed additions. The partition needs a core of C = A / 0.53 + B = 364,375 / 0.53 + 671,620 = 1,359,120 um2. The top adds 216 um of width to four partition cores (two partition margins of 10.08 um each, three channels, the upload strip and the die margins) and 408.24 um of height to one (two partition margins of 11.34 um, the two bands and the die margins), as in the table above. With a partition core of W x H and W H = C, the die is (4 W + 216) x (H + 408.24), and 2.2:1 gives
+
+``2.2 H^2 + 682.1 H - 4 C = 0``, so H = 1,424.6 um and W = C / H = 954.0 um.
+
+The partition then measures about 974 x 1,447 um, and the die about 4,032 x 1,833 um (7.39 mm2, 2.20:1). Rows of 3.78 um and sites of 0.48 um move these by less than one row or site. The layout of runs R03 to R05 still uses the core width of 990.24 um chosen at depth 14, so it is 2.34:1. A floorplan at W = 954.24 um has not been laid out yet.
+
 Partitions and RAMs
 ~~~~~~~~~~~~~~~~~~~
 
