@@ -159,7 +159,7 @@ early-quad: build/cfm_quad/3_place/cfm_quad.def
 # lists it in PLACED_LEVELS), and on its netlist before that.
 TOP_EARLY := $(if $(filter build/cfm_top/3_place/cfm_top.def,$(PLACED_LEVELS)),build/cfm_top/3_place/cfm_top.def,build/cfm_top/1_synth/cfm_top.v)
 
-early-top: $(TOP_EARLY)
+early-top: $(TOP_EARLY) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j 4 --early $< --out build/ci/early_cfm_top
 
 # continuous integration
@@ -189,7 +189,10 @@ $(addprefix $(CI_STATUS)/,$(CI_STEPS)):
 	date +%s > $@
 
 # hand-off views and whole sign-off
-FINAL = $(foreach suffix,gds def v,build/$(1)/6_final/$(1).$(suffix))
+# the partition ends with its electrical ECO, the top with its final stage
+LAST_STAGE_cfm_quad := 7_eco
+LAST_STAGE_cfm_top := 6_final
+FINAL = $(foreach suffix,gds def v,build/$(1)/$(LAST_STAGE_$(1))/$(1).$(suffix))
 HANDOFF := $(call FINAL,cfm_quad) $(call FINAL,cfm_top) \
   $(or $(QUAD_VIEWS),build/cfm_quad/views/cfm_quad.lef)
 

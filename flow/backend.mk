@@ -1,6 +1,7 @@
 CTS_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_cts.tcl flow/cts.tcl flow/rc.tcl
 ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_route.tcl flow/route.tcl flow/rc.tcl
 FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl
+ECO_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl
 PYTHON_EXE ?= python3
 
 # Tree options that only the tool understands come from tools/tools.mk.
@@ -11,7 +12,7 @@ SRAM_GDS_DIR := $(KIT)/sg13g2_sram/gds
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
-.PHONY: cts-quad cts-top route-quad route-top final-quad final-top gds-quad gds-top
+.PHONY: cts-quad cts-top route-quad route-top final-quad final-top eco-quad gds-quad gds-top
 .PHONY: views-quad-slow views-quad-typ views-quad-fast
 
 # $(call backend,LEVEL,SHORT,SDC,EXTRA_INPUTS)
@@ -40,13 +41,26 @@ build/$(1)/reports/$(1)_route.png: build/$(1)/6_final/$(1).def flow/image.tcl
 cts-$(2): build/$(1)/4_cts/$(1).odb
 route-$(2): build/$(1)/5_route/$(1).odb
 final-$(2): build/$(1)/6_final/$(1).def build/$(1)/reports/$(1)_route.png
-gds-$(2): build/$(1)/6_final/$(1).gds
 endef
 
 # partition
 $(eval $(call backend,cfm_quad,quad,$(QUAD_SDC)))
 
-$(QUAD)/6_final/cfm_quad.gds: $(QUAD)/6_final/cfm_quad.def flow/gds.py
+# The partition always takes the electrical ECO after its final stage, and its views and GDS come
+# from there, so that a clean build gives the same layout whatever stood in build/ before.
+QUAD_LAYOUT := $(QUAD)/7_eco
+
+$(eval $(call stage,$(QUAD_LAYOUT),$(QUAD)/6_final/cfm_quad.odb $(QUAD)/6_final/cfm_quad.spef $(QUAD_SDC_FILES) flow/cfm_quad.tcl $(ECO_TCL),$(PNR_VERSION)))
+
+$(QUAD_LAYOUT)/cfm_quad.odb $(QUAD_LAYOUT)/cfm_quad.def $(QUAD_LAYOUT)/cfm_quad.v $(QUAD_LAYOUT)/cfm_quad.spef &: $(QUAD_LAYOUT)/inputs.sha256
+	$(call logged,DESIGN=cfm_quad SDC=$(QUAD_SDC) $(FLOW_ENV) $(PNR) flow/run_eco.tcl,$(@D)/eco.log)
+	@cat $(@D)/reports/cfm_quad_eco.rpt
+
+eco-quad: $(QUAD_LAYOUT)/cfm_quad.def $(QUAD_LAYOUT)/cfm_quad.gds
+gds-quad: $(QUAD_LAYOUT)/cfm_quad.gds
+gds-top: $(TOP)/6_final/cfm_top.gds
+
+$(QUAD)/%/cfm_quad.gds: $(QUAD)/%/cfm_quad.def flow/gds.py
 	$(call logged,DESIGN=cfm_quad DEF=$< GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
 	  LEFS="$(PLATFORM_LEFS) $(SRAM_LEF_DIR)/$(SRAM_1P).lef" \
 	  GDS_FILES="$(CELL_GDS) $(SRAM_GDS_DIR)/$(SRAM_1P).gds" \
@@ -60,13 +74,18 @@ $(VIEW_SDC): $(wildcard $(dir $(QUAD_SDC))*.sdc)
 	mkdir -p $(@D)
 	for sdc in $^; do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
 
-VIEW_INPUTS := $(QUAD)/6_final/cfm_quad.odb $(QUAD)/6_final/cfm_quad.spef $(VIEW_SDC) flow/views.tcl
+VIEW_INPUTS := $(QUAD_LAYOUT)/cfm_quad.odb $(QUAD_LAYOUT)/cfm_quad.spef $(VIEW_SDC) flow/views.tcl
+
+# A view session must have read the layout named here and no other, which the log tells.
+view_layout_read = grep -q '^read $(QUAD_LAYOUT)/cfm_quad.odb ' $(1) || { echo "views: $(1) read no $(QUAD_LAYOUT)/cfm_quad.odb"; exit 1; }
 
 $(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib &: $(VIEW_INPUTS)
-	$(call logged,DESIGN=cfm_quad CORNER=slow SIGNOFF_ROLE=slow SDC=$(VIEW_SDC) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/slow.log)
+	$(call logged,DESIGN=cfm_quad CORNER=slow SIGNOFF_ROLE=slow SDC=$(VIEW_SDC) LAYOUT_DIR=$(QUAD_LAYOUT) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/slow.log)
+	$(call view_layout_read,$(QUAD)/views/slow.log)
 
 $(QUAD)/views/cfm_quad_fast.lib $(QUAD)/views/cfm_quad_typ.lib: $(QUAD)/views/cfm_quad_%.lib: $(VIEW_INPUTS)
-	$(call logged,DESIGN=cfm_quad CORNER=$* SIGNOFF_ROLE=$(if $(filter typ,$*),typical,$*) SDC=$(VIEW_SDC) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/$*.log)
+	$(call logged,DESIGN=cfm_quad CORNER=$* SIGNOFF_ROLE=$(if $(filter typ,$*),typical,$*) SDC=$(VIEW_SDC) LAYOUT_DIR=$(QUAD_LAYOUT) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/$*.log)
+	$(call view_layout_read,$(QUAD)/views/$*.log)
 
 views-quad-slow: $(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib
 views-quad-typ views-quad-fast: views-quad-%: $(QUAD)/views/cfm_quad_%.lib
@@ -74,10 +93,10 @@ views-quad-typ views-quad-fast: views-quad-%: $(QUAD)/views/cfm_quad_%.lib
 # top, whose timing reads the partition's views
 $(eval $(call backend,cfm_top,top,$(TOP_SDC),$(QUAD_VIEWS) flow/trunk.tcl flow/balance.tcl))
 
-$(TOP)/6_final/cfm_top.gds: $(TOP)/6_final/cfm_top.def $(QUAD)/6_final/cfm_quad.gds $(QUAD)/views/cfm_quad.lef flow/gds.py
+$(TOP)/6_final/cfm_top.gds: $(TOP)/6_final/cfm_top.def $(QUAD_LAYOUT)/cfm_quad.gds $(QUAD)/views/cfm_quad.lef flow/gds.py
 	$(call logged,DESIGN=cfm_top DEF=$< GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
 	  LEFS="$(PLATFORM_LEFS) $(SRAM_LEF_DIR)/$(SRAM_2P).lef $(QUAD)/views/cfm_quad.lef" \
-	  GDS_FILES="$(CELL_GDS) $(SRAM_GDS_DIR)/$(SRAM_2P).gds $(QUAD)/6_final/cfm_quad.gds" \
+	  GDS_FILES="$(CELL_GDS) $(SRAM_GDS_DIR)/$(SRAM_2P).gds $(QUAD_LAYOUT)/cfm_quad.gds" \
 	  $(PYTHON_EXE) flow/gds.py,$(@D)/gds.log)
 	@cat $(@D)/gds.log
 

@@ -6,11 +6,11 @@ set_thread_count 4
 foreach lib $kit_libs {
   read_liberty $lib
 }
-read_db [file join build $design 6_final $design.odb]
+read_db [file join $::env(LAYOUT_DIR) $design.odb]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef [file join build $design 6_final $design.spef]
+read_spef [file join $::env(LAYOUT_DIR) $design.spef]
 
 set view_dir [file join build $design views]
 file mkdir $view_dir

@@ -5,19 +5,20 @@ CHECK_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(or $(PLATFORM_DIR),/opt/orfs/flo
 CHECK_CORNERS := slow fast
 
 # latest database of a level, routed before placed
-latest_db = $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,build/$(1)/$(stage)/$(1).odb)))
+latest_db = $(firstword $(wildcard $(foreach stage,7_eco 6_final 5_route 4_cts 3_place,build/$(1)/$(stage)/$(1).odb)))
 QUAD_CHECK_DB = $(call latest_db,cfm_quad)
 TOP_CHECK_DB = $(call latest_db,cfm_top)
 
 # Routed netlists for the flat session. Sign-off's parasitics of a corner are
 # taken where they are newer than the level's final database, and the flow's
 # own extraction otherwise.
-QUAD_FINAL_NETLIST := build/cfm_quad/6_final/cfm_quad.v
+QUAD_FINAL_NETLIST := build/cfm_quad/7_eco/cfm_quad.v
 TOP_FINAL_NETLIST := build/cfm_top/6_final/cfm_top.v
 CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
 newer = $(shell test '$(1)' -nt '$(2)' && echo '$(1)')
-spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),build/$(1)/6_final/$(1).odb)) $(wildcard build/$(1)/6_final/$(1).spef))
+final_dir = build/$(1)/$(if $(filter cfm_quad,$(1)),7_eco,6_final)
+spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),$(call final_dir,$(1))/$(1).odb)) $(wildcard $(call final_dir,$(1))/$(1).spef))
 
 # $(call need,CHECK,FILES) fails the recipe on a missing input
 need = for file in $(2) ''; do \
@@ -75,7 +76,7 @@ abstract_session = SESSION=abstract CORNER=$(1) TOP_DB=$(TOP_CHECK_DB) QUAD_VIEW
   CLOCK_TREE=$(if $(filter build/cfm_top/3_place/%,$(TOP_CHECK_DB)),0,1) \
   $(if $(filter build/cfm_top/6_final/%,$(TOP_CHECK_DB)),TOP_SPEF=$(call spef,cfm_top,$(1)))
 partition_session = SESSION=partition CORNER=$(1) QUAD_DB=$(QUAD_CHECK_DB) SDC=constraints/cfm_quad/func.sdc \
-  $(if $(filter build/cfm_quad/6_final/%,$(QUAD_CHECK_DB)),QUAD_SPEF=$(call spef,cfm_quad,$(1)))
+  $(if $(filter build/cfm_quad/7_eco/%,$(QUAD_CHECK_DB)),QUAD_SPEF=$(call spef,cfm_quad,$(1)))
 
 define trunk_run
 $(if $(FLAT_READY),,$(call logged,env $(call partition_session,$(1)) OUT=$(TRUNK_DIR)/cfm_quad_$(1).tsv $(CHECK_ENV) $(PNR) scripts/clock_arrivals.tcl,$(TRUNK_DIR)/cfm_quad_$(1).log))
@@ -103,7 +104,7 @@ endef
 
 flat-timing:
 	@$(call need,flat-timing,$(QUAD_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
-	@$(call need,flat-timing,$(foreach level,cfm_quad cfm_top,$(foreach corner,$(CHECK_CORNERS),$(or $(call spef,$(level),$(corner)),build/$(level)/6_final/$(level).spef))))
+	@$(call need,flat-timing,$(foreach level,cfm_quad cfm_top,$(foreach corner,$(CHECK_CORNERS),$(or $(call spef,$(level),$(corner)),$(call final_dir,$(level))/$(level).spef))))
 	mkdir -p $(FLAT_DIR)
 	failed=0
 	$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(call flat_run,$(mode),$(corner))

@@ -3,8 +3,8 @@ design = "signoff/designs/cfm_quad.json"
 
 [files]
 synth = "build/cfm_quad/1_synth/cfm_quad.v"
-def = "build/cfm_quad/6_final/cfm_quad.def"
-gds = "build/cfm_quad/6_final/cfm_quad.gds"
+def = "build/cfm_quad/7_eco/cfm_quad.def"
+gds = "build/cfm_quad/7_eco/cfm_quad.gds"
 
 [[mode]]
 name = "func"

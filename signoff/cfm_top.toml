@@ -41,7 +41,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "cfm_quad"
 lef = "build/cfm_quad/views/cfm_quad.lef"
-gds = "build/cfm_quad/6_final/cfm_quad.gds"
+gds = "build/cfm_quad/7_eco/cfm_quad.gds"
 lib = { slow = "build/cfm_quad/views/cfm_quad_slow.lib", typical = "build/cfm_quad/views/cfm_quad_typ.lib", fast = "build/cfm_quad/views/cfm_quad_fast.lib" }
 
 # resets and upload FIFO crossings

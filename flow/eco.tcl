@@ -1,0 +1,214 @@
+set eco_start [clock seconds]
+
+# ECO settings
+set eco_buffer sg13g2_buf_4
+set eco_rows 400
+
+# The flow's extraction read 3% under sign-off's on the nets that failed there (2.52 against 2.60 ns,
+# 300 against 308 fF), so every pin within 5% of its limit counts as a violation here.
+set eco_margin 0.05
+
+# Lists every pin at a corner whose slew, load or fanout is within the margin of its limit, as
+# {kind corner pin value limit}. The worst rows are read whether met or not, so that the margin is
+# taken from each pin's own Liberty limit.
+proc limit_pins {margin} {
+  global report_dir eco_rows
+  set found {}
+  foreach corner {slow fast} {
+    set report [file join $report_dir limits_$corner.rpt]
+    report_check_types -max_slew -max_capacitance -max_fanout -max_count $eco_rows -digits 4 \
+      -corner $corner > $report
+    set channel [open $report]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set kinds {}
+    set rows 0
+    set near 0
+    foreach line [concat $lines [list "end"]] {
+      set line [string trim $line]
+      if {$line eq "" || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+        continue
+      }
+      if {$line in {"max slew" "max capacitance" "max fanout" "end"}} {
+        if {$rows >= $eco_rows && $near} {
+          error "eco: $eco_rows rows at $corner do not reach past the margin"
+        }
+        lappend kinds [lindex $line 1]
+        set rows 0
+        continue
+      }
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line \
+          -> pin limit value slack status]} {
+        error "eco: unread line in $report: $line"
+      }
+      incr rows
+      set kind [lindex $kinds end]
+      set near [expr {$kind eq "fanout" ? $value > $limit : $value > (1.0 - $margin) * $limit}]
+      set row [list $kind $corner $pin $value $limit]
+      if {$near && $row ni $found} {
+        lappend found $row
+      }
+    }
+    foreach kind {slew capacitance fanout} {
+      if {$kind ni $kinds} {
+        error "eco: no $kind checks in $report"
+      }
+    }
+  }
+  return $found
+}
+
+proc find_pin {name} {
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pins] != 1} {
+    error "eco: pin $name matches [llength $pins] pins"
+  }
+  return [lindex $pins 0]
+}
+
+# find
+set before [limit_pins $eco_margin]
+set nets {}
+set timing_nets {}
+foreach row $before {
+  set timing_net [[find_pin [lindex $row 2]] net]
+  set net [sta::sta_to_db_net $timing_net]
+  if {$net ni $nets} {
+    lappend nets $net
+    lappend timing_nets $timing_net
+  }
+}
+puts "eco: [llength $before] pins near or over their limits on [llength $nets] nets"
+
+# edits
+set masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $fill_cells} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+remove_fillers
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Each net gets a strong buffer beside its driver, which then drives only that buffer's input. The
+# failing nets cross the SRAM banks, so a buffer halfway along them would land over a macro.
+set dbu [$block getDbUnitsPerMicron]
+set edits {}
+set touched {}
+set index 0
+foreach net $nets timing_net $timing_nets {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "eco: net [$net getName] has [llength $drivers] cell drivers"
+  }
+  set box [[lindex $drivers 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set net_name [$net getName]
+  set buffer [insert_buffer -buffer_cell $eco_buffer -net $timing_net -location [list $x $y] \
+    -buffer_name eco_buf_$index -net_name eco_net_$index]
+  set buffer_inst [sta::sta_to_db_inst $buffer]
+  lappend edits [list [$buffer_inst getName] $net_name $x $y]
+  foreach iterm [$buffer_inst getITerms] {
+    set buffer_net [$iterm getNet]
+    if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND} && $buffer_net ni $touched} {
+      lappend touched $buffer_net
+    }
+  }
+  incr index
+}
+
+# Unchanged cells are locked for the legaliser, so that only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_buf_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+set moves {}
+foreach edit $edits {
+  lassign $edit name net_name x y
+  set location [[$block findInst $name] getLocation]
+  set placed_x [expr {double([lindex $location 0]) / $dbu}]
+  set placed_y [expr {double([lindex $location 1]) / $dbu}]
+  lappend moves [list $name $net_name $x $y $placed_x $placed_y]
+}
+
+# reroute
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[llength $edits]} {
+  detailed_route -output_drc [file join $report_dir ${design}_eco_drc.rpt] -verbose 1
+}
+
+source [file join $flow_dir finish.tcl]
+
+# figures after
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized [list $name [dict get $masters $name] [[$inst getMaster] getName]]
+  }
+}
+set after [limit_pins $eco_margin]
+set over {}
+foreach row $after {
+  lassign $row kind corner pin value limit
+  if {$value > $limit} {
+    lappend over $row
+  }
+}
+
+set channel [open [file join $report_dir ${design}_eco.rpt] w]
+puts $channel "before (flow extraction, margin [expr {round($eco_margin * 100)}]%)"
+foreach row $before {
+  puts $channel [format "  %-12s %-5s %-28s %8.4f limit %8.4f" {*}$row]
+}
+puts $channel "cells added [llength $moves]"
+foreach move $moves {
+  puts $channel [format "  %-14s on %-12s at %8.2f %8.2f placed %8.2f %8.2f" {*}$move]
+}
+puts $channel "cells resized [llength $resized]"
+foreach change $resized {
+  puts $channel [format "  %-14s %s to %s" {*}$change]
+}
+puts $channel "nets rerouted [llength $touched]"
+foreach net $touched {
+  puts $channel "  [$net getName]"
+}
+puts $channel "after: [llength $after] pins within the margin, [llength $over] of them over the limit"
+foreach row $after {
+  puts $channel [format "  %-12s %-5s %-28s %8.4f limit %8.4f" {*}$row]
+}
+foreach corner {slow fast} {
+  puts $channel [format "%s setup_wns %.3f hold_wns %.3f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+puts $channel "route_drc $drc_count antenna_violations $antenna_count unrouted_nets $unrouted"
+puts $channel "run_time_s [expr {[clock seconds] - $eco_start}]"
+close $channel
+
+if {[llength $after] || $drc_count || $antenna_count || $unrouted} {
+  error "eco: [llength $after] pins within the margin of a limit, $drc_count router violations, $antenna_count antenna violations, $unrouted unrouted nets"
+}
