@@ -132,6 +132,13 @@ proc check_annotation {} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       set loaded [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
     }
+
+    # an input port that reaches no cell, such as an ignored address bit
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$section eq "unannotated" && [llength $pin] == 0 && $bterm ne "NULL"} {
+      set net [$bterm getNet]
+      set loaded [expr {$net ne "NULL" && [llength [$net getITerms]] > 0}]
+    }
     if {$loaded} {
       lappend missing $name
     }
