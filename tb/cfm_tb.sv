@@ -331,12 +331,22 @@ module cfm_tb;
       made_window += model.made_now;
   end
 
+  // From a random start the reset reaches a hold register only once the
+  // region and channel gates have passed a clock edge, so the flags are
+  // judged from the fourth cycle of a reset on.
+  localparam int RESET_ACT = 4;
+  int reset_age = 0;
+
   always @(core_sample) begin
     bit [NUM_DEV-1:0] flags;
     flags = dev_hold;
+    if (rst_core_n)
+      reset_age = 0;
+    else if (reset_age < RESET_ACT)
+      reset_age++;
     if (checking && $isunknown(dev_hold))
       error($sformatf("dev_hold is unknown: %b", dev_hold));
-    if (!rst_core_n && flags != '1)
+    if (!rst_core_n && reset_age >= RESET_ACT && flags != '1)
       error($sformatf("dev_hold %h while rst_core_n is applied", flags));
     for (int d = 0; d < NUM_DEV; d++)
       if (flags[d] && !hold_now[d])
