@@ -18,67 +18,67 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - Hold on free skid entries alone, since a full ring backs up into the skid. ``SKID_DEPTH`` within 8 to 16. ``HOLD_REACT`` capped and reset to its cap (cap lowered by S1).
      - all_fail, Murphi model record_path
-     - closed, all_fail passed (R04, R05) and record_path passed (9581f52)
+     - closed, all_fail passed (R05, R06) and record_path passed (9581f52)
    * - R2
      - A drain read that always won its bank cost four writes per read with four devices failing on each word. The writers fell into a convoy at one write a cycle and the skids overflowed at cycle 372 with about 10 records in each ring.
      - serious
      - The drain reads only a device whose next read bank no pending writer wants, and takes priority after ``DRAIN_WAIT`` cycles.
      - hotspot (four devices of one partition failing on each word), Murphi model alloc_pipeline
-     - closed, hotspot passed (R04, R05) and alloc_pipeline passed (9581f52)
+     - closed, hotspot passed (R05, R06) and alloc_pipeline passed (9581f52)
    * - R3
      - A hot-spot device with a slow upload met its read on its write bank whenever its ring held a multiple of four. The ring stayed at 4 records and one word in six was dropped with hold low.
      - serious
      - As R2.
      - hotspot
-     - closed, hotspot passed (R04, R05)
+     - closed, hotspot passed (R05, R06)
    * - R4
      - The region gate closed during a core reset before the hold flags were cleared, so they stayed high. After idle, the first failing words were not captured and the stages fell out of step.
      - serious
      - Gate open while a device is enabled, while records or credits are outstanding, and through a core reset until the flags settle. A newly enabled channel compares only after its capture registers hold fresh words.
      - reset_core, region
-     - closed, reset_core and region passed (R04, R05)
+     - closed, reset_core and region passed (R05, R06)
    * - R5
      - The gate closed while the top held the partition's records. The returned credits reached a stopped counter, and after re-enable the partition did not push again. The same followed a ``clk_cfg`` reset alone.
      - serious
      - Gate open while the top holds any of the partition's credits or records.
      - region, reset_cfg
-     - closed, region and reset_cfg passed (R04, R05)
+     - closed, region and reset_cfg passed (R05, R06)
    * - R6
      - A reset of one side of the upload FIFO zeroed one pointer. After ``rst_up_n`` with the write pointer at 700, 690 records were uploaded twice. After ``rst_core_n``, 334 stale records were uploaded.
      - serious
      - Either reset restarts both sides through a handshake. Neither side runs until both pointers are zero and the synchronisers are flushed. Queued records are discarded and counted.
      - reset_core, reset_up
-     - closed, reset_core and reset_up passed (R04, R05)
+     - closed, reset_core and reset_up passed (R05, R06)
    * - R7
      - Enable registers on the ungated taps are ``clk_core`` sinks about 2 ns early at slow and 0.9 ns at fast. This breaks the 0.6 ns skew target and misses hold in shift mode.
      - serious
      - Region gate enables are launched from the balanced tree, and the gate's latch takes the gating check with about 5 ns left.
      - trunk report, sign-off timing (gating slack)
-     - open. The trunk report passed on estimated parasitics (skew 0.37 ns at slow, 1b45803). On the routed top the region gates see the clock at 1.24 to 1.40 ns and the top's registers at 4.03 ns on average at slow (R03). Sign-off of the top has not finished (R05)
+     - open. Gating slack of the region gates passes in the top's sign-off (R05), and the partition pins lie within 0.018 ns, but flat skew over every ``clk_core`` register of both levels is 0.909 ns at slow against 0.6 (R07), because the top's registers were balanced to the partition's placed view
    * - R8
      - A held device's words were still compared. Records appeared for words it did not read, and nothing realigned it after release.
      - serious
      - The sequencer stops and restarts ``HOLD_REACT`` cycles after the flag's edges. An active flag qualifies each word, stopped words are counted, and the device resumes in step.
      - hold_mid
-     - closed, hold_mid passed (R04, R05)
+     - closed, hold_mid passed (R05, R06)
    * - R9
      - The partition's ``dev_*`` budgets were referred to the trunk arrival at its pin, about 2 ns from the top's reference at the mean register arrival.
      - minor
      - Both levels budget against the mean arrival at their own port registers. The partition adds the south-band delay per corner.
      - budget check
-     - open. The budget check fails on 1,351 pins from estimated top parasitics (1b45803), and the partition assumes 2.8 ns of clock latency at slow where the routed top delivers 1.86 to 2.10 ns (R03)
+     - open. Flat on the routed levels, 1,763 partition pins exceed their budgets, on ``dev_cap``, ``dev_hold`` and the scan ports; every ``exp_``, ``cfg_``, ``drn_`` and ``evt_`` pin is within budget (R07)
    * - R10
      - The derate falls on both whole insertions of ``clk_core`` and ``clk_cfg``, which share no pin. A same-edge crossing had about -0.06 ns of hold at fast and lost 0.5 ns of setup at slow.
      - minor
      - Budgeted in the plan. Each configuration bit crosses once, into a ``clk_core`` shadow register.
      - sign-off timing (hold at fast in ``func``), flat timing
-     - open. Hold in ``func`` passes at the top (R05), and flat timing has not been run
+     - open. Hold in ``func`` passes on the top's own paths in sign-off (R05), but flat timing of both levels misses hold by 0.233 ns at slow and 0.159 ns at fast (R07)
    * - R11
      - A sticky drop bit kept on ``clk_cfg`` missed a one-cycle drop pulse launched on an odd ``clk_core`` edge.
      - minor
      - Sticky bits and counters are kept on ``clk_core`` and read across the timed path.
      - drop_phase
-     - closed, drop_phase passed (R04, R05)
+     - closed, drop_phase passed (R05, R06)
    * - R12
      - The 93 expected-stream pins cannot fit in the 25 um middle channel at any legal pitch.
      - minor
@@ -96,28 +96,28 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - ``HOLD_REACT_MAX`` = ``SKID_DEPTH`` - 8, which keeps two entries of working occupancy clear of the reserve.
      - all_fail (isolated-word check), workload (``write_per_cycle``)
-     - closed, all_fail passed and ``write_per_cycle`` 16.0 (R04, R05)
+     - closed, all_fail passed and ``write_per_cycle`` 16.0 (R05, R06)
    * - S2
      - The region gate could close after the last device was disabled while a failing word was still in the compare pipeline, and the word was lost.
      - serious
      - The gate stays open for ``GATE_LINGER`` cycles after the last device is disabled and while the compare pipeline holds words.
      - region
-     - closed, region passed (R04, R05)
+     - closed, region passed (R05, R06)
    * - S3
      - An asynchronous reset assertion changes a register between clock edges, which corrupts the timed crossing between ``clk_cfg`` and ``clk_core``.
      - serious
      - Registers sampled across that crossing take a reset asserted synchronously.
      - reset_cfg and reset_core for function, sign-off timing and crossings for structure. Simulation without delays cannot show metastability.
-     - open. reset_cfg and reset_core passed (R04, R05) and the reset crossing check passed (7387d70), but sign-off crossings of the top failed on a scan path (R05)
+     - closed, reset_cfg and reset_core passed (R05, R06), the reset crossing check passed on every crossing startpoint (7387d70), and sign-off crossings of the top passed (R05)
    * - S4
      - A core reset withdrew a record that the upload port was offering, against the valid/ready rule.
      - serious
      - The offered record is held until it is taken, and the FIFO restarts after that.
      - reset_core
-     - closed, reset_core passed (R04, R05)
+     - closed, reset_core passed (R05, R06)
    * - S5
      - ``rst_up_n`` cleared the count of taken records, so ``DISCARD_COUNT`` after a ``clk_up`` reset did not match the records lost.
      - minor
      - The Gray pointer of accepted records is kept on ``clk_up`` and is not cleared by ``rst_up_n``.
      - reset_up
-     - closed, reset_up passed (R04, R05)
+     - closed, reset_up passed (R05, R06)

@@ -150,15 +150,15 @@ These scripts cover what the sign-off command does not measure. A script that ca
    * - flat timing
      - Both routed levels with their parasitics, the partitions by instance path, in both modes at the slow and fast corners.
      - R10
-     - not run, the routed top was not yet built when the checks ran
+     - failed: func setup -1.354 ns and hold -0.233 ns at slow, hold -0.159 ns at fast; shift hold -0.917 ns at slow (R07)
    * - trunk report
      - Arrival at each partition pin and region gate and skew per region at the slow and fast corners, against 5.1 ns insertion, 0.6 ns skew over the ``clk_core`` registers of both levels, 0.2 ns between partition pins, and at least 85% of ``clk_core`` registers behind a gate.
      - R7
-     - passed on the top after its clock tree with estimated parasitics (commit 1b45803): pin spread 0.008 ns, insertion 4.22 ns, skew 0.37 ns at slow, gated share 90.1%
+     - failed on the routed levels, flat (R07): skew 0.909 ns at slow against 0.6; insertion 4.777 ns, pin spread 0.018 ns and gated share 90.1% pass
    * - budget check
      - The partition's assumed latency and port budgets against the arrival and required times that the flat top delivers at each partition pin, at both corners.
      - R9
-     - failed on 1,351 pins, from estimated top parasitics (commit 1b45803)
+     - failed flat on the routed levels on 1,763 pins of ``dev_cap``, ``dev_hold`` and the scan ports (R07)
    * - floorplan check
      - Run in CI on the placed design and the flow settings. Utilisation, keep-outs, pin sides and order, macro orientation (R0 or MX), scan chains per domain and their lengths and ends, routing layers, and the SRAM ``*_DLY`` pins tied high.
      - R12, R13
@@ -186,7 +186,7 @@ The sign-off command is configured in ``signoff/`` for ``cfm_quad`` and ``cfm_to
      - status
    * - function
      - The testbench on the RTL. The testbench on the synthesized and final netlists, from three random starts and from all ones. Coverage of 90% of lines and branches. Mutants, of which 26 of 30 drawn over all modules and 14 of 20 in control logic must be caught.
-     - ``cfm_quad`` failed on mutants, 25 of 30 and 13 of 20 (R04), with the bench, gate-level bench and coverage (99.3% lines, 98.9% branches) passed. ``cfm_top`` bench passed (R05), coverage 99.7% and 98.4% and mutants 28 of 30 and 15 of 20 (commit 55a57eb)
+     - ``cfm_quad`` failed on mutants, 25 of 30 and 13 of 20 (R04), with the bench, gate-level bench and coverage (99.3% lines, 98.9% branches) passed. ``cfm_top`` bench, coverage (99.7% and 98.4%) and mutants (28 of 30 and 15 of 20) passed (R05); its gate-level bench on the synthesized netlist failed from one random start on a bench check in the first cycle of reset, which commit a83dc90 moves to the fourth cycle, not yet rerun whole
    * - logic
      - Size against the planned cells, equivalence of the final netlist with the synthesized one and with the RTL, netlist structure, and each clock-domain crossing against its listed scheme.
      - ``cfm_quad`` passed (R04). ``cfm_top`` failed structure and crossings, with size and equivalence passed (R05)

@@ -95,20 +95,42 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 22,682
      - 419,587
    * - R05
-     - 2983272
+     - ef48eb3 (constraints), 2983272 (layout)
      - cfm_top
-     - whole sign-off stopped in DRC, partial FAIL (slack, electrical, antenna, structure, crossings)
-     - -1.323 (estimate)
-     - -6.14 (estimate)
-     - -0.865 (shift, slow, estimate)
+     - whole sign-off, FAIL (slack, electrical, antenna, gatesim, record), OPEN (levels)
+     - -1.323 (partition by its view)
+     - -5.52
+     - -0.865 (shift, slow)
      -
-     - not run
+     - 0 (deck)
+     - 32,562
+     - 568,511
+   * - R06
+     - 9ae59db
+     - cfm_quad
+     - electrical ECO and whole sign-off, OPEN (mutants) once two stale pending rows are removed
+     - +0.757
+     - 0
+     - +0.042 (fast)
+     -
+     - 0 (deck)
+     - 22,686
+     - 419,645
+   * - R07
+     - 28af2f1
+     - both, flat
+     - own checks: flat timing, trunk report, budget check, targets
+     - -1.354 (flat)
+     - -23.26 (flat)
+     - -0.233 (func, slow); -0.917 (shift, slow)
+     -
+     -
      -
      -
 
-Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. R05 figures come from the run's log, because the run wrote no report.
+Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
 CI
 --
 
-A CI trial run before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixes (R03). Its summary line was not kept. In the trial after commit 6268a5c, ``synth-quad``, ``synth-top``, ``place-quad``, ``equiv``, ``early-quad`` and ``check-floorplan`` had passed when this table was written, and ``early-top``, ``bench-quad`` and ``bench-top`` were still running.
+A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). The trial of the landed commit is in the closing line of CI's own output.
