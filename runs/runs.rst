@@ -127,6 +127,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      -
      -
+   * - R08
+     - 1e0195b (trials on a copy)
+     - cfm_top
+     - trial fixes routed and checked by slack, electrical and clocks; not taken into the flow
+     - -0.039 (best trial)
+     -
+     - -0.046 (shift, best trial)
+     -
+     - 0
+     -
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
