@@ -192,7 +192,7 @@ $(addprefix $(CI_STATUS)/,$(CI_STEPS)):
 # the partition ends with its electrical ECO, the top with its final stage
 LAST_STAGE_cfm_quad := 7_eco
 LAST_STAGE_cfm_top := 6_final
-FINAL = $(foreach suffix,gds def v,build/$(1)/$(LAST_STAGE_$(1))/$(1).$(suffix))
+FINAL = $(foreach suffix,gds def v spef,build/$(1)/$(LAST_STAGE_$(1))/$(1).$(suffix))
 HANDOFF := $(call FINAL,cfm_quad) $(call FINAL,cfm_top) \
   $(or $(QUAD_VIEWS),build/cfm_quad/views/cfm_quad.lef)
 
