@@ -86,3 +86,8 @@ min = 15.0
 [[goal]]
 figure = "bench_upload_per_cycle"
 min = 0.95
+
+# outline at 53% starting utilisation in the partitions and 2.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 7420000
