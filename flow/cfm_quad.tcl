@@ -3,7 +3,7 @@ set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 # floorplan
 set core_utilisation 0.53
-set core_width 990.24
+set core_width 954.24
 set core_margin_x 10.08
 set core_margin_y 11.34
 set signal_layers Metal2-TopMetal1
