@@ -3,6 +3,7 @@ set eco_start [clock seconds]
 # ECO settings
 set eco_buffer sg13g2_buf_4
 set eco_rows 400
+set eco_setup_margin 0.05
 
 # The flow's extraction read 3% under sign-off's on the nets that failed there (2.52 against 2.60 ns,
 # 300 against 308 fF), so every pin within 5% of its limit counts as a violation here.
@@ -127,10 +128,32 @@ foreach net $nets timing_net $timing_nets {
   incr index
 }
 
-# Unchanged cells are locked for the legaliser, so that only the new buffers move.
+# Setup is repaired on the extracted wires by upsizing and buffering, with no cell moved. A cell
+# made smaller here would break the slew limits that the buffers above have just met.
+repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_cell_moves -skip_pin_swap \
+  -skip_gate_cloning -skip_size_down
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match eco_buf_* $name]} {
+    continue
+  }
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    foreach iterm [$inst getITerms] {
+      set changed_net [$iterm getNet]
+      if {$changed_net ne "NULL" && [$changed_net getSigType] ni {POWER GROUND} && $changed_net ni $touched} {
+        lappend touched $changed_net
+      }
+    }
+  }
+}
+puts "eco: setup repair changed [llength $changed] cells"
+
+# Unchanged cells are locked for the legaliser, so that only the new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_buf_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_buf_* [$inst getName]] && $inst ni $changed} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -157,7 +180,7 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-if {[llength $edits]} {
+if {[llength $edits] || [llength $changed]} {
   detailed_route -output_drc [file join $report_dir ${design}_eco_drc.rpt] -verbose 1
 }
 
@@ -188,6 +211,11 @@ foreach row $before {
 puts $channel "cells added [llength $moves]"
 foreach move $moves {
   puts $channel [format "  %-14s on %-12s at %8.2f %8.2f placed %8.2f %8.2f" {*}$move]
+}
+set repair_added [lmap inst $changed {expr {[dict exists $masters [$inst getName]] ? [continue] : [$inst getName]}}]
+puts $channel "cells added by setup repair [llength $repair_added]"
+foreach name $repair_added {
+  puts $channel "  $name [[[$block findInst $name] getMaster] getName]"
 }
 puts $channel "cells resized [llength $resized]"
 foreach change $resized {
