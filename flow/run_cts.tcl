@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 set report_dir [file join build $design reports]
 file mkdir $report_dir
 
+source [file join $flow_dir netlist.tcl]
 if {$design eq "cfm_top"} {
   source [file join $flow_dir trunk.tcl]
 }

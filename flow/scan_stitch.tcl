@@ -68,16 +68,6 @@ for {set chain [llength $domains]} {$chain < $scan_chains} {incr chain} {
   incr domain_chains($longest)
 }
 
-# the driver of a net, or NULL
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # a net held constant by a tie cell, directly or through buffers and inverters
 proc tied_off {net} {
   while {$net ne "NULL"} {
@@ -166,24 +156,26 @@ foreach domain $domains {
   for {set part 0} {$part < $count} {incr part} {
     set flops [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
 
-    # a chain must not end on the first stage of a synchroniser
-    set last [expr {[llength $flops] - 1}]
-    for {set i $last} {$i >= 0} {incr i -1} {
-      set name [[lindex $flops $i] getName]
+    # a chain must neither start nor end on the first stage of a synchroniser
+    set kept {}
+    foreach inst $flops {
       set first_stage 0
       foreach pattern $sync_first_stages {
-        if {[string match $pattern $name]} {
+        if {[string match $pattern [$inst getName]]} {
           set first_stage 1
         }
       }
       if {!$first_stage} {
-        break
+        lappend kept $inst
       }
     }
-    if {$i < 0} {
-      error "scan_stitch: chain $chain holds only synchroniser first stages"
+    if {[llength $kept] < 2} {
+      error "scan_stitch: chain $chain has fewer than two flops that are not synchroniser first stages"
     }
-    set flops [concat [lreplace $flops $i $i] [list [lindex $flops $i]]]
+    set head [lindex $kept 0]
+    set tail [lindex $kept end]
+    set inner [lmap inst $flops {expr {$inst eq $head || $inst eq $tail ? [continue] : $inst}}]
+    set flops [concat [list $head] $inner [list $tail]]
 
     set scan_in [lindex $scan_inputs $chain]
     set scan_out [lindex $scan_outputs $chain]

@@ -1,14 +1,5 @@
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # new cells go near their target and are legalised with the rest, then fixed
 proc add_cell {master_name name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
@@ -142,15 +133,19 @@ foreach port [array names root_muxes] {
   set_dont_touch [get_cells [$root_muxes($port) getName]]
 }
 
-# clk_cfg's tree hangs on a root buffer behind its mux, so that delay added there counts in shift too
-set cfg_net [[$root_muxes(clk_cfg) findITerm X] getNet]
-set cfg_loads [lmap iterm [$cfg_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-lassign [$root_muxes(clk_cfg) getLocation] x y
-set cfg_root [add_cell $own_root_buffer clock_cfg_root [expr {$x / double($dbu)}] [expr {$y / double($dbu) - $row_height}]]
-[$cfg_root findITerm A] connect $cfg_net
-add_net clock_cfg_tree [$cfg_root findITerm X] $cfg_loads
+# clk_cfg's and clk_up's trees hang on root buffers behind their muxes, so that delay added there
+# counts in shift too
+foreach port {clk_cfg clk_up} {
+  set name [string map {clk_ clock_} $port]
+  set mux_net [[$root_muxes($port) findITerm X] getNet]
+  set loads [lmap iterm [$mux_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [$root_muxes($port) getLocation] x y
+  set root [add_cell $own_root_buffer ${name}_root [expr {$x / double($dbu)}] [expr {$y / double($dbu) - $row_height}]]
+  [$root findITerm A] connect $mux_net
+  add_net ${name}_tree [$root findITerm X] $loads
+}
 detailed_placement
-set_dont_touch [get_cells clock_cfg_root]
+set_dont_touch [get_cells {clock_cfg_root clock_up_root}]
 
 # each clock pin meets a buffer ahead of its mux
 foreach port [lsort [array names root_muxes]] {
