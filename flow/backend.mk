@@ -1,4 +1,4 @@
-CTS_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_cts.tcl flow/cts.tcl flow/rc.tcl
+CTS_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/rc.tcl
 ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_route.tcl flow/route.tcl flow/rc.tcl
 FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl
 ECO_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl

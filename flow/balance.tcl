@@ -9,23 +9,59 @@ proc rise_arrival {pin clock corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# latest register of the partition behind its clock pin, from its view at a 0.1 ns slew
-proc view_latency {corner} {
+# late rising slew at a pin
+proc rise_slew {pin corner} {
+  with_output_to_variable text [list report_slews -corner $corner $pin]
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "balance: no rising slew at $pin"
+  }
+  return $late
+}
+
+# the partition's clock tree paths from its view, as index and min and max rise values
+proc view_tables {corner} {
   set channel [open [file join build $::partition views ${::partition}_$corner.lib]]
   set text [read $channel]
   close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]*)"\)} $text -> values]} {
-    error "balance: the $corner view has no clock tree latency"
+  set tables {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $kind]
+    if {![regexp $pattern $text -> template values]} {
+      error "balance: the $corner view has no $kind clock tree latency"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+      error "balance: the $corner view's template $template is not a slew table"
+    }
+    dict set tables index [split $index ,]
+    dict set tables $kind [split $values ,]
   }
-  return [lindex [split $values ,] 3]
+  return $tables
 }
 
+proc interpolate {index values at} {
+  set last [expr {[llength $index] - 1}]
+  for {set i 1} {$i < $last && [lindex $index $i] < $at} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+}
+
+# mean register arrival inside the partitions: the arrival at each clock pin plus the middle of its
+# view's earliest and latest register at the slew that reaches the pin
 proc mean_partition_arrival {corner} {
+  set tables $::view_tables($corner)
   set sum 0.0
   foreach quad $::partitions {
-    set sum [expr {$sum + [rise_arrival [$quad getName]/$::partition_clock_pin clk_core $corner]}]
+    set pin [$quad getName]/$::partition_clock_pin
+    set slew [rise_slew $pin $corner]
+    set inside [expr {([interpolate [dict get $tables index] [dict get $tables min] $slew] + \
+      [interpolate [dict get $tables index] [dict get $tables max] $slew]) / 2.0}]
+    set sum [expr {$sum + [rise_arrival $pin clk_core $corner] + $inside}]
   }
-  return [expr {$sum / [llength $::partitions] + [view_latency $corner]}]
+  return [expr {$sum / [llength $::partitions]}]
 }
 
 # Delay cells go ahead of a root until the arrival that the measure gives meets the target at the slow corner.
@@ -47,15 +83,38 @@ proc pad_root {measure load_pin target name} {
   puts [format "balance: %s %.3f ns against %.3f ns after %d delay cells" $name [{*}$measure] $target $count]
 }
 
+proc root_input {name} {
+  return [[[ord::get_db_block] findInst $name] findITerm A]
+}
+
+foreach corner {slow fast} {
+  set view_tables($corner) [view_tables $corner]
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   puts [format "balance: %s partitions %.3f clk_core %.3f ns before padding" $corner [mean_partition_arrival $corner] [mean_clock_arrival clk_core $corner]]
 }
 
-# clk_cfg against clk_core, since timed paths cross between them
-unset_dont_touch [get_cells clock_cfg_root]
-pad_root {mean_clock_arrival clk_cfg slow} [[$block findInst clock_cfg_root] findITerm A] [mean_clock_arrival clk_core slow] clock_cfg_delay
-set_dont_touch [get_cells clock_cfg_root]
+# The partitions' registers and the top's own clk_core registers meet at the slow corner. Routing
+# lengthens the top's own tree by about own_tree_allowance and leaves the trunk as it is.
+set partition_mean [mean_partition_arrival slow]
+set own_mean [mean_clock_arrival clk_core slow]
+if {$partition_mean < $own_mean + $own_tree_allowance} {
+  unset_dont_touch [get_cells clock_trunk_north]
+  pad_root {mean_partition_arrival slow} [root_input clock_trunk_north] [expr {$own_mean + $own_tree_allowance}] clock_trunk_delay
+  set_dont_touch [get_cells clock_trunk_north]
+} else {
+  pad_root {mean_clock_arrival clk_core slow} [root_input clock_own_root] [expr {$partition_mean - $own_tree_allowance}] clock_own_delay
+}
+
+# clk_cfg and clk_up meet clk_core's own registers, since timed paths cross from clk_cfg and in
+# shift scan_clk runs down all three trees
+foreach clock {clk_cfg clk_up} {
+  set root [string map {clk_ clock_} $clock]_root
+  unset_dont_touch [get_cells $root]
+  pad_root [list mean_clock_arrival $clock slow] [root_input $root] [mean_clock_arrival clk_core slow] ${root}_delay
+  set_dont_touch [get_cells $root]
+}
 
 foreach corner {slow fast} {
   puts [format "balance: %s partitions %.3f clk_core %.3f clk_cfg %.3f clk_up %.3f ns" $corner [mean_partition_arrival $corner] \

@@ -16,6 +16,7 @@ set pin_layer Metal2
 set macro_halo 5.0
 set fifo_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set fifo_gap 20.0
+set pin_register_macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
 
 # pins
 set exp_pin_span 150.0
@@ -74,6 +75,7 @@ set long_delay 0.5
 set short_delay_cell sg13g2_buf_2
 set balance_tolerance 0.05
 set balance_limit 12
+set own_tree_allowance 0.2
 
 # global route, lighter than in the partition because the bands are narrow
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

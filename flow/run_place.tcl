@@ -15,7 +15,11 @@ file mkdir $report_dir
 set sdc_log [file join $report_dir ${design}_sdc.log]
 tee -file $sdc_log -quiet [list read_sdc $::env(SDC)]
 
+source [file join $flow_dir netlist.tcl]
 source [file join $flow_dir global_place.tcl]
+if {[info exists pin_register_macros]} {
+  source [file join $flow_dir pin_registers.tcl]
+}
 source [file join $flow_dir scan_stitch.tcl]
 source [file join $flow_dir detail_place.tcl]
 source [file join $flow_dir report_place.tcl]

@@ -1,3 +1,5 @@
+# crossing hold for the shift repair, see func.sdc
+set ::layout_times_crossing_hold 1
 source [file join [file dirname [info script]] func.sdc]
 
 # Synthesis and layout see the test pins free and time the chains on the

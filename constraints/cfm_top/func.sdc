@@ -75,11 +75,14 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_up_n}]
 # state cross between clk_core and clk_up through two-stage synchronisers.
 # Each path is bounded to one clk_core period, so that every bit of a pointer
 # lands within one cycle of either clock, and hold is dropped between the
-# unrelated clocks.
+# unrelated clocks. The layout keeps hold on these paths, because in shift
+# both trees carry scan_clk and the same paths are timed from one edge.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks clk_up]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_up] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_up]
-set_false_path -hold -from [get_clocks clk_up] -to [get_clocks clk_core]
+if {![info exists ::layout_times_crossing_hold]} {
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_up]
+  set_false_path -hold -from [get_clocks clk_up] -to [get_clocks clk_core]
+}
 
 # scan ports, which the chains use only in shift. Each takes the clock of
 # the domain its chain stitches (chain 0 clk_cfg, chain 5 clk_up, the rest
