@@ -34,13 +34,13 @@ Each unit is one module file. SRAMs, clock gates, clock muxes and synchronisers 
      - expected-stream input register in the south band and its fan-out to the four partitions
    * - ``cfm_drain_arb``
      - top
-     - merge buffers, round-robin merge of the four partition streams, device tag and credit return
+     - merge buffers with registered heads, round-robin merge of the four partition streams, device tag and credit return
    * - ``cfm_up_fifo``
      - top
      - 512x64 asynchronous FIFO in two ``RM_IHPSG13_2P_512x32_c2_bm_bist``, Gray pointers and the restart handshake
    * - ``cfm_upload``
      - top
-     - read prefetch and the valid/ready output stage at the south-east pins
+     - read register at the FIFO SRAMs, landing register, queue and valid/ready output stage at the south-east pins
    * - ``cfm_regs``
      - top
      - AXI4-Lite slave and register file on ``clk_cfg``, and the ``clk_core`` shadow registers
@@ -111,7 +111,7 @@ A read is issued only while the partition holds a credit. The credit returns whe
    * - t+2
      - record in the ``drn_*`` port register of the partition
    * - t+3
-     - record in the top's merge buffer for the partition
+     - record in the head register of the partition's merge buffer, or behind it in a slot
    * - t+4
      - record merged into the upload FIFO, credit launched on ``drn_credit``
    * - t+5
@@ -119,9 +119,55 @@ A read is issued only while the partition holds a credit. The credit returns whe
    * - t+6
      - earliest read paid for by the returned credit
 
-Six reads are in flight when one partition alone drains one record a cycle. ``CREDITS`` = 8 covers them with two credits to spare, which absorb cycles in which the merge serves other partitions first. Each register added to the loop uses up one of the spare credits, and the 4-bit counter (``CREDIT_W``) allows up to 15. Because ``drn_*`` has no ready signal, the top's merge buffer for each partition holds ``CREDITS`` records, so a pushed record is always accepted. The upload FIFO holds 512 records. While it is full the top stops merging, the partitions run out of credits and their rings fill, and the hold flags then stop the sequencers.
+Six reads are in flight when one partition alone drains one record a cycle. ``CREDITS`` = 8 covers them with two credits to spare, which absorb cycles in which the merge serves other partitions first. Each register added to the loop uses up one of the spare credits, and the 4-bit counter (``CREDIT_W``) allows up to 15. Because ``drn_*`` has no ready signal, the top's merge buffer for each partition holds ``CREDITS`` records, so a pushed record is always accepted. The buffer is a head register and ``CREDITS`` - 1 slots behind it. A record that finds the buffer empty is loaded straight into the head, so the head register adds no edge to the round trip. The upload FIFO holds 512 records. While it is full the top stops merging, the partitions run out of credits and their rings fill, and the hold flags then stop the sequencers.
+
+The merge buffers lie in the north band above their partitions, up to about 4 mm from the FIFO's write register at the north-east. The round-robin merge works from the registered head flags, the FIFO's registered ready and the last grant, and only the 4:1 mux of the four head registers lies between a head and the write register. The budget below takes 0.5 ns per mm of buffered wire at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - wire
+     - estimate at slow
+   * - head register to the FIFO's write register
+     - 4 mm
+     - 0.6 (clock to output) + 2.0 + 0.5 (mux) + 0.3 (load enable) + 0.2 (setup) + 0.25 (uncertainty) = 3.9 ns
+   * - head flag through the merge to the mux select
+     - 4 mm
+     - 0.6 + 2.0 + 0.8 (round-robin) + 0.6 (fan-out to 62 bits) + 0.5 + 0.3 + 0.2 + 0.25 = 5.3 ns
+   * - head flag through the merge back to a head's load enable
+     - up to 8 mm
+     - 0.6 + 4.0 + 0.8 + 0.6 + 0.3 + 0.2 + 0.25 = 6.8 ns
+
+Every path fits the 8.333 ns period, so no further register stage is placed between the buffers and the FIFO. The last path assumes the merge logic at the FIFO end of the band. Placed midway, it crosses about 4 mm in all.
 
 The merge takes at most one record a ``clk_core`` cycle (120 million records a second), and the upload port delivers at most one a ``clk_up`` cycle (100 million). The upload port is thus the bottleneck of a sustained workload.
+
+Upload read path
+~~~~~~~~~~~~~~~~
+
+The upload read path is pipelined on ``clk_up`` because the FIFO SRAMs sit at the north-east corner and the upload pins at the east end of the south edge, about 1.5 mm apart. The SRAM's clock-to-output of about 6.4 ns leaves no room for that wire in the read cycle. A read register beside the SRAM read pins therefore samples ``B_DOUT``, and each of its flops drives a single flop of the landing register next to the output stage, so the wire down the strip has a whole cycle with no logic. Stages are counted in ``clk_up`` edges from a fetch in cycle u:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - step
+   * - u+1
+     - SRAM read
+   * - u+2
+     - record in the read register beside the SRAMs
+   * - u+3
+     - record in the landing register at the output stage
+   * - u+4
+     - record offered on ``up_data`` with ``up_valid``
+   * - u+5
+     - earliest transfer
+
+A record is thus counted for four cycles from its fetch to its transfer. The read side fetches only while fewer than five records are counted, and a queue of four records behind the output register holds what the port has not yet taken, so the port delivers one record every ``clk_up`` cycle with ``up_ready`` held at 1. ``up_ready`` arrives 4.5 ns into the 10 ns period and reaches only the load enable of the output register, the queue pointers, the count of records in the read path and the FIFO's accepted pointer. Each slot of the queue is written from the landing register without regard to ``up_ready``, and the data into the output register is chosen by registered pointers alone.
+
+While the FIFO restarts, the output stage loads no new record, and the restart's flush drops every record between the SRAM and the output register.
 
 Clocks
 ------

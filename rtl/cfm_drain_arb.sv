@@ -14,7 +14,9 @@ module cfm_drain_arb
   output logic [NUM_QUAD-1:0]       drain_busy
 );
 
-  localparam int SLOT_W  = $clog2(CREDITS);
+  // the head register holds one of the CREDITS records, the slots the rest
+  localparam int SLOTS   = CREDITS - 1;
+  localparam int SLOT_W  = $clog2(SLOTS);
   localparam int ENTRY_W = 2 + REC_W;
   localparam int QUAD_W  = $clog2(NUM_QUAD);
 
@@ -25,16 +27,32 @@ module cfm_drain_arb
   logic [QUAD_W-1:0]       grant_index;
   logic [ENTRY_W-1:0]      grant_entry;
 
+  function automatic logic [SLOT_W-1:0] next_slot(logic [SLOT_W-1:0] slot);
+    return (slot == SLOT_W'(SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
   // input buffers, one per partition
   for (genvar q = 0; q < NUM_QUAD; q++) begin : g_buffer
-    logic [ENTRY_W-1:0] entries [CREDITS];
+    logic [ENTRY_W-1:0] entries [SLOTS];
+    logic [ENTRY_W-1:0] incoming;
+    logic [ENTRY_W-1:0] oldest;
+    logic [ENTRY_W-1:0] source;
     logic [SLOT_W-1:0]  write_slot;
     logic [SLOT_W-1:0]  read_slot;
     logic [SLOT_W:0]    fill;
+    logic               head_valid;
+    logic [ENTRY_W-1:0] head_data;
+    logic               head_free;
+    logic               bypass;
+    logic               refill;
+
+    assign incoming = {drn_dev[q*2 +: 2], drn_data[q*REC_W +: REC_W]};
 
     // one clock gate per slot, since ungated these flops alone would keep
-    // clk_core below its share of gated flops
-    for (genvar i = 0; i < CREDITS; i++) begin : g_slot
+    // clk_core below its share of gated flops. the slot under write_slot is
+    // written on every push, also when the record goes straight to the head,
+    // so that the gate enables do not wait for the grant.
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
       logic               slot_clk;
       logic [ENTRY_W-1:0] entry;
 
@@ -46,34 +64,63 @@ module cfm_drain_arb
       );
 
       always_ff @(posedge slot_clk) begin
-        entry <= {drn_dev[q*2 +: 2], drn_data[q*REC_W +: REC_W]};
+        entry <= incoming;
       end
 
       assign entries[i] = entry;
     end
 
+    always_comb begin
+      oldest = entries[0];
+      for (int i = 1; i < SLOTS; i++) begin
+        if (read_slot == SLOT_W'(i)) begin
+          oldest = entries[i];
+        end
+      end
+    end
+
+    // head register, next to the slots. the grant only enables it, and the
+    // source is chosen from the registered fill.
+    assign head_free = !head_valid || grant[q];
+    assign bypass    = head_free && fill == '0;
+    assign refill    = head_free && fill != '0;
+    assign source    = (fill != '0) ? oldest : incoming;
+
+    always_ff @(posedge clk) begin
+      if (head_free && (fill != '0 || drn_valid[q])) begin
+        head_data <= source;
+      end
+    end
+
     // credits bound the writes, so a full buffer is never written
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        head_valid <= 1'b0;
         write_slot <= '0;
         read_slot  <= '0;
         fill       <= '0;
       end else begin
-        if (drn_valid[q]) begin
-          write_slot <= write_slot + 1'b1;
+        if (head_free) begin
+          head_valid <= fill != '0 || drn_valid[q];
         end
-        if (grant[q]) begin
-          read_slot <= read_slot + 1'b1;
+        if (drn_valid[q] && !bypass) begin
+          write_slot <= next_slot(write_slot);
         end
-        fill <= fill + drn_valid[q] - grant[q];
+        if (refill) begin
+          read_slot <= next_slot(read_slot);
+        end
+        fill <= fill + (drn_valid[q] && !bypass) - refill;
       end
     end
 
-    assign pending[q] = fill != '0;
-    assign head[q]    = entries[read_slot];
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(drn_valid[q] && !bypass && !refill && fill == (SLOT_W + 1)'(SLOTS)));
+
+    assign pending[q] = head_valid;
+    assign head[q]    = head_data;
   end
 
-  // round-robin merge
+  // round-robin merge, from registered flags alone
   always_comb begin
     grant       = '0;
     grant_index = '0;

@@ -15,9 +15,9 @@ module cfm_upload
   input  logic            up_ready
 );
 
-  // a record is counted for three cycles from its fetch to its transfer, so
-  // four places keep the port at one record a cycle
-  localparam int CAPACITY    = 4;
+  // a record is counted for four cycles from its fetch to its transfer, so
+  // five places keep the port at one record a cycle
+  localparam int CAPACITY    = 5;
   localparam int QUEUE_DEPTH = CAPACITY - 1;
   localparam int COUNT_W     = $clog2(CAPACITY + 1);
   localparam int SLOT_W      = $clog2(QUEUE_DEPTH);
@@ -25,8 +25,9 @@ module cfm_upload
   logic                 read_pending;
   logic                 prefetch_valid;
   logic [UP_W-1:0]      prefetch_data;
+  logic                 landing_valid;
+  logic [UP_W-1:0]      landing_data;
   logic [UP_W-1:0]      queue_data [QUEUE_DEPTH];
-  logic [UP_W-1:0]      queue_head_data;
   logic [SLOT_W-1:0]    queue_head;
   logic [SLOT_W-1:0]    queue_tail;
   logic [SLOT_W:0]      queue_fill;
@@ -38,10 +39,6 @@ module cfm_upload
   logic                 queue_push;
   logic                 queue_pop;
 
-  function automatic logic [SLOT_W-1:0] next_slot(logic [SLOT_W-1:0] slot);
-    return (slot == SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : slot + 1'b1;
-  endfunction
-
   assign fetch   = fetch_ok && occupancy < COUNT_W'(CAPACITY);
   assign offered = up_valid;
   assign taken   = up_valid && up_ready;
@@ -51,29 +48,37 @@ module cfm_upload
     prefetch_data <= fetch_data;
   end
 
+  // landing register at the output stage. it is the only load of the
+  // prefetch register, so the strip wire has a whole cycle with no logic.
+  always_ff @(posedge clk) begin
+    landing_data <= prefetch_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending   <= 1'b0;
       prefetch_valid <= 1'b0;
+      landing_valid  <= 1'b0;
     end else begin
       read_pending   <= fetch && !flush;
       prefetch_valid <= read_pending && !flush;
+      landing_valid  <= prefetch_valid && !flush;
     end
   end
 
   // output stage loading
-  assign output_free        = !up_valid || up_ready;
-  assign candidate_valid    = !halt && (queue_fill != '0 || prefetch_valid);
-  assign candidate_data     = (queue_fill != '0) ? queue_head_data : prefetch_data;
-  assign load_output        = output_free && candidate_valid;
-  assign queue_push         = prefetch_valid && !(load_output && queue_fill == '0) && !flush;
-  assign queue_pop          = load_output && queue_fill != '0;
+  assign output_free     = !up_valid || up_ready;
+  assign candidate_valid = !halt && (queue_fill != '0 || landing_valid);
+  assign candidate_data  = (queue_fill != '0) ? queue_data[queue_head] : landing_data;
+  assign load_output     = output_free && candidate_valid;
+  assign queue_push      = landing_valid && !(load_output && queue_fill == '0) && !flush;
+  assign queue_pop       = load_output && queue_fill != '0;
 
-  // the tail slot is written whenever the prefetch register holds a record,
+  // the tail slot is written whenever the landing register holds a record,
   // so that up_ready, which arrives late, only moves the pointers
   always_ff @(posedge clk) begin
-    if (prefetch_valid) begin
-      queue_data[queue_tail] <= prefetch_data;
+    if (landing_valid) begin
+      queue_data[queue_tail] <= landing_data;
     end
   end
 
@@ -88,21 +93,12 @@ module cfm_upload
       queue_fill <= '0;
     end else begin
       if (queue_push) begin
-        queue_tail <= next_slot(queue_tail);
+        queue_tail <= queue_tail + 1'b1;
       end
       if (queue_pop) begin
-        queue_head <= next_slot(queue_head);
+        queue_head <= queue_head + 1'b1;
       end
       queue_fill <= queue_fill + queue_push - queue_pop;
-    end
-  end
-
-  always_comb begin
-    queue_head_data = queue_data[QUEUE_DEPTH-1];
-    for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-      if (queue_head == SLOT_W'(i)) begin
-        queue_head_data = queue_data[i];
-      end
     end
   end
 
