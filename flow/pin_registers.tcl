@@ -1,5 +1,5 @@
-# Registers that sample a macro's output or drive its input are placed under that pin, with the buffer
-# or inverter between them, so that the macro's long clock-to-output and setup times meet short wires.
+# Registers that sample a macro's output or drive its input are placed under that pin, with the buffers
+# and inverters between them, so that the macro's long clock-to-output and setup times meet short wires.
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
 set pin_register_cells {}
@@ -35,30 +35,26 @@ foreach macro [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set chain {}
     if {[$iterm isOutputSignal]} {
-      # output pin: its one load, through one repeater at most
+      # output pin: its one load, through a string of repeaters
       set loads [lmap load [$net getITerms] {expr {$load eq $iterm ? [continue] : [$load getInst]}}]
-      if {[llength $loads] == 1 && [is_repeater [lindex $loads 0]]} {
-        set repeater [lindex $loads 0]
-        set next [lmap load [[[output_of $repeater] getNet] getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
-        if {[llength $next] == 1} {
-          set chain [list $repeater [lindex $next 0]]
+      while {[llength $loads] == 1} {
+        set inst [lindex $loads 0]
+        lappend chain $inst
+        if {![is_repeater $inst]} {
+          break
         }
-      } elseif {[llength $loads] == 1} {
-        set chain $loads
+        set loads [lmap load [[[output_of $inst] getNet] getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
       }
     } elseif {[$iterm isInputSignal]} {
-      # input pin: its driver, through one repeater at most
+      # input pin: its driver, back through a string of repeaters that drive nothing else
       set driver [driver_of $net]
-      if {$driver ne "NULL"} {
+      while {$driver ne "NULL"} {
         set inst [$driver getInst]
-        if {[is_repeater $inst]} {
-          set upstream [driver_of [[$inst findITerm A] getNet]]
-          if {$upstream ne "NULL"} {
-            set chain [list $inst [$upstream getInst]]
-          }
-        } else {
-          set chain [list $inst]
+        lappend chain $inst
+        if {![is_repeater $inst] || [llength [[$driver getNet] getITerms]] != 2} {
+          break
         }
+        set driver [driver_of [[$inst findITerm A] getNet]]
       }
     }
     if {$chain eq {} || ![is_register [lindex $chain end]]} {
