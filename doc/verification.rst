@@ -23,6 +23,8 @@ The testbench instantiates ``cfm_top`` as ``dut`` and drives it only through its
 
 Each run starts with all three resets applied, programs ``HOLD_REACT`` to its reset value (the cap) unless the run says otherwise, and enables its devices. A run fails on a record that is missing, extra, out of order per device or wrong in any bit, on a counter that differs from its prediction, and on a dropped word while the sequencers react as ``HOLD_REACT`` states. A watchdog fails a run that stops making progress. A passing run ends with the line ``BENCH PASS``, and a failure prints ``BENCH FAIL`` with its reason. The order of records between devices is free, so the scoreboard matches records per device.
 
+The reset runs also check the balance of records. The records written are the sum of ``FAIL_COUNT`` less ``DROP_COUNT`` over all devices since the counters were last cleared, and once the port is drained they must equal ``UPLOAD_COUNT`` plus ``DISCARD_COUNT``.
+
 The eleven runs below are chosen with ``+test=NAME``. Together they must finish in under 40 seconds, because the sign-off command repeats them for the netlists and the mutants.
 
 .. list-table::
@@ -58,17 +60,17 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
      - R4, R5, S2
      - passed (R04, R05)
    * - ``reset_core``
-     - ``rst_core_n`` alone in mid-traffic, with the FIFO write pointer past 512 and records queued. The offered record stays until taken, no record is repeated or older than the reset, all hold flags are 1 during the reset and falls within ``RESET_SETTLE`` + 4 cycles after it, and ``clk_cfg`` registers keep their values. Idle after the reset, and an access on each port in the first cycle after it ends.
+     - ``rst_core_n`` alone in mid-traffic, first with the FIFO write pointer past 512 and records queued, then with every device failing, a record offered and ``up_ready`` low. The offered record stays until taken, is the first record taken and is not counted in ``UPLOAD_COUNT``. No record is repeated or older than the reset. All hold flags are 1 during the reset and fall within ``RESET_SETTLE`` + 4 cycles after it. ``DEV_ENABLE`` and ``HOLD_REACT`` keep their values, and a counter read during the reset returns 0 or its value before. A failing word on every device in the first cycle after the reset is a stopped word, and the first word that the hold history makes active is compared and counted. ``DISCARD_COUNT`` is cleared, and the records balance. Idle after the reset, and an access on each port in the first cycle after it ends.
      - R4, R6, S3, S4
-     - passed (R04, R05)
+     - passed on the RTL, not yet in a run record
    * - ``reset_cfg``
-     - ``rst_cfg_n`` alone in mid-traffic, with an AXI4-Lite transfer in progress. The transfer ends without a response, the registers return to their reset values, devices stop as by a write of 0 to ``DEV_ENABLE``, and counters and records are unchanged. After re-enable, each partition drains at full rate. An access in the first ``clk_cfg`` cycle after the reset ends.
+     - ``rst_cfg_n`` alone in mid-traffic, first with an AXI4-Lite transfer in progress, then with every device failing, a record offered and ``up_ready`` low. The transfer ends without a response, and no AXI4-Lite ready is 1 during the reset. The registers return to their reset values (``HOLD_REACT`` from 1 to its cap), and devices stop as by a write of 0 to ``DEV_ENABLE``, while words presented before the reset still become records. Counters and records are unchanged, including ``DROP_COUNT`` and ``DISCARD_COUNT`` written before the reset. The offered record stays until taken, and the upload goes on while the reset is applied. After re-enable, each partition drains at full rate. A read, and in the second case a write to ``DEV_ENABLE``, in the first ``clk_cfg`` cycle after the reset ends.
      - R5, S3
-     - passed (R04, R05)
+     - passed on the RTL, not yet in a run record
    * - ``reset_up``
-     - ``rst_up_n`` alone in mid-traffic, with the FIFO write pointer past 512 and records queued. ``up_valid`` is 0 until the flush ends, ``DISCARD_COUNT`` equals the records written less those taken, no record is repeated, and the partitions keep their records. An access in the first ``clk_up`` cycle after the reset ends.
+     - ``rst_up_n`` alone in mid-traffic, first with the FIFO write pointer past 512 and records queued, then with the FIFO full (``STATUS`` bit 5), devices failing, a record offered and ``up_ready`` low. ``up_valid`` is 0 until the flush ends, ``DISCARD_COUNT`` equals the records written less those taken and is complete when the first record after the flush is taken, no record is repeated, and the withdrawn record never returns. The partitions keep their records, so with the FIFO full the discards are at least the 512 records that it holds and at most the records queued once it was seen full. ``UPLOAD_COUNT`` is unchanged during the reset, the upload gives at least 0.95 records a ``clk_up`` cycle after it, and the records balance. An access in the first ``clk_up`` cycle after the reset ends.
      - R6, S5
-     - passed (R04, R05)
+     - passed on the RTL, not yet in a run record
    * - ``axil``
      - Reset values, address bits 1..0 ignored, access types, byte strobes, unmapped and read-only addresses, every counter bit written both ways, a ``HOLD_REACT`` write above the cap and one with every device disabled, and the ``DEV_ENABLE`` delay. The register collisions of the interface chapter: a read and a write of one address in one cycle, write address and data in different cycles, and a counter written in the cycle it counts. Stalled responses, and two reads outstanding with ``axil_araddr`` moving after each is taken.
      -

@@ -410,6 +410,14 @@ module cfm_tb;
     model.up_edge(offer_pending, offer_value);
   end
 
+  // a record withdrawn by rst_up_n is discarded, so it must not come back
+  bit            withdrawn_armed = 1'b0;
+  bit [UP_W-1:0] withdrawn_value;
+
+  always @(up_sample)
+    if (withdrawn_armed && rst_up_n && up_valid === 1'b1 && up_ready && up_data == withdrawn_value)
+      error($sformatf("record %h was taken after rst_up_n withdrew it", up_data));
+
   // AXI4-Lite master
   task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
                            input int aw_delay, input int w_delay, input bit now,
@@ -718,6 +726,26 @@ module cfm_tb;
     if (value != model.discard_count)
       error($sformatf("%s: DISCARD_COUNT is %0d, expected %0d", what, value, model.discard_count));
     up_mode = mode;
+  endtask
+
+  // every record written since the counters were cleared was taken or discarded
+  task automatic check_balance(string what);
+    bit [31:0] value;
+    bit [31:0] written;
+    bit [31:0] uploaded;
+    bit [31:0] discarded;
+    written = 0;
+    for (int d = 0; d < NUM_DEV; d++) begin
+      read(REG_FAIL + 12'(4 * d), value);
+      written += value;
+      read(REG_DROP + 12'(4 * d), value);
+      written -= value;
+    end
+    read(REG_UPLOAD, uploaded);
+    read(REG_DISCARD, discarded);
+    if (uploaded + discarded != written)
+      error($sformatf("%s: %0d records written, but UPLOAD_COUNT %0d and DISCARD_COUNT %0d add up to %0d",
+                      what, written, uploaded, discarded, uploaded + discarded));
   endtask
 
   // stop the stream, take every record, and check that none is missing or extra
@@ -1099,10 +1127,13 @@ module cfm_tb;
   endtask
 
   task automatic run_reset_core();
-    bit [31:0]   value;
-    int unsigned fail_before;
-    int unsigned fail_earlier;
-    longint      accepted;
+    localparam int FIRST = 6;
+    bit [31:0]     value;
+    int unsigned   fail_before;
+    int unsigned   fail_earlier;
+    longint        accepted;
+    bit [UP_W-1:0] offered;
+    longint        first_at;
 
     // traffic until the FIFO write pointer has wrapped past 512 and records are queued
     up_mode = UP_RANDOM;
@@ -1159,13 +1190,96 @@ module cfm_tb;
     cycles(600);
     drain("reset_core");
     check_counters("reset_core");
+
+    // every device failing, a record offered and up_ready low when the reset is applied
+    set_react(HOLD_REACT_MAX - 1);
+    write(REG_DISCARD, 32'h0000_0D15);
+    model.discard_count = 32'h0000_0D15;
+    set_traffic(100, 40);
+    stream_on = 1'b1;
+    up_mode = UP_RANDOM;
+    cycles(300);
+    up_mode = UP_LOW;
+    while (!offer_pending && cycle < 60000)
+      @(tick);
+    cycles(8);
+    offered = offer_value;
+    if (!offer_pending || model.outstanding() < 16)
+      error($sformatf("reset_core: %0d records queued and offer_pending %0b when the reset was applied",
+                      model.outstanding(), offer_pending));
+
+    // clk_cfg registers keep their values, a counter reads 0 or its old value
+    @(tick);
+    core_reset_req = 1'b1;
+    fork
+      begin
+        axi_read(REG_DEV_ENABLE, 1'b0, value, accepted);
+        if (value[15:0] != 16'hFFFF)
+          error($sformatf("reset_core: DEV_ENABLE read %h during the reset", value));
+        axi_read(REG_HOLD_REACT, 1'b0, value, accepted);
+        if (value[3:0] != 4'(HOLD_REACT_MAX - 1))
+          error($sformatf("reset_core: HOLD_REACT read %0d during the reset, %0d was written",
+                          value[3:0], HOLD_REACT_MAX - 1));
+        axi_read(REG_DISCARD, 1'b0, value, accepted);
+        if (value != 0 && value != 32'h0000_0D15)
+          error($sformatf("reset_core: DISCARD_COUNT read %h during the reset, expected 0 or 00000d15", value));
+      end
+      cycles(30);
+    join
+
+    // a failing word on every device in the first cycle after the reset is a stopped word
+    @(tick);
+    stream_on      = 1'b0;
+    disobey        = '1;
+    fail_once      = '1;
+    core_reset_req = 1'b0;
+    @(tick);
+    disobey = '0;
+
+    // the first word that the hold history makes active is compared
+    first_at = -1;
+    fork
+      check_settled("reset_core with a record offered");
+      while (first_at < 0 && cycle < release_cycle + 60) begin
+        if (!sequencer_history[model.react_at(cycle + 2)][FIRST]) begin
+          fail_once[FIRST] = 1'b1;
+          first_at = cycle + 1;
+        end
+        @(tick);
+      end
+    join
+    if (first_at < 0)
+      error($sformatf("reset_core: device %0d had no active word within 60 cycles of the reset", FIRST));
+    cycles(16);
+    expect_read(REG_FAIL + 12'(4 * FIRST), 32'd1, '1, "reset_core: FAIL_COUNT after the first active word");
+    expect_read(REG_DEV_ENABLE, 32'h0000_FFFF, 32'h0000_FFFF, "reset_core: DEV_ENABLE after the reset");
+    expect_read(REG_HOLD_REACT, 32'(HOLD_REACT_MAX - 1), 32'h0000_000F, "reset_core: HOLD_REACT after the reset");
+
+    // the offered record is taken first and is not counted, then the FIFO restarts empty
+    if (!offer_pending || offer_value != offered)
+      error($sformatf("reset_core: the record %h offered at the reset was not held through it", offered));
+    take_records(1);
+    if (model.upload_slack != 1 || model.upload_count != 0)
+      error($sformatf("reset_core: %0d records from before the reset and %0d after it were taken first",
+                      model.upload_slack, model.upload_count));
+    $display("reset_core: record %h held through the reset, device %0d first active in cycle %0d, %0d after the release",
+             offered, FIRST, first_at, first_at - release_cycle);
+    stream_on = 1'b1;
+    up_mode = UP_RANDOM;
+    cycles(300);
+    drain("reset_core with a record offered");
+    expect_read(REG_UPLOAD, model.upload_count, '1, "reset_core: UPLOAD_COUNT without the record completed in the restart");
+    check_counters("reset_core with a record offered");
+    check_balance("reset_core with a record offered");
   endtask
 
   task automatic run_reset_cfg();
-    bit [31:0] value;
-    longint    accepted;
-    longint    responded;
-    bit        ready_seen;
+    bit [31:0]     value;
+    longint        accepted;
+    longint        responded;
+    bit            ready_seen;
+    bit [UP_W-1:0] offered;
+    longint        taken_before;
     up_mode = UP_RANDOM;
     up_pct  = 60;
     set_traffic(80, 25);
@@ -1220,9 +1334,88 @@ module cfm_tb;
     cycles(300);
     drain("reset_cfg");
     check_counters("reset_cfg");
+
+    // registers away from their reset values, counters away from 0
+    set_react(1);
+    write(REG_DISCARD, 32'h0000_0C0F);
+    model.discard_count = 32'h0000_0C0F;
+    write(REG_DROP + 12'h01C, 32'h0000_0A07);
+    model.drop_count[7] = 32'h0000_0A07;
+
+    // every device failing, a record offered and up_ready low when the reset is applied
+    set_traffic(100, 40);
+    stream_on = 1'b1;
+    up_mode = UP_RANDOM;
+    cycles(300);
+    up_mode = UP_LOW;
+    while (!offer_pending && cycle < 60000)
+      @(tick);
+    cycles(4);
+    if (!offer_pending || model.outstanding() < 16)
+      error($sformatf("reset_cfg: %0d records queued and offer_pending %0b before the reset",
+                      model.outstanding(), offer_pending));
+
+    // words up to the cycle before the reset are compared, later ones are kept passing
+    align_cfg();
+    @(tick);
+    quiet  = '1;
+    window = '1;
+    model.set_enable('0);
+    model.set_react(HOLD_REACT_MAX, cycle + 1);
+    offered      = offer_value;
+    taken_before = model.taken_total;
+    @(cfg_drive);
+    rst_cfg_n = 1'b0;
+
+    // the upload carries on while clk_cfg is in reset
+    ready_seen = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      @(cfg_sample);
+      ready_seen |= axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1;
+      if (i == 3)
+        up_mode = UP_HIGH;
+    end
+    up_mode = UP_LOW;
+    if (ready_seen)
+      error("reset_cfg: an AXI ready was 1 while rst_cfg_n was applied in mid-traffic");
+    if (model.taken_total == taken_before)
+      error($sformatf("reset_cfg: no record was taken while rst_cfg_n was applied, %h stayed offered", offered));
+    $display("reset_cfg: %0d records taken while rst_cfg_n was applied, the first %h",
+             model.taken_total - taken_before, offered);
+
+    // a write in the first cycle after the reset ends
+    @(cfg_drive);
+    rst_cfg_n = 1'b1;
+    axi_write(REG_DEV_ENABLE, 32'h0000_FFFF, 4'hF, 0, 0, 1'b1, accepted, responded);
+    model.set_enable('1);
+    cycles(13);
+    quiet  = '0;
+    window = '0;
+    expect_read(REG_DEV_ENABLE, 32'h0000_FFFF, 32'h0000_FFFF, "reset_cfg: DEV_ENABLE written in the first cycle after the reset");
+    expect_read(REG_HOLD_REACT, 32'(HOLD_REACT_MAX), 32'h0000_000F, "reset_cfg: HOLD_REACT back at its cap");
+    expect_read(REG_DISCARD, 32'h0000_0C0F, '1, "reset_cfg: DISCARD_COUNT kept through the reset");
+    expect_read(REG_DROP + 12'h01C, 32'h0000_0A07, '1, "reset_cfg: DROP_COUNT[7] kept through the reset");
+    expect_read(REG_UPLOAD, model.upload_count, '1, "reset_cfg: UPLOAD_COUNT after the reset");
+
+    up_mode = UP_RANDOM;
+    cycles(300);
+    drain("reset_cfg with a record offered");
+    check_counters("reset_cfg with a record offered");
   endtask
 
   task automatic run_reset_up();
+    localparam int FIFO_RECORDS = 512;
+    bit [31:0]     value;
+    bit [31:0]     status;
+    bit [31:0]     discards;
+    bit [31:0]     flushed;
+    bit [UP_W-1:0] offered;
+    int unsigned   queued;
+    int unsigned   uploaded;
+    longint        made;
+    longint        taken;
+    longint        released;
+    real           rate;
     up_mode = UP_RANDOM;
     up_pct  = 60;
     set_traffic(80, 25);
@@ -1247,6 +1440,78 @@ module cfm_tb;
     if (model.discard_count == 0)
       error("reset_up: the upload reset found the FIFO empty");
     check_counters("reset_up");
+    check_balance("reset_up");
+
+    // FIFO full, devices failing, a record offered and up_ready low when the reset is applied
+    discards = model.discard_count;
+    set_traffic(80, 25);
+    stream_on = 1'b1;
+    up_mode = UP_RANDOM;
+    cycles(200);
+    up_mode = UP_LOW;
+    status = '0;
+    while (!status[5] && cycle < 60000)
+      read(REG_STATUS, status);
+    if (!status[5])
+      error("reset_up: STATUS never showed the upload FIFO full");
+
+    cycles(100);
+
+    // records made after this point cannot enter the full FIFO, and the reset must keep them
+    queued = model.outstanding();
+    made   = model.made_total;
+    cycles(40);
+    if (!offer_pending || model.made_total == made)
+      error("reset_up: no record offered or no device failing before the reset");
+    offered  = offer_value;
+    taken    = model.taken_total;
+    uploaded = model.upload_count;
+
+    @(up_drive);
+    rst_up_n = 1'b0;
+    model.up_reset();
+    withdrawn_value = offered;
+    withdrawn_armed = 1'b1;
+    fork
+      begin
+        read(REG_UPLOAD, value);
+        if (value != uploaded)
+          error($sformatf("reset_up: UPLOAD_COUNT read %0d while rst_up_n was applied, %0d records were taken",
+                          value, uploaded));
+      end
+      repeat (12) @(up_drive);
+    join
+
+    // a transfer offered in the first cycle after the reset ends
+    @(up_drive);
+    up_mode  = UP_HIGH;
+    up_ready = 1'b1;
+    rst_up_n = 1'b1;
+    released = cycle;
+    while (model.taken_total == taken && cycle < released + 2000)
+      @(tick);
+    if (model.taken_total == taken)
+      error("reset_up: no record was taken after the reset with the partitions holding records");
+
+    // the flush has counted its discards before the first record after it
+    read(REG_DISCARD, value);
+    flushed = value - discards;
+    $display("reset_up: %0d records discarded with the FIFO full and %0d queued, first taken %0d cycles after the release",
+             flushed, queued, cycle - released);
+    if (flushed < FIFO_RECORDS || flushed > queued)
+      error($sformatf("reset_up: DISCARD_COUNT rose by %0d, expected %0d to %0d (the records queued once the FIFO was full)",
+                      flushed, FIFO_RECORDS, queued));
+    measure_upload(1000, 32, rate);
+    $display("reset_up: upload %0.3f records per clk_up cycle after the reset", rate);
+    if (rate < 0.95)
+      error($sformatf("reset_up: upload gave %0.3f records per clk_up cycle after the reset", rate));
+    drain("reset_up with the FIFO full");
+    withdrawn_armed = 1'b0;
+    if (model.discard_count != value)
+      error($sformatf("reset_up: DISCARD_COUNT was %0d after the flush, but %0d records never arrived",
+                      flushed, model.discard_count - discards));
+    check_counters("reset_up with the FIFO full");
+    check_balance("reset_up with the FIFO full");
   endtask
 
   task automatic run_axil();
