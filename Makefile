@@ -55,7 +55,7 @@ synth: synth-quad synth-top
 synth-quad: build/cfm_quad/1_synth/cfm_quad.v
 synth-top: build/cfm_top/1_synth/cfm_top.v
 
-QUAD_SDC_FILES = $(QUAD_SDC) constraints/cfm_quad/func.sdc
+QUAD_SDC_FILES = $(QUAD_SDC) constraints/cfm_quad/func.sdc constraints/cfm_quad/budgets.tcl
 TOP_SDC_FILES = $(TOP_SDC) constraints/cfm_top/func.sdc
 
 $(eval $(call stage,build/cfm_quad/1_synth,$(SYNTH_INPUTS) $(QUAD_SDC_FILES),$(SYNTH_VERSION) $(QUAD_RESETS)))
@@ -189,9 +189,9 @@ $(addprefix $(CI_STATUS)/,$(CI_STEPS)):
 	date +%s > $@
 
 # hand-off views and whole sign-off
-# the partition ends with its electrical ECO, the top with its final stage
+# each level ends with its ECO stage
 LAST_STAGE_cfm_quad := 7_eco
-LAST_STAGE_cfm_top := 6_final
+LAST_STAGE_cfm_top := 7_eco
 FINAL = $(foreach suffix,gds def v spef,build/$(1)/$(LAST_STAGE_$(1))/$(1).$(suffix))
 HANDOFF := $(call FINAL,cfm_quad) $(call FINAL,cfm_top) \
   $(or $(QUAD_VIEWS),build/cfm_quad/views/cfm_quad.lef)

@@ -25,8 +25,11 @@ Kanpur-CFM is timed at two levels, ``cfm_top`` and the partition ``cfm_quad``, a
    * - both
      - synthesis and layout
      - ``constraints/<level>/flow.sdc``
+   * - ``cfm_quad``
+     - both, generated
+     - ``constraints/cfm_quad/budgets.tcl``
 
-The sign-off configurations ``signoff/cfm_top.toml`` and ``signoff/cfm_quad.toml`` name the mode files. The flow files are described under Synthesis and layout.
+The sign-off configurations ``signoff/cfm_top.toml`` and ``signoff/cfm_quad.toml`` name the mode files. The flow files are described under Synthesis and layout, and the generated budgets under Budgets of the partition.
 
 Clocks
 ------
@@ -171,154 +174,132 @@ The scan budget in shift is a quarter of the scan period and applies to every da
 Budgets of the partition
 ------------------------
 
-The partition's figures are the top's delays outside the partition, so that a path split at the partition pin adds up to the top's budget or to one cycle. The figures come from the floorplan's distances and from the kit's Liberty. The delays used are listed below.
+The partition's clock latency and port budgets are what the routed top delivers at the partition's pins, plus a margin left for the top to move. ``make derive-budgets`` times both routed levels flat at the slow and fast corners, in the sessions of the trunk report and the budget check, and ``scripts/derive_budgets.py`` turns their tables into two generated files. ``constraints/cfm_quad/budgets.tcl`` holds the latency and budgets of each role, and ``func.sdc`` and ``shift.sdc`` take every figure from it. ``signoff/cfm_quad.budgets.toml`` holds the matching port entries and is included from ``signoff/cfm_quad.toml``. Neither file is edited by hand. Both are derived again whenever the top's layout changes, and the partition is then closed against them. The script's output, ``derived.txt`` beside the budget check's tables, lists each figure with what the top delivered, its worst pin and the margin kept.
+
+The SDC selects the role's figures from ``SIGNOFF_ROLE``, which the sign-off command sets in each session. Without it, as in synthesis and layout, the slow figures are used. The sign-off entries hold each group to the least of its three figures. All partition ports are timed on ``clk_core`` in ``func`` and on ``scan_clk`` in ``shift``.
+
+What the top delivers
+~~~~~~~~~~~~~~~~~~~~~
+
+Each figure starts from the worst that the top delivers over the four copies at a corner. The derivation runs only on the flat routed levels and fails on a table from the abstract session.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 34 44
 
-   * - element
-     - slow
-     - typical
-     - fast
-   * - ``sg13g2_buf_4`` stage driving 250 um of wire (45 fF)
-     - 0.22
-     - 0.14
-     - 0.09
-   * - clock to output of ``sg13g2_dfrbpq_1``
-     - 0.34
-     - 0.21
-     - 0.14
-   * - ``sg13g2_slgcp_1`` clock to gated clock (30 fF)
-     - 0.31
-     - 0.21
-     - 0.14
-   * - buffered route, per mm
-     - 0.9
-     - 0.57
-     - 0.38
+   * - figure
+     - table
+     - delivered
+   * - ``clk_core`` source latency
+     - ``trunk/cfm_top_<corner>.tsv``
+     - latest arrival at the four copies' ``clk_core`` pins
+   * - input budget
+     - ``budget/pins_<corner>.tsv`` and ``budget/cfm_quad_<corner>.tsv``
+     - latest arrival at the pin less the reference, for the worst bit of the group
+   * - output budget
+     - the same
+     - one period plus the reference less the required time at the pin, for the worst bit
+   * - shift budget
+     - ``budget/pins_<corner>.tsv``
+     - the top's shift budget plus the top's route from its own ports, as below
 
-The typical and fast delays are 0.63 and 0.42 of the slow ones for both the buffers and the flops. The same ratios turn the slow-corner estimates below into the typical and fast figures.
+The shift mode takes the same latency, because ``scan_clk`` runs down the same trunk.
 
-Clock latency
-~~~~~~~~~~~~~
+The reference of a port budget is the copy's clock arrival at its pin plus the mean clock arrival at the partition's registers behind that pin, which is where ``at_mean_arrival`` puts it in the partition's own timing. A delivered figure is therefore the delay that the partition's SDC must set for a path split at the pin to add up to the top's budget or to one cycle.
 
-The partition's clock has a source latency equal to the trunk's arrival at its ``clk_core`` pin. The specification budgets the trunk to reach the taps at 2.5 ns at the slow corner, and the region gate adds 0.3 ns, so the latency is 2.8 ns. It is 1.8 ns at typical and 1.2 ns at fast. The shift mode uses the same figures, because ``scan_clk`` runs down the same trunk. These are estimates. Once the top's tree is built, the trunk report's arrival at each partition pin replaces them, and the partition's views are written again.
+No check times the partition's pins in shift. There the paths that matter are those from and to the top's own ports, since the internal interfaces come from registers of the top and take far less than the top's 10 ns. ``dev_cap``, ``dev_hold``, ``scan_in`` and ``scan_out`` connect to the top's ports, and the route of each is its ``func`` figure less the top's ``func`` budget for that port. The shift input figure is 10 ns plus the larger route of ``dev_cap`` and ``scan_in``, and the output figure 10 ns plus the larger of ``dev_hold`` and ``scan_out``.
 
-South band
-~~~~~~~~~~
+The check sessions time the slow and fast corners only. The typical figure is interpolated as fast + 0.362 × (slow − fast). The kit's typical and fast delays are 0.63 and 0.42 of the slow ones for buffers and flops, and 0.362 is (0.63 − 0.42) / (1 − 0.42).
 
-A capture bit enters at the die's south edge, passes the top's port buffer and crosses the south band to the partition's south edge. The band is about 100 um high, and the pins of devices 6 to 9 are packed up to about 150 um outward. Two buffer stages over about 250 um give 0.45 ns at slow, 0.28 ns at typical and 0.19 ns at fast. A hold flag takes the same route out.
+Margins
+~~~~~~~
 
-Internal interfaces
-~~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
 
-The ``exp_*``, ``cfg_*``, ``drn_*``, ``evt_*`` and ``rst_core_n`` ports connect to registers in the top. Each budget is the top register's clock to output or setup time plus the route to the farthest partition, with margin left to the top for fan-out, its own logic and the derate. These figures are applied at every corner as slow-corner values. That overstates the top's delays at typical and fast, which only makes the partition's paths harder.
+   * - figure
+     - margin (ns)
+     - reason
+   * - ``clk_core`` source latency
+     - 0.15
+     - The four pins lie within 0.04 ns of each other, well inside the trunk report's 0.2 ns, and routing added nothing to the trunk in the trial layouts of run record R08.
+   * - ``func`` budgets
+     - 0.2
+     - Routing added about 0.2 ns to the top's ``clk_core`` tree in the trial layouts of run record R08, and each delivered figure moves with the difference between the top's and the partition's register arrivals.
+   * - ``shift`` budgets
+     - 2.0
+     - 5% of the scan period. The shift figures are estimated from ``func``, and the partition keeps about 27 ns of the 40 ns shift cycle, so the wide margin costs it nothing.
 
-* ``exp_*`` comes from the top's C1 register in the middle of the south band. The outer partitions' pins are about 1.6 mm away, which gives 0.34 + 1.44 = 1.78 ns. The budget is 2.5 ns.
-* ``cfg_dev_enable`` and ``cfg_hold_react`` come from the ``clk_core`` shadow registers in ``u_counters`` in the north band, up to about 2 mm away. This gives 0.34 + 1.8 = 2.14 ns, and the budget is 3.0 ns.
-* ``drn_credit`` comes from the drain arbiter in the middle of the north band, about 1.6 mm away. This gives 1.78 ns, and the budget is 2.5 ns.
-* ``drn_valid``, ``drn_dev`` and ``drn_data`` go to the arbiter's merge buffers. The route and setup give 1.44 + 0.20 = 1.64 ns. The budget is 3.0 ns, which leaves room for the merge buffers' write select.
-* ``evt_*`` goes to the counters, up to about 2 mm away. Route and setup give 2.0 ns. The budget is 4.0 ns, which leaves the counters 2 ns for their input logic.
-* ``rst_core_n`` comes from ``u_rst_core`` through its test bypass mux and a 2 mm route, which gives 0.34 + 0.2 + 1.8 = 2.34 ns. The budget is 3.0 ns. It is timed in the partition by recovery and removal.
+Every port budget counts from the partition's mean register arrival, so the latency moves no port's slack. It only sets the absolute arrivals that the partition's own runs report.
 
-The scan ports get half a period in ``func``, as at the top. In shift, every data port of the partition gets the top's 10 ns plus up to 2 mm of route between the top's pins or registers and the partition's edge, which rounds to 12 ns.
+Two bounds then apply. A budget is never less than the top's own budget for the port that feeds the pin: 3.3 ns for ``dev_cap``, 3.75 ns for ``dev_hold``, 4.0 ns for the scan ports and 10 ns in shift, which the script reads from ``signoff/cfm_top.toml`` and its limits. A delivered figure can fall under it where the partition's registers are clocked later than the top's, and balancing the two levels' trees would take that credit away. A budget also stays at or under the estimate below, unless the top delivers more than the estimate itself. The margin alone never takes room from the partition that the estimate gave it, and the margin kept shrinks instead. Figures are rounded up to 10 ps.
 
-The partition's minimum delays stay at 0 ns. The shortest path from the top at the fast corner, a clock to output of 0.14 ns and a short route, is smaller than the 0.6 ns skew allowed between the registers of the two levels, so no credit is taken for it.
+Estimates
+~~~~~~~~~
 
-Partition figures
-~~~~~~~~~~~~~~~~~
-
-The table gives the maximum delays that the partition's SDC sets, and what remains of the cycle for the partition at the slow corner after the setup uncertainty. All partition ports are timed on ``clk_core`` in ``func`` and on ``scan_clk`` in ``shift``.
+These budgets were set before the top was routed, from the floorplan's distances and the kit's Liberty. For ``dev_cap`` and ``dev_hold`` they were the top's budget plus two buffer stages across about 250 um of south band. For the internal interfaces they were the clock to output of the top's register plus the route to the farthest partition, with room for the top's fan-out and logic. The shift figure was the top's 10 ns plus 2 mm of route.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - dir
-     - derivation
      - slow (ns)
      - typical (ns)
      - fast (ns)
-     - partition's share at slow (ns)
-   * - ``clk_core`` source latency
-     - in
-     - trunk and region gate
-     - 2.8
-     - 1.8
-     - 1.2
-     -
    * - ``dev_cap``
      - in
-     - 3.3 + south band
      - 3.75
      - 3.58
      - 3.49
-     - 4.33
    * - ``dev_hold``
      - out
-     - 3.75 + south band
      - 4.20
      - 4.03
      - 3.94
-     - 3.88
    * - ``exp_*``
      - in
-     - C1 register and route
      - 2.5
      - 2.5
      - 2.5
-     - 5.58
    * - ``cfg_*``
      - in
-     - shadow registers and route
      - 3.0
      - 3.0
      - 3.0
-     - 5.08
-   * - ``drn_credit``
-     - in
-     - arbiter register and route
-     - 2.5
-     - 2.5
-     - 2.5
-     - 5.58
-   * - ``drn_valid``, ``drn_dev``, ``drn_data``
-     - out
-     - route to the merge buffers
-     - 3.0
-     - 3.0
-     - 3.0
-     - 5.08
-   * - ``evt_*``
-     - out
-     - route to the counters
-     - 4.0
-     - 4.0
-     - 4.0
-     - 4.08
    * - ``rst_core_n``
      - in
-     - reset synchroniser and route
      - 3.0
      - 3.0
      - 3.0
-     - 5.08
+   * - ``drn_credit``
+     - in
+     - 2.5
+     - 2.5
+     - 2.5
+   * - ``drn_valid``, ``drn_dev``, ``drn_data``
+     - out
+     - 3.0
+     - 3.0
+     - 3.0
+   * - ``evt_*``
+     - out
+     - 4.0
+     - 4.0
+     - 4.0
    * - ``scan_in``, ``scan_out``
      - in, out
-     - half a period, ``func``
      - 4.0
      - 4.0
      - 4.0
-     - 4.08
-   * - every data port
+   * - every data port, ``shift``
      - in, out
-     - 10 + route, ``shift``
      - 12.0
      - 12.0
      - 12.0
-     - 26.8
 
-The SDC selects the corner's column from ``SIGNOFF_ROLE``, which the sign-off command sets in each session. Without it, as in synthesis and layout, the slow column is used. ``signoff/cfm_quad.toml`` holds the partition to the fast column, the least of the three, as its port limits.
+The partition's minimum delays stay at 0 ns. The shortest path from the top at the fast corner, a clock to output of 0.14 ns and a short route, is smaller than the 0.6 ns skew allowed between the registers of the two levels, so no credit is taken for it.
 
 Exceptions
 ----------

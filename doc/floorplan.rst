@@ -189,6 +189,32 @@ Every capture and hold pin of device d is placed under the matching pin of its p
 
 The north edge holds, from west to east, the AXI4-Lite ports, ``rst_cfg_n``, ``rst_core_n``, ``clk_cfg``, ``clk_core``, ``clk_up``, ``scan_clk``, ``rst_up_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` at 4.8 um. ``clk_core`` is at the centre of the edge, 20 um east of the middle channel that the trunk follows. The pins end west of the FIFO RAMs.
 
+Clock trunk
+-----------
+
+The trunk is built by ``flow/trunk.tcl`` before the tree builder runs, and is kept as built. ``clk_core`` passes its test mux under the north clock pins and drives a ``sg13g2_buf_16`` at the north mouth of the channel between ``u_quad1`` and ``u_quad2``. One wire runs down that channel to a second ``sg13g2_buf_16`` in the middle of the south band, which drives one ``sg13g2_buf_16`` for the west pair of partitions and one for the east pair. Each of these drives the two region gates of its pair, and each region gate stands under its partition's ``clk_core`` pin and drives that pin alone. The trunk nets take a rule of twice the width and twice the spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - part
+     - as built
+   * - channel run
+     - Metal4, chosen by the router
+   * - band branches
+     - Metal5 and Metal4
+   * - region gates
+     - ``sg13g2_slgcp_1``, 8 um below each partition's ``clk_core`` pin
+   * - the top's own ``clk_core`` registers
+     - a tree of their own behind ``clock_own_root`` beside the mux
+   * - ``clk_cfg`` and ``clk_up``
+     - trees behind ``clock_cfg_root`` and ``clock_up_root`` beside their muxes
+
+The plan put the channel run on TopMetal1. The built trunk leaves the layer to the router, because closing the lower layers in the channel for the trunk made the nets that cross the channel detour round it and cost slack at global route (run R03).
+
+After the tree is built, ``flow/balance.tcl`` aligns the trees. The partitions' register arrival is the arrival at each partition pin plus the middle of the earliest and latest register in the partition's timing view at the slew that reaches the pin. Delay cells go ahead of the trunk or ahead of ``clock_own_root``, whichever is early, until the two meet at the slow corner with 0.2 ns left for what routing adds to the top's own tree. ``clk_cfg`` and ``clk_up`` are then padded to the top's ``clk_core`` registers behind their root buffers, so that the padding counts in shift, where ``scan_clk`` runs down all three trees.
+
 Power grid
 ----------
 

@@ -1,7 +1,7 @@
-CTS_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/rc.tcl
-ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_route.tcl flow/route.tcl flow/rc.tcl
-FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl
-ECO_TCL := flow/kit.tcl flow/corners.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl
+CTS_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/rc.tcl
+ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_route.tcl flow/route.tcl flow/rc.tcl
+FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl
+ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl
 PYTHON_EXE ?= python3
 
 # Tree options that only the tool understands come from tools/tools.mk.
@@ -44,21 +44,26 @@ final-$(2): build/$(1)/6_final/$(1).def build/$(1)/reports/$(1)_route.png
 endef
 
 # partition
-$(eval $(call backend,cfm_quad,quad,$(QUAD_SDC)))
+$(eval $(call backend,cfm_quad,quad,$(QUAD_SDC),$(QUAD_SDC_FILES)))
 
-# The partition always takes the electrical ECO after its final stage, and its views and GDS come
-# from there, so that a clean build gives the same layout whatever stood in build/ before.
+# Each level always takes the ECO after its final stage, and its views and GDS come from there, so
+# that a clean build gives the same layout whatever stood in build/ before.
 QUAD_LAYOUT := $(QUAD)/7_eco
+TOP_LAYOUT := $(TOP)/7_eco
 
-$(eval $(call stage,$(QUAD_LAYOUT),$(QUAD)/6_final/cfm_quad.odb $(QUAD)/6_final/cfm_quad.spef $(QUAD_SDC_FILES) flow/cfm_quad.tcl $(ECO_TCL),$(PNR_VERSION)))
+# $(call eco,LEVEL,SHORT,SDC,EXTRA_INPUTS)
+define eco
+$$(eval $$(call stage,build/$(1)/7_eco,build/$(1)/6_final/$(1).odb build/$(1)/6_final/$(1).spef $(3) flow/$(1).tcl $$(ECO_TCL) $(4),$$(PNR_VERSION)))
 
-$(QUAD_LAYOUT)/cfm_quad.odb $(QUAD_LAYOUT)/cfm_quad.def $(QUAD_LAYOUT)/cfm_quad.v $(QUAD_LAYOUT)/cfm_quad.spef &: $(QUAD_LAYOUT)/inputs.sha256
-	$(call logged,DESIGN=cfm_quad SDC=$(QUAD_SDC) $(FLOW_ENV) $(PNR) flow/run_eco.tcl,$(@D)/eco.log)
-	@cat $(@D)/reports/cfm_quad_eco.rpt
+build/$(1)/7_eco/$(1).odb build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).v build/$(1)/7_eco/$(1).spef &: build/$(1)/7_eco/inputs.sha256
+	$$(call logged,DESIGN=$(1) SDC=$(firstword $(3)) $$(FLOW_ENV) $$(PNR) flow/run_eco.tcl,$$(@D)/eco.log)
+	@cat $$(@D)/reports/$(1)_eco.rpt
 
-eco-quad: $(QUAD_LAYOUT)/cfm_quad.def $(QUAD_LAYOUT)/cfm_quad.gds
-gds-quad: $(QUAD_LAYOUT)/cfm_quad.gds
-gds-top: $(TOP)/6_final/cfm_top.gds
+eco-$(2): build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).gds
+gds-$(2): build/$(1)/7_eco/$(1).gds
+endef
+
+$(eval $(call eco,cfm_quad,quad,$(QUAD_SDC_FILES)))
 
 $(QUAD)/%/cfm_quad.gds: $(QUAD)/%/cfm_quad.def flow/gds.py
 	$(call logged,DESIGN=cfm_quad DEF=$< GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
@@ -70,7 +75,7 @@ $(QUAD)/%/cfm_quad.gds: $(QUAD)/%/cfm_quad.def flow/gds.py
 # The views are written from the routed partition without the drivers of the slow library, which
 # would count at every corner, and each in a session with only its own corner loaded.
 VIEW_SDC := $(QUAD)/views/sdc/$(notdir $(QUAD_SDC))
-$(VIEW_SDC): $(wildcard $(dir $(QUAD_SDC))*.sdc)
+$(VIEW_SDC): $(wildcard $(dir $(QUAD_SDC))*.sdc $(dir $(QUAD_SDC))*.tcl)
 	mkdir -p $(@D)
 	for sdc in $^; do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
 
@@ -91,9 +96,11 @@ views-quad-slow: $(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib
 views-quad-typ views-quad-fast: views-quad-%: $(QUAD)/views/cfm_quad_%.lib
 
 # top, whose timing reads the partition's views
-$(eval $(call backend,cfm_top,top,$(TOP_SDC),$(QUAD_VIEWS) flow/trunk.tcl flow/balance.tcl))
+$(eval $(call backend,cfm_top,top,$(TOP_SDC),$(TOP_SDC_FILES) $(QUAD_VIEWS) flow/trunk.tcl flow/balance.tcl constraints/cfm_top/shift.sdc))
 
-$(TOP)/6_final/cfm_top.gds: $(TOP)/6_final/cfm_top.def $(QUAD_LAYOUT)/cfm_quad.gds $(QUAD)/views/cfm_quad.lef flow/gds.py
+$(eval $(call eco,cfm_top,top,$(TOP_SDC_FILES),$(QUAD_VIEWS) constraints/cfm_top/shift.sdc))
+
+$(TOP_LAYOUT)/cfm_top.gds: $(TOP_LAYOUT)/cfm_top.def $(QUAD_LAYOUT)/cfm_quad.gds $(QUAD)/views/cfm_quad.lef flow/gds.py
 	$(call logged,DESIGN=cfm_top DEF=$< GDS=$@ LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
 	  LEFS="$(PLATFORM_LEFS) $(SRAM_LEF_DIR)/$(SRAM_2P).lef $(QUAD)/views/cfm_quad.lef" \
 	  GDS_FILES="$(CELL_GDS) $(SRAM_GDS_DIR)/$(SRAM_2P).gds $(QUAD_LAYOUT)/cfm_quad.gds" \
@@ -103,6 +110,6 @@ $(TOP)/6_final/cfm_top.gds: $(TOP)/6_final/cfm_top.def $(QUAD_LAYOUT)/cfm_quad.g
 # arrivals of the trunk at each region gate and partition clock pin from the top's own database, and
 # the layers of its wires
 .PHONY: trunk-top
-trunk-top: $(TOP)/6_final/cfm_top.odb $(TOP)/6_final/cfm_top.spef flow/trunk_report.tcl
+trunk-top: $(TOP_LAYOUT)/cfm_top.odb $(TOP_LAYOUT)/cfm_top.spef flow/trunk_report.tcl
 	$(call logged,DESIGN=cfm_top SDC=$(TOP_SDC) $(FLOW_ENV) $(PNR) flow/trunk_report.tcl,$(TOP)/reports/cfm_top_trunk.log)
 	@cat $(TOP)/reports/cfm_top_trunk.rpt

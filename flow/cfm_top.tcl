@@ -5,7 +5,7 @@ set partition cfm_quad
 # floorplan
 set core_margin_x 10.08
 set core_margin_y 11.34
-set south_band 100.0
+set south_band 88.0
 set north_band 260.0
 set partition_channel 25.0
 set upload_strip 40.0
@@ -56,7 +56,8 @@ set own_root_buffer sg13g2_buf_8
 set trunk_mouth_offset 10.0
 set gate_offset 8.0
 
-# clock tree
+# clock tree, repaired in func and shift
+set shift_sdc constraints/cfm_top/shift.sdc
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set tree_cluster_size 8

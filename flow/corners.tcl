@@ -5,4 +5,5 @@ foreach corner {slow fast} {
   foreach lib $kit_libs {
     read_liberty -corner $corner $lib
   }
+  set corner_libraries($corner) $kit_libs
 }

@@ -36,6 +36,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source [file join $flow_dir modes.tcl]
 estimate_parasitics -placement
 if {$design eq "cfm_top"} {
   source [file join $flow_dir balance.tcl]

@@ -27,7 +27,7 @@ proc limit_pins {margin} {
     set near 0
     foreach line [concat $lines [list "end"]] {
       set line [string trim $line]
-      if {$line eq "" || [string match "Pin *" $line] || [regexp {^-+$} $line]} {
+      if {$line eq "" || [string match "Pin *" $line] || [regexp {^-+$} $line] || [regexp {^\[(INFO|WARNING) [A-Z]+-\d+\]} $line]} {
         continue
       }
       if {$line in {"max slew" "max capacitance" "max fanout" "end"}} {

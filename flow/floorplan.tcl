@@ -11,7 +11,8 @@ proc snap {value step} {
   return [expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}]
 }
 
-# standard-cell area of the synthesized netlist, each flop counted at the size of its scan twin
+# standard-cell area of the synthesized netlist, each flop counted at the size of its scan twin and
+# each tie cell once for every input that it holds, as the tie repair below leaves them
 set cell_area 0.0
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -23,7 +24,16 @@ foreach inst [$block getInsts] {
   if {[info exists scan_twin([$master getName])]} {
     set master [[ord::get_db] findMaster $scan_twin([$master getName])]
   }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set copies 1
+  if {[string match sg13g2_tie* [$master getName]]} {
+    set copies 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set copies [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      }
+    }
+  }
+  set cell_area [expr {$cell_area + $copies * [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 puts [format "floorplan: %d cells of %.0f um2, %d macros" [expr {[llength [$block getInsts]] - $macro_count}] $cell_area $macro_count]
 

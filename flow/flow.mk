@@ -27,7 +27,7 @@ $(QUAD)/2_floorplan/cfm_quad.odb: $(QUAD)/2_floorplan/inputs.sha256
 	$(call logged,DESIGN=cfm_quad NETLIST=$(QUAD)/1_synth/cfm_quad.v $(FLOW_ENV) $(PNR) flow/run_floorplan.tcl,$(@D)/floorplan.log)
 	@grep -h '^floorplan:' $(@D)/floorplan.log
 
-$(eval $(call stage,$(QUAD)/3_place,$(QUAD)/2_floorplan/cfm_quad.odb $(QUAD_SDC) flow/cfm_quad.tcl $(PLACE_TCL),$(PNR_VERSION)))
+$(eval $(call stage,$(QUAD)/3_place,$(QUAD)/2_floorplan/cfm_quad.odb $(QUAD_SDC_FILES) flow/cfm_quad.tcl $(PLACE_TCL),$(PNR_VERSION)))
 
 $(QUAD)/3_place/cfm_quad.odb $(QUAD)/3_place/cfm_quad.def &: $(QUAD)/3_place/inputs.sha256
 	$(call logged,DESIGN=cfm_quad SDC=$(QUAD_SDC) $(FLOW_ENV) $(PNR) flow/run_place.tcl,$(@D)/place.log)
@@ -40,7 +40,7 @@ $(TOP)/2_floorplan/cfm_top.odb: $(TOP)/2_floorplan/inputs.sha256
 	$(call logged,DESIGN=cfm_top NETLIST=$(TOP)/1_synth/cfm_top.v $(FLOW_ENV) $(PNR) flow/run_floorplan.tcl,$(@D)/floorplan.log)
 	@grep -h '^floorplan:' $(@D)/floorplan.log
 
-$(eval $(call stage,$(TOP)/3_place,$(TOP)/2_floorplan/cfm_top.odb $(TOP_SDC) flow/cfm_top.tcl $(PLACE_TCL),$(PNR_VERSION)))
+$(eval $(call stage,$(TOP)/3_place,$(TOP)/2_floorplan/cfm_top.odb $(TOP_SDC_FILES) flow/cfm_top.tcl $(PLACE_TCL),$(PNR_VERSION)))
 
 $(TOP)/3_place/cfm_top.odb $(TOP)/3_place/cfm_top.def &: $(TOP)/3_place/inputs.sha256
 	$(call logged,DESIGN=cfm_top SDC=$(TOP_SDC) $(FLOW_ENV) $(PNR) flow/run_place.tcl,$(@D)/place.log)

@@ -57,9 +57,20 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $hold_margin
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# The reroute after repair can send a repaired net the long way round, so setup gets a second round
+# on the new routes, in which no cell is made smaller.
+if {[worst_slack -max -corner slow] < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $repair_setup_margin -skip_size_down
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 
 set stage grt
 source [file join $flow_dir report_stage.tcl]

@@ -3,12 +3,12 @@ set design $::env(DESIGN)
 source [file join $flow_dir $design.tcl]
 set_thread_count 4
 source [file join $flow_dir corners.tcl]
-read_db [file join build $design 6_final $design.odb]
+read_db [file join build $design 7_eco $design.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef [file join build $design 6_final $design.spef]
+read_spef [file join build $design 7_eco $design.spef]
 
 proc rise_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]

@@ -13,11 +13,11 @@ TOP_CHECK_DB = $(call latest_db,cfm_top)
 # taken where they are newer than the level's final database, and the flow's
 # own extraction otherwise.
 QUAD_FINAL_NETLIST := build/cfm_quad/7_eco/cfm_quad.v
-TOP_FINAL_NETLIST := build/cfm_top/6_final/cfm_top.v
+TOP_FINAL_NETLIST := build/cfm_top/7_eco/cfm_top.v
 CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
 newer = $(shell test '$(1)' -nt '$(2)' && echo '$(1)')
-final_dir = build/$(1)/$(if $(filter cfm_quad,$(1)),7_eco,6_final)
+final_dir = build/$(1)/7_eco
 spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),$(call final_dir,$(1))/$(1).odb)) $(wildcard $(call final_dir,$(1))/$(1).spef))
 
 # $(call need,CHECK,FILES) fails the recipe on a missing input
@@ -26,7 +26,7 @@ need = for file in $(2) ''; do \
   if [[ ! -r $$file ]]; then echo "$(1): $$file is missing"; exit 1; fi; done; \
   if [[ -z "$(strip $(2))" ]]; then echo "$(1): its inputs are not built"; exit 1; fi
 
-.PHONY: own-checks scan-sim four-state trunk-report flat-timing budget-check targets checks-selftest
+.PHONY: own-checks scan-sim four-state trunk-report flat-timing budget-check derive-budgets targets checks-selftest
 
 own-checks: scan-sim four-state reset-crossing trunk-report flat-timing budget-check targets
 
@@ -74,7 +74,7 @@ flat_session = SESSION=flat CORNER=$(1) QUAD_NETLIST=$(QUAD_FINAL_NETLIST) TOP_N
   QUAD_SPEF=$(call spef,cfm_quad,$(1)) TOP_SPEF=$(call spef,cfm_top,$(1))
 abstract_session = SESSION=abstract CORNER=$(1) TOP_DB=$(TOP_CHECK_DB) QUAD_VIEW=build/cfm_quad/views/cfm_quad_$(1).lib \
   CLOCK_TREE=$(if $(filter build/cfm_top/3_place/%,$(TOP_CHECK_DB)),0,1) \
-  $(if $(filter build/cfm_top/6_final/%,$(TOP_CHECK_DB)),TOP_SPEF=$(call spef,cfm_top,$(1)))
+  $(if $(filter build/cfm_top/7_eco/%,$(TOP_CHECK_DB)),TOP_SPEF=$(call spef,cfm_top,$(1)))
 partition_session = SESSION=partition CORNER=$(1) QUAD_DB=$(QUAD_CHECK_DB) SDC=constraints/cfm_quad/func.sdc \
   $(if $(filter build/cfm_quad/7_eco/%,$(QUAD_CHECK_DB)),QUAD_SPEF=$(call spef,cfm_quad,$(1)))
 
@@ -129,6 +129,22 @@ budget-check:
 	  $(foreach corner,$(CHECK_CORNERS),--corner $(corner) $(BUDGET_DIR)/pins_$(corner).tsv $(BUDGET_DIR)/budgets_$(corner).tsv $(BUDGET_DIR)/cfm_quad_$(corner).tsv) \
 	  | tee $(BUDGET_DIR)/report.txt
 
+# The partition's latency and budgets, derived from the flat routed top into
+# files committed beside its constraints and its sign-off configuration.
+BUDGETS_TCL := constraints/cfm_quad/budgets.tcl
+BUDGETS_TOML := signoff/cfm_quad.budgets.toml
+DERIVE_INPUTS = $(foreach corner,$(CHECK_CORNERS),--corner $(corner) \
+  $(TRUNK_DIR)/cfm_top_$(corner).tsv $(BUDGET_DIR)/pins_$(corner).tsv $(BUDGET_DIR)/cfm_quad_$(corner).tsv)
+
+derive-budgets:
+	@$(call need,derive-budgets,$(QUAD_CHECK_DB) $(QUAD_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
+	@$(call need,derive-budgets,$(foreach level,cfm_quad cfm_top,$(foreach corner,$(CHECK_CORNERS),$(or $(call spef,$(level),$(corner)),$(call final_dir,$(level))/$(level).spef))))
+	mkdir -p $(TRUNK_DIR) $(BUDGET_DIR)
+	$(foreach corner,$(CHECK_CORNERS),$(call trunk_run,$(corner))
+	$(call budget_run,$(corner))
+	)
+	scripts/derive_budgets.py $(DERIVE_INPUTS) --tcl $(BUDGETS_TCL) --toml $(BUDGETS_TOML) | tee $(BUDGET_DIR)/derived.txt
+
 # targets that sign-off does not measure
 TARGETS_DIR := $(CHECKS)/targets
 
@@ -168,6 +184,10 @@ checks-selftest: $(CHECKS)/netlists
 	  --netlists $</cfm_top.v $</cfm_quad.v,slow partition pin spread .*FAIL)
 	$(call expect_failure,budget-check,scripts/budget_check.py --detail $(SELFTEST_DIR)/budget.tsv \
 	  --corner slow tests/cases/budget_pins_over.tsv tests/cases/budget_budgets.tsv tests/cases/budget_partition_arrivals.tsv,cfg_dev_enable\[0\] FAIL)
+	$(call expect_failure,derive-budgets,scripts/derive_budgets.py \
+	  --corner slow tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_no_evt.tsv tests/cases/budget_partition_arrivals.tsv \
+	  --corner fast tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_no_evt.tsv tests/cases/budget_partition_arrivals.tsv \
+	  --tcl $(SELFTEST_DIR)/budgets.tcl --toml $(SELFTEST_DIR)/budgets.toml,no evt pin of u_quad0)
 	$(call expect_failure,flat-timing,SESSION=flat CORNER=slow MODE=func QUAD_NETLIST=tests/cases/scan_enable_tied.v \
 	  TOP_NETLIST=tests/cases/scan_enable_tied.v SDC=constraints/cfm_top/func.sdc $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl,is not set)
 	$(call expect_failure,targets,scripts/targets.py --outline $(SELFTEST_DIR)/scan.tsv --floorplan-log $(SELFTEST_DIR)/scan.tsv \

@@ -1,4 +1,4 @@
-include = "signoff/cfm_quad.limits.toml"
+include = ["signoff/cfm_quad.limits.toml", "signoff/cfm_quad.budgets.toml"]
 design = "signoff/designs/cfm_quad.json"
 
 [files]
@@ -13,58 +13,6 @@ sdc = ["constraints/cfm_quad/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cfm_quad/shift.sdc"]
-
-# port budgets derived from the top's, at the fast corner where they are least
-[[timing.port]]
-name = "dev_cap*"
-modes = ["func"]
-input_ns = [0.0, 3.49]
-
-[[timing.port]]
-name = "dev_hold*"
-modes = ["func"]
-output_ns = [0.0, 3.94]
-
-[[timing.port]]
-name = "exp_*"
-modes = ["func"]
-input_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = ["cfg_*", "rst_core_n"]
-modes = ["func"]
-input_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "drn_credit"
-modes = ["func"]
-input_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = ["drn_valid", "drn_dev*", "drn_data*"]
-modes = ["func"]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "evt_*"
-modes = ["func"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
 
 # drivers and loads, as the top's cells present them
 [[timing.port]]

@@ -4,8 +4,8 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/cfm_top/1_synth/cfm_top.v"
-def = "build/cfm_top/6_final/cfm_top.def"
-gds = "build/cfm_top/6_final/cfm_top.gds"
+def = "build/cfm_top/7_eco/cfm_top.def"
+gds = "build/cfm_top/7_eco/cfm_top.gds"
 
 [[mode]]
 name = "func"

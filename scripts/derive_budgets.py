@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""Derive the partition's clock latency and port budgets from the routed top's pin tables."""
+
+import argparse
+import fnmatch
+import math
+import os
+import re
+import tomllib
+
+PARTITIONS = [f"u_quad{index}" for index in range(4)]
+ROLES = ("slow", "typical", "fast")
+
+# typical and fast delays as shares of the slow ones, from the kit's buffers and flops
+TYPICAL_SHARE = 0.63
+FAST_SHARE = 0.42
+
+LATENCY_MARGIN_NS = 0.15
+PORT_MARGIN_NS = 0.2
+SHIFT_MARGIN_SHARE = 0.05
+SHIFT_PERIOD_NS = 40.0
+
+# name, direction, partition ports, top port whose own budget is the floor
+GROUPS = [
+    ("dev_cap", "input", ["dev_cap*"], "dev_cap*"),
+    ("dev_hold", "output", ["dev_hold*"], "dev_hold*"),
+    ("exp", "input", ["exp_*"], None),
+    ("cfg", "input", ["cfg_*"], None),
+    ("rst_core_n", "input", ["rst_core_n"], None),
+    ("drn_credit", "input", ["drn_credit"], None),
+    ("drn_record", "output", ["drn_valid", "drn_dev*", "drn_data*"], None),
+    ("evt", "output", ["evt_*"], None),
+    ("scan_in", "input", ["scan_in*"], "scan_in*"),
+    ("scan_out", "output", ["scan_out*"], "scan_out*"),
+]
+UNBUDGETED = {"scan_en"}
+
+# The floorplan estimates of the partition's port budgets. A derived budget
+# stays at or under these unless the top delivers more than the estimate.
+ESTIMATES = {
+    "slow": {"dev_cap": 3.75, "dev_hold": 4.20, "exp": 2.5, "cfg": 3.0, "rst_core_n": 3.0,
+             "drn_credit": 2.5, "drn_record": 3.0, "evt": 4.0, "scan_in": 4.0, "scan_out": 4.0,
+             "shift_in": 12.0, "shift_out": 12.0},
+    "typical": {"dev_cap": 3.58, "dev_hold": 4.03, "exp": 2.5, "cfg": 3.0, "rst_core_n": 3.0,
+                "drn_credit": 2.5, "drn_record": 3.0, "evt": 4.0, "scan_in": 4.0, "scan_out": 4.0,
+                "shift_in": 12.0, "shift_out": 12.0},
+    "fast": {"dev_cap": 3.49, "dev_hold": 3.94, "exp": 2.5, "cfg": 3.0, "rst_core_n": 3.0,
+             "drn_credit": 2.5, "drn_record": 3.0, "evt": 4.0, "scan_in": 4.0, "scan_out": 4.0,
+             "shift_in": 12.0, "shift_out": 12.0},
+}
+
+
+def fail(message):
+    raise SystemExit(f"derive_budgets: {message}")
+
+
+def read_lines(path):
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    with open(path) as handle:
+        return list(enumerate(handle.read().splitlines(), 1))
+
+
+def header_words(line):
+    words = line[1:].split()
+    return dict(zip(words[::2], words[1::2]))
+
+
+def read_trunk(path, corner):
+    """Latest clock arrival at each copy's clk_core pin."""
+    header = {}
+    pins = {}
+    for number, line in read_lines(path):
+        if line.startswith("#"):
+            header.update(header_words(line))
+            continue
+        if not line or line.startswith("kind\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5:
+            fail(f"line {number} of {path} not read: {line}")
+        kind, name, group, early, late = fields
+        try:
+            early, late = float(early), float(late)
+        except ValueError:
+            fail(f"line {number} of {path} not read: {line}")
+        if kind == "partition_pin":
+            pins[group] = (early, late)
+    if header.get("session") != "flat":
+        fail(f"{path} is from the {header.get('session', 'unnamed')} session, not the flat routed top")
+    if header.get("corner") != corner:
+        fail(f"{path} is for corner {header.get('corner')}, not {corner}")
+    for partition in PARTITIONS:
+        if partition not in pins:
+            fail(f"{path} has no arrival at {partition}/clk_core")
+    return pins
+
+
+def read_inner(path, corner):
+    """Mean clock arrival at the partition's registers behind its own pin."""
+    header = {}
+    values = []
+    for number, line in read_lines(path):
+        if line.startswith("#"):
+            header.update(header_words(line))
+            continue
+        if not line or line.startswith("kind\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5:
+            fail(f"line {number} of {path} not read: {line}")
+        try:
+            early, late = float(fields[3]), float(fields[4])
+        except ValueError:
+            fail(f"line {number} of {path} not read: {line}")
+        if fields[0] == "register":
+            values.append((early + late) / 2)
+    if header.get("session") != "partition" or header.get("corner") != corner:
+        fail(f"{path} is not the partition's own arrivals at {corner}")
+    if not values:
+        fail(f"{path} holds no register arrivals")
+    return sum(values) / len(values)
+
+
+def group_of(port, direction):
+    for name, group_direction, patterns, _ in GROUPS:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            if direction != group_direction:
+                fail(f"{port} is an {direction}, but its group {name} is of {group_direction}s")
+            return name
+    return None
+
+
+def read_pins(path, corner, inner):
+    """Worst delivered figure of each group over the copies, as (delivered, pin)."""
+    header = {}
+    names = None
+    worst = {}
+    seen = {name: set() for name, *_ in GROUPS}
+    for number, line in read_lines(path):
+        if line.startswith("#"):
+            header.update(header_words(line))
+            continue
+        if not line:
+            continue
+        fields = line.split("\t")
+        if names is None:
+            names = fields
+            if names != ["partition", "port", "direction", "time", "clock"]:
+                fail(f"line {number} of {path} is not the pin table's header: {line}")
+            continue
+        if len(fields) != len(names):
+            fail(f"line {number} of {path} not read: {line}")
+        partition, port, direction, time, clock = fields
+        if partition not in PARTITIONS:
+            fail(f"line {number} of {path} names {partition}, which is no copy of the partition")
+        if re.sub(r"\[\d+\]$", "", port) in UNBUDGETED:
+            continue
+        group = group_of(port, direction)
+        if group is None:
+            fail(f"{partition}/{port} belongs to no port group")
+        if time == "unconstrained":
+            fail(f"{partition}/{port} is not timed at the top")
+        try:
+            time, clock = float(time), float(clock)
+        except ValueError:
+            fail(f"line {number} of {path} not read: {line}")
+        reference = clock + inner
+        delivered = time - reference if direction == "input" else period_of(header, path) + reference - time
+        seen[group].add(partition)
+        if group not in worst or delivered > worst[group][0]:
+            worst[group] = (delivered, f"{partition}/{port}")
+    if header.get("corner") != corner:
+        fail(f"{path} is for corner {header.get('corner')}, not {corner}")
+    for name, copies in seen.items():
+        missing = [partition for partition in PARTITIONS if partition not in copies]
+        if missing:
+            fail(f"no {name} pin of {', '.join(missing)} in {path}")
+    return worst
+
+
+def period_of(header, path):
+    try:
+        return float(header["period"])
+    except (KeyError, ValueError):
+        fail(f"{path} gives no period")
+
+
+def top_entries(path):
+    """[[timing.port]] entries of a sign-off configuration and its includes."""
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    with open(path, "rb") as handle:
+        try:
+            config = tomllib.load(handle)
+        except tomllib.TOMLDecodeError as error:
+            fail(f"{path} not read: {error}")
+    includes = config.get("include", [])
+    entries = []
+    for included in [includes] if isinstance(includes, str) else includes:
+        entries += top_entries(included)
+    return entries + config.get("timing", {}).get("port", [])
+
+
+def top_budget(entries, name, mode, key, path):
+    for entry in entries:
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        if name in names and mode in entry.get("modes", [mode]) and key in entry:
+            return float(entry[key][1])
+    fail(f"{path} gives the top no {key} for {name} in {mode}")
+
+
+def round_up(value):
+    return math.ceil(round(value * 100, 6)) / 100
+
+
+def figure(delivered, margin, estimate, floor):
+    """The delivered figure plus margin, held under the estimate unless the top delivers more."""
+    wanted = delivered + margin
+    if estimate is not None and delivered <= estimate:
+        wanted = min(wanted, estimate)
+    return round_up(max(wanted, floor))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corner", nargs=4, action="append", required=True,
+                        metavar=("NAME", "TRUNK", "PINS", "PARTITION_ARRIVALS"))
+    parser.add_argument("--top-config", default="signoff/cfm_top.toml")
+    parser.add_argument("--tcl", required=True, help="budgets for the partition's SDC")
+    parser.add_argument("--toml", required=True, help="sign-off's port entries for the partition")
+    args = parser.parse_args()
+
+    corners = {name: paths for name, *paths in args.corner}
+    if sorted(corners) != ["fast", "slow"]:
+        fail(f"needs the slow and fast corners, not {', '.join(sorted(corners))}")
+
+    # what the top delivers at the measured corners
+    delivered = {}
+    sources = {}
+    for corner, (trunk_path, pins_path, arrivals_path) in corners.items():
+        pins = read_trunk(trunk_path, corner)
+        inner = read_inner(arrivals_path, corner)
+        worst = read_pins(pins_path, corner, inner)
+        copy = max(pins, key=lambda partition: pins[partition][1])
+        delivered[corner] = {"latency": pins[copy][1], **{name: value for name, (value, _) in worst.items()}}
+        sources[corner] = {"latency": f"{copy}/clk_core", **{name: pin for name, (_, pin) in worst.items()}}
+
+    # the top's own budgets at the ports that feed the partition's
+    entries = top_entries(args.top_config)
+    floors = {"latency": 0.0,
+              "shift_in": top_budget(entries, "*", "shift", "input_ns", args.top_config),
+              "shift_out": top_budget(entries, "*", "shift", "output_ns", args.top_config)}
+    for name, direction, _, top_port in GROUPS:
+        floors[name] = top_budget(entries, top_port, "func", f"{direction}_ns", args.top_config) if top_port else 0.0
+
+    # No check times the partition's pins in shift. The top's route from its
+    # own ports, measured in func, is added to its shift budget instead.
+    for corner, figures in delivered.items():
+        routes = {name: figures[name] - floors[name] for name, _, _, top_port in GROUPS if top_port}
+        figures["shift_in"] = floors["shift_in"] + max(routes["dev_cap"], routes["scan_in"])
+        figures["shift_out"] = floors["shift_out"] + max(routes["dev_hold"], routes["scan_out"])
+        sources[corner]["shift_in"] = "func route"
+        sources[corner]["shift_out"] = "func route"
+
+    # typical lies between the two in the kit's ratio of delays
+    share = (TYPICAL_SHARE - FAST_SHARE) / (1 - FAST_SHARE)
+    delivered["typical"] = {name: delivered["fast"][name] + share * (delivered["slow"][name] - delivered["fast"][name])
+                            for name in delivered["slow"]}
+    sources["typical"] = {name: "interpolated" for name in delivered["slow"]}
+
+    margins = {"latency": LATENCY_MARGIN_NS, "shift_in": SHIFT_MARGIN_SHARE * SHIFT_PERIOD_NS,
+               "shift_out": SHIFT_MARGIN_SHARE * SHIFT_PERIOD_NS}
+    names = ["latency"] + [name for name, *_ in GROUPS] + ["shift_in", "shift_out"]
+    budgets = {}
+    print(f"{'role':8} {'figure':11} {'delivered':>9} {'estimate':>8} {'floor':>6} {'set':>6} {'kept':>6}  worst")
+    for role in ROLES:
+        budgets[role] = {}
+        for name in names:
+            value = delivered[role][name]
+            estimate = ESTIMATES[role].get(name)
+            budgets[role][name] = figure(value, margins.get(name, PORT_MARGIN_NS), estimate, floors[name])
+            kept = budgets[role][name] - value
+            shown = "" if estimate is None else f"{estimate:.2f}"
+            print(f"{role:8} {name:11} {value:9.3f} {shown:>8} {floors[name]:6.2f} "
+                  f"{budgets[role][name]:6.2f} {kept:6.3f}  {sources[role][name]}")
+
+    inputs = ", ".join(path for corner in ("slow", "fast") for path in corners[corner])
+    stamp = f"generated by scripts/derive_budgets.py from {inputs} and {args.top_config}; do not edit, run make derive-budgets"
+
+    with open(args.tcl, "w") as out:
+        out.write(f"# {stamp}\n")
+        out.write("set budgets {\n")
+        for role in ROLES:
+            out.write(f"  {role} {{\n")
+            for name in names:
+                out.write(f"    {name} {budgets[role][name]:.2f}\n")
+            out.write("  }\n")
+        out.write("}\n")
+
+    # sign-off holds each group to its least figure over the roles
+    least = {name: min(budgets[role][name] for role in ROLES) for name in names}
+    with open(args.toml, "w") as out:
+        out.write(f"# {stamp}\n")
+        for name, direction, patterns, _ in GROUPS:
+            pattern = f'"{patterns[0]}"' if len(patterns) == 1 else "[" + ", ".join(f'"{pattern}"' for pattern in patterns) + "]"
+            out.write(f'\n[[timing.port]]\nname = {pattern}\nmodes = ["func"]\n{direction}_ns = [0.0, {least[name]:.2f}]\n')
+        out.write(f'\n[[timing.port]]\nname = "*"\nmodes = ["shift"]\n'
+                  f"input_ns = [0.0, {least['shift_in']:.2f}]\noutput_ns = [0.0, {least['shift_out']:.2f}]\n")
+
+    print(f"derive_budgets: wrote {args.tcl} and {args.toml}")
+
+
+if __name__ == "__main__":
+    main()
