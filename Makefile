@@ -200,7 +200,7 @@ HANDOFF := $(call FINAL,cfm_quad) $(call FINAL,cfm_top) \
 # the trunk report, so it comes last
 OWN_CHECKS := scan-sim four-state reset-crossing trunk-report flat-timing budget-check targets
 
-handoff: $(HANDOFF)
+handoff: handoff-manifest
 
 # One whole sign-off runs at a time.
 .NOTPARALLEL: signoff
@@ -217,3 +217,4 @@ versions:
 
 # own checks
 include scripts/checks.mk
+include scripts/handoff.mk

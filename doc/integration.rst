@@ -1,126 +1,504 @@
 Integration
 ===========
 
-Kanpur-CFM is handed to chip integration as one hardened slice, ``cfm_top``, which contains four placed copies of the hardened partition ``cfm_quad`` and the 18 SRAMs. The compare ASIC places two slices for its 32 devices. The ports, registers and reset behaviour that the chip sees are defined in the interface chapter, and the specification chapter describes the design behind them.
+Kanpur-CFM is handed to chip integration as one hardened slice, ``cfm_top``, which contains four copies of the hardened partition ``cfm_quad`` and 18 SRAMs. The compare ASIC places two slices for its 32 devices. The ports, registers and reset behaviour are defined in the interface chapter, and the specification chapter describes the design behind them.
 
-Hand-off
---------
+The slice is not signed off. Layout figures below name the run that measured them (``runs/``). The layout is being rebuilt with the partition outline that the floorplan chapter derives for 53% utilisation and 2.2:1, so every layout figure is marked pending with the figure of the last run until the release run measures it.
 
-Each item is rebuilt by the make flow from a clean checkout into ``build/``, which is not committed. The constraints are kept in the repository.
+Views
+-----
+
+``make handoff`` collects the views from the last build and its sign-off runs into ``build/handoff``. It builds nothing. It fails, with one line for each cause, when a view is missing, is older than the database it is made from or differs from the file that a sign-off run read, and when a stage of either level was built from other inputs than those in the tree. Nothing in ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 44 26
 
-   * - item
-     - file
-     - use
-   * - partition abstract
-     - ``build/cfm_quad/views/cfm_quad.lef``, written from the routed partition
-     - placement and routing of the four instances in the top
-   * - partition timing views
-     - ``build/cfm_quad/views/cfm_quad_slow.lib``, ``cfm_quad_typ.lib``, ``cfm_quad_fast.lib``, each written from the routed partition and its extraction in a session of its own corner
-     - timing of the top at each corner
-   * - partition layout
-     - ``build/cfm_quad/6_final/cfm_quad.gds``
-     - merged into the top layout
-   * - top layout
-     - ``build/cfm_top/6_final/cfm_top.gds``
+   * - file
+     - contents
+     - made by
+   * - ``cfm_quad/cfm_quad.lef``
+     - abstract of the partition, with 325 signal pins on Metal2 at the die edge and their antenna figures, ``VDD`` and ``VSS`` as TopMetal1 stripes, and a blockage over the whole area on Metal1 to TopMetal1
+     - ``flow/views.tcl`` on the partition's last stage
+   * - ``cfm_quad/cfm_quad_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session with only its own corner loaded, from the layout SDC without driving cells
+     - ``flow/views.tcl``
+   * - ``cfm_quad/cfm_quad.gds``
+     - partition layout with the four banks merged
+     - the partition's last stage
+   * - ``cfm_quad/cfm_quad.v``
+     - final netlist without supply pins or fill
+     - the partition's last stage
+   * - ``cfm_quad/cfm_quad_power.v``
+     - the same netlist with ``VDD`` and ``VSS`` ports and every cell's supply pins, the banks' ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``
+     - ``scripts/write_power_netlist.tcl`` on the final database
+   * - ``cfm_quad/cfm_quad_slow.spef``, ``_fast.spef``
+     - sign-off's parasitics, slow with maximum RC and fast with minimum RC
+     - ``build/signoff/cfm_quad``
+   * - ``cfm_top/cfm_top.gds``
      - the slice, with partitions and SRAMs merged
-   * - netlists
-     - ``build/cfm_quad/6_final/cfm_quad.v``, ``build/cfm_top/6_final/cfm_top.v``
-     - the top's netlist instantiates ``cfm_quad`` as a macro
-   * - constraints
-     - ``constraints/<level>/func.sdc``, ``constraints/<level>/shift.sdc``
-     - functional and scan shift modes of each level
-   * - trunk report
-     - ``build/cfm_top/reports/cfm_top_trunk.rpt``
-     - clock arrival at each partition pin and region gate, the spread of the partition pins and the mean arrival at the top's registers, at the slow and fast corners, and the layers of the trunk's wires
+     - the top's last stage
+   * - ``cfm_top/cfm_top.v``
+     - final netlist, with ``cfm_quad`` as a macro
+     - the top's last stage
+   * - ``cfm_top/cfm_top_slow.spef``, ``_fast.spef``
+     - sign-off's parasitics of the top, the partitions as macros
+     - ``build/signoff/cfm_top``
+   * - ``<level>/func.sdc``, ``<level>/shift.sdc``
+     - constraints of each level by mode
+     - ``constraints/``
+   * - ``trunk/trunk_report.txt``
+     - the trunk report at the slow and fast corners
+     - ``make trunk-report``
+   * - ``MANIFEST.tsv``
+     - every file with its sha256, source, run and stage stamp, the commit, the stamp of every stage of both levels against its inputs as they stand, and the checksums that the sign-off runs and the top's stages read
+     - ``scripts/manifest.py``
 
-Timing views are written for three corners: ``slow_1p08V_125C`` (setup), ``fast_1p32V_m40C`` (hold) and ``typ_1p20V_25C``. The SRAMs have no Liberty at -40 C, and their ``fast_1p32V_m55C`` views stand in at the fast corner. Figures that rest on the partition abstract instead of its layout are estimates.
+The last stage of each level is the one that the Makefile names in ``LAST_STAGE_cfm_quad`` and ``LAST_STAGE_cfm_top``. The flow's own extraction (``<level>.spef`` in that stage) is a single corner and is not handed over. For flat timing, the partition's SPEF is read into each copy with ``read_spef -path u_quad<q>``, as the flat-timing check does. No abstract or timing view of ``cfm_top`` is made.
 
-The hand-off comes from the best routed database. Until sign-off passes at both levels, the README states that the slice is not signed off, and the open items are listed in ``signoff/pending``.
+Placement
+---------
 
-How the top uses the partition
-------------------------------
+The slice is a rectangle with its long side south. The four partitions stand in one row from west to east, ``u_quad0`` to ``u_quad3``, all in R0, between a south band that meets the capture, hold and expected-stream pins and a north band that holds the register block, the counters, the drain arbiter, the clock root and the two FIFO SRAMs at the north-east. A strip east of ``u_quad3`` carries the upload read path down to the south-east pins. Instance ``u_quad<q>`` serves devices 4q to 4q+3 and scan chains 6+6q to 11+6q.
 
-The top instantiates ``cfm_quad`` four times, as ``u_quad0`` to ``u_quad3`` from west to east, with no parameter overrides. All constants come from ``cfm_pkg``, and the four copies and the top agree on sizes by construction. Instance ``u_quad<q>`` serves devices 4q to 4q+3 and scan chains 6+6q to 11+6q. The partition's RTL stays among the top's sources, so the top's testbench exercises all four copies.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 14 16
 
-Clock latency
-~~~~~~~~~~~~~
+   * - figure
+     - last measured
+     - run
+     - current layout
+   * - die
+     - 4,176.96 x 1,784.16 um, 2.34:1
+     - R03
+     - pending
+   * - partition die
+     - 1,010.40 x 1,398.60 um
+     - R03
+     - pending
+   * - partition lower left corners
+     - x = 10.08, 1,045.44, 2,080.80, 3,116.16 um, y = 109.62 um
+     - R03
+     - pending
+   * - channels between partitions
+     - 24.96 um, no cells
+     - R03, R07
+     - pending
+   * - upload strip east of ``u_quad3``
+     - 40.32 um
+     - R03
+     - pending
+   * - south band, north band
+     - 98.28 um, 264.60 um
+     - R03
+     - pending
 
-Each partition's single clock pin, ``clk_core``, is driven by region gate q at tap q of the trunk. The partition's constraints give its clock a source latency equal to the trunk's arrival at that pin at each corner, and its timing views carry the latency to the top. The top must deliver that arrival, with the four partition pins within 0.2 ns of each other, and the trunk report shows whether it does. A change to the trunk that moves the arrival requires new partition constraints and views.
+The floorplan chapter derives the outline that meets both targets, a partition of about 974 x 1,447 um and a die of about 4,032 x 1,833 um (2.20:1). The rebuild uses it. Each channel carries a hard placement blockage and only wires. Rows are cut 5 um around the FIFO SRAMs.
 
-The routed top delivers 1.86 to 2.10 ns at the slow corner and 0.80 to 0.92 ns at the fast corner, with the four pins 0.006 and 0.007 ns apart (run R03). The partition's constraints still assume 2.8 ns at the slow corner, so they and the views must be redone for the built trunk before the budgets can be held against it.
+Pins
+~~~~
 
-Port budgets
-~~~~~~~~~~~~
+Signal pins are on Metal2 at the die edge. The east and west edges carry no pins.
 
-Both levels set their port delays against the mean clock arrival at the port registers of that level, not at the clock pin. The partition's ``dev_*`` budgets are the top's budgets plus the top's south-band delay at each corner. Its ``exp_*``, ``drn_*``, ``cfg_*`` and ``evt_*`` ports are budgeted from the registers in the top that launch and capture them. The constraints chapter lists the figures, and the budget check compares them with the delays of the routed top at both corners.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
 
-Power
-~~~~~
+   * - edge
+     - ports, west to east
+     - spacing
+   * - south
+     - devices 0 to 15, each its 32 ``dev_cap`` bits in bit order and then its ``dev_hold`` bit, with the expected stream (``exp_*``, 93 pins) as one group between devices 7 and 8, and the upload port (``up_data``, ``up_valid``, ``up_ready``) as one group at the east end
+     - each device pin under the matching pin of its partition, the expected stream over about 150 um centred on the channel between ``u_quad1`` and ``u_quad2``, displaced and upload pins at no less than 0.96 um
+   * - north
+     - the AXI4-Lite ports, ``rst_cfg_n``, ``rst_core_n``, ``clk_cfg``, ``clk_core``, ``clk_up``, ``scan_clk``, ``rst_up_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 4.8 um, ``clk_core`` at the centre of the edge and 20 um east of the middle channel, all pins west of the FIFO SRAMs
 
-The partition's supply pins are TopMetal1 stripes. The top joins them from its TopMetal2 grid, which is the layer that the chip's grid connects to. Signals of both levels stay on Metal1 to TopMetal1. The static IR-drop limit of 2.5% per rail is shared as 1.5% in the partition and 1.0% in the top, so the chip's grid drop comes on top of 2.5% at the slice's TopMetal2 pins.
+The south pins follow the order of the neighbouring block, so the capture and hold bits run straight through the south band into the partitions.
 
-Using the slice in the chip
----------------------------
-
-The slice's port budgets, input drivers and output loads are the specification's limits for ``cfm_top``, and its constraints set them. Budgets count from the mean clock arrival at the slice's port registers. The chip's clock planning must include the slice's insertion delay, which is at most 5.1 ns.
-
-The following must hold at the chip level:
-
-* ``clk_cfg`` comes from the same source as ``clk_core`` at half the rate, with rising edges aligned with alternate ``clk_core`` edges. Paths between the two are timed inside the slice.
-* ``clk_up`` may be asynchronous to both.
-* The south pins follow the neighbouring block's order, device 0 in the west to device 15 in the east, each device's capture bits followed by its hold flag. The expected stream lies between devices 7 and 8, and the upload port at the east end. Clocks, resets, AXI4-Lite and scan pins are on the north edge.
-* ``HOLD_REACT`` must be written with the sequencer's reaction, at most ``HOLD_REACT_MAX``, before devices are enabled.
-* ``test_mode`` is static. In scan shift, ``scan_clk`` drives all clock roots and the 30 chains are shifted through ``scan_in`` and ``scan_out``.
-* Each reset may be applied alone, asynchronously, and is synchronised inside the slice.
-
-Make targets
-------------
-
-The make include that names the tools is kept under ``tools/``, whose README says which tool runs each step. Each target builds what it needs from the checkout.
+Layers
+~~~~~~
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - target
-     - result
-   * - ``synth-quad``
-     - synthesized partition netlist in ``build/cfm_quad/1_synth``
-   * - ``synth-top``
-     - synthesized top netlist in ``build/cfm_top/1_synth``, with ``cfm_quad`` as a macro
-   * - ``place-quad``
-     - partition floorplan, pins, macros, power grid, scan flops, global placement, stitched chains and detailed placement in ``build/cfm_quad/2_floorplan`` and ``3_place``
-   * - ``place-top``
-     - the same steps for the top in ``build/cfm_top``
-   * - ``cts-quad``, ``cts-top``
-     - the clock tree of each level in ``4_cts``, at the top with the trunk, the region gates and the balanced south band split
-   * - ``route-quad``, ``route-top``
-     - global and detailed routing with antenna repair in ``5_route``
-   * - ``final-quad``, ``final-top``
-     - fill, final extraction, the routed DEF, netlist and SPEF in ``6_final``, and a picture of the routed level
-   * - ``gds-quad``, ``gds-top``
-     - the merged GDS of each level, the top's with the partition's GDS and the SRAMs
-   * - ``views-quad-slow``, ``views-quad-typ``, ``views-quad-fast``
-     - the partition's abstract (with the slow view) and its timing view at each corner in ``build/cfm_quad/views``
-   * - ``trunk-top``
-     - the trunk report of the routed top
-   * - ``bench``
-     - the sign-off command's lock, design and testbench checks at both levels
-   * - ``sim``
-     - each testbench run in the simulator alone, with its log and figures
-   * - ``model``
-     - the Murphi models ``record_path`` and ``alloc_pipeline`` (run outside CI)
-   * - ``equiv``
-     - equivalence of the placed partition netlist with its RTL
-   * - ``early``
-     - the sign-off command's early check of each level's constraints and taps on the placed design
-   * - ``check-floorplan``
-     - the floorplan and scan check of the placed design and the flow settings
-   * - ``ci``
-     - what CI runs on each landing
-   * - ``signoff``
-     - both levels rebuilt from a clean checkout to GDS, the sign-off command at each level, and the project's scripts
+   * - layer
+     - use in the slice
+   * - Metal1
+     - cells' own wiring and the rails
+   * - Metal2 to TopMetal1
+     - signals of both levels, the partitions' TopMetal1 supply stripes and the top's TopMetal1 stripes in the bands and the strip
+   * - TopMetal2
+     - the slice's supply grid only, which is also its supply pins
+
+No layer below TopMetal2 is left to the chip over the slice. TopMetal2 between the grid stripes carries nothing of the slice, and whether chip signals may cross there has not been checked.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 28 30
+
+   * - clock
+     - pin
+     - period (ns)
+     - source
+     - relation
+   * - ``clk_core``
+     - north, centre
+     - 8.333
+     - chip clock block, 120 MHz
+     - reference
+   * - ``clk_cfg``
+     - north
+     - 16.666
+     - chip clock block, same source
+     - synchronous 2:1, rising edges aligned with alternate ``clk_core`` edges
+   * - ``clk_up``
+     - north
+     - 10.0
+     - test controller
+     - asynchronous to both
+   * - ``scan_clk``
+     - north
+     - 40.0
+     - tester, shift only
+     - replaces every clock while ``test_mode`` is 1
+
+``clk_cfg`` is constrained at 16.666 ns, exactly two ``clk_core`` periods, which meets the specification's longest period of 16.667 ns. Each clock pin enters a test mux under the north pins (``u_clock_root.u_mux_core``, ``u_mux_cfg`` and ``u_mux_up``), which ``test_mode`` switches to ``scan_clk``.
+
+Trunk and region gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+After its mux, ``clk_core`` drives an ``sg13g2_buf_16`` at the north mouth of the channel between ``u_quad1`` and ``u_quad2``. One wire runs down that channel (on Metal4, the router's choice) to a second ``sg13g2_buf_16`` in the middle of the south band, which drives one ``sg13g2_buf_16`` for the west pair of partitions and one for the east pair, on Metal5 and Metal4. Each of these drives the two region gates of its pair. The region gate ``u_clock_root.g_region[q].u_gate`` (``sg13g2_slgcp_1``) stands 8 um below the ``clk_core`` pin of ``u_quad<q>`` and drives that pin alone. Inside the partition, one gate serves each device channel and one each bank. The top's own ``clk_core`` registers hang on a tree of their own behind ``clock_own_root``, which is balanced to the partitions' registers, and ``clk_cfg`` and ``clk_up`` hang on trees behind ``clock_cfg_root`` and ``clock_up_root``, padded to the top's ``clk_core`` registers. The floorplan chapter describes the trunk as built.
+
+A region gate is open while any of its devices is enabled, while its partition reports ``evt_busy``, and while the top holds any of the partition's credits or records. It also stays open through a core reset until the hold flags have settled, and for ``GATE_LINGER`` (8) cycles after the last device is disabled.
+
+The top delivers these arrivals, measured flat on both routed levels with sign-off's parasitics. The partition's constraints give its clock a source latency equal to the arrival at its pin at each corner, and its timing views carry it to the top, so a change to the trunk that moves the arrival needs new partition constraints and views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - figure
+     - target
+     - slow (R07)
+     - fast (R07)
+     - current layout
+   * - arrival at the region gates' clock pins
+     - about 2.5 ns at slow (trunk budget)
+     - 1.326 to 1.503 ns
+     - 0.593 to 0.685 ns
+     - pending
+   * - arrival at the partition ``clk_core`` pins
+     - the partition's source latency at the corner
+     - 1.950 to 2.221 ns
+     - 0.853 to 0.987 ns
+     - pending
+   * - spread of the four partition pins
+     - at most 0.2 ns
+     - 0.018 ns
+     - 0.015 ns
+     - pending
+   * - skew inside each region
+     -
+     - 0.200 ns
+     - 0.089 ns
+     - pending
+   * - skew over every ``clk_core`` register of both levels
+     - at most 0.6 ns
+     - 0.909 ns, fails
+     - 0.465 ns
+     - pending
+   * - insertion to the latest of 19,904 sinks
+     - at most 5.1 ns
+     - 4.777 ns
+     - 2.129 ns
+     - pending
+   * - ``clk_core`` flops behind a clock gate
+     - at least 85%
+     - 90.1%
+     -
+     - pending
+
+``trunk/trunk_report.txt`` gives these figures for the build handed over, each partition's pin and gate arrival, and the verdict on each target.
+
+What the chip must deliver
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``clk_core`` at 120 MHz (8.333 ns) at the slice's pin, driven as by an ``sg13g2_buf_8``. The slice's constraints reserve 0.25 ns of setup and 0.05 ns of hold uncertainty on it, and the jitter of the source must stay within them. The chip's clock plan must allow for the slice's insertion delay of at most 5.1 ns.
+* ``clk_cfg`` from the same source at half the rate, with its rising edges aligned with alternate ``clk_core`` edges at the slice's pins. The paths between the two are timed inside the slice from edges that coincide at the pins, so any skew that the chip leaves between the two pins comes off their slack.
+* ``clk_up`` at 100 MHz (10.0 ns), with no relation to the other two.
+* ``scan_clk`` at 25 MHz (40.0 ns), in shift only.
+
+Timing
+------
+
+Both levels set their port delays against the mean clock arrival at their own port registers, not at the clock pin. Every input is driven as by an ``sg13g2_buf_4`` and every clock pin as by an ``sg13g2_buf_8``, and every output carries 20 fF. Cell and net delays are derated by 5% early and late. Minimum delays are 0 ns throughout. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+
+Each SDC sources the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which returns ``-clock`` with the clock before the tree is built and adds a ``-reference_pin`` at the mean register arrival once ``::clock_tree_built`` is set. A chip flow without the helper must give the same reference itself. The partition's SDC also reads ``SIGNOFF_ROLE`` to pick its corner's figures and takes the slow ones without it.
+
+Port budgets
+~~~~~~~~~~~~
+
+Maximum delays outside the slice, in ns, against the clock named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 13 13 13 13
+
+   * - ports
+     - clock in ``func``
+     - ``func`` in
+     - ``func`` out
+     - ``shift`` in
+     - ``shift`` out
+   * - ``dev_cap``
+     - ``clk_core``
+     - 3.3
+     -
+     - 10.0
+     -
+   * - ``dev_hold``
+     - ``clk_core``
+     -
+     - 3.75
+     -
+     - 10.0
+   * - ``exp_data``, ``exp_mask``, ``exp_addr``, ``exp_valid``
+     - ``clk_core``
+     - 4.2
+     -
+     - 10.0
+     -
+   * - ``up_data``, ``up_valid``
+     - ``clk_up``
+     -
+     - 4.0
+     -
+     - 10.0
+   * - ``up_ready``
+     - ``clk_up``
+     - 4.5
+     -
+     - 10.0
+     -
+   * - ``axil_*``
+     - ``clk_cfg``
+     - 8.3
+     - 8.3
+     - 10.0
+     - 10.0
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_cfg``
+     - 8.0
+     - 8.0
+     - 10.0
+     - 10.0
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk_up``
+     - 4.5
+     - 4.5
+     - 10.0
+     - 10.0
+   * - the other ``scan_in`` and ``scan_out`` bits
+     - ``clk_core``
+     - 4.0
+     - 4.0
+     - 10.0
+     - 10.0
+
+In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. The partition's own budgets are derived from the top and given in the constraints chapter. The budget check holds them against the routed top, and the last run found pins over budget (see What is open).
+
+Modes and exceptions
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 42 46
+
+   * - mode
+     - constraint
+     - reason
+   * - ``func``
+     - case analysis ``test_mode`` 0 and ``scan_en`` 0
+     - functional clock at each root mux, synchronised resets, functional data into every scan flop, gates on their own enables
+   * - ``shift``
+     - case analysis ``test_mode`` 1, ``scan_en`` 1, and ``rst_core_n``, ``rst_cfg_n``, ``rst_up_n`` 1
+     - ``scan_clk`` at every root and every gate open. The tester holds the resets inactive, since in test mode the reset pins reach the registers directly.
+   * - ``func``
+     - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` (8.333 ns), ``rst_cfg_n`` (16.666 ns) and ``rst_up_n`` (10.0 ns), and ``set_false_path -hold`` from the three
+     - The pins are asynchronous and reach only their own synchroniser. Each route is bounded to one period of its clock, and the two stages retime the release.
+   * - ``func``
+     - ``set_max_delay -ignore_clock_latency`` 8.333 ns between ``clk_core`` and ``clk_up`` both ways, and ``set_false_path -hold`` both ways
+     - The upload FIFO's Gray pointers, its flush handshake and the core reset state cross through two-stage synchronisers. One ``clk_core`` period keeps every bit of a pointer within one cycle of either clock, and hold has no meaning between unrelated clocks.
+
+The layout's own ``flow.sdc`` keeps the hold checks on the ``clk_core`` and ``clk_up`` crossings, because in shift both trees carry ``scan_clk`` and those paths need hold repair. Paths between ``clk_core`` and ``clk_cfg`` are ordinary synchronous paths with no exception. No clock groups and no full false paths are used. Each crossing is listed with its synchroniser in the constraints chapter.
+
+Power
+-----
+
+The slice has one supply, ``VDD`` at 1.2 V nominal (1.08 V slow, 1.32 V fast), and ground ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - level
+     - pins
+     - shape
+   * - ``cfm_top``
+     - ``VDD``, ``VSS``
+     - horizontal TopMetal2 stripes, 4.0 um wide at 75.6 um pitch (offset 20.0 um), across the core
+   * - ``cfm_quad``
+     - ``VDD``, ``VSS``
+     - vertical TopMetal1 stripes, 2.2 um wide at 75.6 um pitch (offset 13.6 um), joined to the rails and to Metal5 straps over each bank
+   * - SRAMs
+     - ``VDD!``, ``VDDARRAY!``, ``VSS!``
+     - Metal4 pins under Metal5 straps, joined to ``VDD`` and ``VSS``
+
+The chip's TopMetal2 grid joins the slice's TopMetal2 stripes, which are its supply pins. Inside the slice the stripes reach the top's TopMetal1 stripes and each partition's TopMetal1 pins through vias alone. The static IR-drop limit of 2.5% per rail is counted from those TopMetal2 pins, and the chip's own grid drop adds to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 30 24
+
+   * - figure
+     - limit
+     - last measured
+     - current layout
+   * - static IR drop, partition
+     - 1.5% (18 mV)
+     - 0.096%, 1.15 mV on ``VSS`` (R04, passing again in R06)
+     - pending
+   * - static IR drop, top
+     - 1.0% (12 mV)
+     - 0.143% (R05)
+     - pending
+   * - power on the sign-off workload, partition
+     -
+     - 33.6 mW (R06)
+     - pending
+   * - power on the sign-off workload, slice
+     -
+     - 175.5 mW, each partition counted at its own 33.6 mW (R05)
+     - pending
+
+The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain.
+
+Test
+----
+
+Scan shift is the only test mode that is constrained. ``test_mode`` is static, and at 1 it puts ``scan_clk`` on every clock root and passes the reset pins straight through the reset synchronisers. ``scan_en`` at 1 shifts every chain and opens every clock gate through its test enable. These are the top's 32 gates, the four region gates among them, and the eight gates of each partition, as counted in the synthesized netlists (specification chapter, Floorplan and sizes). The resets must be held at 1 while the chains shift. The chains shift at 25 MHz (``scan_clk`` at 40 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 24 14 20
+
+   * - ``scan_in`` and ``scan_out`` bit
+     - level
+     - domain in ``func``
+     - flops
+     - current layout
+   * - 0
+     - ``cfm_top``
+     - ``clk_cfg``
+     - 121
+     - pending
+   * - 1 to 4
+     - ``cfm_top``
+     - ``clk_core``
+     - 986 to 988
+     - pending
+   * - 5
+     - ``cfm_top``
+     - ``clk_up``
+     - 403
+     - pending
+   * - 6+6q to 11+6q
+     - ``u_quad<q>``
+     - ``clk_core``, region gate q
+     - 664 each
+     - pending
+
+The lengths are those of the scan shift check at commit 1b45803, on the routed partition and the top after its clock tree, before the top grew to 4,607 flops. Each chain stays in one clock domain, holds at most 1,000 flops, and neither starts nor ends on a synchroniser's first stage. A partition's chains run through its own ``scan_in[5:0]`` and ``scan_out[5:0]`` to the slice's pins.
+
+Resets
+------
+
+Each reset is active low, may be applied alone and asynchronously, and is synchronised in its own domain inside the slice (``cfm_reset_sync``). Registers that drive ports take the reset at once, with or without a clock, and every reset is released on a clock edge of its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset alone
+     - its own domain
+     - the other domains
+   * - ``rst_core_n``
+     - Partitions emptied (compare pipelines, skid buffers, rings, credits), every hold flag 1, counters and ``DROP_STICKY`` cleared, the top's merge buffers emptied.
+     - The offered upload record stays until taken, and the FIFO then discards the rest and restarts empty. Registers on ``clk_cfg`` keep their values.
+   * - ``rst_cfg_n``
+     - Every register returns to its reset value, ``DEV_ENABLE`` to 0 and ``HOLD_REACT`` to its cap. The AXI4-Lite ready outputs are 0, and a transfer in progress is abandoned without a response.
+     - Devices are disabled as by a write of 0 to ``DEV_ENABLE``, and words already compared still become records. Counters, records and the upload are unchanged.
+   * - ``rst_up_n``
+     - ``up_valid`` is 0 while it is applied and until the FIFO has been flushed.
+     - Records not yet taken are discarded and counted in ``DISCARD_COUNT``. The partitions keep their records and credits.
+
+After power-up, the chip brings the slice up in this order:
+
+#. Start ``clk_core``, ``clk_cfg`` and ``clk_up`` with ``test_mode`` and ``scan_en`` at 0.
+#. Apply all three resets, in any order, and hold each for at least three rising edges of its own clock. The registers that another domain samples take their reset through two synchronous stages, so the reset reaches them only on the third edge after the pin falls.
+#. Release the resets, in any order.
+#. Wait until the hold flags have fallen, at most ``RESET_SETTLE`` + 4 (12) ``clk_core`` cycles after ``rst_core_n``, and until ``STATUS`` bit 4 reads 0, which ends the upload FIFO's restart.
+#. Write ``HOLD_REACT`` with the sequencer's reaction, at most ``HOLD_REACT_MAX`` (4).
+#. Enable devices in ``DEV_ENABLE``.
+
+What is open
+------------
+
+Each row of ``signoff/pending`` is listed below with its figure. The figures come from the layout of R03 to R07 and are to be measured again on the current layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - item
+     - what is open
+     - figure
+   * - partition mutants
+     - The bench catches too few of the faults planted in the partition. The survivors are in the channel gates' enable and linger logic and a gate's test pin, whose effect is power only, two round-robin pointers, which change only the order between devices that the specification leaves free, a reset on a register that the clocked reset clears anyway, and the drain's wait counter past ``DRAIN_WAIT``, which no bench scenario showed at a port.
+     - 25 of 30 (83%, bar 85%), 13 of 20 in control logic (65%, bar 70%)
+   * - levels
+     - The top cannot pass its levels check while the partition's whole run stands open on its mutant bars.
+     - R06
+   * - top slack
+     - Setup fails on the upload read path from the FIFO SRAM to ``u_upload.prefetch_data``, which the placer put 1.5 mm away. ``scan_out`` misses its budget by a little. Hold fails in ``func`` on ``scan_in[5]`` into ``u_rst_up.stage1`` and in ``shift`` on the FIFO's pointer synchronisers, where the ``clk_up`` tree is shorter than ``clk_core``'s.
+     - setup -1.323 ns, ``scan_out`` -0.050 ns, ``func`` hold -0.196 ns, ``shift`` hold -0.865 ns (R05)
+   * - top slew and capacitance
+     - Pins on the same upload read path exceed the slew and capacitance limits at the slow corner.
+     - 11 pins over slew (worst 4.196 ns against 2.507), 5 over capacitance (worst 347.8 fF against 300) (R05)
+   * - top antenna
+     - One net into ``u_quad1/exp_mask[11]`` breaks the Metal3 antenna rule. The flow's own check passed it.
+     - ratio 423 against 200 (R05)
+   * - top gate-level bench
+     - The gate-level run failed on a bench check in the first cycle of reset. The check now judges from the fourth cycle, and a rebuilt bench passed from three starts, but no whole run has been made since.
+     - R05
+   * - top record
+     - ``runs/signoff.csv`` has no row for the top, which a sign-off run with ``--record`` writes.
+     -
+   * - trunk report
+     - The skew over the ``clk_core`` registers of both levels is over its target at the slow corner, because the top's registers were balanced to the partition's placed view. Insertion, the partition pin spread and the gated share pass.
+     - 0.909 ns against 0.6 ns (R07)
+   * - flat timing
+     - Both levels timed together miss setup and hold.
+     - ``func`` setup -1.354 ns, hold -0.233 ns at slow and -0.159 ns at fast, ``shift`` hold -0.917 ns at slow (R07)
+   * - budget check
+     - Flat on the routed levels, partition pins exceed the budgets that the partition was built with. Every ``exp_``, ``cfg_``, ``drn_`` and ``evt_`` pin is within budget.
+     - 1,763 pins, ``dev_cap`` up to 3.558 ns against 3.49, ``dev_hold`` 4.886 against 3.94, scan ports 4.484 and 5.536 against 4.0 (R07)
+   * - targets
+     - The die is wider than 2.2:1 and the partition starts above 53% utilisation, because its core width was chosen at ``SKID_DEPTH`` 14. The current layout uses the outline derived for both.
+     - 2.34:1, 53.6% (R07)

@@ -32,6 +32,14 @@ if {[info exists tree_nets]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter {*}$tree_options
 
+# Repair would otherwise take a port buffer out again or hang logic on the port's own net.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+  }
+}
+
 # port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -18,7 +18,7 @@ CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
 newer = $(shell test '$(1)' -nt '$(2)' && echo '$(1)')
 final_dir = build/$(1)/7_eco
-spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),$(call final_dir,$(1))/$(1).odb)) $(wildcard $(call final_dir,$(1))/$(1).spef))
+spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff/$(1) signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),$(call final_dir,$(1))/$(1).odb)) $(wildcard $(call final_dir,$(1))/$(1).spef))
 
 # $(call need,CHECK,FILES) fails the recipe on a missing input
 need = for file in $(2) ''; do \
@@ -194,6 +194,9 @@ checks-selftest: $(CHECKS)/netlists
 	  --trunk-log $(SELFTEST_DIR)/scan.tsv,not read)
 	$(call expect_failure,reset-crossing,DESIGN=reset_case NETLIST=tests/cases/reset_crossing_async.v \
 	  SDC=tests/cases/reset_crossing_async.sdc $(CHECK_ENV) $(PNR) scripts/reset_crossing.tcl,FAIL u_flag RESET_B from port rst_cfg_n)
+	$(call expect_failure,manifest,printf '%s\t%s\t%s\t%s\t%s\t%s\n' cfm_quad/func.sdc constraints/cfm_quad/func.sdc - - - - \
+	  cfm_quad/cfm_quad.lef tests/cases/missing.lef - - - - > $(SELFTEST_DIR)/manifest.tsv && \
+	  scripts/manifest.py --list $(SELFTEST_DIR)/manifest.tsv --out $(SELFTEST_DIR)/handoff,missing cfm_quad/cfm_quad.lef)
 	(( failed == 0 ))
 
 # Registers that another domain samples over the timed clk_cfg and clk_core

@@ -1,0 +1,171 @@
+Handover
+========
+
+Kanpur-CFM is built by make from a clean checkout in two levels, the partition ``cfm_quad`` first and the top ``cfm_top`` over four copies of it. Every result lands in ``build/``, which is not committed and may be a link to a cache folder. The tools and their versions are in ``tools/README.rst``, the open items in ``signoff/pending``, and the runs that decided something in ``runs/``.
+
+Rebuilding
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - command
+     - result
+   * - ``make``
+     - both levels to GDS, sign-off at both levels and the project's own checks, and then, if none of them fails, the hand-off views
+   * - ``make signoff``
+     - the same without the hand-off
+   * - ``make -k signoff``
+     - the same, carrying on past a failing check, so that the trunk report and the other own checks are made while the top still fails sign-off
+   * - ``make handoff``
+     - the views collected into ``build/handoff`` with ``MANIFEST.tsv``, from what the commands above built, whatever the verdicts
+   * - ``make ci``
+     - what CI runs on each landing
+
+``make handoff`` builds nothing. It fails with one line for each missing or stale view, and for each stage of either level whose stamp no longer matches the tree, so a hand-off always comes from one build of one tree. The manifest names the commit and whether the tree was clean. Hand over only from a clean tree.
+
+Where results land
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - folder
+     - contents
+   * - ``build/<level>/1_synth``
+     - synthesized netlist ``<level>.v``, cell counts and the synthesis log
+   * - ``build/<level>/2_floorplan`` to ``5_route``
+     - ``<level>.odb`` and ``<level>.def`` of each stage, with its log
+   * - ``build/<level>/6_final``
+     - the filled database, DEF, netlist and the flow's SPEF
+   * - ``build/<level>/7_eco``
+     - the level after its ECO stage, with the GDS and the ECO's reports, where the Makefile's ``LAST_STAGE_<level>`` names this stage
+   * - ``build/cfm_quad/views``
+     - the partition's abstract and timing views, which the top reads
+   * - ``build/<level>/reports``
+     - each stage's timing, congestion, DRC and check reports, and the layout pictures
+   * - ``build/signoff/<level>``
+     - the sign-off run of a level, with ``report.json`` and its parasitics
+   * - ``build/checks``
+     - the own checks (trunk report, flat timing, budget check, scan shift, targets)
+   * - ``build/handoff``
+     - the views for chip integration and ``MANIFEST.tsv``
+
+Every stage writes ``inputs.sha256``, a checksum of its inputs and settings, which changes only when their contents change. A stage reruns when its stamp changes, and a stage whose database comes out different reruns the next.
+
+Restarting after a change
+-------------------------
+
+After an edit, ``make`` with the target of the last stage needed restarts at the first stage whose inputs changed. The table gives that stage for each kind of change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - change
+     - first stage rerun
+     - note
+   * - RTL (``rtl/``)
+     - ``1_synth`` of both levels
+     - the partition's new views then restart the top at its floorplan as well
+   * - ``flow.sdc`` or ``func.sdc`` of a level
+     - ``1_synth`` of that level
+     - the partition's ``func.sdc`` also reaches ``7_eco`` and its views
+   * - ``shift.sdc`` of the partition
+     - none
+     - sign-off reads it, and the views are written again
+   * - ``shift.sdc`` of the top
+     - ``4_cts``
+     - from the clock tree on, the top's repair also times the shift mode
+   * - any setting in ``flow/<level>.tcl``, or ``flow/kit.tcl``
+     - ``2_floorplan``
+     - every stage lists these files, so a tree or route setting restarts the floorplan too
+   * - floorplan, pin, macro or grid scripts
+     - ``2_floorplan``
+     -
+   * - placement scripts
+     - ``3_place``
+     -
+   * - clock tree scripts, the tree options in ``tools/tools.mk``, and at the top ``flow/trunk.tcl`` and ``flow/balance.tcl``
+     - ``4_cts``
+     -
+   * - routing scripts
+     - ``5_route``
+     -
+   * - fill and final scripts
+     - ``6_final``
+     - ``flow/finish.tcl`` is also an input of ``7_eco``
+   * - ECO scripts (``flow/eco.tcl``, ``flow/run_eco.tcl``)
+     - ``7_eco``
+     - at the partition, then its views, and the top from ``2_floorplan`` when they change
+   * - any change to the partition's views
+     - ``2_floorplan`` of the top
+     - the top's floorplan and clock tree stages list the views
+
+The stamps are defined in ``flow/flow.mk`` and ``flow/backend.mk``, and ``make -n build/<level>/<stage>/inputs.sha256`` prints the command that makes one, with every input of the stage. To rerun a stage without a change, delete its ``inputs.sha256``. The stages that follow rerun only if its database comes out different.
+
+Stage times
+-----------
+
+The release run fills this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - stage
+     - make target
+     - time
+   * - synthesis of ``cfm_quad``
+     - ``synth-quad``
+     - see ``runs/``
+   * - floorplan and placement of ``cfm_quad``
+     - ``place-quad``
+     - see ``runs/``
+   * - clock tree of ``cfm_quad``
+     - ``cts-quad``
+     - see ``runs/``
+   * - routing of ``cfm_quad``
+     - ``route-quad``
+     - see ``runs/``
+   * - fill, extraction and picture of ``cfm_quad``
+     - ``final-quad``
+     - see ``runs/``
+   * - electrical ECO and GDS of ``cfm_quad``
+     - ``eco-quad``
+     - see ``runs/``
+   * - abstract and timing views
+     - ``views-quad``
+     - see ``runs/``
+   * - synthesis of ``cfm_top``
+     - ``synth-top``
+     - see ``runs/``
+   * - floorplan and placement of ``cfm_top``
+     - ``place-top``
+     - see ``runs/``
+   * - clock tree and trunk of ``cfm_top``
+     - ``cts-top``
+     - see ``runs/``
+   * - routing of ``cfm_top``
+     - ``route-top``
+     - see ``runs/``
+   * - fill, extraction and picture of ``cfm_top``
+     - ``final-top``
+     - see ``runs/``
+   * - GDS of ``cfm_top``
+     - ``gds-top``
+     - see ``runs/``
+   * - sign-off of ``cfm_quad``
+     - ``signoff-quad``
+     - see ``runs/``
+   * - sign-off of ``cfm_top``
+     - ``signoff-top``
+     - see ``runs/``
+   * - own checks
+     - ``own-checks``
+     - see ``runs/``
+   * - hand-off
+     - ``handoff``
+     - see ``runs/``
