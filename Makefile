@@ -206,11 +206,14 @@ handoff: handoff-manifest
 .NOTPARALLEL: signoff
 signoff: signoff-quad signoff-top $(OWN_CHECKS)
 
-signoff-quad: $(call FINAL,cfm_quad)
-	signoff run signoff/cfm_quad.toml -j 4
+# Each whole run writes its figures to runs/signoff.csv.
+SIGNOFF_JOBS := 8
 
-signoff-top: $(call FINAL,cfm_top) build/cfm_quad/views/cfm_quad.lef
-	signoff run signoff/cfm_top.toml -j 4
+signoff-quad: $(call FINAL,cfm_quad)
+	signoff run signoff/cfm_quad.toml -j $(SIGNOFF_JOBS) --record
+
+signoff-top: $(call FINAL,cfm_top) $(QUAD_VIEWS)
+	signoff run signoff/cfm_top.toml -j $(SIGNOFF_JOBS) --record
 
 versions:
 	@echo "$(TOOL_VERSIONS)"

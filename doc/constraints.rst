@@ -233,12 +233,12 @@ Margins
 
 Every port budget counts from the partition's mean register arrival, so the latency moves no port's slack. It only sets the absolute arrivals that the partition's own runs report.
 
-Two bounds then apply. A budget is never less than the top's own budget for the port that feeds the pin: 3.3 ns for ``dev_cap``, 3.75 ns for ``dev_hold``, 4.0 ns for the scan ports and 10 ns in shift, which the script reads from ``signoff/cfm_top.toml`` and its limits. A delivered figure can fall under it where the partition's registers are clocked later than the top's, and balancing the two levels' trees would take that credit away. A budget also stays at or under the estimate below, unless the top delivers more than the estimate itself. The margin alone never takes room from the partition that the estimate gave it, and the margin kept shrinks instead. Figures are rounded up to 10 ps.
+Two bounds then apply. A budget is never less than the top's own budget for the port that feeds the pin: 3.3 ns for ``dev_cap``, 3.75 ns for ``dev_hold``, 4.0 ns for the scan ports and 10 ns in shift, which the script reads from ``signoff/cfm_top.toml`` and its limits. A delivered figure can fall under it where the partition's registers are clocked later than the top's, and balancing the two levels' trees would take that credit away. A budget is also never less than the same figure of the previous derivation, which the script reads from ``budgets.tcl`` before it writes it again. The top's paths into and out of the partition move by up to 1 ns from one layout to the next where the top has slack to spare (``rst_core_n`` went from 2.60 to 3.58 ns at slow between two layouts), so each derivation keeps the worst of the layouts seen, and the derivation and the partition's closure are repeated until the budget check passes. Figures are rounded up to 10 ps. The estimates below no longer bound a budget. An output's delivered figure is read from the flat required time, which already holds the top's setup uncertainty, and the partition's SDC takes the uncertainty off again, so every output budget is about 0.25 ns more pessimistic than it needs to be.
 
 Estimates
 ~~~~~~~~~
 
-These budgets were set before the top was routed, from the floorplan's distances and the kit's Liberty. For ``dev_cap`` and ``dev_hold`` they were the top's budget plus two buffer stages across about 250 um of south band. For the internal interfaces they were the clock to output of the top's register plus the route to the farthest partition, with room for the top's fan-out and logic. The shift figure was the top's 10 ns plus 2 mm of route.
+These budgets were set before the top was routed, and are kept here for comparison. They came from the floorplan's distances and the kit's Liberty. For ``dev_cap`` and ``dev_hold`` they were the top's budget plus two buffer stages across about 250 um of south band. For the internal interfaces they were the clock to output of the top's register plus the route to the farthest partition, with room for the top's fan-out and logic. The shift figure was the top's 10 ns plus 2 mm of route.
 
 .. list-table::
    :header-rows: 1

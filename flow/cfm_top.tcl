@@ -63,7 +63,7 @@ set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set tree_cluster_size 8
 set tree_cluster_diameter 60.0
 set repair_setup_margin 0.35
-set hold_margin 0.1
+set hold_margin 0.05
 set slew_margin 30
 set cap_margin 30
 set port_buffer sg13g2_buf_4

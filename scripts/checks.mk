@@ -143,7 +143,7 @@ derive-budgets:
 	$(foreach corner,$(CHECK_CORNERS),$(call trunk_run,$(corner))
 	$(call budget_run,$(corner))
 	)
-	scripts/derive_budgets.py $(DERIVE_INPUTS) --tcl $(BUDGETS_TCL) --toml $(BUDGETS_TOML) | tee $(BUDGET_DIR)/derived.txt
+	scripts/derive_budgets.py $(DERIVE_INPUTS) --previous $(BUDGETS_TCL) --tcl $(BUDGETS_TCL) --toml $(BUDGETS_TOML) | tee $(BUDGET_DIR)/derived.txt
 
 # targets that sign-off does not measure
 TARGETS_DIR := $(CHECKS)/targets
