@@ -87,7 +87,9 @@ Fail banks and allocator
 
 Each partition has four single-port 512x64 fail banks, and each local device owns a quarter of each bank. Local device d's k-th record goes to bank (k + d) mod 4 at entry 128d + (k / 4) mod 128. Each device thus has a ring of 512 records striped over all four banks. A hot-spot device spreads its records over the four banks, and the drain can read its older records from one bank while it writes to another. Because the stripe offset is d, four devices that start failing together write to four different banks in each cycle and do not collide.
 
-Each bank takes one access a cycle. The allocator gives each bank, each cycle, to one of the devices whose next write bank it is, round-robin, unless the drain reads that bank. A partition therefore writes up to four records a cycle, or three while the drain reads one. Grant, crossbar mux and bank write setup share one cycle, which makes this the longest path in the partition. The bank clock gates are therefore enabled from registered state a cycle ahead, not from the grant, because a gate sees the clock before its SRAM does.
+Each bank takes one access a cycle. The allocator gives each bank, each cycle, to one of the devices whose next write bank it is, round-robin, unless the drain reads that bank. A bank with a requesting device is never left idle. A partition therefore writes up to four records a cycle, or three while the drain reads one. Grant, crossbar mux and bank write setup share one cycle, which makes this the longest path in the partition. The bank clock gates are therefore enabled from registered state a cycle ahead, not from the grant, because a gate sees the clock before its SRAM does.
+
+Each bank keeps its own round-robin pointer, the device that it granted last, and the pointer moves only on a grant. The bank goes to the first requesting device after the pointer in the order 0, 1, 2, 3, 0, and after a reset the pointer may stand at any device. A request stays up until it is granted, because a device's next write bank moves only when it writes, and until then its skid can only gain records and its ring only gain space. Every grant to another device therefore moves the pointer closer to the waiting device, which is granted before the bank has gone to ``QUAD_DEV`` - 1 other devices (three). Cycles in which the drain takes the bank add to the wait but grant nothing.
 
 Bank read data is registered next to the macro pins with no logic in between. The SRAM's clock-to-output is about 6.4 ns of the 8.333 ns period at the slow corner.
 
@@ -95,6 +97,8 @@ Drain and credits
 ~~~~~~~~~~~~~~~~~
 
 The drain reads at most one record a cycle. It chooses round-robin among the local devices whose ring holds records and whose next read bank no writer with a pending record wants in that cycle. A device passed over for ``DRAIN_WAIT`` (4) cycles takes its bank ahead of the writers. Both rules are needed. A drain that always wins its bank costs four writes per read when four devices fail on each word, and the writers fall into a convoy at one write a cycle. A hot-spot device also meets its read on its write bank whenever its ring holds a multiple of four records.
+
+A device is eligible for the drain in a cycle when its ring holds records and the partition holds a credit. A cycle in which an eligible device is not read counts towards its wait, and a cycle in which it is read or not eligible sets the wait back to zero. A device whose wait has reached ``DRAIN_WAIT`` is read in that cycle or, when several have, one of them is, round-robin, whichever banks the writers want. Otherwise the drain reads only a device whose next read bank no requesting writer wants. Both choices share one pointer, the device read last. A waiting device is read within ``QUAD_DEV`` cycles, so an eligible device is passed over for at most ``DRAIN_WAIT`` + ``QUAD_DEV`` - 1 consecutive cycles (seven).
 
 A read is issued only while the partition holds a credit. The credit returns when the top writes the record into the upload FIFO, and the round trip is counted in ``clk_core`` edges from the read:
 
@@ -210,7 +214,27 @@ Trunk
 
 The taps see the clock about 2 ns before the registers of the balanced tree. A region gate enable is therefore launched from a register on the balanced tree in the register block, and the latch inside the gate takes the clock-gating check against the early tap clock. The check leaves about 5 ns for the 1.5 mm route from the north band (8.333 ns less 2 ns of early clock, 0.25 ns of uncertainty and about 1 ns of clock-to-output, latch setup and derate). Hold on the same path gains the 2 ns. Because no ``clk_core`` register sits on a tap, the skew target applies to all ``clk_core`` registers.
 
-A region gate is open while any of its devices is enabled, while its partition reports ``evt_busy``, and while the top holds any of the partition's credits or records. It also stays open through a core reset until the hold flags have settled, and for ``GATE_LINGER`` (8) cycles after the last device is disabled. Without the last condition, a failing word still in the compare pipeline could lose its clock before it became a record. The credit counter and the hold registers are behind the gate, so a gate that closed earlier would lose credits or freeze the flags.
+Clock gates
+~~~~~~~~~~~
+
+A gate's enable is a register, and the latch in the gate takes it in the low phase before the edge that it passes or stops. A gate therefore decides edge n from the state in cycle n-2, with edges and cycles as in the interface chapter. A channel gate counts the edges of its partition's clock, which stop while the region gate is closed. Every gate is open while a core reset is applied and for ``RESET_SETTLE`` cycles after it ends, so that the hold flags settle. In functional mode (``scan_en`` at 0) a gate passes no edge other than those given below.
+
+A region gate passes edge n when, in cycle n-2, one of these holds:
+
+* a device of its partition is enabled, or was in one of the ``GATE_LINGER`` (8) cycles before,
+* its partition reports ``evt_busy``,
+* the top holds one of the partition's credits or records.
+
+Without the lingering cycles, a failing word still in the compare pipeline could lose its clock before it became a record. The credit counter and the hold registers are behind the gate, so a gate that closed earlier would lose credits or freeze the flags.
+
+A channel gate passes edge n of its partition's clock when, in cycle n-2, one of these holds:
+
+* its device is enabled, or was in one of the ``GATE_LINGER`` cycles before,
+* a failing word of its device is in C3,
+* its skid buffer holds a record,
+* its hold flag is 1, or was in one of the ``HOLD_HIST`` cycles before (the history that judges active words).
+
+When none of these holds in cycle n-2, the channel is idle and its gate stops edge n. An idle channel loses nothing, because its C1 and C2 registers hold only words taken while the device was disabled, which are never compared.
 
 Targets
 ~~~~~~~

@@ -104,6 +104,50 @@ The ``workload`` run prints two figures, which the sign-off command reads as ``b
 
 The write window is taken while the drains are stopped, so no drain read takes a bank from the writers and the ceiling of 16 is reached. A window with the drains running would lose about one write in ``DRAIN_WAIT`` + 1 cycles per partition (16 - 4 / 5 = 15.2). A cap of ``SKID_DEPTH`` - 6 on ``HOLD_REACT`` would hold a device as soon as one entry is occupied and end the window early with a low figure, which is how this figure covers S1. The drain's share of the banks under load (R2) is checked by ``hotspot``.
 
+Partition checks
+----------------
+
+Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in the channel clock gates report each edge that the gate passes. From these the checker rebuilds each device's skid and ring occupancy, its next write and read banks and the partition's credits, as the specification defines them. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - rule
+     - the run fails when
+     - runs on
+   * - channel gates
+     - A channel gate stops an edge that the specification keeps open, or passes one while its channel is idle.
+     - RTL and the mutants' netlist
+   * - region gates
+     - A region gate stops an edge that the specification keeps open, or passes one that it closes.
+     - the top's RTL
+   * - allocator
+     - A requested bank is left idle or goes to another device than the next requester after its pointer, or a device waits for more than three grants to others. A device is written with an empty skid or a full ring.
+     - RTL, the mutants' netlist and the partition's netlists
+   * - drain
+     - While devices have waited ``DRAIN_WAIT`` cycles the drain reads none of them, a plain read takes a bank that a writer wants, or an eligible device is passed over for more than seven cycles. A read finds an empty ring or no credit, two reads meet at one edge, or the credits leave 0 to ``CREDITS``.
+     - RTL, the mutants' netlist and the partition's netlists
+
+The gate-level bench is built with the same defines as the RTL bench (``FUNCTIONAL`` and an empty ``UNIT_DELAY``), so no define can leave a check out. Instead, each netlist takes the place of ``cfm_quad`` as one flat module of that name, in which standard cells, clock gates included, are plain logic and only the macros remain instances. The channel-gate probes therefore find no cell in a netlist, and the channel-gate rule is checked on the RTL alone. The region checker drops out where the top's netlist flattens ``cfm_clock_root``. The bank probes remain, so the allocator and drain rules would also be checked on the netlists. A partition in which only some of its four channel gates report fails the run, and the local breaks below show the gate checks at work on the RTL. The mutants are simulated in a flat netlist that keeps the cell and macro instances with their RTL paths, so all probes run there.
+
+The sign-off command cannot run these checks, because its design check rejects a testbench that binds into the design (``bench/inside``). The file is therefore not among the bench files in ``signoff/designs/``, and the checks run only in a separate build of the testbench that adds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - build
+     - status
+   * - RTL, the twelve runs
+     - passed
+   * - mutants' netlist with no mutant on, random start, the twelve runs and twenty more seeds
+     - passed
+   * - a local break of a copy of the RTL or of the top's credit return for each rule, one at a time
+     - Each check above failed at least one run. Shortening a gate's linger, holding a gate open, making the drain wait six cycles and losing a channel-gate probe were caught by no other check of the testbench.
+   * - partition netlists
+     - not run
+
 Murphi models
 -------------
 
@@ -206,6 +250,68 @@ The sign-off command is configured in ``signoff/`` for ``cfm_quad`` and ``cfm_to
      - ``cfm_quad`` failed, because a failing level writes no record (R04). ``cfm_top`` not run (R05)
 
 Because simulation runs without delays, the crossings between ``clk_cfg`` and ``clk_core`` are proved for function by the reset runs and for structure by the timing and crossing checks. No simulation shows metastability.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off command's draw for ``cfm_quad`` leaves the twelve survivors below, and the partition stays at 25 of 30 and 13 of 20 caught, with lines at 99.3% and branches at 98.9%. Nine of them change only what the interface chapter leaves open: the seven gate mutants change only when a clock runs, and mutants 29 and 100 only which device is served first. The partition checks catch these nine. The other three are equivalent to the design. With ``tb/cfm_quad_checks.sv`` among the bench files, the draw gives 29 of 30 and 18 of 20, and the design check fails on the binds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 40 12
+
+   * - mutant
+     - change
+     - why no test at the ports sees it
+     - partition checks
+   * - 5
+     - test pin of the clock gate of channel 1 held at 1
+     - the channel clock runs while idle, which costs only power
+     - caught
+   * - 10
+     - linger counter of channel 2 wraps below zero
+     - the channel clock runs while idle, which costs only power
+     - caught
+   * - 23
+     - bit 2 of the linger counter of channel 3 held at 0
+     - the channel gate closes four cycles early, while its other enable terms still cover C1 to C3, the skid and the hold history
+     - caught
+   * - 90
+     - channel 2 gate enable held at 1
+     - the channel clock runs while idle, which costs only power
+     - caught
+   * - 97
+     - bit 3 of the linger counter of channel 2 held at 0
+     - no linger at all, covered as for mutant 23
+     - caught
+   * - 104
+     - linger counter of channel 2 stays at ``GATE_LINGER`` or above
+     - the channel clock runs while idle, which costs only power
+     - caught
+   * - 105
+     - linger counter of channel 2 counts down only from zero
+     - the channel clock runs while idle, which costs only power
+     - caught
+   * - 29
+     - the round-robin pointer of a bank records the wrong device
+     - the order between devices at one bank, which is free at the ports
+     - caught
+   * - 100
+     - the drain's wait counter runs past ``DRAIN_WAIT`` and wraps
+     - a device that lost a waiting round is read later, and the order between devices is free at the ports
+     - caught
+   * - 11
+     - ``fail_c3_q`` of channel 2 without its reset
+     - equivalent: the partition's core reset is released by the top's synchroniser at a clock edge that the open gates pass, and that edge loads 0 because the channel is held disabled in reset
+     - missed
+   * - 91
+     - the allocator's round-robin pointers without their reset
+     - equivalent: the specification leaves the pointer's start free, and every start meets the round-robin rule and the wait bound
+     - missed
+   * - 102
+     - the drain's read stage left out of ``evt_busy``
+     - equivalent: a read takes its credit at the same edge, so the credit count differs from ``CREDITS`` in every cycle in which the read stage is busy, as long as the top returns a credit only for a record that it took
+     - missed
 
 CI
 --

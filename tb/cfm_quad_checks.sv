@@ -1,0 +1,470 @@
+package cfm_quad_checks_pkg;
+
+  localparam int MAX_PARTITIONS = 16;
+
+  // what the clock gate cells and bank macros of each partition saw at its last clock edge
+  string    partitions [$];
+  int       channel_probes [MAX_PARTITIONS];
+  bit [3:0] channel_edge [MAX_PARTITIONS];
+  bit [3:0] channel_passed [MAX_PARTITIONS];
+  bit [3:0] bank_write [MAX_PARTITIONS];
+  bit [3:0] bank_read [MAX_PARTITIONS];
+  int       bank_accesses [MAX_PARTITIONS];
+
+  function automatic int add_partition(string path);
+    int index = partitions.size();
+    if (index == MAX_PARTITIONS)
+      $fatal(1, "more than %0d partitions to check", MAX_PARTITIONS);
+    partitions.push_back(path);
+    channel_probes[index] = 0;
+    channel_edge[index]   = '0;
+    channel_passed[index] = '0;
+    bank_write[index]     = '0;
+    bank_read[index]      = '0;
+    bank_accesses[index]  = 0;
+    return index;
+  endfunction
+
+  // the partition whose instance path is the longest prefix of path, or -1
+  function automatic int partition_of(string path);
+    int found = -1;
+    foreach (partitions[i]) begin
+      int length = partitions[i].len();
+      if (path.len() > length && path.substr(0, length) == {partitions[i], "."}
+          && (found < 0 || length > partitions[found].len()))
+        found = i;
+    end
+    return found;
+  endfunction
+
+  function automatic string parent_of(string path);
+    for (int i = path.len() - 1; i > 0; i--)
+      if (path[i] == ".")
+        return path.substr(0, i - 1);
+    return path;
+  endfunction
+
+endpackage
+
+// the gate-level netlists carry clock gates as plain logic, so this probe runs
+// only where a gate is still a cell, in the RTL and in the mutants' flat netlist.
+// the channel comes from the instance path, which the flat netlist keeps.
+module cfm_gate_probe (
+  input logic CLK,
+  input logic GCLK
+);
+
+  import cfm_quad_checks_pkg::*;
+
+  string path;
+  string rest;
+  int    partition;
+  int    channel;
+  bit    looked;
+
+  initial begin
+    path      = $sformatf("%m");
+    partition = -1;
+    channel   = -1;
+    looked    = 1'b0;
+  end
+
+  always @(posedge CLK) begin
+    if (!looked) begin
+      looked    = 1'b1;
+      partition = partition_of(path);
+      if (partition >= 0) begin
+        rest = path.substr(partitions[partition].len() + 1, path.len() - 1);
+        if (rest.len() > 7 && rest.substr(0, 5) == "u_chan" && rest[6] >= "0" && rest[6] <= "3") begin
+          channel = rest[6] - "0";
+          channel_probes[partition]++;
+        end
+      end
+    end
+    if (channel >= 0)
+      channel_edge[partition][channel] = 1'b1;
+  end
+
+  always @(posedge GCLK)
+    if (channel >= 0)
+      channel_passed[partition][channel] = 1'b1;
+
+endmodule
+
+// the local device is the quarter of the bank that an access addresses
+module cfm_bank_probe (
+  input logic       A_CLK,
+  input logic       A_MEN,
+  input logic       A_WEN,
+  input logic       A_REN,
+  input logic [8:0] A_ADDR
+);
+
+  import cfm_quad_checks_pkg::*;
+
+  string path;
+  int    partition;
+  bit    looked;
+
+  initial begin
+    path      = $sformatf("%m");
+    partition = -1;
+    looked    = 1'b0;
+  end
+
+  always @(posedge A_CLK) begin
+    if (!looked) begin
+      looked    = 1'b1;
+      partition = partition_of(path);
+    end
+    if (partition >= 0 && A_MEN && (A_WEN || A_REN)) begin
+      if (A_WEN)
+        bank_write[partition][A_ADDR[8:7]] = 1'b1;
+      else
+        bank_read[partition][A_ADDR[8:7]] = 1'b1;
+      bank_accesses[partition]++;
+    end
+  end
+
+endmodule
+
+// inputs are taken at the rising edge that captures them, and each edge is
+// judged at the falling edge after it, once every probe has reported.
+module cfm_quad_checks
+  import cfm_pkg::*;
+  import cfm_quad_checks_pkg::*;
+(
+  input logic                clk_core,
+  input logic                rst_core_n,
+  input logic                scan_en,
+  input logic [QUAD_DEV-1:0] cfg_dev_enable,
+  input logic [QUAD_DEV-1:0] dev_hold,
+  input logic                drn_credit,
+  input logic [QUAD_DEV-1:0] evt_fail,
+  input logic [QUAD_DEV-1:0] evt_drop
+);
+
+  localparam int RING_RECORDS = NUM_BANK * RING_ENTRIES;
+  localparam int READ_BOUND   = DRAIN_WAIT + QUAD_DEV - 1;
+  localparam int GRANT_BOUND  = QUAD_DEV - 1;
+  localparam int GATE_START   = RESET_SETTLE + HOLD_HIST + 4;
+  localparam longint LONG_AGO = -1000;
+
+  string path;
+  int    partition;
+
+  // taken at the rising edge
+  bit                live;
+  bit [QUAD_DEV-1:0] enable_taken;
+  bit                credit_taken;
+  bit                scan_taken;
+
+  // the partition as the rules see it, after the last edge
+  longint edge_number;
+  int     skid [QUAD_DEV];
+  int     ring [QUAD_DEV];
+  int     written [QUAD_DEV];
+  int     drained [QUAD_DEV];
+  int     credits;
+  int     last_grant [NUM_BANK];
+  int     grants_passed [QUAD_DEV];
+  int     reads_passed [QUAD_DEV];
+  longint enabled_at [QUAD_DEV];
+  longint failed_at [QUAD_DEV];
+  longint filled_at [QUAD_DEV];
+  longint held_at [QUAD_DEV];
+  longint scanned_at;
+
+  initial begin
+    path      = parent_of($sformatf("%m"));
+    partition = add_partition(path);
+    live      = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    live         = rst_core_n;
+    enable_taken = cfg_dev_enable;
+    credit_taken = drn_credit;
+    scan_taken   = scan_en;
+  end
+
+  task automatic clear();
+    edge_number = 0;
+    credits     = CREDITS;
+    scanned_at  = LONG_AGO;
+    for (int b = 0; b < NUM_BANK; b++)
+      last_grant[b] = -1;
+    for (int d = 0; d < QUAD_DEV; d++) begin
+      skid[d]          = 0;
+      ring[d]          = 0;
+      written[d]       = 0;
+      drained[d]       = 0;
+      grants_passed[d] = 0;
+      reads_passed[d]  = 0;
+      enabled_at[d]    = LONG_AGO;
+      failed_at[d]     = LONG_AGO;
+      filled_at[d]     = LONG_AGO;
+      held_at[d]       = LONG_AGO;
+    end
+  endtask
+
+  always @(negedge clk_core) begin
+    bit [QUAD_DEV-1:0] write;
+    bit [QUAD_DEV-1:0] read;
+    bit [QUAD_DEV-1:0] request;
+    bit [QUAD_DEV-1:0] eligible;
+    bit [QUAD_DEV-1:0] starving;
+    int                write_bank [QUAD_DEV];
+    int                read_bank [QUAD_DEV];
+    longint            n;
+
+    if (!rst_core_n || !live) begin
+      clear();
+    end else begin
+      edge_number++;
+      n = edge_number;
+
+      // accesses at this edge
+      write = bank_write[partition];
+      read  = bank_read[partition];
+      if (bank_accesses[partition] != $countones(write) + $countones(read) || $countones(read) > 1)
+        $error("partition %s: %0d bank accesses at one edge, writes for %b and reads for %b",
+               path, bank_accesses[partition], write, read);
+
+      // each requested bank that the drain does not read goes round-robin
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        request[d]    = skid[d] > 0 && ring[d] < RING_RECORDS;
+        write_bank[d] = (written[d] + d) % NUM_BANK;
+        read_bank[d]  = (drained[d] + d) % NUM_BANK;
+        if (write[d] && !request[d])
+          $error("partition %s: local device %0d written to a bank with %0d records in its skid and %0d in its ring",
+                 path, d, skid[d], ring[d]);
+      end
+      for (int b = 0; b < NUM_BANK; b++) begin
+        bit [QUAD_DEV-1:0] asking;
+        bit [QUAD_DEV-1:0] granted;
+        bit                taken;
+        int                next;
+        taken = 1'b0;
+        for (int d = 0; d < QUAD_DEV; d++) begin
+          asking[d]  = request[d] && write_bank[d] == b;
+          granted[d] = write[d] && write_bank[d] == b;
+          taken      = taken || (read[d] && read_bank[d] == b);
+        end
+        if (asking != '0 && granted == '0 && !taken)
+          $error("partition %s: bank %0d neither written nor read while local devices %b request it", path, b, asking);
+        if (granted != '0 && (granted & ~asking) == '0 && last_grant[b] >= 0) begin
+          next = last_grant[b];
+          do
+            next = (next + 1) % QUAD_DEV;
+          while (!asking[next]);
+          if (!granted[next])
+            $error("partition %s: bank %0d granted to local devices %b after device %0d, with %b requesting",
+                   path, b, granted, last_grant[b], asking);
+        end
+        for (int d = 0; d < QUAD_DEV; d++)
+          if (granted[d])
+            last_grant[b] = d;
+      end
+
+      // no device waits for more than GRANT_BOUND grants to others
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        bit other;
+        other = 1'b0;
+        for (int e = 0; e < QUAD_DEV; e++)
+          if (e != d && write[e] && write_bank[e] == write_bank[d])
+            other = 1'b1;
+        if (!request[d] || write[d])
+          grants_passed[d] = 0;
+        else if (other)
+          grants_passed[d]++;
+        if (grants_passed[d] > GRANT_BOUND)
+          $error("partition %s: local device %0d waits for bank %0d after %0d grants to other devices",
+                 path, d, write_bank[d], grants_passed[d]);
+      end
+
+      // drain reads and DRAIN_WAIT
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        eligible[d] = ring[d] > 0 && credits != 0;
+        starving[d] = eligible[d] && reads_passed[d] >= DRAIN_WAIT;
+        if (read[d] && !eligible[d])
+          $error("partition %s: drain read for local device %0d with %0d records in its ring and %0d credits",
+                 path, d, ring[d], credits);
+      end
+      if (starving != '0 && (read & starving) == '0)
+        $error("partition %s: local devices %b passed over for %0d cycles, but the drain read %b",
+               path, starving, DRAIN_WAIT, read);
+      for (int d = 0; d < QUAD_DEV; d++)
+        for (int e = 0; e < QUAD_DEV; e++)
+          if (read[d] && !starving[d] && request[e] && write_bank[e] == read_bank[d])
+            $error("partition %s: drain read bank %0d for local device %0d ahead of the writer of device %0d",
+                   path, read_bank[d], d, e);
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        if (eligible[d] && !read[d])
+          reads_passed[d]++;
+        else
+          reads_passed[d] = 0;
+        if (reads_passed[d] > READ_BOUND)
+          $error("partition %s: local device %0d not read for %0d cycles with records in its ring and a credit",
+                 path, d, reads_passed[d]);
+      end
+
+      // channel clock gates, decided from the state two edges earlier
+      if (channel_probes[partition] != 0 && channel_probes[partition] != QUAD_DEV && n == GATE_START)
+        $error("partition %s: %0d of its %0d channel clock gates report", path, channel_probes[partition], QUAD_DEV);
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        bit open;
+        bit closed;
+        open   = enabled_at[d] >= n - 1 - GATE_LINGER || filled_at[d] == n - 2 || held_at[d] == n - 2;
+        closed = enabled_at[d] < n - 1 - GATE_LINGER && failed_at[d] < n - 3 && filled_at[d] < n - 3
+                 && held_at[d] < n - 3 - HOLD_HIST && scanned_at < n - 3;
+        if (n >= GATE_START && channel_edge[partition][d]) begin
+          if (open && !channel_passed[partition][d])
+            $error("partition %s: channel %0d clock stopped at edge %0d, %0d edges after its enable was last taken",
+                   path, d, n, n - enabled_at[d]);
+          if (closed && channel_passed[partition][d])
+            $error("partition %s: channel %0d clock ran at edge %0d while idle for %0d edges",
+                   path, d, n, n - enabled_at[d]);
+        end
+      end
+
+      // the state after this edge
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        skid[d]    += int'(evt_fail[d] && !evt_drop[d]) - int'(write[d]);
+        ring[d]    += int'(write[d]) - int'(read[d]);
+        written[d] += int'(write[d]);
+        drained[d] += int'(read[d]);
+        if (enable_taken[d])
+          enabled_at[d] = n;
+        if (evt_fail[d])
+          failed_at[d] = n;
+        if (skid[d] > 0)
+          filled_at[d] = n;
+        if (dev_hold[d])
+          held_at[d] = n;
+      end
+      credits += int'(credit_taken) - int'(read != '0);
+      if (scan_taken)
+        scanned_at = n;
+      if (credits < 0 || credits > CREDITS)
+        $error("partition %s: %0d credits after the edge", path, credits);
+    end
+
+    bank_write[partition]     = '0;
+    bank_read[partition]      = '0;
+    bank_accesses[partition]  = 0;
+    channel_edge[partition]   = '0;
+    channel_passed[partition] = '0;
+  end
+
+endmodule
+
+// the top's gate-level netlist flattens the clock root, so these checks run
+// only where the top is RTL
+module cfm_region_checks
+  import cfm_pkg::*;
+(
+  input logic                clk_core,
+  input logic                rst_core_n,
+  input logic                scan_en,
+  input logic                test_mode,
+  input logic [NUM_DEV-1:0]  dev_enable,
+  input logic [NUM_QUAD-1:0] quad_busy,
+  input logic [NUM_QUAD-1:0] drain_busy,
+  input logic [NUM_QUAD-1:0] clk_quad
+);
+
+  localparam int GATE_START = RESET_SETTLE + 4;
+  localparam longint LONG_AGO = -1000;
+
+  bit                live;
+  bit [NUM_QUAD-1:0] on_taken;
+  bit [NUM_QUAD-1:0] busy_taken;
+  bit                test_taken;
+  bit [NUM_QUAD-1:0] passed;
+
+  longint edge_number;
+  longint enabled_at [NUM_QUAD];
+  bit [NUM_QUAD-1:0] busy_before;
+  bit                test_before;
+
+  initial live = 1'b0;
+
+  always @(posedge clk_core) begin
+    live       = rst_core_n;
+    test_taken = scan_en || test_mode;
+    for (int q = 0; q < NUM_QUAD; q++) begin
+      on_taken[q]   = |dev_enable[q*QUAD_DEV +: QUAD_DEV];
+      busy_taken[q] = quad_busy[q] || drain_busy[q];
+    end
+  end
+
+  for (genvar q = 0; q < NUM_QUAD; q++) begin : g_pass
+    always @(posedge clk_quad[q])
+      passed[q] = 1'b1;
+  end
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n || !live) begin
+      edge_number = 0;
+      busy_before = '0;
+      test_before = 1'b0;
+      for (int q = 0; q < NUM_QUAD; q++)
+        enabled_at[q] = LONG_AGO;
+    end else begin
+      edge_number++;
+      for (int q = 0; q < NUM_QUAD; q++) begin
+        bit open;
+        open = enabled_at[q] >= edge_number - 1 - GATE_LINGER || busy_before[q];
+        if (edge_number >= GATE_START && !test_before) begin
+          if (open && !passed[q])
+            $error("region %0d: clock stopped at edge %0d, %0d edges after a device was last enabled, busy %b",
+                   q, edge_number, edge_number - enabled_at[q], busy_before[q]);
+          if (!open && passed[q])
+            $error("region %0d: clock ran at edge %0d, idle for %0d edges", q, edge_number, edge_number - enabled_at[q]);
+        end
+        if (on_taken[q])
+          enabled_at[q] = edge_number;
+      end
+      busy_before = busy_taken;
+      test_before = test_taken;
+    end
+    passed = '0;
+  end
+
+endmodule
+
+bind cfm_quad cfm_quad_checks u_quad_checks (
+  .clk_core       (clk_core),
+  .rst_core_n     (rst_core_n),
+  .scan_en        (scan_en),
+  .cfg_dev_enable (cfg_dev_enable),
+  .dev_hold       (dev_hold),
+  .drn_credit     (drn_credit),
+  .evt_fail       (evt_fail),
+  .evt_drop       (evt_drop)
+);
+
+bind sg13g2_slgcp_1 cfm_gate_probe u_gate_probe (
+  .CLK  (CLK),
+  .GCLK (GCLK)
+);
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist cfm_bank_probe u_bank_probe (
+  .A_CLK  (A_CLK),
+  .A_MEN  (A_MEN),
+  .A_WEN  (A_WEN),
+  .A_REN  (A_REN),
+  .A_ADDR (A_ADDR)
+);
+
+bind cfm_clock_root cfm_region_checks u_region_checks (
+  .clk_core   (clk_core),
+  .rst_core_n (rst_core_n),
+  .scan_en    (scan_en),
+  .test_mode  (test_mode),
+  .dev_enable (dev_enable),
+  .quad_busy  (quad_busy),
+  .drain_busy (drain_busy),
+  .clk_quad   (clk_quad)
+);
