@@ -138,6 +138,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0
      -
      -
+   * - R09
+     - b65f1a5 to a9e4df9
+     - both
+     - ECO stage of each level; own checks flat (trunk report, flat timing, budget check, targets all pass in round 4)
+     - +0.216 (flat)
+     - 0 (flat)
+     - +0.049 (func, fast, flat)
+     -
+     - 0 (router)
+     - 22,155 / 31,923
+     - 414,959 / 555,446
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
