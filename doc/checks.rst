@@ -71,7 +71,7 @@ The run has no delays, so it cannot find a hold fault in the chains. That is lef
 Four-state reset
 ----------------
 
-``four_state_tb.sv`` holds four copies of the RTL of ``cfm_top`` from an all-X start. Three copies receive one reset each and the fourth receives all three together, 5 ``clk_core`` cycles after the start. Every test input other than the clocks is held at a known value, with ``test_mode`` and ``scan_en`` at 0.
+``four_state_tb.sv`` holds four copies of ``cfm_top`` from an all-X start. Three copies receive one reset each and the fourth receives all three together, 5 ``clk_core`` cycles after the start. Every test input other than the clocks is held at a known value, with ``test_mode`` and ``scan_en`` at 0. It runs once on the RTL and once on the routed netlists of both levels with the kit's cell models (``+netlist``). In the netlist ``scan_out`` is the last flop of a chain, which may hold data with no reset in ``func``, so that run does not check ``scan_out``.
 
 .. list-table::
    :header-rows: 1

@@ -35,12 +35,10 @@ build/$(1)/6_final/$(1).odb build/$(1)/6_final/$(1).def build/$(1)/6_final/$(1).
 	$$(call logged,DESIGN=$(1) SDC=$(3) $$(FLOW_ENV) $$(PNR) flow/run_final.tcl,$$(@D)/final.log)
 	@cat build/$(1)/reports/$(1)_final_checks.rpt build/$(1)/reports/$(1)_final.rpt
 
-build/$(1)/reports/$(1)_route.png: build/$(1)/6_final/$(1).def flow/image.tcl
-	$$(call logged,$$(call picture,$(1),$$<,$$@),$$(@D)/$(1)_route_image.log)
 
 cts-$(2): build/$(1)/4_cts/$(1).odb
 route-$(2): build/$(1)/5_route/$(1).odb
-final-$(2): build/$(1)/6_final/$(1).def build/$(1)/reports/$(1)_route.png
+final-$(2): build/$(1)/6_final/$(1).def
 endef
 
 # partition
@@ -59,7 +57,10 @@ build/$(1)/7_eco/$(1).odb build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).v buil
 	$$(call logged,DESIGN=$(1) SDC=$(firstword $(3)) $$(FLOW_ENV) $$(PNR) flow/run_eco.tcl,$$(@D)/eco.log)
 	@cat $$(@D)/reports/$(1)_eco.rpt
 
-eco-$(2): build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).gds
+eco-$(2): build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).gds build/$(1)/reports/$(1)_route.png
+
+build/$(1)/reports/$(1)_route.png: build/$(1)/7_eco/$(1).def flow/image.tcl
+	$$(call logged,$$(call picture,$(1),$$<,$$@),$$(@D)/$(1)_route_image.log)
 gds-$(2): build/$(1)/7_eco/$(1).gds
 endef
 

@@ -55,15 +55,19 @@ scan-sim: $(CHECKS)/netlists
 	  echo "$$level: $$(grep '^SCAN PASS' $(SCAN_DIR)/$$level.log)"
 	done
 
-# four-state reset run of the top's RTL from an unknown start
+# four-state reset runs from an unknown start, of the top's RTL and of the
+# routed netlists of both levels
 FOUR_STATE_DIR := $(CHECKS)/four_state
 
-four-state:
+four-state: $(CHECKS)/netlists
 	@$(call need,four-state,$(RTL) $(SIM_MODELS))
 	mkdir -p $(FOUR_STATE_DIR)
 	printf '%s\n' $(RTL) scripts/four_state_tb.sv $(SIM_MODELS) > $(FOUR_STATE_DIR)/files.f
+	printf '%s\n' rtl/cfm_pkg.sv scripts/four_state_tb.sv $</cfm_top.v $</cfm_quad.v $(SIM_MODELS) > $(FOUR_STATE_DIR)/netlist.f
 	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/files.f,four_state_tb,1,),$(FOUR_STATE_DIR)/sim.log)
+	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/netlist.f,four_state_tb,1,+netlist),$(FOUR_STATE_DIR)/netlist.log)
 	grep '^FOURSTATE PASS' $(FOUR_STATE_DIR)/sim.log
+	grep '^FOURSTATE PASS' $(FOUR_STATE_DIR)/netlist.log
 
 # The top is timed flat once both levels are routed and extracted, and with
 # the partition's view on its latest database before that. Either way the

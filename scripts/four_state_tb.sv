@@ -86,6 +86,11 @@ module four_state_tb;
 
   int errors = 0;
   int checks = 0;
+
+  // In a routed netlist scan_out is the last flop of a chain, which holds
+  // data with no reset in func, so only the RTL, which ties it low, is held
+  // to a known scan_out.
+  bit netlist = $test$plusargs("netlist");
   bit [COPIES-1:0] watching = '0;
 
   function automatic void expect_known(string copy, string name, logic [63:0] value, int width);
@@ -118,7 +123,7 @@ module four_state_tb;
       expect_known("all resets", "axil_arready", 64'(axil_arready[ALL]), 1);
       expect_known("all resets", "axil_bvalid", 64'(axil_bvalid[ALL]), 1);
       expect_known("all resets", "axil_rvalid", 64'(axil_rvalid[ALL]), 1);
-      expect_known("all resets", "scan_out", 64'(scan_out[ALL]), SCAN_CHAINS);
+      if (!netlist) expect_known("all resets", "scan_out", 64'(scan_out[ALL]), SCAN_CHAINS);
     end
   end
 
