@@ -40,7 +40,7 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
      -
      - passed (R04, R05)
    * - ``hotspot``
-     - Device 2 failing on each word with ``up_ready`` held at 1. No drop, the device is held and no other is, and the upload keeps at least 0.95 records a ``clk_up`` cycle. Then the four devices of partition 0 failing together, each of which must get at least a fifth of the partition's uploads, and ring backlogs of four, two and two devices, which must drain in turn with no two records of one device in a row.
+     - Device 2 failing on each word with ``up_ready`` held at 1. No drop, the device is held and no other is, and the upload keeps at least 0.95 records a ``clk_up`` cycle. Then the four devices of partition 0 failing together for 16 words from an idle partition with aligned stripes, once after a read of each device. The partition's first four records at ``up_data`` must come from four different devices, and each device's first record must be taken within 40 ``clk_core`` cycles of its first failing word. Then the four failing together for longer, each of which must get at least a fifth of the partition's uploads, and ring backlogs of four, two and two devices, which must drain in turn with no two records of one device in a row.
      - R2, R3
      - passed (R04, R05)
    * - ``all_fail``
@@ -79,6 +79,8 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
      - One device fails on each word behind a stalled upload until its skid stands at the reserve of a lower ``HOLD_REACT``. ``HOLD_REACT`` is then raised, so that the device counts as active words that the smaller reserve did not cover, and exactly one word is dropped. This is done once on each ``clk_core`` phase of ``clk_cfg``. The sequencer obeys the hold protocol throughout, because the device judges activity from its own hold history. ``DROP_COUNT``, ``FAIL_COUNT`` and the missing record are checked against the model, and ``DROP_STICKY`` is read back through AXI4-Lite with its clear written before, in and after the drop cycle.
      - R11
      - passed (R04, R05)
+
+The first records in ``hotspot`` follow from the drain's waiting rule. Each ring is first padded to a multiple of four records, so the four devices' next write banks differ. They start failing on one word, their rings receive their first records at one edge, and every bank is then wanted by a writer. No plain read is possible, the four waits reach ``DRAIN_WAIT`` in the same cycle, and the drain then reads each device once, round-robin, before it reads any device twice. Reads finish in the order they were issued and no other partition has records, so the same order reaches ``up_data``. The 40-cycle bound is the sum of the record path's stated latencies for the last of the four devices: five ``clk_core`` cycles from the word to its bank write, eight more until its read (``DRAIN_WAIT`` + ``QUAD_DEV``), four from the read to the upload FIFO, then four ``clk_up`` cycles across the FIFO's Gray pointer synchronisers, five of the upload read path and three for the records ahead of it, which gives 17 x 8.333 ns + 12 x 10 ns = 262 ns, or 32 ``clk_core`` cycles, with eight cycles of margin.
 
 Figures
 ~~~~~~~
@@ -254,7 +256,7 @@ Because simulation runs without delays, the crossings between ``clk_cfg`` and ``
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off command's draw for ``cfm_quad`` leaves the twelve survivors below, and the partition stays at 25 of 30 and 13 of 20 caught, with lines at 99.3% and branches at 98.9%. Nine of them change only what the interface chapter leaves open: the seven gate mutants change only when a clock runs, and mutants 29 and 100 only which device is served first. The partition checks catch these nine. The other three are equivalent to the design. With ``tb/cfm_quad_checks.sv`` among the bench files, the draw gives 29 of 30 and 18 of 20, and the design check fails on the binds.
+The sign-off command's draw for ``cfm_quad`` left twelve survivors at 25 of 30 and 13 of 20 caught (R04). The first records of partition 0 in ``hotspot`` now catch mutant 100, because a device whose wait runs past ``DRAIN_WAIT`` loses its turn and another device is read twice among the first four. Mutant 29 fails the same run in the backlog check that follows, where a device uploads two records in a row, although no port check follows from the allocator's bound itself. A device's next write bank moves after each grant, so a device that loses a collision meets a different requester in the next cycle, and the interface chapter leaves the order between devices free. With both caught, the draw gives 26 of 30 and 14 of 20 on the RTL, which meets both bars (not yet in a run record). The ten survivors below remain. The seven gate mutants change only when a clock runs, and the partition checks catch them. The other three are equivalent to the design. With ``tb/cfm_quad_checks.sv`` among the bench files, the draw gave 29 of 30 and 18 of 20 before the change in ``hotspot``, and the design check fails on the binds.
 
 .. list-table::
    :header-rows: 1
@@ -291,14 +293,6 @@ The sign-off command's draw for ``cfm_quad`` leaves the twelve survivors below, 
    * - 105
      - linger counter of channel 2 counts down only from zero
      - the channel clock runs while idle, which costs only power
-     - caught
-   * - 29
-     - the round-robin pointer of a bank records the wrong device
-     - the order between devices at one bank, which is free at the ports
-     - caught
-   * - 100
-     - the drain's wait counter runs past ``DRAIN_WAIT`` and wraps
-     - a device that lost a waiting round is read later, and the order between devices is free at the ports
      - caught
    * - 11
      - ``fail_c3_q`` of channel 2 without its reset

@@ -418,6 +418,21 @@ module cfm_tb;
     if (withdrawn_armed && rst_up_n && up_valid === 1'b1 && up_ready && up_data == withdrawn_value)
       error($sformatf("record %h was taken after rst_up_n withdrew it", up_data));
 
+  // first records of partition 0 after an idle start
+  bit     first_armed = 1'b0;
+  int     first_count;
+  int     first_device [QUAD_DEV];
+  longint first_taken  [QUAD_DEV];
+
+  always @(up_sample)
+    if (first_armed && rst_up_n && up_valid === 1'b1 && up_ready && up_data[UP_W-1 -: 2] == 2'd0) begin
+      if (first_count < QUAD_DEV)
+        first_device[first_count] = int'(up_data[UP_W-3 -: 2]);
+      if (first_taken[up_data[UP_W-3 -: 2]] < 0)
+        first_taken[up_data[UP_W-3 -: 2]] = cycle;
+      first_count++;
+    end
+
   // AXI4-Lite master
   task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
                            input int aw_delay, input int w_delay, input bit now,
@@ -785,7 +800,10 @@ module cfm_tb;
 
   task automatic run_hotspot();
     localparam int HOT = 2;
+    localparam int FIRST_RECORD_CYCLES = 40;
     real         rate;
+    longint      first_word;
+    bit [QUAD_DEV-1:0] seen;
     int unsigned taken_before [QUAD_DEV];
     int unsigned share  [QUAD_DEV];
     int unsigned total;
@@ -805,6 +823,51 @@ module cfm_tb;
     if (rate < 0.95)
       error($sformatf("hotspot: upload gave %0.3f records per clk_up cycle while records were queued", rate));
     drain("hotspot");
+
+    // first records of partition 0, once from each drain pointer
+    for (int last = 0; last < QUAD_DEV; last++) begin
+
+      // a device writes its k-th record to bank (k + d) mod 4, so each ring is padded to a multiple of four records
+      for (int d = 0; d < QUAD_DEV; d++)
+        repeat ((QUAD_DEV - model.taken_by[d] % QUAD_DEV) % QUAD_DEV) begin
+          fail_once[d] = 1'b1;
+          cycles(2);
+        end
+      cycles(60);
+      repeat (QUAD_DEV) begin
+        fail_once[last] = 1'b1;
+        cycles(2);
+      end
+      cycles(60);
+      set_traffic(100, 0);
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        fail_pct[d]    = 100;
+        first_taken[d] = -1;
+      end
+      first_count = 0;
+      first_armed = 1'b1;
+      stream_on   = 1'b1;
+      first_word  = cycle + 1;
+      cycles(16);
+      stream_on = 1'b0;
+      cycles(FIRST_RECORD_CYCLES);
+      first_armed = 1'b0;
+
+      // the four rings fill at one edge, so their waits reach DRAIN_WAIT together and each device is read once before any twice
+      seen = '0;
+      for (int i = 0; i < QUAD_DEV && i < first_count; i++)
+        seen[first_device[i]] = 1'b1;
+      $display("hotspot: after a read of device %0d, first records of partition 0 from devices %0d, %0d, %0d and %0d",
+               last, first_device[0], first_device[1], first_device[2], first_device[3]);
+      if (first_count < QUAD_DEV || seen != '1)
+        error($sformatf("hotspot: after a read of device %0d the first %0d records of partition 0 came from devices %b only",
+                        last, QUAD_DEV, seen));
+      for (int d = 0; d < QUAD_DEV; d++)
+        if (first_taken[d] < 0 || first_taken[d] - first_word > FIRST_RECORD_CYCLES)
+          error($sformatf("hotspot: first record of device %0d not taken within %0d cycles of its first word",
+                          d, FIRST_RECORD_CYCLES));
+      drain("hotspot first records");
+    end
 
     // four devices of one partition share its banks and its drain
     set_traffic(100, 0);
