@@ -59,7 +59,7 @@ Every chain is shifted at once for its longest length plus 100 cycles, from an u
      - 664
    * - ``cfm_top`` own (``4_cts``)
      - 6
-     - 121 (``clk_cfg``), 988, 988, 988, 986, 403 (``clk_up``)
+     - 121 (``clk_cfg``), 989, 989, 989, 987, 532 (``clk_up``)
    * - ``cfm_top`` through the copies
      - 24
      - 664

@@ -13,7 +13,7 @@ Partition
 Outline
 ~~~~~~~
 
-The starting utilisation is 53%, counted as standard-cell area over the core area less the bank footprints and their halos. The cell area is that of the synthesized netlist with every flop counted at the size of its scan twin, because the flops are swapped before placement and the swap adds about 19% to the cell area of this design. The core width is fixed and the height follows from the utilisation.
+The starting utilisation is 53%, counted as standard-cell area over the core area less the bank footprints and their halos. The cell area is that of the synthesized netlist with every flop counted at the size of its scan twin, because the flops are swapped before placement and the swap adds about 19% to the cell area of this design, and with each tie cell counted once for every input it holds, because the floorplan's tie repair gives each constant input a tie cell of its own (about 850 in the partition, most of them on the banks' BIST inputs). The core width is fixed and the height follows from the utilisation.
 
 .. list-table::
    :header-rows: 1
@@ -23,20 +23,20 @@ The starting utilisation is 53%, counted as standard-cell area over the core are
      - value
      - source
    * - cells of the netlist
-     - 17,260
+     - 17,366
      - synthesis
-   * - cell area, flops as scan flops
-     - 364,375 um2
+   * - cell area, flops as scan flops, a tie cell for each constant input
+     - 372,173 um2
      - ``A``
    * - bank footprint with a 10 um halo above, below and east
      - 794.48 x 211.34 um
      - ``B`` = 4 x 167,905 um2
    * - core width
-     - 990.24 um
+     - 954.24 um
      - ``W``, see the top's outline
    * - core height, (A / 0.53 + B) / W rounded up to 3.78 um rows
-     - 1,375.92 um
-     - 364 rows
+     - 1,440.18 um
+     - 381 rows
    * - core margin, west and east
      - 10.08 um
      - 21 sites
@@ -44,10 +44,10 @@ The starting utilisation is 53%, counted as standard-cell area over the core are
      - 11.34 um
      - 3 rows from the die origin
    * - die
-     - 1,010.40 x 1,398.60 um
+     - 974.40 x 1,462.86 um
      -
 
-The core width was set when the partition was synthesized at a skid depth of 14 (19,883 cells, 1,493.10 um high) and was kept at depth 12, so only the height changed. The targets check measures a starting utilisation of 53.6% on this floorplan, outside 0.53 within 0.005 (commit 1b45803). The cause of the difference from the flow's 53% was not traced.
+The targets check measures a starting utilisation of 53.0% on this floorplan (run R09). Before the tie cells were counted, the floorplan sized the core for 53% and the check measured 53.6 to 53.8%, the tie cells' 6,150 um2.
 
 The margins keep the rows and the tracks of Metal1 to Metal5 (0.48 um in x, 0.42 um in y) on one grid from the die origin, so the partition's pins land on the top's tracks.
 
@@ -66,26 +66,26 @@ The four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks (784.48 x 191.34 um, pins on 
      - pins face
    * - ``u_bank3.u_sram.u_macro``
      - R0
-     - 10.08, 1,152.90
+     - 10.08, 1,217.16
      - channel B below
    * - ``u_bank2.u_sram.u_macro``
      - MX
-     - 10.08, 880.74
+     - 10.08, 945.00
      - channel B above
    * - ``u_bank1.u_sram.u_macro``
      - R0
-     - 10.08, 676.62
+     - 10.08, 740.88
      - channel A below
    * - ``u_bank0.u_sram.u_macro``
      - MX
-     - 10.08, 404.46
+     - 10.08, 468.72
      - channel A above
 
 Each logic channel is 80 um between the facing pin edges, of which 60 um carry rows after the 10 um halos. The backs of banks 1 and 2 are 10 um apart. A north channel of 40 um above ``u_bank3`` leads the north pins to the crossbar strip. Positions are rounded down to the row grid, so the channels come out a little wider than set.
 
 The parts of the core are these:
 
-- The device channels fill the south part below ``u_bank0``, about 383 um high and the full core width, in pin order from west to east.
+- The device channels fill the south part below ``u_bank0``, about 447 um high and the full core width, in pin order from west to east.
 - The crossbar strip runs east of the bank column, 195.8 um wide, and holds the allocator, the merge crossbar and the drain. It joins both logic channels and the north channel.
 - The two logic channels and the north channel take the bank-side logic and the drain's port registers.
 
@@ -116,7 +116,7 @@ Top level
 Outline
 ~~~~~~~
 
-The die is meant to be about 2.2:1 with its long side south. Its width is four partitions, three channels, the upload strip and the margins. Its height is the partition, the two bands and the margins. The partition's core width of 990.24 um was chosen to give that aspect at the partition height that 53% gave at a skid depth of 14. At depth 12 the partition is 94.5 um lower, and the die comes out at 2.34:1, which the targets check fails (commit 1b45803).
+The die is meant to be about 2.2:1 with its long side south. Its width is four partitions, three channels, the upload strip and the margins. Its height is the partition, the two bands and the margins. The partition's core width of 954.24 um gives that aspect at the height that 53% sets, as derived below.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ The die is meant to be about 2.2:1 with its long side south. Its width is four p
      - value
      - note
    * - partition die
-     - 1,010.40 x 1,398.60 um
+     - 974.40 x 1,462.86 um
      - from its abstract
    * - channels between partitions
      - 24.96 um
@@ -135,26 +135,28 @@ The die is meant to be about 2.2:1 with its long side south. Its width is four p
      - 40.32 um
      -
    * - south band
-     - 98.28 um
-     - 26 rows
+     - 86.94 um
+     - 23 rows
    * - north band
      - 264.60 um
      - FIFO RAM height 219.77 um plus its channel
    * - core
-     - 4,156.80 x 1,761.48 um
-     - 466 rows
+     - 4,012.80 x 1,814.40 um
+     - 480 rows
    * - die
-     - 4,176.96 x 1,784.16 um
-     - 2.34:1
+     - 4,032.96 x 1,837.08 um
+     - 2.20:1, 7,408,810 um2
 
 Outline at 53% starting utilisation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline that meets both the partition's 53% starting utilisation and the die's 2.2:1 follows from the partition's core area and the top's fixed additions. The partition needs a core of C = A / 0.53 + B = 364,375 / 0.53 + 671,620 = 1,359,120 um2. The top adds 216 um of width to four partition cores (two partition margins of 10.08 um each, three channels, the upload strip and the die margins) and 408.24 um of height to one (two partition margins of 11.34 um, the two bands and the die margins), as in the table above. With a partition core of W x H and W H = C, the die is (4 W + 216) x (H + 408.24), and 2.2:1 gives
+The outline that meets both the partition's 53% starting utilisation and the die's 2.2:1 follows from the partition's core area and the top's fixed additions. The partition needs a core of C = A / 0.53 + B = 372,173 / 0.53 + 671,620 = 1,373,833 um2. The top adds 216 um of width to four partition cores (two partition margins of 10.08 um each, three channels, the upload strip and the die margins) and 396.90 um of height to one (two partition margins of 11.34 um, the two bands and the die margins), as in the table above. With a partition core of W x H and W H = C, the die is (4 W + 216) x (H + 396.90), and 2.2:1 gives
 
-``2.2 H^2 + 682.1 H - 4 C = 0``, so H = 1,424.6 um and W = C / H = 954.0 um.
+``2.2 H^2 + 657.2 H - 4 C = 0``, so H = 1,438.2 um and W = C / H = 955.3 um.
 
-The partition then measures about 974 x 1,447 um, and the die about 4,032 x 1,833 um (7.39 mm2, 2.20:1). Rows of 3.78 um and sites of 0.48 um move these by less than one row or site. The layout of runs R03 to R05 still uses the core width of 990.24 um chosen at depth 14, so it is 2.34:1. A floorplan at W = 954.24 um has not been laid out yet.
+The core width is 954.24 um, the nearest width on the site grid below, and the height is then 1,440.18 um in whole rows. The die is 4,032.96 x 1,837.08 um (7,408,810 um2, 2.20:1), under the limits' goal of 7,420,000 um2.
+
+The first derivation left out the tie cells (A = 364,375 um2) and kept a south band of 98.28 um, which gave W = 954.0 um. Counting the tie cells at that band raised the die to about 7,455,000 um2, over the goal, and the south band was lowered by three rows. The band holds the port buffers, the expected-stream register, the trunk's branches and the region gates, which leave it room.
 
 Partitions and RAMs
 ~~~~~~~~~~~~~~~~~~~
@@ -169,15 +171,15 @@ Partitions and RAMs
      - note
    * - ``u_quad0`` to ``u_quad3``
      - R0
-     - x = 10.08, 1,045.44, 2,080.80, 3,116.16, y = 109.62
+     - x = 10.08, 1,009.44, 2,008.80, 3,008.16, y = 98.28
      - plain channels between them
    * - ``u_up_fifo.u_sram_high.u_macro``
      - R0
-     - 2,775.84, 1,549.80
+     - 2,631.84, 1,602.72
      - pins face south
    * - ``u_up_fifo.u_sram_low.u_macro``
      - R0
-     - 3,480.96, 1,549.80
+     - 3,336.96, 1,602.72
      - flush with the north-east corner
 
 The two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` are placed about 20 um apart. Rows are cut 5 um around every macro, and a hard placement blockage covers each channel between partitions, which carries wires only. The strip east of ``u_quad3`` carries the upload read path from the FIFO RAMs down to the south-east pins.
@@ -256,7 +258,7 @@ Scan
 
 Every flop is swapped for its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and the other sizes and kinds alike) after the floorplan and before the power grid. The twin's ``SCE`` pin joins ``scan_en``. A flop that has no twin stops the flow.
 
-The chains are stitched after the first global placement. The flops are grouped by the clock port that their clock pin reaches through buffers, clock gates and the functional input of the test muxes. Each domain gets one chain, and the rest go one at a time to the domain whose chains are longest. Within a domain the flops are ordered in bands 60 um high from north to south, alternately west to east and east to west, and cut into chains of equal length. A chain whose last flop is a synchroniser's first stage takes another flop as its end. The chain ports are the ``scan_in`` bits that drive nothing and the ``scan_out`` bits that synthesis tied off, which in ``cfm_top`` are bits 5 to 0, the other bits being the partitions' own chains. ``scan_en`` gets its buffer tree in the repair after stitching.
+The chains are stitched after the first global placement. The flops are grouped by the clock port that their clock pin reaches through buffers, clock gates and the functional input of the test muxes. Each domain gets one chain, and the rest go one at a time to the domain whose chains are longest. Within a domain the flops are ordered in bands 60 um high from north to south, alternately west to east and east to west, and cut into chains of equal length. No chain starts or ends on a synchroniser's first stage, so the first and last flops of a chain that are not first stages take its two ends. The chain ports are the ``scan_in`` bits that drive nothing and the ``scan_out`` bits that synthesis tied off, which in ``cfm_top`` are bits 5 to 0, the other bits being the partitions' own chains. ``scan_en`` gets its buffer tree in the repair after stitching.
 
 .. list-table::
    :header-rows: 1
@@ -269,13 +271,13 @@ The chains are stitched after the first global placement. The flops are grouped 
      - 3,984
      - six on ``clk_core``, 664 flops each
    * - ``cfm_top``
-     - 4,474
-     - one on ``clk_cfg`` (121), four on ``clk_core`` (986 to 988), one on ``clk_up`` (403)
+     - 4,607
+     - one on ``clk_cfg`` (121), four on ``clk_core`` (987 to 989), one on ``clk_up`` (532)
 
 Placement
 ---------
 
-Global placement is timing-driven, at a target density of 0.66 in the partition and 0.60 at the top, with the constraints of ``constraints/<level>/flow.sdc``. After the stitch, the design is repaired for slew, capacitance and fanout and legalised. Setup is then repaired on the legal placement and the design legalised again. The first legalisation moves a few cells by more than 200 um (at most 211.5 um in the partition and 706.4 um at the top), and a setup repair run before it was lost there.
+Global placement is timing-driven, at a target density of 0.66 in the partition and 0.60 at the top, with the constraints of ``constraints/<level>/flow.sdc``. At the top, ``flow/pin_registers.tcl`` then places every register that samples a FIFO RAM output or drives a RAM input under its pin, with the buffers between them, and holds them there through setup repair. The read register and the write register of the FIFO thus stand beside the RAM pins, and the long wires to the upload port and from the merge buffers start or end at a register (run R09). After the stitch, the design is repaired for slew, capacitance and fanout and legalised. Setup is then repaired on the legal placement and the design legalised again. The first legalisation moves a few cells by more than 200 um (at most 211.5 um in the partition and 706.4 um at the top), and a setup repair run before it was lost there.
 
 Timing is reported at the slow corner with the 5% derate and the uncertainty of the constraints, on wires estimated from the placement and ideal clocks. At the top, each partition is its timing view written from the routed partition, which leaves out the trunk, so the top's figures are estimates.
 
@@ -309,7 +311,7 @@ Checks
    * - expected stream at the top
      - at most 160 um, centred within 10 um of the middle channel
    * - scan chains
-     - every flop a scan flop and on a chain, one clock domain per chain, at most 1,000 flops, no chain ending on a synchroniser's first stage, six chains per level, ``scan_en`` reaching every scan enable through buffers
+     - every flop a scan flop and on a chain, one clock domain per chain, at most 1,000 flops, no chain starting or ending on a synchroniser's first stage, six chains per level, ``scan_en`` reaching every scan enable through buffers
    * - layers
      - signal layers within Metal1 to TopMetal1 and ending at TopMetal1, signal pins within them, supply pins on TopMetal1 (partition) or TopMetal2 (top)
    * - RAM delay select
@@ -328,23 +330,23 @@ Results
      - ``cfm_quad``
      - ``cfm_top``
    * - die (um)
-     - 1,010.40 x 1,398.60
-     - 4,176.96 x 1,784.16
+     - 974.40 x 1,462.86
+     - 4,032.96 x 1,837.08
    * - cells of the netlist
-     - 17,260
-     - 18,115
+     - 17,366
+     - 19,115
    * - standard cells placed, of which buffers
-     - 20,128, 2,328
-     - 23,781, 5,859
+     - 20,278, 2,340
+     - 25,410, 6,584
    * - standard-cell area (um2)
-     - 388,773
-     - 470,913
+     - 387,483
+     - 492,651
    * - starting utilisation
-     - 53.6%
+     - 53.0%
      -
    * - worst slack on ``clk_core`` (ns)
-     - +0.945
-     - +0.560 (estimate)
+     - +0.534
+     - +0.430 (estimate)
    * - total negative slack (ns)
      - 0
      - 0 (estimate)
@@ -355,6 +357,6 @@ Results
      - ``build/cfm_quad/reports/cfm_quad_route.png``
      - ``build/cfm_top/reports/cfm_top_route.png``
 
-Placed cells and areas are counted in the placed DEF. The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. The top's placement check counts 2 unconstrained endpoints against the required zero, and they have not been traced. The floorplan check passed on both levels in the CI trial after commit 6268a5c, which builds them from a clean checkout.
+Placed cells and areas are counted in the placed DEF of the layouts of run R09, round 4. The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. The top's placement check counts 2 unconstrained endpoints against the required zero, before the tree is built; they have not been traced, and sign-off's ``constrained`` check finds none on the routed top.
 
-After routing (R03) the partition holds 22,682 cells of 419,587 um2 and the top 32,562 cells of 568,511 um2 on the same outlines.
+After routing and the ECO stage the partition holds 22,155 cells of 414,959 um2 and the top 31,923 cells of 555,446 um2 (R09).

@@ -277,7 +277,7 @@ Test
 
 Scan shift is the test mode (``shift``). In it, ``test_mode`` selects ``scan_clk`` at each clock root, ``scan_en`` opens all clock gates through its test enable, and the reset synchronisers pass the reset pins straight through. Scan flops are swapped in after the floorplan and stitched by location after a first global placement.
 
-Each chain stays in one clock domain and holds at most about 1,000 flops. No chain ends on the first stage of a synchroniser, to avoid shifting out a value straight from a flop that samples another domain. There are 30 chains:
+Each chain stays in one clock domain and holds at most about 1,000 flops. No chain starts or ends on the first stage of a synchroniser, to avoid shifting a value straight into or out of a flop that samples another domain. There are 30 chains:
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,7 @@ Each chain stays in one clock domain and holds at most about 1,000 flops. No cha
      - 400
      - 400
 
-The partition range covers skid depths 8 to 16. The top's ``clk_core`` chains have little room, because the 30 scan pins are fixed by the interface. The top's ``clk_core`` flops must stay below about 4,000. As built, the partition has six chains of 664 flops, and the top has 121 on ``clk_cfg``, four of 986 to 988 on ``clk_core`` and 403 on ``clk_up``.
+The partition range covers skid depths 8 to 16. The top's ``clk_core`` chains have little room, because the 30 scan pins are fixed by the interface. The top's ``clk_core`` flops must stay below about 4,000. As built, the partition has six chains of 664 flops, and the top has 121 on ``clk_cfg``, four of 987 to 989 on ``clk_core`` and 532 on ``clk_up``.
 
 Floorplan and sizes
 -------------------
@@ -389,7 +389,7 @@ The partition area follows from 53% starting utilisation, counted as standard-ce
 
 The width of 1,000 um is set by the banks, which are 784.5 um wide. It leaves about 195 um beside the bank column for the crossbar bus and the logic channels that hold each bank's write mux and read register. The bank column is about 850 um high, and the device channels take the remaining 630 um in the south part.
 
-The built partition has 364,375 um\ :sup:`2` of cells with flops counted as scan flops, and a die of 1,010.40 x 1,398.60 um (R02). The core width of 990.24 um was set for the netlist at a skid depth of 14, and at depth 12 only the height follows the smaller netlist. The floorplan chapter gives the derivation.
+The built partition has 372,173 um\ :sup:`2` of cells with flops counted as scan flops and a tie cell for each constant input, and a die of 974.40 x 1,462.86 um at 53.0% starting utilisation (R09). The floorplan chapter gives the derivation.
 
 Die
 ~~~
@@ -407,7 +407,7 @@ Die
      - 100 (south band) + 1,480 + 260 (north band) + 20 (edges)
      - 1,860 um
 
-The outline is 4,140 / 1,860 = 2.2:1 with the long side south. The built die is 4,176.96 x 1,784.16 um (2.34:1), because the shorter partition at depth 12 lowers the height while the width stays. This is outside the 2.2:1 target within 0.1, and the partition's outline must be derived again for depth 12 to restore it. The north band is set by the FIFO SRAMs (685.5 x 219.8 um each, side by side at the north-east). The top's cells take about 0.4 mm\ :sup:`2` of about 1.2 mm\ :sup:`2` in the bands and the strip. The top is sized by its pins, trunk and SRAMs, not by its cells.
+The outline is 4,140 / 1,860 = 2.2:1 with the long side south. The built die is 4,032.96 x 1,837.08 um (2.20:1, 7.41 mm\ :sup:`2`), derived in the floorplan chapter from the partition at 53% (R09). The north band is set by the FIFO SRAMs (685.5 x 219.8 um each, side by side at the north-east). The top's cells take about 0.4 mm\ :sup:`2` of about 1.2 mm\ :sup:`2` in the bands and the strip. The top is sized by its pins, trunk and SRAMs, not by its cells.
 
 The south edge carries 687 pins: 512 capture bits, 16 hold flags, 93 expected-stream bits and 66 upload pins. Under each partition, its four devices have 132 pins in 1,000 um (a pitch of about 7.6 um). The 93 expected-stream pins cannot fit in the 25 um middle channel. They span about 150 um centred on it (a pitch of about 1.6 um), and the pins of devices 6 to 9 are packed outward. The north edge carries the clocks, resets, AXI4-Lite and scan pins (175 in all).
 

@@ -55,7 +55,7 @@ $(QUAD)/reports/cfm_quad_place.png: $(QUAD)/3_place/cfm_quad.def flow/image.tcl
 $(TOP)/reports/cfm_top_place.png: $(TOP)/3_place/cfm_top.def flow/image.tcl
 	$(call logged,$(call picture,cfm_top,$<,$@),$(@D)/cfm_top_image.log)
 
-# floorplan and scan checks, and one layout that the check must reject
+# floorplan and scan checks, and layouts that the check must reject
 check-floorplan: check-floorplan-quad check-floorplan-top check-floorplan-rejects
 
 check-floorplan-quad: $(QUAD)/3_place/cfm_quad.def
@@ -77,6 +77,20 @@ check-floorplan-rejects: $(QUAD)/3_place/cfm_quad.def
 	grep -h 'FAIL' $(REJECT)/check_floorplan.log
 	test "$$(grep -c 'FAIL' $(REJECT)/check_floorplan.log)" = 1
 	grep -q 'FAIL macro orientation of u_bank0' $(REJECT)/check_floorplan.log
+	$(MAKE) --no-print-directory check-floorplan-rejects-chain
+
+# chain 5 of the top made to start on a synchroniser's first stage by renaming its first flop
+TOP_REJECT := $(TOP)/reports/rejected
+.PHONY: check-floorplan-rejects-chain
+check-floorplan-rejects-chain: $(TOP)/3_place/cfm_top.def
+	mkdir -p $(TOP_REJECT)
+	sed 's/u_rst_up\.stage2\$$_DFF_PN0_/u_rst_up.stage1b$$_DFF_PN0_/g' $< > $(TOP_REJECT)/cfm_top.def
+	! cmp -s $< $(TOP_REJECT)/cfm_top.def
+	if DESIGN=cfm_top DEF=$(TOP_REJECT)/cfm_top.def $(FLOW_ENV) $(PNR) scripts/check_floorplan.tcl > $(TOP_REJECT)/check_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a chain that starts on a synchroniser's first stage"; exit 1; fi
+	grep -h 'FAIL' $(TOP_REJECT)/check_floorplan.log
+	test "$$(grep -c 'FAIL' $(TOP_REJECT)/check_floorplan.log)" = 1
+	grep -q 'FAIL chain scan_in\[5\] to scan_out\[5\] starts on the synchroniser stage' $(TOP_REJECT)/check_floorplan.log
 
 # clock trees, routing, views and GDS
 include flow/backend.mk

@@ -284,7 +284,7 @@ if {$design eq "cfm_top"} {
   }
 }
 
-# scan: every flop on a chain, one clock per chain, none too long or ending on a synchroniser
+# scan: every flop on a chain, one clock per chain, none too long or starting or ending on a synchroniser
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -412,8 +412,12 @@ foreach bterm [$block getBTerms] {
   if {[llength $domains] != 1 || [lindex $domains 0] eq ""} {
     fail "chain $name to $end crosses clock domains: $domains"
   }
+  set first [[lindex $chain 0] getName]
   set last [[lindex $chain end] getName]
   foreach pattern $sync_first_stages {
+    if {[string match $pattern $first]} {
+      fail "chain $name to $end starts on the synchroniser stage $first"
+    }
     if {[string match $pattern $last]} {
       fail "chain $name to $end ends on the synchroniser stage $last"
     }
