@@ -291,7 +291,7 @@ Each reset is synchronised in its own domain. Assertion is asynchronous for the 
 Upload FIFO restart
 ~~~~~~~~~~~~~~~~~~~
 
-Either reset restarts both sides of the upload FIFO through a handshake, so no record is delivered twice and none older than the restart is delivered after it. The write side counts taken records through a Gray pointer of accepted records kept on ``clk_up``, which ``rst_up_n`` does not clear. After ``rst_up_n``, the write side waits until that pointer has settled, adds the difference between records written and records taken to ``DISCARD_COUNT``, zeroes its write pointer and requests a flush. The read side then zeroes its read and accepted pointers and acknowledges. Neither side runs until the acknowledge has returned and the pointer synchronisers hold zero. After ``rst_core_n``, the read side stops fetching within three ``clk_up`` cycles of the reset pin, completes the offered transfer, and flushes at the write side's request. Records taken in the three cycles before it stops are the only records delivered after the core reset was applied. ``UPLOAD_COUNT`` counts every record taken outside a restart. The record completed during a core-reset restart is not counted, because the core reset has just cleared the counters.
+Either reset restarts both sides of the upload FIFO through a handshake, so no record is delivered twice and none older than the restart is delivered after it. The write side counts taken records through a Gray pointer of accepted records kept on ``clk_up``, which ``rst_up_n`` does not clear. After ``rst_up_n``, the write side waits until that pointer has settled, adds the difference between records written and records taken to ``DISCARD_COUNT``, zeroes its write pointer and requests a flush. The read side then zeroes its read and accepted pointers and acknowledges. Neither side runs until the acknowledge has returned and the pointer synchronisers hold zero. After ``rst_core_n``, the read side stops fetching within three ``clk_up`` cycles of the reset pin, completes the offered transfer, and flushes at the write side's request. The flush drops every record between the FIFO SRAMs and the output register, in the read register, the landing register and the queue. Records taken in the three cycles before it stops are the only records delivered after the core reset was applied. ``UPLOAD_COUNT`` counts every record taken outside a restart. The record completed during a core-reset restart is not counted, because the core reset has just cleared the counters.
 
 Registers
 ---------
