@@ -109,6 +109,7 @@ SIM_DIR := build/ci/sim_cfm_top
 sim:
 	rm -rf $(SIM_DIR)
 	scripts/bench_runs signoff/cfm_top.toml $(SIM_DIR) $(SIM_MODELS)
+	$(if $(SIM_EXTRA),printf '%s\n' $(SIM_EXTRA) >> $(SIM_DIR)/bench.f)
 	failed=0
 	while IFS=$$'\t' read -r top name plusargs; do
 	  log=$(SIM_DIR)/$$name.log
@@ -121,6 +122,12 @@ sim:
 	  fi
 	done < $(SIM_DIR)/runs.tsv
 	(( failed == 0 ))
+
+# The bench with the partition checks bound in, which reach inside the design
+# and so stay out of sign-off's bench.
+.PHONY: partition-checks
+partition-checks:
+	$(MAKE) --no-print-directory sim SIM_DIR=build/checks/partition SIM_EXTRA=tb/cfm_quad_checks.sv
 
 # reference model
 -include model/model.mk

@@ -54,7 +54,7 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - Region gate enables are launched from the balanced tree, and the gate's latch takes the gating check with about 5 ns left.
      - trunk report, sign-off timing (gating slack)
-     - open. Gating slack of the region gates passes in the top's sign-off (R05), and the partition pins lie within 0.018 ns, but flat skew over every ``clk_core`` register of both levels is 0.909 ns at slow against 0.6 (R07), because the top's registers were balanced to the partition's placed view
+     - closed. Gating slack passes in the top's sign-off, and flat skew over every ``clk_core`` register of both levels is 0.411 ns at slow and 0.146 ns at fast, with the partition pins within 0.022 ns (R10), once the top's trees were balanced to the routed partition's views (R09)
    * - R8
      - A held device's words were still compared. Records appeared for words it did not read, and nothing realigned it after release.
      - serious
@@ -66,13 +66,13 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - minor
      - Both levels budget against the mean arrival at their own port registers. The partition adds the south-band delay per corner.
      - budget check
-     - open. Flat on the routed levels, 1,763 partition pins exceed their budgets, on ``dev_cap``, ``dev_hold`` and the scan ports; every ``exp_``, ``cfg_``, ``drn_`` and ``evt_`` pin is within budget (R07)
+     - closed. The partition's budgets are derived from the routed top, and the budget check passes at both corners with no pin over budget (R10)
    * - R10
      - The derate falls on both whole insertions of ``clk_core`` and ``clk_cfg``, which share no pin. A same-edge crossing had about -0.06 ns of hold at fast and lost 0.5 ns of setup at slow.
      - minor
      - Budgeted in the plan. Each configuration bit crosses once, into a ``clk_core`` shadow register.
      - sign-off timing (hold at fast in ``func``), flat timing
-     - open. Hold in ``func`` passes on the top's own paths in sign-off (R05), but flat timing of both levels misses hold by 0.233 ns at slow and 0.159 ns at fast (R07)
+     - closed. Hold passes in both levels' sign-off and in flat timing of both levels, +0.222 ns at slow and +0.040 ns at fast in ``func`` (R10)
    * - R11
      - A sticky drop bit kept on ``clk_cfg`` missed a one-cycle drop pulse launched on an odd ``clk_core`` edge.
      - minor

@@ -103,13 +103,16 @@ After an edit, ``make`` with the target of the last stage needed restarts at the
    * - any change to the partition's views
      - ``2_floorplan`` of the top
      - the top's floorplan and clock tree stages list the views
+   * - the top's layout, after any of the above
+     - none until ``make derive-budgets``
+     - the derivation rewrites ``constraints/cfm_quad/budgets.tcl`` from the flat routed top, which restarts the partition at ``1_synth``; repeat until ``make budget-check`` passes, and commit both generated files
 
 The stamps are defined in ``flow/flow.mk`` and ``flow/backend.mk``, and ``make -n build/<level>/<stage>/inputs.sha256`` prints the command that makes one, with every input of the stage. To rerun a stage without a change, delete its ``inputs.sha256``. The stages that follow rerun only if its database comes out different.
 
 Stage times
 -----------
 
-The release run fills this table.
+The times below are those of the release run R10, ``make -k signoff`` and then ``make handoff`` on a clean checkout, with the flow on 4 threads and sign-off on 8, on a machine of 15 cores. Each layout stage's time is from its ``inputs.sha256`` to its last output. The whole run took 53 minutes, of which the sign-off of the two levels took 49.
 
 .. list-table::
    :header-rows: 1
@@ -120,52 +123,54 @@ The release run fills this table.
      - time
    * - synthesis of ``cfm_quad``
      - ``synth-quad``
-     - see ``runs/``
+     - 4 s
    * - floorplan and placement of ``cfm_quad``
      - ``place-quad``
-     - see ``runs/``
+     - 7 s
    * - clock tree of ``cfm_quad``
      - ``cts-quad``
-     - see ``runs/``
+     - 7 s
    * - routing of ``cfm_quad``
      - ``route-quad``
-     - see ``runs/``
-   * - fill, extraction and picture of ``cfm_quad``
+     - 38 s
+   * - fill and extraction of ``cfm_quad``
      - ``final-quad``
-     - see ``runs/``
-   * - electrical ECO and GDS of ``cfm_quad``
+     - 3 s
+   * - ECO and GDS of ``cfm_quad``
      - ``eco-quad``
-     - see ``runs/``
-   * - abstract and timing views
+     - 7 s, and the GDS a few seconds more
+   * - abstract and timing views, one session a corner
      - ``views-quad``
-     - see ``runs/``
+     - 24 s
    * - synthesis of ``cfm_top``
      - ``synth-top``
-     - see ``runs/``
+     - 3 s
    * - floorplan and placement of ``cfm_top``
      - ``place-top``
-     - see ``runs/``
-   * - clock tree and trunk of ``cfm_top``
+     - 12 s
+   * - clock tree, trunk and balance of ``cfm_top``
      - ``cts-top``
-     - see ``runs/``
+     - 29 s
    * - routing of ``cfm_top``
      - ``route-top``
-     - see ``runs/``
-   * - fill, extraction and picture of ``cfm_top``
+     - 40 s
+   * - fill and extraction of ``cfm_top``
      - ``final-top``
-     - see ``runs/``
-   * - GDS of ``cfm_top``
-     - ``gds-top``
-     - see ``runs/``
+     - 6 s
+   * - ECO and GDS of ``cfm_top``
+     - ``eco-top``, ``gds-top``
+     - 15 s, and the GDS a few seconds more
    * - sign-off of ``cfm_quad``
      - ``signoff-quad``
-     - see ``runs/``
+     - 14.6 min
    * - sign-off of ``cfm_top``
      - ``signoff-top``
-     - see ``runs/``
+     - 34.3 min, about 30 of them in DRC
    * - own checks
      - ``own-checks``
-     - see ``runs/``
+     - 1.1 min
    * - hand-off
      - ``handoff``
-     - see ``runs/``
+     - 6 s
+
+A change to the layout is thus judged in about three minutes up to the ECO stage of both levels. Sign-off's ``--only slack,electrical,antenna`` takes about two minutes a level and is the quick check between layouts; the whole run is for a layout that looks closed.

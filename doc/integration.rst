@@ -3,7 +3,7 @@ Integration
 
 Kanpur-CFM is handed to chip integration as one hardened slice, ``cfm_top``, which contains four copies of the hardened partition ``cfm_quad`` and 18 SRAMs. The compare ASIC places two slices for its 32 devices. The ports, registers and reset behaviour are defined in the interface chapter, and the specification chapter describes the design behind them.
 
-The slice is not signed off. Layout figures below name the run that measured them (``runs/``). The layout is being rebuilt with the partition outline that the floorplan chapter derives for 53% utilisation and 2.2:1, so every layout figure is marked pending with the figure of the last run until the release run measures it.
+The slice is signed off: the release run R10, ``make signoff`` on a clean checkout of commit b0ec429, gave ``SIGNOFF PASS`` at both levels and passed every one of the project's own checks. Layout figures below come from that run unless another is named (``runs/``).
 
 Views
 -----
@@ -63,38 +63,24 @@ The slice is a rectangle with its long side south. The four partitions stand in 
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 36 14 16
+   :widths: 40 60
 
    * - figure
-     - last measured
-     - run
-     - current layout
+     - R10
    * - die
-     - 4,176.96 x 1,784.16 um, 2.34:1
-     - R03
-     - pending
+     - 4,032.96 x 1,837.08 um, 2.20:1, 7,408,870 um2
    * - partition die
-     - 1,010.40 x 1,398.60 um
-     - R03
-     - pending
+     - 974.40 x 1,462.86 um
    * - partition lower left corners
-     - x = 10.08, 1,045.44, 2,080.80, 3,116.16 um, y = 109.62 um
-     - R03
-     - pending
+     - x = 10.08, 1,009.44, 2,008.80, 3,008.16 um, y = 98.28 um
    * - channels between partitions
      - 24.96 um, no cells
-     - R03, R07
-     - pending
    * - upload strip east of ``u_quad3``
      - 40.32 um
-     - R03
-     - pending
    * - south band, north band
-     - 98.28 um, 264.60 um
-     - R03
-     - pending
+     - 86.94 um, 264.60 um
 
-The floorplan chapter derives the outline that meets both targets, a partition of about 974 x 1,447 um and a die of about 4,032 x 1,833 um (2.20:1). The rebuild uses it. Each channel carries a hard placement blockage and only wires. Rows are cut 5 um around the FIFO SRAMs.
+The floorplan chapter derives this outline from the partition's 53% starting utilisation and the die's 2.2:1. Each channel carries a hard placement blockage and only wires. Rows are cut 5 um around the FIFO SRAMs.
 
 Pins
 ~~~~
@@ -181,48 +167,40 @@ The top delivers these arrivals, measured flat on both routed levels with sign-o
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 16 16 20
+   :widths: 34 26 20 20
 
    * - figure
      - target
-     - slow (R07)
-     - fast (R07)
-     - current layout
+     - slow (R10)
+     - fast (R10)
    * - arrival at the region gates' clock pins
      - about 2.5 ns at slow (trunk budget)
-     - 1.326 to 1.503 ns
-     - 0.593 to 0.685 ns
-     - pending
+     - 1.573 to 1.791 ns
+     - 0.711 to 0.821 ns
    * - arrival at the partition ``clk_core`` pins
      - the partition's source latency at the corner
-     - 1.950 to 2.221 ns
-     - 0.853 to 0.987 ns
-     - pending
+     - 2.484 to 2.825 ns
+     - 1.044 to 1.205 ns
    * - spread of the four partition pins
      - at most 0.2 ns
-     - 0.018 ns
-     - 0.015 ns
-     - pending
+     - 0.022 ns
+     - 0.016 ns
    * - skew inside each region
-     -
-     - 0.200 ns
-     - 0.089 ns
-     - pending
+     - 
+     - 0.204 ns
+     - 0.080 ns
    * - skew over every ``clk_core`` register of both levels
      - at most 0.6 ns
-     - 0.909 ns, fails
-     - 0.465 ns
-     - pending
-   * - insertion to the latest of 19,904 sinks
+     - 0.411 ns
+     - 0.146 ns
+   * - insertion to the latest of 19,908 sinks
      - at most 5.1 ns
-     - 4.777 ns
-     - 2.129 ns
-     - pending
+     - 4.788 ns
+     - 1.978 ns
    * - ``clk_core`` flops behind a clock gate
      - at least 85%
-     - 90.1%
-     -
-     - pending
+     - 88.8%
+     - 
 
 ``trunk/trunk_report.txt`` gives these figures for the build handed over, each partition's pin and gate arrival, and the verdict on each target.
 
@@ -311,7 +289,7 @@ Maximum delays outside the slice, in ns, against the clock named.
      - 10.0
      - 10.0
 
-In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. The partition's own budgets are derived from the top and given in the constraints chapter. The budget check holds them against the routed top, and the last run found pins over budget (see What is open).
+In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. The partition's own budgets are derived from the top and given in the constraints chapter. The budget check holds them against the routed top, and passed in R10 with no pin over budget.
 
 Modes and exceptions
 ~~~~~~~~~~~~~~~~~~~~
@@ -364,28 +342,23 @@ The chip's TopMetal2 grid joins the slice's TopMetal2 stripes, which are its sup
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 30 24
+   :widths: 34 22 44
 
    * - figure
      - limit
-     - last measured
-     - current layout
+     - R10
    * - static IR drop, partition
      - 1.5% (18 mV)
-     - 0.096%, 1.15 mV on ``VSS`` (R04, passing again in R06)
-     - pending
+     - 0.086%, 1.035 mV
    * - static IR drop, top
      - 1.0% (12 mV)
-     - 0.143% (R05)
-     - pending
+     - 0.196%, 2.346 mV
    * - power on the sign-off workload, partition
      -
-     - 33.6 mW (R06)
-     - pending
+     - 33.38 mW
    * - power on the sign-off workload, slice
      -
-     - 175.5 mW, each partition counted at its own 33.6 mW (R05)
-     - pending
+     - 178.08 mW, of which 145.08 mW in the SRAMs, each partition counted at its own 33.38 mW
 
 The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain.
 
@@ -396,35 +369,30 @@ Scan shift is the only test mode that is constrained. ``test_mode`` is static, a
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 24 14 20
+   :widths: 26 22 32 20
 
    * - ``scan_in`` and ``scan_out`` bit
      - level
      - domain in ``func``
      - flops
-     - current layout
    * - 0
      - ``cfm_top``
      - ``clk_cfg``
      - 121
-     - pending
    * - 1 to 4
      - ``cfm_top``
      - ``clk_core``
-     - 986 to 988
-     - pending
+     - 987 to 989
    * - 5
      - ``cfm_top``
      - ``clk_up``
-     - 403
-     - pending
+     - 532
    * - 6+6q to 11+6q
      - ``u_quad<q>``
      - ``clk_core``, region gate q
      - 664 each
-     - pending
 
-The lengths are those of the scan shift check at commit 1b45803, on the routed partition and the top after its clock tree, before the top grew to 4,607 flops. Each chain stays in one clock domain, holds at most 1,000 flops, and neither starts nor ends on a synchroniser's first stage. A partition's chains run through its own ``scan_in[5:0]`` and ``scan_out[5:0]`` to the slice's pins.
+The lengths are those of the routed levels of R10, whose scan shift check passed 3,000 bits through the 30 chains. Each chain stays in one clock domain, holds at most 1,000 flops, and neither starts nor ends on a synchroniser's first stage. A partition's chains run through its own ``scan_in[5:0]`` and ``scan_out[5:0]`` to the slice's pins.
 
 Resets
 ------
@@ -460,45 +428,10 @@ After power-up, the chip brings the slice up in this order:
 What is open
 ------------
 
-Each row of ``signoff/pending`` is listed below with its figure. The figures come from the layout of R03 to R07 and are to be measured again on the current layout.
+Nothing is open at sign-off: ``signoff/pending`` is empty, and both levels and every own check passed in R10. These limits of the design and its checks remain:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 58 22
-
-   * - item
-     - what is open
-     - figure
-   * - partition mutants
-     - The bench catches too few of the faults planted in the partition. The survivors are in the channel gates' enable and linger logic and a gate's test pin, whose effect is power only, two round-robin pointers, which change only the order between devices that the specification leaves free, a reset on a register that the clocked reset clears anyway, and the drain's wait counter past ``DRAIN_WAIT``, which no bench scenario showed at a port.
-     - 25 of 30 (83%, bar 85%), 13 of 20 in control logic (65%, bar 70%)
-   * - levels
-     - The top cannot pass its levels check while the partition's whole run stands open on its mutant bars.
-     - R06
-   * - top slack
-     - Setup fails on the upload read path from the FIFO SRAM to ``u_upload.prefetch_data``, which the placer put 1.5 mm away. ``scan_out`` misses its budget by a little. Hold fails in ``func`` on ``scan_in[5]`` into ``u_rst_up.stage1`` and in ``shift`` on the FIFO's pointer synchronisers, where the ``clk_up`` tree is shorter than ``clk_core``'s.
-     - setup -1.323 ns, ``scan_out`` -0.050 ns, ``func`` hold -0.196 ns, ``shift`` hold -0.865 ns (R05)
-   * - top slew and capacitance
-     - Pins on the same upload read path exceed the slew and capacitance limits at the slow corner.
-     - 11 pins over slew (worst 4.196 ns against 2.507), 5 over capacitance (worst 347.8 fF against 300) (R05)
-   * - top antenna
-     - One net into ``u_quad1/exp_mask[11]`` breaks the Metal3 antenna rule. The flow's own check passed it.
-     - ratio 423 against 200 (R05)
-   * - top gate-level bench
-     - The gate-level run failed on a bench check in the first cycle of reset. The check now judges from the fourth cycle, and a rebuilt bench passed from three starts, but no whole run has been made since.
-     - R05
-   * - top record
-     - ``runs/signoff.csv`` has no row for the top, which a sign-off run with ``--record`` writes.
-     -
-   * - trunk report
-     - The skew over the ``clk_core`` registers of both levels is over its target at the slow corner, because the top's registers were balanced to the partition's placed view. Insertion, the partition pin spread and the gated share pass.
-     - 0.909 ns against 0.6 ns (R07)
-   * - flat timing
-     - Both levels timed together miss setup and hold.
-     - ``func`` setup -1.354 ns, hold -0.233 ns at slow and -0.159 ns at fast, ``shift`` hold -0.917 ns at slow (R07)
-   * - budget check
-     - Flat on the routed levels, partition pins exceed the budgets that the partition was built with. Every ``exp_``, ``cfg_``, ``drn_`` and ``evt_`` pin is within budget.
-     - 1,763 pins, ``dev_cap`` up to 3.558 ns against 3.49, ``dev_hold`` 4.886 against 3.94, scan ports 4.484 and 5.536 against 4.0 (R07)
-   * - targets
-     - The die is wider than 2.2:1 and the partition starts above 53% utilisation, because its core width was chosen at ``SKID_DEPTH`` 14. The current layout uses the outline derived for both.
-     - 2.34:1, 53.6% (R07)
+* Flat setup slack is +0.057 ns at slow, far less than either level's own (+0.230 and +0.915 ns), because flat timing gives the partition's paths the top's real clock arrivals. A change to the trunk or to the top's tree must be judged flat.
+* The partition's port budgets are derived from the routed top and never lowered (``doc/constraints.rst``). A new top layout needs ``make derive-budgets`` and the budget check again.
+* Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and three cannot be told from the design (``doc/verification.rst``).
+* The abstract marks ``clk_core`` as a signal pin, not a clock, has no ``SYMMETRY`` statement, and blocks Metal1 to TopMetal1 over the whole partition, so its pins are reached from the edge.
+* The SDC handed over sources the sign-off command's helper for ``at_mean_arrival``, which a chip flow must give itself.

@@ -340,7 +340,7 @@ Cells and macros
 
 A partition at the smallest skid depth holds about 3,000 flops. Each device channel has about 140 flops of capture, alignment, compare and pointers, and 60 per skid entry (about 620 at depth 8). The partition's shared logic (expected-stream registers, bank read registers, drain and allocator) adds about 500. The top's ``clk_core`` flops are mostly its merge buffers (4 x 8 records of 62 bits, about 2,000) and counters (48 x 32, about 1,500).
 
-The planned size is corrected from the build. The partition at ``SKID_DEPTH`` 12 is on its estimate. The top's own logic is about 19,000 cells against about 10,000, because the counters, the merge buffers that hold each partition's credits and the pipelined upload stage are larger than the estimate allowed, so the whole slice is about 88,000 cells. Nothing was padded or cut to meet an estimate. The cell counts in the sign-off limits are ceilings that catch a runaway synthesis, not the estimate, and both levels stay under them.
+The planned size is corrected from the build. The partition at ``SKID_DEPTH`` 12 is on its estimate. The top's own logic is about 19,000 cells against about 10,000, because the counters, the merge buffers that hold each partition's credits and the pipelined upload stage are larger than the estimate allowed, so the whole slice is about 88,600 cells. Nothing was padded or cut to meet an estimate. The cell counts in the sign-off limits are ceilings that catch a runaway synthesis, not the estimate, and both levels stay under them.
 
 The synthesized design has these counts, with buffers and ties included in the cells:
 
@@ -353,7 +353,7 @@ The synthesized design has these counts, with buffers and ties included in the c
      - ceiling in the limits
    * - cells per partition
      - 17,000
-     - 17,264 (16,734 logic, 3,984 flops, 8 clock gates)
+     - 17,370 (16,700 logic, 3,984 flops, 8 clock gates)
      - 34,000
    * - cells of the top alone
      - 10,000
@@ -361,10 +361,10 @@ The synthesized design has these counts, with buffers and ties included in the c
      - 20,000
    * - cells in all
      - 78,000
-     - 4 x 17,264 + 19,121 = 88,177
+     - 4 x 17,370 + 19,121 = 88,601
      -
 
-The partition is 1.6% over its estimate. Each device channel holds 841 flops at this depth, and the skid depth was chosen as the one nearest the estimate (R01). The top is 91% over its estimate. Its flops are those that this chapter calls for: the drain arbiter's merge buffers with their head registers (2,034 flops), the counters and sticky bits (1,643), the upload stage with its read and landing registers (462), the upload FIFO (224) and the expected-stream register (93). The upload and merge stages grew by 133 flops when they were pipelined for the distances of the die (R05, R08).
+The partition is 2.2% over its estimate, with more buffers than at first (668 against 528), since its constraints now carry the budgets derived from the routed top. These are the counts of the release run R10. Each device channel holds 841 flops at this depth, and the skid depth was chosen as the one nearest the estimate (R01). The top is 91% over its estimate. Its flops are those that this chapter calls for: the drain arbiter's merge buffers with their head registers (2,034 flops), the counters and sticky bits (1,643), the upload stage with its read and landing registers (462), the upload FIFO (224) and the expected-stream register (93). The upload and merge stages grew by 133 flops when they were pipelined for the distances of the die (R05, R08).
 
 Partition
 ~~~~~~~~~

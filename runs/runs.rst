@@ -149,10 +149,32 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (router)
      - 22,155 / 31,923
      - 414,959 / 555,446
+   * - R10
+     - b0ec429
+     - cfm_quad
+     - release run from a clean checkout: whole sign-off, SIGNOFF PASS
+     - +0.230
+     - 0
+     - +0.063 (fast)
+     -
+     - 0 (deck)
+     - 22,157
+     - 414,988
+   * - R10
+     - b0ec429
+     - cfm_top
+     - release run from a clean checkout: whole sign-off, SIGNOFF PASS; own checks all pass (flat setup +0.057, hold +0.040)
+     - +0.915 (partition by its view)
+     - 0
+     - +0.062 (fast)
+     -
+     - 0 (deck)
+     - 31,923
+     - 555,446
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
 CI
 --
 
-A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). The trial of the landed commit is in the closing line of CI's own output.
+A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. The trial of the landed commit is in the closing line of CI's own output.
