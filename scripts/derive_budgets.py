@@ -51,10 +51,10 @@ def header_words(line):
     return dict(zip(words[::2], words[1::2]))
 
 
-def read_trunk(path, corner):
-    """Latest clock arrival at each copy's clk_core pin."""
+def read_arrivals(path):
+    """Header and rows (kind, name, group, early, late) of a table of clock arrivals."""
     header = {}
-    pins = {}
+    rows = []
     for number, line in read_lines(path):
         if line.startswith("#"):
             header.update(header_words(line))
@@ -66,11 +66,16 @@ def read_trunk(path, corner):
             fail(f"line {number} of {path} not read: {line}")
         kind, name, group, early, late = fields
         try:
-            early, late = float(early), float(late)
+            rows.append((kind, name, group, float(early), float(late)))
         except ValueError:
             fail(f"line {number} of {path} not read: {line}")
-        if kind == "partition_pin":
-            pins[group] = (early, late)
+    return header, rows
+
+
+def read_trunk(path, corner):
+    """Latest clock arrival at each copy's clk_core pin."""
+    header, rows = read_arrivals(path)
+    pins = {group: (early, late) for kind, _, group, early, late in rows if kind == "partition_pin"}
     if header.get("session") != "flat":
         fail(f"{path} is from the {header.get('session', 'unnamed')} session, not the flat routed top")
     if header.get("corner") != corner:
@@ -83,23 +88,8 @@ def read_trunk(path, corner):
 
 def read_inner(path, corner):
     """Mean clock arrival at the partition's registers behind its own pin."""
-    header = {}
-    values = []
-    for number, line in read_lines(path):
-        if line.startswith("#"):
-            header.update(header_words(line))
-            continue
-        if not line or line.startswith("kind\t"):
-            continue
-        fields = line.split("\t")
-        if len(fields) != 5:
-            fail(f"line {number} of {path} not read: {line}")
-        try:
-            early, late = float(fields[3]), float(fields[4])
-        except ValueError:
-            fail(f"line {number} of {path} not read: {line}")
-        if fields[0] == "register":
-            values.append((early + late) / 2)
+    header, rows = read_arrivals(path)
+    values = [(early + late) / 2 for kind, _, _, early, late in rows if kind == "register"]
     if header.get("session") != "partition" or header.get("corner") != corner:
         fail(f"{path} is not the partition's own arrivals at {corner}")
     if not values:
