@@ -79,4 +79,4 @@ Hand-off
 
 ``make handoff`` collected 18 views and wrote ``build/handoff/MANIFEST.tsv`` with each file's checksum, source and stage stamp. The manifest marks the tree dirty: the only change was ``runs/signoff.csv``, which the sign-off runs' ``--record`` had just written.
 
-Not run here: ``signoff run --release`` of each level, which R11 records.
+``signoff run --release`` of each level on this build is recorded in R11.

@@ -171,6 +171,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (deck)
      - 31,923
      - 555,446
+   * - R11
+     - b0ec429
+     - both
+     - ``signoff run --release`` of each level on the R10 build: SIGNOFF PASS at both (28 and 30 checks, record among them)
+     - as R10
+     -
+     - as R10
+     -
+     - 0 (deck)
+     -
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
