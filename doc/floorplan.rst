@@ -357,6 +357,6 @@ Results
      - ``build/cfm_quad/reports/cfm_quad_route.png``
      - ``build/cfm_top/reports/cfm_top_route.png``
 
-Placed cells and areas are counted in the placed DEF of the layouts of run R09, round 4. The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. The top's placement check counts 2 unconstrained endpoints against the required zero, before the tree is built; they have not been traced, and sign-off's ``constrained`` check finds none on the routed top.
+Placed cells and areas are counted in the placed DEF of the layouts of run R09, round 4. The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. The top's placement check counts 2 unconstrained endpoints against the required zero. They are the ``D`` pins of ``u_rst_core.level1`` and ``u_rst_cfg.level1``, the first stages of the fully synchronous reset copies, which sample the reset pins. Those pins carry no input delay and are bound only by ``set_max_delay -ignore_clock_latency`` (constraints chapter, Exceptions), which the timer's setup check does not count as a constraint. Sign-off's ``constrained`` check counts the bound and passes on the routed top. The placement gate is applied to the partition only.
 
 After routing and the ECO stage the partition holds 22,155 cells of 414,959 um2 and the top 31,923 cells of 555,446 um2 (R09).
