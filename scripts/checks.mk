@@ -102,8 +102,9 @@ FLAT_DIR := $(CHECKS)/flat
 
 define flat_run
 log=$(FLAT_DIR)/$(1)_$(2).log
-env $(call flat_session,$(2)) MODE=$(1) SDC=constraints/cfm_top/$(1).sdc $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || failed=1
+env $(call flat_session,$(2)) MODE=$(1) SDC=constraints/cfm_top/$(1).sdc PATHS=$(FLAT_DIR)/$(1)_$(2)_paths.tsv $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl > $$log 2>&1 || failed=1
 grep -h '^flat_timing:' $$log || { echo "flat-timing: $(1) $(2) gave no result, see $$log"; failed=1; }
+[[ -s $(FLAT_DIR)/$(1)_$(2)_paths.tsv ]] || { echo "flat-timing: $(1) $(2) wrote no path report"; failed=1; }
 endef
 
 flat-timing:
