@@ -170,7 +170,7 @@ early-top: $(TOP_EARLY) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j 4 --early $< --out build/ci/early_cfm_top
 
 # continuous integration
-CI_STEPS := bench-quad bench-top synth-quad synth-top place-quad equiv early-quad early-top check-floorplan
+CI_STEPS := bench-quad bench-top partition-checks synth-quad synth-top place-quad equiv early-quad early-top check-floorplan
 CI_STATUS := build/ci/status
 
 ci:
@@ -191,6 +191,7 @@ $(CI_STATUS)/early-top: early-top
 $(CI_STATUS)/check-floorplan: check-floorplan
 $(CI_STATUS)/bench-quad: bench-quad
 $(CI_STATUS)/bench-top: bench-top
+$(CI_STATUS)/partition-checks: partition-checks
 
 $(addprefix $(CI_STATUS)/,$(CI_STEPS)):
 	date +%s > $@
