@@ -1,0 +1,36 @@
+set design cfm_top
+set corner $::env(CORNER)
+array set corner_role {slow slow typ typical fast fast}
+
+# kit views of the corner and the partition's view
+set macros {RM_IHPSG13_2P_512x32_c2_bm_bist}
+set partition cfm_quad
+source flow/kit.tcl
+foreach library $kit_libs {
+  read_liberty $library
+}
+read_db $::env(DB)
+read_spef $::env(SPEF)
+
+# routed trees and the corner's budgets
+set ::clock_tree_built 1
+set env(SIGNOFF_ROLE) $corner_role($corner)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# every clock port must come out marked as a clock
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clocks [get_full_name $source]
+  }
+}
+foreach port {clk_core clk_cfg clk_up scan_clk} {
+  if {$port ni $clocks} {
+    puts "slice_views: $port carries no clock in $::env(SDC)"
+    exit 1
+  }
+}
+
+write_timing_model -library_name ${design}_$corner $::env(OUT)
+puts "slice_views: $design $corner written to $::env(OUT)"
