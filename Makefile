@@ -208,7 +208,7 @@ HANDOFF := $(call FINAL,cfm_quad) $(call FINAL,cfm_top) \
 # the trunk report, so it comes last
 OWN_CHECKS := scan-sim four-state reset-crossing trunk-report flat-timing budget-check targets
 
-handoff: handoff-manifest
+handoff: handoff-manifest handoff-check
 
 # One whole sign-off runs at a time.
 .NOTPARALLEL: signoff

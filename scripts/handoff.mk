@@ -16,7 +16,80 @@ stage_level = $(notdir $(patsubst %/,%,$(dir $(1))))
 stage_product = $(1)/$(call stage_level,$(1)).$(if $(filter %/1_synth,$(1)),v,odb)
 stage_command = $(HANDOFF_WORK)/stamps/$(subst /,_,$(1)).sh
 
-.PHONY: handoff-manifest
+.PHONY: handoff-manifest handoff-check
+
+# sign-off's parasitics of each corner, which the views and the plain constraints are resolved on
+CORNER_NAME_typ := typ_1p20V_25C
+HANDOFF_CORNERS := slow typ fast
+signoff_spef = build/signoff/$(1)/parasitics/$(CORNER_NAME_$(2)).spef
+level_db = build/$(1)/$(LAST_STAGE_$(1))/$(1).odb
+
+# Plain constraints: each level's SDC of each mode, resolved on the routed
+# layout at each corner and written out with standard commands only.
+RESOLVED_DIR := $(HANDOFF_WORK)/resolved
+PLAIN_DIR := $(HANDOFF_WORK)/plain
+
+define resolved_sdc
+$(RESOLVED_DIR)/$(1)/$(2)_$(3).sdc: $(call level_db,$(1)) $(call signoff_spef,$(1),$(3)) $(wildcard constraints/$(1)/*) \
+  scripts/plain_sdc.tcl $(if $(filter cfm_top,$(1)),$(QUAD_VIEWS))
+	mkdir -p $$(@D)
+	$$(call logged,DESIGN=$(1) MODE=$(2) CORNER=$(3) DB=$(call level_db,$(1)) SPEF=$(call signoff_spef,$(1),$(3)) \
+	  SDC=constraints/$(1)/$(2).sdc OUT=$$@ $$(CHECK_ENV) $$(PNR) scripts/plain_sdc.tcl,$$(@:.sdc=.log))
+endef
+
+define plain_sdc
+$(PLAIN_DIR)/$(1)/$(2).done: $(foreach corner,$(HANDOFF_CORNERS),$(RESOLVED_DIR)/$(1)/$(2)_$(corner).sdc) scripts/plain_sdc.py
+	scripts/plain_sdc.py --level $(1) --mode $(2) --source constraints/$(1)/$(2).sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(RESOLVED_DIR)/$(1)/$(2)_$(corner).sdc) --out $(PLAIN_DIR)/$(1) \
+	  $(if $(filter cfm_top/func,$(1)/$(2)),--slice --slice-extra constraints/cfm_top/views.sdc)
+	touch $$@
+endef
+
+$(foreach level,cfm_quad cfm_top,$(foreach mode,func shift,$(eval $(call plain_sdc,$(level),$(mode))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call resolved_sdc,$(level),$(mode),$(corner))))))
+PLAIN_SETS := $(foreach level,cfm_quad cfm_top,$(foreach mode,func shift,$(PLAIN_DIR)/$(level)/$(mode).done))
+
+# abstracts for the hand-off, checked against the routed netlists
+ABSTRACT_DIR := $(HANDOFF_WORK)/abstract
+ABSTRACTS := $(ABSTRACT_DIR)/cfm_quad.lef $(ABSTRACT_DIR)/cfm_top.lef
+TOP_CLOCKS := clk_core clk_cfg clk_up scan_clk
+
+# The register block decodes word addresses only, so these inputs reach no
+# cell and carry only their own pin's metal as antenna figures.
+TOP_UNLOADED := axil_araddr[0] axil_araddr[1] axil_awaddr[0] axil_awaddr[1]
+
+$(ABSTRACT_DIR)/cfm_quad.lef: $(QUAD)/views/cfm_quad.lef $(QUAD_LAST)/cfm_quad.v scripts/abstract_lef.py
+	mkdir -p $(@D)
+	scripts/abstract_lef.py $< $(QUAD_LAST)/cfm_quad.v --clocks $(QUAD_CLOCKS) -o $@ | tee $(@:.lef=.txt)
+
+$(ABSTRACT_DIR)/cfm_top_raw.lef $(ABSTRACT_DIR)/cfm_top_layout.txt &: $(TOP_LAST)/cfm_top.odb $(QUAD)/views/cfm_quad.lef \
+  flow/cfm_top.tcl flow/kit.tcl scripts/abstract_top.tcl
+	mkdir -p $(@D)
+	$(call logged,DESIGN=cfm_top LAYOUT_DIR=$(TOP_LAST) OUT_DIR=$(@D) $(CHECK_ENV) $(PNR) scripts/abstract_top.tcl,$(@D)/cfm_top_raw.log)
+
+$(ABSTRACT_DIR)/cfm_top.lef: $(ABSTRACT_DIR)/cfm_top_raw.lef $(ABSTRACT_DIR)/cfm_top_layout.txt $(TOP_LAST)/cfm_top.v \
+  scripts/abstract_lef.py
+	scripts/abstract_lef.py $< $(TOP_LAST)/cfm_top.v --clocks $(TOP_CLOCKS) --unloaded $(foreach pin,$(TOP_UNLOADED),'$(pin)') \
+	  --layout $(ABSTRACT_DIR)/cfm_top_layout.txt -o $@ | tee $(@:.lef=.txt)
+
+# The slice's timing views merge both modes: test_mode and scan_en stay free,
+# so that scan_clk reaches every tree and each clock pin carries its routed
+# latency. No port has a driving cell, which would count in every arc.
+SLICE_DIR := $(HANDOFF_WORK)/slice
+SLICE_VIEW_SDC := $(SLICE_DIR)/views.sdc
+SLICE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/cfm_top_$(corner).lib)
+
+$(SLICE_VIEW_SDC): constraints/cfm_top/func.sdc constraints/cfm_top/views.sdc
+	mkdir -p $(@D)
+	grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis' constraints/cfm_top/func.sdc > $@
+	cat constraints/cfm_top/views.sdc >> $@
+
+define slice_view
+$(SLICE_DIR)/cfm_top_$(1).lib: $(call level_db,cfm_top) $(call signoff_spef,cfm_top,$(1)) $(SLICE_VIEW_SDC) scripts/slice_views.tcl $(QUAD_VIEWS)
+	$$(call logged,CORNER=$(1) DB=$(call level_db,cfm_top) SPEF=$(call signoff_spef,cfm_top,$(1)) SDC=$(SLICE_VIEW_SDC) \
+	  OUT=$$@ $$(CHECK_ENV) $$(PNR) scripts/slice_views.tcl,$(SLICE_DIR)/$(1).log)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call slice_view,$(corner))))
 
 # A whole build collects the views after sign-off. Alone, handoff only
 # collects, and builds nothing.
@@ -37,34 +110,52 @@ $(HANDOFF_WORK)/stamps: FORCE
 handoff_file = printf '%s\t%s\t%s\t%s\t%s\t%s\n' '$(1)' '$(2)' '$(or $(3),-)' '$(or $(strip $(4)),-)' \
   '$(or $(strip $(5)),-)' '$(or $(strip $(6)),-)' >> $(HANDOFF_LIST)
 
-handoff-manifest: $(HANDOFF_WORK)/stamps
+handoff-manifest: $(HANDOFF_WORK)/stamps $(PLAIN_SETS) $(SLICE_VIEWS) $(ABSTRACTS)
 	rm -rf $(addprefix $(HANDOFF_DIR)/,cfm_quad cfm_top trunk MANIFEST.tsv) $(HANDOFF_LIST) $(HANDOFF_WORK)/cfm_quad_power.v
 	if [[ -s $(QUAD_LAST)/cfm_quad.odb ]]; then
 	  $(call logged,DESIGN=cfm_quad DB=$(QUAD_LAST)/cfm_quad.odb NETLIST=$(HANDOFF_WORK)/cfm_quad_power.v $(PNR) scripts/write_power_netlist.tcl,$(HANDOFF_WORK)/cfm_quad_power.log)
 	fi
 
 	# partition
-	$(call handoff_file,cfm_quad/cfm_quad.lef,$(QUAD)/views/cfm_quad.lef,$(QUAD)/views,$(QUAD_LAST),$(QUAD_LAST)/cfm_quad.odb $(QUAD_LAST)/cfm_quad.spef,$(TOP_SIGNOFF))
-	$(foreach corner,slow typ fast,$(call handoff_file,cfm_quad/cfm_quad_$(corner).lib,$(QUAD)/views/cfm_quad_$(corner).lib,$(QUAD)/views,$(QUAD_LAST),$(QUAD_LAST)/cfm_quad.odb $(QUAD_LAST)/cfm_quad.spef,$(TOP_SIGNOFF))
+	$(call handoff_file,cfm_quad/cfm_quad.lef,$(ABSTRACT_DIR)/cfm_quad.lef,$(ABSTRACT_DIR),$(QUAD_LAST),$(QUAD)/views/cfm_quad.lef,)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,cfm_quad/cfm_quad_$(corner).lib,$(QUAD)/views/cfm_quad_$(corner).lib,$(QUAD)/views,$(QUAD_LAST),$(QUAD_LAST)/cfm_quad.odb $(QUAD_LAST)/cfm_quad.spef,$(TOP_SIGNOFF))
 	)
 	$(call handoff_file,cfm_quad/cfm_quad.gds,$(QUAD_LAST)/cfm_quad.gds,$(QUAD_LAST),$(QUAD_LAST),$(QUAD_LAST)/cfm_quad.def,$(QUAD_SIGNOFF) $(TOP_SIGNOFF))
 	$(call handoff_file,cfm_quad/cfm_quad.v,$(QUAD_LAST)/cfm_quad.v,$(QUAD_LAST),$(QUAD_LAST),$(QUAD_LAST)/inputs.sha256,)
 	$(call handoff_file,cfm_quad/cfm_quad_power.v,$(HANDOFF_WORK)/cfm_quad_power.v,$(HANDOFF_DIR),$(QUAD_LAST),$(QUAD_LAST)/cfm_quad.odb,)
-	$(foreach corner,$(CHECK_CORNERS),$(call handoff_file,cfm_quad/cfm_quad_$(corner).spef,$(QUAD_SIGNOFF)/parasitics/$(CORNER_NAME_$(corner)).spef,$(QUAD_SIGNOFF),$(QUAD_LAST),$(QUAD_LAST)/cfm_quad.odb,)
-	)
-	$(foreach mode,func shift,$(call handoff_file,cfm_quad/$(mode).sdc,constraints/cfm_quad/$(mode).sdc,,,,$(QUAD_SIGNOFF))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,cfm_quad/cfm_quad_$(corner).spef,$(call signoff_spef,cfm_quad,$(corner)),$(QUAD_SIGNOFF),$(QUAD_LAST),$(QUAD_LAST)/cfm_quad.odb,)
 	)
 
-	# top
+	# top and the slice's own views
+	$(call handoff_file,cfm_top/cfm_top.lef,$(ABSTRACT_DIR)/cfm_top.lef,$(ABSTRACT_DIR),$(TOP_LAST),$(TOP_LAST)/cfm_top.odb,)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,cfm_top/cfm_top_$(corner).lib,$(SLICE_DIR)/cfm_top_$(corner).lib,$(SLICE_DIR),$(TOP_LAST),$(TOP_LAST)/cfm_top.odb $(call signoff_spef,cfm_top,$(corner)),)
+	)
 	$(call handoff_file,cfm_top/cfm_top.gds,$(TOP_LAST)/cfm_top.gds,$(TOP_LAST),$(TOP_LAST),$(TOP_LAST)/cfm_top.def $(QUAD_LAST)/cfm_quad.gds $(QUAD)/views/cfm_quad.lef,$(TOP_SIGNOFF))
 	$(call handoff_file,cfm_top/cfm_top.v,$(TOP_LAST)/cfm_top.v,$(TOP_LAST),$(TOP_LAST),$(TOP_LAST)/inputs.sha256,)
-	$(foreach corner,$(CHECK_CORNERS),$(call handoff_file,cfm_top/cfm_top_$(corner).spef,$(TOP_SIGNOFF)/parasitics/$(CORNER_NAME_$(corner)).spef,$(TOP_SIGNOFF),$(TOP_LAST),$(TOP_LAST)/cfm_top.odb,)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,cfm_top/cfm_top_$(corner).spef,$(call signoff_spef,cfm_top,$(corner)),$(TOP_SIGNOFF),$(TOP_LAST),$(TOP_LAST)/cfm_top.odb,)
 	)
-	$(foreach mode,func shift,$(call handoff_file,cfm_top/$(mode).sdc,constraints/cfm_top/$(mode).sdc,,,,$(TOP_SIGNOFF))
-	)
+
+	# plain constraints of both levels
+	for level in cfm_quad cfm_top; do
+	  for sdc in $(PLAIN_DIR)/$$level/*.sdc; do
+	    printf '%s\t%s\t%s\t-\t%s\t-\n' "$$level/sdc/$$(basename $$sdc)" "$$sdc" $(PLAIN_DIR) "build/$$level/$(LAST_STAGE_cfm_quad)/$$level.odb" >> $(HANDOFF_LIST)
+	  done
+	done
 
 	# trunk report, both corners
 	$(call handoff_file,trunk/trunk_report.txt,$(TRUNK_DIR)/report.txt,$(TRUNK_DIR),$(TOP_LAST) $(QUAD_LAST),$(TOP_LAST)/cfm_top.odb $(QUAD_LAST)/cfm_quad.odb,)
 
 	scripts/manifest.py --list $(HANDOFF_LIST) --out $(HANDOFF_DIR) \
 	  $(foreach stage,$(HANDOFF_STAGES),--stage $(call stage_command,$(stage)) $(call stage_product,$(stage)))
+
+# Each level's set is read alone, in the router and in the open timer that
+# sign-off runs, and timed beside sign-off's figures. The slice's outputs
+# that sign-off allows as constant have no arc in its timing views.
+HANDOFF_CHECK_DIR := $(CHECKS)/handoff
+OPEN_TIMER := openroad -no_init -no_splash -exit
+HANDOFF_CHECK = PNR='$(PNR)' OPEN_TIMER='$(OPEN_TIMER)' $(CHECK_ENV) scripts/handoff_check.py
+TOP_CONSTANT_OUTPUTS := axil_bresp[0] axil_bresp[1] axil_rresp[0] axil_rresp[1]
+
+handoff-check: handoff-manifest
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) --clocks $(TOP_CLOCKS) \
+	  --constant-outputs $(foreach pin,$(TOP_CONSTANT_OUTPUTS),'$(pin)')
