@@ -136,11 +136,10 @@ handoff-manifest: $(HANDOFF_WORK)/stamps $(PLAIN_SETS) $(SLICE_VIEWS) $(ABSTRACT
 	)
 
 	# plain constraints of both levels
-	for level in cfm_quad cfm_top; do
-	  for sdc in $(PLAIN_DIR)/$$level/*.sdc; do
-	    printf '%s\t%s\t%s\t-\t%s\t-\n' "$$level/sdc/$$(basename $$sdc)" "$$sdc" $(PLAIN_DIR) "build/$$level/$(LAST_STAGE_cfm_quad)/$$level.odb" >> $(HANDOFF_LIST)
-	  done
+	$(foreach level,cfm_quad cfm_top,for sdc in $(PLAIN_DIR)/$(level)/*.sdc; do
+	  printf '%s\t%s\t%s\t-\t%s\t-\n' "$(level)/sdc/$$(basename $$sdc)" "$$sdc" $(PLAIN_DIR) $(call level_db,$(level)) >> $(HANDOFF_LIST)
 	done
+	)
 
 	# trunk report, both corners
 	$(call handoff_file,trunk/trunk_report.txt,$(TRUNK_DIR)/report.txt,$(TRUNK_DIR),$(TOP_LAST) $(QUAD_LAST),$(TOP_LAST)/cfm_top.odb $(QUAD_LAST)/cfm_quad.odb,)

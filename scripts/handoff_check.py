@@ -296,7 +296,7 @@ def main():
 
     # The router reads every set. The open timer that sign-off runs reads it
     # again where OPEN_TIMER names it, since the router's timer was seen to
-    # take a reference pin's early arrival for an output delay, up to 0.023 ns
+    # take a reference pin's early arrival for an output delay, up to 0.053 ns
     # from sign-off's figure on the same files. Each timer's own thread count
     # would multiply by the sessions side by side.
     commands = {"router": shlex.split(os.environ["PNR"])}
