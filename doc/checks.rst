@@ -28,16 +28,19 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
    * - ``targets``
      - ``outline_targets.tcl``, ``check_floorplan.tcl``, ``targets.py``
      - each outline, channel, pin order and gating target is met
+   * - ``handoff-check``
+     - ``handoff_check.py``, ``handoff_read.tcl``
+     - each level's hand-off set reads alone and times as sign-off did, and the slice's own views read and time as one cell (Hand-off views)
    * - ``checks-selftest``
-     - all of the above
+     - all of the above, and the checks that ``make handoff`` makes on the abstracts and the plain SDC files
      - each check fails on its bad input in ``tests/cases`` for the expected reason
 
-``own-checks`` runs the first six. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
+``own-checks`` runs the first six, and ``make handoff`` the hand-off check. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
 
 Inputs
 ------
 
-Each check takes the latest database of a level, in the order ``6_final``, ``5_route``, ``4_cts``, ``3_place``. Its netlist is written afresh into ``build/checks/netlists`` for every run. Parasitics of a routed level are sign-off's extraction of the corner where it is newer than the level's final database, and the flow's own SPEF otherwise. Every loaded net must then carry parasitics, so a stale SPEF fails the session.
+Each check takes the latest database of a level, in the order ``7_eco``, ``6_final``, ``5_route``, ``4_cts``, ``3_place``. Its netlist is written afresh into ``build/checks/netlists`` for every run. Parasitics of a routed level are sign-off's extraction of the corner where it is newer than the level's final database, and the flow's own SPEF otherwise. Every loaded net must then carry parasitics, so a stale SPEF fails the session.
 
 The top is timed in one of two sessions. The flat session links both levels' routed netlists (``link_design -hier``) and reads the partition's SPEF into each copy with ``read_spef -path``. It is used once both levels are routed and extracted. Before that, the abstract session times the top's latest database with the partition's Liberty view of the corner, and a separate session on the partition's database supplies the arrivals inside it, measured from its ``clk_core`` pin. The trunk report prints which session was used.
 
@@ -128,7 +131,7 @@ The midpoint is halfway between the early and late arrival, as in the SDC's ``at
 Flat timing
 -----------
 
-``flat_timing.tcl`` reads the sign-off SDC of the top (``constraints/cfm_top/func.sdc`` or ``shift.sdc``) in the flat session, with the tree marked as built so that port budgets count from the mean register arrival. It prints setup and hold WNS and TNS for each mode and corner and reports the three worst paths of each group when slack is negative. It needs the routed netlists of both levels and parasitics for both corners.
+``flat_timing.tcl`` reads the sign-off SDC of the top (``constraints/cfm_top/func.sdc`` or ``shift.sdc``) in the flat session, with the tree marked as built so that port budgets count from the mean register arrival. It prints setup and hold WNS and TNS for each mode and corner and reports the three worst paths of each group when slack is negative. It also writes ``build/checks/flat/<mode>_<corner>_paths.tsv`` with the ten worst setup and hold paths of each clock group: start, end, slack, the clock's late (setup) or early (hold) arrival at the launching register and its arrival at the capturing pin. A port has no launching register, and its column is empty. A run that writes no such report fails. It needs the routed netlists of both levels and parasitics for both corners.
 
 Budgets
 -------
@@ -165,7 +168,7 @@ Targets
 Results
 -------
 
-The checks were run on the routed partition (``6_final``, with the flow's own SPEF) and on the top after its clock tree (``4_cts``, with parasitics estimated from placement). Figures that rest on the top's estimated parasitics are estimates.
+In the release run R12 every check ran on the routed levels (``7_eco``) with sign-off's parasitics, in the flat session, and passed. An earlier run on the partially routed top, with the budgets before their derivation from the routed top, is in R07.
 
 .. list-table::
    :header-rows: 1
@@ -175,76 +178,37 @@ The checks were run on the routed partition (``6_final``, with the flow's own SP
      - figures
    * - ``scan-sim``
      - pass
-     - 6 and 30 chains, lengths as above, 600 and 3,000 bits
+     - 6 and 30 chains, 600 and 3,000 bits
    * - ``four-state``
      - pass
-     - 1,960 checks
+     - 1,960 checks on the RTL, 1,736 on the routed netlists
+   * - ``reset-crossing``
+     - pass
+     - 67 and 1,622 startpoints, all tied inactive in the other domain's reset
    * - ``trunk-report``
-     - pass (abstract session, estimate)
-     - pin spread 0.008 and 0.004 ns, insertion 4.22 and 1.99 ns, skew 0.37 and 0.26 ns (slow, fast), gated share 90.1% of 19,886 flops
-   * - ``budget-check``
-     - fail (estimate)
-     - 1,351 pins over budget, listed below
-   * - ``targets``
-     - fail
-     - starting utilisation 0.536, aspect 2.34 (4,177 x 1,784 um), channels 24.96 um with no cells, pin order correct, gated share 90.1%
+     - pass
+     - pin spread 0.022 and 0.016 ns, insertion 4.788 and 1.978 ns, skew 0.411 and 0.146 ns (slow, fast), 88.8% of ``clk_core`` flops gated
    * - ``flat-timing``
-     - not run
-     - the top is not routed yet
+     - pass
+     - ``func`` setup +0.057 ns at slow, hold +0.040 ns at fast; ``shift`` hold +0.240 and +0.071 ns
+   * - ``budget-check``
+     - pass
+     - no pin over budget at either corner
+   * - ``targets``
+     - pass
+     - 0 of 9 missed: utilisation 53.0%, 2.20:1, channels 24.96 um with no cells
+   * - ``handoff-check``
+     - pass
+     - 30 sessions, every sign-off figure met within 0.0003 ns by the open timer
 
-The worst bit of each port group over budget is listed below. The scan ports in ``func`` get the same 4.0 ns at both levels, which leaves nothing for the top's route to the partition.
+Hand-off views
+--------------
 
-.. list-table::
-   :header-rows: 1
+``make handoff`` checks what it hands over at three points. ``abstract_lef.py`` turns the router's abstract of each level into the hand-off copy and fails on any pin whose name or direction differs from the routed netlist, on a use other than signal for a pin that is not a named clock or supply, and on a LEF line that it cannot read. For the slice it also fails on a signal pin off the die's edge, a signal pin without antenna figures (the inputs that reach no cell are named and must have none of their own), supply pins that differ from the routed TopMetal2 stripes, any other shape on TopMetal2 and a layer without its blockage. ``plain_sdc.py`` fails on a command outside SDC, a variable, a nested query other than an object query, a path or an environment variable in a written SDC.
 
-   * - corner
-     - ports
-     - delivered (ns)
-     - budget (ns)
-   * - slow
-     - ``dev_cap``
-     - 4.01
-     - 3.75
-   * - slow
-     - ``dev_hold``
-     - 4.21
-     - 4.20
-   * - slow
-     - ``exp_data``, ``exp_mask``, ``exp_addr``
-     - 3.83
-     - 2.5
-   * - slow
-     - ``cfg_dev_enable``, ``cfg_hold_react``
-     - 3.07
-     - 3.0
-   * - slow
-     - ``drn_valid``, ``drn_data``
-     - 5.42
-     - 3.0
-   * - slow
-     - ``evt_fail``, ``evt_drop``, ``evt_skip``
-     - 7.17
-     - 4.0
-   * - slow
-     - ``rst_core_n``
-     - 3.05
-     - 3.0
-   * - slow
-     - ``scan_in``, ``scan_out``
-     - 5.94
-     - 4.0
-   * - fast
-     - ``dev_cap``
-     - 3.71
-     - 3.49
-   * - fast
-     - ``dev_hold``
-     - 4.00
-     - 3.94
-   * - fast
-     - ``scan_in``, ``scan_out``
-     - 5.04
-     - 4.0
+``handoff_check.py`` then reads ``build/handoff`` alone. Each level, mode and corner gets a fresh session that reads the kit's technology and cell LEF and Liberty (the standard cells from the open flow's copy that sign-off reads), the level's hand-off netlist, SDC and SPEF, and at the top the partition's hand-off abstract and Liberty, and nothing else from ``build/``. A session fails on a link error, on any warning or error while the SDC is read, on a loaded net without parasitics and on an unconstrained endpoint. Three kinds of finding are listed and not failed: an endpoint that the timer calls unconstrained but that a ``set_max_delay`` bounds (the reset synchronisers' first stages), an input port that reaches no cell, and a driver without a load, which the SPEF leaves out. Every session runs twice, in the router and in the open timer that sign-off runs. The open timer's worst setup and hold slack at slow and fast must be within 0.001 ns of sign-off's worst of setup, output and recovery (or hold, output hold and removal) for that mode and corner, and the router's are shown beside it. The router's timer takes a reference pin's early arrival for an output delay, and was seen 0.053 ns from sign-off on the same files.
+
+The slice's own abstract and Liberty are linked in a wrapper of two slices with every pin brought out. Their pins must match the netlist's ports and each other in name and direction, the four clock pins must be clocks, and the outputs without a timing group must be exactly the tied-off ones. The wrapper is timed at slow and fast against ``slice_func_<corner>.sdc`` and must leave no endpoint unconstrained other than those tied-off outputs. Its slack is reported with no sign-off figure beside it.
 
 Self-test
 ---------
@@ -275,6 +239,23 @@ Self-test
    * - ``targets``
      - a report of the wrong form
      - a line not read
+   * - abstract pins
+     - the partition's abstract against ``abstract_quad_no_scan_en.v`` and ``abstract_quad_evt_busy_input.v``
+     - ``scan_en`` missing from the netlist, ``evt_busy`` of the wrong direction
+   * - abstract layout
+     - ``abstract_small_block_pin_inside.lef``, ``abstract_small_block_signal_on_topmetal2.txt``
+     - a pin off the die's edge, a routed wire on TopMetal2
+   * - plain SDC
+     - ``handoff_sdc_sources.sdc``, which sources a file
+     - ``source`` is no SDC command
+   * - ``handoff-check``
+     - ``handoff_sdc_sources.args``, the partition's slow ``func`` SDC replaced by ``handoff_sdc_sources.sdc``
+     - the sourced file is refused with a warning
+   * - ``handoff-check``
+     - ``handoff_missing_liberty.args``, the partition's fast Liberty left out
+     - the missing Liberty is named, and the top's fast sessions are not run
+
+The two hand-off cases need a built ``build/handoff``.
 
 The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.
 

@@ -19,11 +19,11 @@ Rebuilding
    * - ``make -k signoff``
      - the same, carrying on past a failing check, so that the trunk report and the other own checks are made while the top still fails sign-off
    * - ``make handoff``
-     - the views collected into ``build/handoff`` with ``MANIFEST.tsv``, from what the commands above built, whatever the verdicts
+     - the plain SDC files, abstracts and slice views built from the last stages and sign-off's parasitics, every view collected into ``build/handoff`` with ``MANIFEST.tsv``, whatever the verdicts, and the set then read alone (``handoff-check``)
    * - ``make ci``
      - what CI runs on each landing
 
-``make handoff`` builds nothing. It fails with one line for each missing or stale view, and for each stage of either level whose stamp no longer matches the tree, so a hand-off always comes from one build of one tree. The manifest names the commit and whether the tree was clean. Hand over only from a clean tree.
+``make handoff`` builds no layout. It makes the hand-off's own views from the last stage of each level and from sign-off's parasitics, so it needs both sign-off runs. It fails with one line for each missing or stale view, and for each stage of either level whose stamp no longer matches the tree, so a hand-off always comes from one build of one tree. The manifest names the commit and whether the tree was clean. Hand over only from a clean tree.
 
 Where results land
 ------------------
@@ -169,8 +169,8 @@ The times below are those of the release run R10, ``make -k signoff`` and then `
    * - own checks
      - ``own-checks``
      - 1.1 min
-   * - hand-off
+   * - hand-off: plain SDC files, abstracts, slice views, collection and the read-alone check
      - ``handoff``
-     - 6 s
+     - 87 s in R12, 40 s of them in the check
 
 A change to the layout is thus judged in about three minutes up to the ECO stage of both levels. Sign-off's ``--only slack,electrical,antenna`` takes about two minutes a level and is the quick check between layouts; the whole run is for a layout that looks closed.

@@ -8,7 +8,7 @@ The slice is signed off: the release run R10, ``make signoff`` on a clean checko
 Views
 -----
 
-``make handoff`` collects the views from the last build and its sign-off runs into ``build/handoff``. It builds nothing. It fails, with one line for each cause, when a view is missing, is older than the database it is made from or differs from the file that a sign-off run read, and when a stage of either level was built from other inputs than those in the tree. Nothing in ``build/`` is committed.
+``make handoff`` builds the views that integration needs from the last build and its sign-off runs, collects them into ``build/handoff`` with a manifest, and then reads them alone (below). It fails, with one line for each cause, when a view is missing, is older than the database it is made from or differs from the file that a sign-off run read, and when a stage of either level was built from other inputs than those in the tree. Nothing in ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +17,24 @@ Views
    * - file
      - contents
      - made by
+   * - ``cfm_top/cfm_top.lef``
+     - abstract of the slice: 862 signal pins on Metal2 at the south and north edges, each with its antenna figures, ``clk_core``, ``clk_cfg``, ``clk_up`` and ``scan_clk`` as clock pins, ``VDD`` and ``VSS`` as the 48 TopMetal2 stripes, and a blockage over the whole die on Metal1 to TopMetal1
+     - ``scripts/abstract_top.tcl`` and ``scripts/abstract_lef.py`` on the top's last stage
+   * - ``cfm_top/cfm_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views of the slice, with both modes merged, the four clock pins as clocks and the routed clock latencies in every arc, each written in a session with only its own corner and its own parasitics loaded
+     - ``scripts/slice_views.tcl``
+   * - ``cfm_top/cfm_top.gds``
+     - the slice, with partitions and SRAMs merged
+     - the top's last stage
+   * - ``cfm_top/cfm_top.v``
+     - final netlist, with ``cfm_quad`` as a macro
+     - the top's last stage
+   * - ``cfm_top/cfm_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's parasitics of the top, the partitions as macros
+     - ``build/signoff/cfm_top``
    * - ``cfm_quad/cfm_quad.lef``
-     - abstract of the partition, with 325 signal pins on Metal2 at the die edge and their antenna figures, ``VDD`` and ``VSS`` as TopMetal1 stripes, and a blockage over the whole area on Metal1 to TopMetal1
-     - ``flow/views.tcl`` on the partition's last stage
+     - abstract of the partition, with 325 signal pins on Metal2 at the die edge and their antenna figures, ``clk_core`` as its clock pin, ``VDD`` and ``VSS`` as TopMetal1 stripes, and a blockage over the whole area on Metal1 to TopMetal1
+     - ``flow/views.tcl`` on the partition's last stage, with the pin uses set and checked by ``scripts/abstract_lef.py``
    * - ``cfm_quad/cfm_quad_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session with only its own corner loaded, from the layout SDC without driving cells
      - ``flow/views.tcl``
@@ -32,21 +47,15 @@ Views
    * - ``cfm_quad/cfm_quad_power.v``
      - the same netlist with ``VDD`` and ``VSS`` ports and every cell's supply pins, the banks' ``VDD!`` and ``VDDARRAY!`` on ``VDD`` and ``VSS!`` on ``VSS``
      - ``scripts/write_power_netlist.tcl`` on the final database
-   * - ``cfm_quad/cfm_quad_slow.spef``, ``_fast.spef``
-     - sign-off's parasitics, slow with maximum RC and fast with minimum RC
+   * - ``cfm_quad/cfm_quad_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's parasitics: slow with maximum RC, fast with minimum RC and typical with nominal RC
      - ``build/signoff/cfm_quad``
-   * - ``cfm_top/cfm_top.gds``
-     - the slice, with partitions and SRAMs merged
-     - the top's last stage
-   * - ``cfm_top/cfm_top.v``
-     - final netlist, with ``cfm_quad`` as a macro
-     - the top's last stage
-   * - ``cfm_top/cfm_top_slow.spef``, ``_fast.spef``
-     - sign-off's parasitics of the top, the partitions as macros
-     - ``build/signoff/cfm_top``
-   * - ``<level>/func.sdc``, ``<level>/shift.sdc``
-     - constraints of each level by mode
-     - ``constraints/``
+   * - ``<level>/sdc/<mode>_<corner>.sdc``
+     - plain constraints of each level, mode and corner (below)
+     - ``scripts/plain_sdc.tcl`` and ``scripts/plain_sdc.py``
+   * - ``cfm_top/sdc/slice_func_<corner>.sdc``
+     - constraints of the slice's timing views used as one cell (below)
+     - ``scripts/plain_sdc.py``
    * - ``trunk/trunk_report.txt``
      - the trunk report at the slow and fast corners
      - ``make trunk-report``
@@ -54,7 +63,93 @@ Views
      - every file with its sha256, source, run and stage stamp, the commit, the stamp of every stage of both levels against its inputs as they stand, and the checksums that the sign-off runs and the top's stages read
      - ``scripts/manifest.py``
 
-The last stage of each level is the one that the Makefile names in ``LAST_STAGE_cfm_quad`` and ``LAST_STAGE_cfm_top``. The flow's own extraction (``<level>.spef`` in that stage) is a single corner and is not handed over. For flat timing, the partition's SPEF is read into each copy with ``read_spef -path u_quad<q>``, as the flat-timing check does. No abstract or timing view of ``cfm_top`` is made.
+The last stage of each level is the one that the Makefile names in ``LAST_STAGE_cfm_quad`` and ``LAST_STAGE_cfm_top``. The flow's own extraction (``<level>.spef`` in that stage) is a single corner and is not handed over. For flat timing, the partition's SPEF is read into each copy with ``read_spef -path u_quad<q>``, as the flat-timing check does.
+
+The partition's abstract is a corrected copy of the one that the top's layout and its sign-off read, which marks ``clk_core`` as a signal pin. Only the pin uses differ, and the copy is checked pin by pin against the routed netlist for name, direction and use. The slice's abstract is checked in the same way, and also for every signal pin on the die's edge, antenna figures on every signal pin, supply pins equal to the routed TopMetal2 stripes, and no shape of the slice on TopMetal2 apart from those stripes. The four address bits ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` reach no cell, so their antenna figures are the pin's own metal alone.
+
+Plain constraints
+~~~~~~~~~~~~~~~~~
+
+The project's SDC files choose their figures by corner and set every I/O delay against the register nearest the mean clock arrival, through a helper of the sign-off command. The hand-off carries each level's constraints as a timing session resolves them on the routed layout with sign-off's parasitics of the corner: standard SDC commands only, no variables, no sourced files and no paths, and every I/O delay with the ``-reference_pin`` that the session chose. Each file says that it is generated and from which SDC. Where the three corners give the same text, one ``<mode>.sdc`` stands for all of them. Both levels' files differ by corner, the partition's because its latency and budgets are derived for each corner, and the top's because the register nearest the mean differs.
+
+The reference registers are those that the router's timing session chooses. Sign-off's own session may choose another register within a picosecond of the same mean, which moves a port's slack by as much.
+
+Slice timing views
+~~~~~~~~~~~~~~~~~~
+
+The slice's Liberty views are written from the routed top with ``func.sdc`` less its driving cells and case analysis, and ``constraints/cfm_top/views.sdc``, which adds ``scan_clk`` as a clock physically exclusive with the functional clocks. ``test_mode`` and ``scan_en`` thus stay free, so every arc of both modes is in one view, and each clock pin carries its routed insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. No port has a driving cell, which would otherwise count in every arc. The router leaves exceptions with ``-through`` or ``-to`` out of a view, so the crossings between ``clk_core`` and ``clk_up``, which never reach a port, are not in it.
+
+The clock tree paths run from each clock pin to the top's own registers and to the SRAM and partition clock pins. The partitions' trees lie inside their own arcs, so the trunk report's insertion to the latest sink of both levels (4.788 ns at slow) is longer than these. Figures in ns at an ideal edge on the pin, from the views of R12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - clock tree path, min to max
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 4.037 to 4.441
+     - 2.523 to 2.852
+     - 1.677 to 1.925
+   * - ``clk_cfg``
+     - 3.992 to 4.040
+     - 2.508 to 2.553
+     - 1.706 to 1.746
+   * - ``clk_up``
+     - 4.153 to 4.280
+     - 2.613 to 2.693
+     - 1.751 to 1.807
+   * - ``scan_clk``
+     - 3.918 to 4.367
+     - 2.455 to 2.801
+     - 1.642 to 1.891
+
+``slice_func_<corner>.sdc`` gives the slice's ``func`` constraints for these views used as one cell: every I/O delay counts from the clock at the slice's pin, moved by the routed arrival at the register that the plain SDC refers to. An input's maximum delay takes that register's late arrival and its minimum the early one, and an output the other way round, so that the view's slack is no larger than the slice's own. On seven ports checked at slow, the view's setup slack came out 0.03 to 0.18 ns under the routed top's. Derates are left out, because the view's arcs already carry them. ``scan_clk`` is added as in ``views.sdc``.
+
+Reading the views alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with ``scripts/handoff_check.py``, which reads each level's hand-off set in a fresh timing session of its own for every mode and corner, with the kit's libraries and nothing from ``build/`` but ``build/handoff``. The top's set reads the partition's hand-off abstract and Liberty. The check fails when the netlist does not link, when an SDC gives an error or a warning while it is read, when a SPEF leaves a net without parasitics, or when an endpoint is unconstrained. It then times each level in each mode at slow and fast and sets the worst setup and hold slack beside the figures of the sign-off run that the views come from. The slice's own abstract and Liberty are read in the same way. ``make checks-selftest`` shows the check failing on an SDC that sources a file and on a missing Liberty.
+
+In the release run R12 every set read cleanly, and the open timer met each of sign-off's figures within 0.0003 ns. Worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - setup at slow
+     - hold at slow
+     - setup at fast
+     - hold at fast
+   * - ``cfm_quad`` ``func``
+     - 0.2300
+     - 0.2042
+     - 2.3719
+     - 0.0630
+   * - ``cfm_quad`` ``shift``
+     - 21.7651
+     - 0.2042
+     - 24.8828
+     - 0.0630
+   * - ``cfm_top`` ``func``
+     - 0.9146
+     - 0.2618
+     - 2.7953
+     - 0.0617
+   * - ``cfm_top`` ``shift``
+     - 24.5940
+     - 0.3149
+     - 27.1163
+     - 0.0992
+   * - slice views as one cell, ``func``
+     - 0.8818
+     - 0.2207
+     - 2.7542
+     - 0.0390
+
+The router's timer read the same sets within 0.0024 ns of these but for the partition's ``func`` setup at fast, which it put at 0.0531 ns less: for an output delay with a reference pin it takes that register's early arrival where sign-off takes the late one.
 
 Placement
 ---------
@@ -120,6 +215,56 @@ Layers
      - the slice's supply grid only, which is also its supply pins
 
 No layer below TopMetal2 is left to the chip over the slice. TopMetal2 between the grid stripes carries nothing of the slice, and whether chip signals may cross there has not been checked.
+
+Two slices
+----------
+
+The compare ASIC places two slices side by side, slice 0 to the west and slice 1 to the east, at the same height, both in R0. The abstract has no ``SYMMETRY`` statement, and a mirrored slice would turn its south pins into descending device order. Chip device n is device n mod 16 of slice n div 16, so the south edges carry devices 0 to 31 from west to east in one run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - slice
+     - chip devices
+     - ``dev_cap``, ``dev_hold`` of
+     - south pins, x from the slice's origin
+   * - 0 (west)
+     - 0 to 15
+     - ``u_slice0``, devices 0 to 15
+     - device 0 from 22.94 um, device 15's ``dev_hold`` at 3,958.46 um
+   * - 1 (east)
+     - 16 to 31
+     - ``u_slice1``, devices 0 to 15
+     - the same, shifted by the slice pitch
+
+Each slice has its own expected-stream pins (``exp_*``, between its devices 7 and 8), its own upload port at its south-east end, its own AXI4-Lite port and its own scan chains, so the chip drives an expected stream into each slice and takes an upload stream from each. Nothing connects the two slices directly.
+
+The east and west edges carry no pins, no cell stands within 10.08 um of them, and the TopMetal2 stripes stop 10.08 um inside them. The slice's signal wires come within 0.34 um of the east edge and no closer than 21.46 um to the west edge, so abutted slices keep about 10 um between their nearest shapes. The pitch from slice 0 to slice 1 is therefore the die width, 4,032.96 um, plus whatever channel the chip wants between them. A pitch that is a multiple of 0.48 um keeps the rows and the Metal2 tracks of both slices on one grid. Two abutted or spaced slices have not been laid out together or checked for DRC.
+
+What the chip must reach at each slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the slice's origin at (X, Y):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - where and what
+   * - supply grid
+     - 48 horizontal TopMetal2 stripes, 4.0 um wide, from x = X + 10.08 to X + 4,022.88 um: ``VSS`` centred at y = Y + 31.34 + 75.6 k um and ``VDD`` at y = Y + 69.14 + 75.6 k um for k = 0 to 23. The chip's TopMetal2 grid meets every stripe inside the die, at the same height. With both slices at the same height, one chip stripe can run through both.
+   * - ``clk_core``
+     - Metal2 pin at x = X + 2,016.48 um on the north edge, 120 MHz, with its routed insertion delay in the timing views (4.04 to 4.44 ns at slow). The chip's clock block must deliver it to both slices with any skew between them counted in the chip's own paths to both.
+   * - ``clk_cfg``
+     - x = X + 2,011.68 um, north edge, half rate from the same source, its rising edges aligned with alternate ``clk_core`` edges at each slice's pins
+   * - ``clk_up``
+     - x = X + 2,021.28 um, north edge, 100 MHz, unrelated to the others
+   * - ``scan_clk``
+     - x = X + 2,026.08 um, north edge, 25 MHz in shift
+   * - resets and test pins
+     - ``rst_cfg_n``, ``rst_core_n``, ``rst_up_n``, ``test_mode``, ``scan_en`` between x = X + 2,002.08 and 2,040.48 um on the north edge, all at 4.8 um pitch, with the clock pins among them
 
 Clocks
 ------
@@ -217,7 +362,7 @@ Timing
 
 Both levels set their port delays against the mean clock arrival at their own port registers, not at the clock pin. Every input is driven as by an ``sg13g2_buf_4`` and every clock pin as by an ``sg13g2_buf_8``, and every output carries 20 fF. Cell and net delays are derated by 5% early and late. Minimum delays are 0 ns throughout. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
 
-Each SDC sources the sign-off command's helper (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which returns ``-clock`` with the clock before the tree is built and adds a ``-reference_pin`` at the mean register arrival once ``::clock_tree_built`` is set. A chip flow without the helper must give the same reference itself. The partition's SDC also reads ``SIGNOFF_ROLE`` to pick its corner's figures and takes the slow ones without it.
+The project's own SDC files source the sign-off command's helper for ``at_mean_arrival``, which returns ``-clock`` with the clock before the tree is built and adds a ``-reference_pin`` at the mean register arrival once ``::clock_tree_built`` is set, and the partition's SDC reads ``SIGNOFF_ROLE`` to pick its corner's figures. The plain SDC files of the hand-off need neither (Views, Plain constraints).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -428,10 +573,11 @@ After power-up, the chip brings the slice up in this order:
 What is open
 ------------
 
-Nothing is open at sign-off: ``signoff/pending`` is empty, and both levels and every own check passed in R10. These limits of the design and its checks remain:
+Nothing is open at sign-off: ``signoff/pending`` is empty, and both levels and every own check passed in R12. These limits of the design and its checks remain:
 
-* Flat setup slack is +0.057 ns at slow, far less than either level's own (+0.230 and +0.915 ns), because flat timing gives the partition's paths the top's real clock arrivals. A change to the trunk or to the top's tree must be judged flat.
+* Flat setup slack is +0.057 ns at slow, on the partition's path from a channel's ``head_valid_q`` into bank 0's enable. The same path has +0.059 ns in the partition alone when timed with the kit's Liberty, and +0.230 ns in sign-off, which reads the open flow's copy of the standard-cell Liberty (revision 0.1.3, against the kit's 0.1.4). The flow, the views and the project's own checks read the kit's copy.
 * The partition's port budgets are derived from the routed top and never lowered (``doc/constraints.rst``). A new top layout needs ``make derive-budgets`` and the budget check again.
-* Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and three cannot be told from the design (``doc/verification.rst``).
-* The abstract marks ``clk_core`` as a signal pin, not a clock, has no ``SYMMETRY`` statement, and blocks Metal1 to TopMetal1 over the whole partition, so its pins are reached from the edge.
-* The SDC handed over sources the sign-off command's helper for ``at_mean_arrival``, which a chip flow must give itself.
+* Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and are caught by the partition checks that CI runs. Three cannot be told from the design (``doc/verification.rst``).
+* Neither abstract has a ``SYMMETRY`` statement, and both block Metal1 to TopMetal1 over the whole die, so their pins are reached from the edge, and the blockage also covers the Metal2 pins. The abstracts carry no blockage on the cut layers.
+* The slice's timing views hold both modes at once, so a chip flow that times ``func`` alone reads the ``scan_clk`` arcs as well, and must hold ``scan_clk`` apart from the functional clocks as ``views.sdc`` does.
+* Two slices side by side have not been laid out or checked together.

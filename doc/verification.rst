@@ -109,7 +109,7 @@ The write window is taken while the drains are stopped, so no drain read takes a
 Partition checks
 ----------------
 
-Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in the channel clock gates report each edge that the gate passes. From these the checker rebuilds each device's skid and ring occupancy, its next write and read banks and the partition's credits, as the specification defines them. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports. ``make partition-checks`` runs the testbench's twelve runs in the simulator with these checks bound in. All twelve passed after R10, and a copy whose probe-count check fires at every edge failed the first run, which shows the binds are in force. The target is not part of ``make signoff``.
+Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in the channel clock gates report each edge that the gate passes. From these the checker rebuilds each device's skid and ring occupancy, its next write and read banks and the partition's credits, as the specification defines them. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports. ``make partition-checks`` runs the testbench's twelve runs in the simulator with these checks bound in. All twelve passed after R10, and a copy whose probe-count check fires at every edge failed the first run, which shows the binds are in force. The target is not part of ``make signoff``, whose bench is sign-off's own, but it is a step of ``make ci`` and so runs on every submission, in about 20 s.
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,7 @@ Own checks
 
 The flat checks read sign-off's parasitics of each level. Trunk report figures at slow and fast: partition pins 2.484 to 2.825 and 1.044 to 1.205 ns, a spread of 0.022 and 0.016 ns; skew over the 19,890 ``clk_core`` registers of both levels 0.411 and 0.146 ns; insertion 4.788 and 1.978 ns; skew inside each region 0.204 and 0.080 ns; 88.8% of the ``clk_core`` flops behind a gate.
 
-The flat setup slack of +0.057 ns is much less than either level's own (+0.230 and +0.915 ns), because flat timing sees the partition's paths with the top's real clock arrivals rather than its view. It is the figure with the least room in this release.
+The flat setup slack of +0.057 ns is much less than either level's own (+0.230 and +0.915 ns), because flat timing sees the partition's paths with the top's real clock arrivals rather than its view. It is the figure with the least room in this release. (R12 found this cause wrong: the top's arrivals cost the path 2 ps, and the rest is the newer standard-cell Liberty that the flat check reads.)
 
 Hand-off
 --------

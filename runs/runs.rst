@@ -183,7 +183,51 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      -
 
+   * - R12
+     - 21eda30
+     - both
+     - release 1.1 run from a clean checkout: whole sign-off, SIGNOFF PASS at both (28 and 30 checks, lock among them); own checks all pass; ``make handoff`` with the read-alone check passes
+     - as R10
+     - 0
+     - as R10
+     -
+     - 0 (deck)
+     - as R10
+     - as R10
+   * - R13
+     - 21eda30
+     - both
+     - ``signoff run --release`` of each level on the R12 build
+     - as R10
+     -
+     - as R10
+     -
+     - 0 (deck)
+     -
+     -
+
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
+
+Releases
+--------
+
+Each release is named by the commit that its release run was made from. The repository carries no tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - runs
+     - contents
+   * - 1.0
+     - 2911c8d
+     - R10, R11 (on b0ec429, whose design files 2911c8d keeps)
+     - the signed-off slice and the views of both levels
+   * - 1.1
+     - 21eda30
+     - R12, R13
+     - the same layout, with plain SDC files, a corrected partition abstract, the slice's own abstract and timing views, and the check that reads each set alone
 
 CI
 --
