@@ -79,7 +79,7 @@ Slice timing views
 
 The slice's Liberty views are written from the routed top with ``func.sdc`` less its driving cells and case analysis, and ``constraints/cfm_top/views.sdc``, which adds ``scan_clk`` as a clock physically exclusive with the functional clocks. ``test_mode`` and ``scan_en`` thus stay free, so every arc of both modes is in one view, and each clock pin carries its routed insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. No port has a driving cell, which would otherwise count in every arc. The router leaves exceptions with ``-through`` or ``-to`` out of a view, so the crossings between ``clk_core`` and ``clk_up``, which never reach a port, are not in it.
 
-The clock tree paths run from each clock pin to the top's own registers and to the SRAM and partition clock pins. The partitions' trees lie inside their own arcs, so the trunk report's insertion to the latest sink of both levels (4.788 ns at slow) is longer than these. Figures in ns at an ideal edge on the pin, from the views of R12:
+The clock tree paths run from each clock pin to the top's own registers. The partitions' clock pins (2.484 to 2.825 ns at slow) and the trees inside them are carried in the partitions' arcs instead, so the trunk report's insertion to the latest sink of both levels (4.788 ns at slow) is longer than these. Figures in ns at an ideal edge on the pin, from the views of R12:
 
 .. list-table::
    :header-rows: 1
