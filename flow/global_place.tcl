@@ -1,4 +1,4 @@
 set_routing_layers -signal $signal_layers
-source $rc_file
+source [file join $flow_dir rc.tcl]
 
 global_placement -timing_driven -density $place_density
