@@ -90,3 +90,13 @@ check_placement
 detailed_route -output_drc [file join $report_dir ${design}_route_drc.rpt] -verbose 1
 set antenna_count [check_antennas -report_file [file join $report_dir ${design}_antenna.rpt]]
 puts "route: $antenna_count antenna violations"
+
+# A net that the detailed router takes up another way than its global route can break the rule
+# after all, so diodes are added on the routed nets and the router runs once more.
+if {$antenna_count > 0} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement
+  detailed_route -output_drc [file join $report_dir ${design}_route_drc.rpt] -verbose 1
+  set antenna_count [check_antennas -report_file [file join $report_dir ${design}_antenna.rpt]]
+  puts "route: $antenna_count antenna violations after a second repair"
+}
