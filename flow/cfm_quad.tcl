@@ -22,6 +22,13 @@ set device_pin_gap 10.0
 set exp_pin_pitch 1.44
 set north_pin_pitch 1.92
 
+# spares, from the plan in flow/cfm_quad_spares.tsv
+set spare_pattern spare_*
+set spare_cluster_rows 3
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+
 # power grid
 set rail_width 0.44
 set strap_width 2.2

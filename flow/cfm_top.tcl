@@ -24,6 +24,13 @@ set device_pin_pitch 0.96
 set upload_pin_pitch 0.96
 set north_pin_pitch 4.8
 
+# spares, from the plan in flow/cfm_top_spares.tsv
+set spare_pattern spare_*
+set spare_cluster_rows 3
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+
 # power grid
 set rail_width 0.44
 set strap_width 2.2

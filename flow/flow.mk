@@ -5,7 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
 FLOW_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR)
 
-FLOORPLAN_TCL := flow/kit.tcl flow/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_TCL := flow/kit.tcl flow/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/spares.tcl flow/pdn.tcl
 PLACE_TCL := flow/kit.tcl flow/run_place.tcl flow/netlist.tcl flow/global_place.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/report_place.tcl
 
 QUAD := build/cfm_quad
@@ -21,7 +21,7 @@ place-top: $(TOP)/reports/cfm_top_place.png
 views-quad: $(QUAD_VIEWS)
 
 # partition
-$(eval $(call stage,$(QUAD)/2_floorplan,$(QUAD)/1_synth/cfm_quad.v flow/cfm_quad.tcl $(FLOORPLAN_TCL),$(PNR_VERSION)))
+$(eval $(call stage,$(QUAD)/2_floorplan,$(QUAD)/1_synth/cfm_quad.v flow/cfm_quad.tcl flow/cfm_quad_spares.tsv $(FLOORPLAN_TCL),$(PNR_VERSION)))
 
 $(QUAD)/2_floorplan/cfm_quad.odb: $(QUAD)/2_floorplan/inputs.sha256
 	$(call logged,DESIGN=cfm_quad NETLIST=$(QUAD)/1_synth/cfm_quad.v $(FLOW_ENV) $(PNR) flow/run_floorplan.tcl,$(@D)/floorplan.log)
@@ -34,7 +34,7 @@ $(QUAD)/3_place/cfm_quad.odb $(QUAD)/3_place/cfm_quad.def &: $(QUAD)/3_place/inp
 	@cat $(QUAD)/reports/cfm_quad_place_slack.rpt
 
 # top
-$(eval $(call stage,$(TOP)/2_floorplan,$(TOP)/1_synth/cfm_top.v $(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib flow/cfm_top.tcl $(FLOORPLAN_TCL),$(PNR_VERSION)))
+$(eval $(call stage,$(TOP)/2_floorplan,$(TOP)/1_synth/cfm_top.v $(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib flow/cfm_top.tcl flow/cfm_top_spares.tsv $(FLOORPLAN_TCL),$(PNR_VERSION)))
 
 $(TOP)/2_floorplan/cfm_top.odb: $(TOP)/2_floorplan/inputs.sha256
 	$(call logged,DESIGN=cfm_top NETLIST=$(TOP)/1_synth/cfm_top.v $(FLOW_ENV) $(PNR) flow/run_floorplan.tcl,$(@D)/floorplan.log)

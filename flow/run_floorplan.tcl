@@ -14,8 +14,9 @@ source [file join $flow_dir floorplan.tcl]
 source [file join $flow_dir macros.tcl]
 source [file join $flow_dir pins.tcl]
 
-# scan flops go in before the grid, so that its global connection finds their supply pins
+# scan flops and spares go in before the grid, so that its global connection finds their supply pins
 source [file join $flow_dir scan_swap.tcl]
+source [file join $flow_dir spares.tcl]
 source [file join $flow_dir pdn.tcl]
 
 set stage_dir [file join build $design 2_floorplan]

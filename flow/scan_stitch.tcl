@@ -42,10 +42,10 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# flops by clock domain
+# flops by clock domain, spares left out
 array unset domain_flops
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match $spare_pattern [$inst getName]]} {
     lappend domain_flops([clock_root [$inst findITerm CLK]]) $inst
   }
 }

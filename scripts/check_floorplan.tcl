@@ -57,10 +57,15 @@ set die [$block getDieArea]
 
 # utilisation over the rows left beside the macros and their halos
 set cell_area 0.0
+set spare_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
   if {![regexp {fill|decap|tap} [$master getName]]} {
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $spare_pattern [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set row_area 0.0
@@ -80,7 +85,8 @@ if {$design eq "cfm_quad"} {
 if {$utilisation > $utilisation_limit} {
   fail [format "placed utilisation %.3f is over %.2f" $utilisation $utilisation_limit]
 } else {
-  pass [format "utilisation %.3f (%.0f um2 of cells on %.0f um2 of rows)" $utilisation $cell_area $row_area]
+  pass [format "utilisation %.3f, %.3f without spares (%.0f um2 of cells, %.0f um2 of them spares, on %.0f um2 of rows)" \
+    $utilisation [expr {($cell_area - $spare_area) / $row_area}] $cell_area $spare_area $row_area]
 }
 
 # macro orientation, halos and channels
@@ -348,6 +354,9 @@ set scan_flops 0
 set plain_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[string match $spare_pattern [$inst getName]]} {
+    continue
+  }
   if {[$master findMTerm SCD] ne "NULL"} {
     incr scan_flops
   } elseif {[regexp {^sg13g2_(df|dlh|dll)} [$master getName]]} {
@@ -444,7 +453,12 @@ foreach pair $enable_loads {
     incr reached
   }
 }
-set gates [llength [lmap inst $cells {expr {[[$inst getMaster] findMTerm SCE] ne "NULL" ? $inst : [continue]}}]]
+set gates 0
+foreach inst $cells {
+  if {[[$inst getMaster] findMTerm SCE] ne "NULL" && ![string match $spare_pattern [$inst getName]]} {
+    incr gates
+  }
+}
 if {$reached != $gates} {
   fail "scan_en reaches $reached of $gates scan enable pins"
 } elseif {$direct > 64} {
