@@ -57,7 +57,9 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60.0
 set repair_setup_margin 0.3
 set hold_margin 0.03
-set slew_margin 30
+# Slews up to the 30% margin (1.75 ns) left a buf_1 and an or2_1 driving 260 to 300 fF on the long
+# nets to the north banks, 1.3 ns each at slow. 60% holds every slew under 1 ns.
+set slew_margin 60
 set cap_margin 30
 set port_buffer sg13g2_buf_4
 set macro_hold_margin 0.1
@@ -71,6 +73,11 @@ set route_slack_limit -0.05
 # antennas and detailed route
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+
+# timing ECO on the routed layout
+# Sign-off's slow corner takes 1.12 times the extracted capacitance, which the flow's nominal
+# extraction leaves out. On the long nets to the banks that read 0.1 ns, so the margin covers it.
+set eco_setup_margin 0.2
 
 # fill, plain cells only since the decap cells break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

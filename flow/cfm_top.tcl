@@ -101,6 +101,9 @@ set route_slack_limit -1.0
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# timing ECO on the routed layout
+set eco_setup_margin 0.05
+
 # fill, plain cells only since the decap cells break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

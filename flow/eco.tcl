@@ -3,7 +3,6 @@ set eco_start [clock seconds]
 # ECO settings
 set eco_buffer sg13g2_buf_4
 set eco_rows 400
-set eco_setup_margin 0.05
 
 # The flow's extraction read 3% under sign-off's on the nets that failed there (2.52 against 2.60 ns,
 # 300 against 308 fF), so every pin within 5% of its limit counts as a violation here.
