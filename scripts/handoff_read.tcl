@@ -45,12 +45,9 @@ proc connections {name} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
-# kit views as sign-off reads them
+# kit views, the same files that the flow and sign-off read
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 source flow/kit.tcl
-# Sign-off reads the open flow's copy of the cells' Liberty, an older
-# revision than the kit's, so the session reads that one too.
-lset kit_libs 0 [file join $::env(PLATFORM_DIR) lib sg13g2_stdcell_$cell_corner($corner).lib]
 foreach lef $kit_lefs {
   read_lef $lef
 }
