@@ -206,7 +206,7 @@ HANDOFF := $(call FINAL,cfm_quad) $(call FINAL,cfm_top) \
 
 # the project's own sign-off scripts, from scripts/checks.mk; targets reads
 # the trunk report, so it comes last
-OWN_CHECKS := scan-sim four-state reset-crossing trunk-report flat-timing budget-check targets
+OWN_CHECKS := scan-sim four-state reset-crossing trunk-report flat-timing budget-check spare-report targets
 
 handoff: handoff-manifest handoff-check
 

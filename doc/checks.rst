@@ -28,6 +28,9 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
    * - ``targets``
      - ``outline_targets.tcl``, ``check_floorplan.tcl``, ``targets.py``
      - each outline, channel, pin order and gating target is met
+   * - ``spare-report``
+     - ``spare_report.py``
+     - every region holds every kind of spare, every register is within the plan's bound of a spare of each kind, and every spare is tied off as planned
    * - ``handoff-check``
      - ``handoff_check.py``, ``handoff_read.tcl``
      - each level's hand-off set reads alone and times as sign-off did, and the slice's own views read and time as one cell (Hand-off views)
@@ -35,7 +38,7 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
      - all of the above, and the checks that ``make handoff`` makes on the abstracts and the plain SDC files
      - each check fails on its bad input in ``tests/cases`` for the expected reason
 
-``own-checks`` runs the first six, and ``make handoff`` the hand-off check. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
+``own-checks`` runs the first seven, and ``make handoff`` the hand-off check. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
 
 Inputs
 ------
@@ -165,6 +168,39 @@ Targets
    * - gated share
      - as in the trunk report
 
+Spare cells
+-----------
+
+``spare_report.py`` reads a level's final DEF and its spare plan (``flow/cfm_quad_spares.tsv``, ``flow/cfm_top_spares.tsv``) and writes ``build/checks/spares/<level>.txt`` with a table of the same figures in ``<level>.tsv``. A spare is an instance named ``spare_<cluster>_<kind>_<n>``, and its region is the plan's rectangle that holds its whole outline, whatever its cluster name says. The registers are every flop and latch of the level that is not a spare (masters ``sg13g2_*df*``, ``sg13g2_dlh*`` and ``sg13g2_dll*``). The delay cells ``sg13g2_dlygate*`` are not registers. At the top these are the top's own registers, because each copy of the partition carries its own spares. Distances are Manhattan, between cell centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pass rule
+   * - names
+     - every ``spare_`` instance is named for a region, cluster and kind of the plan, has its kind's master (``sg13g2_tielo`` and ``sg13g2_tiehi`` for the ties) and is placed
+   * - placement
+     - every spare lies wholly inside a region
+   * - region
+     - every kind of the plan is present in the region
+   * - registers
+     - the level has registers, and all are placed
+   * - distance
+     - for each kind, the largest distance from any register to its nearest spare of that kind is within the plan's bound
+   * - inputs tied
+     - every spare input is on a net driven by exactly one tie cell of the same cluster
+   * - outputs open
+     - every spare output is unconnected or alone on its net
+   * - flop ties
+     - ``CLK``, ``D``, ``SCD`` and ``SCE`` of a spare flop are on a tie-low, ``RESET_B`` on a tie-high
+   * - scan
+     - no ``SCD``, ``SCE`` or ``Q`` of a spare flop is on a net with a scan port or with the ``SCD`` or ``SCE`` pin of another register
+   * - tie nets
+     - each tie net has at most 8 inputs, all of spares of its own cluster
+
+The spare share is reported and not judged. It is the area of the spares and their ties over the level's standard-cell area, both from the cell LEF sizes, without fill and decap. SRAMs and the partition's copies are left out and listed. The report also fails when the DEF, plan or LEF is missing, when the DEF lacks its units, ``COMPONENTS`` or ``NETS``, when a line of those sections cannot be read, and when the number of components or nets read differs from the count at the head of the section.
+
 Results
 -------
 
@@ -239,6 +275,9 @@ Self-test
    * - ``targets``
      - a report of the wrong form
      - a line not read
+   * - ``spare-report``
+     - ``spare_region_no_flop.def`` with its plan, two regions of one cluster each, the east one built without its flop
+     - region ``east`` fails with ``flop`` missing, every other item passes
    * - abstract pins
      - the partition's abstract against ``abstract_quad_no_scan_en.v`` and ``abstract_quad_evt_busy_input.v``
      - ``scan_en`` missing from the netlist, ``evt_busy`` of the wrong direction

@@ -26,9 +26,9 @@ need = for file in $(2) ''; do \
   if [[ ! -r $$file ]]; then echo "$(1): $$file is missing"; exit 1; fi; done; \
   if [[ -z "$(strip $(2))" ]]; then echo "$(1): its inputs are not built"; exit 1; fi
 
-.PHONY: own-checks scan-sim four-state trunk-report flat-timing budget-check derive-budgets targets checks-selftest
+.PHONY: own-checks scan-sim four-state trunk-report flat-timing budget-check derive-budgets targets spare-report checks-selftest
 
-own-checks: scan-sim four-state reset-crossing trunk-report flat-timing budget-check targets
+own-checks: scan-sim four-state reset-crossing trunk-report flat-timing budget-check targets spare-report
 
 # netlists of the latest databases, shared by the scan and gating counts
 $(CHECKS)/netlists: FORCE
@@ -167,6 +167,20 @@ targets:
 	  --floorplan-log $(TARGETS_DIR)/cfm_quad_floorplan.log $(TARGETS_DIR)/cfm_top_floorplan.log \
 	  --trunk-log $(TRUNK_DIR)/report.txt | tee $(TARGETS_DIR)/report.txt
 
+# spare cells of both final layouts against their plans
+SPARE_DIR := $(CHECKS)/spares
+SPARE_LEF = $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/ihp-sg13g2)/lef/sg13g2_stdcell.lef
+
+spare-report:
+	@$(call need,spare-report,$(SPARE_LEF) $(foreach level,cfm_quad cfm_top,$(call final_dir,$(level))/$(level).def flow/$(level)_spares.tsv))
+	mkdir -p $(SPARE_DIR)
+	failed=0
+	for level in cfm_quad cfm_top; do
+	  scripts/spare_report.py --level $$level --def $(call final_dir,$$level)/$$level.def --plan flow/$${level}_spares.tsv \
+	    --lef $(SPARE_LEF) --tsv $(SPARE_DIR)/$$level.tsv | tee $(SPARE_DIR)/$$level.txt || failed=1
+	done
+	(( failed == 0 ))
+
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
 
@@ -197,6 +211,8 @@ checks-selftest: $(CHECKS)/netlists
 	  TOP_NETLIST=tests/cases/scan_enable_tied.v SDC=constraints/cfm_top/func.sdc $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl,is not set)
 	$(call expect_failure,targets,scripts/targets.py --outline $(SELFTEST_DIR)/scan.tsv --floorplan-log $(SELFTEST_DIR)/scan.tsv \
 	  --trunk-log $(SELFTEST_DIR)/scan.tsv,not read)
+	$(call expect_failure,spare-report,scripts/spare_report.py --level spare_case --def tests/cases/spare_region_no_flop.def \
+	  --plan tests/cases/spare_region_no_flop.tsv --lef $(SPARE_LEF) --tsv $(SELFTEST_DIR)/spares.tsv,spare_case FAIL region east: flop missing)
 	$(call expect_failure,reset-crossing,DESIGN=reset_case NETLIST=tests/cases/reset_crossing_async.v \
 	  SDC=tests/cases/reset_crossing_async.sdc $(CHECK_ENV) $(PNR) scripts/reset_crossing.tcl,FAIL u_flag RESET_B from port rst_cfg_n)
 	$(call expect_failure,manifest,printf '%s\t%s\t%s\t%s\t%s\t%s\n' cfm_quad/func.sdc constraints/cfm_quad/func.sdc - - - - \
