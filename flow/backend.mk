@@ -85,9 +85,17 @@ VIEW_INPUTS := $(QUAD_LAYOUT)/cfm_quad.odb $(QUAD_LAYOUT)/cfm_quad.spef $(VIEW_S
 # A view session must have read the layout named here and no other, which the log tells.
 view_layout_read = grep -q '^read $(QUAD_LAYOUT)/cfm_quad.odb ' $(1) || { echo "views: $(1) read no $(QUAD_LAYOUT)/cfm_quad.odb"; exit 1; }
 
-$(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib &: $(VIEW_INPUTS)
+$(QUAD)/views/cfm_quad_raw.lef $(QUAD)/views/cfm_quad_slow.lib &: $(VIEW_INPUTS)
 	$(call logged,DESIGN=cfm_quad CORNER=slow SIGNOFF_ROLE=slow SDC=$(VIEW_SDC) LAYOUT_DIR=$(QUAD_LAYOUT) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/slow.log)
 	$(call view_layout_read,$(QUAD)/views/slow.log)
+
+# The router's abstract blocks Metal1 to TopMetal1 over the whole die, pins included. The top reads
+# it only after abstract_lef.py has cut the blockage back from the pins, by each layer's spacing in
+# the technology LEF, and checked the pins against the routed netlist.
+ABSTRACT_TECH_LEF := $(firstword $(PLATFORM_LEFS))
+
+$(QUAD)/views/cfm_quad.lef: $(QUAD)/views/cfm_quad_raw.lef $(QUAD_LAYOUT)/cfm_quad.v $(ABSTRACT_TECH_LEF) scripts/abstract_lef.py
+	scripts/abstract_lef.py $< $(QUAD_LAYOUT)/cfm_quad.v --clocks $(QUAD_CLOCKS) --tech $(ABSTRACT_TECH_LEF) -o $@ | tee $(@:.lef=.txt)
 
 $(QUAD)/views/cfm_quad_fast.lib $(QUAD)/views/cfm_quad_typ.lib: $(QUAD)/views/cfm_quad_%.lib: $(VIEW_INPUTS)
 	$(call logged,DESIGN=cfm_quad CORNER=$* SIGNOFF_ROLE=$(if $(filter typ,$*),typical,$*) SDC=$(VIEW_SDC) LAYOUT_DIR=$(QUAD_LAYOUT) $(FLOW_ENV) $(PNR) flow/views.tcl,$(QUAD)/views/$*.log)

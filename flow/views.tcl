@@ -16,5 +16,5 @@ set view_dir [file join build $design views]
 file mkdir $view_dir
 write_timing_model -library_name ${design}_$corner [file join $view_dir ${design}_$corner.lib]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir ${design}_raw.lef]
 }

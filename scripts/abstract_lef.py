@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Correct a level's abstract LEF for hand-off and check it against the level's netlist and layout."""
+"""Correct a level's abstract LEF, cut its blockages back from the pins, and check it against the level's
+netlist and layout."""
 
 import argparse
 import os
@@ -40,6 +41,9 @@ class Abstract:
         self.dbu = None
         self.macro = None
         self.size = None
+        self.size_line = None
+        self.symmetry = None
+        self.end_line = None
         self.pins = {}
         self.obs = []
         self.obs_lines = None
@@ -107,11 +111,16 @@ class Abstract:
                     if float(match.group(1)) or float(match.group(2)):
                         self.refuse(number, "an origin away from 0 0")
                     continue
-                if re.fullmatch(r"CLASS BLOCK ;|SYMMETRY [XY90 ]+ ;", line):
+                if line == "CLASS BLOCK ;":
+                    continue
+                match = re.fullmatch(r"SYMMETRY ((?:(?:X|Y|R90) ?)+) ;", line)
+                if match:
+                    self.symmetry = match.group(1).strip()
                     continue
                 match = re.fullmatch(rf"SIZE ({NUMBER}) BY ({NUMBER}) ;", line)
                 if match:
                     self.size = (self.micron(match.group(1)), self.micron(match.group(2)))
+                    self.size_line = number
                     continue
                 match = re.fullmatch(r"PIN (\S+)", line)
                 if match:
@@ -129,6 +138,7 @@ class Abstract:
                     state = "obs"
                     continue
                 if line == f"END {self.macro}":
+                    self.end_line = number
                     state = "library"
                     continue
 
@@ -308,6 +318,137 @@ def read_layout(path):
     return layout
 
 
+def read_tech(path):
+    """Routing and cut layers of a technology LEF, bottom up, with the least spacing of each."""
+    layers = []
+    with open(path) as handle:
+        text = re.sub(r"#[^\n]*", "", handle.read())
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+        kind = re.search(r"\bTYPE\s+(\w+)\s*;", body)
+        if not kind or kind.group(1) not in ("ROUTING", "CUT"):
+            continue
+        values = [float(value) for value in re.findall(rf"\bSPACING\s+({NUMBER})\s*;", body)]
+        for table in re.findall(r"\bSPACINGTABLE\s+PARALLELRUNLENGTH(.*?);", body, re.S):
+            for row in re.findall(rf"\bWIDTH\s+{NUMBER}((?:\s+{NUMBER})+)", table):
+                values.extend(float(value) for value in row.split())
+        layers.append((name, kind.group(1), min(values) if values else None))
+    if not layers:
+        raise Unreadable(f"{path}: no routing or cut layers")
+    return layers
+
+
+def bloat(rect, by):
+    return rect[0] - by, rect[1] - by, rect[2] + by, rect[3] + by
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def merged(spans):
+    out = []
+    for low, high in sorted(spans):
+        if out and low <= out[-1][1]:
+            out[-1][1] = max(out[-1][1], high)
+        else:
+            out.append([low, high])
+    return out
+
+
+def without(spans, holes):
+    out = []
+    for low, high in spans:
+        for hole_low, hole_high in holes:
+            if hole_high <= low or hole_low >= high:
+                continue
+            if hole_low > low:
+                out.append((low, hole_low))
+            low = max(low, hole_high)
+            if low >= high:
+                break
+        if low < high:
+            out.append((low, high))
+    return tuple(out)
+
+
+def columns(rects, holes):
+    """The area of rects less holes as columns, each as wide as the same spans of y allow."""
+    edges = sorted({x for rect in (*rects, *holes) for x in (rect[0], rect[2])})
+    out = []
+    current = None
+    for left, right in zip(edges, edges[1:]):
+        spans = merged((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right)
+        spans = without(spans, merged((h[1], h[3]) for h in holes if h[0] <= left and h[2] >= right))
+        if current and current[2] == spans and spans:
+            current[1] = right
+            continue
+        if current:
+            out.extend((current[0], low, current[1], high) for low, high in current[2])
+        current = [left, right, spans]
+    if current:
+        out.extend((current[0], low, current[1], high) for low, high in current[2])
+    return out
+
+
+def region(rects, holes=()):
+    """Rectangles that cover rects less holes, in columns or in rows, whichever needs fewer.
+
+    The result depends on the area alone, so the same area is always written the same way.
+    """
+    if not rects:
+        return []
+    flip = lambda rect: (rect[1], rect[0], rect[3], rect[2])
+    tall = columns(list(rects), list(holes))
+    wide = [flip(rect) for rect in columns([flip(r) for r in rects], [flip(h) for h in holes])]
+    return sorted(wide if len(wide) <= len(tall) else tall, key=lambda rect: (rect[1], rect[0]))
+
+
+def spacings(tech, dbu):
+    return {name: round(value * dbu) for name, _, value in tech if value is not None}
+
+
+def blockages(abstract, tech, drop_layer, keep):
+    """The OBS to write, by layer. A routing layer's blockage loses a halo of the layer's spacing round
+    every pin shape on it, and a cut layer between two blocked routing layers is blocked wherever
+    either of them is.
+
+    The halo of a pin on the die edge reaches the edge and is the pin's way in. A pin inside the die
+    gets its halo alone, and the access check fails on it unless it is open from above.
+    """
+    kinds = {name: kind for name, kind, _ in tech}
+    spacing = spacings(tech, abstract.dbu or 1000)
+    written = defaultdict(list)
+    for layer, _, _, rects in abstract.obs:
+        if layer not in kinds:
+            raise Unreadable(f"{abstract.path}: OBS on {layer}, which the technology LEF has not")
+        if layer != drop_layer:
+            written[layer].extend(rects)
+    order = [name for name, _, _ in tech]
+    if keep:
+        return {layer: written[layer] for layer in sorted(written, key=order.index)}
+    shapes = defaultdict(list)
+    for pin in abstract.pins.values():
+        for layer, rect in pin.shapes:
+            shapes[layer].append(rect)
+
+    obs = {}
+    for layer, rects in written.items():
+        holes = []
+        if kinds[layer] == "ROUTING" and shapes[layer]:
+            if layer not in spacing:
+                raise Unreadable(f"the technology LEF gives no spacing for {layer}")
+            holes = [bloat(rect, spacing[layer]) for rect in shapes[layer]]
+        obs[layer] = region(rects, holes)
+
+    blocked = {layer for layer, _, _, rects in abstract.obs if rects}
+    for index, (name, kind, _) in enumerate(tech):
+        below = [layer for layer, other, _ in tech[:index] if other == "ROUTING"]
+        above = [layer for layer, other, _ in tech[index + 1:] if other == "ROUTING"]
+        if kind == "CUT" and below and above and below[-1] in blocked and above[0] in blocked:
+            obs[name] = region(obs.get(name, []) + obs.get(below[-1], []) + obs.get(above[0], []))
+    return {layer: obs[layer] for layer in sorted(obs, key=order.index) if obs[layer]}
+
+
 def microns(value, dbu):
     return f"{value / dbu:.3f}".rstrip("0").rstrip(".")
 
@@ -351,7 +492,6 @@ class Check:
         self.supplies = supplies
         self.problems = []
         self.stripe_table = []
-        self.open_cuts = []
 
     def fail(self, text):
         self.problems.append(text)
@@ -384,6 +524,47 @@ class Check:
                           f"but {netlist.ports[name]} in the netlist")
         for name in sorted(set(netlist.ports) - set(abstract.pins)):
             self.fail(f"port {name} of the netlist has no pin in the abstract")
+
+    def access(self, abstract, tech, obs):
+        """Every pin clear of OBS on its own layer by that layer's spacing, with a way in."""
+        dbu = abstract.dbu or 1000
+        spacing = spacings(tech, dbu)
+        order = [name for name, _, _ in tech]
+        width, height = abstract.size
+
+        def open_to_edge(layer, rect):
+            x1, y1, x2, y2 = bloat(rect, spacing[layer])
+            sweeps = ((x1, 0, x2, y2), (x1, y1, x2, height), (0, y1, x2, y2), (x1, y1, width, y2))
+            return any(not any(overlaps(sweep, other) for other in obs.get(layer, ())) for sweep in sweeps)
+
+        def open_from_above(layer, rect):
+            above = order[order.index(layer) + 1:]
+            if len(above) < 2:
+                return False
+            cut, upper = above[:2]
+            halo = bloat(rect, spacing[cut])
+            return not any(overlaps(halo, other) for other in obs.get(cut, ())) and open_to_edge(upper, rect)
+
+        for name, pin in abstract.pins.items():
+            covered = False
+            reached = False
+            for layer, rect in pin.shapes:
+                if layer not in spacing:
+                    self.fail(f"pin {name} has a shape on {layer}, which has no spacing in the technology LEF")
+                    covered = True
+                    continue
+                halo = bloat(rect, spacing[layer])
+                if any(overlaps(halo, other) for other in obs.get(layer, ())):
+                    place = " ".join(microns(value, dbu) for value in rect)
+                    self.fail(f"pin {name} is covered by OBS on {layer}: its shape at {place} "
+                              f"has OBS closer than {microns(spacing[layer], dbu)} um")
+                    covered = True
+                elif open_to_edge(layer, rect) or open_from_above(layer, rect):
+                    reached = True
+            if not covered and not reached:
+                layers = " ".join(sorted({layer for layer, _ in pin.shapes}))
+                self.fail(f"pin {name} has no way in on {layers}: OBS lies between it and every die edge "
+                          f"and over it")
 
     def edges_and_antennas(self, abstract, netlist):
         supplies = self.supplies
@@ -418,7 +599,7 @@ class Check:
             if lacking:
                 self.fail(f"signal pin {name} has no {', '.join(lacking)}")
 
-    def layout(self, abstract, layout):
+    def layout(self, abstract, layout, obs):
         supplies = self.supplies
         dbu = layout["dbu"]
         if abstract.dbu and abstract.dbu != dbu:
@@ -433,7 +614,9 @@ class Check:
         if grid_layer not in order:
             self.fail(f"the grid layer {grid_layer} is not a layer of the kit")
             return
-        below = order[:order.index(grid_layer)]
+        kinds = dict(layout["layers"])
+        first_metal = next(index for index, name in enumerate(order) if kinds[name] == "ROUTING")
+        below = order[first_metal:order.index(grid_layer)]
 
         # nothing but the supply stripes on the grid layer
         strays = defaultdict(int)
@@ -451,17 +634,15 @@ class Check:
 
         self.stripes(abstract, layout)
 
-        # blockages below the grid layer, none on it
-        blocked = {layer for layer, _, _, rects in abstract.obs if rects}
+        # blockages on every layer below the grid layer that the slice uses, none above it
+        blocked = set(obs)
         used = {layer for (layer, _), count in layout["use"].items() if count}
-        kinds = dict(layout["layers"])
         for layer in below:
-            if layer in used and kinds[layer] == "ROUTING" and layer not in blocked:
+            if layer in used and layer not in blocked:
                 self.fail(f"the slice uses {layer} but the abstract has no OBS on it")
         above = order[order.index(grid_layer) + 1:]
         for layer in sorted(blocked & set(above)):
             self.fail(f"OBS on {layer}, above the grid layer")
-        self.open_cuts = [layer for layer in below if layer in used and kinds[layer] == "CUT" and layer not in blocked]
 
     def stripes(self, abstract, layout):
         supplies = self.supplies
@@ -523,8 +704,25 @@ class Check:
                           f"{microns(origin, dbu)} plus {microns(offset, dbu)}")
 
 
-def corrected(abstract, args, supplies, drop_layer):
+# A mirrored block keeps every layer's preferred direction and the direction of its gates, so it is as
+# legal as one in R0. X Y is stated for that reason, although the floorplans place both levels in R0
+# only. R90 would turn both directions and is left out.
+SYMMETRY = "X Y"
+
+
+def obs_section(obs, dbu):
+    lines = ["  OBS"]
+    for layer, rects in obs.items():
+        lines.append(f"    LAYER {layer} ;")
+        lines.extend(f"     RECT  {' '.join(microns(value, dbu) for value in rect)} ;" for rect in rects)
+    lines.append("  END")
+    return "\n".join(lines)
+
+
+def corrected(abstract, args, supplies, drop_layer, obs):
     lines = list(abstract.lines)
+    if not abstract.symmetry:
+        lines[abstract.size_line] += f"\n  SYMMETRY {SYMMETRY} ;"
     for name, pin in abstract.pins.items():
         use = supplies.get(name) or ("CLOCK" if name in args.clocks else pin.use)
         indent = re.match(r"\s*", lines[pin.use_line]).group(0)
@@ -539,15 +737,26 @@ def corrected(abstract, args, supplies, drop_layer):
             lines[pin.use_line] += "".join(f"\n{indent}ANTENNAPARTIALMETALAREA {area / scale:.6f} LAYER {layer} ;"
                                            for layer, area in sorted(areas.items()))
     dropped = set()
-    for layer, start, end, _ in abstract.obs:
-        if layer == drop_layer:
-            dropped.update(range(start, end + 1))
-    if abstract.obs_lines and all(start in dropped for _, start, _, _ in abstract.obs):
-        dropped.update(range(abstract.obs_lines[0], abstract.obs_lines[1] + 1))
+    if obs is not None:
+        section = obs_section(obs, abstract.dbu or 1000) if obs else None
+        if abstract.obs_lines:
+            dropped.update(range(abstract.obs_lines[0] + 1, abstract.obs_lines[1] + 1))
+            if section:
+                lines[abstract.obs_lines[0]] = section
+            else:
+                dropped.add(abstract.obs_lines[0])
+        elif section:
+            lines[abstract.end_line] = f"{section}\n{lines[abstract.end_line]}"
+    else:
+        for layer, start, end, _ in abstract.obs:
+            if layer == drop_layer:
+                dropped.update(range(start, end + 1))
+        if abstract.obs_lines and all(start in dropped for _, start, _, _ in abstract.obs):
+            dropped.update(range(abstract.obs_lines[0], abstract.obs_lines[1] + 1))
     return "\n".join(line for number, line in enumerate(lines) if number not in dropped)
 
 
-def summary(abstract, check, supplies, dbu):
+def summary(abstract, check, supplies, dbu, tech, obs):
     name = abstract.macro
     print(f"{name}: die {microns(abstract.size[0], dbu)} x {microns(abstract.size[1], dbu)} um, "
           f"{len(abstract.pins)} pins")
@@ -586,9 +795,20 @@ def summary(abstract, check, supplies, dbu):
             direction = "west to east" if found in ("south", "north") else "south to north"
             print(f"  {found} edge, {len(ordered)} pins {direction}: {' '.join(runs(ordered))}")
 
-    cuts = check.open_cuts
-    if cuts:
-        print(f"  no OBS on the cut layers {' '.join(cuts)}, as the router writes none")
+    spacing = spacings(tech, dbu)
+    shapes = defaultdict(int)
+    for pin in abstract.pins.values():
+        for layer, _ in pin.shapes:
+            shapes[layer] += 1
+    whole = [(0, 0, *abstract.size)]
+    for layer, rects in obs.items():
+        if rects == whole:
+            print(f"  OBS {layer}: the whole die")
+        elif shapes[layer]:
+            print(f"  OBS {layer}: {len(rects)} rectangles, clear of {shapes[layer]} pin shapes "
+                  f"by {microns(spacing[layer], dbu)} um")
+        else:
+            print(f"  OBS {layer}: {len(rects)} rectangles")
 
 
 def main():
@@ -596,6 +816,8 @@ def main():
     parser.add_argument("abstract", help="LEF written by write_abstract_lef")
     parser.add_argument("netlist", help="the level's routed Verilog netlist")
     parser.add_argument("-o", "--output", required=True, help="corrected LEF")
+    parser.add_argument("--tech", required=True, metavar="LEF",
+                        help="technology LEF, for the layers and their spacings")
     parser.add_argument("--clocks", nargs="+", default=[], metavar="PIN", help="pins to mark USE CLOCK")
     parser.add_argument("--power", default="VDD")
     parser.add_argument("--ground", default="VSS")
@@ -603,10 +825,11 @@ def main():
                         help="layout facts from abstract_top.tcl; adds the slice's checks and opens the grid layer")
     parser.add_argument("--unloaded", nargs="+", default=[], metavar="PIN",
                         help="input pins that connect to nothing inside, so carry no antenna figures")
+    parser.add_argument("--keep-obs", action="store_true",
+                        help="check the OBS as written, for an abstract whose OBS is cut back already")
     args = parser.parse_args()
 
-    # The output must never be the raw abstract, which the top's own layout reads.
-    inputs = [path for path in (args.abstract, args.netlist, args.layout) if path and os.path.exists(path)]
+    inputs = [path for path in (args.abstract, args.netlist, args.layout, args.tech) if path and os.path.exists(path)]
     if os.path.exists(args.output) and any(os.path.samefile(path, args.output) for path in inputs):
         parser.error(f"{args.output} is one of the inputs")
     if os.path.exists(args.output):
@@ -615,6 +838,9 @@ def main():
         abstract = Abstract(args.abstract)
         netlist = Netlist(args.netlist, abstract.macro)
         layout = read_layout(args.layout) if args.layout else None
+        tech = read_tech(args.tech)
+        drop_layer = layout["grid"][0] if layout else None
+        obs = blockages(abstract, tech, drop_layer, args.keep_obs)
     except (Unreadable, OSError) as error:
         print(f"abstract_lef: cannot read {error}", file=sys.stderr)
         sys.exit(2)
@@ -622,9 +848,10 @@ def main():
     supplies = {args.power: "POWER", args.ground: "GROUND"}
     check = Check(args, supplies)
     check.pins(abstract, netlist)
+    check.access(abstract, tech, obs)
     if layout:
         check.edges_and_antennas(abstract, netlist)
-        check.layout(abstract, layout)
+        check.layout(abstract, layout, obs)
     if check.problems:
         for problem in check.problems:
             print(f"abstract_lef: {problem}", file=sys.stderr)
@@ -633,14 +860,14 @@ def main():
               f"{args.output} not written", file=sys.stderr)
         sys.exit(1)
 
-    text = corrected(abstract, args, supplies, layout["grid"][0] if layout else None)
+    text = corrected(abstract, args, supplies, drop_layer, None if args.keep_obs else obs)
     folder = os.path.dirname(os.path.abspath(args.output))
     os.makedirs(folder, exist_ok=True)
     with tempfile.NamedTemporaryFile("w", dir=folder, delete=False) as handle:
         handle.write(text)
     os.replace(handle.name, args.output)
     os.chmod(args.output, 0o644)
-    summary(abstract, check, supplies, abstract.dbu or 1000)
+    summary(abstract, check, supplies, abstract.dbu or 1000, tech, obs)
 
 
 if __name__ == "__main__":

@@ -219,14 +219,21 @@ checks-selftest: $(CHECKS)/netlists
 	  cfm_quad/cfm_quad.lef tests/cases/missing.lef - - - - > $(SELFTEST_DIR)/manifest.tsv && \
 	  scripts/manifest.py --list $(SELFTEST_DIR)/manifest.tsv --out $(SELFTEST_DIR)/handoff,missing cfm_quad/cfm_quad.lef)
 	$(call expect_failure,abstract-netlist,scripts/abstract_lef.py $(QUAD_ABSTRACT) tests/cases/abstract_quad_no_scan_en.v \
-	  --clocks clk_core -o $(SELFTEST_DIR)/abstract.lef,pin scan_en is in the abstract but not in the netlist)
+	  --clocks clk_core --tech $(ABSTRACT_TECH_LEF) -o $(SELFTEST_DIR)/abstract.lef,pin scan_en is in the abstract but not in the netlist)
 	$(call expect_failure,abstract-direction,scripts/abstract_lef.py $(QUAD_ABSTRACT) tests/cases/abstract_quad_evt_busy_input.v \
-	  --clocks clk_core -o $(SELFTEST_DIR)/abstract.lef,pin evt_busy is OUTPUT in the abstract but input in the netlist)
+	  --clocks clk_core --tech $(ABSTRACT_TECH_LEF) -o $(SELFTEST_DIR)/abstract.lef,pin evt_busy is OUTPUT in the abstract but input in the netlist)
 	$(call expect_failure,abstract-edge,scripts/abstract_lef.py tests/cases/abstract_small_block_pin_inside.lef \
-	  tests/cases/abstract_small_block.v --clocks clk --layout tests/cases/abstract_small_block.txt -o $(SELFTEST_DIR)/abstract.lef,signal pin d_in\[1\] does not touch the die boundary)
+	  tests/cases/abstract_small_block.v --clocks clk --layout tests/cases/abstract_small_block.txt --tech $(ABSTRACT_TECH_LEF) \
+	  -o $(SELFTEST_DIR)/abstract.lef,signal pin d_in\[1\] does not touch the die boundary)
 	$(call expect_failure,abstract-grid-layer,scripts/abstract_lef.py tests/cases/abstract_small_block.lef \
 	  tests/cases/abstract_small_block.v --clocks clk --layout tests/cases/abstract_small_block_signal_on_topmetal2.txt \
-	  -o $(SELFTEST_DIR)/abstract.lef,net q has 1 routed wire shape on TopMetal2)
+	  --tech $(ABSTRACT_TECH_LEF) -o $(SELFTEST_DIR)/abstract.lef,net q has 1 routed wire shape on TopMetal2)
+	$(call expect_failure,abstract-covered,scripts/abstract_lef.py tests/cases/abstract_small_block_covered.lef \
+	  tests/cases/abstract_small_block.v --clocks clk --tech $(ABSTRACT_TECH_LEF) --keep-obs \
+	  -o $(SELFTEST_DIR)/abstract.lef,pin d_in\[0\] is covered by OBS on Metal2)
+	$(call expect_failure,abstract-way-in,scripts/abstract_lef.py tests/cases/abstract_small_block_pin_inside.lef \
+	  tests/cases/abstract_small_block.v --clocks clk --tech $(ABSTRACT_TECH_LEF) \
+	  -o $(SELFTEST_DIR)/abstract.lef,pin d_in\[1\] has no way in on Metal2)
 	$(call expect_failure,handoff-sources,$(HANDOFF_CHECK) $(HANDOFF_DIR) @tests/cases/handoff_sdc_sources.args \
 	  --out $(SELFTEST_DIR)/handoff_sources,a plain SDC reads no other file)
 	$(call expect_failure,handoff-liberty,$(HANDOFF_CHECK) $(HANDOFF_DIR) @tests/cases/handoff_missing_liberty.args \

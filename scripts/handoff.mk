@@ -58,9 +58,13 @@ TOP_CLOCKS := clk_core clk_cfg clk_up scan_clk
 # cell and carry only their own pin's metal as antenna figures.
 TOP_UNLOADED := axil_araddr[0] axil_araddr[1] axil_awaddr[0] axil_awaddr[1]
 
-$(ABSTRACT_DIR)/cfm_quad.lef: $(QUAD)/views/cfm_quad.lef $(QUAD_LAST)/cfm_quad.v scripts/abstract_lef.py
+# The partition's view is already cut back and is the one that the top was built with, so it is
+# checked again as it stands and must come through unchanged.
+$(ABSTRACT_DIR)/cfm_quad.lef: $(QUAD)/views/cfm_quad.lef $(QUAD_LAST)/cfm_quad.v $(ABSTRACT_TECH_LEF) scripts/abstract_lef.py
 	mkdir -p $(@D)
-	scripts/abstract_lef.py $< $(QUAD_LAST)/cfm_quad.v --clocks $(QUAD_CLOCKS) -o $@ | tee $(@:.lef=.txt)
+	scripts/abstract_lef.py $< $(QUAD_LAST)/cfm_quad.v --clocks $(QUAD_CLOCKS) --tech $(ABSTRACT_TECH_LEF) --keep-obs \
+	  -o $@ | tee $(@:.lef=.txt)
+	cmp $< $@
 
 $(ABSTRACT_DIR)/cfm_top_raw.lef $(ABSTRACT_DIR)/cfm_top_layout.txt &: $(TOP_LAST)/cfm_top.odb $(QUAD)/views/cfm_quad.lef \
   flow/cfm_top.tcl flow/kit.tcl scripts/abstract_top.tcl
@@ -68,9 +72,9 @@ $(ABSTRACT_DIR)/cfm_top_raw.lef $(ABSTRACT_DIR)/cfm_top_layout.txt &: $(TOP_LAST
 	$(call logged,DESIGN=cfm_top LAYOUT_DIR=$(TOP_LAST) OUT_DIR=$(@D) $(CHECK_ENV) $(PNR) scripts/abstract_top.tcl,$(@D)/cfm_top_raw.log)
 
 $(ABSTRACT_DIR)/cfm_top.lef: $(ABSTRACT_DIR)/cfm_top_raw.lef $(ABSTRACT_DIR)/cfm_top_layout.txt $(TOP_LAST)/cfm_top.v \
-  scripts/abstract_lef.py
+  $(ABSTRACT_TECH_LEF) scripts/abstract_lef.py
 	scripts/abstract_lef.py $< $(TOP_LAST)/cfm_top.v --clocks $(TOP_CLOCKS) --unloaded $(foreach pin,$(TOP_UNLOADED),'$(pin)') \
-	  --layout $(ABSTRACT_DIR)/cfm_top_layout.txt -o $@ | tee $(@:.lef=.txt)
+	  --layout $(ABSTRACT_DIR)/cfm_top_layout.txt --tech $(ABSTRACT_TECH_LEF) -o $@ | tee $(@:.lef=.txt)
 
 # The slice's timing views merge both modes: test_mode and scan_en stay free,
 # so that scan_clk reaches every tree and each clock pin carries its routed
