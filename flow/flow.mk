@@ -94,3 +94,4 @@ check-floorplan-rejects-chain: $(TOP)/3_place/cfm_top.def
 
 # clock trees, routing, views and GDS
 include flow/backend.mk
+include flow/spare_eco.mk
