@@ -131,6 +131,10 @@ foreach net $nets timing_net $timing_nets {
 # made smaller here would break the slew limits that the buffers above have just met.
 repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_cell_moves -skip_pin_swap \
   -skip_gate_cloning -skip_size_down
+
+# The detailed routes move clock arrivals from what the global routes gave, so hold is repaired
+# again here, on the extracted wires, to the margin that the route stage kept.
+repair_timing -hold -hold_margin $hold_margin
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -212,7 +216,7 @@ foreach move $moves {
   puts $channel [format "  %-14s on %-12s at %8.2f %8.2f placed %8.2f %8.2f" {*}$move]
 }
 set repair_added [lmap inst $changed {expr {[dict exists $masters [$inst getName]] ? [continue] : [$inst getName]}}]
-puts $channel "cells added by setup repair [llength $repair_added]"
+puts $channel "cells added by setup and hold repair [llength $repair_added]"
 foreach name $repair_added {
   puts $channel "  $name [[[$block findInst $name] getMaster] getName]"
 }
