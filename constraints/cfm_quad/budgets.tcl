@@ -3,46 +3,46 @@ set budgets {
   slow {
     latency 2.71
     dev_cap 5.16
-    dev_hold 5.25
+    dev_hold 6.20
     exp 4.51
-    cfg 3.78
-    rst_core_n 3.79
+    cfg 4.20
+    rst_core_n 4.49
     drn_credit 3.58
-    drn_record 5.70
+    drn_record 5.85
     evt 7.07
     scan_in 6.05
-    scan_out 5.63
+    scan_out 6.14
     shift_in 13.85
-    shift_out 13.43
+    shift_out 14.25
   }
   typical {
     latency 1.80
     dev_cap 4.53
-    dev_hold 4.86
-    exp 2.86
-    cfg 2.42
-    rst_core_n 2.44
+    dev_hold 5.47
+    exp 2.92
+    cfg 2.69
+    rst_core_n 2.93
     drn_credit 2.31
-    drn_record 3.72
+    drn_record 3.82
     evt 4.59
     scan_in 5.34
-    scan_out 5.21
+    scan_out 5.57
     shift_in 13.14
-    shift_out 13.01
+    shift_out 13.52
   }
   fast {
-    latency 1.28
+    latency 1.30
     dev_cap 4.16
-    dev_hold 4.64
-    exp 1.92
-    cfg 1.64
-    rst_core_n 1.69
+    dev_hold 5.06
+    exp 2.02
+    cfg 1.83
+    rst_core_n 2.04
     drn_credit 1.59
-    drn_record 2.59
+    drn_record 2.67
     evt 3.19
-    scan_in 4.94
-    scan_out 4.97
-    shift_in 12.74
-    shift_out 12.77
+    scan_in 4.95
+    scan_out 5.24
+    shift_in 12.75
+    shift_out 13.11
   }
 }
