@@ -45,7 +45,7 @@ logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exi
 .PHONY: handoff versions FORCE
 FORCE:
 
-all: handoff signoff
+all: handoff signoff eco-trial
 
 # synthesis
 SYNTH_LEF := $(TECH_LEF) $(CELL_LEF)
@@ -222,6 +222,13 @@ signoff-quad: $(call FINAL,cfm_quad)
 
 signoff-top: $(call FINAL,cfm_top) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j $(SIGNOFF_JOBS) --record
+
+# The metal-only ECO trial on the spare cells, judged against the release's layout. Its sign-off
+# runs take only the frozen, equivalence and timing checks.
+.PHONY: eco-trial
+eco-trial: spare-eco-quad spare-eco-top
+	signoff run signoff/cfm_quad_eco.toml -j $(SIGNOFF_JOBS) --only frozen,equiv,timing --out build/signoff_eco/cfm_quad
+	signoff run signoff/cfm_top_eco.toml -j $(SIGNOFF_JOBS) --only frozen,equiv,timing --out build/signoff_eco/cfm_top
 
 versions:
 	@echo "$(TOOL_VERSIONS)"

@@ -4,16 +4,16 @@
 #   connect GATE PIN NET     pin of a new gate onto a new or existing net
 #   move INSTANCE PIN NET    pin of an existing instance onto another net
 # Every pin of a new gate must be connected, and each net touched must end with one driver.
+# Names are those of the released netlist, with the database's escapes.
 
-# Trial with no effect on function: an inverter pair between _29086_/Y and _29087_/B1 on _14623_.
-# Its paths have 2.95 ns of setup and 0.83 ns of hold slack over both corners, and the spare
-# cluster fifo03 lies within 20 um. The names come from synthesis, so a new route keeps them.
+# Trial with no effect on function: an inverter pair into the D input of a fail counter bit of device
+# 13, on net _04939_, with 4.2 ns of setup slack at slow, and the spare cluster north02 within 15 um.
 gate pair_first inv
 gate pair_second inv
 net pair_middle
 net pair_out
-connect pair_first A _14623_
+connect pair_first A _04939_
 connect pair_first Y pair_middle
 connect pair_second A pair_middle
 connect pair_second Y pair_out
-move _29087_ B1 pair_out
+move u_counters.g_device\[13\].fail_value\[7\]$_DFF_P_ D pair_out

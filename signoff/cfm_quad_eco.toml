@@ -8,6 +8,6 @@ def = "build/cfm_quad/8_spare_eco/cfm_quad.def"
 gds = "build/cfm_quad/8_spare_eco/cfm_quad.gds"
 
 [frozen]
-start = "build/cfm_quad/7_eco/cfm_quad.odb"
+start = "build/cfm_quad/7_eco/cfm_quad.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline", "logic"]
 reason = "a metal-only change on spare cells must leave every cell, its place and the base layers as released"

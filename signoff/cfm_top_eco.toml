@@ -8,6 +8,6 @@ def = "build/cfm_top/8_spare_eco/cfm_top.def"
 gds = "build/cfm_top/8_spare_eco/cfm_top.gds"
 
 [frozen]
-start = "build/cfm_top/7_eco/cfm_top.odb"
+start = "build/cfm_top/7_eco/cfm_top.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline", "logic"]
 reason = "a metal-only change on spare cells must leave every cell, its place and the base layers as released"
