@@ -170,7 +170,7 @@ early-top: $(TOP_EARLY) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j 4 --early $< --out build/ci/early_cfm_top
 
 # continuous integration
-CI_STEPS := bench-quad bench-top partition-checks synth-quad synth-top place-quad equiv early-quad early-top check-floorplan
+CI_STEPS := kit-views bench-quad bench-top partition-checks synth-quad synth-top place-quad equiv early-quad early-top check-floorplan
 CI_STATUS := build/ci/status
 
 ci:
@@ -182,6 +182,7 @@ ci:
 
 ci-steps: $(addprefix $(CI_STATUS)/,$(CI_STEPS))
 
+$(CI_STATUS)/kit-views: kit-views
 $(CI_STATUS)/synth-quad: synth-quad
 $(CI_STATUS)/synth-top: synth-top
 $(CI_STATUS)/place-quad: place-quad
@@ -222,6 +223,11 @@ signoff-quad: $(call FINAL,cfm_quad)
 
 signoff-top: $(call FINAL,cfm_top) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j $(SIGNOFF_JOBS) --record
+
+# The table of kit views in the constraints chapter must match the kit's files as installed.
+.PHONY: kit-views
+kit-views:
+	scripts/kit_views.py --check doc/kit_views.rst
 
 # The metal-only ECO trial on the spare cells, judged against the release's layout. Its sign-off
 # runs take only the frozen, equivalence and timing checks.

@@ -180,6 +180,10 @@ spare-report:
 	    --lef $(SPARE_LEF) --tsv $(SPARE_DIR)/$$level.tsv | tee $(SPARE_DIR)/$$level.txt || failed=1
 	done
 	(( failed == 0 ))
+	for level in cfm_quad cfm_top; do
+	  $(call logged,DESIGN=$$level DB=$(call final_dir,$$level)/$$level.odb SPEF=$(call final_dir,$$level)/$$level.spef \
+	    SDC=constraints/$$level/func.sdc OUT=$(SPARE_DIR)/$${level}_clocks.tsv $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_DIR)/$${level}_clocks.log)
+	done
 
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
@@ -211,6 +215,8 @@ checks-selftest: $(CHECKS)/netlists
 	  TOP_NETLIST=tests/cases/scan_enable_tied.v SDC=constraints/cfm_top/func.sdc $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl,is not set)
 	$(call expect_failure,targets,scripts/targets.py --outline $(SELFTEST_DIR)/scan.tsv --floorplan-log $(SELFTEST_DIR)/scan.tsv \
 	  --trunk-log $(SELFTEST_DIR)/scan.tsv,not read)
+	$(call expect_failure,kit-views,{ cat doc/kit_views.rst; echo extra; } > $(SELFTEST_DIR)/kit_views.rst && \
+	  scripts/kit_views.py --check $(SELFTEST_DIR)/kit_views.rst,is out of date)
 	$(call expect_failure,spare-report,scripts/spare_report.py --level spare_case --def tests/cases/spare_region_no_flop.def \
 	  --plan tests/cases/spare_region_no_flop.tsv --lef $(SPARE_LEF) --tsv $(SELFTEST_DIR)/spares.tsv,spare_case FAIL region east: flop missing)
 	$(call expect_failure,reset-crossing,DESIGN=reset_case NETLIST=tests/cases/reset_crossing_async.v \
