@@ -274,6 +274,144 @@ The chains are stitched after the first global placement. The flops are grouped 
      - 4,607
      - one on ``clk_cfg`` (121), four on ``clk_core`` (987 to 989), one on ``clk_up`` (532)
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes after the base layers are frozen. They are placed in clusters by ``flow/spares.tcl`` from each level's plan, ``flow/cfm_quad_spares.tsv`` and ``flow/cfm_top_spares.tsv``, after the scan swap and before the power grid, so that global placement and every later stage work around them. Each cluster is a block three rows high at one point of its region's grid, placed FIRM on the row and site grid. The non-flop spares and the tie nets are marked dont-touch, so that no repair resizes or buffers them. The flops are left free, because a dont-touch flop stops the tree builder.
+
+Mix
+~~~
+
+Every cluster holds the same 16 spares. The mix follows the cells that the routed netlists use most and the gates that a late fix most often needs, which are a register, a gate to qualify or combine an enable, a select, an inversion and a buffer to drive a longer wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 58
+
+   * - kind
+     - cell
+     - count
+     - reason
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the flop that every register of the design uses after the scan swap (3,984 in the partition, 4,607 at the top), with reset
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - the commonest two-input gates (840 and 233 in the partition, 1,332 and 951 at the top)
+   * - ``aoi21``, ``oai21``, ``aoi22``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - the complex gates of the merge and counter logic (``a22oi`` 3,611 and ``o21ai`` 2,788 in the partition)
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a select, which synthesis mostly writes as AOI22 here
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a parity bit
+   * - ``inv``, ``invx4``
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+     - the commonest cell of the partition (4,736), in two strengths
+   * - ``buf``, ``bufx4``
+     - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - the commonest cell of the top (8,842), a small one for a delay and a larger one for a long wire
+
+A cluster also holds five ``sg13g2_tielo`` and one ``sg13g2_tiehi``, so that no tie holds more than eight inputs, the cells' fanout limit. With the ties, a cluster is 22 cells and 304.8 um2.
+
+Amount
+~~~~~~
+
+The spares take about 2% of each level's standard-cell area. That is what the partition's rows can spare without moving the outline, whose height follows from the 53% starting utilisation (the placed utilisation rises from 55.7% to 57.0%). It gives 464 spare gates and 58 spare flops in the partition and 608 gates and 76 flops at the top, and every region at least one cluster of each kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - ``cfm_quad``
+     - ``cfm_top``
+   * - clusters
+     - 29
+     - 38
+   * - spare cells, ties included
+     - 638
+     - 836
+   * - spare area (ties)
+     - 8,839.8 um2 (1,262.8)
+     - 11,583.1 um2 (1,654.7)
+   * - share of the routed standard-cell area
+     - 2.06%
+     - 1.99%
+
+Regions
+~~~~~~~
+
+Each region is a rectangle of rows that the level's own logic uses, with a regular grid of cluster centres, centre = x0 + (i + 0.5)(x1 - x0) / columns and likewise in y. No region reaches into a channel, a macro halo or the rows under the partition's north pins, where the port buffers and the drain's port registers stand. A cluster under the first north pin kept ``rst_core_n``'s port buffer from its pin and left an antenna violation that the router could not repair, so the north channel is split round the pins with 20 um to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 12 26
+
+   * - level
+     - region
+     - rectangle (um)
+     - grid
+     - logic
+   * - ``cfm_quad``
+     - ``dev``
+     - 10.08, 11.34 to 964.32, 458.72
+     - 5 x 3
+     - device channels
+   * - ``cfm_quad``
+     - ``xbar``
+     - 804.56, 458.72 to 964.32, 1,451.52
+     - 1 x 5
+     - crossbar strip: allocator, merge, drain
+   * - ``cfm_quad``
+     - ``chana``, ``chanb``
+     - 10.08 to 804.56, between the bank halos
+     - 3 x 1 each
+     - logic channels: write muxes and read registers
+   * - ``cfm_quad``
+     - ``northw``, ``northe``
+     - 10.08 to 373.00 and 601.00 to 804.56, 1,418.50 to 1,451.52
+     - 2 x 1, 1 x 1
+     - north channel
+   * - ``cfm_top``
+     - ``south``
+     - 10.08, 11.34 to 4,022.88, 93.28
+     - 16 x 1
+     - port registers and buffers, trunk branches
+   * - ``cfm_top``
+     - ``north``
+     - 10.08, 1,566.14 to 2,626.84, 1,825.74
+     - 6 x 2
+     - register block, counters, drain arbiter, clock roots
+   * - ``cfm_top``
+     - ``fifo``
+     - 2,636.84, 1,566.14 to 4,022.88, 1,597.72
+     - 4 x 1
+     - below the FIFO RAMs: upload FIFO and drain arbiter
+   * - ``cfm_top``
+     - ``strip``
+     - 3,987.56, 98.28 to 4,022.88, 1,561.14
+     - 1 x 6
+     - upload path
+
+The plan also gives the largest distance from any register to the nearest spare of each kind, Manhattan between cell centres: 240 um in the partition and 300 um at the top. In the partition the bound is set by the drain's port registers under the north pins, up to 230 um from a cluster. At the top the south band's grid pitch of 251 um and the north band's of 437 x 130 um set it.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied through a tie cell of its own cluster and every output is left open. Each spare flop has ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, so it never clocks or resets. Spare flops are left out of the scan chains and out of the floorplan check's count of scan flops. Names are ``spare_<cluster>_<kind>_<n>``, with ``<cluster>`` the region and a two-digit index (``spare_dev07_nand2_1``), and the ties and their nets are ``spare_<cluster>_tielo_<n>``, ``spare_<cluster>_low_<n>`` and the like, so an ECO script finds each by name.
+
+A spare flop is given a clock by a metal-only change from a leaf buffer of the clock tree that drives fewer than eight sinks. In the partition every cluster has such a ``clk_core`` leaf within 8 to 55 um, except ``northw00`` and ``northe00`` at 94 and 85 um. At the top every cluster of ``north``, ``fifo`` and ``strip`` has a ``clk_core`` leaf within 6 to 45 um, ten of the sixteen ``south`` clusters within 12 to 59 um, and ``south00`` to ``south02``, ``south09``, ``south11`` and ``south13`` only at 135 to 392 um. ``fifo`` and ``south04`` to ``south14`` have ``clk_up`` leaves within 12 to 105 um, and ``clk_cfg`` leaves stand near ``north03`` and ``north09`` only (58 and 9 um). The flop then arrives with its leaf. The leaves nearest the clusters arrive within 0.16 ns of each other at slow in the partition and within 0.37 ns on the top's ``clk_core``, so against the register that it talks to a spare flop is skewed by up to that much, and the leaf's other sinks move by the delay of the added pin and wire. A fix that needs less skew takes the leaf of the register that it talks to, at the cost of a longer wire. These figures are read from the routed layouts of run R14 by ``scripts/spare_clocks.tcl``, which ``make spare-report`` runs on each level's final database and parasitics at slow and which writes ``build/checks/spares/<level>_clocks.tsv``.
+
 Placement
 ---------
 
