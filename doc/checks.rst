@@ -240,9 +240,9 @@ In the release run R12 every check ran on the routed levels (``7_eco``) with sig
 Hand-off views
 --------------
 
-``make handoff`` checks what it hands over at three points. ``abstract_lef.py`` turns the router's abstract of each level into the hand-off copy and fails on any pin whose name or direction differs from the routed netlist, on a use other than signal for a pin that is not a named clock or supply, and on a LEF line that it cannot read. For the slice it also fails on a signal pin off the die's edge, a signal pin without antenna figures (the inputs that reach no cell are named and must have none of their own), supply pins that differ from the routed TopMetal2 stripes, any other shape on TopMetal2 and a layer without its blockage. ``plain_sdc.py`` fails on a command outside SDC, a variable, a nested query other than an object query, a path or an environment variable in a written SDC.
+``make handoff`` checks what it hands over at three points. ``abstract_lef.py`` turns the router's abstract of each level into the one that is used and handed over. It cuts each routing layer's blockage back round every pin on that layer by the layer's spacing and out to the die edge, blocks the cut layers between blocked metals and adds ``SYMMETRY X Y``. It fails on any pin whose name or direction differs from the routed netlist, on a use other than signal for a pin that is not a named clock or supply, on a blockage closer than the layer's spacing to a pin shape, on a pin without a clear way in, and on a LEF line that it cannot read. The partition's abstract is made so by its view rule, since the top's layout reads it, and the hand-off checks that file again unchanged. For the slice it also fails on a signal pin off the die's edge, a signal pin without antenna figures (the inputs that reach no cell are named and must have none of their own), supply pins that differ from the routed TopMetal2 stripes, any other shape on TopMetal2 and a layer without its blockage. ``plain_sdc.py`` fails on a command outside SDC, a variable, a nested query other than an object query, a path or an environment variable in a written SDC.
 
-``handoff_check.py`` then reads ``build/handoff`` alone. Each level, mode and corner gets a fresh session that reads the kit's technology and cell LEF and Liberty (the standard cells from the open flow's copy that sign-off reads), the level's hand-off netlist, SDC and SPEF, and at the top the partition's hand-off abstract and Liberty, and nothing else from ``build/``. A session fails on a link error, on any warning or error while the SDC is read, on a loaded net without parasitics and on an unconstrained endpoint. Three kinds of finding are listed and not failed: an endpoint that the timer calls unconstrained but that a ``set_max_delay`` bounds (the reset synchronisers' first stages), an input port that reaches no cell, and a driver without a load, which the SPEF leaves out. Every session runs twice, in the router and in the open timer that sign-off runs. The open timer's worst setup and hold slack at slow and fast must be within 0.001 ns of sign-off's worst of setup, output and recovery (or hold, output hold and removal) for that mode and corner, and the router's are shown beside it. The router's timer takes a reference pin's early arrival for an output delay, and was seen 0.053 ns from sign-off on the same files.
+``handoff_check.py`` then reads ``build/handoff`` alone. Each level, mode and corner gets a fresh session that reads the technology and cell LEF and the kit's Liberty that the flow and sign-off read, the level's hand-off netlist, SDC and SPEF, and at the top the partition's hand-off abstract and Liberty, and nothing else from ``build/``. A session fails on a link error, on any warning or error while the SDC is read, on a loaded net without parasitics and on an unconstrained endpoint. Three kinds of finding are listed and not failed: an endpoint that the timer calls unconstrained but that a ``set_max_delay`` bounds (the reset synchronisers' first stages), an input port that reaches no cell, and a driver without a load, which the SPEF leaves out. Every session runs twice, in the router and in the open timer that sign-off runs. The open timer's worst setup and hold slack at slow and fast must be within 0.001 ns of sign-off's worst of setup, output and recovery (or hold, output hold and removal) for that mode and corner, and the router's are shown beside it. The router's timer takes a reference pin's early arrival for an output delay, and was seen 0.053 ns from sign-off on the same files.
 
 The slice's own abstract and Liberty are linked in a wrapper of two slices with every pin brought out. Their pins must match the netlist's ports and each other in name and direction, the four clock pins must be clocks, and the outputs without a timing group must be exactly the tied-off ones. The wrapper is timed at slow and fast against ``slice_func_<corner>.sdc`` and must leave no endpoint unconstrained other than those tied-off outputs. Its slack is reported with no sign-off figure beside it.
 
@@ -284,6 +284,12 @@ Self-test
    * - abstract layout
      - ``abstract_small_block_pin_inside.lef``, ``abstract_small_block_signal_on_topmetal2.txt``
      - a pin off the die's edge, a routed wire on TopMetal2
+   * - abstract blockages
+     - ``abstract_small_block_covered.lef``, a cut abstract with ``d_in[0]`` left under the Metal2 blockage, and ``abstract_small_block_pin_inside.lef``, whose ``d_in[1]`` stands inside the die
+     - ``d_in[0]`` covered on Metal2, ``d_in[1]`` without a way in
+   * - ``kit-views``
+     - the constraints chapter's table of kit views with a line added
+     - the table is out of date
    * - plain SDC
      - ``handoff_sdc_sources.sdc``, which sources a file
      - ``source`` is no SDC command

@@ -18,7 +18,7 @@ Views
      - contents
      - made by
    * - ``cfm_top/cfm_top.lef``
-     - abstract of the slice: 862 signal pins on Metal2 at the south and north edges, each with its antenna figures, ``clk_core``, ``clk_cfg``, ``clk_up`` and ``scan_clk`` as clock pins, ``VDD`` and ``VSS`` as the 48 TopMetal2 stripes, and a blockage over the whole die on Metal1 to TopMetal1
+     - abstract of the slice: 862 signal pins on Metal2 at the south and north edges, each with its antenna figures, ``clk_core``, ``clk_cfg``, ``clk_up`` and ``scan_clk`` as clock pins, ``VDD`` and ``VSS`` as the 48 TopMetal2 stripes, blockages on Metal1 to TopMetal1 and on Via1 to TopVia2 over the die except round each pin, and ``SYMMETRY X Y``
      - ``scripts/abstract_top.tcl`` and ``scripts/abstract_lef.py`` on the top's last stage
    * - ``cfm_top/cfm_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views of the slice, with both modes merged, the four clock pins as clocks and the routed clock latencies in every arc, each written in a session with only its own corner and its own parasitics loaded
@@ -33,8 +33,8 @@ Views
      - sign-off's parasitics of the top, the partitions as macros
      - ``build/signoff/cfm_top``
    * - ``cfm_quad/cfm_quad.lef``
-     - abstract of the partition, with 325 signal pins on Metal2 at the die edge and their antenna figures, ``clk_core`` as its clock pin, ``VDD`` and ``VSS`` as TopMetal1 stripes, and a blockage over the whole area on Metal1 to TopMetal1
-     - ``flow/views.tcl`` on the partition's last stage, with the pin uses set and checked by ``scripts/abstract_lef.py``
+     - abstract of the partition, with 325 signal pins on Metal2 at the die edge and their antenna figures, ``clk_core`` as its clock pin, ``VDD`` and ``VSS`` as TopMetal1 stripes, blockages on Metal1 to TopMetal1 and on Via1 to TopVia1 over the area except round each pin, and ``SYMMETRY X Y``
+     - ``flow/views.tcl`` on the partition's last stage, then ``scripts/abstract_lef.py``, which cuts the blockages back, sets the pin uses and checks the pins
    * - ``cfm_quad/cfm_quad_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing views at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session with only its own corner loaded, from the layout SDC without driving cells
      - ``flow/views.tcl``
@@ -65,7 +65,7 @@ Views
 
 The last stage of each level is the one that the Makefile names in ``LAST_STAGE_cfm_quad`` and ``LAST_STAGE_cfm_top``. The flow's own extraction (``<level>.spef`` in that stage) is a single corner and is not handed over. For flat timing, the partition's SPEF is read into each copy with ``read_spef -path u_quad<q>``, as the flat-timing check does.
 
-The partition's abstract is a corrected copy of the one that the top's layout and its sign-off read, which marks ``clk_core`` as a signal pin. Only the pin uses differ, and the copy is checked pin by pin against the routed netlist for name, direction and use. The slice's abstract is checked in the same way, and also for every signal pin on the die's edge, antenna figures on every signal pin, supply pins equal to the routed TopMetal2 stripes, and no shape of the slice on TopMetal2 apart from those stripes. The four address bits ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` reach no cell, so their antenna figures are the pin's own metal alone.
+The partition's abstract is the one that the top's layout, its GDS merge and its sign-off read. The router writes it with one blockage over the whole area on each layer, and ``scripts/abstract_lef.py`` then cuts each routing layer's blockage back round every pin shape on that layer by the layer's spacing in the technology LEF (0.21 um on Metal2, 1.64 um on TopMetal1), out to the die edge that the pin touches, so a router that honours blockages reaches each signal pin on Metal2 from outside. It blocks each cut layer whose two metals are both blocked (Via1 to TopVia1 in the partition, where TopVia2 stays open for the top's supply vias, and Via1 to TopVia2 in the slice), gives ``SYMMETRY X Y``, marks ``clk_core`` as a clock and the supplies as power and ground, and checks every pin against the routed netlist for name, direction and use. It fails when a blockage comes closer than the layer's spacing to a pin shape or a pin has no clear way in, from a die edge on its own layer or from the layer above. The slice's abstract is made the same way and is checked also for every signal pin on the die's edge, antenna figures on every signal pin, supply pins equal to the routed TopMetal2 stripes, and no shape of the slice on TopMetal2 apart from those stripes. The four address bits ``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` reach no cell, so their antenna figures are the pin's own metal alone. ``SYMMETRY X Y`` says that a mirrored block is legal, since a mirror keeps each layer's preferred direction. Both levels are placed in R0 all the same, and the slice must stay so (Two slices).
 
 Plain constraints
 ~~~~~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ No layer below TopMetal2 is left to the chip over the slice. TopMetal2 between t
 Two slices
 ----------
 
-The compare ASIC places two slices side by side, slice 0 to the west and slice 1 to the east, at the same height, both in R0. The abstract has no ``SYMMETRY`` statement, and a mirrored slice would turn its south pins into descending device order. Chip device n is device n mod 16 of slice n div 16, so the south edges carry devices 0 to 31 from west to east in one run:
+The compare ASIC places two slices side by side, slice 0 to the west and slice 1 to the east, at the same height, both in R0. The abstract allows a mirror, but a slice mirrored about its vertical axis would turn its south pins into descending device order. Chip device n is device n mod 16 of slice n div 16, so the south edges carry devices 0 to 31 from west to east in one run:
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +570,32 @@ After power-up, the chip brings the slice up in this order:
 #. Write ``HOLD_REACT`` with the sequencer's reaction, at most ``HOLD_REACT_MAX`` (4).
 #. Enable devices in ``DEV_ENABLE``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels hold spare cells for a late fix in metal only: 29 clusters in each partition and 38 in the top's bands and strip, each with two scan flops, NAND2, NOR2, AOI21, OAI21, AOI22, MUX2, XOR2 and inverters and buffers of two strengths, about 2% of each level's cell area. The floorplan chapter gives the plan, the regions and how a spare flop gets a clock. The spares are ordinary cells of the final netlists, so they are in the hand-off netlists (``cfm_quad.v``, ``cfm_quad_power.v``, ``cfm_top.v``), in the GDS and LVS, and in sign-off's power estimate, where their inputs are held by their ties. Their outputs drive nothing. Sign-off's structure check passes with them in and needs no entry for them, so none is listed.
+
+A fix is written as a patch in netlist terms and applied by ``flow/spare_eco.tcl`` to the released database of its level:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - line
+     - meaning
+   * - ``gate NAME KIND [SPARE]``
+     - a new gate of a kind of the spare plan, mapped onto the nearest free spare of that kind, or onto the one named
+   * - ``net NAME``
+     - a new net
+   * - ``connect GATE PIN NET``
+     - a pin of a new gate onto a new or an existing net
+   * - ``move INSTANCE PIN NET``
+     - a pin of an existing instance onto another net
+
+``make spare-eco-quad QUAD_PATCH=FILE`` (or ``spare-eco-top TOP_PATCH=FILE``) checks the whole patch before anything is edited, frees each chosen spare's inputs from its ties, reconnects, destroys the wires of every touched net, routes them again incrementally and writes ``build/<level>/8_spare_eco``, leaving ``7_eco`` as it was. It adds, moves and removes no cell and inserts no diode or fill, and it fails on an unknown name, a used or missing spare, a net left without exactly one driver, a route or antenna violation, or a DEF component that differs from the start. Its report lists which spare took each gate and how far it lies from the pins it joins, the nets routed again, any other net whose wires the router moved, and setup and hold before and after. ``signoff/<level>_eco.toml`` then judges the result with ``[frozen]`` against the release's ``7_eco`` DEF, keeping the base layers, placement, clock tree, ports, pins, outline and logic, together with equivalence and timing (``make eco-trial``).
+
+The trial of run R15 put one spare inverter pair into a net with several nanoseconds of setup slack at each level. It is the record that the next fix starts from.
+
 What is open
 ------------
 
@@ -578,6 +604,6 @@ Nothing is open at sign-off: ``signoff/pending`` is empty, and both levels and e
 * Flat setup slack is +0.057 ns at slow, on the partition's path from a channel's ``head_valid_q`` into bank 0's enable. The same path has +0.059 ns in the partition alone when timed with the kit's Liberty, and +0.230 ns in sign-off, which reads the open flow's copy of the standard-cell Liberty (revision 0.1.3, against the kit's 0.1.4). The flow, the views and the project's own checks read the kit's copy.
 * The partition's port budgets are derived from the routed top and never lowered (``doc/constraints.rst``). A new top layout needs ``make derive-budgets`` and the budget check again.
 * Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and are caught by the partition checks that CI runs. Three cannot be told from the design (``doc/verification.rst``).
-* Neither abstract has a ``SYMMETRY`` statement, and both block Metal1 to TopMetal1 over the whole die, so their pins are reached from the edge, and the blockage also covers the Metal2 pins. The abstracts carry no blockage on the cut layers.
+* The abstracts' cut-backs were checked geometrically and by the top's own router, which reached all 1,300 partition pin connections through them. No chip-level router that refuses covered pins was run on them.
 * The slice's timing views hold both modes at once, so a chip flow that times ``func`` alone reads the ``scan_clk`` arcs as well, and must hold ``scan_clk`` apart from the functional clocks as ``views.sdc`` does.
 * Two slices side by side have not been laid out or checked together.
