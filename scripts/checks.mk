@@ -184,6 +184,10 @@ spare-report:
 	  $(call logged,DESIGN=$$level DB=$(call final_dir,$$level)/$$level.odb SPEF=$(call final_dir,$$level)/$$level.spef \
 	    SDC=constraints/$$level/func.sdc OUT=$(SPARE_DIR)/$${level}_clocks.tsv $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_DIR)/$${level}_clocks.log)
 	done
+	$(PYTHON_EXE) scripts/spare_picture.py $(call final_dir,cfm_quad)/cfm_quad.def --lef $(SPARE_LEF) --lef $(SRAM_LEF_DIR)/$(SRAM_1P).lef \
+	  --macro $(SRAM_1P) --width 600 -o $(SPARE_DIR)/cfm_quad_spares.png
+	$(PYTHON_EXE) scripts/spare_picture.py $(call final_dir,cfm_top)/cfm_top.def --lef $(SPARE_LEF) --lef $(SRAM_LEF_DIR)/$(SRAM_2P).lef \
+	  --lef build/cfm_quad/views/cfm_quad.lef --macro $(SRAM_2P) --macro cfm_quad --width 1200 -o $(SPARE_DIR)/cfm_top_spares.png
 
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
