@@ -368,6 +368,15 @@ The flow's wire estimates and its extraction take each via's resistance from the
 
 .. include:: kit_views.rst
 
+Views that stay the open flow's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off now reads the kit's standard-cell Liberty at every corner and the kit's 1P SRAM Liberty, named in each level's ``signoff/<level>.setup.toml``. Three views are not pointed at the kit's file, and none of them can change a verdict:
+
+* The technology LEF and the cell LEF are the open flow's for the flow and for sign-off alike. The kit's technology LEF names its via rules ``viaTop1Array`` and ``viaTop2Array`` where the flow's DEFs use ``viagen56`` and ``viagen67``, so sign-off cannot read the DEFs with it (ODB-0167). The two copies also differ in TopMetal1's pitch (2.28 against 3.28 um), a TopMetal2 spacing table and a Metal2 wire extension, and the cell LEFs only in ``BUSBITCHARS``. DRC and LVS judge the merged GDS with the kit's rule deck and extraction, not the LEF. The routing check reads the LEF, and the only TopMetal2 shapes are the top's supply stripes, 4.0 um wide at 75.6 um pitch, far from any spacing of either table.
+* The 1P SRAM's GDS that the merge takes is the kit's. The open flow's copy differs only by a boundary box on layer 189/4 and a header date, and DRC leaves the SRAMs out as black boxes.
+* Sign-off writes the gate simulation's cell models itself and its log names no Liberty. The two revisions of the cell Liberty describe the same functions (only the notation of the flops' reset changed), so the models cannot differ in function.
+
 Checks
 ------
 
