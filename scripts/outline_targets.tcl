@@ -21,10 +21,13 @@ if {$::env(LEVEL) eq "cfm_quad"} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set cell_area 0.0
+  set spare_area 0.0
   set blocked 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[string match $spare_pattern [$inst getName]]} {
+      set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    } elseif {[$master isBlock]} {
       set box [$inst getBBox]
       set width [expr {min([microns [$box xMax]] + $bank_halo, [microns [$core xMax]]) - max([microns [$box xMin]] - $bank_halo, [microns [$core xMin]])}]
       set height [expr {min([microns [$box yMax]] + $bank_halo, [microns [$core yMax]]) - max([microns [$box yMin]] - $bank_halo, [microns [$core yMin]])}]
@@ -35,7 +38,10 @@ if {$::env(LEVEL) eq "cfm_quad"} {
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilisation [expr {$cell_area / ($core_area - $blocked)}]
-  row "partition starting utilisation" [format %.3f $utilisation] $utilisation_target \
+
+  # The spares go in after the core is sized, so the target holds for the design's own cells.
+  set with_spares [expr {($cell_area + $spare_area) / ($core_area - $blocked)}]
+  row [format "partition starting utilisation, spares aside (%.3f with them)" $with_spares] [format %.3f $utilisation] $utilisation_target \
     [expr {abs($utilisation - $utilisation_target) <= 0.005 ? "PASS" : "FAIL"}]
 
 } else {
