@@ -1,13 +1,15 @@
 # port buffers, which sign-off wants on every port that switches
 buffer_ports -buffer_cell $port_buffer
 
-# buffer_ports leaves out some inputs that drive only clock pins or that it takes as constant
+# buffer_ports leaves out some inputs that drive only clock pins or that it takes as constant, and an
+# input that placement's repair has already split over several buffers, one of which can stand far
+# from the pin and leave the port's long net on its gate alone (an antenna break on rst_core_n).
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set bare 0
+  set bare [expr {[llength [$net getITerms]] > 1}]
   foreach iterm [$net getITerms] {
     if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
