@@ -29,12 +29,14 @@ level_db = build/$(1)/$(LAST_STAGE_$(1))/$(1).odb
 RESOLVED_DIR := $(HANDOFF_WORK)/resolved
 PLAIN_DIR := $(HANDOFF_WORK)/plain
 
+signoff_sdc = build/signoff/$(1)/timing/$(2)/$(CORNER_NAME_$(3))/effective.sdc
+
 define resolved_sdc
-$(RESOLVED_DIR)/$(1)/$(2)_$(3).sdc: $(call level_db,$(1)) $(call signoff_spef,$(1),$(3)) $(wildcard constraints/$(1)/*) \
-  scripts/plain_sdc.tcl $(if $(filter cfm_top,$(1)),$(QUAD_VIEWS))
+$(RESOLVED_DIR)/$(1)/$(2)_$(3).sdc: $(call level_db,$(1)) $(call signoff_spef,$(1),$(3)) $(call signoff_sdc,$(1),$(2),$(3)) \
+  $(wildcard constraints/$(1)/*) scripts/plain_sdc.tcl $(if $(filter cfm_top,$(1)),$(QUAD_VIEWS))
 	mkdir -p $$(@D)
 	$$(call logged,DESIGN=$(1) MODE=$(2) CORNER=$(3) DB=$(call level_db,$(1)) SPEF=$(call signoff_spef,$(1),$(3)) \
-	  SDC=constraints/$(1)/$(2).sdc OUT=$$@ $$(CHECK_ENV) $$(PNR) scripts/plain_sdc.tcl,$$(@:.sdc=.log))
+	  SDC=constraints/$(1)/$(2).sdc SIGNOFF_SDC=$(call signoff_sdc,$(1),$(2),$(3)) OUT=$$@ $$(CHECK_ENV) $$(PNR) scripts/plain_sdc.tcl,$$(@:.sdc=.log))
 endef
 
 define plain_sdc

@@ -24,6 +24,47 @@ set_propagated_clock [all_clocks]
 
 write_sdc -no_timestamp -digits 6 $::env(OUT)
 
+# The register nearest the mean arrival is one of many within a few ps, and this session can choose
+# another than sign-off's. Each I/O delay takes the reference pin that sign-off's own written SDC of
+# the mode and corner gives it, so the hand-off times exactly as sign-off did.
+set pattern {^(set_(?:input|output)_delay) \S+ -clock \[get_clocks \{([^\}]+)\}\] (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports \{[^\}]+\}\])$}
+set handle [open $::env(SIGNOFF_SDC)]
+set signoff_text [read $handle]
+close $handle
+array unset signoff_pin
+foreach line [split $signoff_text "\n"] {
+  if {[regexp $pattern $line -> command clock options pin port]} {
+    set signoff_pin($command,$clock,$options,$port) $pin
+  }
+}
+if {![array size signoff_pin]} {
+  puts "plain_sdc: $::env(SIGNOFF_SDC) holds no I/O delay with a reference pin"
+  exit 1
+}
+set handle [open $::env(OUT)]
+set lines [split [read $handle] "\n"]
+close $handle
+set moved 0
+set aligned {}
+foreach line $lines {
+  if {[regexp $pattern $line -> command clock options pin port]} {
+    if {![info exists signoff_pin($command,$clock,$options,$port)]} {
+      puts "plain_sdc: sign-off's SDC has no reference pin for: $line"
+      exit 1
+    }
+    set chosen $signoff_pin($command,$clock,$options,$port)
+    if {$chosen ne $pin} {
+      set line [string map [list "\{$pin\}" "\{$chosen\}"] $line]
+      incr moved
+    }
+  }
+  lappend aligned $line
+}
+set handle [open $::env(OUT) w]
+puts -nonewline $handle [join $aligned "\n"]
+close $handle
+puts "plain_sdc: $moved I/O delays moved to sign-off's reference pin"
+
 # the session's units, which the written figures are in
 with_output_to_variable report report_units
 set units {}
