@@ -6,15 +6,15 @@
 # Every pin of a new gate must be connected, and each net touched must end with one driver.
 # Names are those of the released netlist, with the database's escapes.
 
-# Trial with no effect on function: an inverter pair into the D input of u_chan0.enable_c2_q, which
-# u_chan0.enable_c1_q drives directly. The path is a register stage of the device enable with most of
-# the cycle to spare, and the spare cluster chanb02 lies within 15 um.
+# Trial with no effect on function: an inverter pair into the D input of u_drain.capture_dev_q[0],
+# which u_drain.access_dev_q[0] drives directly. The path is one register stage of the drain with
+# most of the cycle to spare, and a spare cluster lies within 10 um.
 gate pair_first inv
 gate pair_second inv
 net pair_middle
 net pair_out
-connect pair_first A u_chan0.enable_c1_q
+connect pair_first A u_drain.access_dev_q\[0\]
 connect pair_first Y pair_middle
 connect pair_second A pair_middle
 connect pair_second Y pair_out
-move u_chan0.enable_c2_q$_DFF_PN0_ D pair_out
+move u_drain.capture_dev_q\[0\]$_DFF_PN0_ D pair_out

@@ -7,7 +7,7 @@
 # Names are those of the released netlist, with the database's escapes.
 
 # Trial with no effect on function: an inverter pair into the D input of a fail counter bit of device
-# 13, on net _04939_, with 4.2 ns of setup slack at slow, and the spare cluster north02 within 15 um.
+# 13, on net _04939_, with 2.8 ns of setup slack at slow, and the spare cluster north02 within 30 um.
 gate pair_first inv
 gate pair_second inv
 net pair_middle
