@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Test names are runs of the testbench (``+test=NAME``).
+The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Test names are runs of the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,21 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - The Gray pointer of accepted records is kept on ``clk_up`` and is not cleared by ``rst_up_n``.
      - reset_up
      - closed, reset_up passed (R05, R06)
+   * - L1
+     - Sign-off timed, simulated and estimated power with the open flow's standard-cell Liberty (revision 0.1.3), while the flow, the own checks and the views read the kit's (0.1.4). On the worst flat path that was 0.17 ns: the partition's signed-off +0.230 ns came from an older library than the layout was closed on.
+     - serious
+     - Each level's sign-off configuration names the kit's cell Liberty at every corner and the kit's 1P SRAM Liberty. The constraints chapter lists every kit file that each step reads (``scripts/kit_views.py``, checked in CI).
+     - sign-off slack of both levels, ``kit-views``
+     - closed, both levels signed off with the kit's files (R14, R15)
+   * - L2
+     - Neither level held a spare cell, so even a one-gate fix after the base layers meant new base layers.
+     - serious
+     - Spare clusters on a grid in every placement region of both levels, about 2% of the cell area, placed before global placement and fixed (floorplan chapter). A scripted metal-only ECO stage maps a patch onto them.
+     - ``spare-report``, ``make eco-trial`` with sign-off's frozen, equivalence and timing checks
+     - closed, spare report passed (R14, R15), ECO trial passed (R16)
+   * - L3
+     - Both abstracts put one blockage over the whole area on Metal1 to TopMetal1, Metal2 included, so every signal pin lay under it. A chip router that honours blockages could not reach the pins.
+     - serious
+     - Each routing layer's blockage is cut back round every pin by the layer's spacing, with a way in from the edge. The cut layers are blocked, both abstracts give ``SYMMETRY X Y``, and ``abstract_lef.py`` fails on a covered pin. The top is laid out over the new partition abstract.
+     - ``abstract_lef.py`` in the views and the hand-off, checks-selftest, the top's route
+     - closed, top routed over the cut abstract and signed off (R14, R15), hand-off passed (R15)

@@ -411,7 +411,7 @@ Each region is a rectangle of rows that the level's own logic uses, with a regul
    :width: 640
    :alt: the top's spare clusters in its bands and strip
 
-The pictures show each level's outline, its macros (blue), its registers (outlined) and its spare cells (red), drawn from the routed DEF of run R14 by ``scripts/spare_picture.py``, which ``make spare-report`` runs into ``build/checks/spares``. In the partition, the drain's port registers in the north channel stand in the gap that the north pins leave between the clusters.
+The pictures show each level's outline, its macros (blue), its registers (outlined) and its spare cells (red), drawn from the routed DEF of run R15 by ``scripts/spare_picture.py``, which ``make spare-report`` runs into ``build/checks/spares``. In the partition, the drain's port registers in the north channel stand in the gap that the north pins leave between the clusters.
 
 The plan also gives the largest distance from any register to the nearest spare of each kind, Manhattan between cell centres: 240 um in the partition and 300 um at the top. In the partition the bound is set by the drain's port registers under the north pins, up to 230 um from a cluster. At the top the south band's grid pitch of 251 um and the north band's of 437 x 130 um set it.
 
@@ -420,7 +420,7 @@ Connections
 
 Every spare input is tied through a tie cell of its own cluster and every output is left open. Each spare flop has ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, so it never clocks or resets. Spare flops are left out of the scan chains and out of the floorplan check's count of scan flops. Names are ``spare_<cluster>_<kind>_<n>``, with ``<cluster>`` the region and a two-digit index (``spare_dev07_nand2_1``), and the ties and their nets are ``spare_<cluster>_tielo_<n>``, ``spare_<cluster>_low_<n>`` and the like, so an ECO script finds each by name.
 
-A spare flop is given a clock by a metal-only change from a leaf buffer of the clock tree that drives fewer than eight sinks. In the partition every cluster has such a ``clk_core`` leaf within 8 to 55 um, except ``northw00`` and ``northe00`` at 94 and 85 um. At the top every cluster of ``north``, ``fifo`` and ``strip`` has a ``clk_core`` leaf within 6 to 45 um, ten of the sixteen ``south`` clusters within 12 to 59 um, and ``south00`` to ``south02``, ``south09``, ``south11`` and ``south13`` only at 135 to 392 um. ``fifo`` and ``south04`` to ``south14`` have ``clk_up`` leaves within 12 to 105 um, and ``clk_cfg`` leaves stand near ``north03`` and ``north09`` only (58 and 9 um). The flop then arrives with its leaf. The leaves nearest the clusters arrive within 0.16 ns of each other at slow in the partition and within 0.37 ns on the top's ``clk_core``, so against the register that it talks to a spare flop is skewed by up to that much, and the leaf's other sinks move by the delay of the added pin and wire. A fix that needs less skew takes the leaf of the register that it talks to, at the cost of a longer wire. These figures are read from the routed layouts of run R14 by ``scripts/spare_clocks.tcl``, which ``make spare-report`` runs on each level's final database and parasitics at slow and which writes ``build/checks/spares/<level>_clocks.tsv``.
+A spare flop is given a clock by a metal-only change from a leaf buffer of the clock tree that drives fewer than eight sinks. In the partition every cluster has such a ``clk_core`` leaf within 4 to 59 um, except ``northw00`` at 73 um. At the top every cluster of ``north``, ``fifo`` and ``strip`` has a ``clk_core`` leaf within 5 to 45 um, eleven of the sixteen ``south`` clusters within 19 to 81 um, and ``south00`` to ``south03`` and ``south09`` only at 254 to 1,038 um. ``fifo`` and ``south04`` to ``south14`` have ``clk_up`` leaves within 14 to 95 um, and ``clk_cfg`` leaves stand near ``north03`` and ``north09`` only (51 and 28 um). The flop then arrives with its leaf. The leaves nearest the partition's clusters arrive within 0.17 ns of each other at slow, apart from the one beside ``chanb01``, a leaf of the ungated tree 0.5 ns earlier, and those nearest the top's clusters within 0.32 ns on ``clk_core``. Against the register that it talks to, a spare flop is skewed by up to that much, and the leaf's other sinks move by the delay of the added pin and wire. A fix that needs less skew takes the leaf of the register that it talks to, at the cost of a longer wire. These figures are read from the routed layouts of run R15 by ``scripts/spare_clocks.tcl``, which ``make spare-report`` runs on each level's final database and parasitics at slow and which writes ``build/checks/spares/<level>_clocks.tsv``.
 
 Placement
 ---------

@@ -594,7 +594,7 @@ A fix is written as a patch in netlist terms and applied by ``flow/spare_eco.tcl
 
 ``make spare-eco-quad QUAD_PATCH=FILE`` (or ``spare-eco-top TOP_PATCH=FILE``) checks the whole patch before anything is edited, frees each chosen spare's inputs from its ties, reconnects, destroys the wires of every touched net, routes them again incrementally and writes ``build/<level>/8_spare_eco``, leaving ``7_eco`` as it was. It adds, moves and removes no cell and inserts no diode or fill, and it fails on an unknown name, a used or missing spare, a net left without exactly one driver, a route or antenna violation, or a DEF component that differs from the start. Its report lists which spare took each gate and how far it lies from the pins it joins, the nets routed again, any other net whose wires the router moved, and setup and hold before and after. ``signoff/<level>_eco.toml`` then judges the result with ``[frozen]`` against the release's ``7_eco`` DEF, keeping the base layers, placement, clock tree, ports, pins, outline and logic, together with equivalence and timing (``make eco-trial``).
 
-The trial of run R15 put one spare inverter pair into a net with several nanoseconds of setup slack at each level. It is the record that the next fix starts from.
+The trial of run R16 put one spare inverter pair into a net with several nanoseconds of setup slack at each level. It is the record that the next fix starts from.
 
 What is open
 ------------
