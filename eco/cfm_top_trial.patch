@@ -7,12 +7,13 @@
 # Names are those of the released netlist, with the database's escapes.
 
 # Trial with no effect on function: an inverter pair into the D input of a fail counter bit of device
-# 13, on net _04939_, with 2.8 ns of setup slack at slow, and the spare cluster north02 within 30 um.
+# 13, on net net20951 (a hold buffer's output, whose only load that pin is), with 2.8 ns of setup
+# slack at slow, and the spare cluster north02 within 30 um.
 gate pair_first inv
 gate pair_second inv
 net pair_middle
 net pair_out
-connect pair_first A _04939_
+connect pair_first A net20951
 connect pair_first Y pair_middle
 connect pair_second A pair_middle
 connect pair_second Y pair_out
