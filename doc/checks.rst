@@ -60,10 +60,10 @@ Every chain is shifted at once for its longest length plus 100 cycles, from an u
    * - level
      - chains
      - flops per chain
-   * - ``cfm_quad`` (``6_final``)
+   * - ``cfm_quad`` (``7_eco``)
      - 6
      - 664
-   * - ``cfm_top`` own (``4_cts``)
+   * - ``cfm_top`` own (``7_eco``)
      - 6
      - 121 (``clk_cfg``), 989, 989, 989, 987, 532 (``clk_up``)
    * - ``cfm_top`` through the copies
@@ -204,7 +204,7 @@ The spare share is reported and not judged. It is the area of the spares and the
 Results
 -------
 
-In the release run R12 every check ran on the routed levels (``7_eco``) with sign-off's parasitics, in the flat session, and passed. An earlier run on the partially routed top, with the budgets before their derivation from the routed top, is in R07.
+In the release run R15 every check ran on the routed levels (``7_eco``) with sign-off's parasitics, in the flat session, and passed. An earlier run on the partially routed top, with the budgets before their derivation from the routed top, is in R07.
 
 .. list-table::
    :header-rows: 1
@@ -223,26 +223,29 @@ In the release run R12 every check ran on the routed levels (``7_eco``) with sig
      - 67 and 1,622 startpoints, all tied inactive in the other domain's reset
    * - ``trunk-report``
      - pass
-     - pin spread 0.022 and 0.016 ns, insertion 4.788 and 1.978 ns, skew 0.411 and 0.146 ns (slow, fast), 88.8% of ``clk_core`` flops gated
+     - pin spread 0.035 and 0.019 ns, insertion 4.151 and 1.781 ns, skew 0.366 and 0.180 ns (slow, fast), 88.8% of ``clk_core`` flops gated
    * - ``flat-timing``
      - pass
-     - ``func`` setup +0.057 ns at slow, hold +0.040 ns at fast; ``shift`` hold +0.240 and +0.071 ns
+     - ``func`` setup +0.241 ns at slow, hold +0.043 ns at fast; ``shift`` hold +0.324 and +0.066 ns
    * - ``budget-check``
      - pass
-     - no pin over budget at either corner
+     - no pin over budget at either corner, the closest ``dev_cap[33]`` of ``u_quad3`` 0.172 ns under its budget at fast
    * - ``targets``
      - pass
-     - 0 of 9 missed: utilisation 53.0%, 2.20:1, channels 24.96 um with no cells
+     - 0 of 9 missed: utilisation 53.0% with the spares aside (54.2% with them), 2.20:1, channels 24.96 um with no cells
+   * - ``spare-report``
+     - pass
+     - 638 and 836 spare cells with their ties in 29 and 38 clusters, every kind in every region, worst distance from a register to its nearest spare 228.9 um (``buf``, bound 240 um) and 281.9 um (``invx4``, bound 300 um), share 2.05% and 2.01%
    * - ``handoff-check``
      - pass
-     - 30 sessions, every sign-off figure met within 0.0003 ns by the open timer
+     - 30 sessions, every sign-off figure met within 0.0005 ns by the open timer
 
 Hand-off views
 --------------
 
 ``make handoff`` checks what it hands over at three points. ``abstract_lef.py`` turns the router's abstract of each level into the one that is used and handed over. It cuts each routing layer's blockage back round every pin on that layer by the layer's spacing and out to the die edge, blocks the cut layers between blocked metals and adds ``SYMMETRY X Y``. It fails on any pin whose name or direction differs from the routed netlist, on a use other than signal for a pin that is not a named clock or supply, on a blockage closer than the layer's spacing to a pin shape, on a pin without a clear way in, and on a LEF line that it cannot read. The partition's abstract is made so by its view rule, since the top's layout reads it, and the hand-off checks that file again unchanged. For the slice it also fails on a signal pin off the die's edge, a signal pin without antenna figures (the inputs that reach no cell are named and must have none of their own), supply pins that differ from the routed TopMetal2 stripes, any other shape on TopMetal2 and a layer without its blockage. ``plain_sdc.py`` fails on a command outside SDC, a variable, a nested query other than an object query, a path or an environment variable in a written SDC.
 
-``handoff_check.py`` then reads ``build/handoff`` alone. Each level, mode and corner gets a fresh session that reads the technology and cell LEF and the kit's Liberty that the flow and sign-off read, the level's hand-off netlist, SDC and SPEF, and at the top the partition's hand-off abstract and Liberty, and nothing else from ``build/``. A session fails on a link error, on any warning or error while the SDC is read, on a loaded net without parasitics and on an unconstrained endpoint. Three kinds of finding are listed and not failed: an endpoint that the timer calls unconstrained but that a ``set_max_delay`` bounds (the reset synchronisers' first stages), an input port that reaches no cell, and a driver without a load, which the SPEF leaves out. Every session runs twice, in the router and in the open timer that sign-off runs. The open timer's worst setup and hold slack at slow and fast must be within 0.001 ns of sign-off's worst of setup, output and recovery (or hold, output hold and removal) for that mode and corner, and the router's are shown beside it. The router's timer takes a reference pin's early arrival for an output delay, and was seen 0.053 ns from sign-off on the same files.
+``handoff_check.py`` then reads ``build/handoff`` alone. Each level, mode and corner gets a fresh session that reads the technology and cell LEF and the kit's Liberty that the flow and sign-off read, the level's hand-off netlist, SDC and SPEF, and at the top the partition's hand-off abstract and Liberty, and nothing else from ``build/``. A session fails on a link error, on any warning or error while the SDC is read, on a loaded net without parasitics and on an unconstrained endpoint. Three kinds of finding are listed and not failed: an endpoint that the timer calls unconstrained but that a ``set_max_delay`` bounds (the reset synchronisers' first stages), an input port that reaches no cell, and a driver without a load, which the SPEF leaves out. Every session runs twice, in the router and in the open timer that sign-off runs. The open timer's worst setup and hold slack at slow and fast must be within 0.001 ns of sign-off's worst of setup, output and recovery (or hold, output hold and removal) for that mode and corner, and the router's are shown beside it. The router's timer takes a reference pin's early arrival for an output delay, and was 0.068 ns from sign-off on the same files in R15.
 
 The slice's own abstract and Liberty are linked in a wrapper of two slices with every pin brought out. Their pins must match the netlist's ports and each other in name and direction, the four clock pins must be clocks, and the outputs without a timing group must be exactly the tied-off ones. The wrapper is timed at slow and fast against ``slice_func_<corner>.sdc`` and must leave no endpoint unconstrained other than those tied-off outputs. Its slack is reported with no sign-off figure beside it.
 
@@ -300,7 +303,7 @@ Self-test
      - ``handoff_missing_liberty.args``, the partition's fast Liberty left out
      - the missing Liberty is named, and the top's fast sessions are not run
 
-The two hand-off cases need a built ``build/handoff``.
+The two hand-off cases need a built ``build/handoff``. In R15 the self-test ran 20 cases, those above and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason.
 
 The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.
 
@@ -329,7 +332,7 @@ Reset assertion across clk_cfg and clk_core
 
 A startpoint that is a macro pin fails, because the register behind it cannot be inspected. An input port startpoint is listed and passes. The walk ignores case analysis, so ``test_mode`` counts as a port wherever it reaches a reset pin. The check also fails when either direction has no timed path, or when a search returns its limit of 100,000 paths.
 
-``make reset-crossing`` prints the result of each direction and the log in ``build/checks/reset_crossing`` lists every startpoint with its source. On the current synthesized netlist, with the partition's view, the check passes in 16 s.
+``make reset-crossing`` prints the result of each direction and the log in ``build/checks/reset_crossing`` lists every startpoint with its source. On the synthesized netlist of R15, with the partition's view, the check passed in 13.1 s.
 
 .. list-table::
    :header-rows: 1

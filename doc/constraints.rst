@@ -362,7 +362,7 @@ No path runs between ``clk_cfg`` and ``clk_up``. Each crossing and the reset pin
 Synthesis and layout
 --------------------
 
-The flow's wire estimates and its extraction take each via's resistance from the technology LEF (20 ohm on Via1 to Via4), as sign-off's extraction does. The platform's wire values, which the flow reads first, set a tenth of that. Sign-off's slow corner also takes 1.12 times the extracted capacitance, which the flow's nominal extraction does not, so the partition's timing ECO repairs setup to 0.2 ns (0.05 ns at the top) and the partition's sign-off slack at slow reads about 0.1 ns under the flow's.
+The flow's wire estimates and its extraction take each via's resistance from the technology LEF (20 ohm on Via1 to Via4), as sign-off's extraction does. The platform's wire values, which the flow reads first, set a tenth of that. Sign-off's slow corner also takes 1.12 times the extracted capacitance, which the flow's nominal extraction does not, so the partition's timing ECO repairs setup to 0.2 ns (0.05 ns at the top). Sign-off's slow setup read 0.125 ns under the flow's on one development layout of the partition, and 2 ps under it in the release run R15.
 
 ``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given a 4.0 ns input budget on ``clk_core`` in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin.
 

@@ -20,6 +20,8 @@ Rebuilding
      - the same, carrying on past a failing check, so that the trunk report and the other own checks are made while the top still fails sign-off
    * - ``make handoff``
      - the plain SDC files, abstracts and slice views built from the last stages and sign-off's parasitics, every view collected into ``build/handoff`` with ``MANIFEST.tsv``, whatever the verdicts, and the set then read alone (``handoff-check``)
+   * - ``make eco-trial``
+     - the metal-only ECO trial: the patches ``eco/cfm_quad_trial.patch`` and ``eco/cfm_top_trial.patch`` mapped onto the spare cells of each level's released ``7_eco`` database, and then sign-off of frozen, equivalence and timing on the result
    * - ``make ci``
      - what CI runs on each landing
 
@@ -42,14 +44,18 @@ Where results land
      - the filled database, DEF, netlist and the flow's SPEF
    * - ``build/<level>/7_eco``
      - the level after its ECO stage, with the GDS and the ECO's reports, where the Makefile's ``LAST_STAGE_<level>`` names this stage
+   * - ``build/<level>/8_spare_eco``
+     - the level after a metal-only ECO on its spare cells (``make eco-trial``, or ``make spare-eco-quad`` and ``spare-eco-top`` with a patch of their own), with its GDS and the ECO report in ``reports``
    * - ``build/cfm_quad/views``
      - the partition's abstract and timing views, which the top reads
    * - ``build/<level>/reports``
      - each stage's timing, congestion, DRC and check reports, and the layout pictures
    * - ``build/signoff/<level>``
      - the sign-off run of a level, with ``report.json`` and its parasitics
+   * - ``build/signoff_eco/<level>``
+     - the frozen, equivalence and timing sign-off of a level's ``8_spare_eco``
    * - ``build/checks``
-     - the own checks (trunk report, flat timing, budget check, scan shift, targets)
+     - the own checks (trunk report, flat timing, budget check, scan shift, targets, spare report) and the hand-off check
    * - ``build/handoff``
      - the views for chip integration and ``MANIFEST.tsv``
 
@@ -112,7 +118,7 @@ The stamps are defined in ``flow/flow.mk`` and ``flow/backend.mk``, and ``make -
 Stage times
 -----------
 
-The times below are those of the release run R10, ``make -k signoff`` and then ``make handoff`` on a clean checkout, with the flow on 4 threads and sign-off on 8, on a machine of 15 cores. Each layout stage's time is from its ``inputs.sha256`` to its last output. The whole run took 53 minutes, of which the sign-off of the two levels took 49.
+The times below are those of the release run R15, ``make -k signoff`` and then ``make handoff`` on a clean checkout, with the flow on 4 threads and sign-off on 8, on a machine of 15 cores. Each layout stage's time is from its ``inputs.sha256`` to its last output. ``make -k signoff`` took 57 min 19 s, of which the sign-off of the two levels took 53 minutes, and ``make handoff`` took 79 s.
 
 .. list-table::
    :header-rows: 1
@@ -123,54 +129,57 @@ The times below are those of the release run R10, ``make -k signoff`` and then `
      - time
    * - synthesis of ``cfm_quad``
      - ``synth-quad``
-     - 4 s
+     - 3 s
    * - floorplan and placement of ``cfm_quad``
      - ``place-quad``
-     - 7 s
+     - 5 s
    * - clock tree of ``cfm_quad``
      - ``cts-quad``
      - 7 s
    * - routing of ``cfm_quad``
      - ``route-quad``
-     - 38 s
+     - 18 s
    * - fill and extraction of ``cfm_quad``
      - ``final-quad``
-     - 3 s
+     - 2 s
    * - ECO and GDS of ``cfm_quad``
      - ``eco-quad``
-     - 7 s, and the GDS a few seconds more
+     - 4 s, and the GDS 3 s more
    * - abstract and timing views, one session a corner
      - ``views-quad``
-     - 24 s
+     - 16 s
    * - synthesis of ``cfm_top``
      - ``synth-top``
      - 3 s
    * - floorplan and placement of ``cfm_top``
      - ``place-top``
-     - 12 s
+     - 11 s
    * - clock tree, trunk and balance of ``cfm_top``
      - ``cts-top``
-     - 29 s
+     - 32 s
    * - routing of ``cfm_top``
      - ``route-top``
-     - 40 s
+     - 37 s
    * - fill and extraction of ``cfm_top``
      - ``final-top``
-     - 6 s
+     - 4 s
    * - ECO and GDS of ``cfm_top``
      - ``eco-top``, ``gds-top``
-     - 15 s, and the GDS a few seconds more
+     - 10 s, and the GDS 6 s more
    * - sign-off of ``cfm_quad``
      - ``signoff-quad``
-     - 14.6 min
+     - 14.9 min
    * - sign-off of ``cfm_top``
      - ``signoff-top``
-     - 34.3 min, about 30 of them in DRC
+     - 38.3 min, nearly all of them in DRC
    * - own checks
      - ``own-checks``
-     - 1.1 min
+     - 1.5 min
    * - hand-off: plain SDC files, abstracts, slice views, collection and the read-alone check
      - ``handoff``
-     - 87 s in R12, 40 s of them in the check
+     - 79 s, 43 s of them in the check
+   * - metal-only ECO trial of both levels and its sign-off of frozen, equivalence and timing
+     - ``eco-trial``
+     - 8.0 min in R16, on the build of R15
 
 A change to the layout is thus judged in about three minutes up to the ECO stage of both levels. Sign-off's ``--only slack,electrical,antenna`` takes about two minutes a level and is the quick check between layouts; the whole run is for a layout that looks closed.

@@ -3,7 +3,7 @@ Integration
 
 Kanpur-CFM is handed to chip integration as one hardened slice, ``cfm_top``, which contains four copies of the hardened partition ``cfm_quad`` and 18 SRAMs. The compare ASIC places two slices for its 32 devices. The ports, registers and reset behaviour are defined in the interface chapter, and the specification chapter describes the design behind them.
 
-The slice is signed off: the release run R10, ``make signoff`` on a clean checkout of commit b0ec429, gave ``SIGNOFF PASS`` at both levels and passed every one of the project's own checks. Layout figures below come from that run unless another is named (``runs/``).
+The slice is signed off: the release run R15, ``make -k signoff`` and then ``make handoff`` on a clean checkout of commit eb92f80, gave ``SIGNOFF PASS`` at both levels, passed every one of the project's own checks and built the hand-off. Layout figures below come from that run unless another is named (``runs/``).
 
 Views
 -----
@@ -79,7 +79,7 @@ Slice timing views
 
 The slice's Liberty views are written from the routed top with ``func.sdc`` less its driving cells and case analysis, and ``constraints/cfm_top/views.sdc``, which adds ``scan_clk`` as a clock physically exclusive with the functional clocks. ``test_mode`` and ``scan_en`` thus stay free, so every arc of both modes is in one view, and each clock pin carries its routed insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. No port has a driving cell, which would otherwise count in every arc. The router leaves exceptions with ``-through`` or ``-to`` out of a view, so the crossings between ``clk_core`` and ``clk_up``, which never reach a port, are not in it.
 
-The clock tree paths run from each clock pin to the top's own registers. The partitions' clock pins (2.484 to 2.825 ns at slow) and the trees inside them are carried in the partitions' arcs instead, so the trunk report's insertion to the latest sink of both levels (4.788 ns at slow) is longer than these. Figures in ns at an ideal edge on the pin, from the views of R12:
+The clock tree paths run from each clock pin to the top's own registers. The partitions' clock pins (1.995 to 2.294 ns at slow) and the trees inside them are carried in the partitions' arcs instead, so the trunk report's insertion to the latest sink of both levels (4.151 ns at slow) is longer than these. Figures in ns at an ideal edge on the pin, from the views of R15:
 
 .. list-table::
    :header-rows: 1
@@ -90,21 +90,21 @@ The clock tree paths run from each clock pin to the top's own registers. The par
      - typical
      - fast
    * - ``clk_core``
-     - 4.037 to 4.441
-     - 2.523 to 2.852
-     - 1.677 to 1.925
+     - 3.503 to 3.923
+     - 2.200 to 2.511
+     - 1.469 to 1.715
    * - ``clk_cfg``
-     - 3.992 to 4.040
-     - 2.508 to 2.553
-     - 1.706 to 1.746
+     - 3.614 to 3.674
+     - 2.264 to 2.308
+     - 1.536 to 1.567
    * - ``clk_up``
-     - 4.153 to 4.280
-     - 2.613 to 2.693
-     - 1.751 to 1.807
+     - 3.750 to 3.965
+     - 2.369 to 2.495
+     - 1.600 to 1.678
    * - ``scan_clk``
-     - 3.918 to 4.367
-     - 2.455 to 2.801
-     - 1.642 to 1.891
+     - 3.428 to 3.888
+     - 2.147 to 2.459
+     - 1.434 to 1.680
 
 ``slice_func_<corner>.sdc`` gives the slice's ``func`` constraints for these views used as one cell: every I/O delay counts from the clock at the slice's pin, moved by the routed arrival at the register that the plain SDC refers to. An input's maximum delay takes that register's late arrival and its minimum the early one, and an output the other way round, so that the view's slack is no larger than the slice's own. On seven ports checked at slow, the view's setup slack came out 0.03 to 0.18 ns under the routed top's. Derates are left out, because the view's arcs already carry them. ``scan_clk`` is added as in ``views.sdc``.
 
@@ -113,7 +113,7 @@ Reading the views alone
 
 ``make handoff`` ends with ``scripts/handoff_check.py``, which reads each level's hand-off set in a fresh timing session of its own for every mode and corner, with the kit's libraries and nothing from ``build/`` but ``build/handoff``. The top's set reads the partition's hand-off abstract and Liberty. The check fails when the netlist does not link, when an SDC gives an error or a warning while it is read, when a SPEF leaves a net without parasitics, or when an endpoint is unconstrained. It then times each level in each mode at slow and fast and sets the worst setup and hold slack beside the figures of the sign-off run that the views come from. The slice's own abstract and Liberty are read in the same way. ``make checks-selftest`` shows the check failing on an SDC that sources a file and on a missing Liberty.
 
-In the release run R12 every set read cleanly, and the open timer met each of sign-off's figures within 0.0003 ns. Worst slack in ns:
+In the release run R15 every set read cleanly, and the open timer met each of sign-off's figures within 0.0005 ns. Worst slack in ns:
 
 .. list-table::
    :header-rows: 1
@@ -124,32 +124,32 @@ In the release run R12 every set read cleanly, and the open timer met each of si
      - setup at fast
      - hold at fast
    * - ``cfm_quad`` ``func``
-     - 0.2300
-     - 0.2042
-     - 2.3719
-     - 0.0630
+     - 0.2430
+     - 0.2069
+     - 2.2516
+     - 0.0327
    * - ``cfm_quad`` ``shift``
-     - 21.7651
-     - 0.2042
-     - 24.8828
-     - 0.0630
+     - 22.2649
+     - 0.2069
+     - 24.9954
+     - 0.0327
    * - ``cfm_top`` ``func``
-     - 0.9146
-     - 0.2618
-     - 2.7953
-     - 0.0617
+     - 0.3333
+     - 0.3121
+     - 2.8848
+     - 0.0425
    * - ``cfm_top`` ``shift``
-     - 24.5940
-     - 0.3149
-     - 27.1163
-     - 0.0992
+     - 24.9511
+     - 0.3243
+     - 27.2215
+     - 0.0911
    * - slice views as one cell, ``func``
-     - 0.8818
-     - 0.2207
-     - 2.7542
-     - 0.0390
+     - 1.0739
+     - 0.3147
+     - 2.8862
+     - 0.0585
 
-The router's timer read the same sets within 0.0024 ns of these but for the partition's ``func`` setup at fast, which it put at 0.0531 ns less: for an output delay with a reference pin it takes that register's early arrival where sign-off takes the late one.
+The router's timer read the same sets within 0.0021 ns of these but for the partition's ``func`` setup at fast, which it put at 0.0682 ns less: for an output delay with a reference pin it takes that register's early arrival where sign-off takes the late one.
 
 Placement
 ---------
@@ -161,7 +161,7 @@ The slice is a rectangle with its long side south. The four partitions stand in 
    :widths: 40 60
 
    * - figure
-     - R10
+     - R15
    * - die
      - 4,032.96 x 1,837.08 um, 2.20:1, 7,408,870 um2
    * - partition die
@@ -240,7 +240,7 @@ The compare ASIC places two slices side by side, slice 0 to the west and slice 1
 
 Each slice has its own expected-stream pins (``exp_*``, between its devices 7 and 8), its own upload port at its south-east end, its own AXI4-Lite port and its own scan chains, so the chip drives an expected stream into each slice and takes an upload stream from each. Nothing connects the two slices directly.
 
-The east and west edges carry no pins, no cell stands within 10.08 um of them, and the TopMetal2 stripes stop 10.08 um inside them. The slice's signal wires come within 0.34 um of the east edge and no closer than 21.46 um to the west edge, so abutted slices keep about 10 um between their nearest shapes. The pitch from slice 0 to slice 1 is therefore the die width, 4,032.96 um, plus whatever channel the chip wants between them. A pitch that is a multiple of 0.48 um keeps the rows and the Metal2 tracks of both slices on one grid. Two abutted or spaced slices have not been laid out together or checked for DRC.
+The east and west edges carry no pins, no cell stands within 10.08 um of them, and the TopMetal2 stripes stop 10.08 um inside them. In R15 the slice's signal wires come within 0.34 um of the east edge and no closer than 19.54 um to the west edge, so abutted slices keep about 10 um between their nearest shapes. The pitch from slice 0 to slice 1 is therefore the die width, 4,032.96 um, plus whatever channel the chip wants between them. A pitch that is a multiple of 0.48 um keeps the rows and the Metal2 tracks of both slices on one grid. Two abutted or spaced slices have not been laid out together or checked for DRC.
 
 What the chip must reach at each slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +256,7 @@ With the slice's origin at (X, Y):
    * - supply grid
      - 48 horizontal TopMetal2 stripes, 4.0 um wide, from x = X + 10.08 to X + 4,022.88 um: ``VSS`` centred at y = Y + 31.34 + 75.6 k um and ``VDD`` at y = Y + 69.14 + 75.6 k um for k = 0 to 23. The chip's TopMetal2 grid meets every stripe inside the die, at the same height. With both slices at the same height, one chip stripe can run through both.
    * - ``clk_core``
-     - Metal2 pin at x = X + 2,016.48 um on the north edge, 120 MHz, with its routed insertion delay in the timing views (4.04 to 4.44 ns at slow). The chip's clock block must deliver it to both slices with any skew between them counted in the chip's own paths to both.
+     - Metal2 pin at x = X + 2,016.48 um on the north edge, 120 MHz, with its routed insertion delay in the timing views (3.50 to 3.92 ns at slow). The chip's clock block must deliver it to both slices with any skew between them counted in the chip's own paths to both.
    * - ``clk_cfg``
      - x = X + 2,011.68 um, north edge, half rate from the same source, its rising edges aligned with alternate ``clk_core`` edges at each slice's pins
    * - ``clk_up``
@@ -316,32 +316,32 @@ The top delivers these arrivals, measured flat on both routed levels with sign-o
 
    * - figure
      - target
-     - slow (R10)
-     - fast (R10)
+     - slow (R15)
+     - fast (R15)
    * - arrival at the region gates' clock pins
      - about 2.5 ns at slow (trunk budget)
-     - 1.573 to 1.791 ns
-     - 0.711 to 0.821 ns
+     - 1.740 to 1.981 ns
+     - 0.760 to 0.875 ns
    * - arrival at the partition ``clk_core`` pins
      - the partition's source latency at the corner
-     - 2.484 to 2.825 ns
-     - 1.044 to 1.205 ns
+     - 1.995 to 2.294 ns
+     - 0.866 to 1.008 ns
    * - spread of the four partition pins
      - at most 0.2 ns
-     - 0.022 ns
-     - 0.016 ns
+     - 0.035 ns
+     - 0.019 ns
    * - skew inside each region
      - 
-     - 0.204 ns
-     - 0.080 ns
+     - 0.154 ns
+     - 0.059 ns
    * - skew over every ``clk_core`` register of both levels
      - at most 0.6 ns
-     - 0.411 ns
-     - 0.146 ns
+     - 0.366 ns
+     - 0.180 ns
    * - insertion to the latest of 19,908 sinks
      - at most 5.1 ns
-     - 4.788 ns
-     - 1.978 ns
+     - 4.151 ns
+     - 1.781 ns
    * - ``clk_core`` flops behind a clock gate
      - at least 85%
      - 88.8%
@@ -434,7 +434,7 @@ Maximum delays outside the slice, in ns, against the clock named.
      - 10.0
      - 10.0
 
-In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. The partition's own budgets are derived from the top and given in the constraints chapter. The budget check holds them against the routed top, and passed in R10 with no pin over budget.
+In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. The partition's own budgets are derived from the top and given in the constraints chapter. The budget check holds them against the routed top, and passed in R15 with no pin over budget. The closest was ``dev_cap[33]`` of ``u_quad3`` at fast, 0.172 ns under its 4.16 ns budget.
 
 Modes and exceptions
 ~~~~~~~~~~~~~~~~~~~~
@@ -491,19 +491,19 @@ The chip's TopMetal2 grid joins the slice's TopMetal2 stripes, which are its sup
 
    * - figure
      - limit
-     - R10
+     - R15
    * - static IR drop, partition
      - 1.5% (18 mV)
-     - 0.086%, 1.035 mV
+     - 0.089%, 1.065 mV
    * - static IR drop, top
      - 1.0% (12 mV)
-     - 0.196%, 2.346 mV
+     - 0.179%, 2.149 mV
    * - power on the sign-off workload, partition
      -
-     - 33.38 mW
+     - 33.90 mW
    * - power on the sign-off workload, slice
      -
-     - 178.08 mW, of which 145.08 mW in the SRAMs, each partition counted at its own 33.38 mW
+     - 180.17 mW, of which 147.18 mW in the macros, that is the two FIFO SRAMs and the four partitions, each counted at its own 33.90 mW
 
 The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain.
 
@@ -537,7 +537,7 @@ Scan shift is the only test mode that is constrained. ``test_mode`` is static, a
      - ``clk_core``, region gate q
      - 664 each
 
-The lengths are those of the routed levels of R10, whose scan shift check passed 3,000 bits through the 30 chains. Each chain stays in one clock domain, holds at most 1,000 flops, and neither starts nor ends on a synchroniser's first stage. A partition's chains run through its own ``scan_in[5:0]`` and ``scan_out[5:0]`` to the slice's pins.
+The lengths are those of the routed levels of R15, whose scan shift check passed 3,000 bits through the 30 chains. Each chain stays in one clock domain, holds at most 1,000 flops, and neither starts nor ends on a synchroniser's first stage. A partition's chains run through its own ``scan_in[5:0]`` and ``scan_out[5:0]`` to the slice's pins.
 
 Resets
 ------
@@ -573,7 +573,7 @@ After power-up, the chip brings the slice up in this order:
 Spare cells and metal-only changes
 ----------------------------------
 
-Both levels hold spare cells for a late fix in metal only: 29 clusters in each partition and 38 in the top's bands and strip, each with two scan flops, NAND2, NOR2, AOI21, OAI21, AOI22, MUX2, XOR2 and inverters and buffers of two strengths, about 2% of each level's cell area. The floorplan chapter gives the plan, the regions and how a spare flop gets a clock. The spares are ordinary cells of the final netlists, so they are in the hand-off netlists (``cfm_quad.v``, ``cfm_quad_power.v``, ``cfm_top.v``), in the GDS and LVS, and in sign-off's power estimate, where their inputs are held by their ties. Their outputs drive nothing. Sign-off's structure check passes with them in and needs no entry for them, so none is listed.
+Both levels hold spare cells for a late fix in metal only: 29 clusters in each partition and 38 in the top's bands and strip, each with two scan flops, NAND2, NOR2, AOI21, OAI21, AOI22, MUX2, XOR2 and inverters and buffers of two strengths. With their ties they take 2.05% of the partition's standard-cell area and 2.01% of the top's (R15). The floorplan chapter gives the plan, the regions and how a spare flop gets a clock. The spares are ordinary cells of the final netlists, so they are in the hand-off netlists (``cfm_quad.v``, ``cfm_quad_power.v``, ``cfm_top.v``), in the GDS and LVS, and in sign-off's power estimate, where their inputs are held by their ties. Their outputs drive nothing. Sign-off's structure check passes with them in and needs no entry for them, so none is listed.
 
 A fix is written as a patch in netlist terms and applied by ``flow/spare_eco.tcl`` to the released database of its level:
 
@@ -594,16 +594,62 @@ A fix is written as a patch in netlist terms and applied by ``flow/spare_eco.tcl
 
 ``make spare-eco-quad QUAD_PATCH=FILE`` (or ``spare-eco-top TOP_PATCH=FILE``) checks the whole patch before anything is edited, frees each chosen spare's inputs from its ties, reconnects, destroys the wires of every touched net, routes them again incrementally and writes ``build/<level>/8_spare_eco``, leaving ``7_eco`` as it was. It adds, moves and removes no cell and inserts no diode or fill, and it fails on an unknown name, a used or missing spare, a net left without exactly one driver, a route or antenna violation, or a DEF component that differs from the start. Its report lists which spare took each gate and how far it lies from the pins it joins, the nets routed again, any other net whose wires the router moved, and setup and hold before and after. ``signoff/<level>_eco.toml`` then judges the result with ``[frozen]`` against the release's ``7_eco`` DEF, keeping the base layers, placement, clock tree, ports, pins, outline and logic, together with equivalence and timing (``make eco-trial``).
 
-The trial of run R16 put one spare inverter pair into a net with several nanoseconds of setup slack at each level. It is the record that the next fix starts from.
+Run R16, ``make eco-trial`` on the build of R15, put one spare inverter pair in front of a register's ``D`` pin at each level, on a path with setup slack to spare. It is the record that the next fix starts from. Slack through the moved pin is the worst over all corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - ``cfm_quad``
+     - ``cfm_top``
+   * - register and the net that fed it
+     - ``u_drain.capture_dev_q[0]``, from ``u_drain.access_dev_q[0]``
+     - ``u_counters.g_device[13].fail_value[7]``, from ``net20951``, the output of the hold buffer ``hold21112``
+   * - spares taken, and their distance from the pins they join
+     - ``spare_northw01_inv_0`` at 9.05 um, ``spare_northw01_inv_1`` at 48.96 um
+     - ``spare_north02_inv_0`` at 31.35 um, ``spare_north02_inv_1`` at 29.14 um
+   * - free inverter spares of the level, before and after
+     - 58, 56
+     - 76, 74
+   * - nets routed again
+     - 4, the cluster's tie net among them
+     - 4, the cluster's tie net among them
+   * - other nets whose wires the router moved
+     - none
+     - none
+   * - cells added, removed or moved, route and antenna violations
+     - none
+     - none
+   * - setup slack through the moved pin, before and after
+     - 7.273, 7.169 ns
+     - 2.777, 2.632 ns
+   * - hold slack through the moved pin, before and after
+     - 0.199, 0.234 ns
+     - 0.581, 0.632 ns
+   * - worst slack of the level in the flow's extraction
+     - unchanged, setup 0.245 and 0.708 ns, hold 0.216 and 0.041 ns (slow, fast)
+     - unchanged, setup 0.371 and 2.841 ns, hold 0.271 and 0.055 ns (slow, fast)
+   * - sign-off of frozen, equivalence and timing
+     - passed, with no change to any of the seven kept items, 80 outputs and 3,988 register next states proved equal to the synthesized netlist, and setup +0.243 ns and hold +0.033 ns as in R15
+     - passed, with no change to any of the seven kept items, 122 outputs and 4,611 register next states proved equal, and setup +0.333 ns and hold +0.042 ns as in R15
+
+Both sign-off runs end in ``SIGNOFF PARTIAL``, because they run only these checks, and equivalence is proved with ``scan_en`` at 0 as in the release's sign-off. A first patch at the top tapped ``_04939_``, the hold buffer's input, which left the buffer without a load and took 0.179 ns of hold slack out of the path. The stage noted the unloaded net, and the patch now names the net on the ``D`` pin itself. A fix on a path that hold repair has touched must name the net that the pin is on. ``make eco-trial`` took 8 minutes in R16.
 
 What is open
 ------------
 
-Nothing is open at sign-off: ``signoff/pending`` is empty, and both levels and every own check passed in R12. These limits of the design and its checks remain:
+Nothing is open at sign-off: ``signoff/pending`` is empty, and both levels and every own check passed in R15. These limits of the design and its checks remain:
 
-* Flat setup slack is +0.057 ns at slow, on the partition's path from a channel's ``head_valid_q`` into bank 0's enable. The same path has +0.059 ns in the partition alone when timed with the kit's Liberty, and +0.230 ns in sign-off, which reads the open flow's copy of the standard-cell Liberty (revision 0.1.3, against the kit's 0.1.4). The flow, the views and the project's own checks read the kit's copy.
+* Flat setup slack is +0.241 ns at slow in R15, on the partition's path from ``u_drain.wait_q[10]`` into bank 3's data input ``A_DIN[33]``. The partition's own sign-off puts the same path at +0.243 ns. Sign-off now reads the kit's standard-cell and 1P SRAM Liberty, as the flow, the views and the project's own checks do, so the earlier gap between the open flow's copy of the cell Liberty and the kit's is closed.
 * The partition's port budgets are derived from the routed top and never lowered (``doc/constraints.rst``). A new top layout needs ``make derive-budgets`` and the budget check again.
 * Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and are caught by the partition checks that CI runs. Three cannot be told from the design (``doc/verification.rst``).
 * The abstracts' cut-backs were checked geometrically and by the top's own router, which reached all 1,300 partition pin connections through them. No chip-level router that refuses covered pins was run on them.
 * The slice's timing views hold both modes at once, so a chip flow that times ``func`` alone reads the ``scan_clk`` arcs as well, and must hold ``scan_clk`` apart from the functional clocks as ``views.sdc`` does.
 * Two slices side by side have not been laid out or checked together.
+* Hold at fast is the least room: +0.033 ns in the partition and +0.042 ns at the top. The ECO stage repairs hold on the flow's extraction to 0.03 ns (partition) and 0.05 ns (top).
+* The partition's budgets rose with this layout (``dev_hold`` 5.25 to 6.20 ns, ``rst_core_n`` 3.79 to 4.86 ns, latency 2.71 to 3.03 ns at slow), because the derivation keeps the worst of the layouts seen. The assumed latency is now 0.7 ns above what R15's trunk delivers.
+* The top keeps the 30% slew margin, and its worst setup path at slow (+0.333 ns) has a ``buf_1`` driving a 247 fF net, which the partition's 60% would have repaired.
+* The floorplan check's chain rule is judged on the placed levels in CI. On the final DEFs its tracer stops at the hold repair's delay cells in the partition and at the partitions' own chains at the top, so the chains of the routed levels rest on the scan shift check, which passed all 30 chains in R15.
+* Six clusters of the top's south band lie 254 to 1,038 um from a ``clk_core`` leaf with room, so a spare flop there needs a long clock wire (floorplan chapter).
+* The ECO stage's router also moved the wires of neighbouring nets in development trials (not in R16), which ``[frozen]`` allows since they lie on metal only.

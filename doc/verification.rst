@@ -38,47 +38,47 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
    * - ``records``
      - Random data, masks and addresses with several devices failing at random rates and a random upload ready, at a ``HOLD_REACT`` drawn from the seed. Record format, order per device, ``FAIL_COUNT`` and ``UPLOAD_COUNT``. Two devices meeting on one bank.
      -
-     - passed (R04, R05, R10)
+     - passed (R04, R05, R10, R15)
    * - ``hotspot``
      - Device 2 failing on each word with ``up_ready`` held at 1. No drop, the device is held and no other is, and the upload keeps at least 0.95 records a ``clk_up`` cycle. Then the four devices of partition 0 failing together for 16 words from an idle partition with aligned stripes, once after a read of each device. The partition's first four records at ``up_data`` must come from four different devices, and each device's first record must be taken within 40 ``clk_core`` cycles of its first failing word. Then the four failing together for longer, each of which must get at least a fifth of the partition's uploads, and ring backlogs of four, two and two devices, which must drain in turn with no two records of one device in a row.
      - R2, R3
-     - passed (R04, R05, R10)
+     - passed (R04, R05, R10, R15)
    * - ``all_fail``
      - Hold flags fall after reset with the devices idle. At ``HOLD_REACT`` 4 and again at 0, an isolated failing word does not raise hold, and device 3, filled behind a stalled upload and fed single words, raises its flag within the hold latency. All sixteen devices fail on each word, first with the upload running and then with it stalled, without a drop. With the rings full, each hold flag reaches its pin within 9 cycles of the failing word that leaves the reserve free.
      - R1, S1
-     - passed (R04, R05, R10)
+     - passed (R04, R05, R10, R15)
    * - ``workload``
      - All sixteen devices failing on each word, which measures both figures below and gives the activity for power. The rings must fill behind the stalled upload and then drain without a drop.
      - S1
-     - passed (R04, R05, R10)
+     - passed (R04, R05, R10, R15)
    * - ``hold_mid``
      - Device 5 held in mid-pattern at ``HOLD_REACT_MAX`` - 1 by filling its ring with the upload stalled. No record for stopped words, ``SKIP_COUNT[5]`` exact, the device resumes in step, and hold edges while words are in flight change nothing.
      - R8
-     - passed (R04, R05, R10)
+     - passed (R04, R05, R10, R15)
    * - ``region``
      - Partition 2's devices disabled and re-enabled mid-run. Partition 1 disabled with the upload stalled, the upload released and the devices re-enabled, after which the upload gives at least 0.95 records a ``clk_up`` cycle. Each partition disabled in turn in a running stream. One failing word after a long idle, and partition 0 kept busy by a lone failing word until its credit returns. Device 12 disabled while its failing word is in the compare pipeline still yields the record.
      - R4, R5, S2
-     - passed (R04, R05, R10)
+     - passed (R04, R05, R10, R15)
    * - ``reset_core``
      - ``rst_core_n`` alone in mid-traffic, first with the FIFO write pointer past 512 and records queued, then with every device failing, a record offered and ``up_ready`` low. The offered record stays until taken, is the first record taken and is not counted in ``UPLOAD_COUNT``. No record is repeated or older than the reset. All hold flags are 1 during the reset and fall within ``RESET_SETTLE`` + 4 cycles after it. ``DEV_ENABLE`` and ``HOLD_REACT`` keep their values, and a counter read during the reset returns 0 or its value before. A failing word on every device in the first cycle after the reset is a stopped word, and the first word that the hold history makes active is compared and counted. ``DISCARD_COUNT`` is cleared, and the records balance. Idle after the reset, and an access on each port in the first cycle after it ends.
      - R4, R6, S3, S4
-     - passed on the RTL, not yet in a run record
+     - passed (R15)
    * - ``reset_cfg``
      - ``rst_cfg_n`` alone in mid-traffic, first with an AXI4-Lite transfer in progress, then with every device failing, a record offered and ``up_ready`` low. The transfer ends without a response, and no AXI4-Lite ready is 1 during the reset. The registers return to their reset values (``HOLD_REACT`` from 1 to its cap), and devices stop as by a write of 0 to ``DEV_ENABLE``, while words presented before the reset still become records. Counters and records are unchanged, including ``DROP_COUNT`` and ``DISCARD_COUNT`` written before the reset. The offered record stays until taken, and the upload goes on while the reset is applied. After re-enable, each partition drains at full rate. A read, and in the second case a write to ``DEV_ENABLE``, in the first ``clk_cfg`` cycle after the reset ends.
      - R5, S3
-     - passed on the RTL, not yet in a run record
+     - passed (R15)
    * - ``reset_up``
      - ``rst_up_n`` alone in mid-traffic, first with the FIFO write pointer past 512 and records queued, then with the FIFO full (``STATUS`` bit 5), devices failing, a record offered and ``up_ready`` low. ``up_valid`` is 0 until the flush ends, ``DISCARD_COUNT`` equals the records written less those taken and is complete when the first record after the flush is taken, no record is repeated, and the withdrawn record never returns. The partitions keep their records, so with the FIFO full the discards are at least the 512 records that it holds and at most the records queued once it was seen full. ``UPLOAD_COUNT`` is unchanged during the reset, the upload gives at least 0.95 records a ``clk_up`` cycle after it, and the records balance. An access in the first ``clk_up`` cycle after the reset ends.
      - R6, S5
-     - passed on the RTL, not yet in a run record
+     - passed (R15)
    * - ``axil``
      - Reset values, address bits 1..0 ignored, access types, byte strobes, unmapped and read-only addresses, every counter bit written both ways, a ``HOLD_REACT`` write above the cap and one with every device disabled, and the ``DEV_ENABLE`` delay. The register collisions of the interface chapter: a read and a write of one address in one cycle, write address and data in different cycles, and a counter written in the cycle it counts. Stalled responses, and two reads outstanding with ``axil_araddr`` moving after each is taken.
      -
-     - passed (R04, R05, R10)
+     - passed (R04, R05, R10, R15)
    * - ``drop_phase``
      - One device fails on each word behind a stalled upload until its skid stands at the reserve of a lower ``HOLD_REACT``. ``HOLD_REACT`` is then raised, so that the device counts as active words that the smaller reserve did not cover, and exactly one word is dropped. This is done once on each ``clk_core`` phase of ``clk_cfg``. The sequencer obeys the hold protocol throughout, because the device judges activity from its own hold history. ``DROP_COUNT``, ``FAIL_COUNT`` and the missing record are checked against the model, and ``DROP_STICKY`` is read back through AXI4-Lite with its clear written before, in and after the drop cycle.
      - R11
-     - passed (R04, R05, R10)
+     - passed (R04, R05, R10, R15)
 
 The first records in ``hotspot`` follow from the drain's waiting rule. Each ring is first padded to a multiple of four records, so the four devices' next write banks differ. They start failing on one word, their rings receive their first records at one edge, and every bank is then wanted by a writer. No plain read is possible, the four waits reach ``DRAIN_WAIT`` in the same cycle, and the drain then reads each device once, round-robin, before it reads any device twice. Reads finish in the order they were issued and no other partition has records, so the same order reaches ``up_data``. The 40-cycle bound is the sum of the record path's stated latencies for the last of the four devices: five ``clk_core`` cycles from the word to its bank write, eight more until its read (``DRAIN_WAIT`` + ``QUAD_DEV``), four from the read to the upload FIFO, then four ``clk_up`` cycles across the FIFO's Gray pointer synchronisers, five of the upload read path and three for the records ahead of it, which gives 17 x 8.333 ns + 12 x 10 ns = 262 ns, or 32 ``clk_core`` cycles, with eight cycles of margin.
 
@@ -98,11 +98,11 @@ The ``workload`` run prints two figures, which the sign-off command reads as ``b
    * - ``FIGURE write_per_cycle``
      - records accepted into the skids per ``clk_core`` cycle over all partitions, with all sixteen devices failing on each word, counted from 16 cycles after the upload FIFO fills (when the drains have stopped for lack of credits) until the first hold flag rises, over at most 400 cycles
      - at least 15.0
-     - passed, 16.0 (R04, R05, R10)
+     - passed, 16.0 (R04, R05, R10, R15)
    * - ``FIGURE upload_per_cycle``
      - records taken per ``clk_up`` cycle with ``up_ready`` held at 1, over 2,000 ``clk_up`` cycles once the rings have filled behind the stalled upload
      - at least 0.95
-     - passed, 1.0 (R04, R05, R10)
+     - passed, 1.0 (R04, R05, R10, R15)
 
 The write window is taken while the drains are stopped, so no drain read takes a bank from the writers and the ceiling of 16 is reached. A window with the drains running would lose about one write in ``DRAIN_WAIT`` + 1 cycles per partition (16 - 4 / 5 = 15.2). A cap of ``SKID_DEPTH`` - 6 on ``HOLD_REACT`` would hold a device as soon as one entry is occupied and end the window early with a low figure, which is how this figure covers S1. The drain's share of the banks under load (R2) is checked by ``hotspot``.
 
@@ -190,23 +190,23 @@ These scripts cover what the sign-off command does not measure. A script that ca
    * - scan shift simulation
      - A pattern shifted through each of the 30 chains in shift mode on the scan-stitched netlists, arriving at ``scan_out`` after the stitched chain length.
      -
-     - passed, 6 chains of 664 in the partition, 30 at the top, 3,000 bits (R10)
+     - passed, 6 chains of 664 in the partition, 30 at the top, 3,000 bits (R15)
    * - four-state simulation
      - A short simulation from an unknown state, each reset alone and all three together, of the RTL and of the routed netlists of both levels. After reset no control output (``dev_hold``, ``up_valid``, the AXI4-Lite ready and valid outputs) is unknown.
      -
-     - passed, 1,960 checks on the RTL and 1,736 on the netlists (R10)
+     - passed, 1,960 checks on the RTL and 1,736 on the netlists (R15)
    * - flat timing
      - Both routed levels with their parasitics, the partitions by instance path, in both modes at the slow and fast corners.
      - R10
-     - passed: func setup +0.057 ns and hold +0.222 ns at slow, hold +0.040 ns at fast; shift hold +0.240 ns at slow and +0.071 ns at fast (R10)
+     - passed: func setup +0.241 ns and hold +0.313 ns at slow, hold +0.043 ns at fast; shift hold +0.324 ns at slow and +0.066 ns at fast (R15)
    * - trunk report
      - Arrival at each partition pin and region gate and skew per region at the slow and fast corners, against 5.1 ns insertion, 0.6 ns skew over the ``clk_core`` registers of both levels, 0.2 ns between partition pins, and at least 85% of ``clk_core`` registers behind a gate.
      - R7
-     - passed, flat (R10): skew 0.411 ns at slow and 0.146 ns at fast, insertion 4.788 ns, pin spread 0.022 ns, gated share 88.8%
+     - passed, flat (R15): skew 0.366 ns at slow and 0.180 ns at fast, insertion 4.151 ns, pin spread 0.035 ns, gated share 88.8%
    * - budget check
      - The partition's assumed latency and port budgets against the arrival and required times that the flat top delivers at each partition pin, at both corners.
      - R9
-     - passed, no pin over budget at either corner (R10)
+     - passed, no pin over budget at either corner (R15)
    * - floorplan check
      - Run in CI on the placed design and the flow settings. Utilisation, keep-outs, pin sides and order, macro orientation (R0 or MX), scan chains per domain and their lengths and ends, routing layers, and the SRAM ``*_DLY`` pins tied high.
      - R12, R13
@@ -214,11 +214,19 @@ These scripts cover what the sign-off command does not measure. A script that ca
    * - targets
      - Starting utilisation of the partition, die outline, channels, south pin order and gated share.
      -
-     - passed, 53.0% starting utilisation, 2.20:1 (R10)
+     - passed, 53.0% starting utilisation with the spares aside, 2.20:1 (R15)
    * - reset crossing
      - Every startpoint of a timed path between ``clk_cfg`` and ``clk_core`` in the synthesized top takes no asynchronous reset from a pin.
      - S3
-     - passed, 67 and 1,622 startpoints (R10)
+     - passed, 67 and 1,622 startpoints (R15)
+   * - spare report
+     - Each level's final DEF against its spare plan. Every region holds every kind of spare, every register lies within the plan's bound of a spare of each kind (240 um in the partition, 300 um at the top), every spare input is on a tie of its own cluster, and no spare flop is on a scan net.
+     -
+     - passed (R15): 638 and 836 spare cells with their ties, worst register 228.9 and 281.9 um from its nearest spare of a kind, 2.05% and 2.01% of the standard-cell area
+   * - kit views
+     - Run in CI. The constraints chapter's table of the kit files that each step reads, with their revisions and checksums, against the kit as installed.
+     -
+     - not part of ``make signoff``. Its self-test case, the table with a line added, failed as expected (R15)
 
 Sign-off
 --------
@@ -234,29 +242,29 @@ The sign-off command is configured in ``signoff/`` for ``cfm_quad`` and ``cfm_to
      - status
    * - function
      - The testbench on the RTL. The testbench on the synthesized and final netlists, from three random starts and from all ones. Coverage of 90% of lines and branches. Mutants, of which 26 of 30 drawn over all modules and 14 of 20 in control logic must be caught.
-     - passed at both levels (R10). ``cfm_quad``: coverage 99.3% lines and 98.9% branches, mutants 26 of 30 and 14 of 20. ``cfm_top``: coverage 99.7% and 98.4%, mutants 28 of 30 and 15 of 20. The gate-level bench passed at both levels
+     - passed at both levels (R15). ``cfm_quad``: coverage 99.3% lines and 98.9% branches, mutants 26 of 30 and 14 of 20. ``cfm_top``: coverage 99.7% and 98.4%, mutants 28 of 30 and 15 of 20. The gate-level bench passed at both levels
    * - logic
      - Size against the planned cells, equivalence of the final netlist with the synthesized one and with the RTL, netlist structure, and each clock-domain crossing against its listed scheme.
-     - passed at both levels (R10)
+     - passed at both levels (R15)
    * - timing
      - Setup, hold, recovery, removal, gating and pulse width in both modes at the slow and fast corners with extracted parasitics and 5% derates. Clock tree, port budgets and skew at port registers, slew, capacitance, fanout, and the constraints themselves and their exceptions.
-     - passed at both levels (R10): setup +0.230 and +0.915 ns, hold +0.063 and +0.062 ns
+     - passed at both levels (R15): setup +0.243 and +0.333 ns, hold +0.033 and +0.042 ns
    * - layout
      - Placement, macros, power grid, routing, antennas, power on the ``workload`` activity and static IR drop.
-     - passed at both levels (R10): IR drop 0.086% and 0.196%
+     - passed at both levels (R15): IR drop 0.089% and 0.179%
    * - decks
      - DRC with the PDK's deck and no waiver, and LVS.
-     - passed at both levels (R10)
+     - passed at both levels (R15)
    * - project
      - The locked limits, the goals above, and, at the top, that the partition passed on the same GDS and RTL.
-     - passed at both levels (R10), with the top's levels check on the partition's run of the same build and its die-area goal
+     - passed at both levels (R15), with the top's levels check on the partition's run of the same build and its die-area goal
 
 Because simulation runs without delays, the crossings between ``clk_cfg`` and ``clk_core`` are proved for function by the reset runs and for structure by the timing and crossing checks. No simulation shows metastability.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off command's draw for ``cfm_quad`` left twelve survivors at 25 of 30 and 13 of 20 caught (R04). The first records of partition 0 in ``hotspot`` now catch mutant 100, because a device whose wait runs past ``DRAIN_WAIT`` loses its turn and another device is read twice among the first four. Mutant 29 fails the same run in the backlog check that follows, where a device uploads two records in a row, although no port check follows from the allocator's bound itself. A device's next write bank moves after each grant, so a device that loses a collision meets a different requester in the next cycle, and the interface chapter leaves the order between devices free. With both caught, the draw gives 26 of 30 and 14 of 20 on the RTL, which meets both bars (R10). The ten survivors below remain. The seven gate mutants change only when a clock runs, and the partition checks catch them. The other three are equivalent to the design. With ``tb/cfm_quad_checks.sv`` among the bench files, the draw gave 29 of 30 and 18 of 20 before the change in ``hotspot``, and the design check fails on the binds.
+The sign-off command's draw for ``cfm_quad`` left twelve survivors at 25 of 30 and 13 of 20 caught (R04). The first records of partition 0 in ``hotspot`` now catch mutant 100, because a device whose wait runs past ``DRAIN_WAIT`` loses its turn and another device is read twice among the first four. Mutant 29 fails the same run in the backlog check that follows, where a device uploads two records in a row, although no port check follows from the allocator's bound itself. A device's next write bank moves after each grant, so a device that loses a collision meets a different requester in the next cycle, and the interface chapter leaves the order between devices free. With both caught, the draw gives 26 of 30 and 14 of 20 on the RTL, which meets both bars (R10, and again in R15). The ten survivors below remain, the same ten in R15. The seven gate mutants change only when a clock runs, and the partition checks catch them. The other three are equivalent to the design. With ``tb/cfm_quad_checks.sv`` among the bench files, the draw gave 29 of 30 and 18 of 20 before the change in ``hotspot``, and the design check fails on the binds.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +318,6 @@ The sign-off command's draw for ``cfm_quad`` left twelve survivors at 25 of 30 a
 CI
 --
 
-CI runs on each landing and aims at 20 minutes. It runs the sign-off command's lock, design and testbench checks, with mutants from the first landing whose testbench passes and coverage from RTL freeze. It then runs the flow through global placement of ``cfm_quad``, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and proves the last netlist of that flow equal to the RTL. The sign-off command's early check runs on both levels, and the floorplan check holds the placed design to the floorplan and scan targets. ``make signoff`` runs outside CI.
+CI runs on each landing and aims at 20 minutes. It checks the table of kit views and runs the sign-off command's lock, design and testbench checks, with mutants from the first landing whose testbench passes and coverage from RTL freeze. It then runs the flow through global placement of ``cfm_quad``, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, and proves the last netlist of that flow equal to the RTL. The sign-off command's early check runs on both levels, and the floorplan check holds the placed design to the floorplan and scan targets. ``make signoff`` runs outside CI.
 
 A CI trial before commit 2983272 failed the early sign-off of both levels, because sign-off could not load the flow's DEFs (``ODB-0167``, R03). In the trial after commit 6268a5c, synthesis of both levels, placement of ``cfm_quad``, the equivalence proof, the early check of ``cfm_quad`` and the floorplan check passed. Its remaining steps had not finished when this chapter was written.

@@ -205,6 +205,50 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (deck)
      -
      -
+   * - R14
+     - 698f170
+     - both
+     - first run of 1.2 from a clean checkout: whole sign-off, SIGNOFF PASS at both (28 and 30); budget check and targets failed, fixed in 716120e, 1a01b26, b23830e and f48ad5a; not released
+     - +0.158 / +0.523
+     - 0
+     - +0.067 / +0.029 (fast)
+     -
+     - 0 (deck)
+     - 23,551 / 34,839
+     - 429,556 / 581,590
+   * - R15
+     - eb92f80
+     - both
+     - release 1.2 run from a clean checkout: whole sign-off with the kit's Liberty, SIGNOFF PASS at both (28 and 30 checks); own checks all pass, spare report among them (flat setup +0.241, hold +0.043); ``make handoff`` with the read-alone check passes
+     - +0.243 / +0.333
+     - 0
+     - +0.033 / +0.042 (fast)
+     -
+     - 0 (deck)
+     - 23,636 / 33,767
+     - 431,395 / 576,836
+   * - R16
+     - eb92f80, then f50fb75
+     - both
+     - ``make eco-trial`` on the R15 build: one spare inverter pair at each level, frozen (base layers, placement, clock tree, ports, pins, outline, logic), equivalence and timing pass at both
+     - as R15
+     -
+     - as R15
+     -
+     - 0 (router)
+     - as R15
+     - as R15
+   * - R17
+     - eb92f80
+     - both
+     - ``signoff run --release`` of each level on the R15 build
+     - as R15
+     -
+     - as R15
+     -
+     - 0 (deck)
+     -
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
@@ -228,8 +272,12 @@ Each release is named by the commit that its release run was made from. The repo
      - 21eda30
      - R12, R13
      - the same layout, with plain SDC files, a corrected partition abstract, the slice's own abstract and timing views, and the check that reads each set alone
+   * - 1.2
+     - eb92f80
+     - R15, R16, R17
+     - spare cells in both levels and the metal-only ECO stage, sign-off on the kit's Liberty, abstracts with blockages cut back round the pins, budgets derived again, a new layout of both levels
 
 CI
 --
 
-A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. With the partition checks as a step, a trial of commit 7952ef1 on a clean clone with an empty HOME ended ``10 passed, 0 failed`` in 8 minutes, the new step taking 22 s. The trial of the landed commit is in the closing line of CI's own output.
+A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. With the partition checks as a step, a trial of commit 7952ef1 on a clean clone with an empty HOME ended ``10 passed, 0 failed`` in 8 minutes, the new step taking 22 s. With the kit-views check as a step, a trial of commit 3a08df6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes. The trial of the landed commit is in the closing line of CI's own output.
