@@ -481,20 +481,20 @@ Results
      - 974.40 x 1,462.86
      - 4,032.96 x 1,837.08
    * - cells of the netlist
-     - 17,366
+     - 17,386
      - 19,115
-   * - standard cells placed, of which buffers
-     - 20,278, 2,340
-     - 25,410, 6,584
+   * - standard cells placed, of which buffers, and spares with their ties
+     - 21,227, 2,635, 638
+     - 26,504, 6,916, 836
    * - standard-cell area (um2)
-     - 387,483
-     - 492,651
+     - 401,314
+     - 506,437
    * - starting utilisation
      - 53.0%
      -
    * - worst slack on ``clk_core`` (ns)
-     - +0.534
-     - +0.430 (estimate)
+     - +0.560
+     - +0.484 (estimate)
    * - total negative slack (ns)
      - 0
      - 0 (estimate)
@@ -505,6 +505,6 @@ Results
      - ``build/cfm_quad/reports/cfm_quad_route.png``
      - ``build/cfm_top/reports/cfm_top_route.png``
 
-Placed cells and areas are counted in the placed DEF of the layouts of run R09, round 4. The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. The top's placement check counts 2 unconstrained endpoints against the required zero. They are the ``D`` pins of ``u_rst_core.level1`` and ``u_rst_cfg.level1``, the first stages of the fully synchronous reset copies, which sample the reset pins. Those pins carry no input delay and are bound only by ``set_max_delay -ignore_clock_latency`` (constraints chapter, Exceptions), which the timer's setup check does not count as a constraint. Sign-off's ``constrained`` check counts the bound and passes on the routed top. The placement gate is applied to the partition only.
+Placed cells and areas are counted in the placed DEF of the release run R15, spares and their ties included. The target for placed timing is a worst slack of no less than -0.42 ns on ``clk_core``, and both levels meet it. In the partition the worst paths are the banks' reads into their read registers, which the SRAM's clock-to-output sets. The top's placement check counts 2 unconstrained endpoints against the required zero. They are the ``D`` pins of ``u_rst_core.level1`` and ``u_rst_cfg.level1``, the first stages of the fully synchronous reset copies, which sample the reset pins. Those pins carry no input delay and are bound only by ``set_max_delay -ignore_clock_latency`` (constraints chapter, Exceptions), which the timer's setup check does not count as a constraint. Sign-off's ``constrained`` check counts the bound and passes on the routed top. The placement gate is applied to the partition only.
 
-After routing and the ECO stage the partition holds 22,155 cells of 414,959 um2 and the top 31,923 cells of 555,446 um2 (R09).
+After routing and the ECO stage the partition holds 23,636 cells of 431,395 um2 and the top 33,767 cells of 576,836 um2 (R15, sign-off's count), of which 8,840 and 11,583 um2 are spares. The rows are then 61.8% and 50.3% full, and 60.5% and 49.3% without the spares.
