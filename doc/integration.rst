@@ -651,5 +651,5 @@ Nothing is open at sign-off: ``signoff/pending`` is empty, and both levels and e
 * The partition's budgets rose with this layout (``dev_hold`` 5.25 to 6.20 ns, ``rst_core_n`` 3.79 to 4.86 ns, latency 2.71 to 3.03 ns at slow), because the derivation keeps the worst of the layouts seen. The assumed latency is now 0.7 ns above what R15's trunk delivers.
 * The top keeps the 30% slew margin, and its worst setup path at slow (+0.333 ns) has a ``buf_1`` driving a 247 fF net, which the partition's 60% would have repaired.
 * The floorplan check's chain rule is judged on the placed levels in CI. On the final DEFs its tracer stops at the hold repair's delay cells in the partition and at the partitions' own chains at the top, so the chains of the routed levels rest on the scan shift check, which passed all 30 chains in R15.
-* Six clusters of the top's south band lie 254 to 1,038 um from a ``clk_core`` leaf with room, so a spare flop there needs a long clock wire (floorplan chapter).
+* Five clusters of the top's south band lie 254 to 1,038 um from a ``clk_core`` leaf with room, so a spare flop there needs a long clock wire (floorplan chapter).
 * The ECO stage's router also moved the wires of neighbouring nets in development trials (not in R16), which ``[frozen]`` allows since they lie on metal only.
