@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Test names are runs of the testbench (``+test=NAME``).
+The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Findings V1 to V4 come from a review of the plan for revision 2 of the top, the metal-only change of release 1.2 that release 1.3 carries. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Until then its status is open. Test names are runs of the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,27 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - Each routing layer's blockage is cut back round every pin by the layer's spacing, with a way in from the edge. The cut layers are blocked, both abstracts give ``SYMMETRY X Y``, and ``abstract_lef.py`` fails on a covered pin. The top is laid out over the new partition abstract.
      - ``abstract_lef.py`` in the views and the hand-off, checks-selftest, the top's route
      - closed, top routed over the cut abstract and signed off (R14, R15), hand-off passed (R15)
+   * - V1
+     - The spare-leaf rule let the new flop take any ``clk_core`` leaf with fewer than eight sinks. About 44% of the top's ``clk_core`` flops sit behind the drain arbiter's 28 slot gates, whose leaves lie beside the north clusters. With the flop on the leaf of slot (1,3), partition 1 idle and the others failing, the upload stalls and the FIFO fills. ``STATUS`` bit 5 then reads 1 but bit 6 stays 0, and a later clear is lost in the same way. Scan shift opens every gate, so no shift test shows it.
+     - serious
+     - The flop takes a leaf of the ungated ``clk_core`` tree, with no clock gate between leaf and root, preferably a leaf of ``u_counters``. The floorplan chapter's leaf table and the spare report mark the leaves that sit behind a gate.
+     - full_seen on the revised netlist with partition 1 idle (sign-off's gate-level simulation of revision 2), sign-off's equivalence of revision 2 against its resynthesised RTL, the leaf table of ``spare-report``
+     - open
+   * - V2
+     - ``cfm_counters`` of release 1.2 clears ``DROP_STICKY`` by byte strobe, not by data. With devices 2 and 9 dropped, a write of 0x00000004 with ``axil_wstrb`` 0xF clears both bits, although the interface chapter and the model call the register RW1C. No test had two bits set when it cleared one.
+     - serious
+     - Revision 2 adds a data term to each bit's clear, on spare cells. Revision 1 keeps the fault as an erratum (interface chapter, Erratum of revision 1).
+     - sticky_rw1c, failing on revision 1 (run record of release 1.3) and passing on revision 2's RTL and revised netlist
+     - open
+   * - V3
+     - Spare ECOs had one stage directory and one patch variable. ``make all`` ends with the neutral trial, which rebuilds that directory from the trial patch, so the revision's sign-off and hand-off would read a layout with ``ID`` 0x43464D01. A configuration copied from the trial keeps ``logic`` and ``clock_tree`` in ``[frozen]``, takes equivalence against the release's synthesis and the released RTL list, and its spare report fails on every spare that the patch uses.
+     - minor
+     - Revision 2 has its own stage directory, patch, sign-off configuration and design file list, and the trial leaves the default build. The spare report accepts the spares that a patch names as used.
+     - ``make signoff`` from a clean checkout, building release 1.2 and then revision 2; the whole sign-off run of revision 2 with its own configuration (``signoff/cfm_top_rev2.toml``)
+     - open
+   * - V4
+     - A write of 0x40 to ``STATUS`` fires, and ``rst_cfg_n`` falls while its response waits for ``axil_bready``. The ``clk_core`` edge in between still clears bit 6, because ``write_strobe`` takes a synchronous reset and the response an asynchronous one. The Collisions table said that no register is written.
+     - minor
+     - The Collisions row says that a write whose response was pending has already reached the ``clk_core`` registers. Revision 1's counters and ``DROP_STICKY`` behave the same way.
+     - cfg_reset_pending (write, ``axil_bready`` held low, ``rst_cfg_n``, read back)
+     - open

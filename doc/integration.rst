@@ -8,7 +8,7 @@ The slice is signed off: the release run R15, ``make -k signoff`` and then ``mak
 Views
 -----
 
-``make handoff`` builds the views that integration needs from the last build and its sign-off runs, collects them into ``build/handoff`` with a manifest, and then reads them alone (below). It fails, with one line for each cause, when a view is missing, is older than the database it is made from or differs from the file that a sign-off run read, and when a stage of either level was built from other inputs than those in the tree. Nothing in ``build/`` is committed.
+``make handoff`` builds the views that integration needs from the last build and its sign-off runs, collects them into ``build/handoff`` with a manifest, and then reads them alone (below). It fails, with one line for each cause, when a view is missing, is older than the database it is made from or differs from the file that a sign-off run read, and when a stage of either level was built from other inputs than those in the tree. Nothing in ``build/`` is committed. From release 1.3 on, the hand-off carries revision 2 of the top (Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +552,7 @@ Each reset is active low, may be applied alone and asynchronously, and is synchr
      - its own domain
      - the other domains
    * - ``rst_core_n``
-     - Partitions emptied (compare pipelines, skid buffers, rings, credits), every hold flag 1, counters and ``DROP_STICKY`` cleared, the top's merge buffers emptied.
+     - Partitions emptied (compare pipelines, skid buffers, rings, credits), every hold flag 1, counters, ``DROP_STICKY`` and ``FIFO_FULL_SEEN`` cleared, the top's merge buffers emptied.
      - The offered upload record stays until taken, and the FIFO then discards the rest and restarts empty. Registers on ``clk_cfg`` keep their values.
    * - ``rst_cfg_n``
      - Every register returns to its reset value, ``DEV_ENABLE`` to 0 and ``HOLD_REACT`` to its cap. The AXI4-Lite ready outputs are 0, and a transfer in progress is abandoned without a response.
@@ -635,6 +635,32 @@ Run R16, ``make eco-trial`` on the build of R15, put one spare inverter pair in 
      - passed, with no change to any of the seven kept items, 122 outputs and 4,611 register next states proved equal, and setup +0.333 ns and hold +0.042 ns as in R15
 
 Both sign-off runs end in ``SIGNOFF PARTIAL``, because they run only these checks, and equivalence is proved with ``scan_en`` at 0 as in the release's sign-off. A first patch at the top tapped ``_04939_``, the hold buffer's input, which left the buffer without a load and took 0.179 ns of hold slack out of the path. The stage noted the unloaded net, and the patch now names the net on the ``D`` pin itself. A fix on a path that hold repair has touched must name the net that the pin is on. ``make eco-trial`` took 8 minutes in R16.
+
+Revisions
+---------
+
+Two revisions of ``cfm_top`` exist, and both contain the same partition. Revision 1 is the top of releases 1.0 to 1.2. Revision 2 was made on the spare cells of release 1.2's top, with every cell and its place kept, so it differs from revision 1 only in its metal and via masks. The hand-off of release 1.3 carries the revision 2 top with the unchanged partition, and its manifest names the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - register
+     - revision 1
+     - revision 2
+   * - ``ID`` (0x000)
+     - 0x43464D01
+     - 0x43464D02
+   * - ``DROP_STICKY`` (0x00C)
+     - a write clears every bit of each byte whose strobe is set, whatever the data (erratum)
+     - RW1C, a write clears exactly the bits written 1 in the bytes whose strobe is set
+   * - ``STATUS`` (0x010) bit 6
+     - reads 0
+     - ``FIFO_FULL_SEEN``, RW1C, reset 0, set when the upload FIFO fills
+
+Software tells the revisions apart by reading ``ID``. On revision 1, a write to ``DROP_STICKY`` clears every bit of each byte whose strobe is set, whatever the data. With devices 2 and 9 both dropped, a write of 0x00000004 with ``axil_wstrb`` 0xF clears both bits. Software on revision 1 must read ``DROP_STICKY`` before clearing and clear only whole bytes whose set bits have all been handled, or write with the strobe of the concerned byte alone. A drop that lands between the read and the write still shows in ``DROP_COUNT[d]``. The interface chapter (Registers, Erratum of revision 1) gives the exact rules of both revisions and of ``FIFO_FULL_SEEN``.
+
+The flop of ``FIFO_FULL_SEEN`` is in no scan chain, so the chains keep the lengths given in Test. The metal and via layers whose shapes differ from release 1.2's GDS, and so the masks that are made again, are listed layer by layer in the run record of release 1.3.
 
 What is open
 ------------

@@ -3,6 +3,8 @@ Interface
 
 Kanpur-CFM compares the capture words of sixteen DRAM devices against one broadcast expected stream and uploads one 64-bit fail record for every failing word. This chapter defines what is seen at the ports of ``cfm_top`` and ``cfm_quad`` and in the registers, fully enough to verify the design from it. Timing budgets are in the specification chapter on constraints.
 
+The top exists in two revisions, which contain the same partition. Revision 1 is the top of releases 1.0 to 1.2. Revision 2 is a metal-only change of release 1.2's top and differs from revision 1 only in the registers ``ID``, ``DROP_STICKY`` and ``STATUS`` (Registers). Everything else in this chapter holds for both.
+
 Clocks and cycles
 -----------------
 
@@ -279,14 +281,14 @@ Each reset is synchronised in its own domain. Assertion is asynchronous for the 
      - its own domain
      - other domains
    * - ``rst_core_n``
-     - Partitions emptied: compare pipelines, skid buffers, rings, credits. Every hold flag 1. Counters and ``DROP_STICKY`` cleared. The top's merge buffers emptied.
+     - Partitions emptied: compare pipelines, skid buffers, rings, credits. Every hold flag 1. Counters, ``DROP_STICKY`` and ``FIFO_FULL_SEEN`` cleared. The top's merge buffers emptied.
      - Upload side: a record already offered stays until taken; then every record still in the FIFO is discarded and the FIFO restarts empty. Registers on ``clk_cfg`` keep their values; a counter read during the reset returns 0 or its value before.
    * - ``rst_cfg_n``
      - Every register returns to its reset value, including ``DEV_ENABLE`` (all 0) and ``HOLD_REACT`` (its cap). ``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0 while it is applied; a transfer in progress is abandoned without a response.
-     - Devices are disabled as by a write of 0 to ``DEV_ENABLE``: words already compared still become records. Counters, sticky bits, records and the upload are unchanged.
+     - Devices are disabled as by a write of 0 to ``DEV_ENABLE``: words already compared still become records. Counters, ``DROP_STICKY``, ``FIFO_FULL_SEEN``, records and the upload are unchanged.
    * - ``rst_up_n``
      - ``up_valid`` is 0 while it is applied and until the FIFO has been flushed.
-     - Every record in the FIFO that was not yet taken is discarded and counted in ``DISCARD_COUNT``. The partitions keep their records and credits, and upload resumes with the next record that the top merges.
+     - Every record in the FIFO that was not yet taken is discarded and counted in ``DISCARD_COUNT``. The partitions keep their records and credits, and upload resumes with the next record that the top merges. ``DROP_STICKY`` and ``FIFO_FULL_SEEN`` keep their values.
 
 Upload FIFO restart
 ~~~~~~~~~~~~~~~~~~~
@@ -309,7 +311,7 @@ Registers are 32 bits wide, at word addresses on ``axil_awaddr`` and ``axil_arad
    * - 0x000
      - ``ID``
      - RO
-     - 0x43464D01
+     - 0x43464D01 in revision 1, 0x43464D02 in revision 2
      - identification
    * - 0x004
      - ``DEV_ENABLE``
@@ -325,12 +327,12 @@ Registers are 32 bits wide, at word addresses on ``axil_awaddr`` and ``axil_arad
      - ``DROP_STICKY``
      - RW1C
      - 0
-     - bit d is set when device d drops a record
+     - bit d is set when device d drops a record; a write clears the bits written 1 in bytes whose strobe is set (revision 1 differs, see Erratum of revision 1)
    * - 0x010
      - ``STATUS``
-     - RO
+     - RO, bit 6 RW1C
      - 0
-     - bits 3..0: partition q busy (``evt_busy``); bit 4: upload FIFO restart in progress; bit 5: upload FIFO full
+     - bits 3..0: partition q busy (``evt_busy``); bit 4: upload FIFO restart in progress; bit 5: upload FIFO full; bit 6: ``FIFO_FULL_SEEN`` in revision 2, 0 in revision 1
    * - 0x014
      - ``UPLOAD_COUNT``
      - RW
@@ -357,7 +359,48 @@ Registers are 32 bits wide, at word addresses on ``axil_awaddr`` and ``axil_arad
      - 0
      - broadcast words met by a stopped word of device d
 
+A write to ``DROP_STICKY`` clears exactly the bits written 1 in the bytes whose strobe is set. Bits written 0 and bytes whose strobe is low keep their values. In revision 2, a write to ``STATUS`` can clear bit 6 (FIFO full seen), and the other ``STATUS`` bits stay read-only. In revision 1 it changes nothing. Both revisions answer it OKAY.
+
 ``HOLD_REACT`` must be equal to the sequencer's reaction while devices are enabled. The hold reserve does not cover a sequencer that reacts more slowly than ``HOLD_REACT`` states.
+
+Erratum of revision 1
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 does not clear ``DROP_STICKY`` as the Registers table specifies. A write clears every bit of each byte whose strobe is set, whatever the data. With devices 2 and 9 both dropped, for example, a write of 0x00000004 with ``axil_wstrb`` 0xF clears both bits.
+
+Software on revision 1 can avoid losing a drop in one of two ways:
+
+* Read ``DROP_STICKY`` before clearing, and clear only whole bytes whose set bits have all been handled.
+* Write with the strobe of the concerned byte alone, and treat every bit of that byte as cleared.
+
+A drop that lands in the byte between the read and the write is still cleared. It shows in ``DROP_COUNT[d]``, so software that compares each device's count with the value it last read finds it. Software tells the revisions apart by ``ID``.
+
+FIFO full seen
+~~~~~~~~~~~~~~
+
+``STATUS`` bit 6, ``FIFO_FULL_SEEN`` (revision 2 only), tells test software that the upload FIFO filled at some time since the bit was last cleared, so that back-pressure from the upload port, and the holds that it causes, can be told apart from a sequencer fault. The bit is a ``clk_core`` register read across the timed path, like the other ``STATUS`` bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect on ``FIFO_FULL_SEEN``
+   * - ``clk_core`` edge with the upload FIFO's full output at 1
+     - set. The FIFO is full only while its write side runs and holds 512 records, so a FIFO restart never sets the bit.
+   * - AXI4-Lite write to ``STATUS`` with ``axil_wstrb[0]`` and ``axil_wdata[6]`` both 1
+     - cleared once, at the first ``clk_core`` edge of ``write_strobe``. ``STATUS`` is among the words for which the register block raises ``write_strobe``, so the write reaches ``clk_core`` as every write to a ``clk_core`` register does.
+   * - such a write in a ``clk_core`` cycle in which the FIFO is full
+     - stays set
+   * - write to ``STATUS`` with ``axil_wdata[6]`` or ``axil_wstrb[0]`` at 0
+     - unchanged
+   * - ``rst_core_n``
+     - cleared, through the synchronous reset copy, as for the other ``clk_core`` registers that ``clk_cfg`` reads
+   * - ``rst_cfg_n``, ``rst_up_n``
+     - unchanged
+   * - scan shift
+     - neither loaded nor unloaded, because the flop is in no scan chain
+
+Like every other register of the top, the bit does not keep its value through a scan test. It is undefined after the test until ``rst_core_n`` is applied.
 
 Collisions
 ----------
@@ -375,6 +418,8 @@ Collisions
      - the counter takes the written value plus that cycle's events
    * - write of 1 to a ``DROP_STICKY`` bit in the cycle a drop sets it
      - the bit stays set
+   * - write of 1 to ``FIFO_FULL_SEEN`` in a cycle in which the FIFO is full
+     - the bit stays set
    * - two devices on one bank in one cycle
      - round-robin grant; the other waits; the order between devices is free
    * - the drain and a writer on one bank
@@ -386,6 +431,6 @@ Collisions
    * - ``rst_up_n`` during an upload transfer
      - the offered record is withdrawn, since its domain is in reset, and is counted as discarded
    * - ``rst_cfg_n`` during an AXI4-Lite transfer
-     - the transfer is abandoned without a response; no register is written
+     - The transfer is abandoned without a response. A write whose response was still pending (``axil_bvalid`` waiting for ``axil_bready``) has already reached the ``clk_core`` registers (counters, ``DROP_STICKY``, ``FIFO_FULL_SEEN``), because ``write_strobe`` leaves ``clk_cfg`` at the edge that raises ``axil_bvalid``, before the response. This holds in revision 1 as well. A write still waiting for its address or its data writes no register.
    * - a device disabled while its failing word is in the compare pipeline
      - the word still becomes a record; the region and channel clocks stay on until it is in the skid buffer
