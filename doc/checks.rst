@@ -30,7 +30,7 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
      - each outline, channel, pin order and gating target is met
    * - ``spare-report``
      - ``spare_report.py``
-     - every region holds every kind of spare, every register is within the plan's bound of a spare of each kind, and every spare is tied off as planned
+     - every region holds every kind of spare, every register is within the plan's bound of a spare of each kind, and every spare is tied off as planned, apart from those that a patch names as used
    * - ``handoff-check``
      - ``handoff_check.py``, ``handoff_read.tcl``
      - each level's hand-off set reads alone and times as sign-off did, and the slice's own views read and time as one cell (Hand-off views)
@@ -198,8 +198,49 @@ Spare cells
      - no ``SCD``, ``SCE`` or ``Q`` of a spare flop is on a net with a scan port or with the ``SCD`` or ``SCE`` pin of another register
    * - tie nets
      - each tie net has at most 8 inputs, all of spares of its own cluster
+   * - patches (with ``--patch``)
+     - every spare that a ``gate`` line names is in use and of the line's kind, and no spare is named twice
+
+A metal-only change uses spares, which would then fail ``inputs tied`` and ``outputs open``. Each ``--patch FILE`` (the option can be repeated) reads a patch in the format of ``flow/spare_eco.tcl``, whose lines ``gate NAME KIND SPARE`` name the spares that the change may use. A spare is in use when one of its inputs is on a net that no tie cell drives, or when one of its outputs drives a pin. A used spare that a patch names for its own kind is accepted whole and left out of ``inputs tied``, ``outputs open``, ``flop ties`` and ``scan``, because its pins are now the patch's. A used spare that no patch names fails as before. The ``patches`` item fails on a gate line without a spare, since the report can only accept named spares, and on a named spare that is missing from the DEF, of another kind, named twice or still unused.
+
+The report lists the named spares with their kind, cluster, gate and patch line, and gives the free spares of each kind per region beside the found ones. The found counts, the ``region`` items and the distances still count every spare, used or free, as they did before any change was made. The table gains ``free`` and ``used`` rows.
 
 The spare share is reported and not judged. It is the area of the spares and their ties over the level's standard-cell area, both from the cell LEF sizes, without fill and decap. SRAMs and the partition's copies are left out and listed. The report also fails when the DEF, plan or LEF is missing, when the DEF lacks its units, ``COMPONENTS`` or ``NETS``, when a line of those sections cannot be read, and when the number of components or nets read differs from the count at the head of the section.
+
+GDS layers
+----------
+
+``gds_layers.py`` holds two GDS files of one design against each other, layer by layer and cell by cell, with KLayout's layout comparison. It is used to show that a rebuild gives the released layout, and to list the masks that a metal-only change makes again. Cells are paired by name below the top cell (``--top``, by default the only top cell of the first file), and nothing is flattened. Shapes are compared by geometry. The net and instance names that the DEF reader stores as GDS properties are compared in a second pass and reported on their own line, since no mask carries them.
+
+Each layer is named from ``--map``, which is the kit's ``sg13g2.lyp`` by default. The platform's ``sg13g2.map``, which the GDS step reads, is also accepted, but it names the metal and via layers only, so the cells' base layers fail on it. A layer is classed by its name before the purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - layers
+   * - metal
+     - ``Metal1`` to ``Metal5``, ``TopMetal1`` and ``TopMetal2``, every datatype
+   * - via
+     - ``Via1`` to ``Via4``, ``TopVia1`` and ``TopVia2``
+   * - base
+     - every other layer, such as ``Activ``, ``GatPoly``, ``Cont``, the implants and wells, ``prBoundary`` and ``TEXT``
+
+The table gives every layer that holds shapes in either file, with its shapes in each file as placed in the chip and the shapes added and removed. A change inside a cell counts once for every placement of that cell, and an instance that is added or removed counts every shape that it places. The routed vias are instances of via cells, so a new via shows as an added instance and as shapes on its two metals and its cut. An instance whose name is found in both files at different places is reported as moved. Cells other than the top whose own shapes differ are listed with their placement count. ``--tsv`` writes the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - fails when
+   * - ``--expect-none``
+     - any layer, cell, instance or name differs
+   * - ``--expect-only LAYER...``
+     - a layer outside the list differs, or a cell or instance is added, removed or moved that draws on a layer outside the list. A list item is a layer name of the map (``Metal2.drawing``) or the name before the purpose (``Metal2``).
+   * - every run
+     - a file is missing or unreadable, the top cell is missing from either file, a layer with shapes has no name in the map, or ``--expect-only`` names a layer that the map does not have
+
+The comparison reads what the GDS holds and nothing else. It cannot tell whether a changed wire connects what the patch meant, which is left to LVS and the equivalence check, and a difference in the file's header, such as its dates, is not seen. Both files are loaded whole, which took 7 to 8 s and 360 MB for the top.
 
 Results
 -------
@@ -281,6 +322,12 @@ Self-test
    * - ``spare-report``
      - ``spare_region_no_flop.def`` with its plan, two regions of one cluster each, the east one built without its flop
      - region ``east`` fails with ``flop`` missing, every other item passes
+   * - ``spare-report`` with a patch
+     - ``spare_patch_unused.def`` with its plan and ``spare_patch_unused.patch``, whose first gate names the nand2 that the DEF has wired in and whose second names a flop that is still tied
+     - ``patches`` fails on the unused flop, the used nand2 is accepted and every other item passes
+   * - ``gds_layers.py``
+     - a copy of revision 2's top GDS with one box added on ``Activ``, made by the self-test because the file is about 70 MB, held against the release's top with only metal and via layers allowed
+     - ``Activ.drawing`` fails as a base layer
    * - abstract pins
      - the partition's abstract against ``abstract_quad_no_scan_en.v`` and ``abstract_quad_evt_busy_input.v``
      - ``scan_en`` missing from the netlist, ``evt_busy`` of the wrong direction
@@ -303,7 +350,7 @@ Self-test
      - ``handoff_missing_liberty.args``, the partition's fast Liberty left out
      - the missing Liberty is named, and the top's fast sessions are not run
 
-The two hand-off cases need a built ``build/handoff``. In R15 the self-test ran 20 cases, those above and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason.
+The two hand-off cases need a built ``build/handoff``, and the GDS case revision 2's top. In R15 the self-test ran 20 cases, those above without the patch and GDS cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason.
 
 The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.
 

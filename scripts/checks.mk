@@ -192,6 +192,16 @@ spare-report:
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
 
+# The GDS case is made at run time, because the revised top is too large for tests/cases. A copy of it
+# gets one Activ box and is held against the release with only metal and via layers allowed.
+METAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2
+GDS_CASE_RELEASE := build/cfm_top/7_eco/cfm_top.gds
+GDS_CASE_REVISION := build/cfm_top/8_rev2/cfm_top.gds
+GDS_CASE := $(SELFTEST_DIR)/revision_activ.gds
+GDS_CASE_FAILURE := FAIL Activ.drawing (1/0, base) differs
+activ_copy = $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+  layout.top_cell().shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); layout.write(sys.argv[2])' $(1) $(2)
+
 define expect_failure
 if ( $(2) ) > $(SELFTEST_DIR)/$(1).log 2>&1; then echo "checks-selftest: $(1) passed a bad input"; failed=1;
 elif ! grep -q -- '$(3)' $(SELFTEST_DIR)/$(1).log; then echo "checks-selftest: $(1) failed without '$(3)'"; failed=1;
@@ -223,6 +233,13 @@ checks-selftest: $(CHECKS)/netlists
 	  scripts/kit_views.py --check $(SELFTEST_DIR)/kit_views.rst,is out of date)
 	$(call expect_failure,spare-report,scripts/spare_report.py --level spare_case --def tests/cases/spare_region_no_flop.def \
 	  --plan tests/cases/spare_region_no_flop.tsv --lef $(SPARE_LEF) --tsv $(SELFTEST_DIR)/spares.tsv,spare_case FAIL region east: flop missing)
+	$(call expect_failure,spare-report-patch,scripts/spare_report.py --level spare_case --def tests/cases/spare_patch_unused.def \
+	  --plan tests/cases/spare_patch_unused.tsv --lef $(SPARE_LEF) --patch tests/cases/spare_patch_unused.patch \
+	  --tsv $(SELFTEST_DIR)/spares_patch.tsv,spare_east00_flop_0 is named for eco_flop but found unused)
+	$(call expect_failure,gds-layers,$(call activ_copy,$(GDS_CASE_REVISION),$(GDS_CASE)) && \
+	  $(PYTHON_EXE) scripts/gds_layers.py $(GDS_CASE_RELEASE) $(GDS_CASE) --top cfm_top --expect-only $(METAL_LAYERS) \
+	  --tsv $(SELFTEST_DIR)/gds_layers.tsv,$(GDS_CASE_FAILURE))
+	rm -f $(GDS_CASE)
 	$(call expect_failure,reset-crossing,DESIGN=reset_case NETLIST=tests/cases/reset_crossing_async.v \
 	  SDC=tests/cases/reset_crossing_async.sdc $(CHECK_ENV) $(PNR) scripts/reset_crossing.tcl,FAIL u_flag RESET_B from port rst_cfg_n)
 	$(call expect_failure,manifest,printf '%s\t%s\t%s\t%s\t%s\t%s\n' cfm_quad/func.sdc constraints/cfm_quad/func.sdc - - - - \

@@ -63,6 +63,28 @@ def read_plan(path):
     return kinds, regions, {kind: bounds.get(kind, bounds.get("*")) for kind in kinds}
 
 
+def read_patches(paths):
+    """Spares that the patches take, as {spare: (gate, kind, where)}, and the lines that name none."""
+    named = {}
+    faults = []
+    for path in paths:
+        with open_input(path, "patch") as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split("#", 1)[0].split()
+                if not fields or fields[0] != "gate":
+                    continue
+                where = f"{path}:{number}"
+                if len(fields) == 3:
+                    faults.append(f"{where}: gate {fields[1]} names no spare, the patch must name its spares")
+                elif len(fields) != 4:
+                    faults.append(f"{where}: expected gate NAME KIND SPARE, read {line.strip()}")
+                elif fields[3] in named:
+                    faults.append(f"{where}: {fields[3]} is taken by {named[fields[3]][2]} already")
+                else:
+                    named[fields[3]] = (fields[1], fields[2], where)
+    return named, faults
+
+
 def read_lef(path):
     macros = {}
     macro = pin = None
@@ -221,6 +243,8 @@ def main():
     parser.add_argument("--plan", required=True, help="the level's spare plan")
     parser.add_argument("--lef", default=DEFAULT_LEF, help="standard-cell LEF")
     parser.add_argument("--tsv", required=True, help="every figure as a table")
+    parser.add_argument("--patch", action="append", default=[],
+                        help="a metal-only patch whose gate lines name the spares it uses; repeatable")
     args = parser.parse_args()
     level = args.level
 
@@ -228,6 +252,7 @@ def main():
         kinds, regions, bounds = read_plan(args.plan)
         macros = read_lef(args.lef)
         dbu, components, nets = read_def(args.def_path)
+        named, patch_faults = read_patches(args.patch)
     except (ReadError, OSError) as error:
         print(f"{level} FAIL {error}")
         sys.exit(1)
@@ -354,33 +379,51 @@ def main():
             elif pin in SCAN_PINS and inst in components and inst not in spares:
                 scan_nets.add(net)
 
+    # A spare is in use once an input sits on a net that no tie drives or an output drives a pin. A used
+    # spare that a patch names for its own kind is accepted whole, as its pins are the patch's to set.
+    accepted = {name for name, (gate, kind, where) in named.items()
+                if name in spares and spares[name]["kind"] == kind and kind in kinds}
     tied = []
     opened = []
     polarity = []
     scan = []
+    used = set()
     for name, spare in sorted(spares.items()):
         if spare["kind"] in TIE_MASTERS:
             continue
         flop = REGISTER.match(spare["master"])
+        pin_faults = defaultdict(list)
+        in_use = False
         for pin, figures in macros[spare["master"]]["pins"].items():
             if figures["use"] in ("POWER", "GROUND"):
                 continue
             net = pin_net.get((name, pin))
             if figures["direction"] == "OUTPUT":
                 if net and len(nets[net]) > 1:
-                    opened.append(f"{name}/{pin} drives {net}")
+                    pin_faults["opened"].append(f"{name}/{pin} drives {net}")
+                    in_use = True
                 if flop and net in scan_nets:
-                    scan.append(f"{name}/{pin} is on scan net {net}")
+                    pin_faults["scan"].append(f"{name}/{pin} is on scan net {net}")
                 continue
             if flop and pin in SCAN_PINS and net in scan_nets:
-                scan.append(f"{name}/{pin} is on scan net {net}")
+                pin_faults["scan"].append(f"{name}/{pin} is on scan net {net}")
             drivers = tie_of.get(net, ([], []))[0]
+            if net and not drivers:
+                in_use = True
             if not net or len(drivers) != 1 or spares[drivers[0]]["cluster"] != spare["cluster"]:
-                tied.append(f"{name}/{pin} is on {net or 'no net'}, not on a tie of {spare['cluster']}")
+                pin_faults["tied"].append(f"{name}/{pin} is on {net or 'no net'}, not on a tie of {spare['cluster']}")
             elif flop:
                 wanted = "tiehi" if pin.endswith("_B") else "tielo"
                 if spares[drivers[0]]["kind"] != wanted:
-                    polarity.append(f"{name}/{pin} is on {net}, not on a {wanted}")
+                    pin_faults["polarity"].append(f"{name}/{pin} is on {net}, not on a {wanted}")
+        if in_use:
+            used.add(name)
+            if name in accepted:
+                continue
+        tied += pin_faults["tied"]
+        opened += pin_faults["opened"]
+        polarity += pin_faults["polarity"]
+        scan += pin_faults["scan"]
     fanout = []
     for net, (drivers, pins) in sorted(tie_of.items()):
         cluster = spares[drivers[0]]["cluster"]
@@ -392,11 +435,44 @@ def main():
             fanout.append(f"{net} ties {len(loads)} inputs")
         if strangers:
             fanout.append(f"{net} also reaches {listing(strangers)}")
-    flops = sum(1 for spare in spares.values() if REGISTER.match(spare["master"]))
-    judge("inputs tied", tied, "every spare input is on a tie of its own cluster")
-    judge("outputs open", opened, "no spare output drives a pin")
-    judge("flop ties", polarity, f"{plural(flops, 'spare flop')} with CLK, D, SCD and SCE low and RESET_B high")
-    judge("scan", scan, "no spare flop is on a scan net")
+
+    # free and used spares
+    free = defaultdict(int)
+    for name, spare in spares.items():
+        if "region" in spare and name not in used:
+            free[spare["region"], spare["kind"]] += 1
+    for region in regions:
+        for kind, (master, count) in kinds.items():
+            records.append(("free", region, kind, free[region, kind], found[region, kind], master, ""))
+    for name in sorted(used):
+        spare = spares[name]
+        gate, _, where = named.get(name, ("", "", "named by no patch"))
+        records.append(("used", spare.get("region", ""), spare["kind"], name, "", f"{gate} {where}".strip(),
+                        "PASS" if name in accepted else "FAIL"))
+
+    taken = accepted & used
+    flops = sum(1 for name, spare in spares.items() if REGISTER.match(spare["master"]) and name not in taken)
+    aside = f", {plural(len(taken), 'used spare')} of the patches aside" if taken else ""
+    flops_taken = sum(1 for name in taken if REGISTER.match(spares[name]["master"]))
+    flops_aside = f", {plural(flops_taken, 'used spare flop')} of the patches aside" if flops_taken else ""
+    if args.patch:
+        faults = list(patch_faults)
+        for name, (gate, kind, where) in named.items():
+            if kind not in kinds:
+                faults.append(f"{where}: {kind} is no spare kind of the plan")
+            elif name not in spares:
+                faults.append(f"{where}: {name} is no spare cell of the DEF")
+            elif spares[name]["kind"] != kind:
+                faults.append(f"{where}: {name} is a {spares[name]['kind']} spare, not {kind}")
+            elif name not in used:
+                faults.append(f"{where}: {name} is named for {gate} but found unused, "
+                              "no input off its ties and no output driving a pin")
+        judge("patches", faults, f"{plural(len(taken), 'used spare')}, each named by a patch")
+    judge("inputs tied", tied, "every spare input is on a tie of its own cluster" + aside)
+    judge("outputs open", opened, "no spare output drives a pin" + aside)
+    judge("flop ties", polarity,
+          f"{plural(flops, 'spare flop')} with CLK, D, SCD and SCE low and RESET_B high" + flops_aside)
+    judge("scan", scan, "no spare flop is on a scan net" + flops_aside)
     judge("tie nets", fanout, f"{plural(len(tie_of), 'tie net')}, each with at most {TIE_FANOUT} inputs of its own cluster")
 
     # area without fill and decap
@@ -428,7 +504,21 @@ def main():
         cells = [f"{count}/{kinds[kind][1] * regions[region][4] * regions[region][5]}" if kind in kinds else str(count)
                  for region, count in zip(regions, counts)]
         print(f"{kind:8} {master:18}" + "".join(f" {cell:>9}" for cell in cells) + f" {sum(counts):9}")
-    print(f"\nlargest distance from any of {len(registers)} registers to the nearest spare, "
+    if used:
+        print(f"\nfree/found per region, {plural(len(used), 'spare')} in use left out")
+        print(f"{'kind':8} {'master':18}" + "".join(f" {region:>9}" for region in regions) + f" {'total':>9}")
+        for kind, (master, count) in kinds.items():
+            cells = [f"{free[region, kind]}/{found[region, kind]}" for region in regions]
+            print(f"{kind:8} {master:18}" + "".join(f" {cell:>9}" for cell in cells)
+                  + f" {sum(free[region, kind] for region in regions):9}")
+    if named:
+        print("\nspares that the patches name")
+        print(f"{'spare':28} {'kind':8} {'cluster':10} {'gate':16} {'state':8} patch line")
+        for name, (gate, kind, where) in named.items():
+            cluster = spares[name]["cluster"] if name in spares else "-"
+            state = "used" if name in used else "unused" if name in spares else "missing"
+            print(f"{name:28} {kind:8} {cluster:10} {gate:16} {state:8} {where}")
+    print(f"\nlargest distance from any of {len(registers)} registers to the nearest spare, used or free, "
           "Manhattan between cell centres")
     print(f"{'kind':8} {'worst um':>9} {'bound':>7}  register to nearest spare")
     for kind in kinds:
