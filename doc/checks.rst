@@ -29,8 +29,8 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
      - ``outline_targets.tcl``, ``check_floorplan.tcl``, ``targets.py``
      - each outline, channel, pin order and gating target is met
    * - ``spare-report``
-     - ``spare_report.py``
-     - every region holds every kind of spare, every register is within the plan's bound of a spare of each kind, and every spare is tied off as planned, apart from those that a patch names as used
+     - ``spare_report.py``, ``spare_clocks.tcl``
+     - every region holds every kind of spare, every register is within the plan's bound of a spare of each kind, every spare is tied off as planned, apart from those that a patch names as used, and every spare flop in use is clocked from a leaf with no clock gate above it
    * - ``handoff-check``
      - ``handoff_check.py``, ``handoff_read.tcl``
      - each level's hand-off set reads alone and times as sign-off did, and the slice's own views read and time as one cell (Hand-off views)
@@ -242,6 +242,45 @@ The table gives every layer that holds shapes in either file, with its shapes in
 
 The comparison reads what the GDS holds and nothing else. It cannot tell whether a changed wire connects what the patch meant, which is left to LVS and the equivalence check, and a difference in the file's header, such as its dates, is not seen. Both files are loaded whole, which took 7 to 8 s and 360 MB for the top.
 
+Spare clocks
+~~~~~~~~~~~~
+
+``spare_clocks.tcl`` reads a level's final database and parasitics with the Liberty of one corner and ``constraints/<level>/func.sdc``. ``make spare-report`` runs it on both levels at slow and at fast and writes ``<level>_clocks_<corner>.tsv`` and ``<level>_used_<corner>.tsv`` beside the spare tables. A leaf is a tree buffer (``clkbuf*``) that drives at least one ``CLK`` pin, and it has room while its net has fewer than eight pins besides its own. The gate of a leaf is the first clock gate (``sg13g2_lgcp_1`` or ``sg13g2_slgcp_1``) on the way from the leaf's input up to the clock port, or ``-`` where there is none. At a root mux the walk follows the input that carries the clock, which the SDC's case analysis makes the functional one. In the partition the walk ends at its own ``clk_core`` pin, so the region gate that drives each copy at the top is not shown there.
+
+For each cluster and clock, the clocks table gives the nearest leaf with room and the nearest leaf with room and no gate. A spare flop must take the second, because a leaf behind a gate stops whenever the gate's enable is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``cluster``, ``clock``
+     - the cluster of each ``spare_<cluster>_flop_0`` and a clock with leaves in the level
+   * - ``leaf``, ``distance_um``, ``fanout``, ``arrival_ns``, ``gate``
+     - the nearest leaf with room, its Manhattan distance from the flop (origin to origin), the pins on its net besides its own, the late arrival of the rising edge at its output, and its gate
+   * - ``ungated_leaf``, ``ungated_distance_um``, ``ungated_fanout``, ``ungated_arrival_ns``
+     - the same figures for the nearest leaf with room and no gate
+
+A spare flop is in use once no tie cell drives its ``CLK``. The used table has one row for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``spare``, ``net``, ``leaf``, ``gate``, ``clock``
+     - the flop, the net on its ``CLK``, the cell that drives that net, the leaf's gate and the clock
+   * - ``arrival_ns``
+     - the late arrival of the rising edge at ``CLK``
+   * - ``registers``
+     - the flops that start the timed paths into ``D`` or end those out of ``Q``, without ports, macros and the spare flop itself
+   * - ``earliest_ns``, ``latest_ns``
+     - the earliest and latest clock arrival among these flops
+   * - ``skew_ns``
+     - the largest difference between the spare flop's arrival and theirs
+
+The script fails when the net of a used spare flop has no driver, when its leaf sits behind a gate, when the tree above the leaf does not reach a port, or when no clock reaches the flop. It also fails when a leaf of the level does not reach a port, and when the level has no leaf or no spare cluster. Each run prints, for every clock, the number of leaves and of register clock pins on them, and how many of each sit behind a gate.
+
 Results
 -------
 
@@ -322,6 +361,9 @@ Self-test
    * - ``spare-report``
      - ``spare_region_no_flop.def`` with its plan, two regions of one cluster each, the east one built without its flop
      - region ``east`` fails with ``flop`` missing, every other item passes
+   * - spare clocks
+     - the revised top (``build/cfm_top/8_rev2``) with its used spare flop moved to a leaf below slot gate (1,3) of the drain arbiter, made at run time by ``spare_flop_gated.tcl``
+     - the flop fails, with the slot gate named
    * - ``spare-report`` with a patch
      - ``spare_patch_unused.def`` with its plan and ``spare_patch_unused.patch``, whose first gate names the nand2 that the DEF has wired in and whose second names a flop that is still tied
      - ``patches`` fails on the unused flop, the used nand2 is accepted and every other item passes

@@ -4,21 +4,28 @@ CHECKS := build/checks
 CHECK_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/ihp-sg13g2)
 CHECK_CORNERS := slow fast
 
+# A revision of the top names its final stage and sign-off run; release 1.2's are the defaults.
+FINAL_STAGE_cfm_quad := 7_eco
+FINAL_STAGE_cfm_top := $(or $(TOP_FINAL_STAGE),7_eco)
+SIGNOFF_RUN_cfm_quad ?= cfm_quad
+SIGNOFF_RUN_cfm_top ?= cfm_top
+FOUR_STATE_RTL ?= $(RTL)
+
 # latest database of a level, routed before placed
 latest_db = $(firstword $(wildcard $(foreach stage,7_eco 6_final 5_route 4_cts 3_place,build/$(1)/$(stage)/$(1).odb)))
 QUAD_CHECK_DB = $(call latest_db,cfm_quad)
-TOP_CHECK_DB = $(call latest_db,cfm_top)
+TOP_CHECK_DB = $(if $(TOP_FINAL_STAGE),build/cfm_top/$(TOP_FINAL_STAGE)/cfm_top.odb,$(call latest_db,cfm_top))
 
 # Routed netlists for the flat session. Sign-off's parasitics of a corner are
 # taken where they are newer than the level's final database, and the flow's
 # own extraction otherwise.
 QUAD_FINAL_NETLIST := build/cfm_quad/7_eco/cfm_quad.v
-TOP_FINAL_NETLIST := build/cfm_top/7_eco/cfm_top.v
+TOP_FINAL_NETLIST := build/cfm_top/$(FINAL_STAGE_cfm_top)/cfm_top.v
 CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
 newer = $(shell test '$(1)' -nt '$(2)' && echo '$(1)')
-final_dir = build/$(1)/7_eco
-spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff/$(1) signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),$(call final_dir,$(1))/$(1).odb)) $(wildcard $(call final_dir,$(1))/$(1).spef))
+final_dir = build/$(1)/$(FINAL_STAGE_$(1))
+spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff/$(SIGNOFF_RUN_$(1)) signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),$(call final_dir,$(1))/$(1).odb)) $(wildcard $(call final_dir,$(1))/$(1).spef))
 
 # $(call need,CHECK,FILES) fails the recipe on a missing input
 need = for file in $(2) ''; do \
@@ -60,10 +67,10 @@ scan-sim: $(CHECKS)/netlists
 FOUR_STATE_DIR := $(CHECKS)/four_state
 
 four-state: $(CHECKS)/netlists
-	@$(call need,four-state,$(RTL) $(SIM_MODELS))
+	@$(call need,four-state,$(FOUR_STATE_RTL) $(SIM_MODELS))
 	mkdir -p $(FOUR_STATE_DIR)
-	printf '%s\n' $(RTL) scripts/four_state_tb.sv $(SIM_MODELS) > $(FOUR_STATE_DIR)/files.f
-	printf '%s\n' rtl/cfm_pkg.sv scripts/four_state_tb.sv $</cfm_top.v $</cfm_quad.v $(SIM_MODELS) > $(FOUR_STATE_DIR)/netlist.f
+	printf '%s\n' $(FOUR_STATE_RTL) scripts/four_state_tb.sv $(SIM_MODELS) > $(FOUR_STATE_DIR)/files.f
+	printf '%s\n' $(firstword $(FOUR_STATE_RTL)) scripts/four_state_tb.sv $</cfm_top.v $</cfm_quad.v $(SIM_MODELS) > $(FOUR_STATE_DIR)/netlist.f
 	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/files.f,four_state_tb,1,),$(FOUR_STATE_DIR)/sim.log)
 	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/netlist.f,four_state_tb,1,+netlist),$(FOUR_STATE_DIR)/netlist.log)
 	grep '^FOURSTATE PASS' $(FOUR_STATE_DIR)/sim.log
@@ -78,7 +85,7 @@ flat_session = SESSION=flat CORNER=$(1) QUAD_NETLIST=$(QUAD_FINAL_NETLIST) TOP_N
   QUAD_SPEF=$(call spef,cfm_quad,$(1)) TOP_SPEF=$(call spef,cfm_top,$(1))
 abstract_session = SESSION=abstract CORNER=$(1) TOP_DB=$(TOP_CHECK_DB) QUAD_VIEW=build/cfm_quad/views/cfm_quad_$(1).lib \
   CLOCK_TREE=$(if $(filter build/cfm_top/3_place/%,$(TOP_CHECK_DB)),0,1) \
-  $(if $(filter build/cfm_top/7_eco/%,$(TOP_CHECK_DB)),TOP_SPEF=$(call spef,cfm_top,$(1)))
+  $(if $(filter $(call final_dir,cfm_top)/%,$(TOP_CHECK_DB)),TOP_SPEF=$(call spef,cfm_top,$(1)))
 partition_session = SESSION=partition CORNER=$(1) QUAD_DB=$(QUAD_CHECK_DB) SDC=constraints/cfm_quad/func.sdc \
   $(if $(filter build/cfm_quad/7_eco/%,$(QUAD_CHECK_DB)),QUAD_SPEF=$(call spef,cfm_quad,$(1)))
 
@@ -171,19 +178,33 @@ targets:
 SPARE_DIR := $(CHECKS)/spares
 SPARE_LEF = $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/ihp-sg13g2)/lef/sg13g2_stdcell.lef
 
+# A metal-only change names the spares that it uses in its patch.
+SPARE_PATCHES_cfm_quad ?=
+SPARE_PATCHES_cfm_top ?=
+
+define spare_level
+scripts/spare_report.py --level $(1) --def $(call final_dir,$(1))/$(1).def --plan flow/$(1)_spares.tsv --lef $(SPARE_LEF) \
+  $(addprefix --patch ,$(SPARE_PATCHES_$(1))) --tsv $(SPARE_DIR)/$(1).tsv | tee $(SPARE_DIR)/$(1).txt || failed=1
+endef
+
+# nearest clock leaves and the spare flops in use, at each corner with its parasitics
+define spare_clocks_run
+$(call logged,DESIGN=$(1) CORNER=$(2) DB=$(call final_dir,$(1))/$(1).odb SPEF=$(call spef,$(1),$(2)) \
+  SDC=constraints/$(1)/func.sdc OUT=$(SPARE_DIR)/$(1)_clocks_$(2).tsv USED_OUT=$(SPARE_DIR)/$(1)_used_$(2).tsv \
+  $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_DIR)/$(1)_clocks_$(2).log)
+grep -h '^spare_clocks:' $(SPARE_DIR)/$(1)_clocks_$(2).log
+endef
+
 spare-report:
-	@$(call need,spare-report,$(SPARE_LEF) $(foreach level,cfm_quad cfm_top,$(call final_dir,$(level))/$(level).def flow/$(level)_spares.tsv))
+	@$(call need,spare-report,$(SPARE_LEF) $(SPARE_PATCHES_cfm_quad) $(SPARE_PATCHES_cfm_top) $(foreach level,cfm_quad cfm_top,$(call final_dir,$(level))/$(level).def \
+	  $(call final_dir,$(level))/$(level).odb flow/$(level)_spares.tsv $(foreach corner,$(CHECK_CORNERS),$(or $(call spef,$(level),$(corner)),$(call final_dir,$(level))/$(level).spef))))
 	mkdir -p $(SPARE_DIR)
 	failed=0
-	for level in cfm_quad cfm_top; do
-	  scripts/spare_report.py --level $$level --def $(call final_dir,$$level)/$$level.def --plan flow/$${level}_spares.tsv \
-	    --lef $(SPARE_LEF) --tsv $(SPARE_DIR)/$$level.tsv | tee $(SPARE_DIR)/$$level.txt || failed=1
-	done
+	$(foreach level,cfm_quad cfm_top,$(call spare_level,$(level))
+	)
 	(( failed == 0 ))
-	for level in cfm_quad cfm_top; do
-	  $(call logged,DESIGN=$$level DB=$(call final_dir,$$level)/$$level.odb SPEF=$(call final_dir,$$level)/$$level.spef \
-	    SDC=constraints/$$level/func.sdc OUT=$(SPARE_DIR)/$${level}_clocks.tsv $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_DIR)/$${level}_clocks.log)
-	done
+	$(foreach level,cfm_quad cfm_top,$(foreach corner,$(CHECK_CORNERS),$(call spare_clocks_run,$(level),$(corner))
+	))
 	$(PYTHON_EXE) scripts/spare_picture.py $(call final_dir,cfm_quad)/cfm_quad.def --lef $(SPARE_LEF) --lef $(SRAM_LEF_DIR)/$(SRAM_1P).lef \
 	  --macro $(SRAM_1P) --width 600 -o $(SPARE_DIR)/cfm_quad_spares.png
 	$(PYTHON_EXE) scripts/spare_picture.py $(call final_dir,cfm_top)/cfm_top.def --lef $(SPARE_LEF) --lef $(SRAM_LEF_DIR)/$(SRAM_2P).lef \
@@ -191,6 +212,13 @@ spare-report:
 
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
+
+# The gated-leaf case is made at run time from the revised top, which is too
+# large for tests/cases. Its used spare flop is moved to a leaf below slot
+# gate (1,3) of the drain arbiter.
+SPARE_CLOCKS_CASE_SOURCE := build/cfm_top/8_rev2/cfm_top
+SPARE_CLOCKS_CASE := $(SELFTEST_DIR)/spare_flop_gated.odb
+SPARE_CLOCKS_CASE_FAILURE := is behind clock gate u_drain_arb.g_buffer\[1\].g_slot\[3\].u_gate.u_cell
 
 # The GDS case is made at run time, because the revised top is too large for tests/cases. A copy of it
 # gets one Activ box and is held against the release with only metal and via layers allowed.
@@ -265,6 +293,11 @@ checks-selftest: $(CHECKS)/netlists
 	  --out $(SELFTEST_DIR)/handoff_sources,a plain SDC reads no other file)
 	$(call expect_failure,handoff-liberty,$(HANDOFF_CHECK) $(HANDOFF_DIR) @tests/cases/handoff_missing_liberty.args \
 	  --out $(SELFTEST_DIR)/handoff_liberty,cfm_quad/cfm_quad_fast.lib is missing)
+	$(call expect_failure,spare-clocks,DB=$(SPARE_CLOCKS_CASE_SOURCE).odb OUT=$(SPARE_CLOCKS_CASE) $(CHECK_ENV) $(PNR) \
+	  tests/cases/spare_flop_gated.tcl && DESIGN=cfm_top DB=$(SPARE_CLOCKS_CASE) SPEF=$(SPARE_CLOCKS_CASE_SOURCE).spef \
+	  SDC=constraints/cfm_top/func.sdc OUT=$(SELFTEST_DIR)/spare_clocks.tsv USED_OUT=$(SELFTEST_DIR)/spare_used.tsv \
+	  $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_CLOCKS_CASE_FAILURE))
+	rm -f $(SPARE_CLOCKS_CASE)
 	$(call expect_failure,plain-sdc,scripts/plain_sdc.py --level case --mode func --source tests/cases/handoff_sdc_sources.sdc \
 	  --corner slow tests/cases/handoff_sdc_sources.sdc --out $(SELFTEST_DIR)/plain --check,source is no SDC command)
 	(( failed == 0 ))
