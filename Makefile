@@ -45,7 +45,7 @@ logged = ( $(1) ) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exi
 .PHONY: handoff versions FORCE
 FORCE:
 
-all: handoff signoff eco-trial
+all: handoff signoff
 
 # synthesis
 SYNTH_LEF := $(TECH_LEF) $(CELL_LEF)
@@ -170,7 +170,8 @@ early-top: $(TOP_EARLY) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j 4 --early $< --out build/ci/early_cfm_top
 
 # continuous integration
-CI_STEPS := kit-views bench-quad bench-top partition-checks synth-quad synth-top place-quad equiv early-quad early-top check-floorplan
+CI_STEPS := kit-views bench-quad bench-top bench-rev2 rev2-on-rev1 partition-checks synth-quad synth-top place-quad equiv early-quad \
+  early-top check-floorplan
 CI_STATUS := build/ci/status
 
 ci:
@@ -193,6 +194,8 @@ $(CI_STATUS)/check-floorplan: check-floorplan
 $(CI_STATUS)/bench-quad: bench-quad
 $(CI_STATUS)/bench-top: bench-top
 $(CI_STATUS)/partition-checks: partition-checks
+$(CI_STATUS)/bench-rev2: bench-rev2
+$(CI_STATUS)/rev2-on-rev1: rev2-on-rev1
 
 $(addprefix $(CI_STATUS)/,$(CI_STEPS)):
 	date +%s > $@
@@ -211,9 +214,9 @@ OWN_CHECKS := scan-sim four-state reset-crossing trunk-report flat-timing budget
 
 handoff: handoff-manifest handoff-check
 
-# One whole sign-off runs at a time.
+# One whole sign-off runs at a time: release 1.2, then revision 2 of the top with the same partition.
 .NOTPARALLEL: signoff
-signoff: signoff-quad signoff-top $(OWN_CHECKS)
+signoff: signoff-quad signoff-top $(OWN_CHECKS) rev2-patch-check signoff-rev2 rev2-own-checks rev2-layers rev2-on-rev1
 
 # Each whole run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS := 8
@@ -229,8 +232,9 @@ signoff-top: $(call FINAL,cfm_top) $(QUAD_VIEWS)
 kit-views:
 	scripts/kit_views.py --check doc/kit_views.rst
 
-# The metal-only ECO trial on the spare cells, judged against the release's layout. Its sign-off
-# runs take only the frozen, equivalence and timing checks.
+# The neutral metal-only ECO trial of release 1.2 on the spare cells, judged against the release's
+# layout. Its sign-off runs take only the frozen, equivalence and timing checks. It is not part of the
+# default build.
 .PHONY: eco-trial
 eco-trial: spare-eco-quad spare-eco-top
 	signoff run signoff/cfm_quad_eco.toml -j $(SIGNOFF_JOBS) --only frozen,equiv,timing --out build/signoff_eco/cfm_quad
@@ -242,3 +246,6 @@ versions:
 # own checks
 include scripts/checks.mk
 include scripts/handoff.mk
+
+# revision 2 of the top
+include eco/rev2/rev2.mk

@@ -272,7 +272,7 @@ checks-selftest: $(CHECKS)/netlists
 	  SDC=tests/cases/reset_crossing_async.sdc $(CHECK_ENV) $(PNR) scripts/reset_crossing.tcl,FAIL u_flag RESET_B from port rst_cfg_n)
 	$(call expect_failure,manifest,printf '%s\t%s\t%s\t%s\t%s\t%s\n' cfm_quad/func.sdc constraints/cfm_quad/func.sdc - - - - \
 	  cfm_quad/cfm_quad.lef tests/cases/missing.lef - - - - > $(SELFTEST_DIR)/manifest.tsv && \
-	  scripts/manifest.py --list $(SELFTEST_DIR)/manifest.tsv --out $(SELFTEST_DIR)/handoff,missing cfm_quad/cfm_quad.lef)
+	  scripts/manifest.py --list $(SELFTEST_DIR)/manifest.tsv --out $(SELFTEST_DIR)/handoff --revision case,missing cfm_quad/cfm_quad.lef)
 	$(call expect_failure,abstract-netlist,scripts/abstract_lef.py $(QUAD_ABSTRACT) tests/cases/abstract_quad_no_scan_en.v \
 	  --clocks clk_core --tech $(ABSTRACT_TECH_LEF) -o $(SELFTEST_DIR)/abstract.lef,pin scan_en is in the abstract but not in the netlist)
 	$(call expect_failure,abstract-direction,scripts/abstract_lef.py $(QUAD_ABSTRACT) tests/cases/abstract_quad_evt_busy_input.v \

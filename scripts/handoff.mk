@@ -3,15 +3,24 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LIST := $(HANDOFF_WORK)/files.tsv
-QUAD_SIGNOFF := build/signoff/cfm_quad
-TOP_SIGNOFF := build/signoff/cfm_top
 
-# every stage of a level up to the last one that the Makefile names for it
-STAGES := 1_synth 2_floorplan 3_place 4_cts 5_route 6_final 7_eco
-level_stages = $(addprefix build/$(1)/,$(wordlist 1,$(firstword $(subst _, ,$(LAST_STAGE_$(1)))),$(STAGES)))
+# The hand-off carries revision 2 of the top, made on release 1.2's layout, with the partition of
+# release 1.2.
+HANDOFF_REVISION := top revision 2 (ID 0x43464D02) on release 1.2's partition
+HANDOFF_STAGE_cfm_quad := $(LAST_STAGE_cfm_quad)
+HANDOFF_STAGE_cfm_top := 8_rev2
+HANDOFF_RUN_cfm_quad := cfm_quad
+HANDOFF_RUN_cfm_top := cfm_top_rev2
+QUAD_SIGNOFF := build/signoff/$(HANDOFF_RUN_cfm_quad)
+TOP_SIGNOFF := build/signoff/$(HANDOFF_RUN_cfm_top)
+HANDOFF_TRUNK := build/checks/rev2/trunk/report.txt
+
+# every stage of a level up to the one that the hand-off takes
+STAGES := 1_synth 2_floorplan 3_place 4_cts 5_route 6_final 7_eco 8_rev2
+level_stages = $(addprefix build/$(1)/,$(wordlist 1,$(firstword $(subst _, ,$(HANDOFF_STAGE_$(1)))),$(STAGES)))
 HANDOFF_STAGES := $(call level_stages,cfm_quad) $(call level_stages,cfm_top)
-QUAD_LAST := build/cfm_quad/$(LAST_STAGE_cfm_quad)
-TOP_LAST := build/cfm_top/$(LAST_STAGE_cfm_top)
+QUAD_LAST := build/cfm_quad/$(HANDOFF_STAGE_cfm_quad)
+TOP_LAST := build/cfm_top/$(HANDOFF_STAGE_cfm_top)
 stage_level = $(notdir $(patsubst %/,%,$(dir $(1))))
 stage_product = $(1)/$(call stage_level,$(1)).$(if $(filter %/1_synth,$(1)),v,odb)
 stage_command = $(HANDOFF_WORK)/stamps/$(subst /,_,$(1)).sh
@@ -21,15 +30,15 @@ stage_command = $(HANDOFF_WORK)/stamps/$(subst /,_,$(1)).sh
 # sign-off's parasitics of each corner, which the views and the plain constraints are resolved on
 CORNER_NAME_typ := typ_1p20V_25C
 HANDOFF_CORNERS := slow typ fast
-signoff_spef = build/signoff/$(1)/parasitics/$(CORNER_NAME_$(2)).spef
-level_db = build/$(1)/$(LAST_STAGE_$(1))/$(1).odb
+signoff_spef = build/signoff/$(HANDOFF_RUN_$(1))/parasitics/$(CORNER_NAME_$(2)).spef
+level_db = build/$(1)/$(HANDOFF_STAGE_$(1))/$(1).odb
 
 # Plain constraints: each level's SDC of each mode, resolved on the routed
 # layout at each corner and written out with standard commands only.
 RESOLVED_DIR := $(HANDOFF_WORK)/resolved
 PLAIN_DIR := $(HANDOFF_WORK)/plain
 
-signoff_sdc = build/signoff/$(1)/timing/$(2)/$(CORNER_NAME_$(3))/effective.sdc
+signoff_sdc = build/signoff/$(HANDOFF_RUN_$(1))/timing/$(2)/$(CORNER_NAME_$(3))/effective.sdc
 
 define resolved_sdc
 $(RESOLVED_DIR)/$(1)/$(2)_$(3).sdc: $(call level_db,$(1)) $(call signoff_spef,$(1),$(3)) $(call signoff_sdc,$(1),$(2),$(3)) \
@@ -148,9 +157,9 @@ handoff-manifest: $(HANDOFF_WORK)/stamps $(PLAIN_SETS) $(SLICE_VIEWS) $(ABSTRACT
 	)
 
 	# trunk report, both corners
-	$(call handoff_file,trunk/trunk_report.txt,$(TRUNK_DIR)/report.txt,$(TRUNK_DIR),$(TOP_LAST) $(QUAD_LAST),$(TOP_LAST)/cfm_top.odb $(QUAD_LAST)/cfm_quad.odb,)
+	$(call handoff_file,trunk/trunk_report.txt,$(HANDOFF_TRUNK),$(dir $(HANDOFF_TRUNK)),$(TOP_LAST) $(QUAD_LAST),$(TOP_LAST)/cfm_top.odb $(QUAD_LAST)/cfm_quad.odb,)
 
-	scripts/manifest.py --list $(HANDOFF_LIST) --out $(HANDOFF_DIR) \
+	scripts/manifest.py --list $(HANDOFF_LIST) --out $(HANDOFF_DIR) --revision '$(HANDOFF_REVISION)' \
 	  $(foreach stage,$(HANDOFF_STAGES),--stage $(call stage_command,$(stage)) $(call stage_product,$(stage)))
 
 # Each level's set is read alone, in the router and in the open timer that
@@ -163,4 +172,5 @@ TOP_CONSTANT_OUTPUTS := axil_bresp[0] axil_bresp[1] axil_rresp[0] axil_rresp[1]
 
 handoff-check: handoff-manifest
 	$(HANDOFF_CHECK) $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) --clocks $(TOP_CLOCKS) \
+	  $(foreach level,cfm_quad cfm_top,--signoff $(level)=build/signoff/$(HANDOFF_RUN_$(level))/report.json) \
 	  --constant-outputs $(foreach pin,$(TOP_CONSTANT_OUTPUTS),'$(pin)')

@@ -156,6 +156,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder that receives the files and MANIFEST.tsv")
     parser.add_argument("--stage", nargs=2, action="append", default=[], metavar=("COMMAND", "PRODUCT"),
                         help="file holding make's stamp command for a stage, and the stage's database")
+    parser.add_argument("--revision", required=True, help="the design revision that the hand-off carries")
     args = parser.parse_args()
 
     rows = read_list(args.list)
@@ -175,7 +176,8 @@ def main():
 
     head, state = commit()
     sources = {row["source"]: row["name"] for row in rows}
-    lines = [f"# commit\t{head}\t{state}", "", "\t".join(("file", "sha256", "bytes", "source", "run", "stamp"))]
+    lines = [f"# commit\t{head}\t{state}", f"# revision\t{args.revision}", "",
+             "\t".join(("file", "sha256", "bytes", "source", "run", "stamp"))]
     for row in rows:
         target = os.path.join(args.out, row["name"])
         os.makedirs(os.path.dirname(target), exist_ok=True)
@@ -207,7 +209,7 @@ def main():
     with open(manifest + ".part", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     os.replace(manifest + ".part", manifest)
-    print(f"handoff: {len(rows)} files in {args.out}, commit {head[:12]} ({state}), {len(stages)} stage stamps as built; "
+    print(f"handoff: {args.revision}, {len(rows)} files in {args.out}, commit {head[:12]} ({state}), {len(stages)} stage stamps as built; "
           f"sign-off {', '.join(verdicts) or 'not read'}")
 
 
