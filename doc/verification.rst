@@ -82,6 +82,40 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
 
 The first records in ``hotspot`` follow from the drain's waiting rule. Each ring is first padded to a multiple of four records, so the four devices' next write banks differ. They start failing on one word, their rings receive their first records at one edge, and every bank is then wanted by a writer. No plain read is possible, the four waits reach ``DRAIN_WAIT`` in the same cycle, and the drain then reads each device once, round-robin, before it reads any device twice. Reads finish in the order they were issued and no other partition has records, so the same order reaches ``up_data``. The 40-cycle bound is the sum of the record path's stated latencies for the last of the four devices: five ``clk_core`` cycles from the word to its bank write, eight more until its read (``DRAIN_WAIT`` + ``QUAD_DEV``), four from the read to the upload FIFO, then four ``clk_up`` cycles across the FIFO's Gray pointer synchronisers, five of the upload read path and three for the records ahead of it, which gives 17 x 8.333 ns + 12 x 10 ns = 262 ns, or 32 ``clk_core`` cycles, with eight cycles of margin.
 
+Revision 2
+~~~~~~~~~~
+
+The testbench and the model of revision 2 are the released ones with ``eco/rev2/tb.patch`` and ``eco/rev2/model.patch`` applied to copies under ``build/rev2/src``, so the released testbench still judges release 1.2. The revised model knows ``ID`` 0x43464D02, clears ``DROP_STICKY`` by data and strobe, and tracks ``FIFO_FULL_SEEN`` from what the testbench reads: set once ``STATUS`` bit 5 reads 1, cleared by a write of 1 unless the FIFO is known to be full, and cleared by ``rst_core_n``. Every ``STATUS`` read of every run goes through one task that checks bit 6 wherever the model knows it. A read may show bit 5 at 1 with bit 6 still 0, because the flag is set at the ``clk_core`` edge after ``full``, and the task accepts that only in the read that shows bit 5. The model stops claiming to know the bit once fewer than 16 records short of 512 are owed, an allowance for the pointer synchronisers that the interface chapter does not give.
+
+The runs below are added. ``registers_rev2`` runs ``axil`` and then the three others, and takes the place of ``axil`` in revision 2's list (``signoff/designs/cfm_top_rev2.json``), which keeps twelve runs. A drop is made as in ``drop_phase``, with ``HOLD_REACT`` raised under a device that stands at the smaller reserve, because a sequencer that obeys the hold protocol never causes one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 12 16
+
+   * - run
+     - what it checks
+     - findings
+     - status
+   * - ``sticky_rw1c``
+     - Devices 9 and 2 drop one word each, so ``DROP_STICKY`` reads 0x204. A write of 0x4 with every strobe clears bit 2 and leaves bit 9, a write of 0 clears nothing, a write of 1 to every other bit clears nothing, a write of ones with byte 1 not strobed clears nothing, and 0x200 with only byte 1 strobed clears bit 9. Each read is held against the model.
+     - V2
+     - fails on revision 1, passes on revision 2 (R19, R20)
+   * - ``full_seen``
+     - ``ID`` reads 0x43464D02. Partition 1 idle and the others failing, the upload stalled until the FIFO fills: ``STATUS`` reads 0x6D. With the FIFO full, writes of 0, of 0x40 without byte 0's strobe, of every bit but 6, of 0x40 and of all ones leave bit 6 set and every other bit as it was. After the drain the bit is still set, the same writes leave it, and 0x40 with byte 0 strobed clears it. After a refill, ``rst_cfg_n`` alone and ``rst_up_n`` alone leave it. A restart by ``rst_up_n`` with about 300 records queued does not set it. With the FIFO full and a record offered, ``rst_core_n`` clears it, and it stays 0 through the restart.
+     - V1
+     - passed on revision 2 (R19, R20)
+   * - ``cfg_reset_pending``
+     - A drop of device 11 and a fill and drain of the FIFO set a ``DROP_STICKY`` bit and ``FIFO_FULL_SEEN``. Writes of 0x40 to ``STATUS``, of bit 11 to ``DROP_STICKY``, to ``FAIL_COUNT[3]`` and to ``DISCARD_COUNT`` are each held by ``axil_bready`` low, and ``rst_cfg_n`` is applied while the response waits. No ready is 1 during the reset, ``axil_bvalid`` falls and never returns, and each read after the reset shows the write done.
+     - V4
+     - passed on revision 2 (R19, R20)
+   * - ``registers_rev2``
+     - ``axil`` with the revised ``ID``, then the three runs above
+     -
+     - passed on revision 2 (R19, R20)
+
+On revision 1, ``sticky_rw1c`` fails at its first clear, which is the erratum, and ``full_seen``, ``cfg_reset_pending`` and ``registers_rev2`` fail on ``ID`` and on bit 6. ``make rev2-on-rev1`` runs ``sticky_rw1c`` in the simulator on the released and on the revised RTL with the revised testbench and model, and fails unless it fails on the first and passes on the second. It is a step of CI. A test of the revised bench was seen to fail in five wrong builds: a model that ignores the full FIFO, one that ignores the strobe, one where ``rst_core_n`` keeps the flag, one that clears ``DROP_STICKY`` by whole bytes, and a bench that applies ``rst_cfg_n`` before the response is raised, where the write is lost as the Collisions table says.
+
 Figures
 ~~~~~~~
 

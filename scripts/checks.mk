@@ -298,6 +298,8 @@ checks-selftest: $(CHECKS)/netlists
 	  SDC=constraints/cfm_top/func.sdc OUT=$(SELFTEST_DIR)/spare_clocks.tsv USED_OUT=$(SELFTEST_DIR)/spare_used.tsv \
 	  $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_CLOCKS_CASE_FAILURE))
 	rm -f $(SPARE_CLOCKS_CASE)
+	$(call expect_failure,rev2-on-rev1,$(MAKE) --no-print-directory rev2-on-rev1 REV2_ON_REV1=$(SELFTEST_DIR)/on_rev1 \
+	  REV2_ON_REV1_RTL='$(REV2_RTL)',sticky_rw1c passed on revision 1)
 	$(call expect_failure,plain-sdc,scripts/plain_sdc.py --level case --mode func --source tests/cases/handoff_sdc_sources.sdc \
 	  --corner slow tests/cases/handoff_sdc_sources.sdc --out $(SELFTEST_DIR)/plain --check,source is no SDC command)
 	(( failed == 0 ))

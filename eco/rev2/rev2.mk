@@ -83,11 +83,12 @@ rev2-layers: $(TOP)/7_eco/cfm_top.gds $(REV2_STAGE)/cfm_top.gds
 
 # The revised testbench's DROP_STICKY test on the released RTL must fail, and pass on the revised RTL.
 REV2_ON_REV1 := $(REV2_CHECKS)/on_rev1
+REV2_ON_REV1_RTL := $(RTL)
 
 rev2-on-rev1: $(REV2_RTL) $(REV2_BENCH)
 	rm -rf $(REV2_ON_REV1)
 	mkdir -p $(REV2_ON_REV1)
-	printf '%s\n' $(foreach model,$(SIM_MODELS),'-v $(model)') $(RTL) $(REV2_BENCH) > $(REV2_ON_REV1)/rev1.f
+	printf '%s\n' $(foreach model,$(SIM_MODELS),'-v $(model)') $(REV2_ON_REV1_RTL) $(REV2_BENCH) > $(REV2_ON_REV1)/rev1.f
 	printf '%s\n' $(foreach model,$(SIM_MODELS),'-v $(model)') $(REV2_RTL) $(REV2_BENCH) > $(REV2_ON_REV1)/rev2.f
 	if $(call simulate,$(REV2_ON_REV1)/rev1.f,cfm_tb,1,+test=sticky_rw1c +period_ns=8.333) > $(REV2_ON_REV1)/rev1.log 2>&1 \
 	    && grep -qx 'BENCH PASS' $(REV2_ON_REV1)/rev1.log; then
