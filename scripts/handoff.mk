@@ -6,7 +6,7 @@ HANDOFF_LIST := $(HANDOFF_WORK)/files.tsv
 
 # The hand-off carries revision 2 of the top, made on release 1.2's layout, with the partition of
 # release 1.2.
-HANDOFF_REVISION := top revision 2 (ID 0x43464D02) on release 1.2's partition
+HANDOFF_REVISION := top revision 2 (ID 0x43464D02) on the partition of release 1.2
 HANDOFF_STAGE_cfm_quad := $(LAST_STAGE_cfm_quad)
 HANDOFF_STAGE_cfm_top := 8_rev2
 HANDOFF_RUN_cfm_quad := cfm_quad
