@@ -404,7 +404,7 @@ Self-test
      - ``handoff_missing_liberty.args``, the partition's fast Liberty left out
      - the missing Liberty is named, and the top's fast sessions are not run
 
-The two hand-off cases need a built ``build/handoff``, and the GDS case revision 2's top. In R15 the self-test ran 20 cases, those above without the patch and GDS cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason.
+The two hand-off cases need a built ``build/handoff``, and the GDS case revision 2's top. In R15 the self-test ran 20 cases, those above without the patch, GDS, spare-clock and ``rev2-on-rev1`` cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason. In R20's build, after ``make handoff``, it ran all 24 cases, and every one failed for its stated reason.
 
 The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.
 

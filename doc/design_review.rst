@@ -144,22 +144,22 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - The flop takes a leaf of the ungated ``clk_core`` tree, with no clock gate between leaf and root, preferably a leaf of ``u_counters``. The floorplan chapter's leaf table and the spare report mark the leaves that sit behind a gate.
      - full_seen on the revised netlist with partition 1 idle (sign-off's gate-level simulation of revision 2), sign-off's equivalence of revision 2 against its resynthesised RTL, the leaf table of ``spare-report``
-     - open
+     - closed: ``full_seen`` passed in sign-off's gate-level simulation of the revised netlist, equivalence of revision 2 proved, and the spare report put its flop on ungated leaf 315 of ``u_counters`` (R20)
    * - V2
      - ``cfm_counters`` of release 1.2 clears ``DROP_STICKY`` by byte strobe, not by data. With devices 2 and 9 dropped, a write of 0x00000004 with ``axil_wstrb`` 0xF clears both bits, although the interface chapter and the model call the register RW1C. No test had two bits set when it cleared one.
      - serious
      - Revision 2 adds a data term to each bit's clear, on spare cells. Revision 1 keeps the fault as an erratum (interface chapter, Erratum of revision 1).
-     - sticky_rw1c, failing on revision 1 (run record of release 1.3) and passing on revision 2's RTL and revised netlist
-     - open
+     - sticky_rw1c, failing on revision 1 and passing on revision 2's RTL and revised netlist
+     - closed: ``sticky_rw1c`` failed on revision 1 and passed on revision 2's RTL (R19, R20) and revised netlist (sign-off's gate-level simulation, R20)
    * - V3
      - Spare ECOs had one stage directory and one patch variable. ``make all`` ends with the neutral trial, which rebuilds that directory from the trial patch, so the revision's sign-off and hand-off would read a layout with ``ID`` 0x43464D01. A configuration copied from the trial keeps ``logic`` and ``clock_tree`` in ``[frozen]``, takes equivalence against the release's synthesis and the released RTL list, and its spare report fails on every spare that the patch uses.
      - minor
      - Revision 2 has its own stage directory, patch, sign-off configuration and design file list, and the trial leaves the default build. The spare report accepts the spares that a patch names as used.
      - ``make signoff`` from a clean checkout, building release 1.2 and then revision 2; the whole sign-off run of revision 2 with its own configuration (``signoff/cfm_top_rev2.toml``)
-     - open
+     - closed: ``make signoff`` from a clean checkout built release 1.2 and then revision 2, whose whole sign-off passed with its own configuration (R20)
    * - V4
      - A write of 0x40 to ``STATUS`` fires, and ``rst_cfg_n`` falls while its response waits for ``axil_bready``. The ``clk_core`` edge in between still clears bit 6, because ``write_strobe`` takes a synchronous reset and the response an asynchronous one. The Collisions table said that no register is written.
      - minor
      - The Collisions row says that a write whose response was pending has already reached the ``clk_core`` registers. Revision 1's counters and ``DROP_STICKY`` behave the same way.
      - cfg_reset_pending (write, ``axil_bready`` held low, ``rst_cfg_n``, read back)
-     - open
+     - closed: ``cfg_reset_pending`` passed on revision 2's RTL and revised netlist (R20)

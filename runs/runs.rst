@@ -249,6 +249,50 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (deck)
      -
      -
+   * - R18
+     - f465107
+     - both
+     - release 1.2 rebuilt from a clean checkout to ``7_eco`` GDS: every database byte for byte R15's, the GDS equal on all 38 layers
+     - as R15
+     -
+     - as R15
+     -
+     -
+     - as R15
+     - as R15
+   * - R19
+     - 1d04bfa and before
+     - cfm_top
+     - revision 2's gate patch tried on the released top: eight tries, the kept one with 30 gates and one flop, no router or antenna violation (flow extraction)
+     - -4.025 to +0.261
+     -
+     - +0.055 (fast)
+     -
+     - 0 (router)
+     - 33,767
+     - 576,836
+   * - R20
+     - 7a055f7, handoff at d68d8c2
+     - both, and revision 2 of the top
+     - ``make -k signoff`` (release 1.2 and then revision 2) and ``make handoff``: ``SIGNOFF PASS`` for cfm_quad (28), cfm_top (30) and cfm_top_rev2 (31), every own check on both tops
+     - +0.243 / +0.333 / +0.183
+     - 0
+     - +0.033 / +0.042 / +0.043 (fast)
+     -
+     - 0 (deck)
+     - 23,636 / 33,767 / 33,767
+     - 431,395 / 576,836 / 576,836
+   * - R21
+     - 7a055f7, then 9a51f36
+     - cfm_top revision 2
+     - ``signoff run --release`` of revision 2 on the R20 build: first run failed ``record`` (revision 2's row not yet committed), second passed, 32 checks
+     - +0.183
+     -
+     - +0.043 (fast)
+     -
+     - 0 (deck)
+     -
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
@@ -276,8 +320,12 @@ Each release is named by the commit that its release run was made from. The repo
      - eb92f80
      - R15, R16, R17
      - spare cells in both levels and the metal-only ECO stage, sign-off on the kit's Liberty, abstracts with blockages cut back round the pins, budgets derived again, a new layout of both levels
+   * - 1.3
+     - 9a51f36
+     - R18, R19, R20, R21
+     - revision 2 of the top as a metal-only change on release 1.2's spares (``ID`` 0x43464D02, ``DROP_STICKY`` cleared by data, ``STATUS`` bit 6 ``FIFO_FULL_SEEN``), which the hand-off carries; release 1.2's layouts unchanged
 
 CI
 --
 
-A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. With the partition checks as a step, a trial of commit 7952ef1 on a clean clone with an empty HOME ended ``10 passed, 0 failed`` in 8 minutes, the new step taking 22 s. With the kit-views check as a step, a trial of commit 3a08df6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes. A trial of commit 8d3499b, after the release 1.2 records, ended ``11 passed, 0 failed`` in 8 minutes. The trial of the landed commit is in the closing line of CI's own output.
+A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. With the partition checks as a step, a trial of commit 7952ef1 on a clean clone with an empty HOME ended ``10 passed, 0 failed`` in 8 minutes, the new step taking 22 s. With the kit-views check as a step, a trial of commit 3a08df6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes. A trial of commit 8d3499b, after the release 1.2 records, ended ``11 passed, 0 failed`` in 8 minutes. With revision 2's bench and its ``DROP_STICKY`` test on both revisions as steps, a trial of commit 7a055f7 on a clean clone with an empty HOME ended ``13 passed, 0 failed`` in 13 minutes, revision 2's bench and mutants being the longest step. The trial of the landed commit is in the closing line of CI's own output.
