@@ -31,10 +31,12 @@ module cfm_counters
   output logic [31:0]                upload_count,
   output logic [31:0]                discard_count,
   output logic [NUM_DEV-1:0]         drop_sticky,
-  output logic [NUM_QUAD+1:0]        status
+  output logic [NUM_QUAD+1:0]        status,
+  output logic                       fifo_full_seen
 );
 
   localparam logic [REG_AW-3:0] STICKY_WORD  = 10'h003;
+  localparam logic [REG_AW-3:0] STATUS_WORD  = 10'h004;
   localparam logic [REG_AW-3:0] UPLOAD_WORD  = 10'h005;
   localparam logic [REG_AW-3:0] DISCARD_WORD = 10'h006;
   localparam logic [REG_AW-3:0] FAIL_WORD    = 10'h040;
@@ -44,6 +46,7 @@ module cfm_counters
   logic        write_strobe_seen;
   logic        write_now;
   logic [31:0] write_mask;
+  logic        full_seen_clear;
 
   function automatic logic [31:0] after_write(logic [31:0] old_value);
     return (old_value & ~write_mask) | (write_data & write_mask);
@@ -110,10 +113,23 @@ module cfm_counters
 
       // a drop in the cycle of the clear keeps its bit
       if (write_now && write_word == STICKY_WORD) begin
-        drop_sticky <= (drop_sticky & ~write_mask[NUM_DEV-1:0]) | evt_drop;
+        drop_sticky <= (drop_sticky & ~(write_data[NUM_DEV-1:0] & write_mask[NUM_DEV-1:0])) | evt_drop;
       end else begin
         drop_sticky <= drop_sticky | evt_drop;
       end
+    end
+  end
+
+  // a full FIFO wins over a clear in the same cycle
+  assign full_seen_clear = write_now && write_word == STATUS_WORD && write_bytes[0] && write_data[6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fifo_full_seen <= 1'b0;
+    end else if (fifo_full) begin
+      fifo_full_seen <= 1'b1;
+    end else if (full_seen_clear) begin
+      fifo_full_seen <= 1'b0;
     end
   end
 

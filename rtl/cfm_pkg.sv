@@ -44,6 +44,6 @@ package cfm_pkg;
 
   // register map
   localparam int REG_AW             = 12;
-  localparam logic [31:0] ID_VALUE  = 32'h4346_4d01;
+  localparam logic [31:0] ID_VALUE  = 32'h4346_4d02;
 
 endpackage

@@ -36,7 +36,8 @@ module cfm_regs
   input  logic [31:0]             upload_count,
   input  logic [31:0]             discard_count,
   input  logic [NUM_DEV-1:0]      drop_sticky,
-  input  logic [NUM_QUAD+1:0]     status
+  input  logic [NUM_QUAD+1:0]     status,
+  input  logic                    fifo_full_seen
 );
 
   localparam logic [REG_AW-3:0] ID_WORD         = 10'h000;
@@ -104,6 +105,7 @@ module cfm_regs
 
   // registers on clk_cfg
   assign core_target = write_word == STICKY_WORD
+                    || write_word == STATUS_WORD
                     || write_word == UPLOAD_WORD
                     || write_word == DISCARD_WORD
                     || (write_word[REG_AW-3:6] == COUNTER_BLOCK && write_word[5:4] != 2'b11);
@@ -162,7 +164,7 @@ module cfm_regs
         DEV_ENABLE_WORD: read_value = 32'(dev_enable);
         HOLD_REACT_WORD: read_value = 32'(hold_react);
         STICKY_WORD:     read_value = 32'(drop_sticky);
-        STATUS_WORD:     read_value = 32'(status);
+        STATUS_WORD:     read_value = 32'({fifo_full_seen, status});
         UPLOAD_WORD:     read_value = upload_count;
         DISCARD_WORD:    read_value = discard_count;
         default:         read_value = '0;

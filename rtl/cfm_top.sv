@@ -105,6 +105,7 @@ module cfm_top
   logic [31:0]               discard_count;
   logic [NUM_DEV-1:0]        drop_sticky;
   logic [NUM_QUAD+1:0]       status;
+  logic                      fifo_full_seen;
 
   // own chains are stitched after placement
   assign scan_out[TOP_CHAINS-1:0] = '0;
@@ -346,7 +347,8 @@ module cfm_top
     .upload_count   (upload_count),
     .discard_count  (discard_count),
     .drop_sticky    (drop_sticky),
-    .status         (status)
+    .status         (status),
+    .fifo_full_seen (fifo_full_seen)
   );
 
   cfm_counters u_counters (
@@ -376,7 +378,8 @@ module cfm_top
     .upload_count    (upload_count),
     .discard_count   (discard_count),
     .drop_sticky     (drop_sticky),
-    .status          (status)
+    .status          (status),
+    .fifo_full_seen  (fifo_full_seen)
   );
 
 endmodule

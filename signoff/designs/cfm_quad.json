@@ -57,7 +57,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_up",
-      "+test=axil",
+      "+test=registers_rev2",
       "+test=drop_phase"
     ]
   },
