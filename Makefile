@@ -170,7 +170,7 @@ early-top: $(TOP_EARLY) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j 4 --early $< --out build/ci/early_cfm_top
 
 # continuous integration
-CI_STEPS := kit-views bench-quad bench-top bench-rev2 rev2-on-rev1 partition-checks synth-quad synth-top place-quad equiv early-quad \
+CI_STEPS := kit-views bench-quad bench-top partition-checks synth-quad synth-top place-quad equiv early-quad \
   early-top check-floorplan
 CI_STATUS := build/ci/status
 
@@ -194,8 +194,6 @@ $(CI_STATUS)/check-floorplan: check-floorplan
 $(CI_STATUS)/bench-quad: bench-quad
 $(CI_STATUS)/bench-top: bench-top
 $(CI_STATUS)/partition-checks: partition-checks
-$(CI_STATUS)/bench-rev2: bench-rev2
-$(CI_STATUS)/rev2-on-rev1: rev2-on-rev1
 
 $(addprefix $(CI_STATUS)/,$(CI_STEPS)):
 	date +%s > $@
@@ -214,9 +212,9 @@ OWN_CHECKS := scan-sim four-state reset-crossing trunk-report flat-timing budget
 
 handoff: handoff-manifest handoff-check
 
-# One whole sign-off runs at a time: release 1.2, then revision 2 of the top with the same partition.
+# One whole sign-off runs at a time, the partition first.
 .NOTPARALLEL: signoff
-signoff: signoff-quad signoff-top $(OWN_CHECKS) rev2-patch-check signoff-rev2 rev2-own-checks rev2-layers rev2-on-rev1
+signoff: signoff-quad signoff-top $(OWN_CHECKS)
 
 # Each whole run writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS := 8
@@ -232,9 +230,9 @@ signoff-top: $(call FINAL,cfm_top) $(QUAD_VIEWS)
 kit-views:
 	scripts/kit_views.py --check doc/kit_views.rst
 
-# The neutral metal-only ECO trial of release 1.2 on the spare cells, judged against the release's
-# layout. Its sign-off runs take only the frozen, equivalence and timing checks. It is not part of the
-# default build.
+# The neutral metal-only ECO trial on the spare cells, judged against the released layout. Its
+# sign-off runs take only the frozen, equivalence and timing checks. It is not part of the default
+# build.
 .PHONY: eco-trial
 eco-trial: spare-eco-quad spare-eco-top
 	signoff run signoff/cfm_quad_eco.toml -j $(SIGNOFF_JOBS) --only frozen,equiv,timing --out build/signoff_eco/cfm_quad
@@ -247,5 +245,3 @@ versions:
 include scripts/checks.mk
 include scripts/handoff.mk
 
-# revision 2 of the top
-include eco/rev2/rev2.mk

@@ -129,7 +129,7 @@ foreach connection $connections {
   }
   set master [[ord::get_db] findMaster [dict get $kind_masters [lindex [dict get $gates $gate] 0]]]
   set mterm [$master findMTerm $pin]
-  if {$mterm eq "NULL" || [$mterm getSigType] ne "SIGNAL"} {
+  if {$mterm eq "NULL" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
     lappend problems "$where: [$master getName] has no signal pin $pin"
     continue
   }
@@ -155,7 +155,7 @@ foreach move $moves {
     continue
   }
   set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+  if {$iterm eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
     lappend problems "$where: $inst_name ([[$inst getMaster] getName]) has no signal pin $pin"
     continue
   }
@@ -177,7 +177,7 @@ foreach move $moves {
 dict for {gate entry} $gates {
   lassign $entry kind spare where
   foreach mterm [[[ord::get_db] findMaster [dict get $kind_masters $kind]] getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && ![dict exists $gate_pins $gate/[$mterm getName]]} {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && ![dict exists $gate_pins $gate/[$mterm getName]]} {
       lappend problems "$where: pin $gate/[$mterm getName] is left open"
     }
   }
@@ -253,7 +253,7 @@ if {[llength $problems]} {
 # spares of the plan's kinds, each free while all its inputs sit on tie nets and its outputs are open
 proc spare_is_free {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set net [$iterm getNet]
@@ -492,7 +492,7 @@ dict for {gate best} $mapping {
   set inst [lindex $best 0]
   release $inst
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+    if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm isInputSignal]} {
       set tie [$iterm getNet]
       release $tie
       $iterm disconnect

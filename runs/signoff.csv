@@ -30,19 +30,3 @@ cfm_top,setup_slack_ns,0.333293
 cfm_top,synth_cells,19115
 cfm_top,timed_endpoints,21335
 cfm_top,wire_length_um,3.0337e+06
-cfm_top_rev2,bench_cycles,14604
-cfm_top_rev2,bench_upload_per_cycle,1
-cfm_top_rev2,bench_write_per_cycle,16
-cfm_top_rev2,cell_area_um2,576836
-cfm_top_rev2,core_area_um2,7.28082e+06
-cfm_top_rev2,die_area_um2,7.40887e+06
-cfm_top_rev2,excepted_endpoints,74
-cfm_top_rev2,exceptions,13
-cfm_top_rev2,hold_slack_ns,0.043248
-cfm_top_rev2,max_delays_ns,34.999
-cfm_top_rev2,period_ns,8.333
-cfm_top_rev2,power_mw,180.193
-cfm_top_rev2,setup_slack_ns,0.18346
-cfm_top_rev2,synth_cells,19201
-cfm_top_rev2,timed_endpoints,21337
-cfm_top_rev2,wire_length_um,3.05421e+06

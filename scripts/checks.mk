@@ -4,7 +4,7 @@ CHECKS := build/checks
 CHECK_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/ihp-sg13g2)
 CHECK_CORNERS := slow fast
 
-# A revision of the top names its final stage and sign-off run; release 1.2's are the defaults.
+# A revision of the top names its final stage and sign-off run; the release's are the defaults.
 FINAL_STAGE_cfm_quad := 7_eco
 FINAL_STAGE_cfm_top := $(or $(TOP_FINAL_STAGE),7_eco)
 SIGNOFF_RUN_cfm_quad ?= cfm_quad
@@ -213,18 +213,18 @@ spare-report:
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
 
-# The gated-leaf case is made at run time from the revised top, which is too
-# large for tests/cases. Its used spare flop is moved to a leaf below slot
-# gate (1,3) of the drain arbiter.
-SPARE_CLOCKS_CASE_SOURCE := build/cfm_top/8_rev2/cfm_top
+# The gated-leaf case is made at run time from the routed top, which is too
+# large for tests/cases. Its first clocked spare flop is moved to a leaf below
+# slot gate (1,3) of the drain arbiter.
+SPARE_CLOCKS_CASE_SOURCE := build/cfm_top/7_eco/cfm_top
 SPARE_CLOCKS_CASE := $(SELFTEST_DIR)/spare_flop_gated.odb
 SPARE_CLOCKS_CASE_FAILURE := is behind clock gate u_drain_arb.g_buffer\[1\].g_slot\[3\].u_gate.u_cell
 
-# The GDS case is made at run time, because the revised top is too large for tests/cases. A copy of it
-# gets one Activ box and is held against the release with only metal and via layers allowed.
+# The GDS case is made at run time, because the routed top is too large for tests/cases. A copy of it
+# gets one Activ box and is held against the original with only metal and via layers allowed.
 METAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2
 GDS_CASE_RELEASE := build/cfm_top/7_eco/cfm_top.gds
-GDS_CASE_REVISION := build/cfm_top/8_rev2/cfm_top.gds
+GDS_CASE_REVISION := $(GDS_CASE_RELEASE)
 GDS_CASE := $(SELFTEST_DIR)/revision_activ.gds
 GDS_CASE_FAILURE := FAIL Activ.drawing (1/0, base) differs
 activ_copy = $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -298,8 +298,6 @@ checks-selftest: $(CHECKS)/netlists
 	  SDC=constraints/cfm_top/func.sdc OUT=$(SELFTEST_DIR)/spare_clocks.tsv USED_OUT=$(SELFTEST_DIR)/spare_used.tsv \
 	  $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_CLOCKS_CASE_FAILURE))
 	rm -f $(SPARE_CLOCKS_CASE)
-	$(call expect_failure,rev2-on-rev1,$(MAKE) --no-print-directory rev2-on-rev1 REV2_ON_REV1=$(SELFTEST_DIR)/on_rev1 \
-	  REV2_ON_REV1_RTL='$(REV2_RTL)',sticky_rw1c passed on revision 1)
 	$(call expect_failure,plain-sdc,scripts/plain_sdc.py --level case --mode func --source tests/cases/handoff_sdc_sources.sdc \
 	  --corner slow tests/cases/handoff_sdc_sources.sdc --out $(SELFTEST_DIR)/plain --check,source is no SDC command)
 	(( failed == 0 ))

@@ -4,19 +4,18 @@ HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LIST := $(HANDOFF_WORK)/files.tsv
 
-# The hand-off carries revision 2 of the top, made on release 1.2's layout, with the partition of
-# release 1.2.
-HANDOFF_REVISION := top revision 2 (ID 0x43464D02) on the partition of release 1.2
+# register revision 2 (ID 0x43464D02) on the release 2.0 base
+HANDOFF_REVISION := release 2.0, register revision 2 (ID 0x43464D02)
 HANDOFF_STAGE_cfm_quad := $(LAST_STAGE_cfm_quad)
-HANDOFF_STAGE_cfm_top := 8_rev2
+HANDOFF_STAGE_cfm_top := $(LAST_STAGE_cfm_top)
 HANDOFF_RUN_cfm_quad := cfm_quad
-HANDOFF_RUN_cfm_top := cfm_top_rev2
+HANDOFF_RUN_cfm_top := cfm_top
 QUAD_SIGNOFF := build/signoff/$(HANDOFF_RUN_cfm_quad)
 TOP_SIGNOFF := build/signoff/$(HANDOFF_RUN_cfm_top)
-HANDOFF_TRUNK := build/checks/rev2/trunk/report.txt
+HANDOFF_TRUNK := build/checks/trunk/report.txt
 
 # every stage of a level up to the one that the hand-off takes
-STAGES := 1_synth 2_floorplan 3_place 4_cts 5_route 6_final 7_eco 8_rev2
+STAGES := 1_synth 2_floorplan 3_place 4_cts 5_route 6_final 7_eco
 level_stages = $(addprefix build/$(1)/,$(wordlist 1,$(firstword $(subst _, ,$(HANDOFF_STAGE_$(1)))),$(STAGES)))
 HANDOFF_STAGES := $(call level_stages,cfm_quad) $(call level_stages,cfm_top)
 QUAD_LAST := build/cfm_quad/$(HANDOFF_STAGE_cfm_quad)
