@@ -34,25 +34,19 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
    * - ``handoff-check``
      - ``handoff_check.py``, ``handoff_read.tcl``
      - each level's hand-off set reads alone and times as sign-off did, and the slice's own views read and time as one cell (Hand-off views)
-   * - ``rev2-patch-check``
-     - ``eco/rev2/patch_gen.py``, ``eco/rev2/slacks.tcl``
-     - the committed gate patch of revision 2 equals what its generator writes from release 1.2's final top
-   * - ``rev2-layers``
+   * - ``gds_layers.py``
      - ``gds_layers.py``
-     - revision 2's top differs from release 1.2's GDS only on metal and via layers, and every layer that differs is listed
-   * - ``rev2-on-rev1``
-     - the simulator
-     - the revised testbench's ``sticky_rw1c`` fails on the released RTL and passes on the revised RTL
+     - a metal-only change differs from the released GDS only on metal and via layers, and every layer that differs is listed
    * - ``checks-selftest``
      - all of the above, and the checks that ``make handoff`` makes on the abstracts and the plain SDC files
      - each check fails on its bad input in ``tests/cases`` for the expected reason
 
-``own-checks`` runs the first seven, and ``make handoff`` the hand-off check. ``make signoff`` runs them on release 1.2, and then ``rev2-patch-check``, revision 2's sign-off, ``rev2-own-checks`` (``scan-sim``, ``four-state``, ``trunk-report``, ``flat-timing`` and ``spare-report`` on revision 2's top with the same partition, into ``build/checks/rev2``), ``rev2-layers`` and ``rev2-on-rev1``. ``rev2-patch-check`` was seen failing on a copy of the patch with one tie net changed, and the other two on the bad inputs of the self-test and on revision 1, as their rules say. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
+``own-checks`` runs the first seven, and ``make handoff`` the hand-off check. ``make signoff`` runs them after both levels' sign-off. ``gds_layers.py`` is run by hand on a metal-only change against its release. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
 
 Inputs
 ------
 
-Each check takes the latest database of a level, in the order ``7_eco``, ``6_final``, ``5_route``, ``4_cts``, ``3_place``, or for a revision of the top the stage that ``TOP_FINAL_STAGE`` names (``8_rev2``), with the sign-off run of that revision (``SIGNOFF_RUN_cfm_top``). Its netlist is written afresh into ``build/checks/netlists`` for every run. Parasitics of a routed level are sign-off's extraction of the corner where it is newer than the level's final database, and the flow's own SPEF otherwise. Every loaded net must then carry parasitics, so a stale SPEF fails the session.
+Each check takes the latest database of a level, in the order ``7_eco``, ``6_final``, ``5_route``, ``4_cts``, ``3_place``, or for a revision of the top the stage that ``TOP_FINAL_STAGE`` names, with the sign-off run of that revision (``SIGNOFF_RUN_cfm_top``). Its netlist is written afresh into ``build/checks/netlists`` for every run. Parasitics of a routed level are sign-off's extraction of the corner where it is newer than the level's final database, and the flow's own SPEF otherwise. Every loaded net must then carry parasitics, so a stale SPEF fails the session.
 
 The top is timed in one of two sessions. The flat session links both levels' routed netlists (``link_design -hier``) and reads the partition's SPEF into each copy with ``read_spef -path``. It is used once both levels are routed and extracted. Before that, the abstract session times the top's latest database with the partition's Liberty view of the corner, and a separate session on the partition's database supplies the arrivals inside it, measured from its ``clk_core`` pin. The trunk report prints which session was used.
 
@@ -371,16 +365,13 @@ Self-test
      - ``spare_region_no_flop.def`` with its plan, two regions of one cluster each, the east one built without its flop
      - region ``east`` fails with ``flop`` missing, every other item passes
    * - spare clocks
-     - the revised top (``build/cfm_top/8_rev2``) with its used spare flop moved to a leaf below slot gate (1,3) of the drain arbiter, made at run time by ``spare_flop_gated.tcl``
+     - the routed top (``build/cfm_top/7_eco``) with its first clocked spare flop moved to a leaf below slot gate (1,3) of the drain arbiter, made at run time by ``spare_flop_gated.tcl``
      - the flop fails, with the slot gate named
-   * - ``rev2-on-rev1``
-     - the revised RTL given as revision 1
-     - ``sticky_rw1c`` passes on it, which the rule rejects
    * - ``spare-report`` with a patch
      - ``spare_patch_unused.def`` with its plan and ``spare_patch_unused.patch``, whose first gate names the nand2 that the DEF has wired in and whose second names a flop that is still tied
      - ``patches`` fails on the unused flop, the used nand2 is accepted and every other item passes
    * - ``gds_layers.py``
-     - a copy of revision 2's top GDS with one box added on ``Activ``, made by the self-test because the file is about 70 MB, held against the release's top with only metal and via layers allowed
+     - a copy of the routed top's GDS with one box added on ``Activ``, made by the self-test because the file is about 70 MB, held against the original with only metal and via layers allowed
      - ``Activ.drawing`` fails as a base layer
    * - abstract pins
      - the partition's abstract against ``abstract_quad_no_scan_en.v`` and ``abstract_quad_evt_busy_input.v``
@@ -404,7 +395,7 @@ Self-test
      - ``handoff_missing_liberty.args``, the partition's fast Liberty left out
      - the missing Liberty is named, and the top's fast sessions are not run
 
-The two hand-off cases need a built ``build/handoff``, and the GDS case revision 2's top. In R15 the self-test ran 20 cases, those above without the patch, GDS, spare-clock and ``rev2-on-rev1`` cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason. In R20's build, after ``make handoff``, it ran all 24 cases, and every one failed for its stated reason.
+The two hand-off cases need a built ``build/handoff``, and the GDS and spare-clock cases the routed top. In R15 the self-test ran 20 cases, those above without the patch, GDS, spare-clock and ``rev2-on-rev1`` cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason. In R20's build, after ``make handoff``, it ran all 24 cases, and every one failed for its stated reason. The ``rev2-on-rev1`` case of R20 left with revision 2's own steps.
 
 The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Findings V1 to V4 come from a review of the plan for revision 2 of the top, the metal-only change of release 1.2 that release 1.3 carries. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Until then its status is open. Test names are runs of the testbench (``+test=NAME``).
+The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Findings V1 to V4 come from a review of the plan for revision 2 of the top, the metal-only change of release 1.2 that release 1.3 carries. Findings W1 to W5 come from a review of the plan for release 2.0, a second base with power recovery, against the skid buffer, counter, allocator and clock root RTL, the partition checks, the locked testbench, the floorplan and constraints chapters and the records of R15 and R20. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Until then its status is open. Test names are runs of the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +163,33 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - The Collisions row says that a write whose response was pending has already reached the ``clk_core`` registers. Revision 1's counters and ``DROP_STICKY`` behave the same way.
      - cfg_reset_pending (write, ``axil_bready`` held low, ``rst_cfg_n``, read back)
      - closed: ``cfg_reset_pending`` passed on revision 2's RTL and revised netlist (R20)
+   * - W1
+     - Counter gates opened only by events and writes never see a core reset. In ``reset_core``, ``FAIL_COUNT[2]`` is well above 0 when ``rst_core_n`` is applied alone. The partitions clear ``evt_*`` at once, no write arrives and no gate opens, while the counters clear only through the synchronous reset on a clock edge, so the first read after the reset is not 0.
+     - serious
+     - Each counter group's gate is also open while the synchronous core reset is applied.
+     - ``reset_core``, ``reset_cfg`` and ``reset_up`` on the RTL and in gate simulation of the routed netlist
+     - open
+   * - W2
+     - A body gate enabled only for the entry being written needs ``!pop``, because a push with a grant in the same cycle goes straight to the head. ``pop`` is the OR of the grants, which end the partition's worst path (+0.243 ns at slow into bank 3's ``A_DIN[33]``, R15). On a clock gate's enable, with the gate seeing the clock about 0.6 ns before its flops, that path misses by about 1 ns.
+     - serious
+     - Body gates are enabled from ``push`` and the write pointer only. A record that goes straight to the head is also written to the body entry at the write pointer, and the pointer stays.
+     - placed and routed setup at slow with the new buffer; ``hotspot`` and ``all_fail`` on the RTL and the routed netlist
+     - open
+   * - W3
+     - Gating the counters leaves about 44 ungated ``clk_core`` flops in ``u_counters``. The north clusters' ungated leaves within 7 to 52 um were mostly counter leaves, and revision 2's flop took one, so a like fix on release 2.0 would put its flop behind a counter gate and lose a set or a clear.
+     - serious
+     - Every spare flop's clock pin is tied to the ungated ``clk_core`` tree at build, so that each cluster has its own leaf. The spare report gives each spare flop's arrival and any gate above it.
+     - ``spare-report`` at both levels in ``make signoff``; ``make eco-trial`` on the new base with a spare flop on its pre-wired clock
+     - open
+   * - W4
+     - The plan said that an earlier release rebuilt against today's lock fails ``lock`` alone. The partition fails ``lock``, ``make signoff`` stops there, and with ``-k`` both tops also fail ``levels``.
+     - minor
+     - Earlier releases are rebuilt beside a lock folder made from their own commit's copies of the locked files (README, Rebuilding an earlier release).
+     - ``signoff lock`` in a clone of 9a51f36 beside its own lock folder
+     - open
+   * - W5
+     - The plan counted 768 skid bits a channel and 3,072 flops a partition. A skid record is 60 bits (``REC_W``, address and fail bits; the device tag is added in the top), so it is 720 and 2,880.
+     - minor
+     - Figures corrected. The power target does not move.
+     - the power breakdown of release 1.3 before any change
+     - open

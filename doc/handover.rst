@@ -13,15 +13,13 @@ Rebuilding
    * - command
      - result
    * - ``make``
-     - both levels of release 1.2 to GDS, sign-off at both levels and the project's own checks, then revision 2 of the top on release 1.2's layout with its sign-off and own checks, and then, if none of them fails, the hand-off views of revision 2's top and the partition
+     - both levels to GDS, sign-off at both levels and the project's own checks, and then, if none of them fails, the hand-off views of both levels
    * - ``make signoff``
      - the same without the hand-off
    * - ``make -k signoff``
      - the same, carrying on past a failing check, so that the trunk report and the other own checks are made while the top still fails sign-off
    * - ``make handoff``
      - the plain SDC files, abstracts and slice views built from the last stages and sign-off's parasitics, every view collected into ``build/handoff`` with ``MANIFEST.tsv``, whatever the verdicts, and the set then read alone (``handoff-check``)
-   * - ``make rev2-layout``
-     - revision 2 of the top alone: the patched sources, their synthesis and the metal-only change of ``eco/rev2/cfm_top.patch`` on release 1.2's ``7_eco`` database (``make rev2-patch`` writes the patch again from its generator)
    * - ``make eco-trial``
      - the neutral metal-only ECO trial of release 1.2, not part of ``make``: the patches ``eco/cfm_quad_trial.patch`` and ``eco/cfm_top_trial.patch`` mapped onto the spare cells of each level's released ``7_eco`` database, and then sign-off of frozen, equivalence and timing on the result
    * - ``make ci``
@@ -46,22 +44,18 @@ Where results land
      - the filled database, DEF, netlist and the flow's SPEF
    * - ``build/<level>/7_eco``
      - the level after its ECO stage, with the GDS and the ECO's reports, where the Makefile's ``LAST_STAGE_<level>`` names this stage
-   * - ``build/rev2/src``, ``build/rev2/1_synth``
-     - revision 2's patched copies of ``rtl/``, ``model/`` and ``tb/``, and the synthesis of its RTL
-   * - ``build/cfm_top/8_rev2``
-     - revision 2's top: database, DEF, netlist, the flow's SPEF, GDS and the ECO report
    * - ``build/<level>/8_spare_eco``
      - the level after a metal-only ECO on its spare cells (``make eco-trial``, or ``make spare-eco-quad`` and ``spare-eco-top`` with a patch of their own), with its GDS and the ECO report in ``reports``
    * - ``build/cfm_quad/views``
      - the partition's abstract and timing views, which the top reads
    * - ``build/<level>/reports``
      - each stage's timing, congestion, DRC and check reports, and the layout pictures
-   * - ``build/signoff/<level>``, ``build/signoff/cfm_top_rev2``
-     - the sign-off run of a level or of revision 2's top, with ``report.json`` and its parasitics
+   * - ``build/signoff/<level>``
+     - the sign-off run of a level, with ``report.json`` and its parasitics
    * - ``build/signoff_eco/<level>``
      - the frozen, equivalence and timing sign-off of a level's ``8_spare_eco``
    * - ``build/checks``
-     - the own checks (trunk report, flat timing, budget check, scan shift, targets, spare report) and the hand-off check; ``build/checks/rev2`` holds them for revision 2's top, with its layer comparison and its ``DROP_STICKY`` test on both revisions
+     - the own checks (trunk report, flat timing, budget check, scan shift, targets, spare report) and the hand-off check
    * - ``build/handoff``
      - the views for chip integration and ``MANIFEST.tsv``
 
@@ -115,17 +109,11 @@ After an edit, ``make`` with the target of the last stage needed restarts at the
    * - any change to the partition's views
      - ``2_floorplan`` of the top
      - the top's floorplan and clock tree stages list the views
-   * - revision 2's RTL, testbench or model patch (``eco/rev2/*.patch`` other than the gate patch)
-     - ``build/rev2/src``, then its ``1_synth``
-     - the layout of revision 2 does not follow the RTL: its gate patch must be written again to match, and sign-off's ``equiv`` and ``rtl`` fail until it is
-   * - revision 2's gate patch or its stage scripts (``eco/rev2/cfm_top.patch``, ``run_eco.tcl``, ``spare_eco.tcl``)
-     - ``build/cfm_top/8_rev2``
-     - the stage first checks release 1.2's databases against ``eco/rev2/release.sha256``, so any change that reaches the top's ``7_eco`` stops revision 2
    * - the top's layout, after any of the above
      - none until ``make derive-budgets``
      - the derivation rewrites ``constraints/cfm_quad/budgets.tcl`` from the flat routed top, which restarts the partition at ``1_synth``; repeat until ``make budget-check`` passes, and commit both generated files
 
-The stamps are defined in ``flow/flow.mk``, ``flow/backend.mk`` and ``eco/rev2/rev2.mk``, and ``make -n build/<level>/<stage>/inputs.sha256`` prints the command that makes one, with every input of the stage. To rerun a stage without a change, delete its ``inputs.sha256``. The stages that follow rerun only if its database comes out different.
+The stamps are defined in ``flow/flow.mk``, ``flow/backend.mk`` and ``flow/spare_eco.mk``, and ``make -n build/<level>/<stage>/inputs.sha256`` prints the command that makes one, with every input of the stage. To rerun a stage without a change, delete its ``inputs.sha256``. The stages that follow rerun only if its database comes out different.
 
 Stage times
 -----------

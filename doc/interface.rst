@@ -3,7 +3,9 @@ Interface
 
 Kanpur-CFM compares the capture words of sixteen DRAM devices against one broadcast expected stream and uploads one 64-bit fail record for every failing word. This chapter defines what is seen at the ports of ``cfm_top`` and ``cfm_quad`` and in the registers, fully enough to verify the design from it. Timing budgets are in the specification chapter on constraints.
 
-The top exists in two revisions, which contain the same partition. Revision 1 is the top of releases 1.0 to 1.2. Revision 2 is a metal-only change of release 1.2's top and differs from revision 1 only in the registers ``ID``, ``DROP_STICKY`` and ``STATUS`` (Registers). Everything else in this chapter holds for both.
+The registers exist in two revisions. Revision 1 is that of releases 1.0 to 1.2. Revision 2 was first made as a metal-only change of release 1.2's top (release 1.3) and is carried in the RTL from release 2.0 on. It differs from revision 1 only in the registers ``ID``, ``DROP_STICKY`` and ``STATUS`` (Registers). Everything else in this chapter holds for both.
+
+``ID`` names the register revision, not the mask set. Releases 1.3 and 2.0 both read 0x43464D02, because software sees the same register map and behaviour in both. Telling mask sets apart is the job of the chip's own identification register.
 
 Clocks and cycles
 -----------------

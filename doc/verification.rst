@@ -85,9 +85,9 @@ The first records in ``hotspot`` follow from the drain's waiting rule. Each ring
 Revision 2
 ~~~~~~~~~~
 
-The testbench and the model of revision 2 are the released ones with ``eco/rev2/tb.patch`` and ``eco/rev2/model.patch`` applied to copies under ``build/rev2/src``, so the released testbench still judges release 1.2. The revised model knows ``ID`` 0x43464D02, clears ``DROP_STICKY`` by data and strobe, and tracks ``FIFO_FULL_SEEN`` from what the testbench reads: set once ``STATUS`` bit 5 reads 1, cleared by a write of 1 unless the FIFO is known to be full, and cleared by ``rst_core_n``. Every ``STATUS`` read of every run goes through one task that checks bit 6 wherever the model knows it. A read may show bit 5 at 1 with bit 6 still 0, because the flag is set at the ``clk_core`` edge after ``full``, and the task accepts that only in the read that shows bit 5. The model stops claiming to know the bit once fewer than 16 records short of 512 are owed, an allowance for the pointer synchronisers that the interface chapter does not give.
+The testbench and the model are revision 2's from release 2.0 on. In release 1.3 they were patches on the released files, applied to copies so that the released testbench still judged release 1.2. The model knows ``ID`` 0x43464D02, clears ``DROP_STICKY`` by data and strobe, and tracks ``FIFO_FULL_SEEN`` from what the testbench reads: set once ``STATUS`` bit 5 reads 1, cleared by a write of 1 unless the FIFO is known to be full, and cleared by ``rst_core_n``. Every ``STATUS`` read of every run goes through one task that checks bit 6 wherever the model knows it. A read may show bit 5 at 1 with bit 6 still 0, because the flag is set at the ``clk_core`` edge after ``full``, and the task accepts that only in the read that shows bit 5. The model stops claiming to know the bit once fewer than 16 records short of 512 are owed, an allowance for the pointer synchronisers that the interface chapter does not give.
 
-The runs below are added. ``registers_rev2`` runs ``axil`` and then the three others, and takes the place of ``axil`` in revision 2's list (``signoff/designs/cfm_top_rev2.json``), which keeps twelve runs. A drop is made as in ``drop_phase``, with ``HOLD_REACT`` raised under a device that stands at the smaller reserve, because a sequencer that obeys the hold protocol never causes one.
+The runs below are added. ``registers_rev2`` runs ``axil`` and then the three others, and takes the place of ``axil`` in both design lists, which keeps twelve runs. A drop is made as in ``drop_phase``, with ``HOLD_REACT`` raised under a device that stands at the smaller reserve, because a sequencer that obeys the hold protocol never causes one.
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,7 @@ The runs below are added. ``registers_rev2`` runs ``axil`` and then the three ot
      -
      - passed on revision 2 (R19, R20)
 
-On revision 1, ``sticky_rw1c`` fails at its first clear, which is the erratum, and ``full_seen``, ``cfg_reset_pending`` and ``registers_rev2`` fail on ``ID`` and on bit 6. ``make rev2-on-rev1`` runs ``sticky_rw1c`` in the simulator on the released and on the revised RTL with the revised testbench and model, and fails unless it fails on the first and passes on the second. It is a step of CI. A test of the revised bench was seen to fail in five wrong builds: a model that ignores the full FIFO, one that ignores the strobe, one where ``rst_core_n`` keeps the flag, one that clears ``DROP_STICKY`` by whole bytes, and a bench that applies ``rst_cfg_n`` before the response is raised, where the write is lost as the Collisions table says.
+On revision 1, ``sticky_rw1c`` fails at its first clear, which is the erratum, and ``full_seen``, ``cfg_reset_pending`` and ``registers_rev2`` fail on ``ID`` and on bit 6. Release 1.3's ``make rev2-on-rev1`` ran ``sticky_rw1c`` in the simulator on revision 1's and revision 2's RTL with the revised testbench and model, and failed unless it failed on the first and passed on the second (R19, R20). It left with release 1.3's patches, since rtl/ no longer holds revision 1. A test of the revised bench was seen to fail in five wrong builds: a model that ignores the full FIFO, one that ignores the strobe, one where ``rst_core_n`` keeps the flag, one that clears ``DROP_STICKY`` by whole bytes, and a bench that applies ``rst_cfg_n`` before the response is raised, where the write is lost as the Collisions table says.
 
 Figures
 ~~~~~~~
