@@ -4,6 +4,7 @@ module cfm_counters
   input  logic                       clk,
   input  logic                       rst_async_n,
   input  logic                       rst_sync_n,
+  input  logic                       scan_en,
 
   input  logic [NUM_DEV-1:0]         cfg_dev_enable,
   input  logic [HOLD_REACT_W-1:0]    cfg_hold_react,
@@ -47,6 +48,8 @@ module cfm_counters
   logic        write_now;
   logic [31:0] write_mask;
   logic        full_seen_clear;
+  logic        upload_written;
+  logic        discard_written;
 
   function automatic logic [31:0] after_write(logic [31:0] old_value);
     return (old_value & ~write_mask) | (write_data & write_mask);
@@ -76,21 +79,71 @@ module cfm_counters
   assign write_now  = write_strobe && !write_strobe_seen;
   assign write_mask = {{8{write_bytes[3]}}, {8{write_bytes[2]}}, {8{write_bytes[1]}}, {8{write_bytes[0]}}};
 
+  // one gate per counter, so that each enable takes one event pin of one
+  // partition and each gate drives 32 flops. a gate is also open while
+  // rst_sync_n is low, because the counters clear only on an edge and the
+  // partitions drop their events at once.
+  logic [NUM_DEV-1:0] fail_clk;
+  logic [NUM_DEV-1:0] drop_clk;
+  logic [NUM_DEV-1:0] skip_clk;
+  logic               upload_clk;
+  logic               discard_clk;
+
   // per-device counters
   for (genvar d = 0; d < NUM_DEV; d++) begin : g_device
+    logic        fail_written;
+    logic        drop_written;
+    logic        skip_written;
     logic [31:0] fail_value;
     logic [31:0] drop_value;
     logic [31:0] skip_value;
 
-    always_ff @(posedge clk) begin
+    assign fail_written = write_now && write_word == FAIL_WORD + d;
+    assign drop_written = write_now && write_word == DROP_WORD + d;
+    assign skip_written = write_now && write_word == SKIP_WORD + d;
+
+    cfm_clk_gate u_fail_gate (
+      .clk_in      (clk),
+      .enable      (evt_fail[d] || fail_written || !rst_sync_n),
+      .test_enable (scan_en),
+      .clk_out     (fail_clk[d])
+    );
+
+    cfm_clk_gate u_drop_gate (
+      .clk_in      (clk),
+      .enable      (evt_drop[d] || drop_written || !rst_sync_n),
+      .test_enable (scan_en),
+      .clk_out     (drop_clk[d])
+    );
+
+    cfm_clk_gate u_skip_gate (
+      .clk_in      (clk),
+      .enable      (evt_skip[d] || skip_written || !rst_sync_n),
+      .test_enable (scan_en),
+      .clk_out     (skip_clk[d])
+    );
+
+    always_ff @(posedge fail_clk[d]) begin
       if (!rst_sync_n) begin
         fail_value <= '0;
+      end else begin
+        fail_value <= (fail_written ? after_write(fail_value) : fail_value) + evt_fail[d];
+      end
+    end
+
+    always_ff @(posedge drop_clk[d]) begin
+      if (!rst_sync_n) begin
         drop_value <= '0;
+      end else begin
+        drop_value <= (drop_written ? after_write(drop_value) : drop_value) + evt_drop[d];
+      end
+    end
+
+    always_ff @(posedge skip_clk[d]) begin
+      if (!rst_sync_n) begin
         skip_value <= '0;
       end else begin
-        fail_value <= ((write_now && write_word == FAIL_WORD + d) ? after_write(fail_value) : fail_value) + evt_fail[d];
-        drop_value <= ((write_now && write_word == DROP_WORD + d) ? after_write(drop_value) : drop_value) + evt_drop[d];
-        skip_value <= ((write_now && write_word == SKIP_WORD + d) ? after_write(skip_value) : skip_value) + evt_skip[d];
+        skip_value <= (skip_written ? after_write(skip_value) : skip_value) + evt_skip[d];
       end
     end
 
@@ -99,17 +152,47 @@ module cfm_counters
     assign skip_count[d*32 +: 32] = skip_value;
   end
 
-  // upload counters and status
+  // upload counters
+  assign upload_written  = write_now && write_word == UPLOAD_WORD;
+  assign discard_written = write_now && write_word == DISCARD_WORD;
+
+  cfm_clk_gate u_upload_gate (
+    .clk_in      (clk),
+    .enable      (accepted_inc != '0 || upload_written || !rst_sync_n),
+    .test_enable (scan_en),
+    .clk_out     (upload_clk)
+  );
+
+  cfm_clk_gate u_discard_gate (
+    .clk_in      (clk),
+    .enable      (discard_valid || discard_written || !rst_sync_n),
+    .test_enable (scan_en),
+    .clk_out     (discard_clk)
+  );
+
+  always_ff @(posedge upload_clk) begin
+    if (!rst_sync_n) begin
+      upload_count <= '0;
+    end else begin
+      upload_count <= (upload_written ? after_write(upload_count) : upload_count) + 32'(accepted_inc);
+    end
+  end
+
+  always_ff @(posedge discard_clk) begin
+    if (!rst_sync_n) begin
+      discard_count <= '0;
+    end else begin
+      discard_count <= (discard_written ? after_write(discard_count) : discard_count) + (discard_valid ? 32'(discard_amount) : 32'd0);
+    end
+  end
+
+  // sticky bits and status
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      upload_count  <= '0;
-      discard_count <= '0;
-      drop_sticky   <= '0;
-      status        <= '0;
+      drop_sticky <= '0;
+      status      <= '0;
     end else begin
-      upload_count  <= ((write_now && write_word == UPLOAD_WORD) ? after_write(upload_count) : upload_count) + 32'(accepted_inc);
-      discard_count <= ((write_now && write_word == DISCARD_WORD) ? after_write(discard_count) : discard_count) + (discard_valid ? 32'(discard_amount) : 32'd0);
-      status        <= {fifo_full, fifo_restarting, quad_busy};
+      status <= {fifo_full, fifo_restarting, quad_busy};
 
       // a drop in the cycle of the clear keeps its bit
       if (write_now && write_word == STICKY_WORD) begin

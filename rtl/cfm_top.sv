@@ -355,6 +355,7 @@ module cfm_top
     .clk             (core_clk),
     .rst_async_n     (core_rst_async_n),
     .rst_sync_n      (core_rst_sync_n),
+    .scan_en         (scan_en),
     .cfg_dev_enable  (cfg_dev_enable),
     .cfg_hold_react  (cfg_hold_react),
     .dev_enable      (dev_enable),
