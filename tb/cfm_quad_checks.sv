@@ -434,6 +434,112 @@ module cfm_region_checks
 
 endmodule
 
+// the top's counter gates, judged from the gated clocks that cfm_counters
+// declares, so these checks run only where the top is RTL
+module cfm_counter_checks
+  import cfm_pkg::*;
+(
+  input logic                  clk,
+  input logic                  rst_sync_n,
+  input logic                  scan_en,
+  input logic                  write_strobe,
+  input logic [REG_AW-3:0]     write_word,
+  input logic [NUM_DEV-1:0]    evt_fail,
+  input logic [NUM_DEV-1:0]    evt_drop,
+  input logic [NUM_DEV-1:0]    evt_skip,
+  input logic [FIFO_PTR_W-1:0] accepted_inc,
+  input logic                  discard_valid,
+  input logic [NUM_DEV-1:0]    fail_clk,
+  input logic [NUM_DEV-1:0]    drop_clk,
+  input logic [NUM_DEV-1:0]    skip_clk,
+  input logic                  upload_clk,
+  input logic                  discard_clk
+);
+
+  localparam int COUNTERS = 3 * NUM_DEV + 2;
+  localparam int UPLOAD   = 3 * NUM_DEV;
+  localparam int DISCARD  = 3 * NUM_DEV + 1;
+
+  bit                   started;
+  bit                   judged;
+  logic                 strobe_before;
+  logic [COUNTERS-1:0]  wanted;
+  bit   [COUNTERS-1:0]  passed;
+  longint               edge_number;
+
+  // register words as the interface chapter maps them
+  function automatic logic [REG_AW-3:0] word_of(int counter);
+    if (counter == UPLOAD)
+      return 10'h005;
+    if (counter == DISCARD)
+      return 10'h006;
+    return 10'h040 + 10'(counter / NUM_DEV * 16 + counter % NUM_DEV);
+  endfunction
+
+  function automatic string name_of(int counter);
+    if (counter == UPLOAD)
+      return "UPLOAD_COUNT";
+    if (counter == DISCARD)
+      return "DISCARD_COUNT";
+    case (counter / NUM_DEV)
+      0:       return $sformatf("FAIL_COUNT[%0d]", counter % NUM_DEV);
+      1:       return $sformatf("DROP_COUNT[%0d]", counter % NUM_DEV);
+      default: return $sformatf("SKIP_COUNT[%0d]", counter % NUM_DEV);
+    endcase
+  endfunction
+
+  initial begin
+    started     = 1'b0;
+    judged      = 1'b0;
+    edge_number = 0;
+  end
+
+  always @(posedge clk) begin
+    logic [COUNTERS-1:0] event_taken;
+    logic                write_taken;
+    event_taken = {discard_valid, accepted_inc != '0, evt_skip, evt_drop, evt_fail};
+    write_taken = write_strobe && !strobe_before;
+    for (int c = 0; c < COUNTERS; c++)
+      wanted[c] = event_taken[c] || (write_taken && write_word == word_of(c)) || !rst_sync_n || scan_en;
+    started       = started || rst_sync_n === 1'b0;
+    judged        = started;
+    strobe_before = write_strobe;
+  end
+
+  for (genvar d = 0; d < NUM_DEV; d++) begin : g_pass
+    always @(posedge fail_clk[d])
+      passed[d] = 1'b1;
+    always @(posedge drop_clk[d])
+      passed[NUM_DEV + d] = 1'b1;
+    always @(posedge skip_clk[d])
+      passed[2 * NUM_DEV + d] = 1'b1;
+  end
+
+  always @(posedge upload_clk)
+    passed[UPLOAD] = 1'b1;
+
+  always @(posedge discard_clk)
+    passed[DISCARD] = 1'b1;
+
+  always @(negedge clk) begin
+    if (judged) begin
+      edge_number++;
+      if ($isunknown(wanted))
+        $error("counter gates: enables unknown at edge %0d after the core reset, %b", edge_number, wanted);
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (wanted[c] === 1'b1 && !passed[c])
+          $error("counter gates: %s clock stopped at edge %0d with an event, a write or the core reset before it",
+                 name_of(c), edge_number);
+        if (wanted[c] === 1'b0 && passed[c])
+          $error("counter gates: %s clock ran at edge %0d with no event, write or core reset before it",
+                 name_of(c), edge_number);
+      end
+    end
+    passed = '0;
+  end
+
+endmodule
+
 bind cfm_quad cfm_quad_checks u_quad_checks (
   .clk_core       (clk_core),
   .rst_core_n     (rst_core_n),
@@ -467,4 +573,22 @@ bind cfm_clock_root cfm_region_checks u_region_checks (
   .quad_busy  (quad_busy),
   .drain_busy (drain_busy),
   .clk_quad   (clk_quad)
+);
+
+bind cfm_counters cfm_counter_checks u_counter_checks (
+  .clk           (clk),
+  .rst_sync_n    (rst_sync_n),
+  .scan_en       (scan_en),
+  .write_strobe  (write_strobe),
+  .write_word    (write_word),
+  .evt_fail      (evt_fail),
+  .evt_drop      (evt_drop),
+  .evt_skip      (evt_skip),
+  .accepted_inc  (accepted_inc),
+  .discard_valid (discard_valid),
+  .fail_clk      (fail_clk),
+  .drop_clk      (drop_clk),
+  .skip_clk      (skip_clk),
+  .upload_clk    (upload_clk),
+  .discard_clk   (discard_clk)
 );
