@@ -420,7 +420,7 @@ Connections
 
 Every spare input is tied through a tie cell of its own cluster and every output is left open. Each spare flop has ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, so it never clocks or resets. Spare flops are left out of the scan chains and out of the floorplan check's count of scan flops. Names are ``spare_<cluster>_<kind>_<n>``, with ``<cluster>`` the region and a two-digit index (``spare_dev07_nand2_1``), and the ties and their nets are ``spare_<cluster>_tielo_<n>``, ``spare_<cluster>_low_<n>`` and the like, so an ECO script finds each by name.
 
-A spare flop is given a clock by a metal-only change from a leaf buffer of the clock tree that drives fewer than eight sinks. That leaf must have no clock gate between it and the root, because a leaf behind a gate stops whenever the gate's enable is low, and a set or a clear of the flop is then lost. At the top 719 of the 1,222 ``clk_core`` leaves, with 1,736 of the 3,955 register sinks, sit behind the drain arbiter's slot gates, many of them beside the ``north`` clusters. In the partition 546 of 626 leaves sit behind the region and channel gates. ``scripts/spare_clocks.tcl`` therefore gives, for each cluster and clock, the nearest leaf with room and its gate, and the nearest leaf with room and no gate. At the top the nearest leaf of thirteen clusters is a gated one (``north04``, ``north05``, ``north10``, ``north11``, four of ``strip`` and ``south11`` to ``south15``). Every ``north`` cluster has an ungated ``clk_core`` leaf within 7 to 52 um, and ``south11`` only at 257 um. In the partition every cluster has a ``clk_core`` leaf within 4 to 59 um, except ``northw00`` at 73 um. ``fifo`` and ``south04`` to ``south14`` have ``clk_up`` leaves within 14 to 95 um, and ``clk_cfg`` leaves stand near ``north03`` and ``north09`` only (51 and 28 um). The flop then arrives with its leaf, and against the registers that it talks to it is skewed by the spread of their leaves. A fix that needs less skew takes the leaf of the register that it talks to, at the cost of a longer wire. ``make spare-report`` runs the script on each level's final database at slow and at fast, and writes ``build/checks/spares/<level>_clocks_<corner>.tsv`` and, for every spare flop in use, ``<level>_used_<corner>.tsv``, and it fails if a used flop's leaf sits behind a gate. The counts and distances above are read from release 1.2's layouts, which run R18 rebuilt bit for bit.
+A spare flop is given a clock by a metal-only change from a leaf buffer of the clock tree that drives fewer than eight sinks. That leaf must have no clock gate between it and the root, because a leaf behind a gate stops whenever the gate's enable is low, and a set or a clear of the flop is then lost. At the top 719 of the 1,222 ``clk_core`` leaves, with 1,736 of the 3,955 register sinks, sit behind the drain arbiter's slot gates, many of them beside the ``north`` clusters. In the partition 546 of 626 leaves sit behind the region and channel gates. ``scripts/spare_clocks.tcl`` therefore gives, for each cluster and clock, the nearest leaf with room and its gate, and the nearest leaf with room and no gate. At the top the nearest leaf of thirteen clusters is a gated one (``north04``, ``north05``, ``north10``, ``north11``, four of ``strip`` and ``south11`` to ``south15``). Every ``north`` cluster has an ungated ``clk_core`` leaf within 7 to 52 um, and ``south11`` only at 257 um. In the partition every cluster has a ``clk_core`` leaf within 4 to 59 um, except ``northw00`` at 73 um. ``fifo`` and ``south04`` to ``south14`` have ``clk_up`` leaves within 14 to 95 um, and ``clk_cfg`` leaves stand near ``north03`` and ``north09`` only (51 and 28 um). The flop then arrives with its leaf, and against the registers that it talks to it is skewed by the spread of their leaves. A fix that needs less skew takes the leaf of the register that it talks to, at the cost of a longer wire. ``make spare-report`` runs the script on each level's final database at slow and at fast, and writes ``build/checks/spares/<level>_clocks_<corner>.tsv`` and, for every spare flop in use, ``<level>_used_<corner>.tsv``, and it fails if a used flop's leaf sits behind a gate. The counts and distances above are read from release 1.2's layouts, which run R18 rebuilt bit for bit. In release 2.0 the counters are behind gates of their own as well (specification, Clock gates), so 1,600 of the 1,644 flops of ``u_counters`` leave the ungated tree, and with them most of the ungated leaves that stood near the ``north`` clusters.
 
 Placement
 ---------

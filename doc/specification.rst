@@ -46,7 +46,7 @@ Each unit is one module file. SRAMs, clock gates, clock muxes and synchronisers 
      - AXI4-Lite slave and register file on ``clk_cfg``, and the ``clk_core`` shadow registers
    * - ``cfm_counters``
      - top
-     - failing-word, dropped-record and skipped-word counters per device, sticky drop bits
+     - failing-word, dropped-record and skipped-word counters per device, upload and discard counters, each counter behind a clock gate of its own, sticky drop bits
    * - ``cfm_clock_root``
      - top
      - test clock muxes under the north clock pins, the trunk, the four region gates and their enable registers
@@ -210,14 +210,14 @@ Setup uncertainty is 3% of each period. The record path runs on ``clk_core`` alo
 Trunk
 ~~~~~
 
-``clk_core`` enters at the north clock pin and passes the test mux in ``cfm_clock_root``. It runs down the middle channel, between ``u_quad1`` and ``u_quad2``, on Metal4. The plan put this run on TopMetal1, but reserving a layer in the channel for the trunk made other nets detour round it and cost slack at global route, so the built trunk uses the router's layers there (run R03). In the south band it splits into a balanced tree on Metal5 with one tap under each partition clock pin. The region gate for partition q is placed at tap q and drives that partition's ``clk_core`` pin. Inside the partition, one gate serves each device channel and one each fail bank.
+``clk_core`` enters at the north clock pin and passes the test mux in ``cfm_clock_root``. It runs down the middle channel, between ``u_quad1`` and ``u_quad2``, on Metal4. The plan put this run on TopMetal1, but reserving a layer in the channel for the trunk made other nets detour round it and cost slack at global route, so the built trunk uses the router's layers there (run R03). In the south band it splits into a balanced tree on Metal5 with one tap under each partition clock pin. The region gate for partition q is placed at tap q and drives that partition's ``clk_core`` pin. Inside the partition, one gate serves each device channel and one each fail bank. In the top, gates serve the slots of the merge buffers and the counters.
 
 The taps see the clock about 2 ns before the registers of the balanced tree. A region gate enable is therefore launched from a register on the balanced tree in the register block, and the latch inside the gate takes the clock-gating check against the early tap clock. The check leaves about 5 ns for the 1.5 mm route from the north band (8.333 ns less 2 ns of early clock, 0.25 ns of uncertainty and about 1 ns of clock-to-output, latch setup and derate). Hold on the same path gains the 2 ns. Because no ``clk_core`` register sits on a tap, the skew target applies to all ``clk_core`` registers.
 
 Clock gates
 ~~~~~~~~~~~
 
-A gate's enable is a register, and the latch in the gate takes it in the low phase before the edge that it passes or stops. A gate therefore decides edge n from the state in cycle n-2, with edges and cycles as in the interface chapter. A channel gate counts the edges of its partition's clock, which stop while the region gate is closed. Every gate is open while a core reset is applied and for ``RESET_SETTLE`` cycles after it ends, so that the hold flags settle. In functional mode (``scan_en`` at 0) a gate passes no edge other than those given below.
+The enable of a region or channel gate is a register, and the latch in the gate takes it in the low phase before the edge that it passes or stops. Such a gate therefore decides edge n from the state in cycle n-2, with edges and cycles as in the interface chapter. A channel gate counts the edges of its partition's clock, which stop while the region gate is closed. Every region and channel gate is open while a core reset is applied and for ``RESET_SETTLE`` cycles after it ends, so that the hold flags settle. In functional mode (``scan_en`` at 0) a gate passes no edge other than those given below.
 
 A region gate passes edge n when, in cycle n-2, one of these holds:
 
@@ -235,6 +235,16 @@ A channel gate passes edge n of its partition's clock when, in cycle n-2, one of
 * its hold flag is 1, or was in one of the ``HOLD_HIST`` cycles before (the history that judges active words).
 
 When none of these holds in cycle n-2, the channel is idle and its gate stops edge n. An idle channel loses nothing, because its C1 and C2 registers hold only words taken while the device was disabled, which are never compared.
+
+Each counter of ``cfm_counters`` has a gate of its own: one for each of the 48 per-device counters and one each for ``UPLOAD_COUNT`` and ``DISCARD_COUNT``, 50 gates of 32 flops. A counter gate's enable is not a register, and the gate passes edge n when, in cycle n-1, one of these holds:
+
+* the counter's event: ``evt_fail``, ``evt_drop`` or ``evt_skip`` of its device, a nonzero ``accepted_inc`` from the upload FIFO, or ``discard_valid``,
+* a write to the counter's word reaches ``clk_core`` (``write_now``),
+* the synchronous core reset is applied (``rst_sync_n`` low).
+
+That is exactly when the counter can change at edge n, so each counter holds in every cycle the value that it would hold ungated. The reset term is needed because the counters clear only at an edge, while the partitions clear their events as soon as ``rst_core_n`` is applied. Without it no counter gate opens during a core reset alone, and ``FAIL_COUNT`` keeps its value through the reset. ``DROP_STICKY``, ``STATUS``, ``FIFO_FULL_SEEN``, the write strobe's edge register and the configuration shadows stay on the ungated clock (44 flops).
+
+A gate per counter was chosen over a gate per counter kind and partition (12 gates of 128 flops). Each enable then takes one event bit, registered at its partition's pin, with no OR across devices. A gate of 32 flops drives about one leaf of the tree and sees the clock about 0.3 ns before its flops, where a gate of 128 flops needs a buffer level below it and sees the clock earlier. The events cross about 1.5 mm from the partitions to the north band. At the slow corner the enable path leaves about 5.5 ns (8.333 ns less 0.3 ns of early clock, 0.25 ns of uncertainty, about 1 ns of clock-to-output, latch setup and derate, 0.75 ns for the buffered route and 0.5 ns for the write decode and the OR). The write term starts at the ``clk_cfg`` registers beside the counters and is shorter. A counter takes an edge only in a cycle in which it changes. With all sixteen devices failing, the fail counters and ``UPLOAD_COUNT`` take most edges and the other 33 counters almost none. With one device failing, 15 of the 16 fail counters stop as well, where gates per partition would keep four of them running. A gate's clock pin takes about 5 fF at typ against about 2.9 fF for a scan flop's, so the 50 gates load the tree about as much as 90 flops that always run.
 
 Targets
 ~~~~~~~
@@ -255,7 +265,7 @@ Targets
 
 The top's ``clk_core`` registers are balanced to the partitions' registers. The trunk is budgeted to reach the taps at about 2.5 ns at the slow corner, which leaves about 2.6 ns for the region gate, the partition pin and the tree inside the partition. As built, the region gates see the clock at 1.24 to 1.40 ns and the partition pins at 1.86 to 2.10 ns at the slow corner, with a spread of 0.006 ns between the four pins (R03, partitions by their timing views).
 
-The gated share is estimated from the flop counts under Floorplan and sizes. At a skid depth of 8 the partitions hold about 12,000 ``clk_core`` flops, all behind their region gates, and the top about 3,800. Region gates alone reach 12,000 / 15,800 = 76%, which misses the target. The top's merge buffers (about 2,000 flops) and counters (about 1,500 flops) are therefore written with load enables that synthesis turns into clock gates, which brings the share to about 98%. The built design has 19,886 ``clk_core`` flops at a skid depth of 12, of which 90.1% are behind a gate. The top gates 1,984 of its 3,950 (trunk report on estimated parasitics, commit 1b45803).
+The gated share is estimated from the flop counts under Floorplan and sizes. At a skid depth of 8 the partitions hold about 12,000 ``clk_core`` flops, all behind their region gates, and the top about 3,800. Region gates alone reach 12,000 / 15,800 = 76%, which misses the target. The top's merge buffers (about 2,000 flops) and counters (about 1,500 flops) are therefore behind gates of their own, the drain arbiter's slot gates and the counter gates above, which brings the share to about 98%. The synthesized design of commit 2b220d0 has 19,891 ``clk_core`` flops at a skid depth of 12, of which 19,272 (96.9%) are behind a gate. Every partition flop is behind its region gate, and the top gates 3,336 of its 3,955, the counters' 1,600 and the merge slots' 1,736. Its 619 ungated ``clk_core`` flops are the merge buffers' heads, pointers and merge state (298), the FIFO's write side (156), the expected-stream register (93), the counters' sticky, status and shadow registers (44), the region gates' enable registers (24) and the core reset synchroniser (4). Without the counter gates the share is 88.8%, as the trunk report measured on the routed design of release 1.2 (R15).
 
 Crossing between clk_cfg and clk_core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

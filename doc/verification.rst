@@ -80,6 +80,8 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
      - R11
      - passed (R04, R05, R10, R15)
 
+The counters' clock gates are open while the synchronous core reset is applied (specification, Clock gates), and ``reset_core`` shows why. In a copy of the RTL whose counter gates left that term out, sign-off's bench failed ``reset_core`` with ``FAIL_COUNT[2] read 260 in the first cycle after the reset``, and ``registers_rev2`` at the core reset in its ``full_seen`` part. In the simulator every run of that copy failed, because the counters never leave their unknown start.
+
 The first records in ``hotspot`` follow from the drain's waiting rule. Each ring is first padded to a multiple of four records, so the four devices' next write banks differ. They start failing on one word, their rings receive their first records at one edge, and every bank is then wanted by a writer. No plain read is possible, the four waits reach ``DRAIN_WAIT`` in the same cycle, and the drain then reads each device once, round-robin, before it reads any device twice. Reads finish in the order they were issued and no other partition has records, so the same order reaches ``up_data``. The 40-cycle bound is the sum of the record path's stated latencies for the last of the four devices: five ``clk_core`` cycles from the word to its bank write, eight more until its read (``DRAIN_WAIT`` + ``QUAD_DEV``), four from the read to the upload FIFO, then four ``clk_up`` cycles across the FIFO's Gray pointer synchronisers, five of the upload read path and three for the records ahead of it, which gives 17 x 8.333 ns + 12 x 10 ns = 262 ns, or 32 ``clk_core`` cycles, with eight cycles of margin.
 
 Revision 2
@@ -143,7 +145,7 @@ The write window is taken while the drains are stopped, so no drain read takes a
 Partition checks
 ----------------
 
-Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in the channel clock gates report each edge that the gate passes. From these the checker rebuilds each device's skid and ring occupancy, its next write and read banks and the partition's credits, as the specification defines them. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports. ``make partition-checks`` runs the testbench's twelve runs in the simulator with these checks bound in. All twelve passed after R10, and a copy whose probe-count check fires at every edge failed the first run, which shows the binds are in force. The target is not part of ``make signoff``, whose bench is sign-off's own, but it is a step of ``make ci`` and so runs on every submission, in about 20 s.
+Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in the channel clock gates report each edge that the gate passes. From these the checker rebuilds each device's skid and ring occupancy, its next write and read banks and the partition's credits, as the specification defines them. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports, and a third is bound into ``cfm_counters`` and judges each counter gate from the counters' events, the write strobe and word and the synchronous core reset, against the gated clocks that the module declares. ``make partition-checks`` runs the testbench's twelve runs in the simulator with these checks bound in. All twelve passed after R10, and a copy whose probe-count check fires at every edge failed the first run, which shows the binds are in force. The target is not part of ``make signoff``, whose bench is sign-off's own, but it is a step of ``make ci`` and so runs on every submission, in about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +159,9 @@ Some rules of the specification act only inside the partition: the clock gates, 
      - RTL and the mutants' netlist
    * - region gates
      - A region gate stops an edge that the specification keeps open, or passes one that it closes.
+     - the top's RTL
+   * - counter gates
+     - A counter's clock stops an edge after a cycle with its event, a write to its word, the synchronous core reset or ``scan_en``, or passes one after a cycle with none of them.
      - the top's RTL
    * - allocator
      - A requested bank is left idle or goes to another device than the next requester after its pointer, or a device waits for more than three grants to others. A device is written with an empty skid or a full ring.
@@ -180,7 +185,7 @@ The sign-off command cannot run these checks, because its design check rejects a
    * - mutants' netlist with no mutant on, random start, the twelve runs and twenty more seeds
      - passed
    * - a local break of a copy of the RTL or of the top's credit return for each rule, one at a time
-     - Each check above failed at least one run. Shortening a gate's linger, holding a gate open, making the drain wait six cycles and losing a channel-gate probe were caught by no other check of the testbench.
+     - Each check above failed at least one run. Shortening a gate's linger, holding a gate open, making the drain wait six cycles and losing a channel-gate probe were caught by no other check of the testbench. With the ``UPLOAD_COUNT`` gate held open, the testbench passed all twelve runs and the counter-gate check failed each of them (``UPLOAD_COUNT clock ran at edge 20 with no event, write or core reset before it``).
    * - partition netlists
      - not run
 
