@@ -466,6 +466,7 @@ module cfm_counter_checks
   logic [COUNTERS-1:0]  wanted;
   bit   [COUNTERS-1:0]  passed;
   longint               edge_number;
+  longint               passes;
 
   // register words as the interface chapter maps them
   function automatic logic [REG_AW-3:0] word_of(int counter);
@@ -492,7 +493,12 @@ module cfm_counter_checks
     started     = 1'b0;
     judged      = 1'b0;
     edge_number = 0;
+    passes      = 0;
   end
+
+  final
+    $display("counter gates: %0d of %0d counter edges passed in %0d edges from the first core reset",
+             passes, edge_number * COUNTERS, edge_number);
 
   always @(posedge clk) begin
     logic [COUNTERS-1:0] event_taken;
@@ -524,6 +530,7 @@ module cfm_counter_checks
   always @(negedge clk) begin
     if (judged) begin
       edge_number++;
+      passes += $countones(passed);
       if ($isunknown(wanted))
         $error("counter gates: enables unknown at edge %0d after the core reset, %b", edge_number, wanted);
       for (int c = 0; c < COUNTERS; c++) begin
