@@ -26,6 +26,10 @@ module cfm_dev_channel
   localparam int COUNT_W  = $clog2(SKID_DEPTH + 1);
   localparam int LINGER_W = $clog2(GATE_LINGER + 1);
 
+  // the head register holds one of the SKID_DEPTH records, the body the rest
+  localparam int BODY_DEPTH = SKID_DEPTH - 1;
+  localparam int PTR_W      = $clog2(BODY_DEPTH);
+
   logic clk_channel;
 
   logic [LINGER_W-1:0] linger_q;
@@ -49,14 +53,20 @@ module cfm_dev_channel
   logic [CAP_W-1:0] bits_c3_q;
   logic             fail_c3_q;
 
-  logic [SKID_DEPTH-1:0][REC_W-1:0] skid_q;
-  logic [SKID_DEPTH-1:0][REC_W-1:0] skid_shifted;
-  logic [SKID_DEPTH-1:0]            skid_load;
-  logic [COUNT_W-1:0]               count_q;
-  logic [COUNT_W-1:0]               count_next;
-  logic                             full_q;
-  logic                             head_valid_q;
-  logic                             push;
+  logic [REC_W-1:0]   record;
+  logic [REC_W-1:0]   body [BODY_DEPTH];
+  logic [REC_W-1:0]   oldest;
+  logic [REC_W-1:0]   head_q;
+  logic [PTR_W-1:0]   write_ptr_q;
+  logic [PTR_W-1:0]   read_ptr_q;
+  logic [COUNT_W-1:0] count_q;
+  logic [COUNT_W-1:0] count_next;
+  logic               full_q;
+  logic               head_valid_q;
+  logic               push;
+  logic               body_ready;
+  logic               bypass;
+  logic               refill;
 
   logic evt_fail_q;
   logic evt_drop_q;
@@ -170,32 +180,72 @@ module cfm_dev_channel
   end
 
   // c4 skid buffer
-  assign push = fail_c3_q & !full_q;
+  function automatic logic [PTR_W-1:0] next_entry(logic [PTR_W-1:0] entry);
+    return (entry == PTR_W'(BODY_DEPTH - 1)) ? '0 : entry + 1'b1;
+  endfunction
+
+  assign record = {exp_addr, bits_c3_q};
+  assign push   = fail_c3_q & !full_q;
 
   assign count_next = count_q + COUNT_W'(push) - COUNT_W'(pop);
 
-  assign skid_shifted = skid_q >> REC_W;
+  // body entries are written in place, each behind a gate of its own. the
+  // entry under write_ptr_q takes every push, also one that goes straight to
+  // the head, because a gate enable from pop would lengthen the grant path,
+  // which already ends the partition's worst path on a bank pin.
+  for (genvar i = 0; i < BODY_DEPTH; i++) begin : g_body
+    logic             body_clk;
+    logic [REC_W-1:0] entry;
+
+    cfm_clk_gate u_gate (
+      .clk_in      (clk_core),
+      .enable      (push && write_ptr_q == PTR_W'(i)),
+      .test_enable (scan_en),
+      .clk_out     (body_clk)
+    );
+
+    always_ff @(posedge body_clk) begin
+      entry <= record;
+    end
+
+    assign body[i] = entry;
+  end
 
   always_comb begin
-    for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (pop) begin
-        skid_load[i] = push & (count_q == COUNT_W'(i + 1));
-      end else begin
-        skid_load[i] = push & (count_q == COUNT_W'(i));
+    oldest = body[0];
+    for (int i = 1; i < BODY_DEPTH; i++) begin
+      if (read_ptr_q == PTR_W'(i)) begin
+        oldest = body[i];
       end
+    end
+  end
+
+  // head register, which the allocator's write-data mux takes straight from
+  // its flops. the body holds records only behind a valid head.
+  assign body_ready = count_q > COUNT_W'(1);
+  assign refill     = pop & body_ready;
+  assign bypass     = push & (!head_valid_q | (pop & !body_ready));
+
+  always_ff @(posedge clk_channel or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      head_q <= '0;
+    end else if (refill) begin
+      head_q <= oldest;
+    end else if (bypass) begin
+      head_q <= record;
     end
   end
 
   always_ff @(posedge clk_channel or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      skid_q <= '0;
+      write_ptr_q <= '0;
+      read_ptr_q  <= '0;
     end else begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        if (skid_load[i]) begin
-          skid_q[i] <= {exp_addr, bits_c3_q};
-        end else if (pop) begin
-          skid_q[i] <= skid_shifted[i];
-        end
+      if (push && !bypass) begin
+        write_ptr_q <= next_entry(write_ptr_q);
+      end
+      if (refill) begin
+        read_ptr_q <= next_entry(read_ptr_q);
       end
     end
   end
@@ -235,7 +285,7 @@ module cfm_dev_channel
     end
   end
 
-  assign head_record  = skid_q[0];
+  assign head_record  = head_q;
   assign head_valid   = head_valid_q;
   assign fail_pending = fail_c3_q;
   assign hold_pending = !hold_n_q | (|stopped_q);
