@@ -1,15 +1,27 @@
 package cfm_quad_checks_pkg;
 
+  import cfm_pkg::*;
+
   localparam int MAX_PARTITIONS = 16;
+  localparam int BODY_DEPTH     = SKID_DEPTH - 1;
 
   // what the clock gate cells and bank macros of each partition saw at its last clock edge
   string    partitions [$];
   int       channel_probes [MAX_PARTITIONS];
   bit [3:0] channel_edge [MAX_PARTITIONS];
   bit [3:0] channel_passed [MAX_PARTITIONS];
+  int       body_probes [MAX_PARTITIONS];
+  bit [BODY_DEPTH-1:0] body_passed [MAX_PARTITIONS][QUAD_DEV];
   bit [3:0] bank_write [MAX_PARTITIONS];
   bit [3:0] bank_read [MAX_PARTITIONS];
   int       bank_accesses [MAX_PARTITIONS];
+
+  // skid registers of each channel before the last edge, where the channels are RTL
+  int       skid_probes [MAX_PARTITIONS];
+  bit [3:0] skid_taken [MAX_PARTITIONS];
+  int       skid_count [MAX_PARTITIONS][QUAD_DEV];
+  int       skid_write [MAX_PARTITIONS][QUAD_DEV];
+  int       skid_read [MAX_PARTITIONS][QUAD_DEV];
 
   function automatic int add_partition(string path);
     int index = partitions.size();
@@ -19,9 +31,14 @@ package cfm_quad_checks_pkg;
     channel_probes[index] = 0;
     channel_edge[index]   = '0;
     channel_passed[index] = '0;
+    body_probes[index]    = 0;
     bank_write[index]     = '0;
     bank_read[index]      = '0;
     bank_accesses[index]  = 0;
+    skid_probes[index]    = 0;
+    skid_taken[index]     = '0;
+    for (int d = 0; d < QUAD_DEV; d++)
+      body_passed[index][d] = '0;
     return index;
   endfunction
 
@@ -37,6 +54,33 @@ package cfm_quad_checks_pkg;
     return found;
   endfunction
 
+  // the local device whose channel holds path, or -1, and the path below the channel
+  function automatic int channel_of(string path, int partition, output string below);
+    string rest;
+    below = "";
+    if (partition < 0)
+      return -1;
+    rest = path.substr(partitions[partition].len() + 1, path.len() - 1);
+    if (rest.len() > 8 && rest.substr(0, 5) == "u_chan" && rest[6] >= "0" && rest[6] <= "3" && rest[7] == ".") begin
+      below = rest.substr(8, rest.len() - 1);
+      return rest[6] - "0";
+    end
+    return -1;
+  endfunction
+
+  // the entry of a body gate from the path below its channel, or -1
+  function automatic int body_entry_of(string below);
+    int entry = 0;
+    int i;
+    if (below.len() < 9 || below.substr(0, 6) != "g_body[")
+      return -1;
+    for (i = 7; i < below.len() && below[i] >= "0" && below[i] <= "9"; i++)
+      entry = entry * 10 + (below[i] - "0");
+    if (i == 7 || i >= below.len() || below[i] != "]" || entry >= BODY_DEPTH)
+      return -1;
+    return entry;
+  endfunction
+
   function automatic string parent_of(string path);
     for (int i = path.len() - 1; i > 0; i--)
       if (path[i] == ".")
@@ -48,7 +92,8 @@ endpackage
 
 // the gate-level netlists carry clock gates as plain logic, so this probe runs
 // only where a gate is still a cell, in the RTL and in the mutants' flat netlist.
-// the channel comes from the instance path, which the flat netlist keeps.
+// the channel and the body entry come from the instance path, which the flat
+// netlist keeps.
 module cfm_gate_probe (
   input logic CLK,
   input logic GCLK
@@ -57,10 +102,83 @@ module cfm_gate_probe (
   import cfm_quad_checks_pkg::*;
 
   string path;
-  string rest;
+  string below;
+  int    partition;
+  int    channel;
+  int    entry;
+  bit    looked;
+
+  initial begin
+    path      = $sformatf("%m");
+    partition = -1;
+    channel   = -1;
+    entry     = -1;
+    looked    = 1'b0;
+  end
+
+  always @(posedge CLK) begin
+    if (!looked) begin
+      looked    = 1'b1;
+      partition = partition_of(path);
+      channel   = channel_of(path, partition, below);
+      if (channel >= 0) begin
+        entry = body_entry_of(below);
+        if (entry >= 0)
+          body_probes[partition]++;
+        else if (below.len() > 7 && below.substr(0, 6) == "u_gate.")
+          channel_probes[partition]++;
+        else
+          $error("partition %s: clock gate %s in channel %0d is neither its channel gate nor a body gate",
+                 partitions[partition], below, channel);
+      end
+    end
+    if (channel >= 0 && entry < 0)
+      channel_edge[partition][channel] = 1'b1;
+  end
+
+  always @(posedge GCLK) begin
+    if (channel >= 0 && entry >= 0)
+      body_passed[partition][channel][entry] = 1'b1;
+    else if (channel >= 0)
+      channel_passed[partition][channel] = 1'b1;
+  end
+
+endmodule
+
+// the skid registers exist only in the RTL, so this probe drops out of every
+// netlist. it reports the pointers and occupancy before each edge to the
+// partition's checker and judges the records in the head and the body itself.
+module cfm_skid_probe
+  import cfm_pkg::*;
+  import cfm_quad_checks_pkg::*;
+#(
+  parameter int COUNT_W = $clog2(SKID_DEPTH + 1),
+  parameter int PTR_W   = $clog2(BODY_DEPTH)
+) (
+  input logic               clk_core,
+  input logic               rst_core_n,
+  input logic               push,
+  input logic               pop,
+  input logic [REC_W-1:0]   record,
+  input logic [REC_W-1:0]   head_q,
+  input logic               head_valid_q,
+  input logic               full_q,
+  input logic [COUNT_W-1:0] count_q,
+  input logic [PTR_W-1:0]   write_ptr_q,
+  input logic [PTR_W-1:0]   read_ptr_q,
+  input logic [REC_W-1:0]   body [BODY_DEPTH]
+);
+
+  string path;
+  string below;
   int    partition;
   int    channel;
   bit    looked;
+
+  bit               pushed;
+  bit               popped;
+  logic [REC_W-1:0] taken;
+  logic [REC_W-1:0] records [$];
 
   initial begin
     path      = $sformatf("%m");
@@ -69,25 +187,65 @@ module cfm_gate_probe (
     looked    = 1'b0;
   end
 
-  always @(posedge CLK) begin
+  always @(posedge clk_core) begin
     if (!looked) begin
       looked    = 1'b1;
       partition = partition_of(path);
-      if (partition >= 0) begin
-        rest = path.substr(partitions[partition].len() + 1, path.len() - 1);
-        if (rest.len() > 7 && rest.substr(0, 5) == "u_chan" && rest[6] >= "0" && rest[6] <= "3") begin
-          channel = rest[6] - "0";
-          channel_probes[partition]++;
-        end
-      end
+      channel   = channel_of(path, partition, below);
+      if (channel >= 0)
+        skid_probes[partition]++;
+      else
+        $error("%s: skid probe outside a channel of a checked partition", path);
     end
-    if (channel >= 0)
-      channel_edge[partition][channel] = 1'b1;
+    if (channel >= 0) begin
+      skid_taken[partition][channel] = 1'b1;
+      skid_count[partition][channel] = count_q;
+      skid_write[partition][channel] = write_ptr_q;
+      skid_read[partition][channel]  = read_ptr_q;
+    end
+    pushed = push;
+    popped = pop;
+    taken  = record;
   end
 
-  always @(posedge GCLK)
-    if (channel >= 0)
-      channel_passed[partition][channel] = 1'b1;
+  // the records that the buffer must hold, oldest first
+  always @(negedge clk_core) begin
+    int body_count;
+    if (!rst_core_n) begin
+      records.delete();
+      if (count_q != 0 || head_valid_q || full_q || write_ptr_q != 0 || read_ptr_q != 0)
+        $error("%s: occupancy %0d, head valid %b, full %b and pointers %0d and %0d while the core reset is applied",
+               path, count_q, head_valid_q, full_q, write_ptr_q, read_ptr_q);
+    end else begin
+      if (popped) begin
+        if (records.size() == 0)
+          $error("%s: pop from an empty skid buffer", path);
+        else
+          void'(records.pop_front());
+      end
+      if (pushed)
+        records.push_back(taken);
+
+      // pointers and occupancy
+      body_count = (count_q > 0) ? count_q - 1 : 0;
+      if (count_q != records.size() || count_q > SKID_DEPTH)
+        $error("%s: occupancy %0d with %0d records pushed and not popped", path, count_q, records.size());
+      if (head_valid_q != (count_q != 0) || full_q != (count_q == SKID_DEPTH))
+        $error("%s: head valid %b and full %b at occupancy %0d", path, head_valid_q, full_q, count_q);
+      if (write_ptr_q >= BODY_DEPTH || read_ptr_q >= BODY_DEPTH
+          || (read_ptr_q + body_count) % BODY_DEPTH != write_ptr_q)
+        $error("%s: write pointer %0d and read pointer %0d with %0d records in the body",
+               path, write_ptr_q, read_ptr_q, body_count);
+
+      // head and body in record order
+      if (records.size() > 0 && head_q != records[0])
+        $error("%s: head holds %h where the oldest record is %h", path, head_q, records[0]);
+      for (int j = 1; j < records.size() && j <= BODY_DEPTH; j++)
+        if (body[(read_ptr_q + j - 1) % BODY_DEPTH] != records[j])
+          $error("%s: body entry %0d holds %h where record %0d of the buffer is %h",
+                 path, (read_ptr_q + j - 1) % BODY_DEPTH, body[(read_ptr_q + j - 1) % BODY_DEPTH], j, records[j]);
+    end
+  end
 
 endmodule
 
@@ -162,6 +320,8 @@ module cfm_quad_checks
   // the partition as the rules see it, after the last edge
   longint edge_number;
   int     skid [QUAD_DEV];
+  int     write_entry [QUAD_DEV];
+  int     read_entry [QUAD_DEV];
   int     ring [QUAD_DEV];
   int     written [QUAD_DEV];
   int     drained [QUAD_DEV];
@@ -196,6 +356,8 @@ module cfm_quad_checks
       last_grant[b] = -1;
     for (int d = 0; d < QUAD_DEV; d++) begin
       skid[d]          = 0;
+      write_entry[d]   = 0;
+      read_entry[d]    = 0;
       ring[d]          = 0;
       written[d]       = 0;
       drained[d]       = 0;
@@ -214,6 +376,8 @@ module cfm_quad_checks
     bit [QUAD_DEV-1:0] request;
     bit [QUAD_DEV-1:0] eligible;
     bit [QUAD_DEV-1:0] starving;
+    bit [QUAD_DEV-1:0] pushed;
+    bit [QUAD_DEV-1:0] bypass;
     int                write_bank [QUAD_DEV];
     int                read_bank [QUAD_DEV];
     longint            n;
@@ -328,9 +492,39 @@ module cfm_quad_checks
         end
       end
 
+      // body gates, from push and the write pointer alone. a record that goes
+      // straight to the head is also written to the body, and the pointer stays.
+      if (n == GATE_START && (channel_probes[partition] != 0 || body_probes[partition] != 0)
+          && body_probes[partition] != QUAD_DEV * BODY_DEPTH)
+        $error("partition %s: %0d of its %0d body clock gates report", path, body_probes[partition], QUAD_DEV * BODY_DEPTH);
+      for (int d = 0; d < QUAD_DEV; d++) begin
+        bit [BODY_DEPTH-1:0] expected;
+        pushed[d] = evt_fail[d] && !evt_drop[d];
+        bypass[d] = pushed[d] && (skid[d] == 0 || (skid[d] == 1 && write[d]));
+        expected  = pushed[d] ? BODY_DEPTH'(1) << write_entry[d] : '0;
+        if (body_probes[partition] != 0 && body_passed[partition][d] != expected)
+          $error("partition %s: channel %0d body gates passed %b at edge %0d, with a push %b, a write %b and the write pointer at %0d",
+                 path, d, body_passed[partition][d], n, pushed[d], write[d], write_entry[d]);
+      end
+
+      // skid registers against the occupancy and pointers rebuilt from the ports
+      if (n == GATE_START && skid_probes[partition] != 0 && skid_probes[partition] != QUAD_DEV)
+        $error("partition %s: %0d of its %0d skid probes report", path, skid_probes[partition], QUAD_DEV);
+      for (int d = 0; d < QUAD_DEV; d++)
+        if (skid_taken[partition][d]
+            && (skid_count[partition][d] != skid[d] || skid_write[partition][d] != write_entry[d]
+                || skid_read[partition][d] != read_entry[d]))
+          $error("partition %s: channel %0d skid at occupancy %0d, write pointer %0d and read pointer %0d before edge %0d, where %0d, %0d and %0d are due",
+                 path, d, skid_count[partition][d], skid_write[partition][d], skid_read[partition][d], n,
+                 skid[d], write_entry[d], read_entry[d]);
+
       // the state after this edge
       for (int d = 0; d < QUAD_DEV; d++) begin
-        skid[d]    += int'(evt_fail[d] && !evt_drop[d]) - int'(write[d]);
+        if (pushed[d] && !bypass[d])
+          write_entry[d] = (write_entry[d] + 1) % BODY_DEPTH;
+        if (write[d] && skid[d] > 1)
+          read_entry[d] = (read_entry[d] + 1) % BODY_DEPTH;
+        skid[d]    += int'(pushed[d]) - int'(write[d]);
         ring[d]    += int'(write[d]) - int'(read[d]);
         written[d] += int'(write[d]);
         drained[d] += int'(read[d]);
@@ -355,6 +549,9 @@ module cfm_quad_checks
     bank_accesses[partition]  = 0;
     channel_edge[partition]   = '0;
     channel_passed[partition] = '0;
+    skid_taken[partition]     = '0;
+    for (int d = 0; d < QUAD_DEV; d++)
+      body_passed[partition][d] = '0;
   end
 
 endmodule
@@ -561,6 +758,21 @@ bind cfm_quad cfm_quad_checks u_quad_checks (
 bind sg13g2_slgcp_1 cfm_gate_probe u_gate_probe (
   .CLK  (CLK),
   .GCLK (GCLK)
+);
+
+bind cfm_dev_channel cfm_skid_probe u_skid_probe (
+  .clk_core     (clk_core),
+  .rst_core_n   (rst_core_n),
+  .push         (push),
+  .pop          (pop),
+  .record       (record),
+  .head_q       (head_q),
+  .head_valid_q (head_valid_q),
+  .full_q       (full_q),
+  .count_q      (count_q),
+  .write_ptr_q  (write_ptr_q),
+  .read_ptr_q   (read_ptr_q),
+  .body         (body)
 );
 
 bind RM_IHPSG13_1P_512x64_c2_bm_bist cfm_bank_probe u_bank_probe (
