@@ -80,7 +80,7 @@ Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Every cloc
 
 ``clk_up`` is asynchronous to both. Its crossings are bounded as described under Exceptions.
 
-The test muxes at the clock roots (``u_clock_root.u_mux_core``, ``u_mux_cfg`` and ``u_mux_up``, each a ``sg13g2_mux2_2``) are set by case analysis on ``test_mode``, and the selected clock propagates through them. No generated clock is needed. The region gates (``u_clock_root.g_region[q].u_gate``), the top's slot and counter gates and the partition's channel and bank gates are ``sg13g2_slgcp_1`` cells, whose gating check comes from the cell's Liberty. The region gate's check is the one that sees the 2 ns early tap clock.
+The test muxes at the clock roots (``u_clock_root.u_mux_core``, ``u_mux_cfg`` and ``u_mux_up``, each a ``sg13g2_mux2_2``) are set by case analysis on ``test_mode``, and the selected clock propagates through them. No generated clock is needed. The region gates (``u_clock_root.g_region[q].u_gate``), the top's slot and counter gates and the partition's channel, body and bank gates are ``sg13g2_slgcp_1`` cells, whose gating check comes from the cell's Liberty. The region gate's check is the one that sees the 2 ns early tap clock.
 
 Every input is driven by ``sg13g2_buf_4`` and every clock port by ``sg13g2_buf_8``. Every output carries 20 fF. Cell and net delays are derated by 5% early and late at both levels.
 

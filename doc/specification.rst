@@ -80,7 +80,51 @@ The first two items make up ``HOLD_STAGES`` (5), and the reserve is 5 + ``HOLD_R
 
 Of the accepted skid depths (4 to 16), only 8 to 16 leave a usable reaction. At a depth of 8 the cap is 0 cycles, and each entry above 8 allows one more cycle. The 4-bit field (``HOLD_REACT_W``) covers the largest cap, 8. The device keeps ``HOLD_REACT_MAX`` + 1 cycles of history of its hold flag (``HOLD_HIST``) to decide whether an arriving word is active or stopped.
 
-``SKID_DEPTH`` moves the partition size more than any other constant, at about 60 flops per entry and device. It is set once, at the first synthesis, to the value within 8 to 16 that brings the partition nearest 17,000 cells. The project's synthesis puts depth 12 nearest (17,264 cells, run R01), so ``SKID_DEPTH`` is 12, ``HOLD_REACT_MAX`` is 4 and the hold reserve is at most 5 + 4 = 9 entries, which leaves ``HOLD_WORK`` (2) and one empty entry above it. The value is given in the package, and the partition is instantiated without parameter overrides.
+``SKID_DEPTH`` moves the partition size more than any other constant, at about 60 flops per entry and device. It is set once, at the first synthesis, to the value within 8 to 16 that brings the partition nearest 17,000 cells. The project's synthesis puts depth 12 nearest (17,264 cells, run R01), so ``SKID_DEPTH`` is 12, ``HOLD_REACT_MAX`` is 4 and the hold reserve is at most 5 + 4 = 9 entries, which leaves ``HOLD_WORK`` (2) and one empty entry above it. The value is given in the package, and the partition is instantiated without parameter overrides. The depth stays 12 with the skid buffer below, which takes the partition well under that estimate.
+
+Skid buffer
+~~~~~~~~~~~
+
+The skid buffer of a channel is a head register and a body of ``SKID_DEPTH`` - 1 entries. The head holds the oldest record whenever the buffer holds one, and the allocator's write-data mux takes it straight from its flops, because grant, crossbar mux and bank write setup share one cycle. The body holds the younger records. It is written in place at a write pointer and read into the head at a read pointer, and both pointers count from 0 to ``SKID_DEPTH`` - 2 and wrap to 0. The occupancy counts every record, the head's included, and the registered full flag is set when it reaches ``SKID_DEPTH``. The hold decision and drops are taken from the occupancy and the full flag, so at its ports the buffer behaves cycle for cycle as a queue of ``SKID_DEPTH`` records.
+
+At an edge of the channel clock, the buffer changes as below, by what happens at the edge and the occupancy before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 16 16
+
+   * - case
+     - head
+     - write pointer
+     - read pointer
+   * - push into an empty buffer
+     - takes the record
+     - stays
+     - stays
+   * - push and pop at occupancy 1
+     - takes the record
+     - stays
+     - stays
+   * - push without pop at occupancy 1 or more
+     - kept
+     - advances
+     - stays
+   * - push and pop at occupancy 2 or more
+     - takes the entry at the read pointer
+     - advances
+     - advances
+   * - pop without push at occupancy 2 or more
+     - takes the entry at the read pointer
+     - stays
+     - advances
+   * - pop without push at occupancy 1
+     - left invalid
+     - stays
+     - stays
+
+Every push writes the body entry at the write pointer, also a push whose record goes straight to the head. That entry is overwritten by the next push, because the pointer stays. The cost is one body edge for each such push, and in exchange the entry's clock gate is enabled from ``push`` and the write pointer alone (Clock gates below). A push always finds its entry free, since the full flag refuses a push at ``SKID_DEPTH`` records and below that the body has an entry that holds no record. Body entries have no reset, because an entry is read only after a push has written it.
+
+Only the head, the pointers, the occupancy and the flags take every edge of the channel clock. A body entry takes an edge only when it is written, where the shift register of release 1.3 moved every entry on each pop and clocked all 720 record bits of a channel in every cycle that the channel ran. The synthesized partition has 9,852 cells against 17,386 in release 1.3, with 4,016 flops and 52 clock gates (RTL of commit 7d7e215), because the shift register's load and shift muxes are gone.
 
 Fail banks and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,14 +254,14 @@ Setup uncertainty is 3% of each period. The record path runs on ``clk_core`` alo
 Trunk
 ~~~~~
 
-``clk_core`` enters at the north clock pin and passes the test mux in ``cfm_clock_root``. It runs down the middle channel, between ``u_quad1`` and ``u_quad2``, on Metal4. The plan put this run on TopMetal1, but reserving a layer in the channel for the trunk made other nets detour round it and cost slack at global route, so the built trunk uses the router's layers there (run R03). In the south band it splits into a balanced tree on Metal5 with one tap under each partition clock pin. The region gate for partition q is placed at tap q and drives that partition's ``clk_core`` pin. Inside the partition, one gate serves each device channel and one each fail bank. In the top, gates serve the slots of the merge buffers and the counters.
+``clk_core`` enters at the north clock pin and passes the test mux in ``cfm_clock_root``. It runs down the middle channel, between ``u_quad1`` and ``u_quad2``, on Metal4. The plan put this run on TopMetal1, but reserving a layer in the channel for the trunk made other nets detour round it and cost slack at global route, so the built trunk uses the router's layers there (run R03). In the south band it splits into a balanced tree on Metal5 with one tap under each partition clock pin. The region gate for partition q is placed at tap q and drives that partition's ``clk_core`` pin. Inside the partition, one gate serves each device channel, one each entry of a skid buffer's body and one each fail bank. In the top, gates serve the slots of the merge buffers and the counters.
 
 The taps see the clock about 2 ns before the registers of the balanced tree. A region gate enable is therefore launched from a register on the balanced tree in the register block, and the latch inside the gate takes the clock-gating check against the early tap clock. The check leaves about 5 ns for the 1.5 mm route from the north band (8.333 ns less 2 ns of early clock, 0.25 ns of uncertainty and about 1 ns of clock-to-output, latch setup and derate). Hold on the same path gains the 2 ns. Because no ``clk_core`` register sits on a tap, the skew target applies to all ``clk_core`` registers.
 
 Clock gates
 ~~~~~~~~~~~
 
-The enable of a region or channel gate is a register, and the latch in the gate takes it in the low phase before the edge that it passes or stops. Such a gate therefore decides edge n from the state in cycle n-2, with edges and cycles as in the interface chapter. A channel gate counts the edges of its partition's clock, which stop while the region gate is closed. Every region and channel gate is open while a core reset is applied and for ``RESET_SETTLE`` cycles after it ends, so that the hold flags settle. In functional mode (``scan_en`` at 0) a gate passes no edge other than those given below.
+The enable of a region, channel or bank gate is a register, and the latch in the gate takes it in the low phase before the edge that it passes or stops. Such a gate therefore decides edge n from the state in cycle n-2, with edges and cycles as in the interface chapter. A channel gate counts the edges of its partition's clock, which stop while the region gate is closed. Region and channel gates are open while a core reset is applied and for ``RESET_SETTLE`` cycles after it ends, so that the hold flags settle. In functional mode (``scan_en`` at 0) a gate passes no edge other than those given below.
 
 A region gate passes edge n when, in cycle n-2, one of these holds:
 
@@ -235,6 +279,8 @@ A channel gate passes edge n of its partition's clock when, in cycle n-2, one of
 * its hold flag is 1, or was in one of the ``HOLD_HIST`` cycles before (the history that judges active words).
 
 When none of these holds in cycle n-2, the channel is idle and its gate stops edge n. An idle channel loses nothing, because its C1 and C2 registers hold only words taken while the device was disabled, which are never compared.
+
+A body gate passes edge n of its partition's clock when, in cycle n-1, its channel pushes a record and the write pointer stands at the gate's entry. Its enable is decoded from registers (the C3 fail flag, the full flag and the write pointer), so it decides from cycle n-1, and the path leaves several nanoseconds to spare. No term of it comes from the grant, because the grant already ends the partition's worst path on a bank pin and a gate sees the clock about 0.6 ns before the flops behind it. The body gates stand beside the channel gate on the partition's ``clk_core``, not below it, so the body flops sit at the same depth of the tree as the other flops and the tree gains no gate level. A push happens only at an edge that the channel gate passes, since that gate covers a failing word in C3.
 
 Each counter of ``cfm_counters`` has a gate of its own: one for each of the 48 per-device counters and one each for ``UPLOAD_COUNT`` and ``DISCARD_COUNT``, 50 gates of 32 flops. A counter gate's enable is not a register, and the gate passes edge n when, in cycle n-1, one of these holds:
 

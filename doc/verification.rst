@@ -145,7 +145,7 @@ The write window is taken while the drains are stopped, so no drain read takes a
 Partition checks
 ----------------
 
-Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in the channel clock gates report each edge that the gate passes. From these the checker rebuilds each device's skid and ring occupancy, its next write and read banks and the partition's credits, as the specification defines them. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports, and a third is bound into ``cfm_counters`` and judges each counter gate from the counters' events, the write strobe and word and the synchronous core reset, against the gated clocks that the module declares. ``make partition-checks`` runs the testbench's twelve runs in the simulator with these checks bound in. All twelve passed after R10, and a copy whose probe-count check fires at every edge failed the first run, which shows the binds are in force. The target is not part of ``make signoff``, whose bench is sign-off's own, but it is a step of ``make ci`` and so runs on every submission, in about 20 s.
+Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in a channel's clock gates report each edge that its channel gate and each of its body gates pass. From these the checker rebuilds each device's skid and ring occupancy, its skid's write and read pointers, its next write and read banks and the partition's credits, as the specification defines them. Where the channels are RTL, a probe bound into each channel also reports its skid's occupancy and pointers before each edge, and keeps the records pushed and not yet popped to judge the head and the body. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports, and a third is bound into ``cfm_counters`` and judges each counter gate from the counters' events, the write strobe and word and the synchronous core reset, against the gated clocks that the module declares. ``make partition-checks`` runs the testbench's twelve runs in the simulator with these checks bound in. All twelve passed after R10, and again on commit 6f503cf with the new skid buffer. A copy whose probe-count check fires at every edge failed the first run, which shows the binds are in force. The target is not part of ``make signoff``, whose bench is sign-off's own, but it is a step of ``make ci`` and so runs on every submission, in about 20 s.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +157,12 @@ Some rules of the specification act only inside the partition: the clock gates, 
    * - channel gates
      - A channel gate stops an edge that the specification keeps open, or passes one while its channel is idle.
      - RTL and the mutants' netlist
+   * - body gates
+     - At an edge at which a channel takes a record, a body gate other than the one at the write pointer passes, or that one stops. A body gate passes at any other edge. The write pointer is rebuilt from the ports, and it stays for a record that goes straight to the head.
+     - RTL and the mutants' netlist
+   * - skid buffer
+     - The occupancy or the pointers before an edge differ from those rebuilt from the ports, or disagree with each other, or the head valid and full flags disagree with the occupancy. The head holds another record than the oldest in the buffer, or a body entry between the pointers holds another record than the one of its place. The buffer is not empty while the core reset is applied.
+     - RTL
    * - region gates
      - A region gate stops an edge that the specification keeps open, or passes one that it closes.
      - the top's RTL
@@ -170,7 +176,7 @@ Some rules of the specification act only inside the partition: the clock gates, 
      - While devices have waited ``DRAIN_WAIT`` cycles the drain reads none of them, a plain read takes a bank that a writer wants, or an eligible device is passed over for more than seven cycles. A read finds an empty ring or no credit, two reads meet at one edge, or the credits leave 0 to ``CREDITS``.
      - RTL, the mutants' netlist and the partition's netlists
 
-The gate-level bench is built with the same defines as the RTL bench (``FUNCTIONAL`` and an empty ``UNIT_DELAY``), so no define can leave a check out. Instead, each netlist takes the place of ``cfm_quad`` as one flat module of that name, in which standard cells, clock gates included, are plain logic and only the macros remain instances. The channel-gate probes therefore find no cell in a netlist, and the channel-gate rule is checked on the RTL alone. The region checker drops out where the top's netlist flattens ``cfm_clock_root``. The bank probes remain, so the allocator and drain rules would also be checked on the netlists. A partition in which only some of its four channel gates report fails the run, and the local breaks below show the gate checks at work on the RTL. The mutants are simulated in a flat netlist that keeps the cell and macro instances with their RTL paths, so all probes run there.
+The gate-level bench is built with the same defines as the RTL bench (``FUNCTIONAL`` and an empty ``UNIT_DELAY``), so no define can leave a check out. Instead, each netlist takes the place of ``cfm_quad`` as one flat module of that name, in which standard cells, clock gates included, are plain logic and only the macros remain instances. The gate probes therefore find no cell in a netlist, and the gate rules are checked on the RTL and the mutants' netlist alone. The skid probe is bound into ``cfm_dev_channel``, which exists only in the RTL, and the mutants' netlist renames the registers, so the skid buffer rule runs on the RTL alone. The region checker drops out where the top's netlist flattens ``cfm_clock_root``. The bank probes remain, so the allocator and drain rules would also be checked on the netlists. A partition in which only some of its four channel gates, its 44 body gates or its four skid probes report fails the run, and so does a clock gate under a channel that is neither kind, and the local breaks below show the gate checks at work on the RTL. The mutants are simulated in a flat netlist that keeps the cell and macro instances with their RTL paths, so all probes run there.
 
 The sign-off command cannot run these checks, because its design check rejects a testbench that binds into the design (``bench/inside``). The file is therefore not among the bench files in ``signoff/designs/``, and the checks run only in a separate build of the testbench that adds it.
 
@@ -186,6 +192,8 @@ The sign-off command cannot run these checks, because its design check rejects a
      - passed
    * - a local break of a copy of the RTL or of the top's credit return for each rule, one at a time
      - Each check above failed at least one run. Shortening a gate's linger, holding a gate open, making the drain wait six cycles and losing a channel-gate probe were caught by no other check of the testbench. With the ``UPLOAD_COUNT`` gate held open, the testbench passed all twelve runs and the counter-gate check failed each of them (``UPLOAD_COUNT clock ran at edge 20 with no event, write or core reset before it``).
+   * - a local break of a copy of the channel for each rule of the body gates and the skid buffer, one at a time
+     - Each failed at least one run: a body gate enable that also needs ``!pop``, body gates under another name, a channel under another name, both pointers reset to 3, pointers that wrap one entry late, a full flag one record early, an occupancy that counts drops, a head refilled from the incoming record, a body entry that stores one bit inverted, and pointers cleared by the first edge of the reset. The renamed gates and channel, the pointers reset to 3 and the pointers cleared late passed the testbench.
    * - partition netlists
      - not run
 
@@ -353,6 +361,59 @@ The sign-off command's draw for ``cfm_quad`` left twelve survivors at 25 of 30 a
      - the drain's read stage left out of ``evt_busy``
      - equivalent: a read takes its credit at the same edge, so the credit count differs from ``CREDITS`` in every cycle in which the read stage is busy, as long as the top returns a credit only for a record that it took
      - missed
+
+The skid buffer of commit 7d7e215 moved the draw, because it changed the operators from which mutants are drawn. On that RTL the draw gives 27 of 30 and 13 of 20 caught, which misses the control bar by one (sign-off's mutants check on commit 6f503cf). Nine of the ten survivors above remain under new numbers, and one is new. The partition checks were run on the mutants' netlist with each survivor on, over the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 12 38
+
+   * - mutant
+     - change
+     - above
+     - partition checks
+   * - 11
+     - linger counter of channel 2 wraps below zero
+     - 10
+     - caught (``region``)
+   * - 25
+     - bit 2 of the linger counter of channel 3 held at 0
+     - 23
+     - caught (``region``)
+   * - 93
+     - channel 2 gate enable held at 1
+     - 90
+     - caught (``region``)
+   * - 99
+     - bit 3 of the linger counter of channel 2 held at 0
+     - 97
+     - caught (``region``)
+   * - 108
+     - linger counter of channel 2 stays at ``GATE_LINGER`` or above
+     - 104
+     - caught (``region``)
+   * - 109
+     - linger counter of channel 2 counts down only from zero
+     - 105
+     - caught (``region``)
+   * - 12
+     - ``fail_c3_q`` of channel 2 without its reset
+     - 11
+     - missed
+   * - 94
+     - the allocator's round-robin pointers without their reset
+     - 91
+     - missed from a random two-state start. From an unknown start the simulator's pointer stays unknown and the allocator rule fails, which says nothing of the design
+   * - 106
+     - the drain's read stage left out of ``evt_busy``
+     - 102
+     - missed
+   * - 102
+     - ``full_q`` of channel 2 without its reset (``rtl/cfm_dev_channel.sv`` line 253 at commit 7d7e215)
+     - new
+     - missed
+
+Mutant 102 is equivalent to the design. The channel gate is open while the core reset is applied, and the first edge that it passes loads 0 from the cleared occupancy. Until that edge the stale flag meets only a C3 fail flag that the reset has cleared, so no push, drop or hold differs, and after it the flag is exact. Sign-off's proof of the mutant ended undecided at its conflict limit. The only case that shows it is a core reset applied while a skid is full, judged inside the channel before the next edge. The skid buffer rule would fail there, since it requires an empty buffer during the reset, but the testbench never resets a full skid and the mutants' netlist hides the register, so the rule cannot reach it. The testbench is locked and the partition checks stay out of sign-off's bench, so the partition's mutants check fails on this RTL, and neither the design nor the draw is changed to remove the mutant.
 
 CI
 --
