@@ -210,6 +210,33 @@ spare-report:
 	$(PYTHON_EXE) scripts/spare_picture.py $(call final_dir,cfm_top)/cfm_top.def --lef $(SPARE_LEF) --lef $(SRAM_LEF_DIR)/$(SRAM_2P).lef \
 	  --lef build/cfm_quad/views/cfm_quad.lef --macro $(SRAM_2P) --macro cfm_quad --width 1200 -o $(SPARE_DIR)/cfm_top_spares.png
 
+# Power of each level's sign-off run by unit and kind. The top's partition
+# copies count with the partition run's figure, as in sign-off.
+POWER_BREAKDOWN_DIR := $(CHECKS)/power
+POWER_QUAD_RUN ?= build/signoff/$(SIGNOFF_RUN_cfm_quad)
+POWER_TOP_RUN ?= build/signoff/$(SIGNOFF_RUN_cfm_top)
+POWER_QUAD_LEF ?= build/cfm_quad/views/cfm_quad.lef
+POWER_LEFS_cfm_quad = $(CELL_LEF) $(SRAM_LEF_DIR)/$(SRAM_1P).lef
+POWER_LEFS_cfm_top = $(CELL_LEF) $(SRAM_LEF_DIR)/$(SRAM_2P).lef $(POWER_QUAD_LEF)
+POWER_BLOCKS_cfm_top = --block cfm_quad=$(POWER_QUAD_RUN)/report.json
+
+define power_breakdown_level
+scripts/power_breakdown.py $(2)/power/instances.tsv $(2)/report.json $(POWER_BLOCKS_$(1)) \
+  --netlist $(2)/layout/final.v $(addprefix --lef ,$(POWER_LEFS_$(1))) \
+  --unplaced $(POWER_BREAKDOWN_DIR)/$(1)_unplaced.txt --tsv $(POWER_BREAKDOWN_DIR)/$(1).tsv > $(POWER_BREAKDOWN_DIR)/$(1).txt || failed=1
+cat $(POWER_BREAKDOWN_DIR)/$(1).txt
+endef
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@$(call need,power-breakdown,$(foreach run,$(POWER_QUAD_RUN) $(POWER_TOP_RUN),$(run)/power/instances.tsv $(run)/report.json $(run)/layout/final.v) $(sort $(POWER_LEFS_cfm_quad) $(POWER_LEFS_cfm_top)))
+	mkdir -p $(POWER_BREAKDOWN_DIR)
+	failed=0
+	$(call power_breakdown_level,cfm_quad,$(POWER_QUAD_RUN))
+	$(call power_breakdown_level,cfm_top,$(POWER_TOP_RUN))
+	(( failed == 0 ))
+
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
 
@@ -298,6 +325,8 @@ checks-selftest: $(CHECKS)/netlists
 	  SDC=constraints/cfm_top/func.sdc OUT=$(SELFTEST_DIR)/spare_clocks.tsv USED_OUT=$(SELFTEST_DIR)/spare_used.tsv \
 	  $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_CLOCKS_CASE_FAILURE))
 	rm -f $(SPARE_CLOCKS_CASE)
+	$(call expect_failure,power-breakdown,scripts/power_breakdown.py tests/cases/power_breakdown_short.tsv \
+	  tests/cases/power_breakdown_short.json --unplaced $(SELFTEST_DIR)/power_unplaced.txt,FAIL power_mw: instances give 0.768900 mW)
 	$(call expect_failure,plain-sdc,scripts/plain_sdc.py --level case --mode func --source tests/cases/handoff_sdc_sources.sdc \
 	  --corner slow tests/cases/handoff_sdc_sources.sdc --out $(SELFTEST_DIR)/plain --check,source is no SDC command)
 	(( failed == 0 ))
