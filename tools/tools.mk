@@ -25,6 +25,11 @@ SIM_VERSION := $(shell poppy --version 2>/dev/null)
 # The kit's SRAM models carry timing checks that zero-delay runs would trip.
 simulate = $(SIM) -nospecify -f $(1) --top $(2) --seed $(3) $(4)
 
+# $(call simulate_dump,FILE_LIST,TOPS,SEED,PLUSARGS)
+# The dump of a power run holds unpacked arrays too, whose registers the
+# netlist keeps under their element names.
+simulate_dump = $(SIM) -nospecify -f $(1) $(addprefix --top ,$(2)) --seed $(3) +vcd_arrays $(4)
+
 # equivalence
 EQUIV := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
