@@ -237,6 +237,61 @@ power-breakdown:
 	$(call power_breakdown_level,cfm_top,$(POWER_TOP_RUN))
 	(( failed == 0 ))
 
+# Power of a placed or clock-tree database, to judge a change before routing.
+# Activity comes from the RTL's run of the bench under a second top that
+# dumps the design, with parasitics estimated from placement. The timer runs
+# in OpenROAD, as sign-off's power does (see tools/README.rst).
+POWER_PLACE_DIR := build/power
+POWER_RUN ?= test=workload
+POWER_FROM_NS ?=
+POWER_TO_NS ?=
+POWER_COPY ?= u_quad0
+POWER_OUT = $(POWER_PLACE_DIR)/$(subst $(comma),_,$(subst =,_,$(POWER_RUN)))
+POWER_VCD = $(POWER_OUT)/sim/dump.vcd
+power_stage_def = $(firstword $(wildcard build/$(1)/4_cts/$(1).def build/$(1)/3_place/$(1).def))
+POWER_SCOPE_cfm_quad = cfm_tb.dut.$(POWER_COPY)
+POWER_SCOPE_cfm_top = cfm_tb.dut
+POWER_WINDOW = $(if $(POWER_FROM_NS),--from-ns $(POWER_FROM_NS)) $(if $(POWER_TO_NS),--to-ns $(POWER_TO_NS))
+POWER_LEVEL_DIR_cfm_quad = $(POWER_OUT)/cfm_quad$(if $(filter-out u_quad0,$(POWER_COPY)),_$(POWER_COPY))
+POWER_LEVEL_DIR_cfm_top = $(POWER_OUT)/cfm_top
+POWER_QUAD_ESTIMATE = $(POWER_OUT)/cfm_quad/report.json
+
+$(POWER_VCD): $(RTL) tb/cfm_tb.sv model/cfm_ref_model.sv scripts/power_dump.sv signoff/designs/cfm_top.json
+	@$(call need,power-place,$(SIM_MODELS))
+	rm -rf $(@D)
+	scripts/bench_runs signoff/cfm_top.toml $(@D) $(SIM_MODELS)
+	echo scripts/power_dump.sv >> $(@D)/bench.f
+	plusargs=$$(awk -F'\t' '$$2 == "$(POWER_RUN)" {print $$3}' $(@D)/runs.tsv)
+	[[ -n $$plusargs ]] || { echo "power-place: the bench has no run $(POWER_RUN)"; exit 1; }
+	$(call logged,$(call simulate_dump,$(@D)/bench.f,cfm_tb cfm_power_dump,$(SIM_SEED),$$plusargs +dump=$@),$(@D)/run.log)
+	grep -qx 'BENCH PASS' $(@D)/run.log || { echo "power-place: the run did not pass, see $(@D)/run.log"; exit 1; }
+	grep '^STRETCH' $(@D)/run.log
+
+POWER_QUAD_VIEWS := build/cfm_quad/views/cfm_quad.lef build/cfm_quad/views/cfm_quad_typ.lib
+POWER_PLACE_NEEDS_cfm_top = $(POWER_QUAD_ESTIMATE) $(POWER_QUAD_VIEWS)
+POWER_PLACE_ENV_cfm_top = QUAD_LEF=$(word 1,$(POWER_QUAD_VIEWS)) QUAD_VIEW=$(word 2,$(POWER_QUAD_VIEWS)) QUAD_REPORT=$(POWER_QUAD_ESTIMATE)
+POWER_PLACE_BLOCKS_cfm_top = --block cfm_quad=$(POWER_QUAD_ESTIMATE)
+
+define power_place_level
+@$(call need,power-place,$(call power_stage_def,$(1)) $(POWER_PLACE_NEEDS_$(1)))
+mkdir -p $(POWER_LEVEL_DIR_$(1))
+echo "power-place: $(1) on $(call power_stage_def,$(1)), run $(POWER_RUN) of the RTL"
+scripts/vcd_activity.py $(POWER_VCD) --scope $(POWER_SCOPE_$(1)) $(POWER_WINDOW) -o $(POWER_LEVEL_DIR_$(1))/activity.tsv
+$(call logged,DESIGN=$(1) DEF=$(call power_stage_def,$(1)) SDC=constraints/$(1)/func.sdc ACTIVITY=$(POWER_LEVEL_DIR_$(1))/activity.tsv OUT=$(POWER_LEVEL_DIR_$(1)) \
+  $(POWER_PLACE_ENV_$(1)) $(CHECK_ENV) $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/power_place.tcl,$(POWER_LEVEL_DIR_$(1))/power.log)
+grep '^power_place:' $(POWER_LEVEL_DIR_$(1))/power.log
+scripts/power_breakdown.py $(POWER_LEVEL_DIR_$(1))/instances.tsv $(POWER_LEVEL_DIR_$(1))/report.json $(POWER_PLACE_BLOCKS_$(1)) \
+  --unplaced $(POWER_LEVEL_DIR_$(1))/unplaced.txt --tsv $(POWER_LEVEL_DIR_$(1))/breakdown.tsv | tee $(POWER_LEVEL_DIR_$(1))/breakdown.txt
+endef
+
+.PHONY: power-place-quad power-place-top
+
+power-place-quad: $(POWER_VCD)
+	$(call power_place_level,cfm_quad)
+
+power-place-top: $(POWER_VCD)
+	$(call power_place_level,cfm_top)
+
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
 
