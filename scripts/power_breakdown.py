@@ -358,6 +358,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files that give every cell's pin directions")
     parser.add_argument("--unplaced", required=True, help="file for the names of instances in no unit")
     parser.add_argument("--tsv", help="file for the table by unit and kind, in mW")
+    parser.add_argument("--rst", help="file for the same table as a reStructuredText list-table")
     parser.add_argument("--tolerance-mw", type=float, default=0.001)
     arguments = parser.parse_args()
 
@@ -460,6 +461,19 @@ def main():
                     values = table[unit]
                     tsv.write(unit + "\t" + "\t".join(f"{values[column]:.6f}" for column in columns)
                               + f"\t{sum(values[column] for column in columns):.6f}\n")
+
+        if arguments.rst:
+            def cell(value):
+                return f"{round(value, 3) + 0.0:.3f}"
+
+            with open(arguments.rst, "w") as rst:
+                rst.write(".. csv-table::\n   :header: " + ", ".join(f'"{name}"' for name in ["unit"] + columns + ["total"])
+                          + "\n   :align: right\n\n")
+                for unit in order:
+                    values = [cell(table[unit][column]) for column in columns]
+                    rst.write(f'   "{unit}", ' + ", ".join(values + [cell(sum(table[unit][column] for column in columns))]) + "\n")
+                totals = [cell(sum(table[unit][column] for unit in order)) for column in columns]
+                rst.write('   "total", ' + ", ".join(totals + [cell(grand)]) + "\n")
 
         for failure in failures:
             print(f"FAIL {failure}")
