@@ -293,6 +293,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (deck)
      -
      -
+   * - R22
+     - 9a51f36 (R20's layouts of 7a055f7)
+     - both, revision 2 of the top
+     - power at typ before release 2.0, grouped by unit and kind: workload (R20) cfm_quad 33.90 mW, top's own cells 44.58 mW, slice 180.19 mW; hotspot stretch (``--only power``) cfm_quad 48.01 mW, top's own cells 46.45 mW, slice 238.49 mW with four copies as ``u_quad0``
+     -
+     -
+     -
+     -
+     -
+     - 23,636 / 33,767
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 

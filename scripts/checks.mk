@@ -223,7 +223,8 @@ POWER_BLOCKS_cfm_top = --block cfm_quad=$(POWER_QUAD_RUN)/report.json
 define power_breakdown_level
 scripts/power_breakdown.py $(2)/power/instances.tsv $(2)/report.json $(POWER_BLOCKS_$(1)) \
   --netlist $(2)/layout/final.v $(addprefix --lef ,$(POWER_LEFS_$(1))) \
-  --unplaced $(POWER_BREAKDOWN_DIR)/$(1)_unplaced.txt --tsv $(POWER_BREAKDOWN_DIR)/$(1).tsv > $(POWER_BREAKDOWN_DIR)/$(1).txt || failed=1
+  --unplaced $(POWER_BREAKDOWN_DIR)/$(1)_unplaced.txt --tsv $(POWER_BREAKDOWN_DIR)/$(1).tsv --rst $(POWER_BREAKDOWN_DIR)/$(1).rst \
+  > $(POWER_BREAKDOWN_DIR)/$(1).txt || failed=1
 cat $(POWER_BREAKDOWN_DIR)/$(1).txt
 endef
 
