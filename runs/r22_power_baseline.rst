@@ -330,7 +330,7 @@ What was not run
 
 - No whole sign-off of either level: only the power check, on R20's layouts, and the breakdown of R20's own runs.
 - The partition's hotspot figure is that of ``u_quad0`` alone, and sign-off counts it for all four copies. The other copies are known only from the estimate.
-- The estimate was not run on a placed database of the current tree, which is not built in this run. Its ``make`` targets ran on copies of R20's ``4_cts`` databases.
+- The estimate was not run on a placed database of release 2.0's RTL. Its ``make`` targets ran on copies of R20's ``4_cts`` databases. At 4c9679d the partition's synthesis gave 9,852 cells with 4,016 flops and 52 clock gates, and its floorplan then stopped in the spare clusters (``spares: cluster chana00 at 128 695 finds 0 of 3 rows``), so no placed database of it exists yet.
 - ``make checks-selftest`` was not run whole, as it needs the built netlists of a tree. The breakdown's bad input, ``tests/cases/power_breakdown_short.tsv`` (an instance table without one clock buffer of 0.05 mW), was run alone and failed as the self-test expects: ``FAIL power_mw: instances give 0.768900 mW, the report 0.818900 mW``.
 - The power of a flop counts D and Q toggles with its clock pin, so register clock pins are not the clock's share alone. The split of the clock tree by the units it clocks counts clock pins, not their capacitance.
 - ``scripts/power_units.tsv`` names a formatter per channel, which the RTL does not have as a module: that row holds ``bits_c3_q``, the capture bits of the record that the skid buffer loads beside ``exp_addr_c3_q`` (counted under the expected stream).
