@@ -5,8 +5,9 @@ set partition cfm_quad
 # floorplan
 set core_margin_x 10.08
 set core_margin_y 11.34
+set core_height 1814.40
 set south_band 88.0
-set north_band 260.0
+set north_band_min 260.0
 set partition_channel 25.0
 set upload_strip 40.0
 set signal_layers Metal2-TopMetal1

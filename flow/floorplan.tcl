@@ -72,7 +72,13 @@ if {$design eq "cfm_quad"} {
     }
   }
   set core_width [snap [expr {$partitions * $partition_width + ($partitions - 1) * $partition_channel + $upload_strip}] $site_width]
-  set core_height [snap [expr {$south_band + $partition_height + $north_band}] $row_height]
+
+  # the core height is the released outline's, and the north band takes what the partitions leave
+  set north_band [expr {$core_height - $south_band - $partition_height}]
+  if {$north_band < $north_band_min} {
+    error "floorplan: the north band is $north_band um, under $north_band_min um"
+  }
+  puts [format "floorplan: north band %.2f um" $north_band]
   set die_width [expr {$core_width + 2 * $core_margin_x}]
   set die_height [expr {$core_height + 2 * $core_margin_y}]
 }
