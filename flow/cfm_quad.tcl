@@ -68,7 +68,7 @@ set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_*
 # global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set global_route_options {}
-set route_slack_limit -0.05
+set route_slack_limit -0.1
 
 # antennas and detailed route
 set antenna_diode sg13g2_antennanp
