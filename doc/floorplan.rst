@@ -23,10 +23,10 @@ The starting utilisation is 53%, counted as standard-cell area over the core are
      - value
      - source
    * - cells of the netlist
-     - 17,366
+     - 9,848
      - synthesis
    * - cell area, flops as scan flops, a tie cell for each constant input
-     - 372,173 um2
+     - 336,531 um2
      - ``A``
    * - bank footprint with a 10 um halo above, below and east
      - 794.48 x 211.34 um
@@ -35,8 +35,8 @@ The starting utilisation is 53%, counted as standard-cell area over the core are
      - 954.24 um
      - ``W``, see the top's outline
    * - core height, (A / 0.53 + B) / W rounded up to 3.78 um rows
-     - 1,440.18 um
-     - 381 rows
+     - 1,372.14 um
+     - 363 rows
    * - core margin, west and east
      - 10.08 um
      - 21 sites
@@ -44,10 +44,10 @@ The starting utilisation is 53%, counted as standard-cell area over the core are
      - 11.34 um
      - 3 rows from the die origin
    * - die
-     - 974.40 x 1,462.86 um
+     - 974.40 x 1,394.82 um
      -
 
-The targets check measures a starting utilisation of 53.0% on this floorplan (run R09). Before the tie cells were counted, the floorplan sized the core for 53% and the check measured 53.6 to 53.8%, the tie cells' 6,150 um2.
+The figures are those of release 2.0, whose skid buffer took the netlist from 17,366 to 9,848 cells and the cell area from 372,173 to 336,531 um2. Releases 1.0 to 1.3 had a core of 1,440.18 um (381 rows) and a die of 974.40 x 1,462.86 um, on which the targets check measured a starting utilisation of 53.0% (run R09). Before the tie cells were counted, the floorplan sized the core for 53% and the check measured 53.6 to 53.8%, the tie cells' 6,150 um2.
 
 The margins keep the rows and the tracks of Metal1 to Metal5 (0.48 um in x, 0.42 um in y) on one grid from the die origin, so the partition's pins land on the top's tracks.
 
@@ -126,7 +126,7 @@ The die is meant to be about 2.2:1 with its long side south. Its width is four p
      - value
      - note
    * - partition die
-     - 974.40 x 1,462.86 um
+     - 974.40 x 1,394.82 um
      - from its abstract
    * - channels between partitions
      - 24.96 um
@@ -138,8 +138,8 @@ The die is meant to be about 2.2:1 with its long side south. Its width is four p
      - 86.94 um
      - 23 rows
    * - north band
-     - 264.60 um
-     - FIFO RAM height 219.77 um plus its channel
+     - 332.64 um
+     - what the partitions leave of the core, at least 260 um for the FIFO RAMs (219.77 um) and their channel
    * - core
      - 4,012.80 x 1,814.40 um
      - 480 rows
@@ -155,6 +155,8 @@ The outline that meets both the partition's 53% starting utilisation and the die
 ``2.2 H^2 + 657.2 H - 4 C = 0``, so H = 1,438.2 um and W = C / H = 955.3 um.
 
 The core width is 954.24 um, the nearest width on the site grid below, and the height is then 1,440.18 um in whole rows. The die is 4,032.96 x 1,837.08 um (7,408,810 um2, 2.20:1), under the limits' goal of 7,420,000 um2.
+
+Release 2.0 keeps this outline, its pins and the partitions' origins, so that the slice fits the chip's floorplan as before. Its partition is 68.04 um (18 rows) shorter at the same 53%, and the top's core height is held at 1,814.40 um, so the north band grows from 264.60 to 332.64 um. The partitions' north pins stand 68.04 um lower, and the top's spare region in the north band starts just above them.
 
 The first derivation left out the tie cells (A = 364,375 um2) and kept a south band of 98.28 um, which gave W = 954.0 um. Counting the tie cells at that band raised the die to about 7,455,000 um2, over the goal, and the south band was lowered by three rows. The band holds the port buffers, the expected-stream register, the trunk's branches and the region gates, which leave it room.
 
