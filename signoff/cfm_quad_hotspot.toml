@@ -13,3 +13,8 @@ gds = "build/cfm_quad/7_eco/cfm_quad.gds"
 workload = "test=hotspot"
 from_ns = 407.185
 to_ns = 83902.7
+
+# under release 1.3's 48.01 mW on the same stretch (R22)
+[[goal]]
+figure = "power_mw"
+max = 48.0

@@ -18,3 +18,9 @@ workload = "test=hotspot"
 from_ns = 407.185
 to_ns = 83902.7
 
+
+# the top's own cells under release 1.3's 31.16 mW on the same stretch (R22), macros aside
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 31.16
