@@ -474,6 +474,39 @@ Signals use Metal1 to TopMetal1, and TopMetal2 is the chip's grid. The partition
 
 The static IR-drop limit of 2.5% per rail is shared out between the levels, because the partition's drop adds to the top's. The partition is allowed 1.5% and the top 1.0% (18 mV and 12 mV at 1.2 V). The routed partition drops 0.096% (1.15 mV) on ``VSS`` (R04), and the top's IR check passes (R05).
 
+Power consumption is sign-off's figure at typ (1.20 V, 25 C), with the activity of a testbench run simulated on the final netlist. Two activities are measured. The ``workload`` run has all sixteen devices failing on every word, over the whole run. The ``hotspot`` stretch has every word valid and device 2 failing on each, from 407.185 ns to 83,902.7 ns of the ``hotspot`` run, which is the end of its first upload measurement. The partition's figure is that of ``u_quad0``, and the top counts each partition copy at that figure. In the hotspot stretch only ``u_quad0`` writes its banks, so that count overstates the slice. ``make power-breakdown`` groups a run's per-instance power by unit and by kind (clock tree, register clock pins, data switching, SRAM accesses and leakage), and the configurations hold release 2.0 to the goals below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (mW)
+     - release 1.3 (R20, R22)
+     - release 2.0 goal
+     - activity
+   * - slice
+     - 180.19
+     - at most 145
+     - ``workload``
+   * - partition, ``u_quad0``
+     - 33.90
+     - under 33.90
+     - ``workload``
+   * - top's own cells, macros aside
+     - 33.00
+     - under 33.00
+     - ``workload``
+   * - partition, ``u_quad0``
+     - 48.01
+     - under 48.01
+     - ``hotspot`` stretch
+   * - top's own cells, macros aside
+     - 31.16
+     - under 31.16
+     - ``hotspot`` stretch
+
+In release 1.3 the skid bodies took 73.4 mW of the slice's 180.19 mW in the workload (41%), because every body flop took the channel clock in every cycle in which its channel ran and each pop moved every entry. The counters took 12.2 mW, the clock tree 43.0 mW over all units, the SRAM accesses 23.4 mW and the delay and hold cells 3.0 mW. Release 2.0 writes the skid body in place behind a gate per entry and gives each counter its own gate (Clock gates). The run record R22 gives the breakdown by unit and by kind.
+
 Budgets between levels
 ----------------------
 
