@@ -79,12 +79,13 @@ check-floorplan-rejects: $(QUAD)/3_place/cfm_quad.def
 	grep -q 'FAIL macro orientation of u_bank0' $(REJECT)/check_floorplan.log
 	$(MAKE) --no-print-directory check-floorplan-rejects-chain
 
-# chain 5 of the top made to start on a synchroniser's first stage by renaming its first flop
+# chain 5 of the top made to start on a synchroniser's first stage by renaming its first flop, whichever
+# flop the stitch put there
 TOP_REJECT := $(TOP)/reports/rejected
 .PHONY: check-floorplan-rejects-chain
 check-floorplan-rejects-chain: $(TOP)/3_place/cfm_top.def
 	mkdir -p $(TOP_REJECT)
-	sed 's/u_rst_up\.stage2\$$_DFF_PN0_/u_rst_up.stage1b$$_DFF_PN0_/g' $< > $(TOP_REJECT)/cfm_top.def
+	scripts/rename_chain_head.py $< 'scan_in[5]' $(TOP_REJECT)/cfm_top.def
 	! cmp -s $< $(TOP_REJECT)/cfm_top.def
 	if DESIGN=cfm_top DEF=$(TOP_REJECT)/cfm_top.def $(FLOW_ENV) $(PNR) scripts/check_floorplan.tcl > $(TOP_REJECT)/check_floorplan.log 2>&1; then \
 	  echo "check_floorplan passed a chain that starts on a synchroniser's first stage"; exit 1; fi
