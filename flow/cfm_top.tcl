@@ -31,6 +31,8 @@ set spare_cluster_rows 3
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
+set spare_clock_port clk_core
+set spare_clock_pin CLK
 
 # power grid
 set rail_width 0.44

@@ -20,6 +20,15 @@ set row_pitch [expr {round($row_height * $dbu)}]
 set tie_low [[ord::get_db] findMaster $spare_tie_low]
 set tie_high [[ord::get_db] findMaster $spare_tie_high]
 
+# Spare flops take the ungated clock at build, behind the test clock mux where the level has one, so
+# that the tree builder gives each cluster a leaf and a later fix finds its flop already clocked.
+set spare_clock_net [[$block findBTerm $spare_clock_port] getNet]
+foreach iterm [$spare_clock_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "A0" && [string match *mux2* [[[$iterm getInst] getMaster] getName]]} {
+    set spare_clock_net [[[$iterm getInst] findITerm X] getNet]
+  }
+}
+
 proc spare_rows {block left right y count} {
   set found {}
   foreach row [$block getRows] {
@@ -53,7 +62,7 @@ foreach region $spare_regions {
       set high_inputs 0
       foreach cell $cells {
         foreach mterm [[lindex $cell 1] getMTerms] {
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq $spare_clock_pin} {
             continue
           }
           if {[$mterm getName] eq "RESET_B"} { incr high_inputs } else { incr low_inputs }
@@ -136,7 +145,9 @@ foreach region $spare_regions {
           if {![$iterm isInputSignal]} {
             continue
           }
-          if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          if {[[$iterm getMTerm] getName] eq $spare_clock_pin} {
+            $iterm connect $spare_clock_net
+          } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
             $iterm connect [lindex $high_nets [expr {$high_used / $spare_tie_fanout}]]
             incr high_used
           } else {
@@ -154,4 +165,5 @@ foreach region $spare_regions {
     }
   }
 }
-puts [format "spares: %d cells of %.0f um2 in clusters of %d rows" $spare_count $spare_area $spare_cluster_rows]
+puts [format "spares: %d cells of %.0f um2 in clusters of %d rows, flops clocked from %s" $spare_count $spare_area \
+  $spare_cluster_rows [$spare_clock_net getName]]
