@@ -173,10 +173,14 @@ foreach move $moves {
   }
 }
 
-# every signal pin of a gate is placed on a net, so no input stays on its tie
+# Every signal pin of a gate is placed on a net, so no input stays on its tie. A flop's clock pin may
+# be left out, since the spare flops are clocked at build, which is checked once the spare is chosen.
 dict for {gate entry} $gates {
   lassign $entry kind spare where
   foreach mterm [[[ord::get_db] findMaster [dict get $kind_masters $kind]] getMTerms] {
+    if {[$mterm getName] eq $spare_clock_pin} {
+      continue
+    }
     if {[$mterm getSigType] in {SIGNAL CLOCK} && ![dict exists $gate_pins $gate/[$mterm getName]]} {
       lappend problems "$where: pin $gate/[$mterm getName] is left open"
     }
@@ -250,10 +254,11 @@ if {[llength $problems]} {
   refuse $problems
 }
 
-# spares of the plan's kinds, each free while all its inputs sit on tie nets and its outputs are open
+# spares of the plan's kinds, each free while all its inputs but a flop's clock sit on tie nets and its
+# outputs are open
 proc spare_is_free {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK} || [[$iterm getMTerm] getName] eq $::spare_clock_pin} {
       continue
     }
     set net [$iterm getNet]
@@ -386,6 +391,23 @@ dict for {gate entry} $gates {
   lappend taken [[lindex $best 0] getName]
   dict set mapping $gate $best
 }
+
+# A flop that the patch does not clock keeps the clock that it was built with, which must be a net
+# that no tie drives.
+set clock_kept {}
+dict for {gate best} $mapping {
+  set clock_pin [[lindex $best 0] findITerm $spare_clock_pin]
+  if {$clock_pin eq "NULL" || [dict exists $gate_pins $gate/$spare_clock_pin]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [is_tie_net [$net getName]]} {
+    lappend problems "[lindex [dict get $gates $gate] 2]: $gate/$spare_clock_pin is left open and\
+      [[lindex $best 0] getName] has no clock in place"
+  } else {
+    dict set clock_kept $gate [$net getName]
+  }
+}
 if {[llength $problems]} {
   refuse $problems
 }
@@ -487,23 +509,41 @@ foreach name $new_nets {
   $net setSigType SIGNAL
 }
 
+# A flop's clock in place stays, unless the patch puts the pin on another net.
 set tie_nets {}
+set in_place {}
 dict for {gate best} $mapping {
   set inst [lindex $best 0]
   release $inst
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm isInputSignal]} {
-      set tie [$iterm getNet]
-      release $tie
-      $iterm disconnect
-      touch $tie
-      if {$tie ni $tie_nets} {
-        lappend tie_nets $tie
+    if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    set key $gate/$pin
+    if {$pin eq $spare_clock_pin && $net ne "NULL" && ![is_tie_net [$net getName]]} {
+      if {![dict exists $gate_pins $key] || [dict get $gate_pins $key] eq [$net getName]} {
+        lappend in_place $key
+        continue
       }
+      release $net
+      $iterm disconnect
+      touch $net
+      continue
+    }
+    release $net
+    $iterm disconnect
+    touch $net
+    if {$net ni $tie_nets} {
+      lappend tie_nets $net
     }
   }
 }
 dict for {key net_name} $gate_pins {
+  if {$key in $in_place} {
+    continue
+  }
   lassign [split $key /] gate pin
   set net [$block findNet $net_name]
   release $net
@@ -567,7 +607,7 @@ dict for {name place} $places_before {
 }
 
 proc write_summary {channel} {
-  global patch_file start_dir mapping targets gates touched tie_nets loadless free_before
+  global patch_file start_dir mapping targets gates touched tie_nets loadless free_before clock_kept
   puts $channel "patch $patch_file"
   puts $channel "start $start_dir"
   puts $channel "gates [dict size $mapping]"
@@ -583,6 +623,9 @@ proc write_summary {channel} {
   foreach kind $used_kinds {
     set left [expr {[dict get $free_before $kind] - [llength [lsearch -all [lmap entry [dict values $gates] {lindex $entry 0}] $kind]]}]
     puts $channel "  free $kind spares [dict get $free_before $kind] before, $left after"
+  }
+  dict for {gate net_name} $clock_kept {
+    puts $channel "  $gate keeps its clock on $net_name"
   }
   puts $channel "nets rerouted [llength $touched], spare tie nets among them [llength $tie_nets]"
   foreach net $touched {
