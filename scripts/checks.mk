@@ -184,15 +184,20 @@ SPARE_PATCHES_cfm_top ?=
 
 define spare_level
 scripts/spare_report.py --level $(1) --def $(call final_dir,$(1))/$(1).def --plan flow/$(1)_spares.tsv --lef $(SPARE_LEF) \
-  $(addprefix --patch ,$(SPARE_PATCHES_$(1))) --tsv $(SPARE_DIR)/$(1).tsv | tee $(SPARE_DIR)/$(1).txt || failed=1
+  $(addprefix --patch ,$(SPARE_PATCHES_$(1))) $(foreach corner,$(CHECK_CORNERS),--clocks $(corner) $(SPARE_DIR)/$(1)_flops_$(corner).tsv) \
+  --tsv $(SPARE_DIR)/$(1).tsv | tee $(SPARE_DIR)/$(1).txt || failed=1
 endef
 
-# nearest clock leaves and the spare flops in use, at each corner with its parasitics
+# Nearest clock leaves of each cluster, and the clock of every spare flop, at each corner with its
+# parasitics. A failed session leaves no table behind, so the report fails on it too.
 define spare_clocks_run
-$(call logged,DESIGN=$(1) CORNER=$(2) DB=$(call final_dir,$(1))/$(1).odb SPEF=$(call spef,$(1),$(2)) \
-  SDC=constraints/$(1)/func.sdc OUT=$(SPARE_DIR)/$(1)_clocks_$(2).tsv USED_OUT=$(SPARE_DIR)/$(1)_used_$(2).tsv \
-  $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_DIR)/$(1)_clocks_$(2).log)
-grep -h '^spare_clocks:' $(SPARE_DIR)/$(1)_clocks_$(2).log
+rm -f $(SPARE_DIR)/$(1)_flops_$(2).tsv
+DESIGN=$(1) CORNER=$(2) DB=$(call final_dir,$(1))/$(1).odb SPEF=$(call spef,$(1),$(2)) \
+  SDC=constraints/$(1)/func.sdc OUT=$(SPARE_DIR)/$(1)_clocks_$(2).tsv FLOPS_OUT=$(SPARE_DIR)/$(1)_flops_$(2).tsv \
+  $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl > $(SPARE_DIR)/$(1)_clocks_$(2).log 2>&1 || { \
+  grep -h 'spare_clocks: FAIL' $(SPARE_DIR)/$(1)_clocks_$(2).log | head -n 5; \
+  echo "spare-report: the $(2) clock session of $(1) failed, see $(SPARE_DIR)/$(1)_clocks_$(2).log"; failed=1; }
+grep -h '^spare_clocks: [^F]' $(SPARE_DIR)/$(1)_clocks_$(2).log || true
 endef
 
 spare-report:
@@ -200,11 +205,11 @@ spare-report:
 	  $(call final_dir,$(level))/$(level).odb flow/$(level)_spares.tsv $(foreach corner,$(CHECK_CORNERS),$(or $(call spef,$(level),$(corner)),$(call final_dir,$(level))/$(level).spef))))
 	mkdir -p $(SPARE_DIR)
 	failed=0
+	$(foreach level,cfm_quad cfm_top,$(foreach corner,$(CHECK_CORNERS),$(call spare_clocks_run,$(level),$(corner))
+	))
 	$(foreach level,cfm_quad cfm_top,$(call spare_level,$(level))
 	)
 	(( failed == 0 ))
-	$(foreach level,cfm_quad cfm_top,$(foreach corner,$(CHECK_CORNERS),$(call spare_clocks_run,$(level),$(corner))
-	))
 	$(PYTHON_EXE) scripts/spare_picture.py $(call final_dir,cfm_quad)/cfm_quad.def --lef $(SPARE_LEF) --lef $(SRAM_LEF_DIR)/$(SRAM_1P).lef \
 	  --macro $(SRAM_1P) --width 600 -o $(SPARE_DIR)/cfm_quad_spares.png
 	$(PYTHON_EXE) scripts/spare_picture.py $(call final_dir,cfm_top)/cfm_top.def --lef $(SPARE_LEF) --lef $(SRAM_LEF_DIR)/$(SRAM_2P).lef \
@@ -296,12 +301,16 @@ power-place-top: $(POWER_VCD)
 # Each check must fail on its bad input in tests/cases, for the reason named.
 SELFTEST_DIR := $(CHECKS)/selftest
 
-# The gated-leaf case is made at run time from the routed top, which is too
-# large for tests/cases. Its first clocked spare flop is moved to a leaf below
-# slot gate (1,3) of the drain arbiter.
-SPARE_CLOCKS_CASE_SOURCE := build/cfm_top/7_eco/cfm_top
+# The clock cases are made at run time from the routed top, which is too
+# large for tests/cases. Its first spare flop is moved to a leaf below slot
+# gate (1,3) of the drain arbiter, and the clock pin of the next is opened.
+SPARE_CLOCKS_CASE_SOURCE := build/cfm_top/$(FINAL_STAGE_cfm_top)/cfm_top
 SPARE_CLOCKS_CASE := $(SELFTEST_DIR)/spare_flop_gated.odb
 SPARE_CLOCKS_CASE_FAILURE := is behind clock gate u_drain_arb.g_buffer\[1\].g_slot\[3\].u_gate.u_cell
+SPARE_CLOCKS_CASE_OPEN := CLK is unconnected
+spare_clocks_case = DB=$(SPARE_CLOCKS_CASE_SOURCE).odb OUT=$(SPARE_CLOCKS_CASE) $(CHECK_ENV) $(PNR) tests/cases/spare_flop_gated.tcl && \
+  DESIGN=cfm_top DB=$(SPARE_CLOCKS_CASE) SPEF=$(SPARE_CLOCKS_CASE_SOURCE).spef SDC=constraints/cfm_top/func.sdc \
+  OUT=$(SELFTEST_DIR)/spare_clocks.tsv FLOPS_OUT=$(SELFTEST_DIR)/spare_flops.tsv $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl
 
 # The GDS case is made at run time, because the routed top is too large for tests/cases. A copy of it
 # gets one Activ box and is held against the original with only metal and via layers allowed.
@@ -344,6 +353,11 @@ checks-selftest: $(CHECKS)/netlists
 	  scripts/kit_views.py --check $(SELFTEST_DIR)/kit_views.rst,is out of date)
 	$(call expect_failure,spare-report,scripts/spare_report.py --level spare_case --def tests/cases/spare_region_no_flop.def \
 	  --plan tests/cases/spare_region_no_flop.tsv --lef $(SPARE_LEF) --tsv $(SELFTEST_DIR)/spares.tsv,spare_case FAIL region east: flop missing)
+	$(call expect_failure,spare-report-clock,scripts/spare_report.py --level spare_case --def tests/cases/spare_flop_unclocked.def \
+	  --plan tests/cases/spare_patch_unused.tsv --lef $(SPARE_LEF) --tsv $(SELFTEST_DIR)/spares_clock.tsv,spare_case FAIL flop clocks: spare_east00_flop_0/CLK is unconnected)
+	$(call expect_failure,spare-report-gated,scripts/spare_report.py --level spare_case --def tests/cases/spare_flop_gated.def \
+	  --plan tests/cases/spare_patch_unused.tsv --lef $(SPARE_LEF) --clocks slow tests/cases/spare_flop_gated_slow.tsv \
+	  --tsv $(SELFTEST_DIR)/spares_gated.tsv,spare_case FAIL flop arrivals: spare_east00_flop_0 is behind clock gate u_gate_east.u_cell at slow)
 	$(call expect_failure,spare-report-patch,scripts/spare_report.py --level spare_case --def tests/cases/spare_patch_unused.def \
 	  --plan tests/cases/spare_patch_unused.tsv --lef $(SPARE_LEF) --patch tests/cases/spare_patch_unused.patch \
 	  --tsv $(SELFTEST_DIR)/spares_patch.tsv,spare_east00_flop_0 is named for eco_flop but found unused)
@@ -376,10 +390,8 @@ checks-selftest: $(CHECKS)/netlists
 	  --out $(SELFTEST_DIR)/handoff_sources,a plain SDC reads no other file)
 	$(call expect_failure,handoff-liberty,$(HANDOFF_CHECK) $(HANDOFF_DIR) @tests/cases/handoff_missing_liberty.args \
 	  --out $(SELFTEST_DIR)/handoff_liberty,cfm_quad/cfm_quad_fast.lib is missing)
-	$(call expect_failure,spare-clocks,DB=$(SPARE_CLOCKS_CASE_SOURCE).odb OUT=$(SPARE_CLOCKS_CASE) $(CHECK_ENV) $(PNR) \
-	  tests/cases/spare_flop_gated.tcl && DESIGN=cfm_top DB=$(SPARE_CLOCKS_CASE) SPEF=$(SPARE_CLOCKS_CASE_SOURCE).spef \
-	  SDC=constraints/cfm_top/func.sdc OUT=$(SELFTEST_DIR)/spare_clocks.tsv USED_OUT=$(SELFTEST_DIR)/spare_used.tsv \
-	  $(CHECK_ENV) $(PNR) scripts/spare_clocks.tcl,$(SPARE_CLOCKS_CASE_FAILURE))
+	$(call expect_failure,spare-clocks-gated,$(spare_clocks_case),$(SPARE_CLOCKS_CASE_FAILURE))
+	$(call expect_failure,spare-clocks-open,$(spare_clocks_case),$(SPARE_CLOCKS_CASE_OPEN))
 	rm -f $(SPARE_CLOCKS_CASE)
 	$(call expect_failure,power-breakdown,scripts/power_breakdown.py tests/cases/power_breakdown_short.tsv \
 	  tests/cases/power_breakdown_short.json --unplaced $(SELFTEST_DIR)/power_unplaced.txt,FAIL power_mw: instances give 0.768900 mW)

@@ -185,30 +185,69 @@ if {$clusters == 0} {
   exit 1
 }
 
-# A spare flop is in use once no tie cell drives its CLK, so that a flop left
-# on a net without a driver is caught as well.
+# mean late arrival at the level's own registers of the clock, spares aside
+set clock_name clk_core
+set register_arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]] || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    lappend register_arrivals $arrival
+  }
+}
+if {![llength $register_arrivals]} {
+  puts "spare_clocks: no $clock_name register arrival in $design"
+  exit 1
+}
+set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+
+proc on_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tie_masters} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every spare flop is clocked from the ungated tree at build. One is in use once its D is off its tie
+# or its Q drives a pin.
 set faults {}
-set used {}
+set flops {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^spare_[^_]+_flop_\d+$} $name]} {
     continue
   }
+  set d_net [[$inst findITerm D] getNet]
+  set q_net [[$inst findITerm Q] getNet]
+  set state free
+  if {($d_net ne "NULL" && ![on_tie $d_net]) || ($q_net ne "NULL" && [llength [$q_net getITerms]] + [llength [$q_net getBTerms]] > 1)} {
+    set state used
+  }
+  set row [list $name $state]
+
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
-    continue
-  }
-  set driver [driver_of $net]
-  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tie_masters} {
+    lappend faults "$name: CLK is unconnected"
+    lappend flops [concat $row - - - - - - - 0 - - -]
     continue
   }
   set net_name [plain [$net getName]]
+  set driver [driver_of $net]
   if {$driver eq "NULL"} {
     lappend faults "$name: clock net $net_name has no driver"
-    lappend used [list $name $net_name - - - - 0 - - -]
+    lappend flops [concat $row $net_name - - - - - - 0 - - -]
     continue
   }
   set leaf [$driver getInst]
+  if {[[$leaf getMaster] getName] in $tie_masters} {
+    lappend faults "$name: CLK is on tie net $net_name, not on a clock"
+    lappend flops [concat $row $net_name [plain [$leaf getName]] - - - - - 0 - - -]
+    continue
+  }
   lassign [gate_above $leaf] gate problem
   if {$gate eq ""} {
     lappend faults "$name: the tree above clock net $net_name is broken, $problem"
@@ -221,15 +260,19 @@ foreach inst [$block getInsts] {
   set clock [lindex [get_property $clock_pin clocks] 0]
   if {$clock eq ""} {
     lappend faults "$name: no clock reaches CLK on $net_name"
-    lappend used [list $name $net_name [plain [$leaf getName]] $gate - - 0 - - -]
+    lappend flops [concat $row $net_name [plain [$leaf getName]] $gate - - - - 0 - - -]
     continue
   }
   set arrival [get_property $clock_pin arrival_max_rise]
+  set offset [expr {$arrival - $mean}]
 
   # registers on paths into D and out of Q
-  set partners [concat \
-    [get_fanin -to [get_pins $name/D] -startpoints_only -only_cells -flat] \
-    [get_fanout -from [get_pins $name/Q] -endpoints_only -only_cells -flat]]
+  set partners {}
+  if {$state eq "used"} {
+    set partners [concat \
+      [get_fanin -to [get_pins $name/D] -startpoints_only -only_cells -flat] \
+      [get_fanout -from [get_pins $name/Q] -endpoints_only -only_cells -flat]]
+  }
   set arrivals {}
   foreach cell [lsort -unique [lmap cell $partners {get_full_name $cell}]] {
     if {$cell eq "" || $cell eq $name || ![regexp $register_master [get_property [get_cells $cell] ref_name]]} {
@@ -248,13 +291,18 @@ foreach inst [$block getInsts] {
   } else {
     set figures {- - -}
   }
-  lappend used [list $name $net_name [plain [$leaf getName]] $gate [get_full_name $clock] \
-    [format %.3f $arrival] [llength $arrivals] {*}$figures]
+  lappend flops [concat $row $net_name [plain [$leaf getName]] $gate [get_full_name $clock] \
+    [format %.3f $arrival] [format %.3f $mean] [format %+.3f $offset] [llength $arrivals] $figures]
+}
+if {![llength $flops]} {
+  puts "spare_clocks: no spare flop in $design"
+  exit 1
 }
 
-set channel [open $::env(USED_OUT) w]
-puts $channel [join {spare net leaf gate clock arrival_ns registers earliest_ns latest_ns skew_ns} "\t"]
-foreach row $used {
+set channel [open $::env(FLOPS_OUT) w]
+puts $channel "# corner $corner clock $clock_name registers [llength $register_arrivals] mean_ns [format %.3f $mean]"
+puts $channel [join {spare state net leaf gate clock arrival_ns mean_ns offset_ns registers earliest_ns latest_ns skew_ns} "\t"]
+foreach row $flops {
   puts $channel [join $row "\t"]
 }
 close $channel
@@ -280,8 +328,13 @@ foreach clock $clocks {
   puts "spare_clocks: $clock $leaf_count leaves with $register_count register sinks,\
     $gated_leaves and $gated_registers of them behind a gate"
 }
-puts "spare_clocks: $corner, $clusters clusters, [llength $leaves] leaves on [join $clocks {, }],\
-  [llength $used] used spare flops"
+set used [llength [lsearch -all -index 1 $flops used]]
+set offsets [lmap row $flops {expr {[lindex $row 8] eq "-" ? [continue] : [lindex $row 8]}}]
+if {[llength $offsets]} {
+  puts [format "spare_clocks: %d spare flops, %d of them used, %+.3f to %+.3f ns from the mean %s arrival of %.3f ns" \
+    [llength $flops] $used [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $clock_name $mean]
+}
+puts "spare_clocks: $corner, $clusters clusters, [llength $leaves] leaves on [join $clocks {, }]"
 if {[llength $faults]} {
   foreach fault $faults {
     puts "spare_clocks: FAIL $fault"

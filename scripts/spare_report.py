@@ -85,6 +85,29 @@ def read_patches(paths):
     return named, faults
 
 
+def read_clocks(corner, path):
+    """Rows of spare_clocks.tcl's table of spare flops at one corner, by spare."""
+    rows = {}
+    names = None
+    with open_input(path, f"{corner} clock table") as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if names is None:
+                names = fields
+                if names[:9] != ["spare", "state", "net", "leaf", "gate", "clock", "arrival_ns", "mean_ns", "offset_ns"]:
+                    raise ReadError(f"line {number} of {path} is not the spare flop table's header")
+                continue
+            if len(fields) != len(names):
+                raise ReadError(f"line {number} of {path} not read: {line}")
+            rows[fields[0]] = dict(zip(names, fields))
+    if names is None:
+        raise ReadError(f"{path} holds no table")
+    return rows
+
+
 def read_lef(path):
     macros = {}
     macro = pin = None
@@ -245,6 +268,9 @@ def main():
     parser.add_argument("--tsv", required=True, help="every figure as a table")
     parser.add_argument("--patch", action="append", default=[],
                         help="a metal-only patch whose gate lines name the spares it uses; repeatable")
+    parser.add_argument("--clock-pin", default="CLK", help="the spare flops' clock pin")
+    parser.add_argument("--clocks", nargs=2, action="append", default=[], metavar=("CORNER", "TABLE"),
+                        help="spare_clocks.tcl's table of spare flops at a corner; repeatable")
     args = parser.parse_args()
     level = args.level
 
@@ -253,6 +279,7 @@ def main():
         macros = read_lef(args.lef)
         dbu, components, nets = read_def(args.def_path)
         named, patch_faults = read_patches(args.patch)
+        clock_tables = [(corner, read_clocks(corner, path)) for corner, path in args.clocks]
     except (ReadError, OSError) as error:
         print(f"{level} FAIL {error}")
         sys.exit(1)
@@ -383,10 +410,21 @@ def main():
     # spare that a patch names for its own kind is accepted whole, as its pins are the patch's to set.
     accepted = {name for name, (gate, kind, where) in named.items()
                 if name in spares and spares[name]["kind"] == kind and kind in kinds}
+    def driven(net):
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                return True
+            master = components.get(inst, {}).get("master")
+            if macros.get(master, {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
+                return True
+        return False
+
     tied = []
     opened = []
     polarity = []
     scan = []
+    unclocked = []
+    clock_nets = defaultdict(int)
     used = set()
     for name, spare in sorted(spares.items()):
         if spare["kind"] in TIE_MASTERS:
@@ -407,6 +445,18 @@ def main():
                 continue
             if flop and pin in SCAN_PINS and net in scan_nets:
                 pin_faults["scan"].append(f"{name}/{pin} is on scan net {net}")
+
+            # A spare flop is clocked at build, so its clock pin is on a driven net other than a tie.
+            if flop and pin == args.clock_pin:
+                if not net:
+                    unclocked.append(f"{name}/{pin} is unconnected")
+                elif net in tie_of:
+                    unclocked.append(f"{name}/{pin} is on tie net {net}, not on a clock")
+                elif not driven(net):
+                    unclocked.append(f"{name}/{pin} is on {net}, which nothing drives")
+                else:
+                    clock_nets[net] += 1
+                continue
             drivers = tie_of.get(net, ([], []))[0]
             if net and not drivers:
                 in_use = True
@@ -471,7 +521,39 @@ def main():
     judge("inputs tied", tied, "every spare input is on a tie of its own cluster" + aside)
     judge("outputs open", opened, "no spare output drives a pin" + aside)
     judge("flop ties", polarity,
-          f"{plural(flops, 'spare flop')} with CLK, D, SCD and SCE low and RESET_B high" + flops_aside)
+          f"{plural(flops, 'spare flop')} with D, SCD and SCE low and RESET_B high" + flops_aside)
+    spare_flops = sorted(name for name, spare in spares.items() if REGISTER.match(spare["master"]))
+    judge("flop clocks", unclocked,
+          f"{plural(len(spare_flops), 'spare flop')} on {plural(len(clock_nets), 'driven clock net')}, none on a tie")
+
+    # arrival and gate of every spare flop at each corner, from the timing sessions
+    arrivals = {}
+    if clock_tables:
+        faults = []
+        for corner, rows in clock_tables:
+            for name in spare_flops:
+                row = rows.get(name)
+                if row is None:
+                    faults.append(f"{name} is not in the {corner} table")
+                    continue
+                if row["gate"] != "-":
+                    faults.append(f"{name} is behind clock gate {row['gate']} at {corner}")
+                try:
+                    arrivals[name, corner] = (row["leaf"], row["gate"], float(row["arrival_ns"]),
+                                              float(row["offset_ns"]), float(row["mean_ns"]))
+                except ValueError:
+                    faults.append(f"{name} has no clock arrival at {corner}")
+            for name in sorted(set(rows) - set(spare_flops)):
+                faults.append(f"{name} of the {corner} table is no spare flop of the DEF")
+        corners = " and ".join(corner for corner, _ in clock_tables)
+        judge("flop arrivals", faults,
+              f"{plural(len(spare_flops), 'spare flop')} with no gate above, timed at {corners}")
+        for name in spare_flops:
+            for corner, _ in clock_tables:
+                if (name, corner) in arrivals:
+                    leaf, gate, arrival, offset, mean = arrivals[name, corner]
+                    records.append(("clock", spares[name].get("region", ""), corner, f"{arrival:.3f}", f"{mean:.3f}",
+                                    f"{name} {leaf} {gate} {offset:+.3f}", ""))
     judge("scan", scan, "no spare flop is on a scan net" + flops_aside)
     judge("tie nets", fanout, f"{plural(len(tie_of), 'tie net')}, each with at most {TIE_FANOUT} inputs of its own cluster")
 
@@ -527,6 +609,27 @@ def main():
             print(f"{kind:8} {distance:9.1f} {bounds[kind]:7g}  {register} to {spare}")
         else:
             print(f"{kind:8} {'-':>9} {bounds[kind]:7g}  none")
+    if clock_tables:
+        corners = [corner for corner, _ in clock_tables]
+        print("\nclock arrival of each spare flop, late rising edge, and its offset from the mean of the level's "
+              "own registers")
+        print(f"{'spare':26} {'leaf':28} {'gate':6}" + "".join(f" {corner + ' ns':>9} {'offset':>7}" for corner in corners))
+        for name in spare_flops:
+            leaf, gate = next((arrivals[name, corner][:2] for corner in corners if (name, corner) in arrivals), ("-", "-"))
+            cells = []
+            for corner in corners:
+                if (name, corner) in arrivals:
+                    _, _, arrival, offset, _ = arrivals[name, corner]
+                    cells.append(f" {arrival:9.3f} {offset:+7.3f}")
+                else:
+                    cells.append(f" {'-':>9} {'-':>7}")
+            print(f"{name:26} {leaf:28} {gate:6}" + "".join(cells))
+        for corner in corners:
+            offsets = [arrivals[name, corner][3] for name in spare_flops if (name, corner) in arrivals]
+            means = [arrivals[name, corner][4] for name in spare_flops if (name, corner) in arrivals]
+            if offsets:
+                print(f"{corner}: register mean {means[0]:.3f} ns, spare flops {min(offsets):+.3f} to {max(offsets):+.3f} ns "
+                      f"from it, mean {sum(offsets) / len(offsets):+.3f} ns")
     print(f"\nspare area {total:.1f} um2 ({spare_area['ties']:.1f} of it ties), "
           f"standard cells {level_area:.1f} um2 without fill and decap, share {share:.2f} %")
     if other:

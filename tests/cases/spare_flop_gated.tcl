@@ -12,8 +12,8 @@ proc has_register_clock {net} {
 read_db $::env(DB)
 set block [ord::get_db_block]
 
-# first spare flop whose CLK is off its tie
-set flop NULL
+# the first two spare flops on a clock, in the database's order
+set flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_[^_]+_flop_\d+$} [$inst getName]]} {
     continue
@@ -24,17 +24,19 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      set flop $inst
+      lappend flops $inst
+      break
     }
   }
-  if {$flop ne "NULL"} {
+  if {[llength $flops] == 2} {
     break
   }
 }
-if {$flop eq "NULL"} {
-  puts "spare_flop_gated: no used spare flop in $::env(DB)"
+if {[llength $flops] < 2} {
+  puts "spare_flop_gated: fewer than two clocked spare flops in $::env(DB)"
   exit 1
 }
+lassign $flops flop open_flop
 
 # down from the slot gate to the first net with a register clock pin
 set gate [$block findInst $gate_name]
@@ -63,4 +65,6 @@ set clock_pin [$flop findITerm CLK]
 $clock_pin disconnect
 $clock_pin connect $net
 puts "spare_flop_gated: [$flop getName]/CLK moved to [$net getName] below [string map {\\ ""} $gate_name]"
+[$open_flop findITerm CLK] disconnect
+puts "spare_flop_gated: [$open_flop getName]/CLK disconnected"
 write_db $::env(OUT)

@@ -27,7 +27,7 @@ PINS 6 ;
     - scan_out + NET q_b + DIRECTION OUTPUT + USE SIGNAL ;
 END PINS
 NETS 13 ;
-    - clk ( PIN clk ) ( reg_a CLK ) ( reg_b CLK ) + USE CLOCK ;
+    - clk ( PIN clk ) ( reg_a CLK ) ( reg_b CLK ) ( spare_west00_flop_0 CLK ) ( spare_east00_flop_0 CLK ) + USE CLOCK ;
     - rst_n ( PIN rst_n ) ( reg_a RESET_B ) ( reg_b RESET_B ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( reg_b SCE ) + USE SIGNAL ;
     - d_in ( PIN d_in ) ( u_gate A ) ( u_gate B ) ( spare_west00_nand2_0 A ) + USE SIGNAL ;
@@ -36,10 +36,10 @@ NETS 13 ;
     - q_b ( reg_b Q ) ( PIN scan_out ) + USE SIGNAL ;
     - eco_y ( spare_west00_nand2_0 Y ) ( u_out A ) + USE SIGNAL ;
     - q_out ( u_out X ) ( PIN q_out ) + USE SIGNAL ;
-    - spare_west00_low_0 ( spare_west00_tielo_0 L_LO ) ( spare_west00_flop_0 CLK ) ( spare_west00_flop_0 D )
+    - spare_west00_low_0 ( spare_west00_tielo_0 L_LO ) ( spare_west00_flop_0 D )
       ( spare_west00_flop_0 SCD ) ( spare_west00_flop_0 SCE ) + USE SIGNAL ;
     - spare_west00_high_0 ( spare_west00_tiehi_0 L_HI ) ( spare_west00_flop_0 RESET_B ) + USE SIGNAL ;
-    - spare_east00_low_0 ( spare_east00_tielo_0 L_LO ) ( spare_east00_flop_0 CLK ) ( spare_east00_flop_0 D )
+    - spare_east00_low_0 ( spare_east00_tielo_0 L_LO ) ( spare_east00_flop_0 D )
       ( spare_east00_flop_0 SCD ) ( spare_east00_flop_0 SCE ) ( spare_east00_nand2_0 A ) ( spare_east00_nand2_0 B ) + USE SIGNAL ;
     - spare_east00_high_0 ( spare_east00_tiehi_0 L_HI ) ( spare_east00_flop_0 RESET_B ) + USE SIGNAL ;
 END NETS
