@@ -123,12 +123,14 @@ flat-timing:
 	))
 	(( failed == 0 ))
 
-# the partition's budgets against what the top delivers at its pins
+# the partition's latency and budgets against what the top delivers at its pins
 BUDGET_DIR := $(CHECKS)/budget
+top_session = $(if $(FLAT_READY),$(call flat_session,$(1)),$(call abstract_session,$(1)))
 
 define budget_run
 $(call logged,env $(call partition_session,$(1)) OUT=$(BUDGET_DIR)/cfm_quad_$(1).tsv $(CHECK_ENV) $(PNR) scripts/clock_arrivals.tcl,$(BUDGET_DIR)/cfm_quad_$(1).log)
-$(call logged,env $(if $(FLAT_READY),$(call flat_session,$(1)),$(call abstract_session,$(1))) SDC=constraints/cfm_top/func.sdc QUAD_SDC=constraints/cfm_quad/func.sdc OUT=$(BUDGET_DIR)/pins_$(1).tsv BUDGETS=$(BUDGET_DIR)/budgets_$(1).tsv $(CHECK_ENV) $(PNR) scripts/partition_pins.tcl,$(BUDGET_DIR)/pins_$(1).log)
+$(call logged,env $(call top_session,$(1)) SDC=constraints/cfm_top/func.sdc OUT=$(BUDGET_DIR)/trunk_$(1).tsv $(CHECK_ENV) $(PNR) scripts/clock_arrivals.tcl,$(BUDGET_DIR)/trunk_$(1).log)
+$(call logged,env $(call top_session,$(1)) SDC=constraints/cfm_top/func.sdc QUAD_SDC=constraints/cfm_quad/func.sdc OUT=$(BUDGET_DIR)/pins_$(1).tsv BUDGETS=$(BUDGET_DIR)/budgets_$(1).tsv $(CHECK_ENV) $(PNR) scripts/partition_pins.tcl,$(BUDGET_DIR)/pins_$(1).log)
 endef
 
 budget-check:
@@ -138,7 +140,8 @@ budget-check:
 	$(foreach corner,$(CHECK_CORNERS),$(call budget_run,$(corner))
 	)
 	scripts/budget_check.py --detail $(BUDGET_DIR)/pins.tsv \
-	  $(foreach corner,$(CHECK_CORNERS),--corner $(corner) $(BUDGET_DIR)/pins_$(corner).tsv $(BUDGET_DIR)/budgets_$(corner).tsv $(BUDGET_DIR)/cfm_quad_$(corner).tsv) \
+	  $(foreach corner,$(CHECK_CORNERS),--corner $(corner) $(BUDGET_DIR)/pins_$(corner).tsv $(BUDGET_DIR)/budgets_$(corner).tsv $(BUDGET_DIR)/cfm_quad_$(corner).tsv \
+	  --trunk $(corner) $(BUDGET_DIR)/trunk_$(corner).tsv) \
 	  | tee $(BUDGET_DIR)/report.txt
 
 # The partition's latency and budgets, derived from the flat routed top into
@@ -340,7 +343,11 @@ checks-selftest: $(CHECKS)/netlists
 	$(call expect_failure,trunk-report,scripts/trunk_report.py --top tests/cases/trunk_pins_apart.tsv tests/cases/trunk_pins_apart.tsv \
 	  --netlists $</cfm_top.v $</cfm_quad.v,slow partition pin spread .*FAIL)
 	$(call expect_failure,budget-check,scripts/budget_check.py --detail $(SELFTEST_DIR)/budget.tsv \
-	  --corner slow tests/cases/budget_pins_over.tsv tests/cases/budget_budgets.tsv tests/cases/budget_partition_arrivals.tsv,cfg_dev_enable\[0\] FAIL)
+	  --corner slow tests/cases/budget_pins_over.tsv tests/cases/budget_budgets.tsv tests/cases/budget_partition_arrivals.tsv \
+	  --trunk slow tests/cases/budget_trunk.tsv,cfg_dev_enable\[0\] FAIL)
+	$(call expect_failure,budget-latency,scripts/budget_check.py --detail $(SELFTEST_DIR)/budget_latency.tsv \
+	  --corner slow tests/cases/budget_pins_within.tsv tests/cases/budget_budgets.tsv tests/cases/budget_partition_arrivals.tsv \
+	  --trunk slow tests/cases/budget_trunk_early.tsv,slow: u_quad0 assumes a clk_core latency of 2.800 ns)
 	$(call expect_failure,derive-budgets,scripts/derive_budgets.py \
 	  --corner slow tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_no_evt.tsv tests/cases/budget_partition_arrivals.tsv \
 	  --corner fast tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_no_evt.tsv tests/cases/budget_partition_arrivals.tsv \
