@@ -174,7 +174,7 @@ The scan budget in shift is a quarter of the scan period and applies to every da
 Budgets of the partition
 ------------------------
 
-The partition's clock latency and port budgets are what the routed top delivers at the partition's pins, plus a margin left for the top to move. ``make derive-budgets`` times both routed levels flat at the slow and fast corners, in the sessions of the trunk report and the budget check, and ``scripts/derive_budgets.py`` turns their tables into two generated files. ``constraints/cfm_quad/budgets.tcl`` holds the latency and budgets of each role, and ``func.sdc`` and ``shift.sdc`` take every figure from it. ``signoff/cfm_quad.budgets.toml`` holds the matching port entries and is included from ``signoff/cfm_quad.toml``. Neither file is edited by hand. Both are derived again whenever the top's layout changes, and the partition is then closed against them. The script's output, ``derived.txt`` beside the budget check's tables, lists each figure with what the top delivered, its worst pin and the margin kept.
+The partition's clock latency and port budgets are what the routed top delivers at the partition's pins, plus a margin left for the top to move. They follow the top in both directions, so a figure falls when the top delivers less. ``make derive-budgets`` times both routed levels flat at the slow and fast corners, in the sessions of the trunk report and the budget check, and ``scripts/derive_budgets.py`` turns their tables into two generated files. ``constraints/cfm_quad/budgets.tcl`` holds the latency and budgets of each role, and ``func.sdc`` and ``shift.sdc`` take every figure from it. ``signoff/cfm_quad.budgets.toml`` holds the matching port entries and is included from ``signoff/cfm_quad.toml``. Neither file is edited by hand. Both are derived again whenever the top's layout changes, and the partition is then closed against them. The script's output, ``derived.txt`` beside the budget check's tables, lists each figure with what the top delivered, its worst pin, the margin kept, and the figure that it replaces with the change.
 
 The SDC selects the role's figures from ``SIGNOFF_ROLE``, which the sign-off command sets in each session. Without it, as in synthesis and layout, the slow figures are used. The sign-off entries hold each group to the least of its three figures. All partition ports are timed on ``clk_core`` in ``func`` and on ``scan_clk`` in ``shift``.
 
@@ -192,7 +192,7 @@ Each figure starts from the worst that the top delivers over the four copies at 
      - delivered
    * - ``clk_core`` source latency
      - ``trunk/cfm_top_<corner>.tsv``
-     - latest arrival at the four copies' ``clk_core`` pins
+     - middle of the earliest and latest of the four copies' late arrivals at their ``clk_core`` pins
    * - input budget
      - ``budget/pins_<corner>.tsv`` and ``budget/cfm_quad_<corner>.tsv``
      - latest arrival at the pin less the reference, for the worst bit of the group
@@ -222,8 +222,8 @@ Margins
      - margin (ns)
      - reason
    * - ``clk_core`` source latency
-     - 0.15
-     - The four pins lie within 0.04 ns of each other, well inside the trunk report's 0.2 ns, and routing added nothing to the trunk in the trial layouts of run record R08.
+     - 0
+     - The latency moves no port's slack (below), so it keeps no margin. The budget check holds it within 0.1 ns of the late arrival at every copy's pin, which leaves room for a spread of up to 0.18 ns between the four pins and the rounding up to 10 ps. The trunk report allows 0.2 ns of spread, and the pins lay within 0.064 ns at slow in R24.
    * - ``func`` budgets
      - 0.2
      - Routing added about 0.2 ns to the top's ``clk_core`` tree in the trial layouts of run record R08, and each delivered figure moves with the difference between the top's and the partition's register arrivals.
@@ -233,7 +233,9 @@ Margins
 
 Every port budget counts from the partition's mean register arrival, so the latency moves no port's slack. It only sets the absolute arrivals that the partition's own runs report.
 
-Two bounds then apply. A budget is never less than the top's own budget for the port that feeds the pin: 3.3 ns for ``dev_cap``, 3.75 ns for ``dev_hold``, 4.0 ns for the scan ports and 10 ns in shift, which the script reads from ``signoff/cfm_top.toml`` and its limits. A delivered figure can fall under it where the partition's registers are clocked later than the top's, and balancing the two levels' trees would take that credit away. A budget is also never less than the same figure of the previous derivation, which the script reads from ``budgets.tcl`` before it writes it again. The top's paths into and out of the partition move by up to 1 ns from one layout to the next where the top has slack to spare (``rst_core_n`` went from 2.60 to 3.58 ns at slow between two layouts), so each derivation keeps the worst of the layouts seen, and the derivation and the partition's closure are repeated until the budget check passes. Figures are rounded up to 10 ps. The estimates below no longer bound a budget. An output's delivered figure is read from the flat required time, which already holds the top's setup uncertainty, and the partition's SDC takes the uncertainty off again, so every output budget is about 0.25 ns more pessimistic than it needs to be.
+One bound then applies. A budget is never less than the top's own budget for the port that feeds the pin: 3.3 ns for ``dev_cap``, 3.75 ns for ``dev_hold``, 4.0 ns for the scan ports and 10 ns in shift, which the script reads from ``signoff/cfm_top.toml`` and its limits. A delivered figure can fall under it where the partition's registers are clocked later than the top's, and balancing the two levels' trees would take that credit away. Figures are rounded up to 10 ps.
+
+Up to release 1.3 a budget was also never less than the same figure of the previous derivation. The top's paths into and out of the partition move by up to 1 ns from one layout to the next where the top has slack to spare (``rst_core_n`` went from 2.60 to 3.58 ns at slow between two layouts), and keeping the worst of the layouts seen left the assumed latency 0.7 ns over what the trunk of R15 delivered. Each derivation now takes the layout in hand alone. The previous figures (``--previous``) are only printed beside the new ones. A top that moves a path after the derivation shows in the budget check, and the derivation and the partition's closure are then repeated until the check passes. The estimates below no longer bound a budget. An output's delivered figure is read from the flat required time, which already holds the top's setup uncertainty, and the partition's SDC takes the uncertainty off again, so every output budget is about 0.25 ns more pessimistic than it needs to be.
 
 Estimates
 ~~~~~~~~~

@@ -157,7 +157,7 @@ def main():
                     print(f"{partition:9} {arrival:8.3f} {'-':>8} {assumed:7.3f} {'-':>8}  not judged")
                     continue
                 distance = assumed - trunk[partition]
-                passed = abs(distance) <= LATENCY_TOLERANCE_NS
+                passed = round(abs(distance), 6) <= LATENCY_TOLERANCE_NS
                 if not passed:
                     latency_faults.append(f"{name}: {partition} assumes a clk_core latency of {assumed:.3f} ns, "
                                           f"{distance:+.3f} ns from the trunk's {trunk[partition]:.3f} ns at its pin")

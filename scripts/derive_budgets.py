@@ -15,9 +15,10 @@ ROLES = ("slow", "typical", "fast")
 TYPICAL_SHARE = 0.63
 FAST_SHARE = 0.42
 
-# The budget check holds the latency within 0.1 ns of every copy's pin. The copies lie within 0.04 ns
-# of each other and rounding adds up to 0.01 ns, which leaves 0.03 ns over the latest copy.
-LATENCY_MARGIN_NS = 0.03
+# The latency is the middle of the copies' pin arrivals and moves no port's slack, so it keeps no
+# margin. The budget check holds it within 0.1 ns of every copy's pin, which a spread of up to 0.18 ns
+# between the copies and the rounding up to 10 ps leave room for.
+LATENCY_MARGIN_NS = 0.0
 PORT_MARGIN_NS = 0.2
 SHIFT_MARGIN_SHARE = 0.05
 SHIFT_PERIOD_NS = 40.0
@@ -75,7 +76,7 @@ def read_arrivals(path):
 
 
 def read_trunk(path, corner):
-    """Latest clock arrival at each copy's clk_core pin."""
+    """Late clock arrival at each copy's clk_core pin."""
     header, rows = read_arrivals(path)
     pins = {group: (early, late) for kind, _, group, early, late in rows if kind == "partition_pin"}
     if header.get("session") != "flat":
@@ -243,9 +244,11 @@ def main():
         pins = read_trunk(trunk_path, corner)
         inner = read_inner(arrivals_path, corner)
         worst = read_pins(pins_path, corner, inner)
-        copy = max(pins, key=lambda partition: pins[partition][1])
-        delivered[corner] = {"latency": pins[copy][1], **{name: value for name, (value, _) in worst.items()}}
-        sources[corner] = {"latency": f"{copy}/clk_core", **{name: pin for name, (_, pin) in worst.items()}}
+        earliest = min(pins, key=lambda partition: pins[partition][1])
+        latest = max(pins, key=lambda partition: pins[partition][1])
+        middle = (pins[earliest][1] + pins[latest][1]) / 2
+        delivered[corner] = {"latency": middle, **{name: value for name, (value, _) in worst.items()}}
+        sources[corner] = {"latency": f"middle of {earliest} and {latest}", **{name: pin for name, (_, pin) in worst.items()}}
 
     # the top's own budgets at the ports that feed the partition's
     entries = top_entries(args.top_config)
