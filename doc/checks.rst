@@ -24,13 +24,13 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
      - no negative setup or hold slack in ``func`` or ``shift`` at either corner
    * - ``budget-check``
      - ``partition_pins.tcl``, ``clock_arrivals.tcl``, ``budget_check.py``
-     - every partition port's budget is at least what the top delivers
+     - every partition port's budget is at least what the top delivers, and the partition's clock latency lies within 0.1 ns of the trunk's arrival at each copy's pin
    * - ``targets``
      - ``outline_targets.tcl``, ``check_floorplan.tcl``, ``targets.py``
      - each outline, channel, pin order and gating target is met
    * - ``spare-report``
      - ``spare_report.py``, ``spare_clocks.tcl``
-     - every region holds every kind of spare, every register is within the plan's bound of a spare of each kind, every spare is tied off as planned, apart from those that a patch names as used, and every spare flop in use is clocked from a leaf with no clock gate above it
+     - every region holds every kind of spare, every register is within the plan's bound of a spare of each kind, every spare is tied off as planned, apart from those that a patch names as used, and every spare flop is clocked from a leaf with no clock gate above it
    * - ``handoff-check``
      - ``handoff_check.py``, ``handoff_read.tcl``
      - each level's hand-off set reads alone and times as sign-off did, and the slice's own views read and time as one cell (Hand-off views)
@@ -148,7 +148,9 @@ The partition's budgets are read from ``constraints/cfm_quad/func.sdc`` for each
 * For an output, it is the clock period plus the reference less the earliest required time at the pin.
 * The reference is the midpoint arrival at the copy's ``clk_core`` pin plus the mean arrival at the partition's registers measured from that pin, which is the mean register arrival that the partition's SDC counts from.
 
-A port passes when its budget is at least the delivered delay. A port without a budget (``scan_en``, which both levels hold by case analysis in ``func``) is skipped, and a budgeted port that the top leaves untimed fails. The partition's assumed source latency is printed beside the delivered pin arrival but is not judged. The full table of pins is written to ``build/checks/budget/pins.tsv``.
+A port passes when its budget is at least the delivered delay. A port without a budget (``scan_en``, which both levels hold by case analysis in ``func``) is skipped, and a budgeted port that the top leaves untimed fails. The report gives each port group's distance, the budget less the delivered delay, for the worst bit of each copy and the least over the copies.
+
+The partition's assumed source latency is held to the late clock arrival at each copy's ``clk_core`` pin, which ``clock_arrivals.tcl`` measures in the same session as the pins (``build/checks/budget/trunk_<corner>.tsv``). The latency passes when it lies within 0.1 ns of that arrival, above or below, for every copy at slow and at fast. A corner without that table fails. Latency and pins are written to ``build/checks/budget/pins.tsv``.
 
 Targets
 -------
@@ -196,7 +198,11 @@ Spare cells
    * - outputs open
      - every spare output is unconnected or alone on its net
    * - flop ties
-     - ``CLK``, ``D``, ``SCD`` and ``SCE`` of a spare flop are on a tie-low, ``RESET_B`` on a tie-high
+     - ``D``, ``SCD`` and ``SCE`` of a spare flop are on a tie-low, ``RESET_B`` on a tie-high
+   * - flop clocks
+     - ``CLK`` of every spare flop is on a net that a cell or a port drives and no tie
+   * - flop arrivals (with ``--clocks``)
+     - every spare flop of the DEF has a row in each corner's table of ``spare_clocks.tcl``, with a clock arrival and no gate above it, and every row is a spare flop of the DEF
    * - scan
      - no ``SCD``, ``SCE`` or ``Q`` of a spare flop is on a net with a scan port or with the ``SCD`` or ``SCE`` pin of another register
    * - tie nets
@@ -204,7 +210,9 @@ Spare cells
    * - patches (with ``--patch``)
      - every spare that a ``gate`` line names is in use and of the line's kind, and no spare is named twice
 
-A metal-only change uses spares, which would then fail ``inputs tied`` and ``outputs open``. Each ``--patch FILE`` (the option can be repeated) reads a patch in the format of ``flow/spare_eco.tcl``, whose lines ``gate NAME KIND SPARE`` name the spares that the change may use. A spare is in use when one of its inputs is on a net that no tie cell drives, or when one of its outputs drives a pin. A used spare that a patch names for its own kind is accepted whole and left out of ``inputs tied``, ``outputs open``, ``flop ties`` and ``scan``, because its pins are now the patch's. A used spare that no patch names fails as before. The ``patches`` item fails on a gate line without a spare, since the report can only accept named spares, and on a named spare that is missing from the DEF, of another kind, named twice or still unused.
+The clock pin of a spare flop (``--clock-pin``, ``CLK`` by default) is judged by ``flop clocks`` alone and never makes the flop count as used. With ``--clocks CORNER TABLE`` for each corner, the report lists every spare flop with its leaf, gate and late arrival, and its offset from the mean arrival at the level's own ``clk_core`` registers, with the range of offsets at each corner.
+
+A metal-only change uses spares, which would then fail ``inputs tied`` and ``outputs open``. Each ``--patch FILE`` (the option can be repeated) reads a patch in the format of ``flow/spare_eco.tcl``, whose lines ``gate NAME KIND SPARE`` name the spares that the change may use. A spare is in use when one of its inputs other than a flop's clock is on a net that no tie cell drives, or when one of its outputs drives a pin. A used spare that a patch names for its own kind is accepted whole and left out of ``inputs tied``, ``outputs open``, ``flop ties`` and ``scan``, because its pins are now the patch's. A used spare that no patch names fails as before. The ``patches`` item fails on a gate line without a spare, since the report can only accept named spares, and on a named spare that is missing from the DEF, of another kind, named twice or still unused.
 
 The report lists the named spares with their kind, cluster, gate and patch line, and gives the free spares of each kind per region beside the found ones. The found counts, the ``region`` items and the distances still count every spare, used or free, as they did before any change was made. The table gains ``free`` and ``used`` rows.
 
@@ -248,9 +256,9 @@ The comparison reads what the GDS holds and nothing else. It cannot tell whether
 Spare clocks
 ~~~~~~~~~~~~
 
-``spare_clocks.tcl`` reads a level's final database and parasitics with the Liberty of one corner and ``constraints/<level>/func.sdc``. ``make spare-report`` runs it on both levels at slow and at fast and writes ``<level>_clocks_<corner>.tsv`` and ``<level>_used_<corner>.tsv`` beside the spare tables. A leaf is a tree buffer (``clkbuf*``) that drives at least one ``CLK`` pin, and it has room while its net has fewer than eight pins besides its own. The gate of a leaf is the first clock gate (``sg13g2_lgcp_1`` or ``sg13g2_slgcp_1``) on the way from the leaf's input up to the clock port, or ``-`` where there is none. At a root mux the walk follows the input that carries the clock, which the SDC's case analysis makes the functional one. In the partition the walk ends at its own ``clk_core`` pin, so the region gate that drives each copy at the top is not shown there.
+``spare_clocks.tcl`` reads a level's final database and parasitics with the Liberty of one corner and ``constraints/<level>/func.sdc``. ``make spare-report`` runs it on both levels at slow and at fast and writes ``<level>_clocks_<corner>.tsv`` and ``<level>_flops_<corner>.tsv`` beside the spare tables, before ``spare_report.py`` reads the second. A leaf is a tree buffer (``clkbuf*``) that drives at least one ``CLK`` pin, and it has room while its net has fewer than eight pins besides its own. The gate of a leaf is the first clock gate (``sg13g2_lgcp_1`` or ``sg13g2_slgcp_1``) on the way from the leaf's input up to the clock port, or ``-`` where there is none. At a root mux the walk follows the input that carries the clock, which the SDC's case analysis makes the functional one. In the partition the walk ends at its own ``clk_core`` pin, so the region gate that drives each copy at the top is not shown there.
 
-For each cluster and clock, the clocks table gives the nearest leaf with room and the nearest leaf with room and no gate. A spare flop must take the second, because a leaf behind a gate stops whenever the gate's enable is low.
+For each cluster and clock, the clocks table gives the nearest leaf with room and the nearest leaf with room and no gate. The spare flops are clocked from the ungated ``clk_core`` tree at build, so the table serves a fix whose flop needs another clock.
 
 .. list-table::
    :header-rows: 1
@@ -264,25 +272,27 @@ For each cluster and clock, the clocks table gives the nearest leaf with room an
    * - ``ungated_leaf``, ``ungated_distance_um``, ``ungated_fanout``, ``ungated_arrival_ns``
      - the same figures for the nearest leaf with room and no gate
 
-A spare flop is in use once no tie cell drives its ``CLK``. The used table has one row for each.
+The flops table has one row for every spare flop. A flop is ``used`` once its ``D`` is on a net that no tie drives or its ``Q`` drives a pin, and ``free`` otherwise. The header line gives the corner, the clock and the mean late arrival at the level's own ``clk_core`` registers, spares and macros aside.
 
 .. list-table::
    :header-rows: 1
 
    * - column
      - content
-   * - ``spare``, ``net``, ``leaf``, ``gate``, ``clock``
-     - the flop, the net on its ``CLK``, the cell that drives that net, the leaf's gate and the clock
-   * - ``arrival_ns``
-     - the late arrival of the rising edge at ``CLK``
+   * - ``spare``, ``state``
+     - the flop, and whether it is used or free
+   * - ``net``, ``leaf``, ``gate``, ``clock``
+     - the net on its ``CLK``, the cell that drives that net, the leaf's gate and the clock
+   * - ``arrival_ns``, ``mean_ns``, ``offset_ns``
+     - the late arrival of the rising edge at ``CLK``, the registers' mean and the difference
    * - ``registers``
-     - the flops that start the timed paths into ``D`` or end those out of ``Q``, without ports, macros and the spare flop itself
+     - for a used flop, the flops that start the timed paths into ``D`` or end those out of ``Q``, without ports, macros and the spare flop itself
    * - ``earliest_ns``, ``latest_ns``
      - the earliest and latest clock arrival among these flops
    * - ``skew_ns``
      - the largest difference between the spare flop's arrival and theirs
 
-The script fails when the net of a used spare flop has no driver, when its leaf sits behind a gate, when the tree above the leaf does not reach a port, or when no clock reaches the flop. It also fails when a leaf of the level does not reach a port, and when the level has no leaf or no spare cluster. Each run prints, for every clock, the number of leaves and of register clock pins on them, and how many of each sit behind a gate.
+The script fails when the ``CLK`` of any spare flop is unconnected, on a net without a driver or on a tie, when its leaf sits behind a gate, when the tree above the leaf does not reach a port, or when no clock reaches the flop. It also fails when a leaf of the level does not reach a port, and when the level has no leaf or no spare cluster. Each run prints, for every clock, the number of leaves and of register clock pins on them, and how many of each sit behind a gate.
 
 Results
 -------
@@ -330,7 +340,7 @@ Hand-off views
 
 ``handoff_check.py`` then reads ``build/handoff`` alone. Each level, mode and corner gets a fresh session that reads the technology and cell LEF and the kit's Liberty that the flow and sign-off read, the level's hand-off netlist, SDC and SPEF, and at the top the partition's hand-off abstract and Liberty, and nothing else from ``build/``. A session fails on a link error, on any warning or error while the SDC is read, on a loaded net without parasitics and on an unconstrained endpoint. Three kinds of finding are listed and not failed: an endpoint that the timer calls unconstrained but that a ``set_max_delay`` bounds (the reset synchronisers' first stages), an input port that reaches no cell, and a driver without a load, which the SPEF leaves out. Every session runs twice, in the router and in the open timer that sign-off runs. The open timer's worst setup and hold slack at slow and fast must be within 0.001 ns of sign-off's worst of setup, output and recovery (or hold, output hold and removal) for that mode and corner, and the router's are shown beside it. The router's timer takes a reference pin's early arrival for an output delay, and was 0.068 ns from sign-off on the same files in R15.
 
-The slice's own abstract and Liberty are linked in a wrapper of two slices with every pin brought out. Their pins must match the netlist's ports and each other in name and direction, the four clock pins must be clocks, and the outputs without a timing group must be exactly the tied-off ones. The wrapper is timed at slow and fast against ``slice_func_<corner>.sdc`` and must leave no endpoint unconstrained other than those tied-off outputs. Its slack is reported with no sign-off figure beside it.
+The slice's own abstract and Liberty are linked in a wrapper of two slices with every pin brought out, in one session for each mode and corner, with that mode's view (``cfm_top_<mode>_<corner>.lib``) alone. Their pins must match the netlist's ports and each other in name and direction, the mode's clock pins must be clocks and no other pin may be one (``clk_core``, ``clk_cfg`` and ``clk_up`` in ``func``, ``scan_clk`` in ``shift``, as ``--clocks`` gives them), and the outputs without a timing group must be exactly the tied-off ones. The wrapper is timed at slow and fast against ``slice_<mode>_<corner>.sdc`` and must leave no endpoint unconstrained other than those tied-off outputs. Its slack is reported with no sign-off figure beside it.
 
 Self-test
 ---------
@@ -353,8 +363,11 @@ Self-test
      - ``trunk_pins_apart.tsv``, partition pins 0.5 ns apart
      - the pin spread fails, the other timing figures pass
    * - ``budget-check``
-     - ``budget_pins_over.tsv`` and its budgets, one configuration pin 0.4 ns over
+     - ``budget_pins_over.tsv`` and its budgets, one configuration pin 0.4 ns over, with the trunk of ``budget_trunk.tsv``
      - ``cfg_dev_enable[0]`` fails
+   * - ``budget-check``, latency
+     - ``budget_pins_within.tsv``, every pin within its budget, with ``budget_trunk_early.tsv``, whose pin arrival is 0.7 ns under the assumed latency
+     - the latency of ``u_quad0`` fails at slow
    * - ``flat-timing``
      - no parasitics given
      - the missing SPEF is named
@@ -364,11 +377,17 @@ Self-test
    * - ``spare-report``
      - ``spare_region_no_flop.def`` with its plan, two regions of one cluster each, the east one built without its flop
      - region ``east`` fails with ``flop`` missing, every other item passes
+   * - ``spare-report``, flop clocks
+     - ``spare_flop_unclocked.def``, with the plan of ``spare_patch_unused.tsv``, one spare flop clocked from its tie and one with ``CLK`` on no net
+     - ``flop clocks`` fails on both, every other item passes
+   * - ``spare-report``, flop arrivals
+     - ``spare_flop_gated.def`` with ``spare_flop_gated_slow.tsv``, a slow table that puts one spare flop behind a gate
+     - ``flop arrivals`` fails on that flop, every other item passes
    * - spare clocks
-     - the routed top (``build/cfm_top/7_eco``) with its first clocked spare flop moved to a leaf below slot gate (1,3) of the drain arbiter, made at run time by ``spare_flop_gated.tcl``
-     - the flop fails, with the slot gate named
+     - the routed top with its first spare flop moved to a leaf below slot gate (1,3) of the drain arbiter and the clock pin of the next one opened, made at run time by ``spare_flop_gated.tcl``
+     - the first flop fails with the slot gate named, and the second as unconnected (two cases)
    * - ``spare-report`` with a patch
-     - ``spare_patch_unused.def`` with its plan and ``spare_patch_unused.patch``, whose first gate names the nand2 that the DEF has wired in and whose second names a flop that is still tied
+     - ``spare_patch_unused.def`` with its plan and ``spare_patch_unused.patch``, whose first gate names the nand2 that the DEF has wired in and whose second names a flop whose inputs are still on its ties
      - ``patches`` fails on the unused flop, the used nand2 is accepted and every other item passes
    * - ``gds_layers.py``
      - a copy of the routed top's GDS with one box added on ``Activ``, made by the self-test because the file is about 70 MB, held against the original with only metal and via layers allowed
@@ -394,8 +413,14 @@ Self-test
    * - ``handoff-check``
      - ``handoff_missing_liberty.args``, the partition's fast Liberty left out
      - the missing Liberty is named, and the top's fast sessions are not run
+   * - ``handoff-check``, mode views
+     - ``handoff_view_of_other_mode.args``, the slice's ``func`` view at slow read as its ``shift`` view
+     - ``scan_clk`` is not a clock of it, and the functional clocks are named as no clocks of the mode
+   * - slice views
+     - the routed top's ``shift.sdc`` given to ``slice_views.tcl`` as the ``func`` SDC
+     - its clocks are not those of ``func``, and no view is written
 
-The two hand-off cases need a built ``build/handoff``, and the GDS and spare-clock cases the routed top. In R15 the self-test ran 20 cases, those above without the patch, GDS, spare-clock and ``rev2-on-rev1`` cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason. In R20's build, after ``make handoff``, it ran all 24 cases, and every one failed for its stated reason. The ``rev2-on-rev1`` case of R20 left with revision 2's own steps.
+The three hand-off cases need a built ``build/handoff``, the spare clock and slice view cases a routed top, and the GDS case revision 2's top. In R15 the self-test ran 20 cases, those above without the patch, GDS, spare-clock and ``rev2-on-rev1`` cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason. In R20's build, after ``make handoff``, it ran all 24 cases, and every one failed for its stated reason.
 
 The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.
 

@@ -20,8 +20,8 @@ Views
    * - ``cfm_top/cfm_top.lef``
      - abstract of the slice: 862 signal pins on Metal2 at the south and north edges, each with its antenna figures, ``clk_core``, ``clk_cfg``, ``clk_up`` and ``scan_clk`` as clock pins, ``VDD`` and ``VSS`` as the 48 TopMetal2 stripes, blockages on Metal1 to TopMetal1 and on Via1 to TopVia2 over the die except round each pin, and ``SYMMETRY X Y``
      - ``scripts/abstract_top.tcl`` and ``scripts/abstract_lef.py`` on the top's last stage
-   * - ``cfm_top/cfm_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing views of the slice, with both modes merged, the four clock pins as clocks and the routed clock latencies in every arc, each written in a session with only its own corner and its own parasitics loaded
+   * - ``cfm_top/cfm_top_func_<corner>.lib``, ``cfm_top/cfm_top_shift_<corner>.lib``
+     - timing views of the slice, one for each mode at ``slow``, ``typ`` and ``fast``, with that mode's clock pins as clocks and the routed clock latencies in every arc, each written in a session with only its own mode, corner and parasitics loaded
      - ``scripts/slice_views.tcl``
    * - ``cfm_top/cfm_top.gds``
      - the slice, with partitions and SRAMs merged
@@ -53,8 +53,8 @@ Views
    * - ``<level>/sdc/<mode>_<corner>.sdc``
      - plain constraints of each level, mode and corner (below)
      - ``scripts/plain_sdc.tcl`` and ``scripts/plain_sdc.py``
-   * - ``cfm_top/sdc/slice_func_<corner>.sdc``
-     - constraints of the slice's timing views used as one cell (below)
+   * - ``cfm_top/sdc/slice_<mode>_<corner>.sdc``
+     - constraints of the slice's timing views of each mode used as one cell (below)
      - ``scripts/plain_sdc.py``
    * - ``trunk/trunk_report.txt``
      - the trunk report at the slow and fast corners
@@ -77,7 +77,7 @@ The reference registers are those that the router's timing session chooses. Sign
 Slice timing views
 ~~~~~~~~~~~~~~~~~~
 
-The slice's Liberty views are written from the routed top with ``func.sdc`` less its driving cells and case analysis, and ``constraints/cfm_top/views.sdc``, which adds ``scan_clk`` as a clock physically exclusive with the functional clocks. ``test_mode`` and ``scan_en`` thus stay free, so every arc of both modes is in one view, and each clock pin carries its routed insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. No port has a driving cell, which would otherwise count in every arc. The router leaves exceptions with ``-through`` or ``-to`` out of a view, so the crossings between ``clk_core`` and ``clk_up``, which never reach a port, are not in it.
+The slice's Liberty views are written from the routed top for each mode, from that mode's SDC (``constraints/cfm_top/func.sdc`` or ``shift.sdc``) less its driving cells, which would otherwise count in every arc. Each view is written in a session of its own with one corner's libraries, the partition's view of that corner and sign-off's parasitics of that corner loaded, and ``make handoff`` writes the six one after another. The mode's case analysis stays, so the ``func`` views have ``clk_core``, ``clk_cfg`` and ``clk_up`` as clocks, with ``test_mode`` and ``scan_en`` at 0, and the ``shift`` views have ``scan_clk`` alone, with ``test_mode``, ``scan_en`` and the three resets at 1. A chip flow reads the view of the mode that it times. Each clock pin carries its routed insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. ``scripts/slice_views.tcl`` fails when the clocks of the SDC are not exactly the mode's clock pins. The router leaves exceptions with ``-through`` or ``-to`` out of a view, so the crossings between ``clk_core`` and ``clk_up``, which never reach a port, are not in it.
 
 The clock tree paths run from each clock pin to the top's own registers. The partitions' clock pins (1.995 to 2.294 ns at slow) and the trees inside them are carried in the partitions' arcs instead, so the trunk report's insertion to the latest sink of both levels (4.151 ns at slow) is longer than these. Figures in ns at an ideal edge on the pin, from the views of R15:
 
@@ -106,12 +106,12 @@ The clock tree paths run from each clock pin to the top's own registers. The par
      - 2.147 to 2.459
      - 1.434 to 1.680
 
-``slice_func_<corner>.sdc`` gives the slice's ``func`` constraints for these views used as one cell: every I/O delay counts from the clock at the slice's pin, moved by the routed arrival at the register that the plain SDC refers to. An input's maximum delay takes that register's late arrival and its minimum the early one, and an output the other way round, so that the view's slack is no larger than the slice's own. On seven ports checked at slow, the view's setup slack came out 0.03 to 0.18 ns under the routed top's. Derates are left out, because the view's arcs already carry them. ``scan_clk`` is added as in ``views.sdc``.
+``slice_<mode>_<corner>.sdc`` gives the slice's constraints of each mode for these views used as one cell: every I/O delay counts from the clock at the slice's pin, moved by the routed arrival at the register that the plain SDC refers to. An input's maximum delay takes that register's late arrival and its minimum the early one, and an output the other way round, so that the view's slack is no larger than the slice's own. On seven ports checked at slow in R15, the ``func`` view's setup slack came out 0.03 to 0.18 ns under the routed top's. Derates are left out, because the view's arcs already carry them.
 
 Reading the views alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` ends with ``scripts/handoff_check.py``, which reads each level's hand-off set in a fresh timing session of its own for every mode and corner, with the kit's libraries and nothing from ``build/`` but ``build/handoff``. The top's set reads the partition's hand-off abstract and Liberty. The check fails when the netlist does not link, when an SDC gives an error or a warning while it is read, when a SPEF leaves a net without parasitics, or when an endpoint is unconstrained. It then times each level in each mode at slow and fast and sets the worst setup and hold slack beside the figures of the sign-off run that the views come from. The slice's own abstract and Liberty are read in the same way. ``make checks-selftest`` shows the check failing on an SDC that sources a file and on a missing Liberty.
+``make handoff`` ends with ``scripts/handoff_check.py``, which reads each level's hand-off set in a fresh timing session of its own for every mode and corner, with the kit's libraries and nothing from ``build/`` but ``build/handoff``. The top's set reads the partition's hand-off abstract and Liberty. The check fails when the netlist does not link, when an SDC gives an error or a warning while it is read, when a SPEF leaves a net without parasitics, or when an endpoint is unconstrained. It then times each level in each mode at slow and fast and sets the worst setup and hold slack beside the figures of the sign-off run that the views come from. The slice's own abstract and Liberty are read in the same way, each mode's view in a session of its own with that mode's slice SDC, and each view must mark its mode's clock pins as clocks and no other pin. ``make checks-selftest`` shows the check failing on an SDC that sources a file and on a missing Liberty.
 
 In the release run R15 every set read cleanly, and the open timer met each of sign-off's figures within 0.0005 ns. Worst slack in ns:
 
@@ -700,7 +700,6 @@ Nothing is open at sign-off: ``signoff/pending`` is empty, and the partition, re
 * The partition's port budgets are derived from the routed top and never lowered (``doc/constraints.rst``). A new top layout needs ``make derive-budgets`` and the budget check again.
 * Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and are caught by the partition checks that CI runs. Three cannot be told from the design (``doc/verification.rst``).
 * The abstracts' cut-backs were checked geometrically and by the top's own router, which reached all 1,300 partition pin connections through them. No chip-level router that refuses covered pins was run on them.
-* The slice's timing views hold both modes at once, so a chip flow that times ``func`` alone reads the ``scan_clk`` arcs as well, and must hold ``scan_clk`` apart from the functional clocks as ``views.sdc`` does.
 * Two slices side by side have not been laid out or checked together.
 * Hold at fast is the least room: +0.033 ns in the partition, +0.042 ns at release 1.2's top and +0.043 ns at revision 2's. The ECO stage repairs hold on the flow's extraction to 0.03 ns (partition) and 0.05 ns (top).
 * The partition's budgets rose with this layout (``dev_hold`` 5.25 to 6.20 ns, ``rst_core_n`` 3.79 to 4.86 ns, latency 2.71 to 3.03 ns at slow), because the derivation keeps the worst of the layouts seen. The assumed latency is now 0.7 ns above what R15's trunk delivers.

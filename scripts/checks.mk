@@ -397,6 +397,11 @@ checks-selftest: $(CHECKS)/netlists
 	  --out $(SELFTEST_DIR)/handoff_sources,a plain SDC reads no other file)
 	$(call expect_failure,handoff-liberty,$(HANDOFF_CHECK) $(HANDOFF_DIR) @tests/cases/handoff_missing_liberty.args \
 	  --out $(SELFTEST_DIR)/handoff_liberty,cfm_quad/cfm_quad_fast.lib is missing)
+	$(call expect_failure,handoff-mode,$(HANDOFF_CHECK) $(HANDOFF_DIR) @tests/cases/handoff_view_of_other_mode.args \
+	  --out $(SELFTEST_DIR)/handoff_mode,scan_clk is not a clock in cfm_top_shift_slow.lib)
+	$(call expect_failure,slice-views,grep -v '^ *set_driving_cell' constraints/cfm_top/shift.sdc > $(SELFTEST_DIR)/views_shift.sdc && \
+	  MODE=func CORNER=slow CLOCKS='$(SLICE_CLOCKS_func)' DB=$(SPARE_CLOCKS_CASE_SOURCE).odb SPEF=$(SPARE_CLOCKS_CASE_SOURCE).spef \
+	  SDC=$(SELFTEST_DIR)/views_shift.sdc OUT=$(SELFTEST_DIR)/slice_view.lib $(CHECK_ENV) $(PNR) scripts/slice_views.tcl,clocks scan_clk in func)
 	$(call expect_failure,spare-clocks-gated,$(spare_clocks_case),$(SPARE_CLOCKS_CASE_FAILURE))
 	$(call expect_failure,spare-clocks-open,$(spare_clocks_case),$(SPARE_CLOCKS_CASE_OPEN))
 	rm -f $(SPARE_CLOCKS_CASE)

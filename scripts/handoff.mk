@@ -51,7 +51,7 @@ define plain_sdc
 $(PLAIN_DIR)/$(1)/$(2).done: $(foreach corner,$(HANDOFF_CORNERS),$(RESOLVED_DIR)/$(1)/$(2)_$(corner).sdc) scripts/plain_sdc.py
 	scripts/plain_sdc.py --level $(1) --mode $(2) --source constraints/$(1)/$(2).sdc \
 	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(RESOLVED_DIR)/$(1)/$(2)_$(corner).sdc) --out $(PLAIN_DIR)/$(1) \
-	  $(if $(filter cfm_top/func,$(1)/$(2)),--slice --slice-extra constraints/cfm_top/views.sdc)
+	  $(if $(filter cfm_top,$(1)),--slice)
 	touch $$@
 endef
 
@@ -86,24 +86,25 @@ $(ABSTRACT_DIR)/cfm_top.lef: $(ABSTRACT_DIR)/cfm_top_raw.lef $(ABSTRACT_DIR)/cfm
 	scripts/abstract_lef.py $< $(TOP_LAST)/cfm_top.v --clocks $(TOP_CLOCKS) --unloaded $(foreach pin,$(TOP_UNLOADED),'$(pin)') \
 	  --layout $(ABSTRACT_DIR)/cfm_top_layout.txt --tech $(ABSTRACT_TECH_LEF) -o $@ | tee $(@:.lef=.txt)
 
-# The slice's timing views merge both modes: test_mode and scan_en stay free,
-# so that scan_clk reaches every tree and each clock pin carries its routed
-# latency. No port has a driving cell, which would count in every arc.
+# The slice's timing views are written for each mode from that mode's SDC
+# without its driving cells, which would count in every arc, and each in a
+# session with one corner loaded. A mode's view has that mode's clocks only.
 SLICE_DIR := $(HANDOFF_WORK)/slice
-SLICE_VIEW_SDC := $(SLICE_DIR)/views.sdc
-SLICE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/cfm_top_$(corner).lib)
+SLICE_MODES := func shift
+SLICE_CLOCKS_func := clk_core clk_cfg clk_up
+SLICE_CLOCKS_shift := scan_clk
+SLICE_VIEWS := $(foreach mode,$(SLICE_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_DIR)/cfm_top_$(mode)_$(corner).lib))
 
-$(SLICE_VIEW_SDC): constraints/cfm_top/func.sdc constraints/cfm_top/views.sdc
+$(SLICE_DIR)/views_%.sdc: constraints/cfm_top/%.sdc
 	mkdir -p $(@D)
-	grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis' constraints/cfm_top/func.sdc > $@
-	cat constraints/cfm_top/views.sdc >> $@
+	grep -v '^ *set_driving_cell' $< > $@
 
 define slice_view
-$(SLICE_DIR)/cfm_top_$(1).lib: $(call level_db,cfm_top) $(call signoff_spef,cfm_top,$(1)) $(SLICE_VIEW_SDC) scripts/slice_views.tcl $(QUAD_VIEWS)
-	$$(call logged,CORNER=$(1) DB=$(call level_db,cfm_top) SPEF=$(call signoff_spef,cfm_top,$(1)) SDC=$(SLICE_VIEW_SDC) \
-	  OUT=$$@ $$(CHECK_ENV) $$(PNR) scripts/slice_views.tcl,$(SLICE_DIR)/$(1).log)
+$(SLICE_DIR)/cfm_top_$(1)_$(2).lib: $(call level_db,cfm_top) $(call signoff_spef,cfm_top,$(2)) $(SLICE_DIR)/views_$(1).sdc scripts/slice_views.tcl $(QUAD_VIEWS)
+	$$(call logged,MODE=$(1) CORNER=$(2) CLOCKS='$(SLICE_CLOCKS_$(1))' DB=$(call level_db,cfm_top) SPEF=$(call signoff_spef,cfm_top,$(2)) \
+	  SDC=$(SLICE_DIR)/views_$(1).sdc OUT=$$@ $$(CHECK_ENV) $$(PNR) scripts/slice_views.tcl,$(SLICE_DIR)/$(1)_$(2).log)
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call slice_view,$(corner))))
+$(foreach mode,$(SLICE_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call slice_view,$(mode),$(corner)))))
 
 # A whole build collects the views after sign-off. Alone, handoff only
 # collects, and builds nothing.
@@ -142,8 +143,8 @@ handoff-manifest: $(HANDOFF_WORK)/stamps $(PLAIN_SETS) $(SLICE_VIEWS) $(ABSTRACT
 
 	# top and the slice's own views
 	$(call handoff_file,cfm_top/cfm_top.lef,$(ABSTRACT_DIR)/cfm_top.lef,$(ABSTRACT_DIR),$(TOP_LAST),$(TOP_LAST)/cfm_top.odb,)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,cfm_top/cfm_top_$(corner).lib,$(SLICE_DIR)/cfm_top_$(corner).lib,$(SLICE_DIR),$(TOP_LAST),$(TOP_LAST)/cfm_top.odb $(call signoff_spef,cfm_top,$(corner)),)
-	)
+	$(foreach mode,$(SLICE_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,cfm_top/cfm_top_$(mode)_$(corner).lib,$(SLICE_DIR)/cfm_top_$(mode)_$(corner).lib,$(SLICE_DIR),$(TOP_LAST),$(TOP_LAST)/cfm_top.odb $(call signoff_spef,cfm_top,$(corner)),)
+	))
 	$(call handoff_file,cfm_top/cfm_top.gds,$(TOP_LAST)/cfm_top.gds,$(TOP_LAST),$(TOP_LAST),$(TOP_LAST)/cfm_top.def $(QUAD_LAST)/cfm_quad.gds $(QUAD)/views/cfm_quad.lef,$(TOP_SIGNOFF))
 	$(call handoff_file,cfm_top/cfm_top.v,$(TOP_LAST)/cfm_top.v,$(TOP_LAST),$(TOP_LAST),$(TOP_LAST)/inputs.sha256,)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,cfm_top/cfm_top_$(corner).spef,$(call signoff_spef,cfm_top,$(corner)),$(TOP_SIGNOFF),$(TOP_LAST),$(TOP_LAST)/cfm_top.odb,)
@@ -170,6 +171,6 @@ HANDOFF_CHECK = PNR='$(PNR)' OPEN_TIMER='$(OPEN_TIMER)' $(CHECK_ENV) scripts/han
 TOP_CONSTANT_OUTPUTS := axil_bresp[0] axil_bresp[1] axil_rresp[0] axil_rresp[1]
 
 handoff-check: handoff-manifest
-	$(HANDOFF_CHECK) $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) --clocks $(TOP_CLOCKS) \
+	$(HANDOFF_CHECK) $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) $(foreach mode,$(SLICE_MODES),--clocks $(mode) $(SLICE_CLOCKS_$(mode))) \
 	  $(foreach level,cfm_quad cfm_top,--signoff $(level)=build/signoff/$(HANDOFF_RUN_$(level))/report.json) \
 	  --constant-outputs $(foreach pin,$(TOP_CONSTANT_OUTPUTS),'$(pin)')

@@ -18,7 +18,7 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "typ", "fast")
 TIMED_CORNERS = ("slow", "fast")
 CORNER_NAMES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
-SLICE_CLOCKS = ("clk_core", "clk_cfg", "clk_up", "scan_clk")
+SLICE_CLOCKS = {"func": ["clk_core", "clk_cfg", "clk_up"], "shift": ["scan_clk"]}
 SETUP_CHECKS = ("setup", "output_setup", "recovery")
 HOLD_CHECKS = ("hold", "output_hold", "removal")
 COPIES = ("slice0", "slice1")
@@ -54,7 +54,8 @@ def parse_arguments():
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--abstract", default="cfm_top", help="level whose LEF and Liberty are checked as one cell")
-    parser.add_argument("--clocks", nargs="+", default=list(SLICE_CLOCKS), help="pins that must be clocks in its Liberty")
+    parser.add_argument("--clocks", nargs="+", action="append", default=[], metavar=("MODE", "PIN"),
+                        help="a mode and the pins that must be clocks in its Liberty of that mode; repeatable")
     parser.add_argument("--constant-outputs", nargs="+", default=[], metavar="PIN",
                         help="outputs of the abstract that are tied off, so its Liberty gives them no timing group")
     parser.add_argument("--swap", action="append", default=[], metavar="FILE=SOURCE",
@@ -259,6 +260,7 @@ def pins_without_timing(path):
 
 
 def compare_pins(pins, ports, clocks, lib_name):
+    """Pins of a Liberty view against the LEF and the netlist, and exactly the mode's clocks as clocks."""
     problems = []
     lef = {name: fields[0].lower() for name, fields in pins["lef_pin"].items()
            if fields[1] not in ("POWER", "GROUND")}
@@ -277,6 +279,9 @@ def compare_pins(pins, ports, clocks, lib_name):
         fields = pins["lib_pin"].get(clock)
         if fields is None or fields[1] != "1":
             problems.append(f"{clock} is not a clock in {lib_name}")
+    for name, fields in sorted(pins["lib_pin"].items()):
+        if fields[1] == "1" and name not in clocks:
+            problems.append(f"{name} is a clock in {lib_name}, which is no clock of its mode")
     return problems
 
 
@@ -310,6 +315,12 @@ def main():
     compared = arguments.compare_timer or ("open" if "open" in commands else "router")
     if compared not in commands:
         raise SystemExit(f"handoff_check: no timer {compared}; set OPEN_TIMER for the open one")
+
+    mode_clocks = dict(SLICE_CLOCKS)
+    for entry in arguments.clocks:
+        if entry[0] not in MODES or len(entry) < 2:
+            raise SystemExit(f"handoff_check: --clocks {' '.join(entry)} is not MODE PIN...")
+        mode_clocks[entry[0]] = entry[1:]
 
     reports = {}
     for pair in arguments.signoff:
@@ -355,7 +366,7 @@ def main():
                     sessions.append(Session(f"{level}_{mode}_{corner}", level, mode, corner, env, corner in TIMED_CORNERS,
                                             timer))
 
-    # the abstract's own views, one session a corner
+    # the abstract's own views, one session for each mode and corner
     ports = {}
     if "abstract" in arguments.parts:
         model = arguments.abstract
@@ -367,19 +378,20 @@ def main():
             if not ports:
                 problems.append(f"{model}/{model}.v declares no ports of {model}")
             wrapper = write_wrapper(wrapper_path, model, ports)
-        for corner in arguments.corners:
-            library = need(f"{model}/{model}_{corner}.lib")
-            if None in (lef, netlist, library) or not ports:
-                skipped.append(f"abstract_{corner}")
-                continue
-            env = dict(HANDOFF=handoff, CORNER=corner, DESIGN=wrapper, WRAPPER=wrapper_path, MODEL=model,
-                       VIEW_LEFS=lef, VIEW_LIBS=library, COPIES=" ".join(COPIES), TIMED="0")
-            sdc = os.path.join(handoff, model, "sdc", f"slice_func_{corner}.sdc")
-            if os.path.isfile(sdc):
-                env.update(SDC=sdc, TIMED="1" if corner in TIMED_CORNERS else "0")
-            for timer in commands:
-                sessions.append(Session(f"abstract_{corner}", "abstract", "func" if env["TIMED"] == "1" else "-",
-                                        corner, env, env["TIMED"] == "1", timer))
+        for mode in arguments.modes:
+            for corner in arguments.corners:
+                library = need(f"{model}/{model}_{mode}_{corner}.lib")
+                if None in (lef, netlist, library) or not ports:
+                    skipped.append(f"abstract_{mode}_{corner}")
+                    continue
+                env = dict(HANDOFF=handoff, CORNER=corner, DESIGN=wrapper, WRAPPER=wrapper_path, MODEL=model,
+                           VIEW_LEFS=lef, VIEW_LIBS=library, COPIES=" ".join(COPIES), TIMED="0")
+                sdc = os.path.join(handoff, model, "sdc", f"slice_{mode}_{corner}.sdc")
+                if os.path.isfile(sdc):
+                    env.update(SDC=sdc, TIMED="1" if corner in TIMED_CORNERS else "0")
+                for timer in commands:
+                    sessions.append(Session(f"abstract_{mode}_{corner}", "abstract", mode, corner, env,
+                                            env["TIMED"] == "1", timer))
 
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         finished = list(pool.map(lambda session: run(commands, session, out), sessions))
@@ -407,8 +419,8 @@ def main():
     for session in finished:
         found = judge(session)
         if session.part == "abstract":
-            lib_name = f"{arguments.abstract}_{session.corner}.lib"
-            found["problems"] += compare_pins(found, ports, arguments.clocks, lib_name)
+            lib_name = os.path.basename(session.env["VIEW_LIBS"])
+            found["problems"] += compare_pins(found, ports, mode_clocks[session.mode], lib_name)
 
             # A tied-off output has no arc, so each copy's port is an
             # unconstrained endpoint of the wrapper, and only those may be.
