@@ -420,9 +420,36 @@ The plan also gives the largest distance from any register to the nearest spare 
 Connections
 ~~~~~~~~~~~
 
-Every spare input is tied through a tie cell of its own cluster and every output is left open. Each spare flop has ``CLK``, ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, so it never clocks or resets. Spare flops are left out of the scan chains and out of the floorplan check's count of scan flops. Names are ``spare_<cluster>_<kind>_<n>``, with ``<cluster>`` the region and a two-digit index (``spare_dev07_nand2_1``), and the ties and their nets are ``spare_<cluster>_tielo_<n>``, ``spare_<cluster>_low_<n>`` and the like, so an ECO script finds each by name.
+Every spare input but a flop's clock is tied through a tie cell of its own cluster, and every output is left open. Each spare flop has ``D``, ``SCD`` and ``SCE`` tied low and ``RESET_B`` tied high, so it never resets and only ever loads 0. Spare flops are left out of the scan chains and out of the floorplan check's count of scan flops. Names are ``spare_<cluster>_<kind>_<n>``, with ``<cluster>`` the region and a two-digit index (``spare_dev07_nand2_1``), and the ties and their nets are ``spare_<cluster>_tielo_<n>``, ``spare_<cluster>_low_<n>`` and the like, so an ECO script finds each by name.
 
-A spare flop is given a clock by a metal-only change from a leaf buffer of the clock tree that drives fewer than eight sinks. That leaf must have no clock gate between it and the root, because a leaf behind a gate stops whenever the gate's enable is low, and a set or a clear of the flop is then lost. At the top 719 of the 1,222 ``clk_core`` leaves, with 1,736 of the 3,955 register sinks, sit behind the drain arbiter's slot gates, many of them beside the ``north`` clusters. In the partition 546 of 626 leaves sit behind the region and channel gates. ``scripts/spare_clocks.tcl`` therefore gives, for each cluster and clock, the nearest leaf with room and its gate, and the nearest leaf with room and no gate. At the top the nearest leaf of thirteen clusters is a gated one (``north04``, ``north05``, ``north10``, ``north11``, four of ``strip`` and ``south11`` to ``south15``). Every ``north`` cluster has an ungated ``clk_core`` leaf within 7 to 52 um, and ``south11`` only at 257 um. In the partition every cluster has a ``clk_core`` leaf within 4 to 59 um, except ``northw00`` at 73 um. ``fifo`` and ``south04`` to ``south14`` have ``clk_up`` leaves within 14 to 95 um, and ``clk_cfg`` leaves stand near ``north03`` and ``north09`` only (51 and 28 um). The flop then arrives with its leaf, and against the registers that it talks to it is skewed by the spread of their leaves. A fix that needs less skew takes the leaf of the register that it talks to, at the cost of a longer wire. ``make spare-report`` runs the script on each level's final database at slow and at fast, and writes ``build/checks/spares/<level>_clocks_<corner>.tsv`` and, for every spare flop in use, ``<level>_used_<corner>.tsv``, and it fails if a used flop's leaf sits behind a gate. The counts and distances above are read from release 1.2's layouts, which run R18 rebuilt bit for bit. In release 2.0 the counters are behind gates of their own as well (specification, Clock gates), so 1,600 of the 1,644 flops of ``u_counters`` leave the ungated tree, and with them most of the ungated leaves that stood near the ``north`` clusters.
+Each spare flop's ``CLK`` is connected at the floorplan to the ungated ``clk_core`` net: the partition's ``clk_core`` port, and at the top the output of the root mux ``u_clock_root.u_mux_core``, whose loads the trunk script later moves onto the top's own tree. The tree builder then treats the spare flops as sinks like any other register, and every cluster gets a leaf with no clock gate above it. A leaf behind a gate stops whenever the gate's enable is low, so a flop there would lose a set or a clear, and gating the counters leaves few ungated leaves in the top's north band. A fix takes the flop with its clock already in place, and changes no wire of the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - spare flop clocks, run R24
+     - ``cfm_quad``
+     - ``cfm_top``
+   * - spare flops, and the leaves that clock them
+     - 58 on 41 leaves
+     - 76 on 47 leaves
+   * - leaves with spare flops only
+     - 33
+     - 14
+   * - clusters whose two flops share one leaf
+     - 17 of 29
+     - 29 of 38
+   * - late arrival at slow, against the mean of the level's ``clk_core`` registers
+     - 4.679 to 4.942 ns, -0.111 to +0.152 ns from 4.790 ns
+     - 4.199 to 4.871 ns, -0.284 to +0.388 ns from 4.482 ns
+   * - the same at fast
+     - 3.752 to 3.862 ns, -0.076 to +0.034 ns from 3.828 ns
+     - 1.916 to 2.263 ns, -0.154 to +0.193 ns from 2.070 ns
+
+The partition's arrivals include its assumed source latency. ``make spare-report`` gives each spare flop's leaf, gate and arrival at slow and fast from ``scripts/spare_clocks.tcl``, and fails if a flop's clock is unconnected, on a tie or behind a gate (checks chapter, Spare clocks). The same script still gives, for each cluster and clock, the nearest leaf with room and the nearest with room and no gate, which a fix that needs ``clk_cfg`` or ``clk_up`` takes by moving the flop's clock pin.
+
+The clock costs power. The 308 spare flops of the slice (58 in each of the four partitions and 76 at the top) take an estimated 1.4 mW at typ on their own clock pins, at about 4.5 uW a flop from the kit's typical Liberty with pin and wire, and the leaves built for them add to that. Sign-off's power has not been measured on this layout.
 
 Placement
 ---------
