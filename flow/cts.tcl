@@ -23,6 +23,24 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# The buffer behind each clock port is fixed where it stands and the port's net is kept from the tree
+# builder. Otherwise the builder may move that buffer towards its loads and put a root buffer of its
+# own on the port's net, and the partition's region gate then drives a long wire whose length changes
+# from one layout to the next, 0.6 ns of arrival at slow.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+    $net setDoNotTouch 1
+  }
+}
+
 # tree
 set tree_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
