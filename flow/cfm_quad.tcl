@@ -64,6 +64,7 @@ set hold_margin 0.03
 set slew_margin 60
 set cap_margin 30
 set port_buffer sg13g2_buf_4
+set port_buffer_reach 100.0
 set macro_hold_margin 0.1
 set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_*lgcp_1}
 

@@ -3,22 +3,30 @@ buffer_ports -buffer_cell $port_buffer
 
 # buffer_ports leaves out some inputs that drive only clock pins or that it takes as constant, and an
 # input that placement's repair has already split over several buffers, one of which can stand far
-# from the pin and leave the port's long net on its gate alone (an antenna break on rst_core_n).
+# from the pin and leave the port's long net on its gate alone (an antenna break on rst_core_n). A
+# port whose only buffer stands farther than port_buffer_reach from the pin gets one at the pin as
+# well, since the port's net is held from repair after the tree (an antenna break on scan_in[28], whose
+# buffer stood 744 um away).
+set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
+  set box [$bterm getBBox]
   set bare [expr {[llength [$net getITerms]] > 1}]
   foreach iterm [$net getITerms] {
     if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       set bare 1
     }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $port_buffer_reach * $dbu} {
+      set bare 1
+    }
   }
   if {$bare} {
-    set box [$bterm getBBox]
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name [$bterm getName]_port \
-      -net_name [$bterm getName]_buffered -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+      -net_name [$bterm getName]_buffered -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   }
 }
 detailed_placement
