@@ -24,9 +24,12 @@ foreach bterm [$block getBTerms] {
       set bare 1
     }
   }
+  # A bus bit's brackets stay out of the new names, since a name such as scan_in[10]_port left
+  # sign-off's parasitics check reporting the port's net as partly annotated.
   if {$bare} {
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name [$bterm getName]_port \
-      -net_name [$bterm getName]_buffered -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set base [string map {[ _ ] ""} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${base}_port \
+      -net_name ${base}_buffered -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   }
 }
 detailed_placement
