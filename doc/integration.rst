@@ -588,11 +588,11 @@ A fix is written as a patch in netlist terms and applied by ``flow/spare_eco.tcl
    * - ``net NAME``
      - a new net
    * - ``connect GATE PIN NET``
-     - a pin of a new gate onto a new or an existing net
+     - a pin of a new gate onto a new or an existing net. Every pin must be connected, but a flop's ``CLK``, which keeps the ungated clock that the flop was built with when it is left out
    * - ``move INSTANCE PIN NET``
      - a pin of an existing instance onto another net
 
-``make spare-eco-quad QUAD_PATCH=FILE`` (or ``spare-eco-top TOP_PATCH=FILE``) checks the whole patch before anything is edited, frees each chosen spare's inputs from its ties, reconnects, destroys the wires of every touched net, routes them again incrementally and writes ``build/<level>/8_spare_eco``, leaving ``7_eco`` as it was. It adds, moves and removes no cell and inserts no diode or fill, and it fails on an unknown name, a used or missing spare, a net left without exactly one driver, a route or antenna violation, or a DEF component that differs from the start. Its report lists which spare took each gate and how far it lies from the pins it joins, the nets routed again, any other net whose wires the router moved, and setup and hold before and after. ``signoff/<level>_eco.toml`` then judges the result with ``[frozen]`` against the release's ``7_eco`` DEF, keeping the base layers, placement, clock tree, ports, pins, outline and logic, together with equivalence and timing (``make eco-trial``).
+``make spare-eco-quad QUAD_PATCH=FILE`` (or ``spare-eco-top TOP_PATCH=FILE``) checks the whole patch before anything is edited, frees each chosen spare's inputs from its ties, leaves a flop's clock in place unless the patch names another net for it, reconnects, destroys the wires of every touched net, routes them again incrementally and writes ``build/<level>/8_spare_eco``, leaving ``7_eco`` as it was. It adds, moves and removes no cell and inserts no diode or fill, and it fails on an unknown name, a used or missing spare, a net left without exactly one driver, a route or antenna violation, or a DEF component that differs from the start. Its report lists which spare took each gate and how far it lies from the pins it joins, the nets routed again, any other net whose wires the router moved, and setup and hold before and after. ``signoff/<level>_eco.toml`` then judges the result with ``[frozen]`` against the release's ``7_eco`` DEF, keeping the base layers, placement, clock tree, ports, pins, outline and logic, together with equivalence and timing (``make eco-trial``). At the top, spare flops are excepted from ``logic``, because a flop that a fix takes has its data, reset and scan pins moved off its ties. Its clock stays as built, so the clock tree is kept whole.
 
 Run R16, ``make eco-trial`` on the build of R15, put one spare inverter pair in front of a register's ``D`` pin at each level, on a path with setup slack to spare. It is the record that the next fix starts from. Slack through the moved pin is the worst over all corners.
 
@@ -633,6 +633,8 @@ Run R16, ``make eco-trial`` on the build of R15, put one spare inverter pair in 
    * - sign-off of frozen, equivalence and timing
      - passed, with no change to any of the seven kept items, 80 outputs and 3,988 register next states proved equal to the synthesized netlist, and setup +0.243 ns and hold +0.033 ns as in R15
      - passed, with no change to any of the seven kept items, 122 outputs and 4,611 register next states proved equal, and setup +0.333 ns and hold +0.042 ns as in R15
+
+In R24 the top's trial also took a spare flop on the clock that it was built with. No clock net was routed again, the flop's clock arrived within 0.008 ns of the register that it samples, and ``frozen`` kept the clock tree.
 
 Both sign-off runs end in ``SIGNOFF PARTIAL``, because they run only these checks, and equivalence is proved with ``scan_en`` at 0 as in the release's sign-off. A first patch at the top tapped ``_04939_``, the hold buffer's input, which left the buffer without a load and took 0.179 ns of hold slack out of the path. The stage noted the unloaded net, and the patch now names the net on the ``D`` pin itself. A fix on a path that hold repair has touched must name the net that the pin is on. ``make eco-trial`` took 8 minutes in R16.
 
@@ -697,15 +699,14 @@ What is open
 Nothing is open at sign-off: ``signoff/pending`` is empty, and the partition, release 1.2's top, revision 2's top and every own check passed in R20. These limits of the design and its checks remain:
 
 * Flat setup slack is +0.241 ns at slow in R15, on the partition's path from ``u_drain.wait_q[10]`` into bank 3's data input ``A_DIN[33]``. The partition's own sign-off puts the same path at +0.243 ns. Sign-off now reads the kit's standard-cell and 1P SRAM Liberty, as the flow, the views and the project's own checks do, so the earlier gap between the open flow's copy of the cell Liberty and the kit's is closed.
-* The partition's port budgets are derived from the routed top and never lowered (``doc/constraints.rst``). A new top layout needs ``make derive-budgets`` and the budget check again.
+* The partition's latency and port budgets are derived from the routed top in both directions (``doc/constraints.rst``). A new top layout needs ``make derive-budgets``, a new partition closed against them and the budget check again, which holds the latency within 0.1 ns of the trunk.
 * Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and are caught by the partition checks that CI runs. Three cannot be told from the design (``doc/verification.rst``).
 * The abstracts' cut-backs were checked geometrically and by the top's own router, which reached all 1,300 partition pin connections through them. No chip-level router that refuses covered pins was run on them.
 * Two slices side by side have not been laid out or checked together.
 * Hold at fast is the least room: +0.033 ns in the partition, +0.042 ns at release 1.2's top and +0.043 ns at revision 2's. The ECO stage repairs hold on the flow's extraction to 0.03 ns (partition) and 0.05 ns (top).
-* The partition's budgets rose with this layout (``dev_hold`` 5.25 to 6.20 ns, ``rst_core_n`` 3.79 to 4.86 ns, latency 2.71 to 3.03 ns at slow), because the derivation keeps the worst of the layouts seen. The assumed latency is now 0.7 ns above what R15's trunk delivers.
 * The top keeps the 30% slew margin, and its worst setup path at slow (+0.333 ns) has a ``buf_1`` driving a 247 fF net, which the partition's 60% would have repaired.
 * The floorplan check's chain rule is judged on the placed levels in CI. On the final DEFs its tracer stops at the hold repair's delay cells in the partition and at the partitions' own chains at the top, so the chains of the routed levels rest on the scan shift check, which passed all 30 chains in R15.
-* Five clusters of the top's south band lie 254 to 1,038 um from a ``clk_core`` leaf with room, so a spare flop there needs a long clock wire (floorplan chapter).
+* Every spare flop is clocked from the ungated ``clk_core`` tree at build (floorplan chapter). A fix whose flop needs ``clk_cfg`` or ``clk_up`` still moves its clock pin to a leaf of that clock, and clusters far from such leaves then need a long clock wire.
 * The ECO stage's router also moves the wires of neighbouring nets (12 in revision 2, none in R16), which ``[frozen]`` allows since they lie on metal only.
 * Revision 2 took 0.15 ns of setup at slow from the top (+0.333 to +0.183 ns), on a counter's write-data path whose copy of ``write_data[0]`` also feeds a ``DROP_STICKY`` gate in ``north03``. Every copy of that signal lies on the counters' write paths, so the next metal-only change on these registers has less room.
 * Revision 2 changes 11 masks, TopMetal1 and TopVia1 among them for two long nets to the east clusters. A try that kept the router below TopMetal1 left router and antenna violations (R19).

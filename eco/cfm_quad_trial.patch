@@ -3,7 +3,8 @@
 #   net NAME                 new net
 #   connect GATE PIN NET     pin of a new gate onto a new or existing net
 #   move INSTANCE PIN NET    pin of an existing instance onto another net
-# Every pin of a new gate must be connected, and each net touched must end with one driver.
+# Every pin of a new gate must be connected, but a flop's CLK, which keeps the clock that the flop was
+# built with when left out. Each net touched must end with one driver.
 # Names are those of the released netlist, with the database's escapes.
 
 # Trial with no effect on function: an inverter pair into the D input of u_drain.capture_dev_q[0],

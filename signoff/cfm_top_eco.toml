@@ -10,4 +10,5 @@ gds = "build/cfm_top/8_spare_eco/cfm_top.gds"
 [frozen]
 start = "build/cfm_top/7_eco/cfm_top.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline", "logic"]
-reason = "a metal-only change on spare cells must leave every cell, its place and the base layers as released"
+except = ["spare_*_flop_*"]
+reason = "a metal-only change on spare cells must leave every cell, its place and the base layers as released; a spare flop that the change takes has its data, reset and scan pins moved off its ties, and keeps the clock that it was built with"
