@@ -432,20 +432,20 @@ Each spare flop's ``CLK`` is connected at the floorplan to the ungated ``clk_cor
      - ``cfm_quad``
      - ``cfm_top``
    * - spare flops, and the leaves that clock them
-     - 58 on 41 leaves
-     - 76 on 47 leaves
+     - 58 on 32 leaves
+     - 76 on 48 leaves
    * - leaves with spare flops only
-     - 33
-     - 14
+     - 23
+     - 15
    * - clusters whose two flops share one leaf
-     - 17 of 29
-     - 29 of 38
+     - 26 of 29
+     - 28 of 38
    * - late arrival at slow, against the mean of the level's ``clk_core`` registers
-     - 4.679 to 4.942 ns, -0.111 to +0.152 ns from 4.790 ns
-     - 4.199 to 4.871 ns, -0.284 to +0.388 ns from 4.482 ns
+     - 4.298 to 4.381 ns, -0.062 to +0.021 ns from 4.360 ns
+     - 3.644 to 4.042 ns, -0.254 to +0.143 ns from 3.899 ns
    * - the same at fast
-     - 3.752 to 3.862 ns, -0.076 to +0.034 ns from 3.828 ns
-     - 1.916 to 2.263 ns, -0.154 to +0.193 ns from 2.070 ns
+     - 3.341 to 3.378 ns, -0.048 to -0.011 ns from 3.389 ns
+     - 1.517 to 1.707 ns, -0.141 to +0.049 ns from 1.658 ns
 
 The partition's arrivals include its assumed source latency. ``make spare-report`` gives each spare flop's leaf, gate and arrival at slow and fast from ``scripts/spare_clocks.tcl``, and fails if a flop's clock is unconnected, on a tie or behind a gate (checks chapter, Spare clocks). The same script still gives, for each cluster and clock, the nearest leaf with room and the nearest with room and no gate, which a fix that needs ``clk_cfg`` or ``clk_up`` takes by moving the flop's clock pin.
 
