@@ -699,7 +699,7 @@ What is open
 Nothing is open at sign-off: ``signoff/pending`` is empty, and the partition, release 1.2's top, revision 2's top and every own check passed in R20. These limits of the design and its checks remain:
 
 * Flat setup slack is +0.241 ns at slow in R15, on the partition's path from ``u_drain.wait_q[10]`` into bank 3's data input ``A_DIN[33]``. The partition's own sign-off puts the same path at +0.243 ns. Sign-off now reads the kit's standard-cell and 1P SRAM Liberty, as the flow, the views and the project's own checks do, so the earlier gap between the open flow's copy of the cell Liberty and the kit's is closed.
-* The partition's latency and port budgets are derived from the routed top in both directions (``doc/constraints.rst``). A new top layout needs ``make derive-budgets``, a new partition closed against them and the budget check again, which holds the latency within 0.1 ns of the trunk.
+* The partition's latency and port budgets are derived from the routed top in both directions (``doc/constraints.rst``). A new top layout needs ``make derive-budgets``, a new partition closed against them and the budget check again, which holds the latency within 0.1 ns of the trunk. In R24 that loop did not settle. Each partition closed against new budgets gave a new top whose trunk reached the partition pins up to 0.6 ns earlier or later at slow, following the depth of the top's own tree, so the check passed only on the layout that each derivation came from, while flat timing and sign-off met every path.
 * Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and are caught by the partition checks that CI runs. Three cannot be told from the design (``doc/verification.rst``).
 * The abstracts' cut-backs were checked geometrically and by the top's own router, which reached all 1,300 partition pin connections through them. No chip-level router that refuses covered pins was run on them.
 * Two slices side by side have not been laid out or checked together.
