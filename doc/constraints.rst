@@ -223,7 +223,7 @@ Margins
      - reason
    * - ``clk_core`` source latency
      - 0
-     - The latency moves no port's slack (below), so it keeps no margin. The budget check holds it within 0.1 ns of the late arrival at every copy's pin, which leaves room for a spread of up to 0.18 ns between the four pins and the rounding up to 10 ps. The trunk report allows 0.2 ns of spread, and the pins lay within 0.064 ns at slow in R24.
+     - The latency moves no port's slack (below), so it keeps no margin. The budget check holds it within 0.1 ns of the late arrival at every copy's pin, which leaves room for a spread of up to 0.18 ns between the four pins and the rounding up to 10 ps. The trunk report allows 0.2 ns of spread, and the pins lay within 0.074 ns of each other at slow on every layout of R24.
    * - ``func`` budgets
      - 0.2
      - Routing added about 0.2 ns to the top's ``clk_core`` tree in the trial layouts of run record R08, and each delivered figure moves with the difference between the top's and the partition's register arrivals.
@@ -235,7 +235,7 @@ Every port budget counts from the partition's mean register arrival, so the late
 
 One bound then applies. A budget is never less than the top's own budget for the port that feeds the pin: 3.3 ns for ``dev_cap``, 3.75 ns for ``dev_hold``, 4.0 ns for the scan ports and 10 ns in shift, which the script reads from ``signoff/cfm_top.toml`` and its limits. A delivered figure can fall under it where the partition's registers are clocked later than the top's, and balancing the two levels' trees would take that credit away. Figures are rounded up to 10 ps.
 
-Up to release 1.3 a budget was also never less than the same figure of the previous derivation. The top's paths into and out of the partition move by up to 1 ns from one layout to the next where the top has slack to spare (``rst_core_n`` went from 2.60 to 3.58 ns at slow between two layouts), and keeping the worst of the layouts seen left the assumed latency 0.7 ns over what the trunk of R15 delivered. Each derivation now takes the layout in hand alone. The previous figures (``--previous``) are only printed beside the new ones. A top that moves a path after the derivation shows in the budget check, and the derivation and the partition's closure are then repeated until the check passes. The estimates below no longer bound a budget. An output's delivered figure is read from the flat required time, which already holds the top's setup uncertainty, and the partition's SDC takes the uncertainty off again, so every output budget is about 0.25 ns more pessimistic than it needs to be.
+Up to release 1.3 a budget was also never less than the same figure of the previous derivation. The top's paths into and out of the partition move by up to 1 ns from one layout to the next where the top has slack to spare (``rst_core_n`` went from 2.60 to 3.58 ns at slow between two layouts), and keeping the worst of the layouts seen left the assumed latency 0.7 ns over what the trunk of R15 delivered. Each derivation now takes the layout in hand alone. The previous figures (``--previous``) are only printed beside the new ones. A top that moves a path after the derivation shows in the budget check, and the derivation and the partition's closure are then repeated until the check passes. In R24 this did not settle, because each new partition brought a new top whose trunk moved by up to 0.6 ns. The estimates below no longer bound a budget. An output's delivered figure is read from the flat required time, which already holds the top's setup uncertainty, and the partition's SDC takes the uncertainty off again, so every output budget is about 0.25 ns more pessimistic than it needs to be.
 
 Estimates
 ~~~~~~~~~

@@ -449,7 +449,7 @@ Each spare flop's ``CLK`` is connected at the floorplan to the ungated ``clk_cor
 
 The partition's arrivals include its assumed source latency. ``make spare-report`` gives each spare flop's leaf, gate and arrival at slow and fast from ``scripts/spare_clocks.tcl``, and fails if a flop's clock is unconnected, on a tie or behind a gate (checks chapter, Spare clocks). The same script still gives, for each cluster and clock, the nearest leaf with room and the nearest with room and no gate, which a fix that needs ``clk_cfg`` or ``clk_up`` takes by moving the flop's clock pin.
 
-The clock costs power. The 308 spare flops of the slice (58 in each of the four partitions and 76 at the top) take an estimated 1.4 mW at typ on their own clock pins, at about 4.5 uW a flop from the kit's typical Liberty with pin and wire, and the leaves built for them add to that. Sign-off's power has not been measured on this layout.
+The clock costs power. Sign-off's power on the ``workload`` run was 34.47 mW in each partition and 44.29 mW in the top's own cells on the last layout of R24, against 33.90 and 44.31 mW on a layout of the same RTL with the spare flops on their ties, so the 308 spare flops of the slice and their leaves cost about 2.2 mW, nearly all of it in the partitions. Each figure comes from one layout, and carries that layout's own variation.
 
 Placement
 ---------

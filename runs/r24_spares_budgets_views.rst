@@ -27,7 +27,7 @@ Every spare flop's ``CLK`` is connected at the floorplan to the ungated ``clk_co
 
 The offsets were of the same size on the other layouts, the widest -0.284 to +0.388 ns at the top at slow on the first. The report fails on a bad input as intended: ``spare_flop_unclocked.def`` (a flop on its tie and one on no net) fails ``flop clocks``, the table ``spare_flop_gated_slow.tsv`` fails ``flop arrivals``, and the routed top with one flop moved below slot gate (1,3) and one clock pin opened fails ``spare_clocks.tcl`` on both flops.
 
-The partition's tree has 4,046 sinks where the base layout's had 3,988. It had 787 buffers on the base layout and 809 to 986 on the others, and the top's ``clk_core`` tree 1,642 against 1,597 to 1,716. The spread from one layout to the next is as large as any growth, so the spares' share of the tree could not be told apart. The trunk report passed on every layout from the second on that reached its final stage. The base layout and the first missed its skew at slow (0.954 and 0.695 ns against 0.6 ns), in both cases between registers of the drain arbiter's buffers at the top.
+The partition's tree has 4,046 sinks where the base layout's had 3,988. It had 787 buffers on the base layout and 809 to 986 on the others, and the top's ``clk_core`` tree 1,642 against 1,597 to 1,716. The spread from one layout to the next is as large as any growth, so the spares' share of the tree could not be told apart. Sign-off's power on the ``workload`` run (``--only power``) was 34.467 mW for the partition and 44.288 mW for the top's own cells on the seventh layout, against 33.903 and 44.311 mW on the base layout, which puts the slice at 182.16 against 179.92 mW. The trunk report passed on every layout from the second on that reached its final stage. The base layout and the first missed its skew at slow (0.954 and 0.695 ns against 0.6 ns), in both cases between registers of the drain arbiter's buffers at the top.
 
 Budgets
 -------
@@ -189,4 +189,4 @@ No clock net was routed again. With sign-off's parasitics the flop's clock arriv
 Not run
 -------
 
-The whole ``make signoff`` and ``make handoff`` were not run, since a whole sign-off of the top needs far more memory than this run's share of the machine and the hand-off still names revision 2's stage and sign-off run. The views were therefore written and read outside ``make handoff``, by the same scripts with the same arguments, and the manifest was not built. ``make checks-selftest`` was not run whole, because its hand-off and GDS cases need ``build/handoff`` and revision 2's top. Its other cases of this run were run one by one and each rejected its bad input for the stated reason. Power was not measured, so the cost of clocking the 308 spare flops of the slice and their leaves rests on the estimate in the floorplan chapter.
+The whole ``make signoff`` and ``make handoff`` were not run, since a whole sign-off of the top needs far more memory than this run's share of the machine and the hand-off still names revision 2's stage and sign-off run. The views were therefore written and read outside ``make handoff``, by the same scripts with the same arguments, and the manifest was not built. ``make checks-selftest`` was not run whole, because its hand-off and GDS cases need ``build/handoff`` and revision 2's top. Its other cases of this run were run one by one and each rejected its bad input for the stated reason. Power was measured once on each of two layouts, so the 2.2 mW that the spare clocks cost carries the layouts' own variation. DRC, LVS, IR drop, the bench, gate simulation and the rest of sign-off were not run on these layouts. Of sign-off, only the timing, logic (``equiv``, ``rtl``, ``structure``, ``crossings``), layout (``placement``, ``macros``, ``grid``, ``routing``, ``antenna``) and power groups ran on the seventh layout, each into a folder of its own under ``build``, and all passed.
