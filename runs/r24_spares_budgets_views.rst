@@ -189,4 +189,4 @@ No clock net was routed again. With sign-off's parasitics the flop's clock arriv
 Not run
 -------
 
-The whole ``make signoff`` and ``make handoff`` were not run. The first was left out to stay within this run's share of the machine (four threads and about 12 GB), with DRC and LVS of the merged GDS the largest part, and the hand-off still names revision 2's stage and sign-off run. The views were therefore written and read outside ``make handoff``, by the same scripts with the same arguments, and the manifest was not built. ``make checks-selftest`` was not run whole, because its hand-off and GDS cases need ``build/handoff`` and revision 2's top. Its other cases of this run were run one by one and each rejected its bad input for the stated reason. Power was measured once on each of two layouts, so the 2.2 mW that the spare clocks cost carries the layouts' own variation. DRC, LVS, IR drop, the bench, gate simulation and the rest of sign-off were not run on these layouts. Of sign-off, only the timing, logic (``equiv``, ``rtl``, ``structure``, ``crossings``), layout (``placement``, ``macros``, ``grid``, ``routing``, ``antenna``) and power groups ran on the seventh layout, each into a folder of its own under ``build``, and all passed.
+The whole ``make signoff`` and ``make handoff`` were not run. The first was left out to stay within this run's share of the machine (four threads and about 12 GB), with DRC and LVS of the merged GDS the largest part, and the hand-off still names revision 2's stage and sign-off run. The views were therefore written by the slice view and plain SDC targets of ``scripts/handoff.mk`` alone, with the hand-off's stage and sign-off run set to this layout on the command line, and read by ``scripts/handoff_check.py`` outside ``make``. The manifest was not built. ``make checks-selftest`` was not run whole, because its hand-off and GDS cases need ``build/handoff`` and revision 2's top. Its other cases of this run were run one by one and each rejected its bad input for the stated reason. Power was measured once on each of two layouts, so the 2.2 mW that the spare clocks cost carries the layouts' own variation. DRC, LVS, IR drop, the bench, gate simulation and the rest of sign-off were not run on these layouts. Of sign-off, only the timing, logic (``equiv``, ``rtl``, ``structure``, ``crossings``), layout (``placement``, ``macros``, ``grid``, ``routing``, ``antenna``) and power groups ran on the seventh layout, each into a folder of its own under ``build``, and all passed.
