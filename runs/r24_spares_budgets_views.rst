@@ -140,7 +140,7 @@ The top's misses on the third and sixth layouts lay 0.16 and 0.47 ns under the f
 Views
 -----
 
-On the seventh layout ``scripts/slice_views.tcl`` wrote six views, ``cfm_top_func_<corner>.lib`` and ``cfm_top_shift_<corner>.lib`` at slow, typ and fast, each in a session of its own with sign-off's parasitics of that corner, and ``scripts/plain_sdc.py`` wrote ``slice_func_<corner>.sdc`` and ``slice_shift_<corner>.sdc``. The ``func`` views have ``clk_core``, ``clk_cfg`` and ``clk_up`` as clocks and the ``shift`` views ``scan_clk`` alone. ``scripts/handoff_check.py --parts abstract`` read the slice's abstract with each view and its slice SDC alone, 12 sessions in both timers, and passed, with the four tied-off ``axil_bresp`` and ``axil_rresp`` outputs the only pins without a timing group in either mode. The ``func`` view at slow read as the ``shift`` view failed, with ``scan_clk`` not a clock and the three functional clocks named, and ``slice_views.tcl`` given ``shift.sdc`` as ``func`` wrote nothing.
+On the seventh layout ``scripts/slice_views.tcl`` wrote six views, ``cfm_top_func_<corner>.lib`` and ``cfm_top_shift_<corner>.lib`` at slow, typ and fast, each in a session of its own with sign-off's parasitics of that corner, and ``scripts/plain_sdc.py`` wrote ``slice_func_<corner>.sdc`` and ``slice_shift_<corner>.sdc``. The ``func`` views have ``clk_core``, ``clk_cfg`` and ``clk_up`` as clocks and the ``shift`` views ``scan_clk`` alone. ``scripts/handoff_check.py --parts abstract`` read the slice's abstract with each view and its slice SDC alone, six sessions in each of the two timers, and passed, with the four tied-off ``axil_bresp`` and ``axil_rresp`` outputs the only pins without a timing group in either mode. The ``func`` view at slow read as the ``shift`` view failed, with ``scan_clk`` not a clock and the three functional clocks named, and ``slice_views.tcl`` given ``shift.sdc`` as ``func`` wrote nothing.
 
 Clock tree paths of the views, min to max in ns at an ideal edge on the pin:
 
