@@ -420,7 +420,7 @@ Self-test
      - the routed top's ``shift.sdc`` given to ``slice_views.tcl`` as the ``func`` SDC
      - its clocks are not those of ``func``, and no view is written
 
-The three hand-off cases need a built ``build/handoff``, the spare clock and slice view cases a routed top, and the GDS case revision 2's top. In R15 the self-test ran 20 cases, those above without the patch, GDS, spare-clock and ``rev2-on-rev1`` cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason. In R20's build, after ``make handoff``, it ran all 24 cases, and every one failed for its stated reason.
+The three hand-off cases need a built ``build/handoff``, the spare clock, slice view and GDS cases a routed top. In R15 the self-test ran 20 cases, those above without the patch, GDS, spare-clock and ``rev2-on-rev1`` cases and one each for the budget derivation, the reset crossing (below) and the manifest, and every one failed for its stated reason. In R20's build, after ``make handoff``, it ran all 24 cases, and every one failed for its stated reason.
 
 The timing sessions themselves, as opposed to the scripts that judge their output, are only seen to fail on missing or stale inputs.
 
