@@ -364,7 +364,9 @@ No path runs between ``clk_cfg`` and ``clk_up``. Each crossing and the reset pin
 Synthesis and layout
 --------------------
 
-The flow's wire estimates and its extraction take each via's resistance from the technology LEF (20 ohm on Via1 to Via4), as sign-off's extraction does. The platform's wire values, which the flow reads first, set a tenth of that. Sign-off's slow corner also takes 1.12 times the extracted capacitance, which the flow's nominal extraction does not, so the partition's timing ECO repairs setup to 0.2 ns (0.05 ns at the top). Sign-off's slow setup read 0.125 ns under the flow's on one development layout of the partition, and 2 ps under it in the release run R15.
+Sign-off extracts a layout once with the kit's rules and times each corner on a copy of those parasitics whose capacitance is scaled, by 1.12 at slow (max RC) and 0.88 at fast (min RC), with the resistance left as extracted. The flow does the same. Its final and ECO stages extract the routed DEF with the open extractor and the same rules file, and write the nominal parasitics and a file for each corner (``<level>.spef``, ``<level>_slow.spef`` and ``<level>_fast.spef``), which every scene of that corner reads. The router's own extraction read 4% more capacitance than sign-off's over the partition and 8 to 12% more on its long bank and clock nets, which cost 0.18 ns of setup on the partition's worst path. The wire estimates of placement, the clock tree and global routing take the platform's values with the same factors on capacitance. Each via has the technology LEF's resistance (20 ohm on Via1 to Via4) in the estimates and the extraction alike, as in sign-off's extraction, where the platform's wire values set a tenth of that.
+
+Each corner is timed in a functional mode of its own (``func_slow``, ``func_fast``), because the partition's constraints take the clock latency and port budgets of the corner's role from ``budgets.tcl``, as sign-off's session at that corner does. With the slow role at both corners the flow's fast setup on the partition's outputs read 1.5 ns under sign-off's. Behind the clock tree the constraints are read after the parasitics, and the parasitics once more after them, because ``at_mean_arrival`` picks its reference register from the arrivals that it finds. Read before them, it took arrivals without wires, and its register in release 1.3's partition stood 7 ps from the mean at slow and 17 ps at fast.
 
 ``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given a 4.0 ns input budget on ``clk_core`` in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin.
 

@@ -41,7 +41,7 @@ Where results land
    * - ``build/<level>/2_floorplan`` to ``5_route``
      - ``<level>.odb`` and ``<level>.def`` of each stage, with its log
    * - ``build/<level>/6_final``
-     - the filled database, DEF, netlist and the flow's SPEF
+     - the filled database, DEF and netlist, and the flow's parasitics, nominal (``<level>.spef``) and of each corner (``<level>_slow.spef``, ``<level>_fast.spef``)
    * - ``build/<level>/7_eco``
      - the level after its ECO stage, with the GDS and the ECO's reports, where the Makefile's ``LAST_STAGE_<level>`` names this stage
    * - ``build/<level>/8_spare_eco``
@@ -94,6 +94,12 @@ After an edit, ``make`` with the target of the last stage needed restarts at the
    * - placement scripts
      - ``3_place``
      -
+   * - wire values (``flow/rc.tcl``)
+     - ``3_place``
+     - placement's estimates take them too
+   * - the extraction (``flow/extract.tcl``)
+     - ``6_final``
+     - also an input of ``7_eco`` and the spare ECO
    * - clock tree scripts, the tree options in ``tools/tools.mk``, and at the top ``flow/trunk.tcl`` and ``flow/balance.tcl``
      - ``4_cts``
      -

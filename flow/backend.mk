@@ -1,7 +1,7 @@
 CTS_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/rc.tcl
 ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_route.tcl flow/route.tcl flow/rc.tcl
-FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl
-ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl
+FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl
+ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl
 PYTHON_EXE ?= python3
 
 # Tree options that only the tool understands come from tools/tools.mk.
@@ -14,6 +14,9 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 .PHONY: cts-quad cts-top route-quad route-top final-quad final-top eco-quad gds-quad gds-top
 .PHONY: views-quad-slow views-quad-typ views-quad-fast
+
+# $(call corner_spefs,STAGE/LEVEL): the nominal parasitics and each corner's, as sign-off scales them
+corner_spefs = $(1).spef $(1)_slow.spef $(1)_fast.spef
 
 # $(call backend,LEVEL,SHORT,SDC,EXTRA_INPUTS)
 define backend
@@ -29,9 +32,9 @@ build/$(1)/5_route/$(1).odb: build/$(1)/5_route/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(3) $$(FLOW_ENV) $$(PNR) flow/run_route.tcl,$$(@D)/route.log)
 	@cat build/$(1)/reports/$(1)_grt.rpt build/$(1)/reports/$(1)_route.rpt
 
-$$(eval $$(call stage,build/$(1)/6_final,build/$(1)/5_route/$(1).odb $(3) flow/$(1).tcl $$(FINAL_TCL),$$(PNR_VERSION)))
+$$(eval $$(call stage,build/$(1)/6_final,build/$(1)/5_route/$(1).odb $(3) flow/$(1).tcl $$(FINAL_TCL),$$(PNR_VERSION) $$(OPENROAD_VERSION)))
 
-build/$(1)/6_final/$(1).odb build/$(1)/6_final/$(1).def build/$(1)/6_final/$(1).v build/$(1)/6_final/$(1).spef &: build/$(1)/6_final/inputs.sha256
+build/$(1)/6_final/$(1).odb build/$(1)/6_final/$(1).def build/$(1)/6_final/$(1).v $$(call corner_spefs,build/$(1)/6_final/$(1)) &: build/$(1)/6_final/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(3) $$(FLOW_ENV) $$(PNR) flow/run_final.tcl,$$(@D)/final.log)
 	@cat build/$(1)/reports/$(1)_final_checks.rpt build/$(1)/reports/$(1)_final.rpt
 
@@ -51,9 +54,9 @@ TOP_LAYOUT := $(TOP)/7_eco
 
 # $(call eco,LEVEL,SHORT,SDC,EXTRA_INPUTS)
 define eco
-$$(eval $$(call stage,build/$(1)/7_eco,build/$(1)/6_final/$(1).odb build/$(1)/6_final/$(1).spef $(3) flow/$(1).tcl $$(ECO_TCL) $(4),$$(PNR_VERSION)))
+$$(eval $$(call stage,build/$(1)/7_eco,build/$(1)/6_final/$(1).odb $$(call corner_spefs,build/$(1)/6_final/$(1)) $(3) flow/$(1).tcl $$(ECO_TCL) $(4),$$(PNR_VERSION) $$(OPENROAD_VERSION)))
 
-build/$(1)/7_eco/$(1).odb build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).v build/$(1)/7_eco/$(1).spef &: build/$(1)/7_eco/inputs.sha256
+build/$(1)/7_eco/$(1).odb build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).v $$(call corner_spefs,build/$(1)/7_eco/$(1)) &: build/$(1)/7_eco/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(firstword $(3)) $$(FLOW_ENV) $$(PNR) flow/run_eco.tcl,$$(@D)/eco.log)
 	@cat $$(@D)/reports/$(1)_eco.rpt
 
@@ -80,7 +83,7 @@ $(VIEW_SDC): $(wildcard $(dir $(QUAD_SDC))*.sdc $(dir $(QUAD_SDC))*.tcl)
 	mkdir -p $(@D)
 	for sdc in $^; do grep -v '^ *set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
 
-VIEW_INPUTS := $(QUAD_LAYOUT)/cfm_quad.odb $(QUAD_LAYOUT)/cfm_quad.spef $(VIEW_SDC) flow/views.tcl
+VIEW_INPUTS := $(QUAD_LAYOUT)/cfm_quad.odb $(call corner_spefs,$(QUAD_LAYOUT)/cfm_quad) $(VIEW_SDC) flow/views.tcl
 
 # A view session must have read the layout named here and no other, which the log tells.
 view_layout_read = grep -q '^read $(QUAD_LAYOUT)/cfm_quad.odb ' $(1) || { echo "views: $(1) read no $(QUAD_LAYOUT)/cfm_quad.odb"; exit 1; }
@@ -119,6 +122,6 @@ $(TOP_LAYOUT)/cfm_top.gds: $(TOP_LAYOUT)/cfm_top.def $(QUAD_LAYOUT)/cfm_quad.gds
 # arrivals of the trunk at each region gate and partition clock pin from the top's own database, and
 # the layers of its wires
 .PHONY: trunk-top
-trunk-top: $(TOP_LAYOUT)/cfm_top.odb $(TOP_LAYOUT)/cfm_top.spef flow/trunk_report.tcl
+trunk-top: $(TOP_LAYOUT)/cfm_top.odb $(call corner_spefs,$(TOP_LAYOUT)/cfm_top) flow/rc.tcl flow/trunk_report.tcl
 	$(call logged,DESIGN=cfm_top SDC=$(TOP_SDC) $(FLOW_ENV) $(PNR) flow/trunk_report.tcl,$(TOP)/reports/cfm_top_trunk.log)
 	@cat $(TOP)/reports/cfm_top_trunk.rpt

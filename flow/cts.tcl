@@ -73,9 +73,8 @@ foreach bterm [$block getBTerms] {
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source [file join $flow_dir modes.tcl]
+estimate_parasitics -placement
+read_constraints
 estimate_parasitics -placement
 if {$design eq "cfm_top"} {
   source [file join $flow_dir balance.tcl]
@@ -94,7 +93,11 @@ foreach inst [$block getInsts] {
   }
 }
 if {$macro_clock_pins ne {}} {
-  set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] [get_pins $macro_clock_pins]
+  foreach corner {slow fast} {
+    set_mode func_$corner
+    set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] [get_pins $macro_clock_pins]
+  }
+  set_mode func_slow
 }
 
 # repair against the tree

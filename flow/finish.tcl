@@ -45,10 +45,11 @@ write_db [file join $stage_dir $design.odb]
 write_def [file join $stage_dir $design.def]
 write_verilog -remove_cells $fill_cells [file join $stage_dir $design.v]
 
-# timing on extracted wires
-extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) IHP_rcx_patterns.rules]
-set spef [file join $stage_dir $design.spef]
-write_spef $spef
-read_spef $spef
+# Timing on extracted wires, read as sign-off reads them: the parasitics, then the constraints, and
+# the parasitics again, since a net's model made for an arrival that the constraints asked for is kept.
+extract_corners $stage_dir
+read_corner_spefs $stage_dir
+read_constraints
+read_corner_spefs $stage_dir
 set stage final
 source [file join $flow_dir report_stage.tcl]

@@ -5,8 +5,8 @@ set_thread_count 4
 source [file join $flow_dir corners.tcl]
 read_db [file join build $design 3_place $design.odb]
 set block [ord::get_db_block]
-read_sdc -mode func $::env(SDC)
 source [file join $flow_dir rc.tcl]
+read_constraints
 set_dont_use $dont_use_cells
 
 set report_dir [file join build $design reports]

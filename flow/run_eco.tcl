@@ -6,11 +6,11 @@ source [file join $flow_dir corners.tcl]
 read_db [file join build $design 6_final $design.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
-set_propagated_clock [all_clocks]
-source [file join $flow_dir modes.tcl]
 source [file join $flow_dir rc.tcl]
-read_spef [file join build $design 6_final $design.spef]
+set final_dir [file join build $design 6_final]
+read_corner_spefs $final_dir
+read_constraints
+read_corner_spefs $final_dir
 set_dont_use $dont_use_cells
 
 set stage_dir [file join build $design 7_eco]

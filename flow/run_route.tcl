@@ -6,10 +6,9 @@ source [file join $flow_dir corners.tcl]
 read_db [file join build $design 4_cts $design.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
-set_propagated_clock [all_clocks]
-source [file join $flow_dir modes.tcl]
 source [file join $flow_dir rc.tcl]
+estimate_parasitics -placement
+read_constraints
 set_dont_use $dont_use_cells
 
 set report_dir [file join build $design reports]

@@ -1,6 +1,6 @@
 # metal-only patches on the spare cells of each level, from its released 7_eco database
 
-SPARE_ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/report_stage.tcl flow/run_spare_eco.tcl flow/spare_eco.tcl
+SPARE_ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/rc.tcl flow/extract.tcl flow/report_stage.tcl flow/run_spare_eco.tcl flow/spare_eco.tcl
 QUAD_PATCH ?= eco/cfm_quad_trial.patch
 TOP_PATCH ?= eco/cfm_top_trial.patch
 
@@ -8,9 +8,9 @@ TOP_PATCH ?= eco/cfm_top_trial.patch
 
 # $(call spare_eco,LEVEL,SHORT,SDC_FILES,PATCH,EXTRA_INPUTS)
 define spare_eco
-$$(eval $$(call stage,build/$(1)/8_spare_eco,build/$(1)/7_eco/$(1).odb build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).spef $(3) $(4) flow/$(1).tcl flow/$(1)_spares.tsv $$(SPARE_ECO_TCL) $(5),$$(PNR_VERSION) $(4)))
+$$(eval $$(call stage,build/$(1)/8_spare_eco,build/$(1)/7_eco/$(1).odb build/$(1)/7_eco/$(1).def $$(call corner_spefs,build/$(1)/7_eco/$(1)) $(3) $(4) flow/$(1).tcl flow/$(1)_spares.tsv $$(SPARE_ECO_TCL) $(5),$$(PNR_VERSION) $$(OPENROAD_VERSION) $(4)))
 
-build/$(1)/8_spare_eco/$(1).odb build/$(1)/8_spare_eco/$(1).def build/$(1)/8_spare_eco/$(1).v build/$(1)/8_spare_eco/$(1).spef &: build/$(1)/8_spare_eco/inputs.sha256
+build/$(1)/8_spare_eco/$(1).odb build/$(1)/8_spare_eco/$(1).def build/$(1)/8_spare_eco/$(1).v $$(call corner_spefs,build/$(1)/8_spare_eco/$(1)) &: build/$(1)/8_spare_eco/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(firstword $(3)) PATCH=$(4) $$(FLOW_ENV) $$(PNR) flow/run_spare_eco.tcl,$$(@D)/spare_eco.log)
 	@cat $$(@D)/reports/$(1)_spare_eco.rpt
 

@@ -738,10 +738,10 @@ foreach start_line $start_rest end_line $end_rest {
 }
 
 # timing on extracted wires
-extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) IHP_rcx_patterns.rules]
-set spef [file join $stage_dir $design.spef]
-write_spef $spef
-read_spef $spef
+extract_corners $stage_dir
+read_corner_spefs $stage_dir
+read_constraints
+read_corner_spefs $stage_dir
 set stage final
 source [file join $flow_dir report_stage.tcl]
 
@@ -801,8 +801,8 @@ close $channel
 
 set def_problems [expr {[llength $def_added] + [llength $def_removed] + [llength $def_changed] + [llength $removed_nets] + [llength $extra_nets] + $rest_changed}]
 if {$def_problems} {
-  foreach suffix {odb def v spef} {
-    file delete [file join $stage_dir $design.$suffix]
+  foreach name [list $design.odb $design.def $design.v $design.spef ${design}_slow.spef ${design}_fast.spef] {
+    file delete [file join $stage_dir $name]
   }
   error "spare_eco: the written DEF differs from the start's beyond the touched nets: [llength $def_added] components added,\
     [llength $def_removed] removed, [llength $def_changed] changed, [llength $removed_nets] nets removed, [llength $extra_nets] unexpected nets,\

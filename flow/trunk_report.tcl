@@ -6,9 +6,11 @@ source [file join $flow_dir corners.tcl]
 read_db [file join build $design 7_eco $design.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef [file join build $design 7_eco $design.spef]
+source [file join $flow_dir rc.tcl]
+set layout_dir [file join build $design 7_eco]
+read_corner_spefs $layout_dir
+read_constraints
+read_corner_spefs $layout_dir
 
 proc rise_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]

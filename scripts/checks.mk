@@ -18,14 +18,14 @@ TOP_CHECK_DB = $(if $(TOP_FINAL_STAGE),build/cfm_top/$(TOP_FINAL_STAGE)/cfm_top.
 
 # Routed netlists for the flat session. Sign-off's parasitics of a corner are
 # taken where they are newer than the level's final database, and the flow's
-# own extraction otherwise.
+# own extraction of that corner otherwise.
 QUAD_FINAL_NETLIST := build/cfm_quad/7_eco/cfm_quad.v
 TOP_FINAL_NETLIST := build/cfm_top/$(FINAL_STAGE_cfm_top)/cfm_top.v
 CORNER_NAME_slow := slow_1p08V_125C
 CORNER_NAME_fast := fast_1p32V_m40C
 newer = $(shell test '$(1)' -nt '$(2)' && echo '$(1)')
 final_dir = build/$(1)/$(FINAL_STAGE_$(1))
-spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff/$(SIGNOFF_RUN_$(1)) signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),$(call final_dir,$(1))/$(1).odb)) $(wildcard $(call final_dir,$(1))/$(1).spef))
+spef = $(firstword $(foreach file,$(wildcard $(foreach run,signoff/$(SIGNOFF_RUN_$(1)) signoff_$(subst cfm_,,$(1)) signoff_$(1),build/$(run)/parasitics/$(CORNER_NAME_$(2)).spef)),$(call newer,$(file),$(call final_dir,$(1))/$(1).odb)) $(wildcard $(call final_dir,$(1))/$(1)_$(2).spef $(call final_dir,$(1))/$(1).spef))
 
 # $(call need,CHECK,FILES) fails the recipe on a missing input
 need = for file in $(2) ''; do \
