@@ -368,6 +368,8 @@ Sign-off extracts a layout once with the kit's rules and times each corner on a 
 
 Each corner is timed in a functional mode of its own (``func_slow``, ``func_fast``), because the partition's constraints take the clock latency and port budgets of the corner's role from ``budgets.tcl``, as sign-off's session at that corner does. With the slow role at both corners the flow's fast setup on the partition's outputs read 1.5 ns under sign-off's. Behind the clock tree the constraints are read after the parasitics, and the parasitics once more after them, because ``at_mean_arrival`` picks its reference register from the arrivals that it finds. Read before them, it took arrivals without wires, and its register in release 1.3's partition stood 7 ps from the mean at slow and 17 ps at fast.
 
+The final and ECO stages also time their DEF and parasitics in the open timer that sign-off runs, one session for each corner and mode, and report its figures beside the router's. The two timers read an output delay against a reference register differently. The router takes the register's early arrival at setup and its late one at hold, and sign-off's timer the late and the early, so the router reads the partition's outputs 0.18 ns under sign-off at slow and 0.08 ns at fast, and the top's by up to 0.18 ns at fast (run record R23). On register and macro endpoints the two agree within 5 ps. The router repairs on its own reading, so its repairs keep the outputs that much further from both checks than sign-off needs, hold buffers on outputs among them.
+
 ``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given a 4.0 ns input budget on ``clk_core`` in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin.
 
 .. include:: kit_views.rst

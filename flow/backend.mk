@@ -1,7 +1,7 @@
 CTS_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/rc.tcl
 ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_route.tcl flow/route.tcl flow/rc.tcl
-FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl
-ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl
+FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
+ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
 PYTHON_EXE ?= python3
 
 # Tree options that only the tool understands come from tools/tools.mk.
@@ -36,7 +36,7 @@ $$(eval $$(call stage,build/$(1)/6_final,build/$(1)/5_route/$(1).odb $(3) flow/$
 
 build/$(1)/6_final/$(1).odb build/$(1)/6_final/$(1).def build/$(1)/6_final/$(1).v $$(call corner_spefs,build/$(1)/6_final/$(1)) &: build/$(1)/6_final/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(3) $$(FLOW_ENV) $$(PNR) flow/run_final.tcl,$$(@D)/final.log)
-	@cat build/$(1)/reports/$(1)_final_checks.rpt build/$(1)/reports/$(1)_final.rpt
+	@cat build/$(1)/reports/$(1)_final_checks.rpt build/$(1)/reports/$(1)_final.rpt build/$(1)/reports/$(1)_final_sta.rpt
 
 
 cts-$(2): build/$(1)/4_cts/$(1).odb

@@ -236,6 +236,9 @@ foreach corner {slow fast} {
   puts $channel [format "%s setup_wns %.3f hold_wns %.3f" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+foreach line $sta_lines {
+  puts $channel "open timer $line"
+}
 puts $channel "route_drc $drc_count antenna_violations $antenna_count unrouted_nets $unrouted"
 puts $channel "run_time_s [expr {[clock seconds] - $eco_start}]"
 close $channel

@@ -53,3 +53,4 @@ read_constraints
 read_corner_spefs $stage_dir
 set stage final
 source [file join $flow_dir report_stage.tcl]
+source [file join $flow_dir open_timing.tcl]

@@ -3,6 +3,7 @@
 # flow's estimates and extraction take the same factors.
 array set rc_factor {slow 1.12 typ 1.0 fast 0.88}
 set rc_rules [file join $::env(PLATFORM_DIR) IHP_rcx_patterns.rules]
+set open_tool [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 
 # the corner of a scene, by its name (slow, shift_fast), or the session's own where it has one scene
 proc scene_corner {scene} {
@@ -67,12 +68,11 @@ set_corner_rc [lmap scene [get_scenes *] {get_name $scene}]
 # extractor, which reads the same rules as sign-off's and gives its figures net for net. It writes the
 # nominal parasitics as DESIGN.spef and each corner's as DESIGN_CORNER.spef.
 proc extract_corners {stage_dir} {
-  global design kit_lefs rc_rules rc_factor
+  global design kit_lefs rc_rules rc_factor open_tool
   set log [file join $stage_dir extract.log]
-  set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
   set command [list env DEF=[file join $stage_dir $design.def] SPEF_DIR=$stage_dir DESIGN=$design \
     LEFS=$kit_lefs RULES=$rc_rules SLOW_FACTOR=$rc_factor(slow) FAST_FACTOR=$rc_factor(fast) \
-    $extractor -no_init -no_splash -exit -threads 1 [file join $::flow_dir extract.tcl]]
+    $open_tool -no_init -no_splash -exit -threads 1 [file join $::flow_dir extract.tcl]]
   if {[catch {exec {*}$command > $log 2>@1} message]} {
     error "rc: extraction failed, see $log: $message"
   }
