@@ -372,6 +372,15 @@ The final and ECO stages also time their DEF and parasitics in the open timer th
 
 ``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given a 4.0 ns input budget on ``clk_core`` in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin.
 
+Slew and load margins
+~~~~~~~~~~~~~~~~~~~~~
+
+Repair holds each slew to a share of its pin's Liberty limit, which is 2.507 ns on the cells at every corner and 0.595 ns on the SRAM inputs at slow, and each load to a share of the driver's limit, 300 fF for a cell of drive 1. Both levels keep 60% of the slew limit in hand, so slews stay at 1.0 ns or less on the cells at slow, and 30% of the load limit, so a drive-1 cell drives at most 210 fF.
+
+The slew margin was chosen from the slews that sign-off measured at slow on the layouts of release 1.3's flow, rebuilt on the current RTL (run record R23). With the top's former 30%, sign-off read 2.43 ns on one cell input, six inputs over 1.75 ns and 1,191 over 1.0 ns. With the partition's 60%, the slowest input was at 1.60 ns and 204 were over 1.0 ns, and on the partition's worst path a ``sg13g2_buf_1`` drove 203 fF at 1.28 ns, after which a ``sg13g2_buf_4`` took 0.61 ns. In the slow Liberty a ``sg13g2_buf_4`` into 13 fF takes 0.12 ns from a sharp edge, 0.27 ns from a 0.33 ns edge and 0.48 ns from a 1.26 ns edge, so an edge of 1.0 ns costs the stage that it reaches about 0.3 ns, the delay of a whole stage, and a slower edge costs more.
+
+The clock tree and global-route stages repair to the margins on estimated wires, and the detailed routes make some nets far slower than their estimates: on one layout of the partition 30 pins were over 1.0 ns on the global routes and 137 once extracted, up to 1.6 ns on a ``sg13g2_buf_1`` that drove 250 fF. The ECO stage therefore repairs slews and loads to the same margins once more on the extracted wires, before it routes the changed nets again. That reroute still leaves some pins over the margin, which the stage counts in its report: 12 in the partition and 166 at the top in R23. The slowest, at 2.25 ns, ends a net of 780 fF that runs 1,490 um from the north band to the south band between the partitions, where the repair placed no buffer.
+
 .. include:: kit_views.rst
 
 Views that stay the open flow's

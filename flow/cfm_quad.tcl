@@ -59,8 +59,7 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60.0
 set repair_setup_margin 0.3
 set hold_margin 0.03
-# Slews up to the 30% margin (1.75 ns) left a buf_1 and an or2_1 driving 260 to 300 fF on the long
-# nets to the north banks, 1.3 ns each at slow. 60% holds every slew under 1 ns.
+# one slew margin for both levels, 1.0 ns on the cells at slow (constraints chapter, Slew and load margins)
 set slew_margin 60
 set cap_margin 30
 set port_buffer sg13g2_buf_4

@@ -74,7 +74,8 @@ set tree_cluster_size 8
 set tree_cluster_diameter 60.0
 set repair_setup_margin 0.35
 set hold_margin 0.05
-set slew_margin 30
+# one slew margin for both levels, 1.0 ns on the cells at slow (constraints chapter, Slew and load margins)
+set slew_margin 60
 set cap_margin 30
 set port_buffer sg13g2_buf_4
 set port_buffer_reach 100.0

@@ -4,8 +4,9 @@ set eco_start [clock seconds]
 set eco_buffer sg13g2_buf_4
 set eco_rows 400
 
-# The flow's extraction read 3% under sign-off's on the nets that failed there (2.52 against 2.60 ns,
-# 300 against 308 fF), so every pin within 5% of its limit counts as a violation here.
+# Slews, loads and fanouts here are read on sign-off's own parasitics at each corner. A pin within
+# 5% of its limit still counts as a violation, so that the reroute of the nets that the ECO touches
+# cannot tip one over.
 set eco_margin 0.05
 
 # Lists every pin at a corner whose slew, load or fanout is within the margin of its limit, as
@@ -58,6 +59,52 @@ proc limit_pins {margin} {
   return $found
 }
 
+proc count_violations {file} {
+  set channel [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Counts the pins of cells and ports whose slew at slow is over the stages' slew margin. SRAM pins
+# are left out, since no repair outside the macro gets them there.
+proc slews_over_margin {} {
+  global report_dir slew_margin
+  set report [file join $report_dir slews_slow.rpt]
+  report_check_types -max_slew -max_count 1000000 -digits 4 -corner slow > $report
+  set channel [open $report]
+  set count 0
+  set rows 0
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line in {"" "max slew"} || [string match "Pin *" $line] || [regexp {^-+$} $line]
+        || [regexp {^\[(INFO|WARNING) [A-Z]+-\d+\]} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((MET|VIOLATED)\)$} $line -> pin limit slew]} {
+      error "eco: unread line in $report: $line"
+    }
+    incr rows
+    if {$slew <= (1.0 - $slew_margin / 100.0) * $limit} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} $pin]
+    set pins [get_pins -quiet $name]
+    if {![llength $pins] && ![llength [get_ports -quiet $name]]} {
+      error "eco: $pin in $report is no pin or port"
+    }
+    if {![llength $pins] || ![[[sta::sta_to_db_inst [[lindex $pins 0] instance]] getMaster] isBlock]} {
+      incr count
+    }
+  }
+  if {!$rows} {
+    error "eco: no slews in $report"
+  }
+  return $count
+}
+
 proc find_pin {name} {
   set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {[llength $pins] != 1} {
@@ -82,9 +129,11 @@ puts "eco: [llength $before] pins near or over their limits on [llength $nets] n
 
 # edits
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $fill_cells} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
   }
 }
 remove_fillers
@@ -129,43 +178,89 @@ foreach net $nets timing_net $timing_nets {
 
 # Setup is repaired on the extracted wires by upsizing and buffering, with no cell moved. A cell
 # made smaller here would break the slew limits that the buffers above have just met.
-repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_cell_moves -skip_pin_swap \
-  -skip_gate_cloning -skip_size_down
+proc repair_setup {} {
+  repair_timing -setup -setup_margin $::eco_setup_margin -sequence {size buffer} -skip_cell_moves -skip_pin_swap \
+    -skip_gate_cloning -skip_size_down
+}
+repair_setup
+
+# The last repair of slews and loads ran on global routes, and the detailed routes and their
+# extraction left drivers of the smallest size on 100 to 250 fF at up to 1.6 ns. They are repaired
+# here to the stages' margins on the extracted wires.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # The detailed routes move clock arrivals from what the global routes gave, so hold is repaired
 # again here, on the extracted wires, to the margin that the route stage kept.
 repair_timing -hold -hold_margin $hold_margin
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match eco_buf_* $name]} {
-    continue
+
+# Routes again the given nets and those of every cell that a repair added, resized or moved since
+# the places were taken, with the other cells locked for the legaliser, and extracts and times the
+# result. Returns the nets routed again.
+proc reroute_changes {nets} {
+  global block masters places report_dir design flow_dir
+  set named {}
+  foreach net $nets {
+    dict set named [$net getName] 1
   }
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    foreach iterm [$inst getITerms] {
-      set changed_net [$iterm getNet]
-      if {$changed_net ne "NULL" && [$changed_net getSigType] ni {POWER GROUND} && $changed_net ni $touched} {
-        lappend touched $changed_net
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match eco_buf_* $name] && ![dict exists $masters $name]} {
+      continue
+    }
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict get $places $name] ne [$inst getLocation]} {
+      dict set changed $name 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $named [$net getName]]} {
+          lappend nets $net
+          dict set named [$net getName] 1
+        }
       }
     }
   }
-}
-puts "eco: setup repair changed [llength $changed] cells"
+  puts "eco: repairs changed [dict size $changed] cells"
 
-# Unchanged cells are locked for the legaliser, so that only the new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_buf_* [$inst getName]] && $inst ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]
+        && !([string match eco_buf_* [$inst getName]] && ![dict exists $masters [$inst getName]])} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  # Where the reroute crowds TopMetal1 and Metal5 beside the banks, one call of the detailed router
+  # can give up with a few hundred shorts, and a second call from there clears them.
+  set drc_file [file join $report_dir ${design}_eco_drc.rpt]
+  for {set call 1} {$call <= 3} {incr call} {
+    file delete $drc_file
+    detailed_route -output_drc $drc_file -verbose 1
+    set violations [expr {[file exists $drc_file] ? [count_violations $drc_file] : 0}]
+    puts "eco: detailed route call $call left $violations violations"
+    if {!$violations} {
+      break
+    }
+  }
+  uplevel #0 [list source [file join $flow_dir finish.tcl]]
+  return $nets
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
+
+set start_masters $masters
+set touched [reroute_changes $touched]
 
 set moves {}
 foreach edit $edits {
@@ -176,28 +271,47 @@ foreach edit $edits {
   lappend moves [list $name $net_name $x $y $placed_x $placed_y]
 }
 
-# reroute
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# The reroute can send a net that it did not change round congestion, which took a 100 fF net of
+# the partition from 100 to 400 fF, past its limit. A pin left within the margin of a limit gets one
+# more round on the new extraction. Slews that are over the stages' margin but far from the limit
+# are only counted: a round for the top's 167 of them took 0.17 ns from its worst path, which no
+# repair before the reroute could foresee.
+set rounds 1
+set after [limit_pins $eco_margin]
+set slews_over [list [slews_over_margin]]
+if {[llength $after]} {
+  incr rounds
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_cells} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+      dict set places [$inst getName] [$inst getLocation]
+    }
   }
-}
-global_route -end_incremental
-if {[llength $edits] || [llength $changed]} {
-  detailed_route -output_drc [file join $report_dir ${design}_eco_drc.rpt] -verbose 1
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_setup
+  repair_timing -hold -hold_margin $hold_margin
+  lappend touched {*}[reroute_changes {}]
+  set after [limit_pins $eco_margin]
+  lappend slews_over [slews_over_margin]
 }
 
-source [file join $flow_dir finish.tcl]
-
-# figures after
+# figures after, against the sizes at the start
 set resized {}
+set repair_added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend resized [list $name [dict get $masters $name] [[$inst getMaster] getName]]
+  set master [$inst getMaster]
+  if {[string match eco_buf_* $name] || [$master getName] in $fill_cells} {
+    continue
+  }
+  if {![dict exists $start_masters $name]} {
+    lappend repair_added $name
+  } elseif {[dict get $start_masters $name] ne [$master getName]} {
+    lappend resized [list $name [dict get $start_masters $name] [$master getName]]
   }
 }
-set after [limit_pins $eco_margin]
 set over {}
 foreach row $after {
   lassign $row kind corner pin value limit
@@ -215,8 +329,7 @@ puts $channel "cells added [llength $moves]"
 foreach move $moves {
   puts $channel [format "  %-14s on %-12s at %8.2f %8.2f placed %8.2f %8.2f" {*}$move]
 }
-set repair_added [lmap inst $changed {expr {[dict exists $masters [$inst getName]] ? [continue] : [$inst getName]}}]
-puts $channel "cells added by setup and hold repair [llength $repair_added]"
+puts $channel "cells added by repairs [llength $repair_added]"
 foreach name $repair_added {
   puts $channel "  $name [[[$block findInst $name] getMaster] getName]"
 }
@@ -224,9 +337,11 @@ puts $channel "cells resized [llength $resized]"
 foreach change $resized {
   puts $channel [format "  %-14s %s to %s" {*}$change]
 }
-puts $channel "nets rerouted [llength $touched]"
-foreach net $touched {
-  puts $channel "  [$net getName]"
+set rerouted [lsort -unique [lmap net $touched {$net getName}]]
+puts $channel "nets rerouted [llength $rerouted] in $rounds rounds"
+puts $channel "cell pins over the slew margin at slow after each round: [join $slews_over {, }]"
+foreach name $rerouted {
+  puts $channel "  $name"
 }
 puts $channel "after: [llength $after] pins within the margin, [llength $over] of them over the limit"
 foreach row $after {
