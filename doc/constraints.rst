@@ -381,6 +381,13 @@ The slew margin was chosen from the slews that sign-off measured at slow on the 
 
 The clock tree and global-route stages repair to the margins on estimated wires, and the detailed routes make some nets far slower than their estimates: on one layout of the partition 30 pins were over 1.0 ns on the global routes and 137 once extracted, up to 1.6 ns on a ``sg13g2_buf_1`` that drove 250 fF. The ECO stage therefore repairs slews and loads to the same margins once more on the extracted wires, before it routes the changed nets again. That reroute still leaves some pins over the margin, which the stage counts in its report: 12 in the partition and 166 at the top in R23. The slowest, at 2.25 ns, ends a net of 780 fF that runs 1,490 um from the north band to the south band between the partitions, where the repair placed no buffer.
 
+ECO stage
+~~~~~~~~~
+
+On the routed layout the ECO stage first buffers the nets within 5% of a limit beside their drivers and repairs setup to its margin. It then makes every cell with slack smaller, sizes only, until the paths reach the same margin, repairs slews and loads to the margins above and hold to the route stage's margin, and routes the nets of the changed cells again with all other cells locked. A net that the reroute leaves within 5% of a limit gets one more round of the same repairs on the new extraction.
+
+The setup margin is 0.03 ns at both levels. On the same wires the router reads no register or macro endpoint more than 3 ps over sign-off at either corner, and it reads every output under sign-off. The rest covers the nets that the ECO stage routes again: with a margin of 0.02 ns, the reroute after the downsizing took 22 ps from the top's worst path, which sign-off then read at +0.0007 ns (R23). The margin of 0.2 ns that the partition kept before covered the flow's nominal extraction, which sign-off's slow corner exceeds by 12%.
+
 .. include:: kit_views.rst
 
 Views that stay the open flow's

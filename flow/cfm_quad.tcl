@@ -77,9 +77,9 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
 # timing ECO on the routed layout
-# Sign-off's slow corner takes 1.12 times the extracted capacitance, which the flow's nominal
-# extraction leaves out. On the long nets to the banks that read 0.1 ns, so the margin covers it.
-set eco_setup_margin 0.2
+# The router reads no register or macro endpoint more than 3 ps over sign-off's slack at either
+# corner, and the reroute after downsizing took 22 ps from the top's worst path (run record R23).
+set eco_setup_margin 0.03
 
 # fill, plain cells only since the decap cells break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -107,7 +107,9 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
 # timing ECO on the routed layout
-set eco_setup_margin 0.05
+# The router reads no register or macro endpoint more than 3 ps over sign-off's slack at either
+# corner, and the reroute after downsizing took 22 ps from the top's worst path (run record R23).
+set eco_setup_margin 0.03
 
 # fill, plain cells only since the decap cells break M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -66,6 +66,15 @@ proc count_violations {file} {
   return $count
 }
 
+# total power at slow in mW, with the timer's default activity, since the flow loads no typical views
+proc slow_power_mw {} {
+  with_output_to_variable text {report_power -corner slow -digits 4}
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> watts]} {
+    error "eco: no total in the power report"
+  }
+  return [expr {$watts * 1000.0}]
+}
+
 # Counts the pins of cells and ports whose slew at slow is over the stages' slew margin. SRAM pins
 # are left out, since no repair outside the macro gets them there.
 proc slews_over_margin {} {
@@ -183,6 +192,30 @@ proc repair_setup {} {
     -skip_gate_cloning -skip_size_down
 }
 repair_setup
+
+# Cells with slack are made smaller, sizes only, until paths reach the setup margin. The repair of
+# slews below gives a driver its size back where its net then breaks the stages' slew margin.
+set power_start [slow_power_mw]
+set sizes {}
+foreach inst [$block getInsts] {
+  dict set sizes [$inst getName] [$inst getMaster]
+}
+repair_timing -recover_power 100 -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set downsized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $sizes $name]} {
+    error "eco: power recovery added $name"
+  }
+  set old [dict get $sizes $name]
+  if {$old ne [$inst getMaster] && [[$inst getMaster] getWidth] < [$old getWidth]} {
+    lappend downsized $name
+  }
+}
+if {[llength [$block getInsts]] != [dict size $sizes]} {
+  error "eco: power recovery took out [expr {[dict size $sizes] - [llength [$block getInsts]]}] cells"
+}
+set power_recovered [slow_power_mw]
 
 # The last repair of slews and loads ran on global routes, and the detailed routes and their
 # extraction left drivers of the smallest size on 100 to 250 fF at up to 1.6 ns. They are repaired
@@ -337,6 +370,9 @@ puts $channel "cells resized [llength $resized]"
 foreach change $resized {
   puts $channel [format "  %-14s %s to %s" {*}$change]
 }
+puts $channel "cells downsized for power [llength $downsized], of which [llength [lmap name $downsized {expr {[dict get $sizes $name] eq [[$block findInst $name] getMaster] ? $name : [continue]}}]] given back"
+puts $channel [format "power at slow with default activity, mW: start %.3f, after downsizing %.3f, end %.3f" \
+  $power_start $power_recovered [slow_power_mw]]
 set rerouted [lsort -unique [lmap net $touched {$net getName}]]
 puts $channel "nets rerouted [llength $rerouted] in $rounds rounds"
 puts $channel "cell pins over the slew margin at slow after each round: [join $slews_over {, }]"
