@@ -368,7 +368,7 @@ Sign-off extracts a layout once with the kit's rules and times each corner on a 
 
 Each corner is timed in a functional mode of its own (``func_slow``, ``func_fast``), because the partition's constraints take the clock latency and port budgets of the corner's role from ``budgets.tcl``, as sign-off's session at that corner does. With the slow role at both corners the flow's fast setup on the partition's outputs read 1.5 ns under sign-off's. Behind the clock tree the constraints are read after the parasitics, and the parasitics once more after them, because ``at_mean_arrival`` picks its reference register from the arrivals that it finds. Read before them, it took arrivals without wires, and its register in release 1.3's partition stood 7 ps from the mean at slow and 17 ps at fast.
 
-The final and ECO stages also time their DEF and parasitics in the open timer that sign-off runs, one session for each corner and mode, and report its figures beside the router's. The two timers read an output delay against a reference register differently. The router takes the register's early arrival at setup and its late one at hold, and sign-off's timer the late and the early, so the router reads the partition's outputs 0.18 ns under sign-off at slow and 0.08 ns at fast, and the top's by up to 0.18 ns at fast (run record R23). On register and macro endpoints the two agree within 5 ps. The router repairs on its own reading, so its repairs keep the outputs that much further from both checks than sign-off needs, hold buffers on outputs among them.
+The final and ECO stages also time their DEF and parasitics in the open timer that sign-off runs, one session for each corner and mode, and report its figures beside the router's. The two timers read an output delay against a reference register differently. The router takes the register's early arrival at setup and its late one at hold, and sign-off's timer the late and the early, so the router reads the partition's outputs 0.18 ns under sign-off at slow and 0.08 ns at fast, and the top's by up to 0.18 ns at fast (run record R23). On register and macro inputs the router reads no slack more than 6 ps over sign-off's, and mostly the same. The router repairs on its own reading, so its repairs keep the outputs that much further from both checks than sign-off needs, hold buffers on outputs among them.
 
 ``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given a 4.0 ns input budget on ``clk_core`` in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin.
 
@@ -379,14 +379,14 @@ Repair holds each slew to a share of its pin's Liberty limit, which is 2.507 ns 
 
 The slew margin was chosen from the slews that sign-off measured at slow on the layouts of release 1.3's flow, rebuilt on the current RTL (run record R23). With the top's former 30%, sign-off read 2.43 ns on one cell input, six inputs over 1.75 ns and 1,191 over 1.0 ns. With the partition's 60%, the slowest input was at 1.60 ns and 204 were over 1.0 ns, and on the partition's worst path a ``sg13g2_buf_1`` drove 203 fF at 1.28 ns, after which a ``sg13g2_buf_4`` took 0.61 ns. In the slow Liberty a ``sg13g2_buf_4`` into 13 fF takes 0.12 ns from a sharp edge, 0.27 ns from a 0.33 ns edge and 0.48 ns from a 1.26 ns edge, so an edge of 1.0 ns costs the stage that it reaches about 0.3 ns, the delay of a whole stage, and a slower edge costs more.
 
-The clock tree and global-route stages repair to the margins on estimated wires, and the detailed routes make some nets far slower than their estimates: on one layout of the partition 30 pins were over 1.0 ns on the global routes and 137 once extracted, up to 1.6 ns on a ``sg13g2_buf_1`` that drove 250 fF. The ECO stage therefore repairs slews and loads to the same margins once more on the extracted wires, before it routes the changed nets again. That reroute still leaves some pins over the margin, which the stage counts in its report: 12 in the partition and 166 at the top in R23. The slowest, at 2.25 ns, ends a net of 780 fF that runs 1,490 um from the north band to the south band between the partitions, where the repair placed no buffer.
+The clock tree and global-route stages repair to the margins on estimated wires, and the detailed routes make some nets far slower than their estimates: on one layout of the partition 30 pins were over 1.0 ns on the global routes and 137 once extracted, up to 1.6 ns on a ``sg13g2_buf_1`` that drove 250 fF. The ECO stage therefore repairs slews and loads to the same margins once more on the extracted wires, before it routes the changed nets again. That reroute still leaves some pins over the margin, which the stage counts in its report: 12 in the partition and 166 at the top in R23. The slowest, at 2.25 ns, ends a net of 780 fF that runs 1,490 um from the north band to the south band down the channel between two partitions, where no cell stands.
 
 ECO stage
 ~~~~~~~~~
 
 On the routed layout the ECO stage first buffers the nets within 5% of a limit beside their drivers and repairs setup to its margin. It then makes every cell with slack smaller, sizes only, until the paths reach the same margin, repairs slews and loads to the margins above and hold to the route stage's margin, and routes the nets of the changed cells again with all other cells locked. A net that the reroute leaves within 5% of a limit gets one more round of the same repairs on the new extraction.
 
-The setup margin is 0.03 ns at both levels. On the same wires the router reads no register or macro endpoint more than 3 ps over sign-off at either corner, and it reads every output under sign-off. The rest covers the nets that the ECO stage routes again: with a margin of 0.02 ns, the reroute after the downsizing took 22 ps from the top's worst path, which sign-off then read at +0.0007 ns (R23). The margin of 0.2 ns that the partition kept before covered the flow's nominal extraction, which sign-off's slow corner exceeds by 12%.
+The setup margin is 0.03 ns at both levels. On the same wires the router reads the setup slack of no register or macro input more than 3 ps over sign-off's at either corner, and that of every output under it. The rest covers the nets that the ECO stage routes again: with a margin of 0.02 ns, the reroute after the downsizing took 22 ps from the top's worst path, which sign-off then read at +0.0007 ns (R23). The margin of 0.2 ns that the partition kept before covered the flow's nominal extraction, which sign-off's slow corner exceeds by 12%.
 
 .. include:: kit_views.rst
 

@@ -107,8 +107,8 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
 # timing ECO on the routed layout
-# The router reads no register or macro endpoint more than 3 ps over sign-off's slack at either
-# corner, and the reroute after downsizing took 22 ps from the top's worst path (run record R23).
+# The router reads the setup slack of no register or macro input more than 3 ps over sign-off's at
+# either corner, and the reroute after downsizing took 22 ps from the top's worst path (run record R23).
 set eco_setup_margin 0.03
 
 # fill, plain cells only since the decap cells break M1.b
