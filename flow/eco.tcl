@@ -68,7 +68,7 @@ proc count_violations {file} {
 
 # total power at slow in mW, with the timer's default activity, since the flow loads no typical views
 proc slow_power_mw {} {
-  with_output_to_variable text {report_power -corner slow -digits 4}
+  with_output_to_variable text {report_power -scene slow -digits 4}
   if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> watts]} {
     error "eco: no total in the power report"
   }
