@@ -315,6 +315,18 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (router)
      - 23,127 / 34,419
      -
+     -
+   * - R23
+     - cd459fd
+     - both
+     - ECO stage with parasitics per corner, one slew margin and downsizing; sign-off's ``slack`` and ``electrical`` passed at both levels, ``power`` of the partition 34.082 mW; the flow's open timer within 1 ps of sign-off
+     - +0.115 / +0.055
+     - 0
+     - +0.077 / +0.069 (fast)
+     -
+     - 0 (router)
+     - 24,560 / 36,670
+     - 435,808 / 588,829
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
