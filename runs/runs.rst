@@ -304,18 +304,6 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      - 23,636 / 33,767
      -
-   * - R24
-     - a532566 (RTL of 0df76ae)
-     - both, seventh of seven layouts
-     - ``make eco-quad views-quad eco-top`` with spare flops clocked at build and budgets derived from the sixth layout, ``signoff run --only timing`` of both levels, own spare, budget, trunk and flat checks, ``make eco-trial``: budget check FAIL (latency 0.40 to 0.43 ns over the pins at slow, 20 pins over budget), every other check passed, the top's ECO trial once spare flops were excepted from ``frozen``'s logic
-     - +0.350 / +0.645
-     - 0
-     - +0.078 / +0.017 (fast)
-     -
-     - 0 (router)
-     - 23,127 / 34,419
-     -
-     -
    * - R23
      - cd459fd
      - both
@@ -327,6 +315,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (router)
      - 24,560 / 36,670
      - 435,808 / 588,829
+   * - R24
+     - a532566 (RTL of 0df76ae)
+     - both, seventh of seven layouts
+     - ``make eco-quad views-quad eco-top`` with spare flops clocked at build and budgets derived from the sixth layout, ``signoff run --only timing`` of both levels, own spare, budget, trunk and flat checks, ``make eco-trial``: budget check FAIL (latency 0.40 to 0.43 ns over the pins at slow, 20 pins over budget), every other check passed, the top's ECO trial once spare flops were excepted from ``frozen``'s logic
+     - +0.350 / +0.645
+     - 0
+     - +0.078 / +0.017 (fast)
+     -
+     - 0 (router)
+     - 23,127 / 34,419
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
