@@ -97,10 +97,19 @@ module cfm_counters
     logic [31:0] fail_value;
     logic [31:0] drop_value;
     logic [31:0] skip_value;
+    logic [31:0] fail_base;
+    logic [31:0] drop_base;
+    logic [31:0] skip_base;
 
     assign fail_written = write_now && write_word == FAIL_WORD + d;
     assign drop_written = write_now && write_word == DROP_WORD + d;
     assign skip_written = write_now && write_word == SKIP_WORD + d;
+
+    // the event selects between a count and its increment, both made from the register and the
+    // write, so the event's long route from the partition does not run down the carry chain
+    assign fail_base = fail_written ? after_write(fail_value) : fail_value;
+    assign drop_base = drop_written ? after_write(drop_value) : drop_value;
+    assign skip_base = skip_written ? after_write(skip_value) : skip_value;
 
     cfm_clk_gate u_fail_gate (
       .clk_in      (clk),
@@ -127,7 +136,7 @@ module cfm_counters
       if (!rst_sync_n) begin
         fail_value <= '0;
       end else begin
-        fail_value <= (fail_written ? after_write(fail_value) : fail_value) + evt_fail[d];
+        fail_value <= evt_fail[d] ? fail_base + 1'b1 : fail_base;
       end
     end
 
@@ -135,7 +144,7 @@ module cfm_counters
       if (!rst_sync_n) begin
         drop_value <= '0;
       end else begin
-        drop_value <= (drop_written ? after_write(drop_value) : drop_value) + evt_drop[d];
+        drop_value <= evt_drop[d] ? drop_base + 1'b1 : drop_base;
       end
     end
 
@@ -143,7 +152,7 @@ module cfm_counters
       if (!rst_sync_n) begin
         skip_value <= '0;
       end else begin
-        skip_value <= (skip_written ? after_write(skip_value) : skip_value) + evt_skip[d];
+        skip_value <= evt_skip[d] ? skip_base + 1'b1 : skip_base;
       end
     end
 
