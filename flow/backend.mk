@@ -108,7 +108,7 @@ views-quad-slow: $(QUAD)/views/cfm_quad.lef $(QUAD)/views/cfm_quad_slow.lib
 views-quad-typ views-quad-fast: views-quad-%: $(QUAD)/views/cfm_quad_%.lib
 
 # top, whose timing reads the partition's views
-$(eval $(call backend,cfm_top,top,$(TOP_SDC),$(TOP_SDC_FILES) $(QUAD_VIEWS) flow/trunk.tcl flow/balance.tcl constraints/cfm_top/shift.sdc))
+$(eval $(call backend,cfm_top,top,$(TOP_SDC),$(TOP_SDC_FILES) $(QUAD_VIEWS) flow/trunk.tcl flow/balance.tcl constraints/cfm_top/shift.sdc constraints/cfm_quad/budgets.tcl))
 
 $(eval $(call eco,cfm_top,top,$(TOP_SDC_FILES),$(QUAD_VIEWS) constraints/cfm_top/shift.sdc))
 

@@ -95,17 +95,32 @@ foreach corner {slow fast} {
   puts [format "balance: %s partitions %.3f clk_core %.3f ns before padding" $corner [mean_partition_arrival $corner] [mean_clock_arrival clk_core $corner]]
 }
 
-# The partitions' registers and the top's own clk_core registers meet at the slow corner. Routing
-# lengthens the top's own tree by about own_tree_allowance and leaves the trunk as it is.
+# mean arrival at the partitions' clock pins
+proc mean_pin_arrival {corner} {
+  set sum 0.0
+  foreach quad $::partitions {
+    set sum [expr {$sum + [rise_arrival [$quad getName]/$::partition_clock_pin clk_core $corner]}]
+  }
+  return [expr {$sum / [llength $::partitions]}]
+}
+
+# The trunk is padded to the clock latency that the partition assumes at the slow corner, so that
+# the contract between the levels holds whatever depth the top's own tree comes out at. The top's
+# own registers are then padded to meet the partitions' registers, less own_tree_allowance, by which
+# routing lengthens the top's own tree and leaves the trunk as it is.
+source [file join constraints $partition budgets.tcl]
+set assumed_latency [dict get $budgets slow latency]
+unset_dont_touch [get_cells clock_trunk_north]
+pad_root {mean_pin_arrival slow} [root_input clock_trunk_north] $assumed_latency clock_trunk_delay
+set_dont_touch [get_cells clock_trunk_north]
+
 set partition_mean [mean_partition_arrival slow]
 set own_mean [mean_clock_arrival clk_core slow]
-if {$partition_mean < $own_mean + $own_tree_allowance} {
-  unset_dont_touch [get_cells clock_trunk_north]
-  pad_root {mean_partition_arrival slow} [root_input clock_trunk_north] [expr {$own_mean + $own_tree_allowance}] clock_trunk_delay
-  set_dont_touch [get_cells clock_trunk_north]
-} else {
+if {$partition_mean > $own_mean + $own_tree_allowance} {
   pad_root {mean_clock_arrival clk_core slow} [root_input clock_own_root] [expr {$partition_mean - $own_tree_allowance}] clock_own_delay
 }
+puts [format "balance: slow partition pins %.3f ns against an assumed %.3f ns, partitions %.3f and own registers %.3f ns" \
+  [mean_pin_arrival slow] $assumed_latency [mean_partition_arrival slow] [mean_clock_arrival clk_core slow]]
 
 # clk_cfg and clk_up meet clk_core's own registers, since timed paths cross from clk_cfg and in
 # shift scan_clk runs down all three trees

@@ -84,7 +84,9 @@ set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_*
 
 # balance of the top's trees
 set long_delay_cell sg13g2_dlygate4sd3_1
-set long_delay 0.5
+# a long delay cell only where the gap is larger than its own delay, about 0.7 ns at slow, so that
+# padding stops within a short cell of its target
+set long_delay 0.75
 set short_delay_cell sg13g2_buf_2
 set balance_tolerance 0.05
 set balance_limit 12
