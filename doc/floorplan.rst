@@ -366,12 +366,12 @@ Each region is a rectangle of rows that the level's own logic uses, with a regul
      - logic
    * - ``cfm_quad``
      - ``dev``
-     - 10.08, 11.34 to 964.32, 458.72
+     - 10.08, 11.34 to 964.32, 390.68
      - 5 x 3
      - device channels
    * - ``cfm_quad``
      - ``xbar``
-     - 804.56, 458.72 to 964.32, 1,451.52
+     - 804.56, 390.68 to 964.32, 1,383.48
      - 1 x 5
      - crossbar strip: allocator, merge, drain
    * - ``cfm_quad``
@@ -381,7 +381,7 @@ Each region is a rectangle of rows that the level's own logic uses, with a regul
      - logic channels: write muxes and read registers
    * - ``cfm_quad``
      - ``northw``, ``northe``
-     - 10.08 to 373.00 and 601.00 to 804.56, 1,418.50 to 1,451.52
+     - 10.08 to 373.00 and 601.00 to 804.56, 1,350.46 to 1,383.48
      - 2 x 1, 1 x 1
      - north channel
    * - ``cfm_top``
@@ -391,8 +391,8 @@ Each region is a rectangle of rows that the level's own logic uses, with a regul
      - port registers and buffers, trunk branches
    * - ``cfm_top``
      - ``north``
-     - 10.08, 1,566.14 to 2,626.84, 1,825.74
-     - 6 x 2
+     - 10.08, 1,498.10 to 2,626.84, 1,825.74
+     - 6 x 3
      - register block, counters, drain arbiter, clock roots
    * - ``cfm_top``
      - ``fifo``
@@ -415,7 +415,7 @@ Each region is a rectangle of rows that the level's own logic uses, with a regul
 
 The pictures show each level's outline, its macros (blue), its registers (outlined) and its spare cells (red), drawn from the routed DEF of run R15 by ``scripts/spare_picture.py``, which ``make spare-report`` runs into ``build/checks/spares``. In the partition, the drain's port registers in the north channel stand in the gap that the north pins leave between the clusters.
 
-The plan also gives the largest distance from any register to the nearest spare of each kind, Manhattan between cell centres: 240 um in the partition and 300 um at the top. In the partition the bound is set by the drain's port registers under the north pins, up to 230 um from a cluster. At the top the south band's grid pitch of 251 um and the north band's of 437 x 130 um set it.
+The rectangles are those of release 2.0, whose partition is 68.04 um shorter and whose north band is 332.64 um high (Outline). The north region has three rows of clusters, because two rows over the taller band left a drain arbiter register 300.6 um from the nearest ``aoi21`` (R25), so the top holds 44 clusters, 2.33% of its cell area. The plan also gives the largest distance from any register to the nearest spare of each kind, Manhattan between cell centres: 240 um in the partition and 300 um at the top. In the partition the bound is set by the drain's port registers under the north pins, up to 230 um from a cluster. At the top the south band's grid pitch of 251 um and the north band's of 437 x 130 um set it.
 
 Connections
 ~~~~~~~~~~~
