@@ -326,6 +326,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (router)
      - 23,127 / 34,419
      -
+   * - R25
+     - 9131447 to e6420c5
+     - both, layouts of release 2.0 in the working build
+     - ``make eco-quad views-quad eco-top`` with the new RTL and the flows of R23 and R24, sign-off's whole partition run and most of the top's on the first layout, the trunk padded to the assumed latency, budget check FAIL on 31 port pins with the latency held, every other own check passed on the last layout
+     - +0.114 / +0.520 (sign-off, first layout)
+     - 0
+     - +0.083 / +0.018 (fast, sign-off, first layout)
+     -
+     - 0 (router)
+     - 9,848 / 19,391 (synthesis)
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
