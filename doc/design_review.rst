@@ -186,10 +186,10 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - minor
      - Earlier releases are rebuilt beside a lock folder made from their own commit's copies of the locked files (README, Rebuilding an earlier release).
      - ``signoff lock`` in a clone of 9a51f36 beside its own lock folder
-     - open
+     - closed: ``LOCK PASS`` beside that commit's own locked files, and ``LOCK FAIL`` on the testbench and model beside today's lock (R22)
    * - W5
      - The plan counted 768 skid bits a channel and 3,072 flops a partition. A skid record is 60 bits (``REC_W``, address and fail bits; the device tag is added in the top), so it is 720 and 2,880.
      - minor
      - Figures corrected. The power target does not move.
      - the power breakdown of release 1.3 before any change
-     - open
+     - closed: 720 bits a channel, 2,880 flops a partition, 73.4 mW of the slice's 180.19 mW in the skid bodies on the workload (R22)

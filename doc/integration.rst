@@ -670,7 +670,9 @@ The flop stays out of scan because a stitch by metal would lengthen one chain of
 Revisions
 ---------
 
-Two revisions of ``cfm_top`` exist, and both contain the same partition. Revision 1 is the top of releases 1.0 to 1.2. Revision 2 was made on the spare cells of release 1.2's top, with every cell and its place kept, so it differs from revision 1 only in its metal and via masks. The hand-off of release 1.3 carries the revision 2 top with the unchanged partition, and its manifest names the revision.
+The registers exist in two revisions. Revision 1 is that of releases 1.0 to 1.2. Revision 2 was made on the spare cells of release 1.2's top, with every cell and its place kept, so release 1.3 differs from release 1.2 only in its metal and via masks. Release 2.0 is a new mask set with revision 2's registers in its RTL, and its manifest names the release and the revision.
+
+``ID`` names the register revision, not the mask set. Releases 1.3 and 2.0 both read 0x43464D02, because software sees the same registers and behaviour in both. Telling the mask sets apart is the job of the chip's own identification register, which chip integration provides.
 
 .. list-table::
    :header-rows: 1
