@@ -168,13 +168,13 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - Each counter group's gate is also open while the synchronous core reset is applied.
      - ``reset_core``, ``reset_cfg`` and ``reset_up`` on the RTL and in gate simulation of the routed netlist
-     - open
+     - closed: the three runs passed on the RTL and in sign-off's gate-level simulation of both levels' synthesized and final netlists (R26), and a copy without the reset term failed ``reset_core`` (verification chapter)
    * - W2
      - A body gate enabled only for the entry being written needs ``!pop``, because a push with a grant in the same cycle goes straight to the head. ``pop`` is the OR of the grants, which end the partition's worst path (+0.243 ns at slow into bank 3's ``A_DIN[33]``, R15). On a clock gate's enable, with the gate seeing the clock about 0.6 ns before its flops, that path misses by about 1 ns.
      - serious
      - Body gates are enabled from ``push`` and the write pointer only. A record that goes straight to the head is also written to the body entry at the write pointer, and the pointer stays.
      - placed and routed setup at slow with the new buffer; ``hotspot`` and ``all_fail`` on the RTL and the routed netlist
-     - open
+     - closed: the partition's setup at slow is +0.249 ns at sign-off, on the path from the drain's wait counter through a grant into a head register's refill, with no body gate enable on it, and both runs passed on the RTL and in sign-off's gate-level simulation (R26)
    * - W3
      - Gating the counters leaves about 44 ungated ``clk_core`` flops in ``u_counters``. The north clusters' ungated leaves within 7 to 52 um were mostly counter leaves, and revision 2's flop took one, so a like fix on release 2.0 would put its flop behind a counter gate and lose a set or a clear.
      - serious

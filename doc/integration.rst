@@ -3,7 +3,7 @@ Integration
 
 Kanpur-CFM is handed to chip integration as one hardened slice, ``cfm_top``, which contains four copies of the hardened partition ``cfm_quad`` and 18 SRAMs. The compare ASIC places two slices for its 32 devices. The ports, registers and reset behaviour are defined in the interface chapter, and the specification chapter describes the design behind them.
 
-The slice is signed off: the release run R15, ``make -k signoff`` and then ``make handoff`` on a clean checkout of commit eb92f80, gave ``SIGNOFF PASS`` at both levels, passed every one of the project's own checks and built the hand-off. Layout figures below come from that run unless another is named (``runs/``). Release 1.3's run R20 repeated it exactly and added revision 2 of the top, whose hand-off it built (Revisions).
+Release 2.0 is not signed off. Its release run R26, ``make -k signoff`` and then ``make handoff`` on a clean checkout of commit ab248ca, gave ``SIGNOFF OPEN`` at both levels with three rows on ``signoff/pending`` (What is open), passed every other own check and built the hand-off, whose every set read alone. The last signed-off release is 1.3 (runs R15 and R20, commits eb92f80 and 9a51f36). Figures below come from release 1.3's runs where they describe its layout, and from R26 where they are marked so (``runs/``).
 
 Views
 -----
@@ -491,21 +491,30 @@ The chip's TopMetal2 grid joins the slice's TopMetal2 stripes, which are its sup
 
    * - figure
      - limit
-     - R15
+     - release 1.3 (R15, R20)
+     - release 2.0 (R26)
    * - static IR drop, partition
      - 1.5% (18 mV)
      - 0.089%, 1.065 mV
+     - 0.118%, 1.421 mV
    * - static IR drop, top
      - 1.0% (12 mV)
      - 0.179%, 2.149 mV
+     - 0.147%, 1.760 mV
    * - power on the sign-off workload, partition
      -
      - 33.90 mW
+     - 18.38 mW
    * - power on the sign-off workload, slice
-     -
+     - 145 mW, a goal of release 2.0
      - 180.17 mW, of which 147.18 mW in the macros, that is the two FIFO SRAMs and the four partitions, each counted at its own 33.90 mW
+     - 107.63 mW, of which 85.10 mW in the macros
+   * - power on the hotspot stretch, partition and the top's own cells without macros
+     -
+     - 48.01 mW, 31.16 mW (R22)
+     - 32.46 mW, 20.52 mW
 
-The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain.
+The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain. The hotspot stretch is the first 83.9 us of the ``hotspot`` run, with every word valid and one device failing (specification, Power). Release 2.0 writes each skid buffer's body in place behind a clock gate per entry and gates each counter, so the partition's register clock pins draw 9.09 mW against 20.33 mW.
 
 Test
 ----
@@ -693,24 +702,25 @@ The registers exist in two revisions. Revision 1 is that of releases 1.0 to 1.2.
 
 Software tells the revisions apart by reading ``ID``. On revision 1, a write to ``DROP_STICKY`` clears every bit of each byte whose strobe is set, whatever the data. With devices 2 and 9 both dropped, a write of 0x00000004 with ``axil_wstrb`` 0xF clears both bits. Software on revision 1 must read ``DROP_STICKY`` before clearing and clear only whole bytes whose set bits have all been handled, or write with the strobe of the concerned byte alone. A drop that lands between the read and the write still shows in ``DROP_COUNT[d]``. The interface chapter (Registers, Erratum of revision 1) gives the exact rules of both revisions and of ``FIFO_FULL_SEEN``.
 
-The flop of ``FIFO_FULL_SEEN`` is in no scan chain, so the chains keep the lengths given in Test. The layers whose shapes differ from release 1.2's GDS, and so the masks that are made again, are Metal1 to Metal5, TopMetal1, Via1 to Via4 and TopVia1, with no base layer (``make rev2-layers``, run record R20, which counts the shapes of each).
+In release 1.3 the flop of ``FIFO_FULL_SEEN`` was a spare flop in no scan chain, and the masks made again were Metal1 to Metal5, TopMetal1, Via1 to Via4 and TopVia1, with no base layer (run record R20). In release 2.0 the flop is an ordinary register of the top, stitched into a chain like the others.
 
 What is open
 ------------
 
-Nothing is open at sign-off: ``signoff/pending`` is empty, and the partition, release 1.2's top, revision 2's top and every own check passed in R20. These limits of the design and its checks remain:
+Release 2.0's ``signoff/pending`` holds three rows, so neither level is signed off:
 
-* Flat setup slack is +0.241 ns at slow in R15, on the partition's path from ``u_drain.wait_q[10]`` into bank 3's data input ``A_DIN[33]``. The partition's own sign-off puts the same path at +0.243 ns. Sign-off now reads the kit's standard-cell and 1P SRAM Liberty, as the flow, the views and the project's own checks do, so the earlier gap between the open flow's copy of the cell Liberty and the kit's is closed.
-* The partition's latency and port budgets are derived from the routed top in both directions (``doc/constraints.rst``). A new top layout needs ``make derive-budgets``, a new partition closed against them and the budget check again, which holds the latency within 0.1 ns of the trunk. In R24 that loop did not settle. Each partition closed against new budgets gave a new top whose trunk reached the partition pins up to 0.6 ns earlier or later at slow, following the depth of the top's own tree, so the check passed only on the layout that each derivation came from, while flat timing and sign-off met every path.
-* Ten of the partition's mutants survive its bench. Seven change only when a channel clock gate opens, which shows at no port, and are caught by the partition checks that CI runs. Three cannot be told from the design (``doc/verification.rst``).
-* The abstracts' cut-backs were checked geometrically and by the top's own router, which reached all 1,300 partition pin connections through them. No chip-level router that refuses covered pins was run on them.
-* Two slices side by side have not been laid out or checked together.
-* Hold at fast is the least room: +0.033 ns in the partition, +0.042 ns at release 1.2's top and +0.043 ns at revision 2's. The ECO stage repairs hold on the flow's extraction to 0.03 ns (partition) and 0.05 ns (top).
-* The top keeps the 30% slew margin, and its worst setup path at slow (+0.333 ns) has a ``buf_1`` driving a 247 fF net, which the partition's 60% would have repaired.
-* The floorplan check's chain rule is judged on the placed levels in CI. On the final DEFs its tracer stops at the hold repair's delay cells in the partition and at the partitions' own chains at the top, so the chains of the routed levels rest on the scan shift check, which passed all 30 chains in R15.
-* Every spare flop is clocked from the ungated ``clk_core`` tree at build (floorplan chapter). A fix whose flop needs ``clk_cfg`` or ``clk_up`` still moves its clock pin to a leaf of that clock, and clusters far from such leaves then need a long clock wire.
-* The ECO stage's router also moves the wires of neighbouring nets (12 in revision 2, none in R16), which ``[frozen]`` allows since they lie on metal only.
-* Revision 2 took 0.15 ns of setup at slow from the top (+0.333 to +0.183 ns), on a counter's write-data path whose copy of ``write_data[0]`` also feeds a ``DROP_STICKY`` gate in ``north03``. Every copy of that signal lies on the counters' write paths, so the next metal-only change on these registers has less room.
-* Revision 2 changes 11 masks, TopMetal1 and TopVia1 among them for two long nets to the east clusters. A try that kept the router below TopMetal1 left router and antenna violations (R19).
-* ``FIFO_FULL_SEEN`` is in no scan chain, so no scan test sets or reads it. The revised testbench takes the FIFO as possibly full from 16 records short of 512, an allowance for the pointer synchronisers that the interface chapter does not give, and it assumes the unused ``STATUS`` bits read 0.
-* The gate patch of revision 2 is written against release 1.2's netlist, with its net names, and the stage refuses any other base. A later RTL change to the registers needs a new patch, and ``rev2-patch-check`` then fails until the generator is changed to match.
+* The partition's control mutant bar: the new skid buffer's RTL moved sign-off's draw, and 13 of 20 control mutants are caught against 14. The one new survivor, ``full_q`` without its reset, changes no port, the other six change only when a clock gate opens or the order between devices, and the testbench is locked (verification chapter, Mutants).
+* The top's ``levels``, while the partition's run is open.
+* The budget check: the trunk is padded to the latency that the partition assumes and meets it within 0.02 ns at slow, but 12 partition pins exceed the committed port budgets by up to 0.38 ns at slow (scan, events and the expected stream). Budgets derived from this top with the 0.2 ns margin stop the partition at global route, because the top's counters take 7.19 ns of the cycle from the partition's ``evt_*`` pins at slow (R25). Flat timing and both levels' sign-off meet every path.
+
+These limits of the design and its checks remain:
+
+* Skew over every ``clk_core`` register is 0.533 ns at slow against the 0.6 ns target (R26), 0.16 ns more than in release 1.3.
+* Hold at fast is the least room: +0.059 ns in the partition, +0.104 ns at the top and +0.060 ns flat.
+* The top's hold buffers draw 1.21 mW, more than in release 1.3, and the trunk's delay cells now follow the partition's assumed latency. The ECO stage's downsizing gave no measurable power saving (R23).
+* The router reads the partition's outputs up to 0.18 ns under sign-off, and its repair follows that reading. The final and ECO stages report sign-off's own timer beside it (R23).
+* Synthesis folded the counters' choice between a count and its increment back into the carry chain, so the event's path from the partitions is as long as before (R25).
+* The abstracts' cut-backs were checked geometrically and by the top's own router. No chip-level router that refuses covered pins was run on them, and two slices side by side have not been laid out together.
+* The floorplan check's chain rule is judged on the placed levels in CI. On the final DEFs the chains of the routed levels rest on the scan shift check, which passed all 36 chains in R26.
+* A fix whose spare flop needs ``clk_cfg`` or ``clk_up`` still moves its clock pin to a leaf of that clock. The trial patches name nets of one layout and must be written again after every rebuild.
+* The weaknesses of revision 2 as a metal-only change (its setup cost, its TopMetal1 masks and its gate patch bound to release 1.2's netlist) ended with release 1.3. In release 2.0 ``FIFO_FULL_SEEN`` is an ordinary register of the top and sits in a scan chain. The testbench's allowance of 16 records for the FIFO's full flag is still not stated in the interface chapter.

@@ -337,6 +337,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (router)
      - 9,848 / 19,391 (synthesis)
      -
+   * - R26
+     - ab248ca
+     - both, release 2.0
+     - ``make -k signoff`` on a clean checkout to GDS and whole sign-off of both levels: SIGNOFF OPEN at both (28 and 29 passed) with the pending rows; own checks passed but the budget check (12 pins); ``make handoff`` and ``checks-selftest`` passed; ``make eco-trial`` after d4ca415
+     - +0.249 / +0.272
+     - 0
+     - +0.059 / +0.104 (fast)
+     -
+     - 0 (deck)
+     - 17,940 / 35,138
+     - 389,737 / 575,912
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
@@ -368,6 +379,10 @@ Each release is named by the commit that its release run was made from. The repo
      - 9a51f36
      - R18, R19, R20, R21
      - revision 2 of the top as a metal-only change on release 1.2's spares (``ID`` 0x43464D02, ``DROP_STICKY`` cleared by data, ``STATUS`` bit 6 ``FIFO_FULL_SEEN``), which the hand-off carries; release 1.2's layouts unchanged
+   * - 2.0
+     - ab248ca
+     - R22 to R26
+     - a new mask set with revision 2's registers in the RTL, the skid buffer written in place and gated counters (workload power 107.63 mW against 180.19), the flow's faults of releases 1.2 and 1.3 corrected; not signed off, three pending rows
 
 CI
 --
