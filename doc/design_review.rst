@@ -180,7 +180,7 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - Every spare flop's clock pin is tied to the ungated ``clk_core`` tree at build, so that each cluster has its own leaf. The spare report gives each spare flop's arrival and any gate above it.
      - ``spare-report`` at both levels in ``make signoff``; ``make eco-trial`` on the new base with a spare flop on its pre-wired clock
-     - open
+     - closed: the spare report passed at both levels with every spare flop on an ungated leaf, and the top's trial took a spare flop on the leaf it was built with and passed ``frozen``, ``equiv`` and timing (R26)
    * - W4
      - The plan said that an earlier release rebuilt against today's lock fails ``lock`` alone. The partition fails ``lock``, ``make signoff`` stops there, and with ``-k`` both tops also fail ``levels``.
      - minor
