@@ -217,7 +217,7 @@ The trunk is built by ``flow/trunk.tcl`` before the tree builder runs, and is ke
 
 The plan put the channel run on TopMetal1. The built trunk leaves the layer to the router, because closing the lower layers in the channel for the trunk made the nets that cross the channel detour round it and cost slack at global route (run R03).
 
-After the tree is built, ``flow/balance.tcl`` aligns the trees. The partitions' register arrival is the arrival at each partition pin plus the middle of the earliest and latest register in the partition's timing view at the slew that reaches the pin. Delay cells go ahead of the trunk or ahead of ``clock_own_root``, whichever is early, until the two meet at the slow corner with 0.2 ns left for what routing adds to the top's own tree. ``clk_cfg`` and ``clk_up`` are then padded to the top's ``clk_core`` registers behind their root buffers, so that the padding counts in shift, where ``scan_clk`` runs down all three trees.
+After the tree is built, ``flow/balance.tcl`` aligns the trees. The partitions' register arrival is the arrival at each partition pin plus the middle of the earliest and latest register in the partition's timing view at the slew that reaches the pin. Delay cells first go ahead of the trunk until the mean arrival at the four partition pins reaches the slow latency that ``constraints/cfm_quad/budgets.tcl`` assumes, so that the contract between the levels holds whatever depth the top's own tree comes out at. Where the partitions' registers are then later than the top's own plus 0.2 ns, left for what routing adds to the top's own tree, delay cells go ahead of ``clock_own_root`` until they meet. A long delay cell, about 0.7 ns at slow, is taken only for a gap longer than its own delay, so padding stops within a short cell of its target. Until release 2.0 the trunk was padded to the top's own registers, and the pin arrival moved by up to 0.65 ns from one rebuild to the next (R24, R25). ``clk_cfg`` and ``clk_up`` are then padded to the top's ``clk_core`` registers behind their root buffers, so that the padding counts in shift, where ``scan_clk`` runs down all three trees.
 
 Power grid
 ----------
