@@ -8,15 +8,15 @@ The kinds are the clock tree (buffers, gates, root muxes and trunk cells, intern
 Old releases beside their own lock
 ----------------------------------
 
-Release 1.3 was checked out in a clone of the repository beside a lock folder made from that commit's own copies of the four locked files. The same clone checked against today's lock fails, because revision 2's bench and model are locked now.
+Release 1.3 was checked out in a clone of the repository beside a lock folder made from that commit's own copies of the four locked files, ``LOCK`` below being the folder that ``signoff lock`` reads for that clone. The same clone checked against today's lock fails, because revision 2's bench and model are locked now.
 
 .. code-block:: text
 
    git clone <repository> old13/kanpur
    git -C old13/kanpur checkout 9a51f36
    for file in signoff/cfm_quad.limits.toml signoff/cfm_top.limits.toml tb/cfm_tb.sv model/cfm_ref_model.sv; do
-     mkdir -p old13/shared/lock/$(dirname $file)
-     git -C old13/kanpur show 9a51f36:$file > old13/shared/lock/$file
+     mkdir -p $LOCK/$(dirname $file)
+     git -C old13/kanpur show 9a51f36:$file > $LOCK/$file
    done
    cd old13/kanpur && signoff lock
 
