@@ -106,10 +106,19 @@ module cfm_counters
     assign skip_written = write_now && write_word == SKIP_WORD + d;
 
     // the event selects between a count and its increment, both made from the register and the
-    // write, so the event's long route from the partition does not run down the carry chain
+    // write, so the event's long route from the partition does not run down the carry chain. The
+    // increments are kept nets: without them synthesis folds the choice back into the carry, as
+    // base plus the event.
+    (* keep *) logic [31:0] fail_next;
+    (* keep *) logic [31:0] drop_next;
+    (* keep *) logic [31:0] skip_next;
+
     assign fail_base = fail_written ? after_write(fail_value) : fail_value;
     assign drop_base = drop_written ? after_write(drop_value) : drop_value;
     assign skip_base = skip_written ? after_write(skip_value) : skip_value;
+    assign fail_next = fail_base + 1'b1;
+    assign drop_next = drop_base + 1'b1;
+    assign skip_next = skip_base + 1'b1;
 
     cfm_clk_gate u_fail_gate (
       .clk_in      (clk),
@@ -136,7 +145,7 @@ module cfm_counters
       if (!rst_sync_n) begin
         fail_value <= '0;
       end else begin
-        fail_value <= evt_fail[d] ? fail_base + 1'b1 : fail_base;
+        fail_value <= evt_fail[d] ? fail_next : fail_base;
       end
     end
 
@@ -144,7 +153,7 @@ module cfm_counters
       if (!rst_sync_n) begin
         drop_value <= '0;
       end else begin
-        drop_value <= evt_drop[d] ? drop_base + 1'b1 : drop_base;
+        drop_value <= evt_drop[d] ? drop_next : drop_base;
       end
     end
 
@@ -152,7 +161,7 @@ module cfm_counters
       if (!rst_sync_n) begin
         skip_value <= '0;
       end else begin
-        skip_value <= evt_skip[d] ? skip_base + 1'b1 : skip_base;
+        skip_value <= evt_skip[d] ? skip_next : skip_base;
       end
     end
 
