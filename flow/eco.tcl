@@ -193,6 +193,11 @@ proc repair_setup {} {
 }
 repair_setup
 
+# Hold is repaired first on the extracted wires, because the power recovery below mends any hold miss
+# that it meets with buffers of its own. The top's ports into a partition missed hold at fast by
+# 0.032 ns on the extracted wires after meeting it on the global routes.
+repair_timing -hold -hold_margin $hold_margin
+
 # Cells with slack are made smaller, sizes only, until paths reach the setup margin. The repair of
 # slews below gives a driver its size back where its net then breaks the stages' slew margin.
 set power_start [slow_power_mw]
@@ -201,19 +206,26 @@ foreach inst [$block getInsts] {
   dict set sizes [$inst getName] [$inst getMaster]
 }
 repair_timing -recover_power 100 -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# The recovery resizes cells, and where a smaller cell breaks hold it adds a hold buffer of its own
+# (named hold*, as the hold repair names them). Any other new cell stops the stage.
 set downsized {}
+set recovery_hold {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $sizes $name]} {
-    error "eco: power recovery added $name"
+    if {![string match hold* $name]} {
+      error "eco: power recovery added $name"
+    }
+    lappend recovery_hold $name
+    continue
   }
   set old [dict get $sizes $name]
   if {$old ne [$inst getMaster] && [[$inst getMaster] getWidth] < [$old getWidth]} {
     lappend downsized $name
   }
 }
-if {[llength [$block getInsts]] != [dict size $sizes]} {
-  error "eco: power recovery took out [expr {[dict size $sizes] - [llength [$block getInsts]]}] cells"
+if {[llength [$block getInsts]] != [dict size $sizes] + [llength $recovery_hold]} {
+  error "eco: power recovery took out [expr {[dict size $sizes] + [llength $recovery_hold] - [llength [$block getInsts]]}] cells"
 }
 set power_recovered [slow_power_mw]
 
@@ -370,6 +382,7 @@ puts $channel "cells resized [llength $resized]"
 foreach change $resized {
   puts $channel [format "  %-14s %s to %s" {*}$change]
 }
+puts $channel "hold buffers added by the power recovery [llength $recovery_hold]"
 puts $channel "cells downsized for power [llength $downsized], of which [llength [lmap name $downsized {expr {[dict get $sizes $name] eq [[$block findInst $name] getMaster] ? $name : [continue]}}]] given back"
 puts $channel [format "power at slow with default activity, mW: start %.3f, after downsizing %.3f, end %.3f" \
   $power_start $power_recovered [slow_power_mw]]
