@@ -237,6 +237,8 @@ One bound then applies. A budget is never less than the top's own budget for the
 
 Up to release 1.3 a budget was also never less than the same figure of the previous derivation. The top's paths into and out of the partition move by up to 1 ns from one layout to the next where the top has slack to spare (``rst_core_n`` went from 2.60 to 3.58 ns at slow between two layouts), and keeping the worst of the layouts seen left the assumed latency 0.7 ns over what the trunk of R15 delivered. Each derivation now takes the layout in hand alone. The previous figures (``--previous``) are only printed beside the new ones. A top that moves a path after the derivation shows in the budget check, and the derivation and the partition's closure are then repeated until the check passes. In R24 this did not settle, because each new partition brought a new top whose trunk moved by up to 0.6 ns. The estimates below no longer bound a budget. An output's delivered figure is read from the flat required time, which already holds the top's setup uncertainty, and the partition's SDC takes the uncertainty off again, so every output budget is about 0.25 ns more pessimistic than it needs to be.
 
+The top's layout holds its side of every partition pin to the budgets. The partition is closed against them, but its timing views give the top the partition's actual pin times, so whatever room the partition keeps under a budget shows at the top as slack, and the top's hold repair and power recovery spent it. In run R27 the partition was closed against budgets derived from the top, and the next top, built on the new views without bounds, took up to 0.56 ns more of the cycle than the budgets allow on ``scan_out``, ``dev_hold``, ``drn_valid`` and ``cfg_hold_react``, where a delay cell had taken the place of a ``dev_hold`` output buffer. The top's ``flow.sdc`` therefore starts a path at each output pin of every copy at the latest time that the output's budget allows, and ends one at each input pin at the latest arrival that the input's budget assumes. Both count from the copy's clock pin plus the mean clock arrival at the partition's registers behind it, which is the budget check's reference. That figure is measured at slow and fast in sessions of the routed partition under its own constraints, as the budget check measures it, and written beside its views (``build/cfm_quad/views/cfm_quad_registers.tcl``). Before the clock tree the reference is the ideal edge. The bounds take the figures of each scene's corner, are late bounds only, and lie 0.03 ns inside the budgets for the difference between the top's view-based timing and the flat timing that the check reads. At an input pin the bound replaces the view's own setup check, which the partition's closure under the same budget covers. The view's hold check stays. The budget check passed on the first top built with the bounds (R27), with the nearest pin 0.22 ns inside its budget at slow.
+
 Estimates
 ~~~~~~~~~
 
@@ -370,7 +372,7 @@ Each corner is timed in a functional mode of its own (``func_slow``, ``func_fast
 
 The final and ECO stages also time their DEF and parasitics in the open timer that sign-off runs, one session for each corner and mode, and report its figures beside the router's. The two timers read an output delay against a reference register differently. The router takes the register's early arrival at setup and its late one at hold, and sign-off's timer the late and the early, so the router reads the partition's outputs 0.18 ns under sign-off at slow and 0.08 ns at fast, and the top's by up to 0.18 ns at fast (run record R23). On register and macro inputs the router reads no slack more than 6 ps over sign-off's, and mostly the same. The router repairs on its own reading, so its repairs keep the outputs that much further from both checks than sign-off needs, hold buffers on outputs among them.
 
-``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given a 4.0 ns input budget on ``clk_core`` in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin.
+``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given a 4.0 ns input budget on ``clk_core`` in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin. At the top, ``flow.sdc`` also bounds the top's side of each partition pin by the partition's budgets (Budgets of the partition).
 
 Slew and load margins
 ~~~~~~~~~~~~~~~~~~~~~

@@ -14,6 +14,10 @@ TOP := build/cfm_top
 CORNERS := slow fast typ
 QUAD_VIEWS := $(QUAD)/views/cfm_quad.lef $(foreach corner,$(CORNERS),$(QUAD)/views/cfm_quad_$(corner).lib)
 PLACED_LEVELS := $(QUAD)/3_place/cfm_quad.def $(TOP)/3_place/cfm_top.def
+# the partition's budgets and the mean arrival at its registers, which the top's layout
+# constraints read to bound its side of each partition pin
+QUAD_REGISTERS := $(QUAD)/views/cfm_quad_registers.tcl
+TOP_BOUNDS := constraints/cfm_quad/budgets.tcl $(QUAD_REGISTERS)
 
 .PHONY: views-quad check-floorplan check-floorplan-quad check-floorplan-top check-floorplan-rejects
 
@@ -41,7 +45,7 @@ $(TOP)/2_floorplan/cfm_top.odb: $(TOP)/2_floorplan/inputs.sha256
 	$(call logged,DESIGN=cfm_top NETLIST=$(TOP)/1_synth/cfm_top.v $(FLOW_ENV) $(PNR) flow/run_floorplan.tcl,$(@D)/floorplan.log)
 	@grep -h '^floorplan:' $(@D)/floorplan.log
 
-$(eval $(call stage,$(TOP)/3_place,$(TOP)/2_floorplan/cfm_top.odb $(TOP_SDC_FILES) flow/cfm_top.tcl $(PLACE_TCL),$(PNR_VERSION)))
+$(eval $(call stage,$(TOP)/3_place,$(TOP)/2_floorplan/cfm_top.odb $(TOP_SDC_FILES) $(TOP_BOUNDS) flow/cfm_top.tcl $(PLACE_TCL),$(PNR_VERSION)))
 
 $(TOP)/3_place/cfm_top.odb $(TOP)/3_place/cfm_top.def &: $(TOP)/3_place/inputs.sha256
 	$(call logged,DESIGN=cfm_top SDC=$(TOP_SDC) $(FLOW_ENV) $(PNR) flow/run_place.tcl,$(@D)/place.log)

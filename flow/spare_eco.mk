@@ -18,7 +18,7 @@ spare-eco-$(2): build/$(1)/8_spare_eco/$(1).def build/$(1)/8_spare_eco/$(1).gds
 endef
 
 $(eval $(call spare_eco,cfm_quad,quad,$(QUAD_SDC_FILES),$(QUAD_PATCH)))
-$(eval $(call spare_eco,cfm_top,top,$(TOP_SDC_FILES),$(TOP_PATCH),$(QUAD_VIEWS) constraints/cfm_top/shift.sdc))
+$(eval $(call spare_eco,cfm_top,top,$(TOP_SDC_FILES),$(TOP_PATCH),$(TOP_BOUNDS) $(QUAD_VIEWS) constraints/cfm_top/shift.sdc))
 
 # The partition's GDS comes from the pattern rule of flow/backend.mk. The top merges the released
 # partition, as its 7_eco GDS does.
