@@ -2,47 +2,47 @@
 set budgets {
   slow {
     latency 2.72
-    dev_cap 4.59
-    dev_hold 5.63
-    exp 3.66
-    cfg 4.58
-    rst_core_n 3.77
-    drn_credit 3.35
-    drn_record 5.98
-    evt 6.97
-    scan_in 5.94
-    scan_out 5.59
-    shift_in 13.74
-    shift_out 13.68
+    dev_cap 4.75
+    dev_hold 5.08
+    exp 4.67
+    cfg 3.23
+    rst_core_n 4.25
+    drn_credit 2.61
+    drn_record 5.46
+    evt 6.02
+    scan_in 6.15
+    scan_out 5.97
+    shift_in 13.95
+    shift_out 13.77
   }
   typical {
-    latency 1.75
-    dev_cap 4.17
-    dev_hold 5.08
-    exp 2.22
-    cfg 2.74
-    rst_core_n 2.37
-    drn_credit 2.05
-    drn_record 3.78
-    evt 4.45
-    scan_in 5.23
-    scan_out 5.13
-    shift_in 13.03
-    shift_out 13.13
+    latency 1.73
+    dev_cap 4.28
+    dev_hold 4.76
+    exp 2.80
+    cfg 1.98
+    rst_core_n 2.64
+    drn_credit 1.62
+    drn_record 3.41
+    evt 3.78
+    scan_in 5.34
+    scan_out 5.34
+    shift_in 13.14
+    shift_out 13.14
   }
   fast {
-    latency 1.20
-    dev_cap 3.94
-    dev_hold 4.76
-    exp 1.40
-    cfg 1.70
-    rst_core_n 1.59
-    drn_credit 1.31
-    drn_record 2.53
-    evt 3.02
-    scan_in 4.82
-    scan_out 4.86
-    shift_in 12.62
-    shift_out 12.81
+    latency 1.17
+    dev_cap 4.01
+    dev_hold 4.58
+    exp 1.74
+    cfg 1.26
+    rst_core_n 1.73
+    drn_credit 1.06
+    drn_record 2.25
+    evt 2.50
+    scan_in 4.88
+    scan_out 4.99
+    shift_in 12.68
+    shift_out 12.79
   }
 }
