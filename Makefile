@@ -123,8 +123,8 @@ sim:
 	done < $(SIM_DIR)/runs.tsv
 	(( failed == 0 ))
 
-# The bench with the partition checks bound in, which reach inside the design
-# and so stay out of sign-off's bench.
+# The bench with the partition checks bound in, which reach inside the design.
+# Sign-off runs it as the partition's extra bench as well.
 .PHONY: partition-checks
 partition-checks:
 	$(MAKE) --no-print-directory sim SIM_DIR=build/checks/partition SIM_EXTRA=tb/cfm_quad_checks.sv

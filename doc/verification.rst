@@ -145,7 +145,7 @@ The write window is taken while the drains are stopped, so no drain read takes a
 Partition checks
 ----------------
 
-Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in a channel's clock gates report each edge that its channel gate and each of its body gates pass. From these the checker rebuilds each device's skid and ring occupancy, its skid's write and read pointers, its next write and read banks and the partition's credits, as the specification defines them. Where the channels are RTL, a probe bound into each channel also reports its skid's occupancy and pointers before each edge, and keeps the records pushed and not yet popped to judge the head and the body. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports, and a third is bound into ``cfm_counters`` and judges each counter gate from the counters' events, the write strobe and word and the synchronous core reset, against the gated clocks that the module declares. ``make partition-checks`` runs the testbench's twelve runs in the simulator with these checks bound in. All twelve passed after R10, and again on commit 6f503cf with the new skid buffer. A copy whose probe-count check fires at every edge failed the first run, which shows the binds are in force. The target is not part of ``make signoff``, whose bench is sign-off's own, but it is a step of ``make ci`` and so runs on every submission, in about 20 s.
+Some rules of the specification act only inside the partition: the clock gates, the allocator's round-robin and the drain's ``DRAIN_WAIT`` rule. ``tb/cfm_quad_checks.sv`` checks them in the testbench's runs. A checker is bound into each ``cfm_quad`` and judges every edge of the partition's clock from the partition's ports and from probes bound into the kit cells inside it. The probes in the bank macros report each access and the device whose quarter of the bank it addresses, and the probes in a channel's clock gates report each edge that its channel gate and each of its body gates pass. From these the checker rebuilds each device's skid and ring occupancy, its skid's write and read pointers, its next write and read banks and the partition's credits, as the specification defines them. Where the channels are RTL, a probe bound into each channel also reports its skid's occupancy and pointers before each edge, and keeps the records pushed and not yet popped to judge the head and the body. A second checker is bound into ``cfm_clock_root`` and judges the region gates from its ports, and a third is bound into ``cfm_counters`` and judges each counter gate from the counters' events, the write strobe and word and the synchronous core reset, against the gated clocks that the module declares. ``make partition-checks`` runs the testbench's twelve runs in the simulator with these checks bound in. All twelve passed after R10, and again on commit 6f503cf with the new skid buffer. A copy whose probe-count check fires at every edge failed the first run, which shows the binds are in force. It is a step of ``make ci`` and so runs on every submission, in about 20 s. Sign-off runs the same bench as an extra bench of the partition, which counts for its coverage and mutants but not at a release (Mutant survivors, below).
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,9 @@ The skid buffer of commit 7d7e215 moved the draw, because it changed the operato
      - new
      - missed
 
-Mutant 102 is equivalent to the design. The channel gate is open while the core reset is applied, and the first edge that it passes loads 0 from the cleared occupancy. Until that edge the stale flag meets only a C3 fail flag that the reset has cleared, so no push, drop or hold differs, and after it the flag is exact. Sign-off's proof of the mutant ended undecided at its conflict limit. The only case that shows it is a core reset applied while a skid is full, judged inside the channel before the next edge. The skid buffer rule would fail there, since it requires an empty buffer during the reset, but the testbench never resets a full skid and the mutants' netlist hides the register, so the rule cannot reach it. The testbench is locked and the partition checks stay out of sign-off's bench, so the partition's mutants check fails on this RTL, and neither the design nor the draw is changed to remove the mutant.
+Mutant 102 is equivalent to the design. The channel gate is open while the core reset is applied, and the first edge that it passes loads 0 from the cleared occupancy. Until that edge the stale flag meets only a C3 fail flag that the reset has cleared, so no push, drop or hold differs, and after it the flag is exact. Sign-off's proof of the mutant ended undecided at its conflict limit. The only case that shows it is a core reset applied while a skid is full, judged inside the channel before the next edge. The skid buffer rule would fail there, since it requires an empty buffer during the reset, but the testbench never resets a full skid and the mutants' netlist hides the register, so the rule cannot reach it. The testbench is locked, and neither the design nor the draw is changed to remove the mutant.
+
+Sign-off's configuration of the partition, ``signoff/cfm_quad.toml``, now names a second bench: the locked testbench with ``tb/cfm_quad_checks.sv`` bound in, over the same twelve runs. Sign-off counts such an extra bench for coverage and mutants, but not at a release, where the locked testbench alone binds, and its design check does not read the binds of an extra bench. With it the six gate survivors of the table above are caught, and the partition's mutants check passes with 29 of 30 and 17 of 20 caught. Mutants 12, 94, 102 and 106 survive it. At a release the draw stays at 27 of 30 and 13 of 20 by the locked testbench alone, so ``signoff run --release`` of the partition fails its mutants check against the control bar of 14.
 
 CI
 --
