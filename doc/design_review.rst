@@ -174,7 +174,7 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - Body gates are enabled from ``push`` and the write pointer only. A record that goes straight to the head is also written to the body entry at the write pointer, and the pointer stays.
      - placed and routed setup at slow with the new buffer; ``hotspot`` and ``all_fail`` on the RTL and the routed netlist
-     - closed: the partition's setup at slow is +0.249 ns at sign-off, on the path from the drain's wait counter through a grant into a head register's refill, with no body gate enable on it, and both runs passed on the RTL and in sign-off's gate-level simulation (R26)
+     - closed: the partition's setup at slow is +0.249 ns at sign-off (+0.081 ns in R27, on the drain's credit register into a bank's data pin), on the path from the drain's wait counter through a grant into a head register's refill, with no body gate enable on it, and both runs passed on the RTL and in sign-off's gate-level simulation (R26)
    * - W3
      - Gating the counters leaves about 44 ungated ``clk_core`` flops in ``u_counters``. The north clusters' ungated leaves within 7 to 52 um were mostly counter leaves, and revision 2's flop took one, so a like fix on release 2.0 would put its flop behind a counter gate and lose a set or a clear.
      - serious

@@ -413,9 +413,9 @@ Each region is a rectangle of rows that the level's own logic uses, with a regul
    :width: 640
    :alt: the top's spare clusters in its bands and strip
 
-The pictures show each level's outline, its macros (blue), its registers (outlined) and its spare cells (red), drawn from the routed DEF of run R26 by ``scripts/spare_picture.py``, which ``make spare-report`` runs into ``build/checks/spares``. In the partition, the drain's port registers in the north channel stand in the gap that the north pins leave between the clusters.
+The pictures show each level's outline, its macros (blue), its registers (outlined) and its spare cells (red), drawn from the routed DEF of run R27 by ``scripts/spare_picture.py``, which ``make spare-report`` runs into ``build/checks/spares``. In the partition, the drain's port registers in the north channel stand in the gap that the north pins leave between the clusters.
 
-The rectangles are those of release 2.0, whose partition is 68.04 um shorter and whose north band is 332.64 um high (Outline). The north region has three rows of clusters, because two rows over the taller band left a drain arbiter register 300.6 um from the nearest ``aoi21`` (R25), so the top holds 44 clusters, 2.33% of its cell area. The plan also gives the largest distance from any register to the nearest spare of each kind, Manhattan between cell centres: 240 um in the partition and 300 um at the top. In the partition the bound is set by the drain's port registers under the north pins, up to 230 um from a cluster. At the top the south band's grid pitch of 251 um and the north band's of 437 x 130 um set it.
+The rectangles are those of release 2.0, whose partition is 68.04 um shorter and whose north band is 332.64 um high (Outline). The north region has three rows of clusters, because two rows over the taller band left a drain arbiter register 300.6 um from the nearest ``aoi21`` (R25), so the top holds 44 clusters, 2.20% of its cell area in R27 (2.33% in R26). The plan also gives the largest distance from any register to the nearest spare of each kind, Manhattan between cell centres: 240 um in the partition and 300 um at the top. In the partition the bound is set by the drain's port registers under the north pins, up to 230 um from a cluster. At the top the south band's grid pitch of 251 um and the north band's of 437 x 130 um set it.
 
 Connections
 ~~~~~~~~~~~

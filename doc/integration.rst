@@ -3,7 +3,7 @@ Integration
 
 Kanpur-CFM is handed to chip integration as one hardened slice, ``cfm_top``, which contains four copies of the hardened partition ``cfm_quad`` and 18 SRAMs. The compare ASIC places two slices for its 32 devices. The ports, registers and reset behaviour are defined in the interface chapter, and the specification chapter describes the design behind them.
 
-Release 2.0 is not signed off. Its release run R26, ``make -k signoff`` and then ``make handoff`` on a clean checkout of commit ab248ca, gave ``SIGNOFF OPEN`` at both levels with three rows on ``signoff/pending`` (What is open), passed every other own check and built the hand-off, whose every set read alone. The last signed-off release is 1.3 (runs R15 and R20, commits eb92f80 and 9a51f36). Figures below come from release 1.3's runs where they describe its layout, and from R26 where they are marked so (``runs/``).
+Release 2.0 is signed off. Its release run R27, ``make -k signoff`` and then ``make handoff`` on a clean checkout of commit b0dd7d0, gave ``SIGNOFF PASS`` at both levels with an empty ``signoff/pending``, passed every own check and built the hand-off, whose every set read alone. Its first candidate, commit ab248ca (R26), was not signed off. The release before it is 1.3 (runs R15 and R20, commits eb92f80 and 9a51f36). Figures below come from release 1.3's runs where they describe its layout, and from R26 or R27 where they are marked so (``runs/``).
 
 Views
 -----
@@ -492,27 +492,27 @@ The chip's TopMetal2 grid joins the slice's TopMetal2 stripes, which are its sup
    * - figure
      - limit
      - release 1.3 (R15, R20)
-     - release 2.0 (R26)
+     - release 2.0 (R27)
    * - static IR drop, partition
      - 1.5% (18 mV)
      - 0.089%, 1.065 mV
-     - 0.118%, 1.421 mV
+     - 0.081%, 0.967 mV
    * - static IR drop, top
      - 1.0% (12 mV)
      - 0.179%, 2.149 mV
-     - 0.147%, 1.760 mV
+     - 0.163%, 1.958 mV
    * - power on the sign-off workload, partition
      -
      - 33.90 mW
-     - 18.38 mW
+     - 18.44 mW
    * - power on the sign-off workload, slice
      - 145 mW, a goal of release 2.0
      - 180.17 mW, of which 147.18 mW in the macros, that is the two FIFO SRAMs and the four partitions, each counted at its own 33.90 mW
-     - 107.63 mW, of which 85.10 mW in the macros
+     - 108.55 mW, of which 85.34 mW in the macros
    * - power on the hotspot stretch, partition and the top's own cells without macros
      -
      - 48.01 mW, 31.16 mW (R22)
-     - 32.46 mW, 20.52 mW
+     - 32.46 mW, 20.52 mW (on R26's layouts)
 
 The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain. The hotspot stretch is the first 83.9 us of the ``hotspot`` run, with every word valid and one device failing (specification, Power). Release 2.0 writes each skid buffer's body in place behind a clock gate per entry and gates each counter, so the partition's register clock pins draw 9.09 mW against 20.33 mW.
 
@@ -707,20 +707,18 @@ In release 1.3 the flop of ``FIFO_FULL_SEEN`` was a spare flop in no scan chain,
 What is open
 ------------
 
-Release 2.0's ``signoff/pending`` holds three rows, so neither level is signed off:
+Release 2.0 (commit b0dd7d0) is signed off at both levels with an empty ``signoff/pending`` (run record R27). One release bar is not met:
 
-* The partition's control mutant bar: the new skid buffer's RTL moved sign-off's draw, and 13 of 20 control mutants are caught against 14. The one new survivor, ``full_q`` without its reset, changes no port, the other six change only when a clock gate opens or the order between devices, and the testbench is locked (verification chapter, Mutants).
-* The top's ``levels``, while the partition's run is open.
-* The budget check: the trunk is padded to the latency that the partition assumes and meets it within 0.02 ns at slow, but 12 partition pins exceed the committed port budgets by up to 0.38 ns at slow (scan, events and the expected stream). Budgets derived from this top with the 0.2 ns margin stop the partition at global route, because the top's counters take 7.19 ns of the cycle from the partition's ``evt_*`` pins at slow (R25). Flat timing and both levels' sign-off meet every path.
+* The partition's control mutant bar at a release. Sign-off meets it with the partition checks as an extra bench (17 of 20 caught), but at a release only the locked testbench counts, and it catches 13 of 20 against 14. The new survivor of release 2.0, ``full_q`` without its reset, changes no port, the other six change only when a clock gate opens, and the testbench is locked (verification chapter, Mutant survivors).
 
 These limits of the design and its checks remain:
 
-* Skew over every ``clk_core`` register is 0.533 ns at slow against the 0.6 ns target (R26), 0.16 ns more than in release 1.3.
-* Hold at fast is the least room: +0.059 ns in the partition, +0.104 ns at the top and +0.060 ns flat.
-* The top's hold buffers draw 1.21 mW, more than in release 1.3, and the trunk's delay cells now follow the partition's assumed latency. The ECO stage's downsizing gave no measurable power saving (R23).
+* Skew over every ``clk_core`` register is 0.461 ns at slow against the 0.6 ns target (R27), 0.09 ns more than in release 1.3.
+* The partition has the least room: +0.081 ns of setup at slow and +0.066 ns of hold at fast, and flat hold at fast is +0.060 ns (R27).
+* The top's ECO stage added 2,036 cells in R27, most of them hold buffers, against 1,043 in R26, and its power recovery took its own result back, so no top cell was downsized. The top's hold buffers draw 1.25 mW on the workload (1.21 mW in R26, 0.89 mW in R22) and were not taken back. The trunk's delay cells follow the partition's assumed latency. The ECO stage's downsizing gave no measurable power saving (R23).
+* The partition's budgets were derived from the first top with the new counters, before the top was bounded by them; the bounded top now delivers every pin at least 0.27 ns inside its budget, and up to 2.97 ns inside on the events, so the partition is held to more than the top needs (R27).
 * The router reads the partition's outputs up to 0.18 ns under sign-off, and its repair follows that reading. The final and ECO stages report sign-off's own timer beside it (R23).
-* Synthesis folded the counters' choice between a count and its increment back into the carry chain, so the event's path from the partitions is as long as before (R25).
 * The abstracts' cut-backs were checked geometrically and by the top's own router. No chip-level router that refuses covered pins was run on them, and two slices side by side have not been laid out together.
-* The floorplan check's chain rule is judged on the placed levels in CI. On the final DEFs the chains of the routed levels rest on the scan shift check, which passed all 36 chains in R26.
+* The floorplan check's chain rule is judged on the placed levels in CI. On the final DEFs the chains of the routed levels rest on the scan shift check, which passed all 36 chains in R26 and R27.
 * A fix whose spare flop needs ``clk_cfg`` or ``clk_up`` still moves its clock pin to a leaf of that clock. The trial patches name nets of one layout and must be written again after every rebuild.
 * The weaknesses of revision 2 as a metal-only change (its setup cost, its TopMetal1 masks and its gate patch bound to release 1.2's netlist) ended with release 1.3. In release 2.0 ``FIFO_FULL_SEEN`` is an ordinary register of the top and sits in a scan chain. The testbench's allowance of 16 records for the FIFO's full flag is still not stated in the interface chapter.

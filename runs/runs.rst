@@ -348,6 +348,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (deck)
      - 17,940 / 35,138
      - 389,737 / 575,912
+   * - R27
+     - 8a2f058 to b0dd7d0
+     - both, release 2.0
+     - working-build layouts with the kept counter increments, the budgets derived again and the top bounded by them (budget check FAIL on 29 pins without the bounds, PASS with them); ``make -k signoff`` on a clean checkout of b0dd7d0 to GDS and whole sign-off of both levels: SIGNOFF PASS at both (29 and 30 passed), every own check passed; ``make handoff``, ``make eco-trial``, ``checks-selftest`` and ``--release`` as in the record
+     - +0.081 / +0.761
+     - 0
+     - +0.066 / +0.102 (fast)
+     -
+     - 0 (deck)
+     - 18,202 / 37,723
+     - 393,493 / 610,841
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
@@ -380,9 +391,9 @@ Each release is named by the commit that its release run was made from. The repo
      - R18, R19, R20, R21
      - revision 2 of the top as a metal-only change on release 1.2's spares (``ID`` 0x43464D02, ``DROP_STICKY`` cleared by data, ``STATUS`` bit 6 ``FIFO_FULL_SEEN``), which the hand-off carries; release 1.2's layouts unchanged
    * - 2.0
-     - ab248ca
-     - R22 to R26
-     - a new mask set with revision 2's registers in the RTL, the skid buffer written in place and gated counters (workload power 107.63 mW against 180.19), the flow's faults of releases 1.2 and 1.3 corrected; not signed off, three pending rows
+     - b0dd7d0
+     - R22 to R27
+     - a new mask set with revision 2's registers in the RTL, the skid buffer written in place and gated counters (workload power 108.55 mW against 180.19), the flow's faults of releases 1.2 and 1.3 corrected, the top's layout bounded by the partition's budgets; signed off in R27, after the first candidate ab248ca (R26) was not
 
 CI
 --
