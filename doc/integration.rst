@@ -709,7 +709,7 @@ What is open
 
 Release 2.0 (commit b0dd7d0) is signed off at both levels with an empty ``signoff/pending`` (run record R27). One release bar is not met:
 
-* The partition's control mutant bar at a release. Sign-off meets it with the partition checks as an extra bench (17 of 20 caught), but at a release only the locked testbench counts, and it catches 13 of 20 against 14. The new survivor of release 2.0, ``full_q`` without its reset, changes no port, the other six change only when a clock gate opens, and the testbench is locked (verification chapter, Mutant survivors).
+* The partition's control mutant bar at a release. Sign-off meets it with the partition checks as an extra bench (17 of 20 caught), but at a release only the locked testbench counts, and it catches 13 of 20 against 14. ``signoff run --release`` therefore fails the partition on ``mutants`` and the top on ``levels``, every other check passing at both levels (R27). The new survivor of release 2.0, ``full_q`` without its reset, changes no port, the other six change only when a clock gate opens, and the testbench is locked (verification chapter, Mutant survivors).
 
 These limits of the design and its checks remain:
 
