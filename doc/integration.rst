@@ -715,7 +715,7 @@ These limits of the design and its checks remain:
 
 * Skew over every ``clk_core`` register is 0.461 ns at slow against the 0.6 ns target (R27), 0.09 ns more than in release 1.3.
 * The partition has the least room: +0.081 ns of setup at slow and +0.066 ns of hold at fast, and flat hold at fast is +0.060 ns (R27).
-* The top's ECO stage added 2,036 cells in R27, most of them hold buffers, against 1,043 in R26, and its power recovery took its own result back, so no top cell was downsized. The top's hold buffers draw 1.25 mW on the workload (1.21 mW in R26, 0.89 mW in R22) and were not taken back. The trunk's delay cells follow the partition's assumed latency. The ECO stage's downsizing gave no measurable power saving (R23).
+* The top's ECO stage added 2,036 cells in R27, most of them hold buffers, against 1,043 in R26, and its power recovery took its own result back, so no top cell was downsized. The top's hold buffers draw 1.25 mW on the workload (1.21 mW in R26, 0.89 mW in R22) and were not taken back. The top's 3,064 hold cells in R27 pad 729 register data pins, 438 scan data pins and 440 logic inputs, and the drain arbiter's merge buffers, which take the partitions' records, have 476 of those data pins (858 cells) and 403 of the scan pins (511 cells). At fast the arbiter's registers are clocked 0.036 ns before the partitions' on average, so the padding covers the spread of both trees under the 5% derates, the 0.05 ns uncertainty and the top's hold margin of 0.05 ns, not a skew in the wrong direction. A top hold margin of 0.03 ns instead of 0.05 ns gave more hold cells and no saving (R27). The trunk's delay cells follow the partition's assumed latency. The ECO stage's downsizing gave no measurable power saving (R23).
 * The partition's budgets were derived from the first top with the new counters, before the top was bounded by them; the bounded top now delivers every pin at least 0.27 ns inside its budget, and up to 2.97 ns inside on the events, so the partition is held to more than the top needs (R27).
 * The router reads the partition's outputs up to 0.18 ns under sign-off, and its repair follows that reading. The final and ECO stages report sign-off's own timer beside it (R23).
 * The abstracts' cut-backs were checked geometrically and by the top's own router. No chip-level router that refuses covered pins was run on them, and two slices side by side have not been laid out together.

@@ -178,7 +178,9 @@ Sign-off's power at typ on the workload, grouped by ``make power-breakdown`` in 
      - 0.009
      - 34.777
 
-The top's own cells in the last row include its two FIFO SRAMs (11.55 mW), which the slice's ``cell_power_mw`` goal counts among the macros. The top's hold buffers draw 1.251 mW (1.21 in R26) and its repair buffers 3.611 mW; neither was taken back in this release.
+The top's own cells in the last row include its two FIFO SRAMs (11.55 mW), which the slice's ``cell_power_mw`` goal counts among the macros. The top's hold buffers draw 1.251 mW (1.21 in R26) and its repair buffers 3.611 mW; neither was taken back in this release. Of the 2,036 cells that the top's ECO stage added, 1,893 are hold cells and 143 load buffers. Counted in the routed netlist by following each chain of hold cells to the pins where it ends, the top's 3,064 hold cells pad 729 register data pins, 438 scan data pins and 440 logic inputs. The drain arbiter's merge buffers have 476 of the data pins (858 cells) and 403 of the scan pins (511 cells), the broadcast 93 data pins (186 cells) and the register block 92 (217 cells). At fast the partitions' registers are clocked at 1.816 ns on average and the arbiter's at 1.780 ns (4.372 and 4.255 ns at slow), so the arbiter captures before the partitions launch, and the padding covers the spread of both trees under the derates, the uncertainty and the top's hold margin.
+
+One attempt to take hold cells back was measured and not kept. The top was laid out again in a scratch clone of 274767e with the top's hold margin at 0.03 ns instead of 0.05 ns, on the same partition. It ended with 3,284 hold cells against 3,064, its ECO stage added 1,288 cells against 2,036, and sign-off's ``--only power,slack`` read the top's own cells at 23.31 mW against 23.22 mW, with +0.279 ns of setup and +0.093 ns of hold. The smaller margin moved the hold repair to earlier stages without saving power, so the margin stays at 0.05 ns.
 
 Hand-off, ECO trial and self-test
 ---------------------------------
