@@ -156,11 +156,88 @@ module cfm_tb;
   bit [ADDR_W-1:0]  address;
   bit               cfg_edge_odd;
 
+  // replay after a core reset, counted from the release
+  typedef struct packed {
+    bit                     valid;
+    bit [ADDR_W-1:0]        addr;
+    bit [CAP_W-1:0]         data;
+    bit [CAP_W-1:0]         mask;
+    bit [NUM_DEV*CAP_W-1:0] cap;
+  } replay_word_t;
+
+  typedef struct packed {
+    bit [REG_AW-1:0] awaddr;
+    bit              awvalid;
+    bit [31:0]       wdata;
+    bit [3:0]        wstrb;
+    bit              wvalid;
+    bit              bready;
+    bit [REG_AW-1:0] araddr;
+    bit              arvalid;
+    bit              rready;
+  } replay_axil_t;
+
+  typedef struct packed {
+    logic        awready;
+    logic        wready;
+    logic        bvalid;
+    logic [1:0]  bresp;
+    logic        arready;
+    logic        rvalid;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+  } replay_resp_t;
+
+  bit                 replay_recording;
+  bit                 replay_playing;
+  bit                 replay_port_up;
+  replay_word_t       replay_words [$];
+  replay_axil_t       replay_axil [$];
+  logic [NUM_DEV-1:0] replay_holds [$];
+  replay_resp_t       replay_resps [$];
+  bit [UP_W-1:0]      replay_records [$];
+  int                 replay_taken;
+  int                 replay_misses;
+  longint             enable_offset;
+  bit                 release_parity;
+
   task automatic error(string text);
     errors++;
     if (errors <= 12)
       $display("ERROR at %0t ns, clk_core cycle %0d: %s", $time, cycle, text);
   endtask
+
+  task automatic replay_miss(string text);
+    replay_misses++;
+    error({"replay: ", text});
+  endtask
+
+  function automatic replay_axil_t axil_inputs();
+    return '{axil_awaddr, axil_awvalid, axil_wdata, axil_wstrb, axil_wvalid, axil_bready,
+             axil_araddr, axil_arvalid, axil_rready};
+  endfunction
+
+  function automatic replay_resp_t axil_outputs();
+    return '{axil_awready, axil_wready, axil_bvalid, axil_bresp, axil_arready, axil_rvalid, axil_rresp,
+             axil_rdata};
+  endfunction
+
+  // responses count only while their valid is high
+  function automatic bit resp_same(replay_resp_t now, replay_resp_t then);
+    return now.awready === then.awready && now.wready === then.wready && now.bvalid === then.bvalid &&
+           now.arready === then.arready && now.rvalid === then.rvalid &&
+           (now.bvalid !== 1'b1 || now.bresp === then.bresp) &&
+           (now.rvalid !== 1'b1 || (now.rresp === then.rresp && now.rdata === then.rdata));
+  endfunction
+
+  // payloads count only while their valid is high
+  function automatic bit axil_same(replay_axil_t now, replay_axil_t then);
+    return now.awvalid == then.awvalid && now.wvalid == then.wvalid && now.arvalid == then.arvalid &&
+           now.bready == then.bready && now.rready == then.rready &&
+           (!now.awvalid || now.awaddr == then.awaddr) &&
+           (!now.wvalid || (now.wdata == then.wdata && now.wstrb == then.wstrb)) &&
+           (!now.arvalid || now.araddr == then.araddr);
+  endfunction
 
   initial begin
     clk_core       = 1'b0;
@@ -321,6 +398,17 @@ module cfm_tb;
     end
     fail_once = '0;
 
+    // recorded words replace the drawn ones
+    if (replay_playing && rst_core_n && cycle - release_cycle < replay_words.size()) begin
+      valid   = replay_words[cycle - release_cycle].valid;
+      address = replay_words[cycle - release_cycle].addr;
+      data    = replay_words[cycle - release_cycle].data;
+      mask    = replay_words[cycle - release_cycle].mask;
+      cap     = replay_words[cycle - release_cycle].cap;
+    end
+    if (replay_recording && rst_core_n)
+      replay_words.push_back('{valid, address, data, mask, cap});
+
     exp_valid = valid;
     exp_addr  = address;
     exp_data  = data;
@@ -359,6 +447,25 @@ module cfm_tb;
       sequencer_history[i] = sequencer_history[i-1];
     sequencer_history[0] = flags;
     model.hold(flags);
+    if (replay_recording && rst_core_n) begin
+      replay_holds.push_back(dev_hold);
+      replay_axil.push_back(axil_inputs());
+      replay_resps.push_back(axil_outputs());
+    end
+    if (replay_playing && rst_core_n && cycle - release_cycle < replay_holds.size()) begin
+      // the AXI4-Lite outputs count once the port is out of rst_cfg_n in the recording too
+      if (replay_resps[cycle - release_cycle].arready === 1'b1)
+        replay_port_up = 1'b1;
+      if (dev_hold !== replay_holds[cycle - release_cycle])
+        replay_miss($sformatf("dev_hold %h in cycle %0d after the release, %h after the power-up reset",
+                              dev_hold, cycle - release_cycle, replay_holds[cycle - release_cycle]));
+      if (!axil_same(axil_inputs(), replay_axil[cycle - release_cycle]))
+        error($sformatf("replay: the AXI4-Lite inputs in cycle %0d after the release differ from the recording",
+                        cycle - release_cycle));
+      if (replay_port_up && !resp_same(axil_outputs(), replay_resps[cycle - release_cycle]))
+        replay_miss($sformatf("AXI4-Lite outputs %h in cycle %0d after the release, %h after the power-up reset",
+                              axil_outputs(), cycle - release_cycle, replay_resps[cycle - release_cycle]));
+    end
     while (model.faults.size() > 0)
       error(model.faults.pop_front());
     -> tick;
@@ -419,6 +526,19 @@ module cfm_tb;
   always @(up_sample)
     if (withdrawn_armed && rst_up_n && up_valid === 1'b1 && up_ready && up_data == withdrawn_value)
       error($sformatf("record %h was taken after rst_up_n withdrew it", up_data));
+
+  // upload stream of the recorded and the replayed stretch
+  always @(up_sample)
+    if ((replay_recording || replay_playing) && rst_up_n && up_valid === 1'b1 && up_ready) begin
+      if (replay_recording)
+        replay_records.push_back(up_data);
+      else if (replay_taken >= replay_records.size())
+        replay_miss($sformatf("record %h taken after the %0d records of the recording", up_data, replay_records.size()));
+      else if (up_data != replay_records[replay_taken])
+        replay_miss($sformatf("record %0d after the release is %h, %h after the power-up reset",
+                              replay_taken, up_data, replay_records[replay_taken]));
+      replay_taken++;
+    end
 
   // first records of partition 0 after an idle start
   bit     first_armed = 1'b0;
@@ -638,6 +758,8 @@ module cfm_tb;
     checking = 1'b1;
     check_settled("start");
     hold_ever = '0;
+    enable_offset  = cycle - release_cycle;
+    release_parity = release_cycle[0];
     set_enable('1);
   endtask
 
@@ -1215,6 +1337,135 @@ module cfm_tb;
     check_counters("region");
   endtask
 
+  // The replay repeats the stimulus of the power-up reset after a core reset. In partition
+  // q, local device d first writes (q - d) mod 4 records, without two devices ever wanting
+  // one bank at once, so that all four local devices then want bank q in the same cycle,
+  // before bank q has taken any record: the grant order comes from bank q's round-robin
+  // pointer as the reset left it. Every device then fails on every word. The devices
+  // granted last keep a fuller skid buffer through the burst and raise their hold flags,
+  // so any change in that order moves dev_hold.
+  localparam int REPLAY_CYCLES = 2400;
+  localparam int REPLAY_BURST  = 60;
+
+  bit [31:0] replay_counts [3*NUM_DEV+1];
+
+  task automatic read_replay_counts(output bit [31:0] counts [3*NUM_DEV+1]);
+    for (int d = 0; d < NUM_DEV; d++) begin
+      read(REG_FAIL + 12'(4 * d), counts[3*d]);
+      read(REG_DROP + 12'(4 * d), counts[3*d+1]);
+      read(REG_SKIP + 12'(4 * d), counts[3*d+2]);
+    end
+    read(REG_UPLOAD, counts[3*NUM_DEV]);
+  endtask
+
+  task automatic replay_record();
+    longint             burst_start;
+    logic [NUM_DEV-1:0] held;
+    up_mode = UP_HIGH;
+
+    // bank q of partition q wanted by all its local devices at once
+    fail_once = 16'h7BDE;
+    @(tick);
+    cycles(4);
+    fail_once = 16'h39C6;
+    @(tick);
+    cycles(4);
+    fail_once = 16'h1842;
+    @(tick);
+    cycles(40);
+    if (model.outstanding() != 0)
+      error($sformatf("replay: %0d records still owed before the burst", model.outstanding()));
+
+    // every device failing on every word
+    burst_start = cycle - release_cycle;
+    valid_pct = 100;
+    for (int d = 0; d < NUM_DEV; d++)
+      fail_pct[d] = 100;
+    stream_on = 1'b1;
+    cycles(REPLAY_BURST);
+    stream_on = 1'b0;
+    for (int d = 0; d < NUM_DEV; d++)
+      fail_pct[d] = 0;
+
+    while (cycle - release_cycle < REPLAY_CYCLES)
+      @(tick);
+    replay_recording = 1'b0;
+    if (model.outstanding() != 0)
+      error($sformatf("replay: %0d records still owed at the end of the recorded stretch", model.outstanding()));
+    if (replay_records.size() < 200)
+      error($sformatf("replay: only %0d records were taken in the recorded stretch", replay_records.size()));
+    // the grant order shows: in each partition, the hold flags that rise first in the burst
+    // are some of its devices but not all
+    held = '0;
+    for (int q = 0; q < NUM_QUAD; q++) begin
+      logic [QUAD_DEV-1:0] first = '0;
+      for (longint i = burst_start; i < burst_start + REPLAY_BURST && first === '0; i++)
+        first = replay_holds[i][q*QUAD_DEV +: QUAD_DEV];
+      held[q*QUAD_DEV +: QUAD_DEV] = first;
+      if (first === '0 || first === '1)
+        error($sformatf("replay: first hold flags %b of partition %0d in the burst do not tell the grant order",
+                        first, q));
+    end
+    read_replay_counts(replay_counts);
+    $display("replay: %0d words, %0d cycles of dev_hold and %0d records recorded after the power-up reset; first held in the burst: %b",
+             replay_words.size(), replay_holds.size(), replay_records.size(), held);
+  endtask
+
+  task automatic replay_play();
+    bit [31:0] counts [3*NUM_DEV+1];
+
+    // every bank's pointer moved to local device 1, away from its reset value
+    up_mode   = UP_HIGH;
+    stream_on = 1'b0;
+    repeat (NUM_BANK) begin
+      fail_once = 16'h2222;
+      @(tick);
+      cycles(6);
+    end
+    cycles(400);
+    if (model.outstanding() != 0)
+      error($sformatf("replay: %0d records still owed before the core reset", model.outstanding()));
+
+    // the configuration that the power-up reset left
+    set_react(HOLD_REACT_MAX);
+    set_enable('0);
+    cycles(20);
+
+    // core reset, released on the power-up release's clk_cfg phase
+    @(tick);
+    core_reset_req = 1'b1;
+    cycles(12);
+    replay_playing = 1'b1;
+    replay_taken   = 0;
+    replay_port_up = 1'b0;
+    replay_misses  = 0;
+    while ((cycle + 1) % 2 != longint'(release_parity))
+      @(tick);
+    core_reset_req = 1'b0;
+    @(tick);
+    while (cycle - release_cycle < enable_offset)
+      @(tick);
+    if (cycle - release_cycle != enable_offset)
+      error($sformatf("replay: the enable write starts %0d cycles after the release, %0d after the power-up reset",
+                      cycle - release_cycle, enable_offset));
+    set_enable('1);
+    while (cycle - release_cycle < replay_holds.size())
+      @(tick);
+    replay_playing = 1'b0;
+
+    if (replay_taken != replay_records.size())
+      replay_miss($sformatf("%0d records taken after the release, %0d after the power-up reset",
+                            replay_taken, replay_records.size()));
+    read_replay_counts(counts);
+    for (int i = 0; i <= 3 * NUM_DEV; i++)
+      if (counts[i] != replay_counts[i])
+        replay_miss($sformatf("counter word %0d reads %0d after the release, %0d after the power-up reset",
+                              i, counts[i], replay_counts[i]));
+    check_counters("replay");
+    $display("replay: %0d cycles of dev_hold and %0d records compared after the core reset, %0d differ",
+             replay_holds.size(), replay_taken, replay_misses);
+  endtask
+
   task automatic run_reset_core();
     localparam int FIRST = 6;
     bit [31:0]     value;
@@ -1223,6 +1474,8 @@ module cfm_tb;
     longint        accepted;
     bit [UP_W-1:0] offered;
     longint        first_at;
+
+    replay_record();
 
     // traffic until the FIFO write pointer has wrapped past 512 and records are queued
     up_mode = UP_RANDOM;
@@ -1360,6 +1613,8 @@ module cfm_tb;
     expect_read(REG_UPLOAD, model.upload_count, '1, "reset_core: UPLOAD_COUNT without the record completed in the restart");
     check_counters("reset_core with a record offered");
     check_balance("reset_core with a record offered");
+
+    replay_play();
   endtask
 
   task automatic run_reset_cfg();
@@ -2308,6 +2563,7 @@ module cfm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    replay_recording = test_name == "reset_core";
     address = ADDR_W'($urandom);
     #(0.5);
     start();
