@@ -257,7 +257,7 @@ Fail banks and allocator
 
 Each partition has four single-port 512x64 fail banks. Each local device owns a quarter of every bank (entries 128d to 128d+127). Local device d's k-th record goes to bank (k + d) mod 4 at entry 128d + (k / 4) mod 128, so each device has a ring of 512 records striped over all four banks. A record occupies bits 59..0 of its entry as ``{address, fail_bits}``. Bits 63..60 are written as 0.
 
-Each cycle, each bank takes at most one access. A device requests bank b when the head of its skid buffer is valid, its ring is not full and its next write bank is b. The allocator grants each bank round-robin among its requesters, unless the drain reads that bank in that cycle. A bank's round-robin pointer moves only on a grant. Two devices can never collide on one bank once their stripes are aligned, but when they do, one is granted and the other waits a cycle; the order between devices is free.
+Each cycle, each bank takes at most one access. A device requests bank b when the head of its skid buffer is valid, its ring is not full and its next write bank is b. The allocator grants each bank round-robin among its requesters, unless the drain reads that bank in that cycle. A bank's round-robin pointer moves only on a grant. Two devices can never collide on one bank once their stripes are aligned, but when they do, one is granted and the other waits a cycle; the order between devices is free, but the same after every core reset (Repeating after a core reset).
 
 Drain and credits
 ~~~~~~~~~~~~~~~~~
@@ -291,6 +291,24 @@ Each reset is synchronised in its own domain. Assertion is asynchronous for the 
    * - ``rst_up_n``
      - ``up_valid`` is 0 while it is applied and until the FIFO has been flushed.
      - Every record in the FIFO that was not yet taken is discarded and counted in ``DISCARD_COUNT``. The partitions keep their records and credits, and upload resumes with the next record that the top merges. ``DROP_STICKY`` and ``FIFO_FULL_SEEN`` keep their values.
+
+Repeating after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tester repeats a pattern after a core reset and compares the new fail stream with the earlier pass, so the slice behaves the same after every core reset. Count ``clk_core`` edges from the edge at which ``rst_core_n`` is released. Take two releases that
+
+- fall on the same ``clk_cfg`` phase, that is both on a ``clk_core`` edge that is also a ``clk_cfg`` edge, or both on one that is not;
+- find the same configuration, ``DEV_ENABLE`` and ``HOLD_REACT``;
+- are followed by the same values on every ``dev_*``, ``exp_*`` and ``axil_*`` input at every ``clk_core`` edge with the same count.
+
+Then ``dev_hold`` repeats cycle by cycle, and every counter reads the same. Every AXI4-Lite output repeats cycle by cycle from the first cycle after both releases in which the port is out of ``rst_cfg_n`` (a release that comes with ``rst_cfg_n``, as at power-up, sees the port's own reset end a few cycles later). At the partition ports, with the same values on the partition's inputs, every output on ``clk_core`` repeats cycle by cycle. The upload stream repeats record by record: the same records in the same order. It does not in general repeat in the same ``clk_up`` cycles, since ``clk_up`` is asynchronous. It repeats record by record whatever ``up_ready`` does and whatever the ``clk_up`` phase, as long as the upload FIFO never fills and its restart (Upload FIFO restart) has finished before the first record reaches it. Where the FIFO fills, the moment it takes records again depends on ``clk_up``, and the stream is held to repeat only where the phase of ``clk_up`` at the release and the ``up_ready`` sequence counted from it repeat too.
+
+In particular the allocator's round-robin pointers and the drain's pointers return to the same values at every core reset, whatever they stood at before it, even though the order between devices that they give is otherwise free (Fail banks and allocator; Drain and credits).
+
+A core reset does not clear:
+
+- the configuration: ``DEV_ENABLE`` and ``HOLD_REACT`` keep their values (the table above);
+- the contents of the fail banks and of the upload FIFO's SRAMs. No output reads an entry before the core reset's restart has written it, so the old contents never reach a port.
 
 Upload FIFO restart
 ~~~~~~~~~~~~~~~~~~~
