@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Findings V1 to V4 come from a review of the plan for revision 2 of the top, the metal-only change of release 1.2 that release 1.3 carries. Findings W1 to W5 come from a review of the plan for release 2.0, a second base with power recovery, against the skid buffer, counter, allocator and clock root RTL, the partition checks, the locked testbench, the floorplan and constraints chapters and the records of R15 and R20. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Until then its status is open. Test names are runs of the testbench (``+test=NAME``).
+The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Findings V1 to V4 come from a review of the plan for revision 2 of the top, the metal-only change of release 1.2 that release 1.3 carries. Findings W1 to W5 come from a review of the plan for release 2.0, a second base with power recovery, against the skid buffer, counter, allocator and clock root RTL, the partition checks, the locked testbench, the floorplan and constraints chapters and the records of R15 and R20. Finding X1 comes from a reading of release 2.0's release run, R27. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Until then its status is open. Test names are runs of the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,9 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - Figures corrected. The power target does not move.
      - the power breakdown of release 1.3 before any change
      - closed: 720 bits a channel, 2,880 flops a partition, 73.4 mW of the slice's 180.19 mW in the skid bodies on the workload (R22)
+   * - X1
+     - Release 2.0 misses the partition's control mutant bar at a release, where only its own testbench counts: 13 of 20 caught against 14, and the top's release run fails ``levels`` because it reads the partition's. The allocator's pointers without their reset (mutant 94) survive, because the specification leaves the order between devices free and no run compares two passes. A DRAM tester repeats a pattern after a core reset and compares the fail streams, so a pointer that kept its value through the reset would change that stream.
+     - serious
+     - The interface chapter requires the slice to repeat itself after a core reset (Repeating after a core reset), and ``reset_core`` replays its first 2400 cycles after a core reset and compares them. The design, flow and layout are unchanged.
+     - ``reset_core`` with mutant 94 on, by sign-off's command file; every run on the RTL and both gate netlists; ``signoff run --release`` at both levels on release 2.0's layouts
+     - open

@@ -60,9 +60,9 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
      - R4, R5, S2
      - passed (R04, R05, R10, R15)
    * - ``reset_core``
-     - ``rst_core_n`` alone in mid-traffic, first with the FIFO write pointer past 512 and records queued, then with every device failing, a record offered and ``up_ready`` low. The offered record stays until taken, is the first record taken and is not counted in ``UPLOAD_COUNT``. No record is repeated or older than the reset. All hold flags are 1 during the reset and fall within ``RESET_SETTLE`` + 4 cycles after it. ``DEV_ENABLE`` and ``HOLD_REACT`` keep their values, and a counter read during the reset returns 0 or its value before. A failing word on every device in the first cycle after the reset is a stopped word, and the first word that the hold history makes active is compared and counted. ``DISCARD_COUNT`` is cleared, and the records balance. Idle after the reset, and an access on each port in the first cycle after it ends.
+     - ``rst_core_n`` alone in mid-traffic, first with the FIFO write pointer past 512 and records queued, then with every device failing, a record offered and ``up_ready`` low. The offered record stays until taken, is the first record taken and is not counted in ``UPLOAD_COUNT``. No record is repeated or older than the reset. All hold flags are 1 during the reset and fall within ``RESET_SETTLE`` + 4 cycles after it. ``DEV_ENABLE`` and ``HOLD_REACT`` keep their values, and a counter read during the reset returns 0 or its value before. A failing word on every device in the first cycle after the reset is a stopped word, and the first word that the hold history makes active is compared and counted. ``DISCARD_COUNT`` is cleared, and the records balance. Idle after the reset, and an access on each port in the first cycle after it ends. A replay (Repeating after a core reset, in the interface chapter): the first 2400 cycles after the power-up reset are recorded and played again after a core reset taken once every bank's round-robin pointer has moved, with ``dev_hold`` and the AXI4-Lite outputs compared cycle by cycle, the upload stream record by record and every counter.
      - R4, R6, S3, S4
-     - passed (R15)
+     - passed (R15, R28)
    * - ``reset_cfg``
      - ``rst_cfg_n`` alone in mid-traffic, first with an AXI4-Lite transfer in progress, then with every device failing, a record offered and ``up_ready`` low. The transfer ends without a response, and no AXI4-Lite ready is 1 during the reset. The registers return to their reset values (``HOLD_REACT`` from 1 to its cap), and devices stop as by a write of 0 to ``DEV_ENABLE``, while words presented before the reset still become records. Counters and records are unchanged, including ``DROP_COUNT`` and ``DISCARD_COUNT`` written before the reset. The offered record stays until taken, and the upload goes on while the reset is applied. After re-enable, each partition drains at full rate. A read, and in the second case a write to ``DEV_ENABLE``, in the first ``clk_cfg`` cycle after the reset ends.
      - R5, S3
@@ -413,9 +413,47 @@ The skid buffer of commit 7d7e215 moved the draw, because it changed the operato
      - new
      - missed
 
-Mutant 102 is equivalent to the design. The channel gate is open while the core reset is applied, and the first edge that it passes loads 0 from the cleared occupancy. Until that edge the stale flag meets only a C3 fail flag that the reset has cleared, so no push, drop or hold differs, and after it the flag is exact. Sign-off's proof of the mutant ended undecided at its conflict limit. The only case that shows it is a core reset applied while a skid is full, judged inside the channel before the next edge. The skid buffer rule would fail there, since it requires an empty buffer during the reset, but the testbench never resets a full skid and the mutants' netlist hides the register, so the rule cannot reach it. The testbench is locked, and neither the design nor the draw is changed to remove the mutant.
+Mutant 102 is equivalent to the design. The channel gate is open while the core reset is applied, and the first edge that it passes loads 0 from the cleared occupancy. Until that edge the stale flag meets only a C3 fail flag that the reset has cleared, so no push, drop or hold differs, and after it the flag is exact. Sign-off's proof of the mutant ended undecided at its conflict limit. The only case that shows it is a core reset applied while a skid is full, judged inside the channel before the next edge. The skid buffer rule would fail there, since it requires an empty buffer during the reset, but the testbench never resets a full skid and the mutants' netlist hides the register, so the rule cannot reach it. The testbench was locked at the time, and neither the design nor the draw is changed to remove the mutant.
 
 Sign-off's configuration of the partition, ``signoff/cfm_quad.toml``, now names a second bench: the locked testbench with ``tb/cfm_quad_checks.sv`` bound in, over the same twelve runs. Sign-off counts such an extra bench for coverage and mutants, but not at a release, where the locked testbench alone binds, and its design check does not read the binds of an extra bench. With it the six gate survivors of the table above are caught, and the partition's mutants check passes with 29 of 30 and 17 of 20 caught. Mutants 12, 94, 102 and 106 survive it. At a release the draw stays at 27 of 30 and 13 of 20 by the locked testbench alone, so ``signoff run --release`` of the partition fails its mutants check against the control bar of 14.
+
+
+Release 2.1 adds a replay to ``reset_core``, which reaches mutant 94 at the ports. The interface chapter now requires the slice to repeat itself after a core reset (Repeating after a core reset), so the pointers' reset value can be seen. In partition q the replay first lets local device d write (q - d) mod 4 records, with no two devices ever wanting one bank at once. All four local devices then want bank q in the same cycle, before bank q has taken any record, so the first grant order comes from bank q's pointer as the reset left it. Every device then fails on every word for 60 cycles. The two devices granted last keep a fuller skid buffer and raise their hold flags first, and the testbench requires that, in every partition, some but not all flags rise first. The stimulus is recorded and replayed, not drawn again, since the gate-level runs reseed the simulator. Before the core reset, local device 1 writes once to every bank, which moves every pointer to 1. With mutant 94 on, sign-off's command file for the partition's ``reset_core`` run fails the replay in partition 1 (``dev_hold c3cc in cycle 89 after the release, cccc after the power-up reset``), because bank 1's pointer kept 1 through the reset and the grant order became 2, 3, 0, 1 (R28). On the RTL the replay compares 2401 cycles and 690 records with no difference, from all ones and from random starts. The partition's own testbench now catches 27 of 30 and 14 of 20, which meets both release bars (R28, and at the release in R29).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 44 12
+
+   * - mutant
+     - change
+     - why no test at the ports sees it
+     - partition checks
+   * - 93
+     - channel 2 gate enable held at 1
+     - the channel clock runs while idle, which costs only power
+     - caught (``reset_cfg``)
+   * - 99
+     - bit 3 of the linger counter of channel 2 held at 0
+     - no linger at all, while the gate's other enable terms still cover C1 to C3, the skid and the hold history
+     - caught (``reset_cfg``)
+   * - 108
+     - linger counter of channel 2 stays at ``GATE_LINGER`` or above
+     - the channel clock runs while idle, which costs only power
+     - caught (``reset_cfg``)
+   * - 109
+     - linger counter of channel 2 counts down only from zero
+     - the channel clock runs while idle, which costs only power
+     - caught (``reset_cfg``)
+   * - 102
+     - ``full_q`` of channel 2 without its reset
+     - equivalent, as above. Sign-off's proof ended undecided at its conflict limit after five frames without a failing output (R28)
+     - missed
+   * - 106
+     - the drain's read stage left out of ``evt_busy``
+     - equivalent, as for mutant 102 of the first table. Sign-off's proof stopped at its CPU time limit without an answer (R28)
+     - missed
+
+The four gate mutants change only when a clock runs and no port shows it, because the specification fixes what each gate passes but not what it costs. They stay listed survivors of the partition's own testbench, and the partition checks, which stay as the extra bench, catch them. Mutant 12 (``fail_c3_q`` of channel 2 without its reset) is in the draw of all mutants, whose bar the testbench meets without it, and its argument in the first table stands.
 
 CI
 --
