@@ -359,6 +359,28 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0 (deck)
      - 18,202 / 37,723
      - 393,493 / 610,841
+   * - R28
+     - a062d40
+     - both, testbench
+     - sign-off's lock, design, bench, coverage and mutants checks of both levels in the working build with the replay after a core reset in ``reset_core``: bench passed at both; the partition's own testbench catches 27 of 30 and 14 of 20 mutants (13 of 20 in R27); mutant 94 fails the replay by sign-off's command file
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R30
+     - b0dd7d0
+     - both, release 2.0's layout laid out again
+     - findings for the next layout read from the flow's logs and timer sessions: the top's power recovery taken back on the counters' crossing paths, the trunk delay cells, the partition's port budgets and its ten worst paths at 7.5 and 6.667 ns
+     - +0.081 / +0.761
+     -
+     - +0.257 (slow) / +0.299 (slow)
+     -
+     -
+     -
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
