@@ -131,7 +131,7 @@ The partition's port paths keep +0.213 ns (``rst_core_n``, the recovery check of
      - +0.694
      - -0.139
 
-Under the present budgets ``rst_core_n``, ``scan_in``, ``dev_hold`` and ``scan_out`` fail at 7.5 ns. Under the proposal all ten groups pass at 7.5 ns, and the same four fail at 6.667 ns, so that grade also needs the top to deliver them earlier. The budget latency of 2.72 ns lies 0.080 to 0.115 ns above the copies' pin arrivals, against the 0.1 ns that the budget check allows, and should be derived again with the budgets. The top-side figures come from the partition's timing view, not from the flat session of the budget check, which could not be run on this build. They differ from the flat figures by the clock stub inside the partition, which was not measured.
+Under the present budgets ``rst_core_n``, ``scan_in``, ``dev_hold`` and ``scan_out`` fail at 7.5 ns. Under the proposal all ten groups pass at 7.5 ns, and the same four fail at 6.667 ns, so that grade also needs the top to deliver them earlier. The budget check holds the assumed latency of 2.72 ns against each copy's late pin arrival, 2.757 to 2.795 ns in R29, within its 0.1 ns. The middles of early and late arrival lie 0.080 to 0.115 ns below the latency, so it should be derived again with the budgets. The top-side figures come from the partition's timing view. The flat session of the budget check could not be run on this build outside sign-off, but the budget check of R29's ``make signoff`` ran it on the same layout and gives the top 0.361 ns (``dev_cap``, ``u_quad2/dev_cap[67]``) to 2.971 ns inside the budgets at slow,. The view's figures lie about 0.1 ns above the flat ones, by the clock stub inside the partition, so the proposed budgets should be taken from the flat session when they are derived.
 
 Worst paths of the partition
 ----------------------------
@@ -235,7 +235,7 @@ An earlier reading of R27's logs, on the machine that held them, is not kept. Wh
      - the same
    * - top margin inside the budgets
      - 0.36 to 2.42 ns
-     - 0.460 to 2.425 ns
+     - 0.460 to 2.425 ns by the partition's view; 0.361 ns at ``dev_cap`` in the flat budget check (R29)
    * - ten worst endpoints
      - five macro pins, four skid heads, ``scan_in[2]``
      - ten macro ``A_DIN`` pins
