@@ -198,4 +198,4 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - The interface chapter requires the slice to repeat itself after a core reset (Repeating after a core reset), and ``reset_core`` replays its first 2400 cycles after a core reset and compares them. The design, flow and layout are unchanged.
      - ``reset_core`` with mutant 94 on, by sign-off's command file; every run on the RTL and both gate netlists; ``signoff run --release`` at both levels on release 2.0's layouts
-     - open
+     - closed: mutant 94 fails the replay by sign-off's command file, ``reset_core`` passed on the RTL and on both levels' synthesized and final netlists from all ones and from random starts, and ``signoff run --release`` passed at both levels with 14 of 20 control mutants caught by the partition's own testbench (R28, R29)

@@ -3,7 +3,7 @@ Integration
 
 Kanpur-CFM is handed to chip integration as one hardened slice, ``cfm_top``, which contains four copies of the hardened partition ``cfm_quad`` and 18 SRAMs. The compare ASIC places two slices for its 32 devices. The ports, registers and reset behaviour are defined in the interface chapter, and the specification chapter describes the design behind them.
 
-Release 2.0 is signed off. Its release run R27, ``make -k signoff`` and then ``make handoff`` on a clean checkout of commit b0dd7d0, gave ``SIGNOFF PASS`` at both levels with an empty ``signoff/pending``, passed every own check and built the hand-off, whose every set read alone. Its first candidate, commit ab248ca (R26), was not signed off. The release before it is 1.3 (runs R15 and R20, commits eb92f80 and 9a51f36). Figures below come from release 1.3's runs where they describe its layout, and from R26 or R27 where they are marked so (``runs/``).
+Release 2.0 is signed off. Its release run R27, ``make -k signoff`` and then ``make handoff`` on a clean checkout of commit b0dd7d0, gave ``SIGNOFF PASS`` at both levels with an empty ``signoff/pending``, passed every own check and built the hand-off, whose every set read alone. Its first candidate, commit ab248ca (R26), was not signed off. The release before it is 1.3 (runs R15 and R20, commits eb92f80 and 9a51f36). Release 2.1 (commit def76cb, R29) carries release 2.0's layouts, views and hand-off unchanged, with a testbench that meets the release bars, and its manifest still names release 2.0, whose masks these are. Figures below come from release 1.3's runs where they describe its layout, and from R26 or R27 where they are marked so (``runs/``).
 
 Views
 -----
@@ -512,7 +512,7 @@ The chip's TopMetal2 grid joins the slice's TopMetal2 stripes, which are its sup
    * - power on the hotspot stretch, partition and the top's own cells without macros
      -
      - 48.01 mW, 31.16 mW (R22)
-     - 32.46 mW, 20.52 mW (on R26's layouts)
+     - 32.77 mW, 21.22 mW (R29, on these layouts; 32.46 mW and 20.52 mW on R26's)
 
 The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain. The hotspot stretch is the first 83.9 us of the ``hotspot`` run, with every word valid and one device failing (specification, Power). Release 2.0 writes each skid buffer's body in place behind a clock gate per entry and gates each counter, so the partition's register clock pins draw 9.09 mW against 20.33 mW.
 

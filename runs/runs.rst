@@ -370,6 +370,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      -
      -
+   * - R29
+     - def76cb
+     - both, release 2.1
+     - ``make -k signoff`` on a clean checkout to GDS and whole sign-off of both levels: SIGNOFF PASS at both (29 and 30 passed), every own check passed; ``make handoff``, ``make eco-trial`` and ``checks-selftest`` passed; ``signoff run --release`` passed at both levels (30 and 31 passed; the partition's own testbench 27 of 30 and 14 of 20 mutants); hotspot power of both levels; GDS of both levels equal on every layer to b0dd7d0 laid out again
+     - +0.081 / +0.761
+     - 0
+     - +0.066 / +0.102 (fast)
+     -
+     - 0 (deck)
+     - 18,202 / 37,723
+     - 393,493 / 610,841
    * - R30
      - b0dd7d0
      - both, release 2.0's layout laid out again
@@ -416,8 +427,12 @@ Each release is named by the commit that its release run was made from. The repo
      - b0dd7d0
      - R22 to R27
      - a new mask set with revision 2's registers in the RTL, the skid buffer written in place and gated counters (workload power 108.55 mW against 180.19), the flow's faults of releases 1.2 and 1.3 corrected, the top's layout bounded by the partition's budgets; signed off in R27, after the first candidate ab248ca (R26) was not
+   * - 2.1
+     - def76cb
+     - R28, R29, R30
+     - release 2.0's layouts and hand-off unchanged, with the testbench's replay after a core reset and the interface chapter's rule that the slice repeats itself after one; the partition's own testbench meets the control mutant bar at a release
 
 CI
 --
 
-A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. With the partition checks as a step, a trial of commit 7952ef1 on a clean clone with an empty HOME ended ``10 passed, 0 failed`` in 8 minutes, the new step taking 22 s. With the kit-views check as a step, a trial of commit 3a08df6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes. A trial of commit 8d3499b, after the release 1.2 records, ended ``11 passed, 0 failed`` in 8 minutes. With revision 2's bench and its ``DROP_STICKY`` test on both revisions as steps, a trial of commit 7a055f7 on a clean clone with an empty HOME ended ``13 passed, 0 failed`` in 13 minutes, revision 2's bench and mutants being the longest step. A trial of commit fc44c69, after the release 1.3 records, ended ``13 passed, 0 failed`` in 10 minutes. With revision 2 in ``rtl/``, ``tb/`` and ``model/`` and revision 2's own steps removed, a trial of commit ab3bcf6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 13 minutes, the top's bench and mutants being the longest step. A trial of commit 8c72f3b failed ``check-floorplan`` alone, because the counter gates moved the top's stitch and the chain case's fixed rename no longer changed the layout; the case now renames whichever flop heads chain 5 (6106cef). Trials of the release commit ab248ca and of b0fa283, after its records, on clean clones with an empty HOME ended ``11 passed, 0 failed`` in about 9 minutes. A trial of commit 1dba071, after release 2.0's signed-off records, on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes 23 seconds; the partition's bench, coverage and mutants, which now run the extra bench with the partition checks too, were the longest step at 9 minutes. The trial of the landed commit is in the closing line of CI's own output.
+A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. With the partition checks as a step, a trial of commit 7952ef1 on a clean clone with an empty HOME ended ``10 passed, 0 failed`` in 8 minutes, the new step taking 22 s. With the kit-views check as a step, a trial of commit 3a08df6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes. A trial of commit 8d3499b, after the release 1.2 records, ended ``11 passed, 0 failed`` in 8 minutes. With revision 2's bench and its ``DROP_STICKY`` test on both revisions as steps, a trial of commit 7a055f7 on a clean clone with an empty HOME ended ``13 passed, 0 failed`` in 13 minutes, revision 2's bench and mutants being the longest step. A trial of commit fc44c69, after the release 1.3 records, ended ``13 passed, 0 failed`` in 10 minutes. With revision 2 in ``rtl/``, ``tb/`` and ``model/`` and revision 2's own steps removed, a trial of commit ab3bcf6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 13 minutes, the top's bench and mutants being the longest step. A trial of commit 8c72f3b failed ``check-floorplan`` alone, because the counter gates moved the top's stitch and the chain case's fixed rename no longer changed the layout; the case now renames whichever flop heads chain 5 (6106cef). Trials of the release commit ab248ca and of b0fa283, after its records, on clean clones with an empty HOME ended ``11 passed, 0 failed`` in about 9 minutes. A trial of commit 1dba071, after release 2.0's signed-off records, on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes 23 seconds; the partition's bench, coverage and mutants, which now run the extra bench with the partition checks too, were the longest step at 9 minutes. With the replay in ``reset_core``, ``make ci`` on a clean clone of commit 850e680 with an empty HOME, the step that installs packages left out, ended ``11 passed, 0 failed`` in 12 minutes 32 seconds, while the release run R29 shared the machine. The trial of the landed commit is in the closing line of CI's own output.
