@@ -289,7 +289,7 @@ The sign-off command is configured in ``signoff/`` for ``cfm_quad`` and ``cfm_to
      - status
    * - function
      - The testbench on the RTL. The testbench on the synthesized and final netlists, from three random starts and from all ones. Coverage of 90% of lines and branches. Mutants, of which 26 of 30 drawn over all modules and 14 of 20 in control logic must be caught.
-     - passed at both levels (R15). ``cfm_quad``: coverage 99.3% lines and 98.9% branches, mutants 26 of 30 and 14 of 20. ``cfm_top``: coverage 99.7% and 98.4%, mutants 28 of 30 and 15 of 20. The gate-level bench passed at both levels. In release 2.0's R27 the function checks passed at both levels: ``cfm_quad`` coverage 99.3% and 98.9%, mutants 29 of 30 and 17 of 20 with the partition checks as an extra bench (27 and 13 by the locked testbench alone, which misses the control bar at a release); ``cfm_top`` coverage 99.7% and 98.6%, mutants 28 of 30 and 16 of 20
+     - passed at both levels (R15). ``cfm_quad``: coverage 99.3% lines and 98.9% branches, mutants 26 of 30 and 14 of 20. ``cfm_top``: coverage 99.7% and 98.4%, mutants 28 of 30 and 15 of 20. The gate-level bench passed at both levels. In release 2.0's R27 the function checks passed at both levels: ``cfm_quad`` coverage 99.3% and 98.9%, mutants 29 of 30 and 17 of 20 with the partition checks as an extra bench (27 and 13 by the locked testbench alone, which misses the control bar at a release); ``cfm_top`` coverage 99.7% and 98.6%, mutants 28 of 30 and 16 of 20. In release 2.1's R29 the partition's own testbench caught 27 of 30 and 14 of 20 with the replay in ``reset_core``, and ``signoff run --release`` passed at both levels
    * - logic
      - Size against the planned cells, equivalence of the final netlist with the synthesized one and with the RTL, netlist structure, and each clock-domain crossing against its listed scheme.
      - passed at both levels (R15)
