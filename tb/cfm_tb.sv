@@ -1346,6 +1346,7 @@ module cfm_tb;
   // so any change in that order moves dev_hold.
   localparam int REPLAY_CYCLES = 2400;
   localparam int REPLAY_BURST  = 60;
+  localparam int REPLAY_OPENING_UP = 40;
 
   bit [31:0] replay_counts [3*NUM_DEV+1];
 
@@ -1359,6 +1360,8 @@ module cfm_tb;
   endtask
 
   task automatic replay_record();
+    longint             opening_end;
+    longint             opening_taken;
     longint             burst_start;
     logic [NUM_DEV-1:0] held;
     up_mode = UP_HIGH;
@@ -1372,9 +1375,15 @@ module cfm_tb;
     cycles(4);
     fail_once = 16'h1842;
     @(tick);
-    cycles(40);
+
+    // the opening records leave through the upload port, which runs on clk_up
+    opening_end = up_cycle;
+    while (model.outstanding() != 0 && up_cycle - opening_end < REPLAY_OPENING_UP)
+      @(tick);
+    opening_taken = up_cycle - opening_end;
     if (model.outstanding() != 0)
-      error($sformatf("replay: %0d records still owed before the burst", model.outstanding()));
+      error($sformatf("replay: %0d records still owed before the burst, %0d clk_up cycles after the opening",
+                      model.outstanding(), opening_taken));
 
     // every device failing on every word
     burst_start = cycle - release_cycle;
@@ -1409,6 +1418,7 @@ module cfm_tb;
     read_replay_counts(replay_counts);
     $display("replay: %0d words, %0d cycles of dev_hold and %0d records recorded after the power-up reset; first held in the burst: %b",
              replay_words.size(), replay_holds.size(), replay_records.size(), held);
+    $display("replay: the opening records left in %0d clk_up cycles", opening_taken);
   endtask
 
   task automatic replay_play();
