@@ -113,6 +113,7 @@ module cfm_tb;
   longint      cycle;
   longint      cfg_cycle;
   longint      up_cycle;
+  realtime     core_rise_at;
   event        core_drive;
   event        core_sample;
   event        cfg_drive;
@@ -120,6 +121,15 @@ module cfm_tb;
   event        up_drive;
   event        up_sample;
   event        tick;
+
+  // clk_up phases against clk_core
+  localparam int UP_SWEEP      = 1000;
+  localparam int UP_PHASE_BINS = 64;
+  real         up_period_ns;
+  longint      up_edges;
+  int          up_phase_hits [UP_PHASE_BINS];
+  real         up_phase_min;
+  real         up_phase_max;
 
   // stimulus knobs
   bit               stream_on;
@@ -318,6 +328,7 @@ module cfm_tb;
     forever begin
       clk_core = 1'b1;
       clk_cfg  = !cfg_phase;
+      core_rise_at = $realtime;
       #(quarter);
       -> core_drive;
       if (!cfg_phase)
@@ -335,11 +346,47 @@ module cfm_tb;
     end
   end
 
-  // clk_up at 10 ns, offset so that its edges drift against clk_core
+  // phase of each clk_up edge
+  task automatic note_up_phase();
+    real phase;
+    int  bin;
+    phase = $realtime - core_rise_at;
+    bin   = int'($floor(phase / period_ns * UP_PHASE_BINS));
+    if (bin < 0 || bin >= UP_PHASE_BINS)
+      bin = (bin < 0) ? 0 : UP_PHASE_BINS - 1;
+    up_phase_hits[bin]++;
+    if (up_edges == 0 || phase < up_phase_min)
+      up_phase_min = phase;
+    if (up_edges == 0 || phase > up_phase_max)
+      up_phase_max = phase;
+    up_edges++;
+  endtask
+
+  task automatic report_up_phases();
+    int taken;
+    taken = 0;
+    foreach (up_phase_hits[i])
+      if (up_phase_hits[i] > 0)
+        taken++;
+    $display("clk_up: %0d rising edges %0.3f to %0.3f ns after a clk_core edge, %0d of %0d phase bins of %0.3f ns",
+             up_edges, up_phase_min, up_phase_max, taken, UP_PHASE_BINS, period_ns / UP_PHASE_BINS);
+    if (up_edges >= 2 * UP_SWEEP && taken < UP_PHASE_BINS)
+      error($sformatf("clk_up met clk_core in %0d of %0d phase bins over %0d edges", taken, UP_PHASE_BINS, up_edges));
+  endtask
+
+  // clk_up at 10 ns would meet clk_core at a few phases only (three at 7.5 ns), so
+  // its low phase is stretched by a whole number of picoseconds, about a thousandth
+  // of the clk_core period. Every clk_up cycle stays at least 10 ns long, and its
+  // rising edge walks across a whole clk_core period in UP_SWEEP cycles.
   initial begin
+    real step;
+    up_edges = 0;
     #(3.7);
+    step         = $floor(period_ns * 1000.0 / UP_SWEEP) / 1000.0;
+    up_period_ns = 10.0 + step;
     forever begin
       clk_up = 1'b1;
+      note_up_phase();
       #(2.5);
       -> up_drive;
       #(2.5);
@@ -347,7 +394,7 @@ module cfm_tb;
       #(4.0);
       up_cycle++;
       -> up_sample;
-      #(1.0);
+      #(1.0 + step);
     end
   end
 
@@ -2596,6 +2643,7 @@ module cfm_tb;
       default:             error({"unknown test ", test_name});
     endcase
     $display("%s: %0d records checked, %0d clk_core cycles", test_name, model.taken_total, cycle);
+    report_up_phases();
     if (errors == 0)
       $display("BENCH PASS");
     else
