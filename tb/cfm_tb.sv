@@ -995,7 +995,9 @@ module cfm_tb;
 
   task automatic run_hotspot();
     localparam int HOT = 2;
-    localparam int FIRST_RECORD_CYCLES = 40;
+    localparam int FIRST_RECORD_CORE = 25;
+    localparam int FIRST_RECORD_UP   = 12;
+    int          first_record_cycles;
     real         rate;
     longint      first_word;
     bit [QUAD_DEV-1:0] seen;
@@ -1003,6 +1005,8 @@ module cfm_tb;
     int unsigned share  [QUAD_DEV];
     int unsigned total;
     bit [3:0]    backlogs [3] = '{4'b1111, 4'b0011, 4'b0101};
+    // the record path's clk_up share counted in clk_core cycles
+    first_record_cycles = FIRST_RECORD_CORE + int'($ceil(FIRST_RECORD_UP * up_period_ns / period_ns));
     up_mode = UP_HIGH;
     set_traffic(100, 0);
     fail_pct[HOT] = 100;
@@ -1045,7 +1049,7 @@ module cfm_tb;
       first_word  = cycle + 1;
       cycles(16);
       stream_on = 1'b0;
-      cycles(FIRST_RECORD_CYCLES);
+      cycles(first_record_cycles);
       first_armed = 1'b0;
 
       // the four rings fill at one edge, so their waits reach DRAIN_WAIT together and each device is read once before any twice
@@ -1058,9 +1062,9 @@ module cfm_tb;
         error($sformatf("hotspot: after a read of device %0d the first %0d records of partition 0 came from devices %b only",
                         last, QUAD_DEV, seen));
       for (int d = 0; d < QUAD_DEV; d++)
-        if (first_taken[d] < 0 || first_taken[d] - first_word > FIRST_RECORD_CYCLES)
+        if (first_taken[d] < 0 || first_taken[d] - first_word > first_record_cycles)
           error($sformatf("hotspot: first record of device %0d not taken within %0d cycles of its first word",
-                          d, FIRST_RECORD_CYCLES));
+                          d, first_record_cycles));
       drain("hotspot first records");
     end
 
