@@ -243,5 +243,6 @@ versions:
 
 # own checks
 include scripts/checks.mk
+include scripts/grade.mk
 include scripts/handoff.mk
 
