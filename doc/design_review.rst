@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Findings V1 to V4 come from a review of the plan for revision 2 of the top, the metal-only change of release 1.2 that release 1.3 carries. Findings W1 to W5 come from a review of the plan for release 2.0, a second base with power recovery, against the skid buffer, counter, allocator and clock root RTL, the partition checks, the locked testbench, the floorplan and constraints chapters and the records of R15 and R20. Finding X1 comes from a reading of release 2.0's release run, R27. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Until then its status is open. Test names are runs of the testbench (``+test=NAME``).
+The plan was reviewed before design work against the Kanpur-CFM requirements alone. Findings R1 to R13 come from the first review, which worked each case by hand and with cycle models of the allocator and drain. Findings S1 to S5 come from a second review of the corrected plan. Findings L1 to L3 come from a reading of release 1.1 and its run R12, and concern the layout and its views. Findings V1 to V4 come from a review of the plan for revision 2 of the top, the metal-only change of release 1.2 that release 1.3 carries. Findings W1 to W5 come from a review of the plan for release 2.0, a second base with power recovery, against the skid buffer, counter, allocator and clock root RTL, the partition checks, the locked testbench, the floorplan and constraints chapters and the records of R15 and R20. Finding X1 comes from a reading of release 2.0's release run, R27. Findings Y1 to Y8 come from a review of the plan for release 3.0, a 133 MHz grade with ``clk_core`` at 7.5 ns, against the requirements, the records of R27, R29 and R30, the RTL, the constraints, the sign-off configurations, the scripts and the kit's Liberty of the bank macro and the cells. Y8 comes from a run of the testbench in RTL at 7.5 ns. Each finding below was shown with a failing case, and the specification carries its fix. A finding is closed only when every run named in its row has passed, and the status gives the run (R-number under ``runs/``) or commit. Until then its status is open. Test names are runs of the testbench (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,51 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - The interface chapter requires the slice to repeat itself after a core reset (Repeating after a core reset), and ``reset_core`` replays its first 2400 cycles after a core reset and compares them. The design, flow and layout are unchanged.
      - ``reset_core`` with mutant 94 on, by sign-off's command file; every run on the RTL and both gate netlists; ``signoff run --release`` at both levels on release 2.0's layouts
      - closed: mutant 94 fails the replay by sign-off's command file, ``reset_core`` passed on the RTL and on both levels' synthesized and final netlists from all ones and from random starts, and ``signoff run --release`` passed at both levels with 14 of 20 control mutants caught by the partition's own testbench (R28, R29)
+   * - Y1
+     - At 7.5 ns every endpoint with less than 0.833 ns of setup at 8.333 ns fails, not only the ten bank pins that the plan named. The grant cone from the drain's ``credit_held_q`` and ``wait_q`` also reaches the skid heads through ``pop`` (``u_chan3.head_q[13]``, -0.59 ns at 7.5 ns), the channels' pointers and flags and the allocator's state.
+     - serious
+     - Every endpoint under 0.833 ns (1.666 ns within ``clk_cfg``) is listed at both levels and flat, grouped by start and end. Release 3.0 registers the drain's choice from the start and buffers ``pop`` into the channels.
+     - ``make grade-timing`` on release 2.1 and on each 3.0 candidate; sign-off setup at slow
+     - open: release 2.1 listed, 476 partition endpoints and 1,388 flat ones fail at 7.5 ns (R31); the 3.0 fix is not made
+   * - Y2
+     - The bank macro samples ``A_DIN`` late. Its setup at slow is -1.10 to -0.31 ns and its hold 0.41 to 1.22 ns, so a hold delay cell on the grant path cannot be recovered by clocking the bank earlier without losing the same setup, the skew of the 1,024 read-register flops on the bank's clock and the ``rst_core_n`` recovery into them.
+     - serious
+     - ``clk_bank`` stays balanced. The ``A_DIN`` hold is met with delay on the short legs where they leave their flops (the head registers into the crossbar, the allocator's pointer and request flops), and no delay cell stands on the grant cone after the drain's registers join it.
+     - ``make grade-timing`` (bank pins, Liberty windows, delay cells, legs) on release 2.1 and on the 3.0 candidates; a trial at 7.5 ns at both corners with the trunk report's skew
+     - open: release 2.1's figures are in R31, where 627 delay cells lie on paths to the bank pins and the head-register legs keep at least 3.86 ns of setup at 7.5 ns; no trial was made
+   * - Y3
+     - The partition's assumed clock latency has three definitions: the middle of early and late arrival in the plan, the late arrival within 0.1 ns in the budget check, and another in the derivation script. R30's middles lie at least 0.117 ns from the late arrivals, so every copy would fail the budget check.
+     - minor
+     - One definition, with its reason, in the derivation, the constraints chapter and the budget check.
+     - The budget derivation and the budget check at slow and fast on the 3.0 top
+     - open, for release 3.0
+   * - Y4
+     - The bounds on the FIFO's Gray pointer crossings stay at 8.333 ns while ``write_gray`` changes every 7.5 ns. Two pushes after the read side has caught up can then be sampled as a code that skips back, and the read side fetches an unwritten entry. The bounds on ``rst_core_n``, ``rst_cfg_n`` and ``test_mode`` were also written for 8.333 ns and 16.666 ns.
+     - minor
+     - Every crossing and reset bound is taken from its clock's period in the constraints, and the constraints chapter and the integration notes follow. A CI line checks each bound against the ``clk_core`` period and is seen to fail on a bound of 8.333 ns.
+     - Sign-off's exception and crossing checks on the 3.0 constraints; the CI line
+     - open: every such figure is listed in R31; none is changed for release 2.1
+   * - Y5
+     - The top's ``flow.sdc`` sets ``quad_period`` to 8.333 ns, so at 7.5 ns each bound at a partition pin stands 0.833 ns off its budget while the budget check, which reads the period from its tables, passes. The hotspot power window and the scan figure in func mode were also written for 8.333 ns.
+     - minor
+     - The top's flow constraints take the period and uncertainty from the clock. The hotspot window is measured again at 7.5 ns and the scan figure is restated.
+     - The top's flow log after clock-tree synthesis, the budget check, the hotspot power run on the new window
+     - open: listed in R31, for release 3.0
+   * - Y6
+     - An evidence run for 120 MHz with ``clk_cfg`` at 16.667 ns would let the ``clk_core`` edge at 16.666 ns launch into the ``clk_cfg`` edge 1 ps later, and every read path from the counters into ``cfm_regs`` would fail.
+     - minor
+     - The evidence run uses 8.333 ns and 16.666 ns, as the constraints of the first grade do.
+     - The evidence run of release 3.0 at 8.333 ns, with no failing ``clk_core`` to ``clk_cfg`` path
+     - open, for release 3.0
+   * - Y7
+     - ``clk_up`` ran from a fixed offset at a fixed 10 ns. Against 7.5 ns the two clocks repeat every 30 ns, so the Gray pointer synchronisers, the FIFO restart and the ``reset_up`` and ``reset_core`` runs met ``clk_up`` at three phases only.
+     - minor
+     - ``clk_up`` keeps at least 10 ns and its low phase is stretched by about a thousandth of the ``clk_core`` period, so its edge walks across every phase. Each run reports its phases and fails unless it took all 64 bins (verification chapter, Clock periods).
+     - The whole bench in RTL at 7.5 ns and 8.333 ns with the phases reported; the bench at 8.333 ns on the 3.0 RTL and final netlists
+     - open in part: every run took 64 of 64 bins at 8.333, 7.5 and 6.667 ns, and a copy with the fixed offset failed every run (R31); the runs on release 3.0 wait for it
+   * - Y8
+     - The replay in ``reset_core`` waited 40 ``clk_core`` cycles for its opening records to leave through the upload port. At 7.5 ns one record was still owed, and the run failed before the replay started. The other eleven runs passed.
+     - serious
+     - The replay waits until no record is owed, bounded by 40 ``clk_up`` cycles.
+     - ``reset_core`` at 7.5 ns and 8.333 ns in RTL and in gate simulation; mutant 94 caught at both periods
+     - closed: ``reset_core`` passed at both periods in RTL and on both levels' synthesized and final netlists, and mutant 94 failed the replay at both with 193 differences (R31)

@@ -21,7 +21,7 @@ The testbench instantiates ``cfm_top`` as ``dut`` and drives it only through its
 * an upload sink on ``clk_up`` whose ready can be held, stalled or randomised,
 * a scoreboard that predicts records and counters from the interface chapter.
 
-Each run starts with all three resets applied, programs ``HOLD_REACT`` to its reset value (the cap) unless the run says otherwise, and enables its devices. A run fails on a record that is missing, extra, out of order per device or wrong in any bit, on a counter that differs from its prediction, and on a dropped word while the sequencers react as ``HOLD_REACT`` states. A watchdog fails a run that stops making progress. A passing run ends with the line ``BENCH PASS``, and a failure prints ``BENCH FAIL`` with its reason. The order of records between devices is free, so the scoreboard matches records per device.
+Each run starts with all three resets applied, programs ``HOLD_REACT`` to its reset value (the cap) unless the run says otherwise, and enables its devices. A run fails on a record that is missing, extra, out of order per device or wrong in any bit, on a counter that differs from its prediction, and on a dropped word while the sequencers react as ``HOLD_REACT`` states. A watchdog fails a run that has not ended after 2 ms of simulated time. A passing run ends with the line ``BENCH PASS``, and a failure prints ``BENCH FAIL`` with its reason. The order of records between devices is free, so the scoreboard matches records per device.
 
 The reset runs also check the balance of records. The records written are the sum of ``FAIL_COUNT`` less ``DROP_COUNT`` over all devices since the counters were last cleared, and once the port is drained they must equal ``UPLOAD_COUNT`` plus ``DISCARD_COUNT``.
 
@@ -40,9 +40,9 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
      -
      - passed (R04, R05, R10, R15)
    * - ``hotspot``
-     - Device 2 failing on each word with ``up_ready`` held at 1. No drop, the device is held and no other is, and the upload keeps at least 0.95 records a ``clk_up`` cycle. Then the four devices of partition 0 failing together for 16 words from an idle partition with aligned stripes, once after a read of each device. The partition's first four records at ``up_data`` must come from four different devices, and each device's first record must be taken within 40 ``clk_core`` cycles of its first failing word. Then the four failing together for longer, each of which must get at least a fifth of the partition's uploads, and ring backlogs of four, two and two devices, which must drain in turn with no two records of one device in a row.
+     - Device 2 failing on each word with ``up_ready`` held at 1. No drop, the device is held and no other is, and the upload keeps at least 0.95 records a ``clk_up`` cycle. Then the four devices of partition 0 failing together for 16 words from an idle partition with aligned stripes, once after a read of each device. The partition's first four records at ``up_data`` must come from four different devices, and each device's first record must be taken within 25 ``clk_core`` cycles and 12 ``clk_up`` cycles of its first failing word. Then the four failing together for longer, each of which must get at least a fifth of the partition's uploads, and ring backlogs of four, two and two devices, which must drain in turn with no two records of one device in a row.
      - R2, R3
-     - passed (R04, R05, R10, R15)
+     - passed (R04, R05, R10, R15, R31)
    * - ``all_fail``
      - Hold flags fall after reset with the devices idle. At ``HOLD_REACT`` 4 and again at 0, an isolated failing word does not raise hold, and device 3, filled behind a stalled upload and fed single words, raises its flag within the hold latency. All sixteen devices fail on each word, first with the upload running and then with it stalled, without a drop. With the rings full, each hold flag reaches its pin within 9 cycles of the failing word that leaves the reserve free.
      - R1, S1
@@ -62,7 +62,7 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
    * - ``reset_core``
      - ``rst_core_n`` alone in mid-traffic, first with the FIFO write pointer past 512 and records queued, then with every device failing, a record offered and ``up_ready`` low. The offered record stays until taken, is the first record taken and is not counted in ``UPLOAD_COUNT``. No record is repeated or older than the reset. All hold flags are 1 during the reset and fall within ``RESET_SETTLE`` + 4 cycles after it. ``DEV_ENABLE`` and ``HOLD_REACT`` keep their values, and a counter read during the reset returns 0 or its value before. A failing word on every device in the first cycle after the reset is a stopped word, and the first word that the hold history makes active is compared and counted. ``DISCARD_COUNT`` is cleared, and the records balance. Idle after the reset, and an access on each port in the first cycle after it ends. A replay (Repeating after a core reset, in the interface chapter): the first 2400 cycles after the power-up reset are recorded and played again after a core reset taken once every bank's round-robin pointer has moved, with ``dev_hold`` and the AXI4-Lite outputs compared cycle by cycle, the upload stream record by record and every counter.
      - R4, R6, S3, S4
-     - passed (R15, R28)
+     - passed (R15, R28, R31)
    * - ``reset_cfg``
      - ``rst_cfg_n`` alone in mid-traffic, first with an AXI4-Lite transfer in progress, then with every device failing, a record offered and ``up_ready`` low. The transfer ends without a response, and no AXI4-Lite ready is 1 during the reset. The registers return to their reset values (``HOLD_REACT`` from 1 to its cap), and devices stop as by a write of 0 to ``DEV_ENABLE``, while words presented before the reset still become records. Counters and records are unchanged, including ``DROP_COUNT`` and ``DISCARD_COUNT`` written before the reset. The offered record stays until taken, and the upload goes on while the reset is applied. After re-enable, each partition drains at full rate. A read, and in the second case a write to ``DEV_ENABLE``, in the first ``clk_cfg`` cycle after the reset ends.
      - R5, S3
@@ -82,7 +82,35 @@ The eleven runs below are chosen with ``+test=NAME``. Together they must finish 
 
 The counters' clock gates are open while the synchronous core reset is applied (specification, Clock gates), and ``reset_core`` shows why. In a copy of the RTL whose counter gates left that term out, sign-off's bench failed ``reset_core`` with ``FAIL_COUNT[2] read 260 in the first cycle after the reset``, and ``registers_rev2`` at the core reset in its ``full_seen`` part. In the simulator every run of that copy failed, because the counters never leave their unknown start.
 
-The first records in ``hotspot`` follow from the drain's waiting rule. Each ring is first padded to a multiple of four records, so the four devices' next write banks differ. They start failing on one word, their rings receive their first records at one edge, and every bank is then wanted by a writer. No plain read is possible, the four waits reach ``DRAIN_WAIT`` in the same cycle, and the drain then reads each device once, round-robin, before it reads any device twice. Reads finish in the order they were issued and no other partition has records, so the same order reaches ``up_data``. The 40-cycle bound is the sum of the record path's stated latencies for the last of the four devices: five ``clk_core`` cycles from the word to its bank write, eight more until its read (``DRAIN_WAIT`` + ``QUAD_DEV``), four from the read to the upload FIFO, then four ``clk_up`` cycles across the FIFO's Gray pointer synchronisers, five of the upload read path and three for the records ahead of it, which gives 17 x 8.333 ns + 12 x 10 ns = 262 ns, or 32 ``clk_core`` cycles, with eight cycles of margin.
+The first records in ``hotspot`` follow from the drain's waiting rule. Each ring is first padded to a multiple of four records, so the four devices' next write banks differ. They start failing on one word, their rings receive their first records at one edge, and every bank is then wanted by a writer. No plain read is possible, the four waits reach ``DRAIN_WAIT`` in the same cycle, and the drain then reads each device once, round-robin, before it reads any device twice. Reads finish in the order they were issued and no other partition has records, so the same order reaches ``up_data``. The bound is the sum of the record path's stated latencies for the last of the four devices, with eight ``clk_core`` cycles of margin: five ``clk_core`` cycles from the word to its bank write, eight more until its read (``DRAIN_WAIT`` + ``QUAD_DEV``), four from the read to the upload FIFO, then four ``clk_up`` cycles across the FIFO's Gray pointer synchronisers, five of the upload read path and three for the records ahead of it. The testbench counts the ``clk_up`` share in ``clk_core`` cycles at the period of the run and rounds it up, which gives 40 cycles at 8.333 ns, 42 at 7.5 ns and 44 at 6.667 ns.
+
+Clock periods
+~~~~~~~~~~~~~
+
+The testbench counts in cycles of each clock. It takes the ``clk_core`` period from ``+period_ns``, which the sign-off command sets from the design list, and derives ``clk_cfg`` from it at half the rate, rising with every other ``clk_core`` rising edge. Each quarter period is rounded to the 1 ps resolution, so a run at 8.333 ns runs at 8.332 ns.
+
+``clk_up`` is asynchronous. Against a fixed 10 ns clock a 7.5 ns ``clk_core`` repeats every 30 ns, and ``clk_up`` would rise only 0.2, 2.7 or 5.2 ns after a ``clk_core`` edge. Each low phase of ``clk_up`` is therefore stretched by the ``clk_core`` period over 1,000, rounded down to whole picoseconds (8 ps at 8.333 ns, 7 ps at 7.5 ns). No ``clk_up`` cycle is shorter than 10 ns, the mean is less than 0.1% longer, and the rising edge walks across a whole ``clk_core`` period in about 1,000 cycles. The Gray pointer synchronisers, the FIFO restart and the resets then meet ``clk_up`` at every phase in every run. Each run prints where the ``clk_up`` rising edges fell after the preceding ``clk_core`` rising edge, in 64 bins of one period, and a run of 2,000 or more ``clk_up`` cycles fails unless every bin was taken.
+
+Waits on the upload count ``clk_up`` cycles, and a bound on a path that crosses counts each clock's share in its own cycles. The testbench was run at 8.333 ns, at 7.5 ns and, as a probe, at 6.667 ns, and read for waits and bounds that count one clock in the other's cycles (R31). The table gives the faults that this found and their corrections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - fault
+     - correction
+     - shown by
+   * - The replay in ``reset_core`` waited 40 ``clk_core`` cycles for its 24 opening records to leave through the upload port. At 7.5 ns one record was still owed, and four at 6.667 ns.
+     - The replay waits until no record is owed, and fails after 40 ``clk_up`` cycles. The opening takes 31 ``clk_up`` cycles at 8.333 ns and at 7.5 ns.
+     - ``reset_core`` failed at 7.5 ns and 6.667 ns before the correction and passed after. A bound of 20 ``clk_up`` cycles failed with 11 records owed.
+   * - ``clk_up`` rose at a fixed offset from a fixed period.
+     - The stretched low phase above.
+     - Every run took 64 of 64 bins at all three periods. A copy with the fixed offset failed every run at 7.5 ns with 3 of 64.
+   * - The ``hotspot`` bound on the first records counted a path of 17 ``clk_core`` and 12 ``clk_up`` cycles as 40 ``clk_core`` cycles. Its margin of eight cycles at 8.333 ns fell to 7.0 at 7.5 ns and 5.0 at 6.667 ns.
+     - 25 ``clk_core`` cycles and 12 ``clk_up`` cycles, as above.
+     - Found by reading. The bound is unchanged at 8.333 ns. A copy with 10 ``clk_core`` cycles failed for all four devices.
+
+The fixed limits on the ``clk_core`` cycle count in some loops (3,000 to 60,000 cycles from the start of a run) were left as they are. Their loops are paced by the upload and end at later cycle numbers as the period falls, but each keeps at least twice its need at 6.667 ns. The watchdog is a fixed 2 ms, at least seven times the longest run.
 
 Revision 2
 ~~~~~~~~~~

@@ -392,6 +392,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      -
      -
+   * - R31
+     - b6c8e0d, aabee70
+     - both, release 2.1's layouts
+     - the testbench corrected for 7.5 ns and run in RTL at 8.333, 7.5 and 6.667 ns (12 of 12 at each, 64 of 64 ``clk_up`` phase bins); ``signoff run --release`` of both levels with it; mutant 94 fails the replay at 8.333 and 7.5 ns; ``make grade-timing``: the layouts at 7.5 ns, grouped failing endpoints, bank pins, delay cells and legs
+     - -0.755 / -0.072 (at 7.5 ns)
+     - -132.243 / -0.118 (at 7.5 ns)
+     - +0.066 / +0.102 (fast)
+     -
+     -
+     -
+     -
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
