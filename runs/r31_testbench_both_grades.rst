@@ -57,7 +57,7 @@ The corrections and the reading that found the third are given in the verificati
   ERROR at 644000 ns, clk_core cycle 86: replay: 11 records still owed before the burst, 20 clk_up cycles after the opening
   ERROR at 97537000 ns, clk_core cycle 13005: hotspot: first record of device 0 not taken within 27 cycles of its first word
 
-All twelve runs of that copy failed the phase check. The partition checks (``make partition-checks``) passed all twelve runs with the corrected testbench in the simulator.
+All twelve runs of that copy failed the phase check. The partition checks (``make partition-checks``) passed all twelve runs with the corrected testbench in the simulator, and again at 7.5 ns with ``+period_ns=7.5`` in place of 8.333 in the same runs, every run taking all 64 bins.
 
 Sign-off on release 2.1's layouts
 ---------------------------------
