@@ -246,24 +246,24 @@ def main():
                 expected = step(before or after)
                 predicted = before is not None and expected is not None and before["slack"] < expected
                 fails = after is not None and after["slack"] < 0
-                issue = ""
+                problem = ""
                 if expected is None:
-                    issue = "clocks outside the grade's rule"
+                    problem = "clocks outside the grade's rule"
                 elif before is None or after is None:
                     if predicted or fails:
-                        issue = "release only" if after is None else "grade only"
+                        problem = "release only" if after is None else "grade only"
                 elif (before["start_clock"], before["end_clock"]) != (after["start_clock"], after["end_clock"]):
-                    issue = "worst path changed clocks"
+                    problem = "worst path changed clocks"
                 elif abs(before["slack"] - after["slack"] - expected) > SLACK_TOLERANCE:
-                    issue = "slack moved by {:.6f}".format(before["slack"] - after["slack"])
+                    problem = "slack moved by {:.6f}".format(before["slack"] - after["slack"])
                 elif predicted != fails:
-                    issue = "predicted and failing sets differ"
-                if issue:
+                    problem = "predicted and failing sets differ"
+                if problem:
                     row = before or after
                     cross.append((session, corner, key[0], key[1], row["start_clock"], row["end_clock"],
                                   row["path_delay"], f"{before['slack']:.6f}" if before else "-",
                                   f"{after['slack']:.6f}" if after else "-",
-                                  "-" if expected is None else f"{expected:.3f}", issue))
+                                  "-" if expected is None else f"{expected:.3f}", problem))
             counts = sum(1 for key in release if step(release[key]) is not None
                          and release[key]["slack"] < step(release[key]))
             fails = sum(1 for row in grade.values() if row["slack"] < 0)
@@ -271,7 +271,7 @@ def main():
                   f"{fails} failing at the grade")
     write_tsv(os.path.join(args.out, "crosscheck.tsv"),
               ("session", "corner", "endpoint", "check", "start_clock", "end_clock", "path_delay",
-               "slack_release_ns", "slack_grade_ns", "expected_change_ns", "issue"), cross)
+               "slack_release_ns", "slack_grade_ns", "expected_change_ns", "problem"), cross)
     print(f"cross-check: {len(cross)} disagreements")
     for row in cross[:40]:
         print("  " + " ".join(row))
