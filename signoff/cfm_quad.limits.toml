@@ -11,11 +11,11 @@ ir_drop_pct = 1.5
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
-# clocks
+# clocks of the 133 MHz grade; uncertainties stay in ns
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.333
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]

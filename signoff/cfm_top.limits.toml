@@ -11,17 +11,17 @@ ir_drop_pct = 1.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
-# clocks
+# clocks of the 133 MHz grade; uncertainties stay in ns
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.333
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = "clk_cfg"
 modes = ["func"]
-period_ns = 16.667
+period_ns = 15.0
 uncertainty_ns = [0.05, 0.5]
 
 [[timing.clock]]
