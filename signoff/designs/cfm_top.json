@@ -26,13 +26,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.333,
-      "target_ns": 8.333
+      "period_ns": 7.5,
+      "target_ns": 7.5
     },
     {
       "port": "clk_cfg",
-      "period_ns": 16.667,
-      "target_ns": 16.667
+      "period_ns": 15.0,
+      "target_ns": 15.0
     },
     {
       "port": "clk_up",
