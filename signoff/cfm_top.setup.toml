@@ -26,12 +26,12 @@ sdc = ["constraints/cfm_top/shift.sdc"]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name = "*"

@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] budgets.tcl]
 set budget [dict get $budgets $role]
 
 # clk_core
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
-set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set clk_core_period 7.5
+set clk_core_setup_uncertainty 0.25
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+set_clock_uncertainty -setup $clk_core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # the top's trunk, from the north clock pin through the root mux and the

@@ -10,11 +10,11 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 
 # test_mode is static. The bound keeps its fan-out to the reset and clock
 # muxes buffered, and hold means nothing for it.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports test_mode]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
 # scan enable
-set_input_delay {*}$core -max 4.0 [get_ports scan_en]
+set_input_delay {*}$core -max [expr {$clk_core_period / 2}] [get_ports scan_en]
 set_input_delay {*}$core -min 0.0 [get_ports scan_en]
 
 # scan_en is held by case analysis in both sign-off modes, so its setup
@@ -54,8 +54,8 @@ if {[info exists ::partition] && [llength [get_cells -quiet {u_quad0 u_quad1 u_q
   if {[info exists ::clock_tree_built]} {
     set quad_registers [dict get $partition_registers $quad_role]
   }
-  set quad_period 8.333
-  set quad_setup_uncertainty 0.25
+  set quad_period $clk_core_period
+  set quad_setup_uncertainty $clk_core_setup_uncertainty
   # tighter than the budget by this much, for the difference between these
   # views and the flat timing that the budget check reads
   set quad_bound_margin 0.03

@@ -1,17 +1,20 @@
 # clk_core
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
-set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set clk_core_period 7.5
+set clk_core_setup_uncertainty 0.25
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+set_clock_uncertainty -setup $clk_core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
-# clk_cfg, from the same source at half the rate. 16.666 ns is exactly two
-# clk_core periods, so the rising edges stay aligned. 16.667 would slip one
-# picosecond every other clk_core cycle and leave a 1 ps window between them.
-create_clock -name clk_cfg -period 16.666 [get_ports clk_cfg]
+# clk_cfg, from the same source at half the rate. Its period is exactly two
+# clk_core periods, so the rising edges stay aligned.
+set clk_cfg_period [expr {2 * $clk_core_period}]
+create_clock -name clk_cfg -period $clk_cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 0.50 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_cfg]
 
 # clk_up
-create_clock -name clk_up -period 10.0 [get_ports clk_up]
+set clk_up_period 10.0
+create_clock -name clk_up -period $clk_up_period [get_ports clk_up]
 set_clock_uncertainty -setup 0.30 [get_clocks clk_up]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_up]
 
@@ -66,9 +69,9 @@ set_output_delay {*}$config -min 0.0 $axil_outputs
 # The reset pins are asynchronous and reach only their synchronisers here.
 # Each route is bounded to one period of its own clock, and hold is dropped
 # because the two stages retime the release.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency 16.666 -from [get_ports rst_cfg_n]
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_up_n]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $clk_cfg_period -from [get_ports rst_cfg_n]
+set_max_delay -ignore_clock_latency $clk_up_period -from [get_ports rst_up_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_up_n}]
 
 # The upload FIFO's Gray pointers, its flush handshake and the core reset
@@ -77,8 +80,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_up_n}]
 # lands within one cycle of either clock, and hold is dropped between the
 # unrelated clocks. The layout keeps hold on these paths, because in shift
 # both trees carry scan_clk and the same paths are timed from one edge.
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_core] -to [get_clocks clk_up]
-set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk_up] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_clocks clk_core] -to [get_clocks clk_up]
+set_max_delay -ignore_clock_latency $clk_core_period -from [get_clocks clk_up] -to [get_clocks clk_core]
 if {![info exists ::layout_times_crossing_hold]} {
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_up]
   set_false_path -hold -from [get_clocks clk_up] -to [get_clocks clk_core]
@@ -95,13 +98,13 @@ for {set index 1} {$index < 30} {incr index} {
     lappend scan_core_out [get_ports "scan_out\[$index\]"]
   }
 }
-set_input_delay {*}$core -max 4.0 $scan_core_in
+set_input_delay {*}$core -max [expr {$clk_core_period / 2}] $scan_core_in
 set_input_delay {*}$core -min 0.0 $scan_core_in
-set_output_delay {*}$core -max 4.0 $scan_core_out
+set_output_delay {*}$core -max [expr {$clk_core_period / 2}] $scan_core_out
 set_output_delay {*}$core -min 0.0 $scan_core_out
-set_input_delay {*}$config -max 8.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$config -max [expr {$clk_cfg_period / 2}] [get_ports {scan_in[0]}]
 set_input_delay {*}$config -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$config -max 8.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$config -max [expr {$clk_cfg_period / 2}] [get_ports {scan_out[0]}]
 set_output_delay {*}$config -min 0.0 [get_ports {scan_out[0]}]
 set_input_delay {*}$upload -max 4.5 [get_ports {scan_in[5]}]
 set_input_delay {*}$upload -min 0.0 [get_ports {scan_in[5]}]
