@@ -171,7 +171,7 @@ early-top: $(TOP_EARLY) $(QUAD_VIEWS)
 
 # continuous integration
 CI_STEPS := kit-views bench-quad bench-top partition-checks synth-quad synth-top place-quad equiv early-quad \
-  early-top check-floorplan
+  early-top check-floorplan bound-check
 CI_STATUS := build/ci/status
 
 ci:
@@ -194,6 +194,7 @@ $(CI_STATUS)/check-floorplan: check-floorplan
 $(CI_STATUS)/bench-quad: bench-quad
 $(CI_STATUS)/bench-top: bench-top
 $(CI_STATUS)/partition-checks: partition-checks
+$(CI_STATUS)/bound-check: bound-check
 
 $(addprefix $(CI_STATUS)/,$(CI_STEPS)):
 	date +%s > $@

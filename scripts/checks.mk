@@ -407,9 +407,23 @@ checks-selftest: $(CHECKS)/netlists
 	rm -f $(SPARE_CLOCKS_CASE)
 	$(call expect_failure,power-breakdown,scripts/power_breakdown.py tests/cases/power_breakdown_short.tsv \
 	  tests/cases/power_breakdown_short.json --unplaced $(SELFTEST_DIR)/power_unplaced.txt,FAIL power_mw: instances give 0.768900 mW)
+	$(call expect_failure,bound-check,scripts/bound_check.py tests/cases/bound_check_first_grade.sdc,8.333 ns is not the clk_core period of 7.5 ns)
 	$(call expect_failure,plain-sdc,scripts/plain_sdc.py --level case --mode func --source tests/cases/handoff_sdc_sources.sdc \
 	  --corner slow tests/cases/handoff_sdc_sources.sdc --out $(SELFTEST_DIR)/plain --check,source is no SDC command)
 	(( failed == 0 ))
+
+# Each reset and crossing bound of the top against its clock's period, on
+# the constraints as the timer resolves them for the synthesized top
+BOUND_DIR := $(CHECKS)/bounds
+
+.PHONY: bound-check
+
+bound-check: build/cfm_top/1_synth/cfm_top.v $(QUAD_ABSTRACT) build/cfm_quad/views/cfm_quad_slow.lib
+	rm -rf $(BOUND_DIR)
+	mkdir -p $(BOUND_DIR)
+	$(call logged,NETLIST=$< QUAD_LEF=$(QUAD_ABSTRACT) QUAD_VIEW=build/cfm_quad/views/cfm_quad_slow.lib \
+	  SDC=constraints/cfm_top/func.sdc FLOW_SDC=constraints/cfm_top/flow.sdc OUT=$(BOUND_DIR) $(CHECK_ENV) $(PNR) scripts/bound_check.tcl,$(BOUND_DIR)/write.log)
+	scripts/bound_check.py $(BOUND_DIR)/func.sdc --flow $(BOUND_DIR)/flow.sdc | tee $(BOUND_DIR)/report.txt
 
 # Registers that another domain samples over the timed clk_cfg and clk_core
 # paths, judged on the top's synthesized netlist. The partition is timed
