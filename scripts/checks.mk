@@ -65,14 +65,15 @@ scan-sim: $(CHECKS)/netlists
 # four-state reset runs from an unknown start, of the top's RTL and of the
 # routed netlists of both levels
 FOUR_STATE_DIR := $(CHECKS)/four_state
+CORE_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' signoff/designs/cfm_top.json)
 
 four-state: $(CHECKS)/netlists
 	@$(call need,four-state,$(FOUR_STATE_RTL) $(SIM_MODELS))
 	mkdir -p $(FOUR_STATE_DIR)
 	printf '%s\n' $(FOUR_STATE_RTL) scripts/four_state_tb.sv $(SIM_MODELS) > $(FOUR_STATE_DIR)/files.f
 	printf '%s\n' $(firstword $(FOUR_STATE_RTL)) scripts/four_state_tb.sv $</cfm_top.v $</cfm_quad.v $(SIM_MODELS) > $(FOUR_STATE_DIR)/netlist.f
-	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/files.f,four_state_tb,1,),$(FOUR_STATE_DIR)/sim.log)
-	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/netlist.f,four_state_tb,1,+netlist),$(FOUR_STATE_DIR)/netlist.log)
+	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/files.f,four_state_tb,1,+period_ns=$(CORE_PERIOD)),$(FOUR_STATE_DIR)/sim.log)
+	$(call logged,$(call simulate,$(FOUR_STATE_DIR)/netlist.f,four_state_tb,1,+netlist +period_ns=$(CORE_PERIOD)),$(FOUR_STATE_DIR)/netlist.log)
 	grep '^FOURSTATE PASS' $(FOUR_STATE_DIR)/sim.log
 	grep '^FOURSTATE PASS' $(FOUR_STATE_DIR)/netlist.log
 
@@ -339,7 +340,7 @@ checks-selftest: $(CHECKS)/netlists
 	$(call expect_failure,scan-sim,scripts/scan_chains.py tests/cases/scan_enable_tied.v scan_case --chains 2 \
 	  --table $(SELFTEST_DIR)/scan.tsv --bench $(SELFTEST_DIR)/scan_tb.sv && \
 	  $(call simulate,$(SELFTEST_DIR)/scan.f,scan_shift_tb,1,),chain scan_in\[1\] to scan_out\[1\])
-	$(call expect_failure,four-state,$(call simulate,$(SELFTEST_DIR)/four_state.f,four_state_tb,1,),up_valid\[0\] is x)
+	$(call expect_failure,four-state,$(call simulate,$(SELFTEST_DIR)/four_state.f,four_state_tb,1,+period_ns=$(CORE_PERIOD)),up_valid\[0\] is x)
 	$(call expect_failure,trunk-report,scripts/trunk_report.py --top tests/cases/trunk_pins_apart.tsv tests/cases/trunk_pins_apart.tsv \
 	  --netlists $</cfm_top.v $</cfm_quad.v,slow partition pin spread .*FAIL)
 	$(call expect_failure,budget-check,scripts/budget_check.py --detail $(SELFTEST_DIR)/budget.tsv \

@@ -20,8 +20,21 @@ module four_state_tb;
   logic clk_up = 1'b0;
   logic scan_clk = 1'b0;
 
-  always #4.1665 clk_core = ~clk_core;
-  always #8.333 clk_cfg = ~clk_cfg;
+  // clk_core from the design list, clk_cfg at twice its period
+  real period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "four_state_tb: no +period_ns");
+    end
+    forever #(period_ns / 2) clk_core = ~clk_core;
+  end
+
+  initial begin
+    wait (period_ns > 0);
+    forever #(period_ns) clk_cfg = ~clk_cfg;
+  end
+
   always #5.0 clk_up = ~clk_up;
 
   logic [COPIES-1:0] rst_core_n = '1;
