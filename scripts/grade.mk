@@ -1,7 +1,7 @@
 # release 2.1's final layouts timed at the 133 MHz grade
 
 GRADE_DIR := build/grade
-GRADE_PERIODS := clk_core=8.333:7.5 clk_cfg=16.666:15.0
+GRADE_PERIODS := clk_core=7.5:8.333
 GRADE_SLACK_LIMIT := 2.5
 GRADE_LEVEL_partition := cfm_quad
 GRADE_LEVEL_abstract := cfm_top

@@ -5,7 +5,7 @@ import os
 import re
 import sys
 
-CLOCK = re.compile(r"(create_clock\s+-name\s+(\S+)\s+-period\s+)([0-9.]+)")
+CLOCK = re.compile(r"(create_clock\s+-name\s+(\S+)\s+-period\s+)([0-9.]+)|(set\s+(\w+)_period\s+)([0-9.]+)\s*$")
 SOURCE = re.compile(r"\[file join \[file dirname \[info script\]\] ([^\]]+)\]")
 NUMBER = re.compile(r"(?<![\w.$\[])(\d+\.\d+|\d+)(?![\w.\]])")
 BOUND_COMMANDS = ("set_max_delay", "set_min_delay", "set_multicycle_path")
@@ -84,13 +84,14 @@ def main():
     for number, line in enumerate(text.splitlines(keepends=True), 1):
         line = resolve_sources(line, directory)
         match = CLOCK.search(line)
-        if match and match.group(2) in periods:
-            clock = match.group(2)
+        group = 3 if match and match.group(2) else 6
+        if match and match.group(group - 1) in periods:
+            clock = match.group(group - 1)
             old, new = periods[clock]
-            if abs(float(match.group(3)) - old) > 1e-9:
-                sys.exit(f"grade_sdc: {args.source}:{number} gives {clock} {match.group(3)} ns, not {old:g}")
-            line = line[:match.start(3)] + new + line[match.end(3):]
-            changed.append((clock, number, match.group(3), new))
+            if abs(float(match.group(group)) - old) > 1e-9:
+                sys.exit(f"grade_sdc: {args.source}:{number} gives {clock} {match.group(group)} ns, not {old:g}")
+            line = line[:match.start(group)] + new + line[match.end(group):]
+            changed.append((clock, number, match.group(group), new))
         lines.append(line)
     with open(args.out, "w") as stream:
         stream.writelines(lines)
