@@ -15,8 +15,8 @@ gds = "$layout.gds"
 # the stretch of signoff/cfm_quad_hotspot.toml
 [power]
 workload = "test=hotspot"
-from_ns = 407.185
-to_ns = 83902.7
+from_ns = 366.625
+to_ns = 83671.22
 
 
 # the top's own cells under release 1.3's 31.16 mW on the same stretch (R22), macros aside
