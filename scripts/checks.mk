@@ -146,18 +146,19 @@ budget-check:
 	  | tee $(BUDGET_DIR)/report.txt
 
 # The partition's latency and budgets, derived from the flat routed top into
-# files committed beside its constraints and its sign-off configuration.
+# files committed beside its constraints and its sign-off configuration. The
+# derivation reads the tables that the budget check judges.
 BUDGETS_TCL := constraints/cfm_quad/budgets.tcl
 BUDGETS_TOML := signoff/cfm_quad.budgets.toml
 DERIVE_INPUTS = $(foreach corner,$(CHECK_CORNERS),--corner $(corner) \
-  $(TRUNK_DIR)/cfm_top_$(corner).tsv $(BUDGET_DIR)/pins_$(corner).tsv $(BUDGET_DIR)/cfm_quad_$(corner).tsv)
+  $(BUDGET_DIR)/trunk_$(corner).tsv $(BUDGET_DIR)/pins_$(corner).tsv $(BUDGET_DIR)/cfm_quad_$(corner).tsv)
 
 derive-budgets:
 	@$(call need,derive-budgets,$(QUAD_CHECK_DB) $(QUAD_FINAL_NETLIST) $(TOP_FINAL_NETLIST))
 	@$(call need,derive-budgets,$(foreach level,cfm_quad cfm_top,$(foreach corner,$(CHECK_CORNERS),$(or $(call spef,$(level),$(corner)),$(call final_dir,$(level))/$(level).spef))))
-	mkdir -p $(TRUNK_DIR) $(BUDGET_DIR)
-	$(foreach corner,$(CHECK_CORNERS),$(call trunk_run,$(corner))
-	$(call budget_run,$(corner))
+	@$(if $(FLAT_READY),,echo "derive-budgets: the flat session needs both levels routed and their parasitics at slow and fast"; exit 1)
+	mkdir -p $(BUDGET_DIR)
+	$(foreach corner,$(CHECK_CORNERS),$(call budget_run,$(corner))
 	)
 	scripts/derive_budgets.py $(DERIVE_INPUTS) --previous $(BUDGETS_TCL) --tcl $(BUDGETS_TCL) --toml $(BUDGETS_TOML) | tee $(BUDGET_DIR)/derived.txt
 
@@ -353,6 +354,10 @@ checks-selftest: $(CHECKS)/netlists
 	  --corner slow tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_no_evt.tsv tests/cases/budget_partition_arrivals.tsv \
 	  --corner fast tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_no_evt.tsv tests/cases/budget_partition_arrivals.tsv \
 	  --tcl $(SELFTEST_DIR)/budgets.tcl --toml $(SELFTEST_DIR)/budgets.toml,no evt pin of u_quad0)
+	$(call expect_failure,derive-session,scripts/derive_budgets.py \
+	  --corner slow tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_view.tsv tests/cases/budget_partition_arrivals.tsv \
+	  --corner fast tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_view.tsv tests/cases/budget_partition_arrivals.tsv \
+	  --tcl $(SELFTEST_DIR)/budgets.tcl --toml $(SELFTEST_DIR)/budgets.toml,clocks u_quad0 at 2.1000 ns. not at the 2.0000 ns)
 	$(call expect_failure,flat-timing,SESSION=flat CORNER=slow MODE=func QUAD_NETLIST=tests/cases/scan_enable_tied.v \
 	  TOP_NETLIST=tests/cases/scan_enable_tied.v SDC=constraints/cfm_top/func.sdc $(CHECK_ENV) $(PNR) scripts/flat_timing.tcl,is not set)
 	$(call expect_failure,targets,scripts/targets.py --outline $(SELFTEST_DIR)/scan.tsv --floorplan-log $(SELFTEST_DIR)/scan.tsv \

@@ -15,10 +15,6 @@ ROLES = ("slow", "typical", "fast")
 TYPICAL_SHARE = 0.63
 FAST_SHARE = 0.42
 
-# The latency is the middle of the copies' pin arrivals and moves no port's slack, so it keeps no
-# margin. The budget check holds it within 0.1 ns of every copy's pin, which a spread of up to 0.18 ns
-# between the copies and the rounding up to 10 ps leave room for.
-LATENCY_MARGIN_NS = 0.0
 PORT_MARGIN_NS = 0.2
 SHIFT_MARGIN_SHARE = 0.05
 SHIFT_PERIOD_NS = 40.0
@@ -75,8 +71,14 @@ def read_arrivals(path):
     return header, rows
 
 
+def latency_of(arrivals):
+    """Mean over the copies of the middle of early and late arrival at each clk_core pin."""
+    middles = [(early + late) / 2 for early, late in arrivals.values()]
+    return sum(middles) / len(middles)
+
+
 def read_trunk(path, corner):
-    """Late clock arrival at each copy's clk_core pin."""
+    """Early and late clock arrival at each copy's clk_core pin."""
     header, rows = read_arrivals(path)
     pins = {group: (early, late) for kind, _, group, early, late in rows if kind == "partition_pin"}
     if header.get("session") != "flat":
@@ -110,10 +112,11 @@ def group_of(port, direction):
 
 
 def read_pins(path, corner, inner):
-    """Worst delivered figure of each group over the copies, as (delivered, pin)."""
+    """Worst delivered figure of each group over the copies, as (delivered, pin), and each copy's clock middle."""
     header = {}
     names = None
     worst = {}
+    clocks = {}
     seen = {name: set() for name, *_ in GROUPS}
     for number, line in read_lines(path):
         if line.startswith("#"):
@@ -143,6 +146,7 @@ def read_pins(path, corner, inner):
             time, clock = float(time), float(clock)
         except ValueError:
             fail(f"line {number} of {path} not read: {line}")
+        clocks[partition] = clock
         reference = clock + inner
         delivered = time - reference if direction == "input" else period_of(header, path) + reference - time
         seen[group].add(partition)
@@ -154,7 +158,7 @@ def read_pins(path, corner, inner):
         missing = [partition for partition in PARTITIONS if partition not in copies]
         if missing:
             fail(f"no {name} pin of {', '.join(missing)} in {path}")
-    return worst
+    return worst, clocks
 
 
 def period_of(header, path):
@@ -190,6 +194,10 @@ def top_budget(entries, name, mode, key, path):
 
 def round_up(value):
     return math.ceil(round(value * 100, 6)) / 100
+
+
+def round_near(value):
+    return math.floor(round(value * 100, 6) + 0.5) / 100
 
 
 def figure(delivered, margin, floor):
@@ -241,14 +249,19 @@ def main():
     delivered = {}
     sources = {}
     for corner, (trunk_path, pins_path, arrivals_path) in corners.items():
-        pins = read_trunk(trunk_path, corner)
+        arrivals = read_trunk(trunk_path, corner)
         inner = read_inner(arrivals_path, corner)
-        worst = read_pins(pins_path, corner, inner)
-        earliest = min(pins, key=lambda partition: pins[partition][1])
-        latest = max(pins, key=lambda partition: pins[partition][1])
-        middle = (pins[earliest][1] + pins[latest][1]) / 2
-        delivered[corner] = {"latency": middle, **{name: value for name, (value, _) in worst.items()}}
-        sources[corner] = {"latency": f"middle of {earliest} and {latest}", **{name: pin for name, (_, pin) in worst.items()}}
+        worst, clocks = read_pins(pins_path, corner, inner)
+
+        # The flat session clocks each copy's pins at the leaf that the trunk table names. A pin table
+        # of the abstract session, whose figures lie about 0.1 ns above the flat ones, shows here.
+        for partition, clock in sorted(clocks.items()):
+            middle = sum(arrivals[partition]) / 2
+            if abs(clock - middle) > 0.001:
+                fail(f"{pins_path} clocks {partition} at {clock:.4f} ns, not at the {middle:.4f} ns of the flat "
+                     f"session in {trunk_path}")
+        delivered[corner] = {"latency": latency_of(arrivals), **{name: value for name, (value, _) in worst.items()}}
+        sources[corner] = {"latency": f"mean of {len(arrivals)} pin middles", **{name: pin for name, (_, pin) in worst.items()}}
 
     # the top's own budgets at the ports that feed the partition's
     entries = top_entries(args.top_config)
@@ -273,7 +286,7 @@ def main():
                             for name in delivered["slow"]}
     sources["typical"] = {name: "interpolated" for name in delivered["slow"]}
 
-    margins = {"latency": LATENCY_MARGIN_NS, "shift_in": SHIFT_MARGIN_SHARE * SHIFT_PERIOD_NS,
+    margins = {"shift_in": SHIFT_MARGIN_SHARE * SHIFT_PERIOD_NS,
                "shift_out": SHIFT_MARGIN_SHARE * SHIFT_PERIOD_NS}
     names = ["latency"] + [name for name, *_ in GROUPS] + ["shift_in", "shift_out"]
     budgets = {}
@@ -284,7 +297,11 @@ def main():
             value = delivered[role][name]
             if previous is not None and name not in previous[role]:
                 fail(f"{args.previous} gives {role} no {name}")
-            budgets[role][name] = figure(value, margins.get(name, PORT_MARGIN_NS), floors[name])
+            # the latency moves no port's slack, so it keeps no margin either way
+            if name == "latency":
+                budgets[role][name] = round_near(value)
+            else:
+                budgets[role][name] = figure(value, margins.get(name, PORT_MARGIN_NS), floors[name])
             kept = budgets[role][name] - value
             shown = change = ""
             if previous is not None:
