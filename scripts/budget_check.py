@@ -1,85 +1,85 @@
 #!/usr/bin/env python3
-"""Hold the partition's port budgets against what the top delivers at each copy's pins."""
+"""Hold the partition's clock latency and port budgets against what the top delivers at each copy's pins."""
 
 import argparse
 import fnmatch
 import os
 import re
 import sys
-from collections import defaultdict
 
-UNBUDGETED = {"scan_en"}
+from derive_budgets import GROUPS, UNBUDGETED, latency_of
 
-# The partition's assumed clock latency must lie this close to the trunk's late arrival at each copy's
-# pin, at either corner, so that the partition's own timing sees the clock where the top puts it.
+# The latency moves no port's slack. It must lie this close to the latency that the top delivers, so
+# that the partition's own runs report the top's absolute arrivals and the trunk is padded to it.
 LATENCY_TOLERANCE_NS = 0.1
 
 
-def read_table(path):
+class Unread(Exception):
+    pass
+
+
+def read_lines(path):
     if not os.path.exists(path):
-        raise SystemExit(f"budget_check: {path} is missing")
+        raise Unread(f"{path} is missing")
+    with open(path) as handle:
+        return list(enumerate(handle.read().splitlines(), 1))
+
+
+def read_table(path):
     header = {}
     rows = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.rstrip("\n")
-            if line.startswith("#"):
-                words = line[1:].split()
-                header.update(zip(words[::2], words[1::2]))
-                continue
-            if not line:
-                continue
+    for number, line in read_lines(path):
+        if line.startswith("#"):
+            words = line[1:].split()
+            header.update(zip(words[::2], words[1::2]))
+        elif line:
             rows.append((number, line.split("\t")))
     if not rows:
-        raise SystemExit(f"budget_check: {path} is empty")
+        raise Unread(f"{path} is empty")
     names = rows[0][1]
     table = []
     for number, fields in rows[1:]:
         if len(fields) != len(names):
-            raise SystemExit(f"budget_check: line {number} of {path} not read")
+            raise Unread(f"line {number} of {path} not read")
         table.append(dict(zip(names, fields)))
     return header, table
 
 
+def arrivals(path):
+    """Header and {name: (kind, group, early, late)} of a table of clock arrivals."""
+    header, table = read_table(path)
+    rows = {}
+    for row in table:
+        try:
+            rows[row["name"]] = (row["kind"], row["group"], float(row["early"]), float(row["late"]))
+        except (KeyError, ValueError):
+            raise Unread(f"{path} is no table of clock arrivals")
+    return header, rows
+
+
 def internal_mean(path):
     """Mean clock arrival at the partition's registers, from its own pin."""
-    values = []
-    with open(path) as handle:
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "register":
-                values.append((float(fields[3]) + float(fields[4])) / 2)
+    _, rows = arrivals(path)
+    values = [(early + late) / 2 for kind, _, early, late in rows.values() if kind == "register"]
     if not values:
-        raise SystemExit(f"budget_check: {path} holds no register arrivals")
+        raise Unread(f"{path} holds no register arrivals")
     return sum(values) / len(values)
 
 
 def trunk_arrivals(path):
-    """Late clock arrival at each copy's clk_core pin, from a table of clock arrivals of the top."""
-    if not os.path.exists(path):
-        raise SystemExit(f"budget_check: {path} is missing")
-    arrivals = {}
-    corner = None
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.rstrip("\n")
-            if line.startswith("#"):
-                words = line[1:].split()
-                corner = dict(zip(words[::2], words[1::2])).get("corner", corner)
-                continue
-            if not line or line.startswith("kind\t"):
-                continue
-            fields = line.split("\t")
-            if len(fields) != 5:
-                raise SystemExit(f"budget_check: line {number} of {path} not read")
-            if fields[0] == "partition_pin":
-                try:
-                    arrivals[fields[2]] = float(fields[4])
-                except ValueError:
-                    raise SystemExit(f"budget_check: line {number} of {path} not read")
-    if not arrivals:
-        raise SystemExit(f"budget_check: {path} holds no partition pin arrival")
-    return corner, arrivals
+    """Corner and {partition: (early, late)} at each copy's clk_core pin."""
+    header, rows = arrivals(path)
+    pins = {group: (early, late) for kind, group, early, late in rows.values() if kind == "partition_pin"}
+    if not pins:
+        raise Unread(f"{path} holds no partition pin arrival")
+    return header.get("corner"), pins
+
+
+def group_of(port):
+    for name, _, patterns, _ in GROUPS:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            return name
+    return None
 
 
 def budget_for(budgets, direction, port):
@@ -88,6 +88,83 @@ def budget_for(budgets, direction, port):
         if entry["direction"] == direction and fnmatch.fnmatchcase(port, entry["pattern"]):
             found = float(entry["budget"])
     return found
+
+
+def judge_corner(name, pins_path, budgets_path, arrivals_path, trunk_path, detail):
+    """Rows (group, assumed, delivered, distance, worst, passed) of one corner, pins over budget, problems."""
+    header, pins = read_table(pins_path)
+    _, budgets = read_table(budgets_path)
+    if header.get("corner") != name:
+        raise Unread(f"{pins_path} is for corner {header.get('corner')}")
+    try:
+        period = float(header["period"])
+    except (KeyError, ValueError):
+        raise Unread(f"{pins_path} gives no period")
+    inner = internal_mean(arrivals_path)
+    rows = []
+    problems = []
+
+    # latency
+    latency = [float(entry["budget"]) for entry in budgets if entry["direction"] == "latency"]
+    copies = sorted({pin["partition"] for pin in pins})
+    if not latency:
+        problems.append(f"{name}: the partition's SDC sets no source latency")
+    elif trunk_path is None:
+        problems.append(f"{name}: no table of the trunk's arrivals, so the latency is not judged")
+    else:
+        trunk_corner, trunk = trunk_arrivals(trunk_path)
+        if trunk_corner != name:
+            raise Unread(f"{trunk_path} is for corner {trunk_corner}")
+        missing = [partition for partition in copies if partition not in trunk]
+        if missing:
+            raise Unread(f"{trunk_path} gives no arrival at {missing[0]}/clk_core")
+        assumed = latency[-1]
+        delivered = latency_of(trunk)
+        distance = assumed - delivered
+        middles = {partition: sum(trunk[partition]) / 2 for partition in copies}
+        worst = max(copies, key=lambda partition: abs(assumed - middles[partition]))
+        passed = round(abs(distance), 6) <= LATENCY_TOLERANCE_NS
+        rows.append(("latency", assumed, delivered, distance, f"{worst}/clk_core {middles[worst]:.3f}", passed))
+        for partition in copies:
+            detail.write(f"{name}\t{partition}\tclk_core\tlatency\t{middles[partition]:.3f}\t{assumed:.3f}\t-\n")
+
+    # port groups, each at its pin nearest its budget
+    over = 0
+    nearest = {}
+    seen = {group: set() for group, *_ in GROUPS}
+    for pin in pins:
+        partition, port, direction = pin["partition"], pin["port"], pin["direction"]
+        if re.sub(r"\[\d+\]$", "", port) in UNBUDGETED:
+            continue
+        group = group_of(port)
+        budget = budget_for(budgets, direction, port)
+        if group is None or budget is None:
+            problems.append(f"{name}: {partition}/{port} has no budget in the partition's SDC")
+            continue
+        if pin["time"] == "unconstrained":
+            problems.append(f"{name}: {partition}/{port} is not timed at the top")
+            continue
+        try:
+            time, clock = float(pin["time"]), float(pin["clock"])
+        except ValueError:
+            raise Unread(f"{pins_path} has an unread row for {partition}/{port}")
+        reference = clock + inner
+        delivered = time - reference if direction == "input" else period + reference - time
+        distance = budget - delivered
+        over += distance < 0
+        seen[group].add(partition)
+        detail.write(f"{name}\t{partition}\t{port}\t{direction}\t{delivered:.3f}\t{budget:.3f}\t"
+                     f"{'PASS' if distance >= 0 else 'FAIL'}\n")
+        if group not in nearest or distance < nearest[group][2]:
+            nearest[group] = (budget, delivered, distance, f"{partition}/{port}")
+    for group, *_ in GROUPS:
+        missing = [partition for partition in copies if partition not in seen[group]]
+        if missing:
+            problems.append(f"{name}: no {group} pin of {', '.join(missing)}")
+        if group in nearest:
+            budget, delivered, distance, pin = nearest[group]
+            rows.append((group, budget, delivered, distance, pin, distance >= 0))
+    return rows, over, problems
 
 
 def main():
@@ -100,92 +177,41 @@ def main():
     args = parser.parse_args()
     trunks = {name: path for name, path in args.trunk}
 
-    misses = 0
-    latency_faults = []
+    table = []
+    over = 0
     problems = []
     with open(args.detail, "w") as detail:
-        detail.write("corner\tpartition\tport\tdirection\tdelivered\tbudget\tresult\n")
+        detail.write("corner\tpartition\tpin\tdirection\tdelivered\tassumed\tresult\n")
         for name, pins_path, budgets_path, arrivals_path in args.corner:
-            header, pins = read_table(pins_path)
-            _, budgets = read_table(budgets_path)
-            period = float(header["period"])
-            inner = internal_mean(arrivals_path)
-            latency = [float(entry["budget"]) for entry in budgets if entry["direction"] == "latency"]
-            if not latency:
-                problems.append(f"{name}: the partition's SDC sets no source latency")
+            try:
+                rows, corner_over, corner_problems = judge_corner(name, pins_path, budgets_path, arrivals_path,
+                                                                   trunks.get(name), detail)
+            except Unread as error:
+                problems.append(f"{name}: {error}")
                 continue
-            if name not in trunks:
-                problems.append(f"{name}: no table of the trunk's arrivals, so the latency is not judged")
-                trunk = {}
-            else:
-                trunk_corner, trunk = trunk_arrivals(trunks[name])
-                if trunk_corner != name:
-                    problems.append(f"{name}: {trunks[name]} is for corner {trunk_corner}")
-            worst = {}
-            pin_arrivals = {}
-            for pin in pins:
-                partition, port, direction = pin["partition"], pin["port"], pin["direction"]
-                reference = float(pin["clock"]) + inner
-                pin_arrivals[partition] = float(pin["clock"])
-                base = re.sub(r"\[\d+\]$", "", port)
-                budget = budget_for(budgets, direction, port)
-                if budget is None:
-                    if base in UNBUDGETED:
-                        continue
-                    problems.append(f"{name}: {partition}/{port} has no budget in the partition's SDC")
-                    continue
-                if pin["time"] == "unconstrained":
-                    problems.append(f"{name}: {partition}/{port} is not timed at the top")
-                    continue
-                time = float(pin["time"])
-                delivered = time - reference if direction == "input" else period + reference - time
-                passed = budget >= delivered
-                misses += not passed
-                detail.write(f"{name}\t{partition}\t{port}\t{direction}\t{delivered:.3f}\t{budget:.3f}\t{'PASS' if passed else 'FAIL'}\n")
-                key = (partition, base, direction)
-                if key not in worst or budget - delivered < worst[key][1] - worst[key][0]:
-                    worst[key] = (delivered, budget, port)
+            table += [(name, *row) for row in rows]
+            over += corner_over
+            problems += corner_problems
 
-            assumed = latency[-1]
-            print(f"\n{name} corner: clk_core latency assumed {assumed:.3f} ns, "
-                  f"partition registers {inner:.3f} ns behind their pin")
-            print(f"{'partition':9} {'pin mean':>8} {'pin late':>8} {'assumed':>7} {'distance':>8}  result")
-            for partition, arrival in sorted(pin_arrivals.items()):
-                if partition not in trunk:
-                    if name in trunks:
-                        problems.append(f"{name}: {trunks[name]} gives no arrival at {partition}/clk_core")
-                    print(f"{partition:9} {arrival:8.3f} {'-':>8} {assumed:7.3f} {'-':>8}  not judged")
-                    continue
-                distance = assumed - trunk[partition]
-                passed = round(abs(distance), 6) <= LATENCY_TOLERANCE_NS
-                if not passed:
-                    latency_faults.append(f"{name}: {partition} assumes a clk_core latency of {assumed:.3f} ns, "
-                                          f"{distance:+.3f} ns from the trunk's {trunk[partition]:.3f} ns at its pin")
-                detail.write(f"{name}\t{partition}\tclk_core\tlatency\t{trunk[partition]:.3f}\t{assumed:.3f}\t"
-                             f"{'PASS' if passed else 'FAIL'}\n")
-                print(f"{partition:9} {arrival:8.3f} {trunk[partition]:8.3f} {assumed:7.3f} {distance:+8.3f}  "
-                      f"{'PASS' if passed else 'FAIL'}")
-            print(f"\n{'partition':9} {'port':16} {'dir':6} {'delivered':>9} {'budget':>7} {'distance':>8}  worst bit        result")
-            for (partition, base, direction), (delivered, budget, port) in sorted(worst.items()):
-                result = "PASS" if budget >= delivered else "FAIL"
-                print(f"{partition:9} {base:16} {direction:6} {delivered:9.3f} {budget:7.3f} {budget - delivered:+8.3f}  "
-                      f"{port:16} {result}")
+    print(f"{'corner':6} {'group':11} {'assumed':>7} {'delivered':>9} {'distance':>8}  {'worst pin':28} result")
+    for corner, group, assumed, delivered, distance, worst, passed in table:
+        print(f"{corner:6} {group:11} {assumed:7.3f} {delivered:9.3f} {distance:+8.3f}  {worst:28} "
+              f"{'PASS' if passed else 'FAIL'}")
 
-            # each group's least distance over the copies
-            groups = {}
-            for (partition, base, direction), (delivered, budget, port) in worst.items():
-                distance = budget - delivered
-                if (base, direction) not in groups or distance < groups[base, direction][0]:
-                    groups[base, direction] = (distance, delivered, budget, f"{partition}/{port}")
-            print(f"\n{'port':16} {'dir':6} {'delivered':>9} {'budget':>7} {'distance':>8}  nearest pin")
-            for (base, direction), (distance, delivered, budget, pin) in sorted(groups.items()):
-                print(f"{base:16} {direction:6} {delivered:9.3f} {budget:7.3f} {distance:+8.3f}  {pin}")
-
-    for problem in latency_faults + problems:
+    misses = []
+    for corner, group, assumed, delivered, distance, worst, passed in table:
+        if passed:
+            continue
+        if group == "latency":
+            misses.append(f"{corner} latency: assumed {assumed:.3f} ns, {distance:+.3f} ns from the {delivered:.3f} ns "
+                          f"that the copies' pins deliver, more than {LATENCY_TOLERANCE_NS} ns")
+        else:
+            misses.append(f"{corner} {group}: {worst} delivers {delivered:.3f} ns against an assumed {assumed:.3f} ns")
+    for problem in misses + problems:
         print(f"budget_check: FAIL {problem}")
-    failed = misses + len(latency_faults) + len(problems)
-    print(f"budget_check: {'FAIL' if failed else 'PASS'}, {misses} pins over budget, {len(latency_faults)} copies with the "
-          f"latency more than {LATENCY_TOLERANCE_NS} ns from the trunk, {len(problems)} not judged")
+    failed = len(misses) + len(problems)
+    print(f"budget_check: {'FAIL' if failed else 'PASS'}, {len(misses)} of {len(table)} assumptions not met, "
+          f"{over} pins over budget, {len(problems)} not judged")
     sys.exit(1 if failed else 0)
 
 

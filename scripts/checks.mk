@@ -346,10 +346,13 @@ checks-selftest: $(CHECKS)/netlists
 	  --netlists $</cfm_top.v $</cfm_quad.v,slow partition pin spread .*FAIL)
 	$(call expect_failure,budget-check,scripts/budget_check.py --detail $(SELFTEST_DIR)/budget.tsv \
 	  --corner slow tests/cases/budget_pins_over.tsv tests/cases/budget_budgets.tsv tests/cases/budget_partition_arrivals.tsv \
-	  --trunk slow tests/cases/budget_trunk.tsv,cfg_dev_enable\[0\] FAIL)
+	  --trunk slow tests/cases/budget_trunk.tsv,FAIL slow cfg: u_quad0/cfg_dev_enable\[0\] delivers 3.400 ns)
 	$(call expect_failure,budget-latency,scripts/budget_check.py --detail $(SELFTEST_DIR)/budget_latency.tsv \
 	  --corner slow tests/cases/budget_pins_within.tsv tests/cases/budget_budgets.tsv tests/cases/budget_partition_arrivals.tsv \
-	  --trunk slow tests/cases/budget_trunk_early.tsv,slow: u_quad0 assumes a clk_core latency of 2.800 ns)
+	  --trunk slow tests/cases/budget_trunk_early.tsv,FAIL slow latency: assumed 2.800 ns. +0.750 ns from the 2.050 ns)
+	$(call expect_failure,budget-latency-late,scripts/budget_check.py --detail $(SELFTEST_DIR)/budget_latency_late.tsv \
+	  --corner slow tests/cases/budget_pins_within.tsv tests/cases/budget_budgets.tsv tests/cases/budget_partition_arrivals.tsv \
+	  --trunk slow tests/cases/budget_trunk_late.tsv,FAIL slow latency: assumed 2.800 ns. +0.150 ns from the 2.650 ns)
 	$(call expect_failure,derive-budgets,scripts/derive_budgets.py \
 	  --corner slow tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_no_evt.tsv tests/cases/budget_partition_arrivals.tsv \
 	  --corner fast tests/cases/trunk_pins_apart.tsv tests/cases/derive_pins_no_evt.tsv tests/cases/budget_partition_arrivals.tsv \
