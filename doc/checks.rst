@@ -24,7 +24,7 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
      - no negative setup or hold slack in ``func`` or ``shift`` at either corner
    * - ``budget-check``
      - ``partition_pins.tcl``, ``clock_arrivals.tcl``, ``budget_check.py``
-     - every partition port's budget is at least what the top delivers, and the partition's clock latency lies within 0.1 ns of the trunk's arrival at each copy's pin
+     - every partition port's budget is at least what the top delivers, and the partition's clock latency lies within 0.1 ns of the latency that the top delivers
    * - ``targets``
      - ``outline_targets.tcl``, ``check_floorplan.tcl``, ``targets.py``
      - each outline, channel, pin order and gating target is met
@@ -148,9 +148,9 @@ The partition's budgets are read from ``constraints/cfm_quad/func.sdc`` for each
 * For an output, it is the clock period plus the reference less the earliest required time at the pin.
 * The reference is the midpoint arrival at the copy's ``clk_core`` pin plus the mean arrival at the partition's registers measured from that pin, which is the mean register arrival that the partition's SDC counts from.
 
-A port passes when its budget is at least the delivered delay. A port without a budget (``scan_en``, which both levels hold by case analysis in ``func``) is skipped, and a budgeted port that the top leaves untimed fails. The report gives each port group's distance, the budget less the delivered delay, for the worst bit of each copy and the least over the copies.
+A port passes when its budget is at least the delivered delay. A port without a budget (``scan_en``, which both levels hold by case analysis in ``func``) is skipped, and a budgeted port that the top leaves untimed fails. Ports are grouped as in the budget derivation (constraints chapter, Budgets of the partition). The report is one table over both corners, with a row for the latency and for each group: corner, group, assumed, delivered, distance and worst pin. A group's distance is its budget less the delivered delay at its worst pin over the four copies, and the group fails when that is negative. A group with no pin at some copy fails. ``build/checks/budget/pins.tsv`` holds every pin's row.
 
-The partition's assumed source latency is held to the late clock arrival at each copy's ``clk_core`` pin, which ``clock_arrivals.tcl`` measures in the same session as the pins (``build/checks/budget/trunk_<corner>.tsv``). The latency passes when it lies within 0.1 ns of that arrival, above or below, for every copy at slow and at fast. A corner without that table fails. Latency and pins are written to ``build/checks/budget/pins.tsv``.
+The partition's assumed source latency is held to the latency that the top delivers by the definition of the constraints chapter (Clock latency), the mean over the copies of the middle of early and late arrival at each ``clk_core`` pin. ``clock_arrivals.tcl`` measures the pins in the same session as the ports (``build/checks/budget/trunk_<corner>.tsv``). The latency passes when it lies within 0.1 ns of that figure, above or below, at slow and at fast, and its worst pin is the copy furthest from it. A corner without that table fails.
 
 Targets
 -------
@@ -366,8 +366,17 @@ Self-test
      - ``budget_pins_over.tsv`` and its budgets, one configuration pin 0.4 ns over, with the trunk of ``budget_trunk.tsv``
      - ``cfg_dev_enable[0]`` fails
    * - ``budget-check``, latency
-     - ``budget_pins_within.tsv``, every pin within its budget, with ``budget_trunk_early.tsv``, whose pin arrival is 0.7 ns under the assumed latency
-     - the latency of ``u_quad0`` fails at slow
+     - ``budget_pins_within.tsv``, every pin within its budget, with ``budget_trunk_early.tsv``, whose pin middle is 0.75 ns under the assumed latency
+     - the latency fails at slow
+   * - ``budget-check``, latency on the middle
+     - the same pins with ``budget_trunk_late.tsv``, whose late arrival equals the assumed latency and whose middle is 0.15 ns under it
+     - the latency fails at slow
+   * - ``derive-budgets``
+     - ``derive_pins_no_evt.tsv``, four copies without ``evt`` pins, with the trunk of ``trunk_pins_apart.tsv``
+     - no ``evt`` pin of ``u_quad0``
+   * - ``derive-budgets``, session
+     - ``derive_pins_view.tsv``, every group, with each copy clocked 0.1 ns after the trunk table's middle, as a pin table of the abstract session would be
+     - the clock of ``u_quad0`` is not the flat session's
    * - ``flat-timing``
      - no parasitics given
      - the missing SPEF is named

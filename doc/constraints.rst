@@ -174,14 +174,14 @@ The scan budget in shift is a quarter of the scan period and applies to every da
 Budgets of the partition
 ------------------------
 
-The partition's clock latency and port budgets are what the routed top delivers at the partition's pins, plus a margin left for the top to move. They follow the top in both directions, so a figure falls when the top delivers less. ``make derive-budgets`` times both routed levels flat at the slow and fast corners, in the sessions of the trunk report and the budget check, and ``scripts/derive_budgets.py`` turns their tables into two generated files. ``constraints/cfm_quad/budgets.tcl`` holds the latency and budgets of each role, and ``func.sdc`` and ``shift.sdc`` take every figure from it. ``signoff/cfm_quad.budgets.toml`` holds the matching port entries and is included from ``signoff/cfm_quad.toml``. Neither file is edited by hand. Both are derived again whenever the top's layout changes, and the partition is then closed against them. The script's output, ``derived.txt`` beside the budget check's tables, lists each figure with what the top delivered, its worst pin, the margin kept, and the figure that it replaces with the change.
+The partition's clock latency and port budgets are what the routed top delivers at the partition's pins, plus a margin left for the top to move. They follow the top in both directions, so a figure falls when the top delivers less. ``make derive-budgets`` times both routed levels flat at the slow and fast corners in the budget check's sessions, and ``scripts/derive_budgets.py`` turns the tables that the check judges into two generated files. ``constraints/cfm_quad/budgets.tcl`` holds the latency and budgets of each role, and ``func.sdc`` and ``shift.sdc`` take every figure from it. ``signoff/cfm_quad.budgets.toml`` holds the matching port entries and is included from ``signoff/cfm_quad.toml``. Neither file is edited by hand. Both are derived again whenever the top's layout changes, and the partition is then closed against them. The committed figures are a provisional derivation from release 2.1's top under the 7.5 ns constraints, to be derived again from the layouts of release 3.0. The script's output, ``derived.txt`` beside the budget check's tables, lists each figure with what the top delivered, its worst pin, the margin kept, and the figure that it replaces with the change.
 
 The SDC selects the role's figures from ``SIGNOFF_ROLE``, which the sign-off command sets in each session. Without it, as in synthesis and layout, the slow figures are used. The sign-off entries hold each group to the least of its three figures. All partition ports are timed on ``clk_core`` in ``func`` and on ``scan_clk`` in ``shift``.
 
 What the top delivers
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each figure starts from the worst that the top delivers over the four copies at a corner. The derivation runs only on the flat routed levels and fails on a table from the abstract session.
+Each port figure starts from the worst that the top delivers over the four copies at a corner. The derivation runs only on the flat routed levels. It fails on a trunk table from the abstract session, and on a pin table whose clock at a copy differs from the trunk table's, which is how a pin table of the abstract session shows. The view's figures lay about 0.1 ns above the flat ones on release 2.0's layout (R30).
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +191,8 @@ Each figure starts from the worst that the top delivers over the four copies at 
      - table
      - delivered
    * - ``clk_core`` source latency
-     - ``trunk/cfm_top_<corner>.tsv``
-     - middle of the earliest and latest of the four copies' late arrivals at their ``clk_core`` pins
+     - ``budget/trunk_<corner>.tsv``
+     - mean over the four copies of the middle of early and late arrival at each ``clk_core`` pin (Clock latency)
    * - input budget
      - ``budget/pins_<corner>.tsv`` and ``budget/cfm_quad_<corner>.tsv``
      - latest arrival at the pin less the reference, for the worst bit of the group
@@ -205,11 +205,22 @@ Each figure starts from the worst that the top delivers over the four copies at 
 
 The shift mode takes the same latency, because ``scan_clk`` runs down the same trunk.
 
-The reference of a port budget is the copy's clock arrival at its pin plus the mean clock arrival at the partition's registers behind that pin, which is where ``at_mean_arrival`` puts it in the partition's own timing. A delivered figure is therefore the delay that the partition's SDC must set for a path split at the pin to add up to the top's budget or to one cycle.
+The reference of a port budget is the middle of early and late clock arrival at the copy's pin plus the mean clock arrival at the partition's registers behind that pin, which is where ``at_mean_arrival`` puts it in the partition's own timing. A delivered figure is therefore the delay that the partition's SDC must set for a path split at the pin to add up to the top's budget or to one cycle.
 
 No check times the partition's pins in shift. There the paths that matter are those from and to the top's own ports, since the internal interfaces come from registers of the top and take far less than the top's 10 ns. ``dev_cap``, ``dev_hold``, ``scan_in`` and ``scan_out`` connect to the top's ports, and the route of each is its ``func`` figure less the top's ``func`` budget for that port. The shift input figure is 10 ns plus the larger route of ``dev_cap`` and ``scan_in``, and the output figure 10 ns plus the larger of ``dev_hold`` and ``scan_out``.
 
 The check sessions time the slow and fast corners only. The typical figure is interpolated as fast + 0.362 × (slow − fast). The kit's typical and fast delays are 0.63 and 0.42 of the slow ones for buffers and flops, and 0.362 is (0.63 − 0.42) / (1 − 0.42).
+
+Clock latency
+~~~~~~~~~~~~~
+
+The partition's assumed ``clk_core`` source latency at a corner is the mean over the four copies of the middle of the early and late arrival at each copy's ``clk_core`` pin. The derivation, the budget check and this chapter use this definition and no other. It follows from what the latency does:
+
+* Every port budget counts from the partition's mean register arrival, which ``at_mean_arrival`` takes midway between early and late. The latency moves that reference and the port's data alike, so it moves no port's slack.
+* The latency sets the absolute arrivals that the partition's own runs report. The partition applies it as one figure to its early and late clocks, so its reference register lies at the latency plus the middle of the partition's own tree. The derivation and the check put the same reference at the pin's middle plus that tree, so with this definition the partition reports its port times as the top sees them. A latency on the late arrival would put them half the early-to-late spread later, 0.15 ns at slow on release 2.1.
+* ``flow/balance.tcl`` pads the trunk until the mean of the four pins' middles reaches the slow latency. A latency defined on the late arrival would ask for that spread again as delay cells at every layout.
+
+The figure is rounded to the nearest 10 ps and keeps no margin. The budget check holds it within 0.1 ns of what the routed top delivers by the same definition, at slow and at fast. Within that the partition's reports place its registers within 0.1 ns of the top's, and the trunk is padded by less than one ``sg13g2_buf_2`` (0.12 ns at slow) too much or too little.
 
 Margins
 ~~~~~~~
@@ -223,7 +234,7 @@ Margins
      - reason
    * - ``clk_core`` source latency
      - 0
-     - The latency moves no port's slack (below), so it keeps no margin. The budget check holds it within 0.1 ns of the late arrival at every copy's pin, which leaves room for a spread of up to 0.18 ns between the four pins and the rounding up to 10 ps. The trunk report allows 0.2 ns of spread, and the pins lay within 0.074 ns of each other at slow on every layout of R24.
+     - The latency moves no port's slack (Clock latency).
    * - ``func`` budgets
      - 0.2
      - Routing added about 0.2 ns to the top's ``clk_core`` tree in the trial layouts of run record R08, and each delivered figure moves with the difference between the top's and the partition's register arrivals.
@@ -231,9 +242,7 @@ Margins
      - 2.0
      - 5% of the scan period. The shift figures are estimated from ``func``, and the partition keeps about 27 ns of the 40 ns shift cycle, so the wide margin costs it nothing.
 
-Every port budget counts from the partition's mean register arrival, so the latency moves no port's slack. It only sets the absolute arrivals that the partition's own runs report.
-
-One bound then applies. A budget is never less than the top's own budget for the port that feeds the pin: 3.3 ns for ``dev_cap``, 3.75 ns for ``dev_hold``, 4.0 ns for the scan ports and 10 ns in shift, which the script reads from ``signoff/cfm_top.toml`` and its limits. A delivered figure can fall under it where the partition's registers are clocked later than the top's, and balancing the two levels' trees would take that credit away. Figures are rounded up to 10 ps.
+One bound applies. A budget is never less than the top's own budget for the port that feeds the pin: 3.3 ns for ``dev_cap``, 3.75 ns for ``dev_hold``, half a ``clk_core`` period for the scan ports and 10 ns in shift, which the script reads from ``signoff/cfm_top.toml`` and its limits. A delivered figure can fall under it where the partition's registers are clocked later than the top's, and balancing the two levels' trees would take that credit away. Port figures are rounded up to 10 ps.
 
 Up to release 1.3 a budget was also never less than the same figure of the previous derivation. The top's paths into and out of the partition move by up to 1 ns from one layout to the next where the top has slack to spare (``rst_core_n`` went from 2.60 to 3.58 ns at slow between two layouts), and keeping the worst of the layouts seen left the assumed latency 0.7 ns over what the trunk of R15 delivered. Each derivation now takes the layout in hand alone. The previous figures (``--previous``) are only printed beside the new ones. A top that moves a path after the derivation shows in the budget check, and the derivation and the partition's closure are then repeated until the check passes. In R24 this did not settle, because each new partition brought a new top whose trunk moved by up to 0.6 ns. The estimates below no longer bound a budget. An output's delivered figure is read from the flat required time, which already holds the top's setup uncertainty, and the partition's SDC takes the uncertainty off again, so every output budget is about 0.25 ns more pessimistic than it needs to be.
 
