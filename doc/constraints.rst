@@ -34,7 +34,7 @@ The sign-off configurations ``signoff/cfm_top.toml`` and ``signoff/cfm_quad.toml
 Clocks
 ------
 
-Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Every clock is created on its port.
+Every clock is created on its port. Each level's ``func.sdc`` sets each period once (``clk_core_period``, ``clk_cfg_period``, ``clk_up_period``) and takes every bound, port figure and partition pin figure that follows the period from it (Exceptions, Port budgets of the top). Setup uncertainty stays at the first grade's 3% in ns, so it is 3.3% of ``clk_core`` and ``clk_cfg`` at the 133 MHz grade, because jitter and the tree's margin do not shrink with the period. Hold uncertainty is 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -49,13 +49,13 @@ Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Every cloc
      - both
      - ``clk_core``
      - ``func``
-     - 8.333
+     - 7.5
      - 0.25, 0.05
    * - ``clk_cfg``
      - top
      - ``clk_cfg``
      - ``func``
-     - 16.666
+     - 15.0
      - 0.50, 0.05
    * - ``clk_up``
      - top
@@ -76,7 +76,7 @@ Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. Every cloc
      - 40.0
      - 1.20, 0.05
 
-``clk_cfg`` is created at 16.666 ns, exactly two ``clk_core`` periods, because its rising edges are aligned with every other ``clk_core`` edge. A period of 16.667 ns would slip 1 ps every two ``clk_core`` cycles, and the timer would then check the crossing paths against a 1 ps window. The specification's 16.667 ns is a longest period, so the shorter figure meets it. Paths between ``clk_core`` and ``clk_cfg`` are timed as ordinary synchronous paths, with no exception.
+``clk_cfg`` is created at exactly two ``clk_core`` periods, because its rising edges are aligned with every other ``clk_core`` edge. At the 120 MHz grade that is 16.666 ns and not the specification's 16.667 ns. A period of 16.667 ns would slip 1 ps every two ``clk_core`` cycles, and the timer would then check the crossing paths against a 1 ps window. The specification's figure is a longest period, so the shorter one meets it. The 133 MHz grade's 15.0 ns is exact. Paths between ``clk_core`` and ``clk_cfg`` are timed as ordinary synchronous paths, with no exception.
 
 ``clk_up`` is asynchronous to both. Its crossings are bounded as described under Exceptions.
 
@@ -160,8 +160,8 @@ Every budget counts from the mean clock arrival at the port registers of its own
      - specification
    * - ``scan_in``, ``scan_out``
      - ``clk_core`` in ``func``
-     - 4.0
-     - 4.0
+     - 3.75
+     - 3.75
      - project
    * - every data port
      - ``scan_clk`` in ``shift``
@@ -169,7 +169,7 @@ Every budget counts from the mean clock arrival at the port registers of its own
      - 10.0
      - project
 
-The scan budget in shift is a quarter of the scan period and applies to every data port, since the functional registers shift with the chains. In ``func`` the scan ports get half a ``clk_core`` period. Nothing samples them in that mode, but the scan data pins keep their timing checks and the chain ends still drive ``scan_out``, so the ports need a budget to stay constrained. The scan outputs of the ``clk_up`` chain are bounded like any other ``clk_up`` to ``clk_core`` path.
+The scan budget in shift is a quarter of the scan period and applies to every data port, since the functional registers shift with the chains. In ``func`` the scan ports get half a period of the clock of their chain (3.75 ns, and 7.5 ns for chain 0 on ``clk_cfg``), and chain 5 keeps the ``clk_up`` input figure. Nothing samples them in that mode, but the scan data pins keep their timing checks and the chain ends still drive ``scan_out``, so the ports need a budget to stay constrained. The scan outputs of the ``clk_up`` chain are bounded like any other ``clk_up`` to ``clk_core`` path.
 
 Budgets of the partition
 ------------------------
@@ -327,14 +327,16 @@ Each exception has its reason in a comment above it in the SDC.
      - constraint
      - reason
    * - top, ``func``
-     - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` (8.333 ns), ``rst_cfg_n`` (16.666 ns) and ``rst_up_n`` (10.0 ns), and ``set_false_path -hold`` from the three
+     - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n``, ``rst_cfg_n`` and ``rst_up_n``, each at its clock's period (7.5, 15.0 and 10.0 ns), and ``set_false_path -hold`` from the three
      - The pins are asynchronous and reach only their ``cfm_reset_sync`` in this mode. Each route is bounded to one period of its own clock, and the two stages retime the release, so no hold check applies.
    * - top, ``func``
-     - ``set_max_delay -ignore_clock_latency`` 8.333 ns between ``clk_core`` and ``clk_up`` both ways, and ``set_false_path -hold`` both ways
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period (7.5 ns) between ``clk_core`` and ``clk_up`` both ways, and ``set_false_path -hold`` both ways
      - The crossings below pass through two-stage ``cfm_sync`` synchronisers. One ``clk_core`` period keeps every bit of a Gray pointer within one cycle of either clock. Hold has no meaning between unrelated clocks.
    * - top, ``flow.sdc``
-     - ``set_max_delay -ignore_clock_latency`` 8.333 ns and ``set_false_path -hold`` from ``test_mode``
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and ``set_false_path -hold`` from ``test_mode``
      - ``test_mode`` is static. The bound keeps its fan-out to the reset and clock muxes buffered.
+
+``make bound-check``, a step of CI, writes the top's ``func.sdc`` and ``flow.sdc`` as the timer resolves them for the synthesized top and fails unless each of these bounds equals its clock's period and ``clk_cfg`` equals two ``clk_core`` periods. A bound of 8.333 ns on the ``clk_core`` to ``clk_up`` crossing is its failing case in ``make checks-selftest``.
 
 No clock groups and no full false paths are used. The crossings between ``clk_core`` and ``clk_up`` are these:
 
@@ -381,7 +383,7 @@ Each corner is timed in a functional mode of its own (``func_slow``, ``func_fast
 
 The final and ECO stages also time their DEF and parasitics in the open timer that sign-off runs, one session for each corner and mode, and report its figures beside the router's. The two timers read an output delay against a reference register differently. The router takes the register's early arrival at setup and its late one at hold, and sign-off's timer the late and the early, so the router reads the partition's outputs 0.18 ns under sign-off at slow and 0.08 ns at fast, and the top's by up to 0.18 ns at fast (run record R23). On register and macro inputs the router reads no slack more than 6 ps over sign-off's, and mostly the same. The router repairs on its own reading, so its repairs keep the outputs that much further from both checks than sign-off needs, hold buffers on outputs among them.
 
-``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given a 4.0 ns input budget on ``clk_core`` in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin. At the top, ``flow.sdc`` also bounds the top's side of each partition pin by the partition's budgets (Budgets of the partition).
+``flow.sdc`` of each level sources that level's ``func.sdc`` and then frees the test pins. ``scan_en`` is given half a ``clk_core`` period as its input budget in place of its case analysis, so the scan data paths are timed at the functional rate and get hold repair from the same clock tree that shift uses. At the top ``test_mode`` is freed too and bounded as listed under Exceptions. ``scan_clk`` is not created in the flow, so that each root mux carries one clock for the tree builder. The tree is the same in shift, and the sign-off shift mode times it at 40 ns. The flow file must be read again after the clock tree is built, so that ``at_mean_arrival`` returns a reference pin. At the top, ``flow.sdc`` also bounds the top's side of each partition pin by the partition's budgets (Budgets of the partition).
 
 Slew and load margins
 ~~~~~~~~~~~~~~~~~~~~~
