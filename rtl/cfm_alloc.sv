@@ -10,6 +10,7 @@ module cfm_alloc
   output logic [QUAD_DEV-1:0]                 pop,
   output logic [NUM_BANK-1:0]                 bank_request,
   output logic [QUAD_DEV-1:0]                 ring_nonempty,
+  output logic [QUAD_DEV-1:0]                 ring_nonempty_next,
   output logic [NUM_BANK-1:0]                 bank_write,
   output logic [NUM_BANK-1:0][BANK_AW-1:0]    bank_write_addr,
   output logic [NUM_BANK-1:0][BANK_DW-1:0]    bank_write_data
@@ -118,24 +119,37 @@ module cfm_alloc
   end
 
   // ring occupancy is a count with registered full and non-empty flags, which
-  // keeps the requests and the drain's choice on flops.
+  // keeps the requests and the drain's choice on flops. the drain registers
+  // its priority choice from the next non-empty flags.
+  logic [QUAD_DEV-1:0][COUNT_W-1:0] ring_count_next;
+  logic [QUAD_DEV-1:0]              ring_full_next;
+
+  always_comb begin
+    for (int d = 0; d < QUAD_DEV; d++) begin
+      ring_count_next[d]    = ring_count_q[d];
+      ring_full_next[d]     = ring_full_q[d];
+      ring_nonempty_next[d] = ring_nonempty_q[d];
+      if (pop[d] && !ring_read[d]) begin
+        ring_count_next[d]    = ring_count_q[d] + 1'b1;
+        ring_full_next[d]     = ring_count_q[d] == COUNT_W'(RING_RECORDS - 1);
+        ring_nonempty_next[d] = 1'b1;
+      end else if (ring_read[d] && !pop[d]) begin
+        ring_count_next[d]    = ring_count_q[d] - 1'b1;
+        ring_full_next[d]     = 1'b0;
+        ring_nonempty_next[d] = ring_count_q[d] != COUNT_W'(1);
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ring_count_q    <= '0;
       ring_full_q     <= '0;
       ring_nonempty_q <= '0;
     end else begin
-      for (int d = 0; d < QUAD_DEV; d++) begin
-        if (pop[d] && !ring_read[d]) begin
-          ring_count_q[d]    <= ring_count_q[d] + 1'b1;
-          ring_full_q[d]     <= ring_count_q[d] == COUNT_W'(RING_RECORDS - 1);
-          ring_nonempty_q[d] <= 1'b1;
-        end else if (ring_read[d] && !pop[d]) begin
-          ring_count_q[d]    <= ring_count_q[d] - 1'b1;
-          ring_full_q[d]     <= 1'b0;
-          ring_nonempty_q[d] <= ring_count_q[d] != COUNT_W'(1);
-        end
-      end
+      ring_count_q    <= ring_count_next;
+      ring_full_q     <= ring_full_next;
+      ring_nonempty_q <= ring_nonempty_next;
     end
   end
 
