@@ -46,6 +46,7 @@ module cfm_quad
 
   logic [NUM_BANK-1:0]              bank_request;
   logic [QUAD_DEV-1:0]              ring_nonempty;
+  logic [QUAD_DEV-1:0]              ring_nonempty_next;
   logic [QUAD_DEV-1:0]              ring_read;
   logic [NUM_BANK-1:0]              priority_bank;
   logic [NUM_BANK-1:0]              bank_write;
@@ -182,18 +183,19 @@ module cfm_quad
   );
 
   cfm_alloc u_alloc (
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .head_valid      (head_valid),
-    .head_record     (head_record),
-    .ring_read       (ring_read),
-    .priority_bank   (priority_bank),
-    .pop             (pop),
-    .bank_request    (bank_request),
-    .ring_nonempty   (ring_nonempty),
-    .bank_write      (bank_write),
-    .bank_write_addr (bank_write_addr),
-    .bank_write_data (bank_write_data)
+    .clk_core           (clk_core),
+    .rst_core_n         (rst_core_n),
+    .head_valid         (head_valid),
+    .head_record        (head_record),
+    .ring_read          (ring_read),
+    .priority_bank      (priority_bank),
+    .pop                (pop),
+    .bank_request       (bank_request),
+    .ring_nonempty      (ring_nonempty),
+    .ring_nonempty_next (ring_nonempty_next),
+    .bank_write         (bank_write),
+    .bank_write_addr    (bank_write_addr),
+    .bank_write_data    (bank_write_data)
   );
 
   // fail banks
@@ -260,20 +262,21 @@ module cfm_quad
   );
 
   cfm_quad_drain u_drain (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
-    .ring_nonempty  (ring_nonempty),
-    .bank_request   (bank_request),
-    .bank_rdata     (bank_rdata),
-    .drn_credit     (drn_credit),
-    .ring_read      (ring_read),
-    .priority_bank  (priority_bank),
-    .bank_read      (bank_read),
-    .bank_read_addr (bank_read_addr),
-    .drn_valid      (drn_valid),
-    .drn_dev        (drn_dev),
-    .drn_data       (drn_data),
-    .busy           (drain_busy)
+    .clk_core           (clk_core),
+    .rst_core_n         (rst_core_n),
+    .ring_nonempty      (ring_nonempty),
+    .ring_nonempty_next (ring_nonempty_next),
+    .bank_request       (bank_request),
+    .bank_rdata         (bank_rdata),
+    .drn_credit         (drn_credit),
+    .ring_read          (ring_read),
+    .priority_bank      (priority_bank),
+    .bank_read          (bank_read),
+    .bank_read_addr     (bank_read_addr),
+    .drn_valid          (drn_valid),
+    .drn_dev            (drn_dev),
+    .drn_data           (drn_data),
+    .busy               (drain_busy)
   );
 
   // busy

@@ -4,6 +4,7 @@ module cfm_quad_drain
   input  logic                                clk_core,
   input  logic                                rst_core_n,
   input  logic [QUAD_DEV-1:0]                 ring_nonempty,
+  input  logic [QUAD_DEV-1:0]                 ring_nonempty_next,
   input  logic [NUM_BANK-1:0]                 bank_request,
   input  logic [NUM_BANK-1:0][BANK_DW-1:0]    bank_rdata,
   input  logic                                drn_credit,
@@ -23,16 +24,25 @@ module cfm_quad_drain
 
   logic [QUAD_DEV-1:0][RING_PTR_W-1:0] read_ptr_q;
   logic [QUAD_DEV-1:0][NUM_BANK-1:0]   read_bank_q;
+  logic [QUAD_DEV-1:0][NUM_BANK-1:0]   read_bank_next;
   logic [QUAD_DEV-1:0][WAIT_W-1:0]     wait_q;
+  logic [QUAD_DEV-1:0][WAIT_W-1:0]     wait_next;
   logic [DEV_W-1:0]                    last_q;
+  logic [DEV_W-1:0]                    last_next;
   logic [CREDIT_W-1:0]                 credits_q;
   logic [CREDIT_W-1:0]                 credits_next;
   logic                                credit_held_q;
+  logic                                credit_held_next;
 
   logic [QUAD_DEV-1:0] eligible;
-  logic [QUAD_DEV-1:0] starving;
+  logic [QUAD_DEV-1:0] eligible_next;
+  logic [QUAD_DEV-1:0] starving_q;
+  logic [QUAD_DEV-1:0] starving_next;
+  logic [QUAD_DEV-1:0] priority_pick_q;
+  logic [QUAD_DEV-1:0] priority_pick_next;
+  logic [NUM_BANK-1:0] priority_bank_q;
+  logic [NUM_BANK-1:0] priority_bank_next;
   logic [QUAD_DEV-1:0] unopposed;
-  logic [QUAD_DEV-1:0] priority_pick;
   logic [QUAD_DEV-1:0] plain_pick;
   logic [QUAD_DEV-1:0] pick;
   logic                read_issue;
@@ -67,31 +77,13 @@ module cfm_quad_drain
   endfunction
 
   // read choice
-  // the priority pick depends on flops alone because the allocator takes its
-  // bank away from the writers in the same cycle.
   always_comb begin
     for (int d = 0; d < QUAD_DEV; d++) begin
-      eligible[d] = ring_nonempty[d] & credit_held_q;
-      starving[d] = eligible[d] & (wait_q[d] == WAIT_W'(DRAIN_WAIT));
-    end
-    priority_pick = round_robin(starving, last_q);
-  end
-
-  always_comb begin
-    priority_bank = '0;
-    for (int d = 0; d < QUAD_DEV; d++) begin
-      if (priority_pick[d]) begin
-        priority_bank = priority_bank | read_bank_q[d];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int d = 0; d < QUAD_DEV; d++) begin
+      eligible[d]  = ring_nonempty[d] & credit_held_q;
       unopposed[d] = eligible[d] & !(|(read_bank_q[d] & bank_request));
     end
     plain_pick = round_robin(unopposed, last_q);
-    pick       = (|starving) ? priority_pick : plain_pick;
+    pick       = (|starving_q) ? priority_pick_q : plain_pick;
     read_issue = |pick;
   end
 
@@ -117,6 +109,22 @@ module cfm_quad_drain
   assign ring_read = pick;
 
   // read pointers and waiting
+  always_comb begin
+    last_next = read_issue ? pick_dev : last_q;
+    for (int d = 0; d < QUAD_DEV; d++) begin
+      read_bank_next[d] = read_bank_q[d];
+      wait_next[d]      = wait_q[d];
+      if (pick[d]) begin
+        read_bank_next[d] = {read_bank_q[d][NUM_BANK-2:0], read_bank_q[d][NUM_BANK-1]};
+      end
+      if (!eligible[d] || pick[d]) begin
+        wait_next[d] = '0;
+      end else if (wait_q[d] != WAIT_W'(DRAIN_WAIT)) begin
+        wait_next[d] = wait_q[d] + 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_ptr_q <= '0;
@@ -126,25 +134,53 @@ module cfm_quad_drain
         read_bank_q[d] <= NUM_BANK'(1) << d;
       end
     end else begin
-      if (read_issue) begin
-        last_q <= pick_dev;
-      end
+      last_q      <= last_next;
+      read_bank_q <= read_bank_next;
+      wait_q      <= wait_next;
       for (int d = 0; d < QUAD_DEV; d++) begin
         if (pick[d]) begin
-          read_ptr_q[d]  <= read_ptr_q[d] + 1'b1;
-          read_bank_q[d] <= {read_bank_q[d][NUM_BANK-2:0], read_bank_q[d][NUM_BANK-1]};
-        end
-        if (!eligible[d] || pick[d]) begin
-          wait_q[d] <= '0;
-        end else if (wait_q[d] != WAIT_W'(DRAIN_WAIT)) begin
-          wait_q[d] <= wait_q[d] + 1'b1;
+          read_ptr_q[d] <= read_ptr_q[d] + 1'b1;
         end
       end
     end
   end
 
+  // priority choice a cycle ahead
+  // the allocator takes the priority bank from the writers in the same cycle,
+  // so the choice is made at the previous edge from the next state of the
+  // drain and of the rings, and the grant starts at a register.
+  always_comb begin
+    for (int d = 0; d < QUAD_DEV; d++) begin
+      eligible_next[d] = ring_nonempty_next[d] & credit_held_next;
+      starving_next[d] = eligible_next[d] & (wait_next[d] == WAIT_W'(DRAIN_WAIT));
+    end
+    priority_pick_next = round_robin(starving_next, last_next);
+    priority_bank_next = '0;
+    for (int d = 0; d < QUAD_DEV; d++) begin
+      if (priority_pick_next[d]) begin
+        priority_bank_next = priority_bank_next | read_bank_next[d];
+      end
+    end
+  end
+
+  // reset leaves every wait at zero, so nothing starves in the first cycle
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      starving_q      <= '0;
+      priority_pick_q <= '0;
+      priority_bank_q <= '0;
+    end else begin
+      starving_q      <= starving_next;
+      priority_pick_q <= priority_pick_next;
+      priority_bank_q <= priority_bank_next;
+    end
+  end
+
+  assign priority_bank = priority_bank_q;
+
   // credits
-  assign credits_next = credits_q - CREDIT_W'(read_issue) + CREDIT_W'(drn_credit);
+  assign credits_next     = credits_q - CREDIT_W'(read_issue) + CREDIT_W'(drn_credit);
+  assign credit_held_next = credits_next != '0;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -152,7 +188,7 @@ module cfm_quad_drain
       credit_held_q <= 1'b1;
     end else begin
       credits_q     <= credits_next;
-      credit_held_q <= credits_next != '0;
+      credit_held_q <= credit_held_next;
     end
   end
 
@@ -206,5 +242,23 @@ module cfm_quad_drain
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !read_issue || credit_held_q);
   assert property (@(posedge clk_core) disable iff (!rst_core_n) !drn_credit || (credits_q != CREDIT_W'(CREDITS)));
   assert property (@(posedge clk_core) disable iff (!rst_core_n) (pick & (pick - 1'b1)) == '0);
+
+  // registered choice against the present state
+  logic [QUAD_DEV-1:0] starving_check;
+  logic [NUM_BANK-1:0] priority_bank_check;
+
+  always_comb begin
+    priority_bank_check = '0;
+    for (int d = 0; d < QUAD_DEV; d++) begin
+      starving_check[d] = eligible[d] & (wait_q[d] == WAIT_W'(DRAIN_WAIT));
+      if (priority_pick_q[d]) begin
+        priority_bank_check = priority_bank_check | read_bank_q[d];
+      end
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) starving_q == starving_check);
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) priority_pick_q == round_robin(starving_check, last_q));
+  assert property (@(posedge clk_core) disable iff (!rst_core_n) priority_bank_q == priority_bank_check);
 
 endmodule
