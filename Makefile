@@ -244,6 +244,7 @@ versions:
 
 # own checks
 include scripts/checks.mk
+include scripts/lockstep.mk
 include scripts/grade.mk
 include scripts/handoff.mk
 
