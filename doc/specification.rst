@@ -131,7 +131,7 @@ Fail banks and allocator
 
 Each partition has four single-port 512x64 fail banks, and each local device owns a quarter of each bank. Local device d's k-th record goes to bank (k + d) mod 4 at entry 128d + (k / 4) mod 128. Each device thus has a ring of 512 records striped over all four banks. A hot-spot device spreads its records over the four banks, and the drain can read its older records from one bank while it writes to another. Because the stripe offset is d, four devices that start failing together write to four different banks in each cycle and do not collide.
 
-Each bank takes one access a cycle. The allocator gives each bank, each cycle, to one of the devices whose next write bank it is, round-robin, unless the drain reads that bank. A bank with a requesting device is never left idle. A partition therefore writes up to four records a cycle, or three while the drain reads one. Grant, crossbar mux and bank write setup share one cycle, which makes this the longest path in the partition. The bank clock gates are therefore enabled from registered state a cycle ahead, not from the grant, because a gate sees the clock before its SRAM does.
+Each bank takes one access a cycle. The allocator gives each bank, each cycle, to one of the devices whose next write bank it is, round-robin, unless the drain reads that bank. A bank with a requesting device is never left idle. A partition therefore writes up to four records a cycle, or three while the drain reads one. Grant, crossbar mux and bank write setup share one cycle, which makes this the longest path in the partition. The drain's priority bank comes to the grant straight from a register (Drain and credits). The bank clock gates are therefore enabled from registered state a cycle ahead, not from the grant, because a gate sees the clock before its SRAM does.
 
 Each bank keeps its own round-robin pointer, the device that it granted last, and the pointer moves only on a grant. The bank goes to the first requesting device after the pointer in the order 0, 1, 2, 3, 0, and after a reset the pointer may stand at any device. A request stays up until it is granted, because a device's next write bank moves only when it writes, and until then its skid can only gain records and its ring only gain space. Every grant to another device therefore moves the pointer closer to the waiting device, which is granted before the bank has gone to ``QUAD_DEV`` - 1 other devices (three). Cycles in which the drain takes the bank add to the wait but grant nothing.
 
@@ -143,6 +143,23 @@ Drain and credits
 The drain reads at most one record a cycle. It chooses round-robin among the local devices whose ring holds records and whose next read bank no writer with a pending record wants in that cycle. A device passed over for ``DRAIN_WAIT`` (4) cycles takes its bank ahead of the writers. Both rules are needed. A drain that always wins its bank costs four writes per read when four devices fail on each word, and the writers fall into a convoy at one write a cycle. A hot-spot device also meets its read on its write bank whenever its ring holds a multiple of four records.
 
 A device is eligible for the drain in a cycle when its ring holds records and the partition holds a credit. A cycle in which an eligible device is not read counts towards its wait, and a cycle in which it is read or not eligible sets the wait back to zero. A device whose wait has reached ``DRAIN_WAIT`` is read in that cycle or, when several have, one of them is, round-robin, whichever banks the writers want. Otherwise the drain reads only a device whose next read bank no requesting writer wants. Both choices share one pointer, the device read last. A waiting device is read within ``QUAD_DEV`` cycles, so an eligible device is passed over for at most ``DRAIN_WAIT`` + ``QUAD_DEV`` - 1 consecutive cycles (seven).
+
+The allocator takes the priority bank from the writers in the cycle of the read, so the priority choice lies in front of the grant. At 133 MHz (7.5 ns) the drain's wait counters and credit flag, the choice among the waiting devices and the grant no longer fit one cycle together with ``pop``, the channels' head registers and the write-data mux to the bank pins. The priority choice is therefore registered a cycle ahead. At each edge the drain takes the values that its own registers are about to load (waits, credit flag, last device read and next read banks) and the rings' next non-empty flags from the allocator, and it registers from them the choice for the next cycle. Only these registers lie between the drain and the grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - register
+     - value in a cycle
+   * - ``starving_q``
+     - the eligible devices whose wait has reached ``DRAIN_WAIT``
+   * - ``priority_pick_q``
+     - the first of them after the device read last, round-robin
+   * - ``priority_bank_q``
+     - that device's next read bank, which the allocator takes as ``priority_bank``
+
+Reset clears the three registers, which is the choice in the first cycle after reset, when every wait is zero. The drain reads ``priority_pick_q`` whenever ``starving_q`` is not zero and its plain choice otherwise. The plain choice stays combinational, because it depends on the writers' requests of its own cycle and does not feed the grant. Since every register is loaded with what the combinational choice of release 2.1 gives from the state of the next cycle, the partition's ports behave exactly as in release 2.1, cycle by cycle. The lockstep check in the verification chapter (Lockstep with release 2.1) compares the two partitions at every port.
 
 A read is issued only while the partition holds a credit. The credit returns when the top writes the record into the upload FIFO, and the round trip is counted in ``clk_core`` edges from the read:
 
