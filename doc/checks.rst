@@ -16,6 +16,9 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
    * - ``four-state``
      - ``four_state_tb.sv``, the simulator
      - no control output is X or Z after its reset has acted
+   * - ``drain-lockstep``
+     - ``drain_lockstep_tb.sv``, the simulator
+     - every port of the partition equals release 2.1's in every cycle of each seed, and each seed has a drain priority read
    * - ``trunk-report``
      - ``clock_arrivals.tcl``, ``trunk_report.py``
      - every clock tree figure of the specification is met at the slow and fast corners

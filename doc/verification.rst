@@ -225,6 +225,24 @@ The sign-off command cannot run these checks, because its design check rejects a
    * - partition netlists
      - not run
 
+Lockstep with release 2.1
+-------------------------
+
+The drain registers its priority choice a cycle ahead (specification, Drain and credits), which must leave the partition's behaviour at its ports unchanged. ``make drain-lockstep`` checks this in the simulator. It takes release 2.1's partition RTL from commit def76cb, gives its modules and package the prefix ``release_``, and runs that partition and the present one side by side on the same inputs. Both are compared at every port in every cycle, and the run stops at the first cycle in which a port differs, printing the port, the cycle and both values.
+
+The inputs are random capture words against random expected words, drawn in phases of 200 to 3,000 cycles: devices failing at 20 to 90%, one hot-spot device failing on 97% of words, all four failing on every word, and near-quiet phases. Credits return one a cycle, only for records already seen on ``drn_valid``, at a random rate with stalls of up to 200 cycles, and ``rst_core_n`` is applied every 500 to 8,000 cycles. Each run counts the cycles with a priority read by release 2.1's drain, and a run without one fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - build
+     - result
+   * - present RTL, seeds 1 to 6, 100,000 cycles each
+     - passed. Each seed had 22 to 28 resets, 49,000 to 59,000 records and 2,949 to 6,630 priority reads, of which 620 to 1,704 took a bank that a writer requested.
+   * - a copy whose registered waiting flags are loaded from the present state, one cycle late
+     - failed at cycle 21 of seed 1 and cycle 185 of seed 2 on ``drn_dev`` and ``drn_data``. The drain's own assertions on the registered choice failed as well.
+
 Murphi models
 -------------
 
