@@ -403,6 +403,17 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      -
      -
+   * - R32
+     - 2594ff5
+     - both
+     - the 133 MHz grade: lock, design lists, constraints from the period with the bound check, budgets derived at 7.5 ns, the drain's registered choice with its lockstep check; ``make ci`` 12 of 12; the partition's flow closed at 7.5 ns
+     - +0.139 (partition, flow)
+     - 0
+     - +0.072 (partition, flow, fast)
+     -
+     -
+     - 17,893
+     - 389,673
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
