@@ -1,32 +1,10 @@
 source [file join [file dirname [info script]] timing_session.tcl]
+source [file join [file dirname [info script]] endpoint_rows.tcl]
 
 set out $::env(OUT)
 set slack_limit [expr {[info exists ::env(SLACK_LIMIT)] ? $::env(SLACK_LIMIT) : 2.5}]
 set detail [expr {[info exists ::env(DETAIL)] && $::env(DETAIL)}]
 file mkdir $out
-
-proc name_of {object} {
-  if {$object eq "" || $object eq "NULL"} {
-    return "-"
-  }
-  return [get_full_name $object]
-}
-
-proc instance_of {pin} {
-  if {[$pin is_top_level_port]} {
-    return [get_full_name $pin]
-  }
-  return [get_full_name [get_cells -of_objects $pin]]
-}
-
-proc write_rows {file header rows} {
-  set stream [open $file w]
-  puts $stream [join $header \t]
-  foreach row $rows {
-    puts $stream [join $row \t]
-  }
-  close $stream
-}
 
 # summary
 set periods {}
@@ -44,16 +22,8 @@ puts [format "grade_timing: %s %s %s %s setup WNS %.3f TNS %.3f hold WNS %.3f TN
   $session $mode $corner [join $periods ,] $setup_wns $setup_tns $hold_wns $hold_tns]
 
 # every late endpoint under the limit, worst path each
-set rows {}
-foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max $slack_limit -sort_by_slack] {
-  set start [get_property $end startpoint]
-  set endpoint [get_property $end endpoint]
-  lappend rows [list [get_full_name $endpoint] [instance_of $endpoint] [get_full_name $start] [instance_of $start] \
-    [name_of [get_property $end startpoint_clock]] [name_of [get_property $end endpoint_clock]] \
-    [$end check_role] [$end is_path_delay] [format %.6f [get_property $end slack]]]
-}
-write_rows $out/endpoints.tsv {endpoint end_instance startpoint start_instance start_clock end_clock check path_delay slack_ns} $rows
+set rows [late_endpoint_rows $slack_limit]
+write_rows $out/endpoints.tsv $endpoint_header $rows
 puts "grade_timing: [llength $rows] endpoints under $slack_limit ns"
 
 # every endpoint held by a set_max_delay bound, whatever its slack
