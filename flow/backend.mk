@@ -1,7 +1,9 @@
-CTS_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/rc.tcl
-ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_route.tcl flow/route.tcl flow/rc.tcl
-FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_final.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
-ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl flow/report_stage.tcl flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
+STAGE_REPORT := flow/report_stage.tcl flow/bank_paths.tcl flow/delay_cells.tcl scripts/endpoint_rows.tcl \
+  scripts/endpoint_groups.py scripts/grade_groups.py
+CTS_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/rc.tcl
+ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_route.tcl flow/route.tcl flow/rc.tcl
+FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_final.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
+ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
 PYTHON_EXE ?= python3
 
 # Tree options that only the tool understands come from tools/tools.mk.
@@ -15,6 +17,11 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 .PHONY: cts-quad cts-top route-quad route-top final-quad final-top eco-quad gds-quad gds-top
 .PHONY: views-quad-slow views-quad-typ views-quad-fast
 
+# $(call delay_cell_gate,LEVEL,REPORT): the partition's stage fails on a delay cell on the grant cone,
+# or where its delay-cell report is missing
+delay_cell_gate = $(if $(filter cfm_quad,$(1)),test -s $(2) || { echo "$(2) is missing"; exit 1; }; \
+  if grep -h '^FAIL' $(2); then exit 1; fi)
+
 # $(call corner_spefs,STAGE/LEVEL): the nominal parasitics and each corner's, as sign-off scales them
 corner_spefs = $(1).spef $(1)_slow.spef $(1)_fast.spef
 
@@ -25,18 +32,22 @@ $$(eval $$(call stage,build/$(1)/4_cts,build/$(1)/3_place/$(1).odb $(3) flow/$(1
 build/$(1)/4_cts/$(1).odb: build/$(1)/4_cts/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(3) CTS_OPTIONS='$$(CTS_OPTIONS)' $$(FLOW_ENV) $$(PNR) flow/run_cts.tcl,$$(@D)/cts.log)
 	@cat build/$(1)/reports/$(1)_cts.rpt
+	@$$(call delay_cell_gate,$(1),build/$(1)/reports/$(1)_cts_delay_cells.rpt)
 
 $$(eval $$(call stage,build/$(1)/5_route,build/$(1)/4_cts/$(1).odb $(3) flow/$(1).tcl $$(ROUTE_TCL),$$(PNR_VERSION)))
 
 build/$(1)/5_route/$(1).odb: build/$(1)/5_route/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(3) $$(FLOW_ENV) $$(PNR) flow/run_route.tcl,$$(@D)/route.log)
 	@cat build/$(1)/reports/$(1)_grt.rpt build/$(1)/reports/$(1)_route.rpt
+	@$$(call delay_cell_gate,$(1),build/$(1)/reports/$(1)_grt_delay_cells.rpt)
+	@$$(call delay_cell_gate,$(1),build/$(1)/reports/$(1)_route_delay_cells.rpt)
 
 $$(eval $$(call stage,build/$(1)/6_final,build/$(1)/5_route/$(1).odb $(3) flow/$(1).tcl $$(FINAL_TCL),$$(PNR_VERSION) $$(OPENROAD_VERSION)))
 
 build/$(1)/6_final/$(1).odb build/$(1)/6_final/$(1).def build/$(1)/6_final/$(1).v $$(call corner_spefs,build/$(1)/6_final/$(1)) &: build/$(1)/6_final/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(3) $$(FLOW_ENV) $$(PNR) flow/run_final.tcl,$$(@D)/final.log)
 	@cat build/$(1)/reports/$(1)_final_checks.rpt build/$(1)/reports/$(1)_final.rpt build/$(1)/reports/$(1)_final_sta.rpt
+	@$$(call delay_cell_gate,$(1),build/$(1)/reports/$(1)_final_delay_cells.rpt)
 
 
 cts-$(2): build/$(1)/4_cts/$(1).odb
@@ -59,6 +70,7 @@ $$(eval $$(call stage,build/$(1)/7_eco,build/$(1)/6_final/$(1).odb $$(call corne
 build/$(1)/7_eco/$(1).odb build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).v $$(call corner_spefs,build/$(1)/7_eco/$(1)) &: build/$(1)/7_eco/inputs.sha256
 	$$(call logged,DESIGN=$(1) SDC=$(firstword $(3)) $$(FLOW_ENV) $$(PNR) flow/run_eco.tcl,$$(@D)/eco.log)
 	@cat $$(@D)/reports/$(1)_eco.rpt
+	@$$(call delay_cell_gate,$(1),$$(@D)/reports/$(1)_final_delay_cells.rpt)
 
 eco-$(2): build/$(1)/7_eco/$(1).def build/$(1)/7_eco/$(1).gds build/$(1)/reports/$(1)_route.png
 
@@ -75,6 +87,16 @@ $(QUAD)/%/cfm_quad.gds: $(QUAD)/%/cfm_quad.def flow/gds.py
 	  GDS_FILES="$(CELL_GDS) $(SRAM_GDS_DIR)/$(SRAM_1P).gds" \
 	  $(PYTHON_EXE) flow/gds.py,$(@D)/gds.log)
 	@cat $(@D)/gds.log
+
+# the delay-cell report of any stage of the partition, by default its last
+DELAY_CELL_STAGE ?= $(QUAD_LAYOUT)
+.PHONY: delay-cells-quad
+delay-cells-quad:
+	$(call logged,DESIGN=cfm_quad SDC=$(QUAD_SDC) STAGE_DIR=$(DELAY_CELL_STAGE) REPORT_DIR=$(DELAY_CELL_STAGE)/reports \
+	  $(FLOW_ENV) $(PNR) flow/run_delay_cells.tcl,$(DELAY_CELL_STAGE)/delay_cells.log)
+	grep -q '^read $(DELAY_CELL_STAGE)/cfm_quad.odb$$' $(DELAY_CELL_STAGE)/delay_cells.log
+	cat $(DELAY_CELL_STAGE)/reports/cfm_quad_$(notdir $(DELAY_CELL_STAGE))_delay_cells.rpt
+	$(call delay_cell_gate,cfm_quad,$(DELAY_CELL_STAGE)/reports/cfm_quad_$(notdir $(DELAY_CELL_STAGE))_delay_cells.rpt)
 
 # The views are written from the routed partition without the drivers of the slow library, which
 # would count at every corner, and each in a session with only its own corner loaded.

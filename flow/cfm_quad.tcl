@@ -67,6 +67,14 @@ set port_buffer_reach 100.0
 set macro_hold_margin 0.1
 set dont_use_cells {sg13g2_antennanp sg13g2_sighold sg13g2_decap_* sg13g2_fill_* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_*lgcp_1}
 
+# bank hold
+# The hold delay into the bank pins stands where the legs leave their registers (the channels' head
+# registers, both address pointers and the allocator's round-robin pointer), and never behind the
+# drain's choice, where the grant cone joins the data.
+set bank_leg_registers {u_chan*.head_q u_alloc.write_ptr_q u_drain.read_ptr_q u_alloc.last_q}
+set grant_cone_registers {u_drain.*}
+set leg_setup_margin 0.1
+
 # global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set global_route_options {}

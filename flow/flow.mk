@@ -7,7 +7,8 @@ OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 FLOW_ENV = PDK_ROOT=$(PDK_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD)
 
 FLOORPLAN_TCL := flow/kit.tcl flow/run_floorplan.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/spares.tcl flow/pdn.tcl
-PLACE_TCL := flow/kit.tcl flow/rc.tcl flow/run_place.tcl flow/netlist.tcl flow/global_place.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/report_place.tcl
+PLACE_TCL := flow/kit.tcl flow/rc.tcl flow/run_place.tcl flow/netlist.tcl flow/global_place.tcl flow/pin_registers.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/report_place.tcl \
+  scripts/endpoint_rows.tcl scripts/endpoint_groups.py scripts/grade_groups.py
 
 QUAD := build/cfm_quad
 TOP := build/cfm_top

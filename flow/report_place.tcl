@@ -83,3 +83,13 @@ puts $channel "illegal_macros $illegal"
 puts $channel "unconnected_supplies $unconnected"
 close $channel
 puts "place: $unconstrained unconstrained endpoints, $unmatched unmatched constraints, $illegal illegal macros, $unconnected unconnected supplies"
+
+# failing endpoints by start and end group, and the bank read
+source [file join [file dirname $flow_dir] scripts endpoint_rows.tcl]
+set endpoint_table [file join $report_dir ${design}_place_endpoints.tsv]
+write_rows $endpoint_table $endpoint_header [late_endpoint_rows 1.0]
+exec [file join [file dirname $flow_dir] scripts endpoint_groups.py] $endpoint_table --label place \
+  --out [file join $report_dir ${design}_place_groups.tsv] > [file join $report_dir ${design}_place_groups.rpt]
+set channel [open [file join $report_dir ${design}_place_groups.rpt]]
+puts [string trim [read $channel]]
+close $channel

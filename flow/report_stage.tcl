@@ -30,3 +30,17 @@ report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $tim
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_clock_latency -corner slow -digits 3 >> $timing_report
 report_clock_latency -corner fast -digits 3 >> $timing_report
+
+# failing endpoints at slow by start and end group, and the bank read
+source [file join [file dirname $flow_dir] scripts endpoint_rows.tcl]
+set endpoint_table [file join $report_dir ${design}_${stage}_endpoints.tsv]
+write_rows $endpoint_table $endpoint_header [late_endpoint_rows 1.0 slow]
+exec [file join [file dirname $flow_dir] scripts endpoint_groups.py] $endpoint_table --label $stage \
+  --out [file join $report_dir ${design}_${stage}_groups.tsv] > [file join $report_dir ${design}_${stage}_groups.rpt]
+set channel [open [file join $report_dir ${design}_${stage}_groups.rpt]]
+puts [string trim [read $channel]]
+close $channel
+
+if {[info exists bank_leg_registers]} {
+  source [file join $flow_dir delay_cells.tcl]
+}
