@@ -1,9 +1,9 @@
 STAGE_REPORT := flow/report_stage.tcl flow/bank_paths.tcl flow/delay_cells.tcl scripts/endpoint_rows.tcl \
   scripts/endpoint_groups.py scripts/grade_groups.py
-CTS_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/rc.tcl
-ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_route.tcl flow/route.tcl flow/rc.tcl
+CTS_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_cts.tcl flow/netlist.tcl flow/cts.tcl flow/bank_hold.tcl flow/rc.tcl
+ROUTE_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_route.tcl flow/route.tcl flow/bank_hold.tcl flow/rc.tcl
 FINAL_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_final.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
-ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_eco.tcl flow/eco.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
+ECO_TCL := flow/kit.tcl flow/corners.tcl flow/modes.tcl $(STAGE_REPORT) flow/run_eco.tcl flow/eco.tcl flow/bank_hold.tcl flow/finish.tcl flow/rc.tcl flow/extract.tcl flow/open_timing.tcl flow/sta.tcl
 PYTHON_EXE ?= python3
 
 # Tree options that only the tool understands come from tools/tools.mk.

@@ -102,7 +102,14 @@ if {$macro_clock_pins ne {}} {
 
 # repair against the tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $hold_margin
+if {[info exists bank_leg_registers]} {
+  source [file join $flow_dir bank_hold.tcl]
+  insert_leg_delays -placement
+  repair_timing -setup -setup_margin $repair_setup_margin
+  repair_bank_hold -placement
+} else {
+  repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -193,10 +193,22 @@ proc repair_setup {} {
 }
 repair_setup
 
+# The partition's bank legs take their hold delay at their own flops, and the grant cone none.
+if {[info exists bank_leg_registers]} {
+  source [file join $flow_dir bank_hold.tcl]
+}
+proc repair_hold {} {
+  if {[info exists ::bank_leg_registers]} {
+    repair_bank_hold {}
+  } else {
+    repair_timing -hold -hold_margin $::hold_margin
+  }
+}
+
 # Hold is repaired first on the extracted wires, because the power recovery below mends any hold miss
 # that it meets with buffers of its own. The top's ports into a partition missed hold at fast by
 # 0.032 ns on the extracted wires after meeting it on the global routes.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Cells with slack are made smaller, sizes only, until paths reach the setup margin. The repair of
 # slews below gives a driver its size back where its net then breaks the stages' slew margin.
@@ -205,7 +217,13 @@ set sizes {}
 foreach inst [$block getInsts] {
   dict set sizes [$inst getName] [$inst getMaster]
 }
+if {[info exists bank_leg_registers]} {
+  protect_grant_cone 1
+}
 repair_timing -recover_power 100 -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+if {[info exists bank_leg_registers]} {
+  protect_grant_cone 0
+}
 # The recovery resizes cells, and where a smaller cell breaks hold it adds a hold buffer of its own
 # (named hold*, as the hold repair names them). Any other new cell stops the stage.
 set downsized {}
@@ -236,7 +254,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # The detailed routes move clock arrivals from what the global routes gave, so hold is repaired
 # again here, on the extracted wires, to the margin that the route stage kept.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Routes again the given nets and those of every cell that a repair added, resized or moved since
 # the places were taken, with the other cells locked for the legaliser, and extracts and times the
@@ -336,7 +354,7 @@ if {[llength $after]} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   lappend touched {*}[reroute_changes {}]
   set after [limit_pins $eco_margin]
   lappend slews_over [slews_over_margin]

@@ -56,7 +56,14 @@ estimate_parasitics -global_routing
 # repair on the global routes
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $hold_margin
+if {[info exists bank_leg_registers]} {
+  source [file join $flow_dir bank_hold.tcl]
+  insert_leg_delays -global_routing
+  repair_timing -setup -setup_margin $repair_setup_margin
+  repair_bank_hold -global_routing
+} else {
+  repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $hold_margin
+}
 
 detailed_placement
 global_route -end_incremental
