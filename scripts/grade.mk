@@ -1,4 +1,4 @@
-# release 2.1's final layouts timed at the 133 MHz grade
+# the final layouts timed at the other grade, 8.333 ns for clk_core and 16.666 ns for clk_cfg
 
 GRADE_DIR := build/grade
 GRADE_PERIODS := clk_core=7.5:8.333
@@ -52,5 +52,5 @@ grade-timing: grade-sdc
 	$(foreach session,partition abstract flat,$(foreach mode,func shift,$(foreach periods,release grade,$(call grade_pair,$(session),$(mode),$(periods))
 	)))
 	(( failed == 0 ))
-	scripts/grade_groups.py $(GRADE_DIR)/runs --sdc-numbers $(GRADE_DIR)/sdc/cfm_top/func_numbers.tsv \
+	scripts/grade_groups.py $(GRADE_DIR)/runs $(addprefix --period ,$(filter clk_core=%,$(GRADE_PERIODS))) --sdc-numbers $(GRADE_DIR)/sdc/cfm_top/func_numbers.tsv \
 	  $(GRADE_LIBERTY) --out $(GRADE_DIR) | tee $(GRADE_DIR)/report.txt

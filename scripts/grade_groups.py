@@ -13,11 +13,13 @@ CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
 PERIODS = ("release", "grade")
 
-# Period changes of the grade. A path launched and captured on clk_cfg loses
-# a whole clk_cfg period's change, any other clk_core or clk_cfg path one
-# clk_core period's, since the two clocks keep their rising edges aligned.
-CORE_STEP = round(8.333 - 7.5, 6)
-CONFIG_STEP = round(16.666 - 15.0, 6)
+# Period changes from the committed SDC to the copy, set from --period. A
+# path launched and captured on clk_cfg moves by a whole clk_cfg period's
+# change, any other clk_core or clk_cfg path by one clk_core period's, since
+# clk_cfg is two clk_core periods with its rising edges aligned.
+CORE_STEP = None
+CONFIG_STEP = None
+PERIOD_SHARE = None
 SLACK_TOLERANCE = 5e-6
 
 # Instance rules, tried in order on the name without its partition copy.
@@ -170,7 +172,17 @@ def main():
     parser.add_argument("--sdc-numbers", required=True)
     parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("CORNER", "FILE"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", required=True, help="clk_core=OLD:NEW, as the SDC copies were made")
     args = parser.parse_args()
+
+    global CORE_STEP, CONFIG_STEP, PERIOD_SHARE
+    match = re.fullmatch(r"clk_core=([0-9.]+):([0-9.]+)", args.period)
+    if not match:
+        sys.exit(f"grade_groups: --period {args.period} is not clk_core=OLD:NEW")
+    old, new = float(match.group(1)), float(match.group(2))
+    CORE_STEP = round(old - new, 6)
+    CONFIG_STEP = round(2 * (old - new), 6)
+    PERIOD_SHARE = 1 - new / old
 
     runs = load_runs(args.runs)
     failed = False
@@ -307,14 +319,14 @@ def main():
                     slacks = tally[line]
                     bound_rows.append((session, corner, period, line, f"{value:g}", text, len(slacks),
                                        sum(1 for slack in slacks if slack < CORE_STEP),
-                                       sum(1 for slack in slacks if slack < value * (1 - 7.5 / 8.333)),
+                                       sum(1 for slack in slacks if slack < value * PERIOD_SHARE),
                                        f"{min(slacks):.3f}" if slacks else "-"))
     write_tsv(os.path.join(args.out, "bounds.tsv"),
-              ("session", "corner", "periods", "sdc_line", "bound_ns", "text", "endpoints", "within_0.833",
+              ("session", "corner", "periods", "sdc_line", "bound_ns", "text", "endpoints", "within_step",
                "within_bound_share", "worst_slack_ns"), bound_rows)
     print("endpoints under bounds left as written (release and grade alike)")
     for row in bound_rows:
-        print("  {} {} {} line {} {} ns: {} endpoints, {} within 0.833 ns, worst {}".format(
+        print("  {} {} {} line {} {} ns: {} endpoints, {} within the period change, worst {}".format(
             *row[:5], row[6], row[7], row[9]))
 
     # bank and FIFO SRAM pins: worst setup and hold of each pin group
