@@ -44,12 +44,13 @@ module cfm_counters
   localparam logic [REG_AW-3:0] DROP_WORD    = 10'h050;
   localparam logic [REG_AW-3:0] SKIP_WORD    = 10'h060;
 
-  logic        write_strobe_seen;
-  logic        write_now;
-  logic [31:0] write_mask;
-  logic        full_seen_clear;
-  logic        upload_written;
-  logic        discard_written;
+  logic              write_strobe_seen;
+  logic [REG_AW-3:0] write_word_seen;
+  logic              write_now;
+  logic [31:0]       write_mask;
+  logic              full_seen_clear;
+  logic              upload_written;
+  logic              discard_written;
 
   function automatic logic [31:0] after_write(logic [31:0] old_value);
     return (old_value & ~write_mask) | (write_data & write_mask);
@@ -74,6 +75,14 @@ module cfm_counters
     end else begin
       write_strobe_seen <= write_strobe;
     end
+  end
+
+  // The register block loads write_word at least one clk_cfg cycle before the strobe rises and
+  // holds it until the strobe falls, so a clk_core copy taken every cycle already holds the word
+  // when the strobe's edge writes. The word is then decoded from the copy, and only the strobe
+  // crosses from clk_cfg into the counters' carry chains. No reset, as in the register block.
+  always_ff @(posedge clk) begin
+    write_word_seen <= write_word;
   end
 
   assign write_now  = write_strobe && !write_strobe_seen;
@@ -101,9 +110,9 @@ module cfm_counters
     logic [31:0] drop_base;
     logic [31:0] skip_base;
 
-    assign fail_written = write_now && write_word == FAIL_WORD + d;
-    assign drop_written = write_now && write_word == DROP_WORD + d;
-    assign skip_written = write_now && write_word == SKIP_WORD + d;
+    assign fail_written = write_now && write_word_seen == FAIL_WORD + d;
+    assign drop_written = write_now && write_word_seen == DROP_WORD + d;
+    assign skip_written = write_now && write_word_seen == SKIP_WORD + d;
 
     // the event selects between a count and its increment, both made from the register and the
     // write, so the event's long route from the partition does not run down the carry chain. The
@@ -171,8 +180,8 @@ module cfm_counters
   end
 
   // upload counters
-  assign upload_written  = write_now && write_word == UPLOAD_WORD;
-  assign discard_written = write_now && write_word == DISCARD_WORD;
+  assign upload_written  = write_now && write_word_seen == UPLOAD_WORD;
+  assign discard_written = write_now && write_word_seen == DISCARD_WORD;
 
   cfm_clk_gate u_upload_gate (
     .clk_in      (clk),
@@ -213,7 +222,7 @@ module cfm_counters
       status <= {fifo_full, fifo_restarting, quad_busy};
 
       // a drop in the cycle of the clear keeps its bit
-      if (write_now && write_word == STICKY_WORD) begin
+      if (write_now && write_word_seen == STICKY_WORD) begin
         drop_sticky <= (drop_sticky & ~(write_data[NUM_DEV-1:0] & write_mask[NUM_DEV-1:0])) | evt_drop;
       end else begin
         drop_sticky <= drop_sticky | evt_drop;
@@ -222,7 +231,7 @@ module cfm_counters
   end
 
   // a full FIFO wins over a clear in the same cycle
-  assign full_seen_clear = write_now && write_word == STATUS_WORD && write_bytes[0] && write_data[6];
+  assign full_seen_clear = write_now && write_word_seen == STATUS_WORD && write_bytes[0] && write_data[6];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
