@@ -217,12 +217,39 @@ set sizes {}
 foreach inst [$block getInsts] {
   dict set sizes [$inst getName] [$inst getMaster]
 }
+# At the top the cells that feed the counters' registers are held at their size. Left free, the
+# recovery's closing step took the clk_cfg to clk_core paths into them 0.34 ns under the margin, and
+# the whole recovery was taken back.
+set held {}
+if {$design eq "cfm_top"} {
+  set counter_data_pins {}
+  foreach cell [all_registers -cells] {
+    if {[string match u_counters.* [get_full_name $cell]]} {
+      lappend counter_data_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  foreach cell [get_fanin -to $counter_data_pins -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+      lappend held $inst
+    }
+  }
+  if {![llength $held]} {
+    error "eco: no cells found ahead of the counters' registers"
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
 if {[info exists bank_leg_registers]} {
   protect_grant_cone 1
 }
 repair_timing -recover_power 100 -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 if {[info exists bank_leg_registers]} {
   protect_grant_cone 0
+}
+foreach inst $held {
+  $inst setDoNotTouch 0
 }
 # The recovery resizes cells, and where a smaller cell breaks hold it adds a hold buffer of its own
 # (named hold*, as the hold repair names them). Any other new cell stops the stage.
@@ -400,6 +427,7 @@ puts $channel "cells resized [llength $resized]"
 foreach change $resized {
   puts $channel [format "  %-14s %s to %s" {*}$change]
 }
+puts $channel "cells held from the power recovery [llength $held]"
 puts $channel "hold buffers added by the power recovery [llength $recovery_hold]"
 puts $channel "cells downsized for power [llength $downsized], of which [llength [lmap name $downsized {expr {[dict get $sizes $name] eq [[$block findInst $name] getMaster] ? $name : [continue]}}]] given back"
 puts $channel [format "power at slow with default activity, mW: start %.3f, after downsizing %.3f, end %.3f" \
