@@ -133,11 +133,17 @@ foreach corner {slow fast} {
 # the contract between the levels holds whatever depth the top's own tree comes out at. The top's
 # own registers are then padded to meet the partitions' registers, less own_tree_allowance, by which
 # routing lengthens the top's own tree and leaves the trunk as it is.
+# A layout made to derive a lower latency leaves the trunk bare (TRUNK_PADDING=0), so that the
+# derivation reads what the trunk itself delivers.
 source [file join constraints $partition budgets.tcl]
 set assumed_latency [dict get $budgets slow latency]
-unset_dont_touch [get_cells clock_trunk_north]
-pad_root {mean_pin_arrival slow} [root_input clock_trunk_north] $assumed_latency clock_trunk_delay
-set_dont_touch [get_cells clock_trunk_north]
+if {![info exists ::env(TRUNK_PADDING)] || $::env(TRUNK_PADDING) ne "0"} {
+  unset_dont_touch [get_cells clock_trunk_north]
+  pad_root {mean_pin_arrival slow} [root_input clock_trunk_north] $assumed_latency clock_trunk_delay
+  set_dont_touch [get_cells clock_trunk_north]
+} else {
+  puts "balance: the trunk is left unpadded for a derivation of the latency"
+}
 
 # Each root is padded on its own, the south one on the trunk's channel net, which is opened for it.
 set partition_mean [mean_partition_arrival slow]
