@@ -309,7 +309,7 @@ That is exactly when the counter can change at edge n, so each counter holds in 
 
 A gate per counter was chosen over a gate per counter kind and partition (12 gates of 128 flops). Each enable then takes one event bit, registered at its partition's pin, with no OR across devices. A gate of 32 flops drives about one leaf of the tree and sees the clock about 0.3 ns before its flops, where a gate of 128 flops needs a buffer level below it and sees the clock earlier. The events cross about 1.5 mm from the partitions to the north band. At the slow corner the enable path leaves about 5.5 ns (8.333 ns less 0.3 ns of early clock, 0.25 ns of uncertainty, about 1 ns of clock-to-output, latch setup and derate, 0.75 ns for the buffered route and 0.5 ns for the OR). The write term starts at the write strobe of the register block beside the counters and is shorter. A counter takes an edge only in a cycle in which it can change. With all sixteen devices failing, the edges go to the fail counters and ``UPLOAD_COUNT``, and the other 33 counters take almost none. With one device failing, 15 of the 16 fail counters stop as well, where gates per partition would keep four of them running. The partition checks count the edges that the counter gates pass: 8.6% of the counters' edges in the testbench's ``workload`` run and 2.9% in ``hotspot``. A gate's clock pin takes about 5 fF at typ against about 2.9 fF for a scan flop's, so the 50 gates load the tree about as much as 90 flops that always run.
 
-Within each per-device counter the event only selects between the count and its increment, both made from the register and any write. The increments are kept nets (the ``keep`` attribute), because synthesis otherwise folds the choice back into the incrementer as the count plus the event, which runs the event down the 32-bit carry chain: the top then took 7.19 ns of the cycle at slow from a partition's ``evt_*`` pin to a counter's top bit (run record R25). With the kept nets the event drives the select lines of the counter's 32 multiplexers, and the time that the top takes of the cycle from the ``evt_*`` pins came to 5.82 ns at slow, most of it the route from the partitions to the north band (R27). The function and the cycle of each count are unchanged. The register block loads ``write_word`` at least one ``clk_cfg`` cycle before the strobe rises and holds it until the strobe falls, so the counters decode the word from a ``clk_core`` copy taken every cycle. Only the strobe then crosses from ``clk_cfg`` ahead of the carry chains, and the worst crossing path at 7.5 ns kept +0.932 ns at slow where decoding ``write_word`` itself left +0.396 ns (R32).
+Within each per-device counter the event only selects between the count and its increment, both made from the register and any write. The increments are kept nets (the ``keep`` attribute), because synthesis otherwise folds the choice back into the incrementer as the count plus the event, which runs the event down the 32-bit carry chain: the top then took 7.19 ns of the cycle at slow from a partition's ``evt_*`` pin to a counter's top bit (run record R25). With the kept nets the event drives the select lines of the counter's 32 multiplexers, and the time that the top takes of the cycle from the ``evt_*`` pins came to 5.82 ns at slow, most of it the route from the partitions to the north band (R27). The function and the cycle of each count are unchanged. The register block loads ``write_word`` at least one ``clk_cfg`` cycle before the strobe rises and holds it until the strobe falls, so the counters decode the word from a ``clk_core`` copy taken every cycle. Only the strobe then crosses from ``clk_cfg`` ahead of the carry chains, and the worst crossing path at 7.5 ns kept +0.932 ns at slow where decoding ``write_word`` itself left +0.396 ns (R33).
 
 Targets
 ~~~~~~~
