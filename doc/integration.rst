@@ -280,12 +280,12 @@ Clocks
      - relation
    * - ``clk_core``
      - north, centre
-     - 8.333
-     - chip clock block, 120 MHz
+     - 7.5
+     - chip clock block, 133 MHz
      - reference
    * - ``clk_cfg``
      - north
-     - 16.666
+     - 15.0
      - chip clock block, same source
      - synchronous 2:1, rising edges aligned with alternate ``clk_core`` edges
    * - ``clk_up``
@@ -299,7 +299,7 @@ Clocks
      - tester, shift only
      - replaces every clock while ``test_mode`` is 1
 
-``clk_cfg`` is constrained at 16.666 ns, exactly two ``clk_core`` periods, which meets the specification's longest period of 16.667 ns. Each clock pin enters a test mux under the north pins (``u_clock_root.u_mux_core``, ``u_mux_cfg`` and ``u_mux_up``), which ``test_mode`` switches to ``scan_clk``.
+These are the periods of the 133 MHz grade of release 3.0. Release 2.1 is the 120 MHz grade, with ``clk_core`` at 8.333 ns and ``clk_cfg`` at 16.666 ns, exactly two ``clk_core`` periods, which meets the specification's longest period of 16.667 ns. A layout closed at 7.5 ns and 15.0 ns also closes at 8.333 ns and 16.666 ns, because every ``clk_core`` and ``clk_cfg`` setup check gains the change of period, the port budgets are the same in ns, ``clk_up`` is asynchronous and hold does not depend on the period. ``make grade-timing`` times release 3.0's layouts at 8.333 ns and 16.666 ns as the evidence of this. Each grade is built from its own commit (README, Releases). Each clock pin enters a test mux under the north pins (``u_clock_root.u_mux_core``, ``u_mux_cfg`` and ``u_mux_up``), which ``test_mode`` switches to ``scan_clk``.
 
 Trunk and region gates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +352,7 @@ The top delivers these arrivals, measured flat on both routed levels with sign-o
 What the chip must deliver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``clk_core`` at 120 MHz (8.333 ns) at the slice's pin, driven as by an ``sg13g2_buf_8``. The slice's constraints reserve 0.25 ns of setup and 0.05 ns of hold uncertainty on it, and the jitter of the source must stay within them. The chip's clock plan must allow for the slice's insertion delay of at most 5.1 ns.
+* ``clk_core`` at 133 MHz (7.5 ns) at the slice's pin, or at 120 MHz (8.333 ns) for release 2.1, driven as by an ``sg13g2_buf_8``. The slice's constraints reserve 0.25 ns of setup and 0.05 ns of hold uncertainty on it, and the jitter of the source must stay within them. The chip's clock plan must allow for the slice's insertion delay of at most 5.1 ns.
 * ``clk_cfg`` from the same source at half the rate, with its rising edges aligned with alternate ``clk_core`` edges at the slice's pins. The paths between the two are timed inside the slice from edges that coincide at the pins, so any skew that the chip leaves between the two pins comes off their slack.
 * ``clk_up`` at 100 MHz (10.0 ns), with no relation to the other two.
 * ``scan_clk`` at 25 MHz (40.0 ns), in shift only.
@@ -360,7 +360,7 @@ What the chip must deliver
 Timing
 ------
 
-Both levels set their port delays against the mean clock arrival at their own port registers, not at the clock pin. Every input is driven as by an ``sg13g2_buf_4`` and every clock pin as by an ``sg13g2_buf_8``, and every output carries 20 fF. Cell and net delays are derated by 5% early and late. Minimum delays are 0 ns throughout. Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+Both levels set their port delays against the mean clock arrival at their own port registers, not at the clock pin. Every input is driven as by an ``sg13g2_buf_4`` and every clock pin as by an ``sg13g2_buf_8``, and every output carries 20 fF. Cell and net delays are derated by 5% early and late. Minimum delays are 0 ns throughout. Setup uncertainty is 0.25 ns on ``clk_core``, 0.50 ns on ``clk_cfg``, 0.30 ns on ``clk_up`` and 1.2 ns on ``scan_clk``, the same in ns at both grades, and hold uncertainty is 50 ps.
 
 The project's own SDC files source the sign-off command's helper for ``at_mean_arrival``, which returns ``-clock`` with the clock before the tree is built and adds a ``-reference_pin`` at the mean register arrival once ``::clock_tree_built`` is set, and the partition's SDC reads ``SIGNOFF_ROLE`` to pick its corner's figures. The plain SDC files of the hand-off need neither (Views, Plain constraints).
 
@@ -417,8 +417,8 @@ Maximum delays outside the slice, in ns, against the clock named.
      - 10.0
    * - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_cfg``
-     - 8.0
-     - 8.0
+     - 7.5
+     - 7.5
      - 10.0
      - 10.0
    * - ``scan_in[5]``, ``scan_out[5]``
@@ -429,12 +429,12 @@ Maximum delays outside the slice, in ns, against the clock named.
      - 10.0
    * - the other ``scan_in`` and ``scan_out`` bits
      - ``clk_core``
-     - 4.0
-     - 4.0
+     - 3.75
+     - 3.75
      - 10.0
      - 10.0
 
-In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. The partition's own budgets are derived from the top and given in the constraints chapter. The budget check holds them against the routed top, and passed in R15 with no pin over budget. The closest was ``dev_cap[33]`` of ``u_quad3`` at fast, 0.172 ns under its 4.16 ns budget.
+In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. In ``func`` the scan bits take half a period of their chain's clock (4.0 and 8.0 ns at release 2.1). The partition's own budgets are derived from the top and given in the constraints chapter. The budget check holds them against the routed top, and passed in R15 with no pin over budget. The closest was ``dev_cap[33]`` of ``u_quad3`` at fast, 0.172 ns under its 4.16 ns budget.
 
 Modes and exceptions
 ~~~~~~~~~~~~~~~~~~~~
@@ -453,13 +453,13 @@ Modes and exceptions
      - case analysis ``test_mode`` 1, ``scan_en`` 1, and ``rst_core_n``, ``rst_cfg_n``, ``rst_up_n`` 1
      - ``scan_clk`` at every root and every gate open. The tester holds the resets inactive, since in test mode the reset pins reach the registers directly.
    * - ``func``
-     - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` (8.333 ns), ``rst_cfg_n`` (16.666 ns) and ``rst_up_n`` (10.0 ns), and ``set_false_path -hold`` from the three
+     - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` (7.5 ns), ``rst_cfg_n`` (15.0 ns) and ``rst_up_n`` (10.0 ns), one period of each pin's clock, and ``set_false_path -hold`` from the three
      - The pins are asynchronous and reach only their own synchroniser. Each route is bounded to one period of its clock, and the two stages retime the release.
    * - ``func``
-     - ``set_max_delay -ignore_clock_latency`` 8.333 ns between ``clk_core`` and ``clk_up`` both ways, and ``set_false_path -hold`` both ways
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period (7.5 ns) between ``clk_core`` and ``clk_up`` both ways, and ``set_false_path -hold`` both ways
      - The upload FIFO's Gray pointers, its flush handshake and the core reset state cross through two-stage synchronisers. One ``clk_core`` period keeps every bit of a pointer within one cycle of either clock, and hold has no meaning between unrelated clocks.
 
-The layout's own ``flow.sdc`` keeps the hold checks on the ``clk_core`` and ``clk_up`` crossings, because in shift both trees carry ``scan_clk`` and those paths need hold repair. Paths between ``clk_core`` and ``clk_cfg`` are ordinary synchronous paths with no exception. No clock groups and no full false paths are used. Each crossing is listed with its synchroniser in the constraints chapter.
+The layout's own ``flow.sdc`` keeps the hold checks on the ``clk_core`` and ``clk_up`` crossings, because in shift both trees carry ``scan_clk`` and those paths need hold repair. Paths between ``clk_core`` and ``clk_cfg`` are ordinary synchronous paths with no exception. No clock groups and no full false paths are used. Each crossing is listed with its synchroniser in the constraints chapter. Each bound is taken from its clock's period in the SDC, so the plain SDC files of each grade carry that grade's figures, and ``make bound-check`` checks them in CI.
 
 Power
 -----
