@@ -91,28 +91,8 @@ foreach corner {slow fast} {
   set view_tables($corner) [view_tables $corner]
 }
 estimate_parasitics -placement
-
-# own registers behind each root
-proc mean_arrival {pins corner} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [rise_arrival $pin clk_core $corner]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set south_set {}
-foreach name $south_sinks {
-  dict set south_set $name 1
-}
-set north_sinks {}
-foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set master [[$iterm getInst] getMaster]
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  if {![$master isBlock] && ![string match *lgcp* [$master getName]] && ![dict exists $south_set $name]} {
-    lappend north_sinks $name
-  }
+foreach corner {slow fast} {
+  puts [format "balance: %s partitions %.3f clk_core %.3f ns before padding" $corner [mean_partition_arrival $corner] [mean_clock_arrival clk_core $corner]]
 }
 
 # mean arrival at the partitions' clock pins
@@ -122,11 +102,6 @@ proc mean_pin_arrival {corner} {
     set sum [expr {$sum + [rise_arrival [$quad getName]/$::partition_clock_pin clk_core $corner]}]
   }
   return [expr {$sum / [llength $::partitions]}]
-}
-
-foreach corner {slow fast} {
-  puts [format "balance: %s partition pins %.3f, partitions %.3f, own registers %.3f behind the north root and %.3f behind the south root before padding" \
-    $corner [mean_pin_arrival $corner] [mean_partition_arrival $corner] [mean_arrival $north_sinks $corner] [mean_arrival $south_sinks $corner]]
 }
 
 # The trunk is padded to the clock latency that the partition assumes at the slow corner, so that
@@ -145,20 +120,10 @@ if {![info exists ::env(TRUNK_PADDING)] || $::env(TRUNK_PADDING) ne "0"} {
   puts "balance: the trunk is left unpadded for a derivation of the latency"
 }
 
-# Each root is padded on its own, the south one on the trunk's channel net, which is opened for it.
 set partition_mean [mean_partition_arrival slow]
-set own_target [expr {$partition_mean - $own_tree_allowance}]
-if {[mean_arrival $north_sinks slow] < $own_target} {
-  pad_root [list mean_arrival $north_sinks slow] [root_input clock_own_root] $own_target clock_own_delay
-}
-if {[mean_arrival $south_sinks slow] < $own_target} {
-  unset_dont_touch [get_nets clock_trunk_channel]
-  pad_root [list mean_arrival $south_sinks slow] [root_input clock_south_root] $own_target clock_south_delay
-  set_dont_touch [get_nets clock_trunk_channel]
-}
-foreach corner {slow fast} {
-  puts [format "balance: %s own registers %.3f ns behind the north root, %.3f ns behind the south root" $corner \
-    [mean_arrival $north_sinks $corner] [mean_arrival $south_sinks $corner]]
+set own_mean [mean_clock_arrival clk_core slow]
+if {$partition_mean > $own_mean + $own_tree_allowance} {
+  pad_root {mean_clock_arrival clk_core slow} [root_input clock_own_root] [expr {$partition_mean - $own_tree_allowance}] clock_own_delay
 }
 puts [format "balance: slow partition pins %.3f ns against an assumed %.3f ns, partitions %.3f and own registers %.3f ns" \
   [mean_pin_arrival slow] $assumed_latency [mean_partition_arrival slow] [mean_clock_arrival clk_core slow]]

@@ -100,30 +100,10 @@ foreach iterm [$root_net getITerms] {
 lassign [$root_mux getLocation] mux_x mux_y
 set own_root [add_cell $own_root_buffer clock_own_root [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) - $row_height}]]
 [$own_root findITerm A] connect $root_net
-
-# The top's sinks in the south band (the expected-stream register, the region gates' enables and the
-# spare flops) take the trunk from the south mouth of the channel on a root of their own. Hung on the
-# north root, they made the tree run round the east end of the partitions, about 6 mm to the middle
-# of the band, and set the depth of the whole tree.
-set south_loads {}
-set north_loads {}
-foreach iterm $own_loads {
-  lassign [[$iterm getInst] getLocation] x y
-  if {$y < $partition_bottom * $dbu} {
-    lappend south_loads $iterm
-  } else {
-    lappend north_loads $iterm
-  }
-}
-set own_net [add_net clock_own_tree [$own_root findITerm X] $north_loads]
-set south_root [add_cell $own_root_buffer clock_south_root $channel_x [expr {$band_y + $row_height}]]
-[$south_root findITerm A] connect $channel_net
-set south_net [add_net clock_south_tree [$south_root findITerm X] $south_loads]
-set south_sinks [lmap iterm $south_loads {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
-puts [format "trunk: %d own sinks on the north root, %d on the south root" [llength $north_loads] [llength $south_loads]]
+set own_net [add_net clock_own_tree [$own_root findITerm X] $own_loads]
 
 detailed_placement
-foreach inst [concat [list $north $south $own_root $south_root] [lmap pin $branch_loads {$pin getInst}] $region_gates] {
+foreach inst [concat [list $north $south $own_root] [lmap pin $branch_loads {$pin getInst}] $region_gates] {
   $inst setPlacementStatus FIRM
 }
 
