@@ -210,18 +210,16 @@ The trunk is built by ``flow/trunk.tcl`` before the tree builder runs, and is ke
      - Metal5 and Metal4
    * - region gates
      - ``sg13g2_slgcp_1``, 8 um below each partition's ``clk_core`` pin
-   * - the top's own ``clk_core`` registers in the north band and the east strip
+   * - the top's own ``clk_core`` registers
      - a tree of their own behind ``clock_own_root`` beside the mux
-   * - the top's own ``clk_core`` registers in the south band
-     - a tree of their own behind ``clock_south_root``, on the channel run at its south mouth
    * - ``clk_cfg`` and ``clk_up``
      - trees behind ``clock_cfg_root`` and ``clock_up_root`` beside their muxes
 
-The south band's own registers are the expected-stream register, the region gates' enable registers and the south spare flops, 129 in all. On the north root they made the tree builder run round the east end of the partitions, about 6 mm to the middle of the band, and that branch set the depth of the whole ``clk_core`` tree (25 levels and 4.31 ns in R30). On a root of their own at the channel's south mouth, the north tree reaches the top's other registers at 2.835 ns at slow before padding, and the builder's ``clk_core`` tree is 19 levels deep (R33).
+The south band's own registers (the expected-stream register, the region gates' enable registers and the south spare flops, 129 in all) hang on the same root, and the tree builder reaches them round the east end of the partitions, so that branch sets the depth of the top's ``clk_core`` tree. A root of their own at the channel's south mouth took the tree from 21 to 19 levels at 7.5 ns, but its registers came out 0.6 ns ahead of the top's reference register once routed, and the inputs of the expected stream missed setup (R33).
 
 The plan put the channel run on TopMetal1. The built trunk leaves the layer to the router, because closing the lower layers in the channel for the trunk made the nets that cross the channel detour round it and cost slack at global route (run R03).
 
-After the tree is built, ``flow/balance.tcl`` aligns the trees. The partitions' register arrival is the arrival at each partition pin plus the middle of the earliest and latest register in the partition's timing view at the slew that reaches the pin. Delay cells first go ahead of the trunk until the mean arrival at the four partition pins reaches the slow latency that ``constraints/cfm_quad/budgets.tcl`` assumes, so that the contract between the levels holds whatever depth the top's own tree comes out at. When the top's tree gets shorter, the latency is brought down with it: the top is laid out once with ``TRUNK_PADDING=0``, which leaves the trunk bare, the budgets are derived from that layout, and the partition is closed against them (constraints chapter, Clock latency). Where the partitions' registers are then later than the top's own plus 0.2 ns, left for what routing adds to the top's own tree, delay cells go ahead of ``clock_own_root`` and of ``clock_south_root`` until each root's registers meet them. The south root's cells stand on the channel run. A long delay cell, about 0.7 ns at slow, is taken only for a gap longer than its own delay, so padding stops within a short cell of its target. Until release 2.0 the trunk was padded to the top's own registers, and the pin arrival moved by up to 0.65 ns from one rebuild to the next (R24, R25). ``clk_cfg`` and ``clk_up`` are then padded to the top's ``clk_core`` registers behind their root buffers, so that the padding counts in shift, where ``scan_clk`` runs down all three trees.
+After the tree is built, ``flow/balance.tcl`` aligns the trees. The partitions' register arrival is the arrival at each partition pin plus the middle of the earliest and latest register in the partition's timing view at the slew that reaches the pin. Delay cells first go ahead of the trunk until the mean arrival at the four partition pins reaches the slow latency that ``constraints/cfm_quad/budgets.tcl`` assumes, so that the contract between the levels holds whatever depth the top's own tree comes out at. When the top's tree gets shorter, the latency is brought down with it: the top is laid out once with ``TRUNK_PADDING=0``, which leaves the trunk bare, the budgets are derived from that layout, and the partition is closed against them (constraints chapter, Clock latency). Where the partitions' registers are then later than the top's own plus 0.2 ns, left for what routing adds to the top's own tree, delay cells go ahead of ``clock_own_root`` until they meet. A long delay cell, about 0.7 ns at slow, is taken only for a gap longer than its own delay, so padding stops within a short cell of its target. Until release 2.0 the trunk was padded to the top's own registers, and the pin arrival moved by up to 0.65 ns from one rebuild to the next (R24, R25). ``clk_cfg`` and ``clk_up`` are then padded to the top's ``clk_core`` registers behind their root buffers, so that the padding counts in shift, where ``scan_clk`` runs down all three trees.
 
 Power grid
 ----------
