@@ -114,7 +114,7 @@ source [file join constraints $partition budgets.tcl]
 set assumed_latency [dict get $budgets slow latency]
 if {![info exists ::env(TRUNK_PADDING)] || $::env(TRUNK_PADDING) ne "0"} {
   unset_dont_touch [get_cells clock_trunk_north]
-  pad_root {mean_pin_arrival slow} [root_input clock_trunk_north] $assumed_latency clock_trunk_delay
+  pad_root {mean_pin_arrival slow} [root_input clock_trunk_north] [expr {$assumed_latency + $trunk_routing_allowance}] clock_trunk_delay
   set_dont_touch [get_cells clock_trunk_north]
 } else {
   puts "balance: the trunk is left unpadded for a derivation of the latency"

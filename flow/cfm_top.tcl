@@ -91,6 +91,9 @@ set short_delay_cell sg13g2_buf_2
 set balance_tolerance 0.05
 set balance_limit 12
 set own_tree_allowance 0.2
+# The routed trunk reached the partition pins 0.06 to 0.12 ns under its padding on estimated wires
+# (R33), so it is padded this much over the latency that the partition assumes.
+set trunk_routing_allowance 0.05
 
 # global route, lighter than in the partition because the bands are narrow
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
