@@ -106,8 +106,7 @@ proc mean_pin_arrival {corner} {
 
 # The trunk is padded to the clock latency that the partition assumes at the slow corner, so that
 # the contract between the levels holds whatever depth the top's own tree comes out at. The top's
-# own registers are then padded to meet the partitions' registers, less own_tree_allowance, by which
-# routing lengthens the top's own tree and leaves the trunk as it is.
+# own registers are then padded to meet the partitions' registers, less own_tree_allowance.
 # A layout made to derive a lower latency leaves the trunk bare (TRUNK_PADDING=0), so that the
 # derivation reads what the trunk itself delivers.
 source [file join constraints $partition budgets.tcl]

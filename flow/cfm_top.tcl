@@ -90,7 +90,10 @@ set long_delay 0.75
 set short_delay_cell sg13g2_buf_2
 set balance_tolerance 0.05
 set balance_limit 12
-set own_tree_allowance 0.2
+# Routing took 0.13 ns off the top's own registers and 0.12 ns off the partitions' from their estimates
+# at slow (R33), so the own registers are padded to just under the partitions'. With 0.2 ns the
+# spread of register middles over both levels reached 0.659 ns.
+set own_tree_allowance 0.05
 # The routed trunk reached the partition pins 0.06 to 0.12 ns under its padding on estimated wires
 # (R33), so it is padded this much over the latency that the partition assumes.
 set trunk_routing_allowance 0.05
