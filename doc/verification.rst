@@ -501,6 +501,47 @@ Release 2.1 adds a replay to ``reset_core``, which reaches mutant 94 at the port
 
 The four gate mutants change only when a clock runs and no port shows it, because the specification fixes what each gate passes but not what it costs. They stay listed survivors of the partition's own testbench, and the partition checks, which stay as the extra bench, catch them. Mutant 12 (``fail_c3_q`` of channel 2 without its reset) is in the draw of all mutants, whose bar the testbench meets without it, and its argument in the first table stands.
 
+Release 3.0 registers the drain's priority choice (specification, Drain and credits), which changed the operators of the drain and the allocator and so moved the draw again. On that RTL the partition's own testbench catches 26 of 30 and 13 of 20, which meets the bar of all mutants and misses the control bar of 14 by one, so ``signoff run --release`` of the partition fails its mutants check (R32, R34). With the partition checks as the extra bench, 29 of 30 and 17 of 20 are caught. The testbench is locked, and neither the design nor the draw is changed to remove a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 44 12
+
+   * - mutant
+     - change (line at commit 9fd1e2d)
+     - why no test at the ports sees it, and the case that would
+     - partition checks
+   * - 93
+     - ``gate_enable_q`` of channel 2 held at 1 (``rtl/cfm_dev_channel.sv:92``)
+     - the channel clock runs while idle, which costs only power; only a check of the edges that the gate passes sees it
+     - caught (``reset_cfg``)
+   * - 99
+     - bit 3 of the linger counter of channel 2 held at 0 (line 76)
+     - no linger, while the gate's other enable terms still cover C1 to C3, the skid and the hold history; as for 93
+     - caught (``reset_cfg``)
+   * - 107
+     - bit 3 of the linger counter's reload held at 1 (line 80)
+     - the linger lasts longer, which costs only power; as for 93
+     - caught (``reset_cfg``)
+   * - 108
+     - the linger counter's test of zero inverted (line 81)
+     - the channel clock runs while idle; as for 93
+     - caught (``reset_cfg``)
+   * - 96
+     - bit 2 of the wait count's increment held at 1 (``rtl/cfm_quad_drain.sv:123``)
+     - equivalent: the count runs 0, 5, 6, 7, 4 in place of 0, 1, 2, 3, 4, and only its comparison with ``DRAIN_WAIT`` is read, so a device reaches its priority in the same cycle
+     - missed
+   * - 102
+     - ``full_q`` of channel 2 without its reset (``rtl/cfm_dev_channel.sv:253``)
+     - equivalent, as above
+     - missed
+   * - 105
+     - the drain's read stage left out of ``busy`` (``rtl/cfm_quad_drain.sv:236``)
+     - equivalent, as mutant 106 of release 2.1
+     - missed
+
+In the draw of all mutants, 13 and 26 (the linger counter of channel 2, caught by the partition checks) and 14 (``fail_c3_q`` of channel 2 without its reset, equivalent as mutant 12 above) survive the own testbench. Mutant 94, the allocator's pointers without their reset, is caught by the replay as before.
+
 CI
 --
 
