@@ -92,14 +92,22 @@ def number(text):
     return float(text)
 
 
-def step(row):
+# The top's scan ports take half a period of their clock in func mode, so a
+# path that starts or ends at one moves by half the change.
+TOP_SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]$")
+
+
+def step(row, session=None):
     if row["path_delay"] == "1":
         return 0.0
     clocks = (row["start_clock"], row["end_clock"])
+    share = 1.0
+    if session in ("abstract", "flat") and any(TOP_SCAN_PORT.match(row[key]) for key in ("startpoint", "endpoint")):
+        share = 0.5
     if clocks == ("clk_cfg", "clk_cfg"):
-        return CONFIG_STEP
+        return CONFIG_STEP * share
     if set(clocks) <= {"clk_core", "clk_cfg"}:
-        return CORE_STEP
+        return CORE_STEP * share
     if clocks == ("clk_up", "clk_up"):
         return 0.0
     return None
@@ -255,7 +263,7 @@ def main():
             for key in sorted(set(release) | set(grade)):
                 before = release.get(key)
                 after = grade.get(key)
-                expected = step(before or after)
+                expected = step(before or after, session)
                 predicted = before is not None and expected is not None and before["slack"] < expected
                 fails = after is not None and after["slack"] < 0
                 problem = ""
@@ -276,8 +284,8 @@ def main():
                                   row["path_delay"], f"{before['slack']:.6f}" if before else "-",
                                   f"{after['slack']:.6f}" if after else "-",
                                   "-" if expected is None else f"{expected:.3f}", problem))
-            counts = sum(1 for key in release if step(release[key]) is not None
-                         and release[key]["slack"] < step(release[key]))
+            counts = sum(1 for key in release if step(release[key], session) is not None
+                         and release[key]["slack"] < step(release[key], session))
             fails = sum(1 for row in grade.values() if row["slack"] < 0)
             print(f"cross-check {session} {corner}: {counts} release endpoints within the period change, "
                   f"{fails} failing at the grade")
@@ -299,7 +307,21 @@ def main():
         bounds.append((line["line"], float(line["value"]), port.group(1) if port else None,
                        clocks.groups() if clocks else None, text))
     bound_rows = []
-    for session in ("abstract", "flat"):
+    if not bounds:
+        # Every bound is written from its clock's period, so the copy moves it
+        # with the period and none is left as written. Its endpoints must still pass.
+        print("every set_max_delay of the SDC follows a clock's period; endpoints under them:")
+        for session in ("abstract", "flat"):
+            for corner in CORNERS:
+                for period in PERIODS:
+                    slacks = [float(row["slack_ns"]) for row in
+                              read_tsv(os.path.join(runs[session, "func", period, corner], "bounds.tsv"))]
+                    missed = sum(1 for slack in slacks if slack < 0)
+                    print(f"  {session} {corner} {period}: {len(slacks)} endpoints, {missed} failing, worst "
+                          f"{min(slacks):.3f}" if slacks else f"  {session} {corner} {period}: no endpoint")
+                    if missed:
+                        failed = True
+    for session in ("abstract", "flat") if bounds else ():
         for corner in CORNERS:
             for period in PERIODS:
                 tally = {bound[0]: [] for bound in bounds}
