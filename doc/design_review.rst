@@ -204,43 +204,43 @@ The plan was reviewed before design work against the Kanpur-CFM requirements alo
      - serious
      - Every endpoint under 0.833 ns (1.666 ns within ``clk_cfg``) is listed at both levels and flat, grouped by start and end. Release 3.0 registers the drain's choice from the start and buffers ``pop`` into the channels.
      - ``make grade-timing`` on release 2.1 and on each 3.0 candidate; sign-off setup at slow
-     - open: release 2.1 listed, 476 partition endpoints and 1,388 flat ones fail at 7.5 ns (R31); the 3.0 fix is not made
+     - closed: on release 3.0 (commit 9fd1e2d) the grouped endpoint report finds no failing group at placement, global route, after routing and after the ECO stage of the partition, and the top's only endpoints under 0 in the flow's own SDC are the partition pins' ``scan_out`` bounds, which the flat session and sign-off pass (R33); sign-off's setup at slow passes at both levels and flat timing keeps +0.110 ns (R34)
    * - Y2
      - The bank macro samples ``A_DIN`` late. Its setup at slow is -1.10 to -0.31 ns and its hold 0.41 to 1.22 ns, so a hold delay cell on the grant path cannot be recovered by clocking the bank earlier without losing the same setup, the skew of the 1,024 read-register flops on the bank's clock and the ``rst_core_n`` recovery into them.
      - serious
      - ``clk_bank`` stays balanced. The ``A_DIN`` hold is met with delay on the short legs where they leave their flops (the head registers into the crossbar, the allocator's pointer and request flops), and no delay cell stands on the grant cone after the drain's registers join it.
      - ``make grade-timing`` (bank pins, Liberty windows, delay cells, legs) on release 2.1 and on the 3.0 candidates; a trial at 7.5 ns at both corners with the trunk report's skew
-     - open: release 2.1's figures are in R31, where 627 delay cells lie on paths to the bank pins and the head-register legs keep at least 3.86 ns of setup at 7.5 ns; no trial was made
+     - closed: ``clk_bank`` stays balanced, 843 delay cells stand on the legs (``head_q``, ``write_ptr_q``, ``read_ptr_q``, ``last_q`` and four request flops) and none on the grant cone, and the delay-cell report failed release 2.1's partition with 487 on it (R33); at 7.5 ns the bank pins keep at least +0.505 ns of setup at slow and +0.072 ns of hold at fast (``A_MEN``), ``A_DIN`` +1.071 ns and +0.141 ns, the bank read +0.138 ns and the ``rst_core_n`` recovery into ``read_data_q`` +1.523 ns at slow (R34)
    * - Y3
      - The partition's assumed clock latency has three definitions: the middle of early and late arrival in the plan, the late arrival within 0.1 ns in the budget check, and another in the derivation script. R30's middles lie at least 0.117 ns from the late arrivals, so every copy would fail the budget check.
      - minor
      - One definition, with its reason, in the derivation, the constraints chapter and the budget check.
      - The budget derivation and the budget check at slow and fast on the 3.0 top
-     - open, for release 3.0
+     - closed: one definition, the mean over the copies of the middle of early and late arrival at each ``clk_core`` pin, in the derivation, the budget check and the constraints chapter (R32); the budget check on release 3.0 passes all 22 assumptions at slow and fast, the latency 0.053 ns and 0.014 ns from delivery (R33, R34)
    * - Y4
      - The bounds on the FIFO's Gray pointer crossings stay at 8.333 ns while ``write_gray`` changes every 7.5 ns. Two pushes after the read side has caught up can then be sampled as a code that skips back, and the read side fetches an unwritten entry. The bounds on ``rst_core_n``, ``rst_cfg_n`` and ``test_mode`` were also written for 8.333 ns and 16.666 ns.
      - minor
      - Every crossing and reset bound is taken from its clock's period in the constraints, and the constraints chapter and the integration notes follow. A CI line checks each bound against the ``clk_core`` period and is seen to fail on a bound of 8.333 ns.
      - Sign-off's exception and crossing checks on the 3.0 constraints; the CI line
-     - open: every such figure is listed in R31; none is changed for release 2.1
+     - closed: every crossing and reset bound is taken from its clock's period, and ``make bound-check`` in CI passes on release 3.0 and fails a bound of 8.333 ns (R32); sign-off's exceptions, constrained and crossings checks pass at both levels (R34)
    * - Y5
      - The top's ``flow.sdc`` sets ``quad_period`` to 8.333 ns, so at 7.5 ns each bound at a partition pin stands 0.833 ns off its budget while the budget check, which reads the period from its tables, passes. The hotspot power window and the scan figure in func mode were also written for 8.333 ns.
      - minor
      - The top's flow constraints take the period and uncertainty from the clock. The hotspot window is measured again at 7.5 ns and the scan figure is restated.
      - The top's flow log after clock-tree synthesis, the budget check, the hotspot power run on the new window
-     - open: listed in R31, for release 3.0
+     - closed: ``quad_period`` and its uncertainty come from the clock in the top's flow constraints, whose clock-tree stage bounds the partition pins at 7.5 ns (R33), and the hotspot window was measured again at 7.5 ns (R32) and run at both levels (R34)
    * - Y6
      - An evidence run for 120 MHz with ``clk_cfg`` at 16.667 ns would let the ``clk_core`` edge at 16.666 ns launch into the ``clk_cfg`` edge 1 ps later, and every read path from the counters into ``cfm_regs`` would fail.
      - minor
      - The evidence run uses 8.333 ns and 16.666 ns, as the constraints of the first grade do.
      - The evidence run of release 3.0 at 8.333 ns, with no failing ``clk_core`` to ``clk_cfg`` path
-     - open, for release 3.0
+     - closed: ``make grade-timing`` timed release 3.0's layouts at 8.333 ns and 16.666 ns at both levels and flat, in both modes at both corners, with no failing path and no ``clk_core`` to ``clk_cfg`` path near failing, the worst +0.603 ns flat on a ``clk_up`` path (R34)
    * - Y7
      - ``clk_up`` ran from a fixed offset at a fixed 10 ns. Against 7.5 ns the two clocks repeat every 30 ns, so the Gray pointer synchronisers, the FIFO restart and the ``reset_up`` and ``reset_core`` runs met ``clk_up`` at three phases only.
      - minor
      - ``clk_up`` keeps at least 10 ns and its low phase is stretched by about a thousandth of the ``clk_core`` period, so its edge walks across every phase. Each run reports its phases and fails unless it took all 64 bins (verification chapter, Clock periods).
      - The whole bench in RTL at 7.5 ns and 8.333 ns with the phases reported; the bench at 8.333 ns on the 3.0 RTL and final netlists
-     - open in part: every run took 64 of 64 bins at 8.333, 7.5 and 6.667 ns, and a copy with the fixed offset failed every run (R31); the runs on release 3.0 wait for it
+     - closed: on the 3.0 RTL the top's testbench passed 18 of 18 at 8.333 ns with 64 of 64 phase bins, and gate simulation at 8.333 ns passed 24 of 24 on each level's synthesized and final netlists (R33, R34)
    * - Y8
      - The replay in ``reset_core`` waited 40 ``clk_core`` cycles for its opening records to leave through the upload port. At 7.5 ns one record was still owed, and the run failed before the replay started. The other eleven runs passed.
      - serious

@@ -434,7 +434,12 @@ Maximum delays outside the slice, in ns, against the clock named.
      - 10.0
      - 10.0
 
-In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. In ``func`` the scan bits take half a period of their chain's clock (4.0 and 8.0 ns at release 2.1). The partition's own budgets are derived from the top and given in the constraints chapter. The budget check holds them against the routed top, and passed in R15 with no pin over budget. The closest was ``dev_cap[33]`` of ``u_quad3`` at fast, 0.172 ns under its 4.16 ns budget.
+In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``func`` on the clock of the chain it ends, so a chain end is never a crossing. The functional budgets are the specification's, and the scan budgets in both modes are the project's. In ``func`` the scan bits take half a period of their chain's clock (4.0 and 8.0 ns at release 2.1). The partition's own budgets are derived from the top and given in the constraints chapter. At the 133 MHz grade the partition assumes a ``clk_core`` latency of 2.62 ns at slow and 1.12 ns at fast, the mean over the four copies of the middle of early and late arrival at each clock pin, and its port budgets are the top's delivery plus 0.2 ns, derived from release 2.1's top at 7.5 ns (R32). The budget check holds them against the routed top, and passed in R34 with every assumption met at both corners. The closest were ``drn_record`` at slow, 0.002 ns inside its 3.83 ns, and the latency at slow, 0.053 ns from the 2.567 ns that the pins receive.
+
+Grades
+~~~~~~
+
+Release 3.0 (commit 9fd1e2d) is built for 133 MHz and is signed off at that grade alone. Its layouts also close at 120 MHz with ``clk_core`` at 8.333 ns and ``clk_cfg`` at 16.666 ns, as ``make grade-timing`` shows at both levels and flat (R34). A chip that runs the slice at 120 MHz can take release 3.0 with the plain SDC files of the hand-off rewritten for those periods, or release 2.1 (commit def76cb), which is signed off at 120 MHz and is rebuilt from its commit beside a lock folder made from its own limits, testbench and model (README, Rebuilding an earlier release). Each grade's views come from ``make handoff`` in a checkout of its commit.
 
 Modes and exceptions
 ~~~~~~~~~~~~~~~~~~~~
@@ -487,34 +492,40 @@ The chip's TopMetal2 grid joins the slice's TopMetal2 stripes, which are its sup
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 28 14 20 19 19
 
    * - figure
      - limit
      - release 1.3 (R15, R20)
-     - release 2.0 (R27)
+     - release 2.0 (R27), at 120 MHz
+     - release 3.0 (R34), at 133 MHz
    * - static IR drop, partition
      - 1.5% (18 mV)
      - 0.089%, 1.065 mV
      - 0.081%, 0.967 mV
+     - 0.097%, 1.168 mV
    * - static IR drop, top
      - 1.0% (12 mV)
      - 0.179%, 2.149 mV
      - 0.163%, 1.958 mV
+     - 0.161%
    * - power on the sign-off workload, partition
      -
      - 33.90 mW
      - 18.44 mW
+     - 20.09 mW
    * - power on the sign-off workload, slice
      - 145 mW, a goal of release 2.0
      - 180.17 mW, of which 147.18 mW in the macros, that is the two FIFO SRAMs and the four partitions, each counted at its own 33.90 mW
      - 108.55 mW, of which 85.34 mW in the macros
+     - 117.19 mW, of which 91.62 mW in the macros; 879 pJ a ``clk_core`` cycle against 905 pJ
    * - power on the hotspot stretch, partition and the top's own cells without macros
      -
      - 48.01 mW, 31.16 mW (R22)
      - 32.77 mW, 21.22 mW (R29, on these layouts; 32.46 mW and 20.52 mW on R26's)
+     - 34.33 mW, 23.51 mW
 
-The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain. The hotspot stretch is the first 83.9 us of the ``hotspot`` run, with every word valid and one device failing (specification, Power). Release 2.0 writes each skid buffer's body in place behind a clock gate per entry and gates each counter, so the partition's register clock pins draw 9.09 mW against 20.33 mW.
+The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain. The hotspot stretch is the opening of the ``hotspot`` run, with every word valid and one device failing (specification, Power), from 366.625 ns to 83,671.2 ns at 7.5 ns (407.185 ns to 83,902.7 ns at 8.333 ns). Release 2.0 writes each skid buffer's body in place behind a clock gate per entry and gates each counter, so the partition's register clock pins draw 9.09 mW against 20.33 mW.
 
 Test
 ----

@@ -540,7 +540,7 @@ Release 3.0 registers the drain's priority choice (specification, Drain and cred
      - equivalent, as mutant 106 of release 2.1
      - missed
 
-In the draw of all mutants, 13 and 26 (the linger counter of channel 2, caught by the partition checks) and 14 (``fail_c3_q`` of channel 2 without its reset, equivalent as mutant 12 above) survive the own testbench. Mutant 94, the allocator's pointers without their reset, is caught by the replay as before.
+In the draw of all mutants, 10 (bit 2 of the ring count held at 1 in the full flag's comparison, which the partition checks catch in ``all_fail``), 13 and 26 (the linger counters of channels 2 and 3, caught by the partition checks) and 14 (``fail_c3_q`` of channel 2 without its reset, equivalent as mutant 12 above) survive the own testbench. Mutant 94, the allocator's pointers without their reset, is caught by the replay as before.
 
 CI
 --

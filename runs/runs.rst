@@ -414,6 +414,28 @@ One row per run that reached a stage. Figures come from the run's own reports at
      -
      - 17,893
      - 389,673
+   * - R33
+     - 9fd1e2d
+     - both
+     - both levels laid out at 7.5 ns: the bank hold on the partition's legs, the grouped and delay-cell reports at every stage, the counters' written word from a ``clk_core`` copy, the trunk and own-root padding changed; four attempts at a shorter top tree and a lower latency missed
+     - +0.110 / +0.348
+     - 0
+     - +0.072 / +0.103 (fast)
+     - 435 gcells (partition, before reroute)
+     - 0
+     - 18,398 / 36,931
+     - 393,086 / 623,435
+   * - R34
+     - 9fd1e2d
+     - both
+     - release 3.0: ``make signoff`` (SIGNOFF PASS, 29 and 30 checks), ``--release`` (the partition's control mutant bar missed, and the top's levels with it), ``make handoff``, ``make eco-trial``, hotspot power, timing at 8.333 ns
+     - +0.111 / +0.348
+     - 0
+     - +0.072 / +0.103 (fast)
+     -
+     - 0
+     - 18,398 / 36,931
+     - 393,086 / 623,435
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
