@@ -46,6 +46,7 @@ module cfm_quad_drain
   logic [QUAD_DEV-1:0] plain_pick;
   logic [QUAD_DEV-1:0] pick;
   logic                read_issue;
+  logic                plain_read;
   logic [DEV_W-1:0]    pick_dev;
   logic [BANK_W-1:0]   pick_bank;
 
@@ -85,6 +86,7 @@ module cfm_quad_drain
     plain_pick = round_robin(unopposed, last_q);
     pick       = (|starving_q) ? priority_pick_q : plain_pick;
     read_issue = |pick;
+    plain_read = !(|starving_q) && (|plain_pick);
   end
 
   always_comb begin
@@ -117,9 +119,13 @@ module cfm_quad_drain
       if (pick[d]) begin
         read_bank_next[d] = {read_bank_q[d][NUM_BANK-2:0], read_bank_q[d][NUM_BANK-1]};
       end
+      // a wait counts the cycles in which the device is eligible and the drain makes no plain
+      // read: it reads no device, or reads one by priority. A plain read of another device, on a
+      // bank that no writer requests, leaves the wait as it is, so that a device whose bank a
+      // writer holds takes that bank only when the drain would otherwise stand idle.
       if (!eligible[d] || pick[d]) begin
         wait_next[d] = '0;
-      end else if (wait_q[d] != WAIT_W'(DRAIN_WAIT)) begin
+      end else if (!plain_read && wait_q[d] != WAIT_W'(DRAIN_WAIT)) begin
         wait_next[d] = wait_q[d] + 1'b1;
       end
     end

@@ -4,6 +4,7 @@ module cfm_regs
   input  logic                    clk,
   input  logic                    rst_async_n,
   input  logic                    rst_sync_n,
+  input  logic                    core_rst_sync_n,
 
   input  logic [REG_AW-1:0]       axil_awaddr,
   input  logic                    axil_awvalid,
@@ -68,7 +69,10 @@ module cfm_regs
   assign aw_take    = axil_awvalid && axil_awready;
   assign w_take     = axil_wvalid && axil_wready;
   assign ar_take    = axil_arvalid && axil_arready;
-  assign write_fire = aw_held && w_held && !axil_bvalid;
+  // a write to a clk_core register waits, with its address and data held and no response,
+  // while the core's synchronous reset is applied, so that it takes effect after the release.
+  // The core reset is a clk_core register, timed into clk_cfg like the counters that it clears.
+  assign write_fire = aw_held && w_held && !axil_bvalid && (core_rst_sync_n || !core_target);
   assign read_fire  = ar_held && !axil_rvalid;
 
   // write channels

@@ -318,6 +318,7 @@ module cfm_top
     .clk            (cfg_clk),
     .rst_async_n    (cfg_rst_async_n),
     .rst_sync_n     (cfg_rst_sync_n),
+    .core_rst_sync_n (core_rst_sync_n),
     .axil_awaddr    (axil_awaddr),
     .axil_awvalid   (axil_awvalid),
     .axil_awready   (axil_awready),
