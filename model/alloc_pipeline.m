@@ -170,6 +170,7 @@ ruleset pattern : 0..(1 << NDEV)-1; ready : boolean do
     urgent      : array [device_t] of boolean;
     granted     : array [device_t] of boolean;
     reader      : 0..NDEV;
+    plain_read  : boolean;
     read_taken  : boolean;
     occupancy   : array [device_t] of 0..SKID_DEPTH;
     arrive      : array [device_t] of boolean;
@@ -220,11 +221,16 @@ ruleset pattern : 0..(1 << NDEV)-1; ready : boolean do
       end;
     end;
 
+    -- a plain read of another device leaves the wait as it is
+    plain_read := false;
+    if reader != NDEV then
+      plain_read := !urgent[reader];
+    end;
     for i : device_t do
       if ring_used[i] = 0 | reader = i then
         wait[i] := 0;
         read_starve[i] := 0;
-      elsif credits > 0 then
+      elsif credits > 0 & !plain_read then
         if wait[i] < DRAIN_WAIT then
           wait[i] := wait[i] + 1;
         end;

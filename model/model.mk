@@ -17,8 +17,8 @@ alloc_pipeline_fault_error  := record dropped: skid buffer full under the hold p
 model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	@for name in $(MODEL_NAMES); do \
 	  echo "model: checking $$name"; \
-	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
-	  status=$$?; \
+	  status=0; \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$$name.log; then \
 	    echo "model: $$name failed (exit $$status), see $(MODEL_BUILD)/$$name.log" >&2; \
 	    grep -A2 "error trace for" $(MODEL_BUILD)/$$name.log >&2; \
@@ -30,8 +30,8 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 model-fault: $(addprefix $(MODEL_BUILD)/,$(addsuffix _fault,$(MODEL_NAMES)))
 	@for name in $(MODEL_NAMES); do \
 	  echo "model-fault: checking $${name}_fault"; \
-	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$${name}_fault > $(MODEL_BUILD)/$${name}_fault.log 2>&1; \
-	  status=$$?; \
+	  status=0; \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$${name}_fault > $(MODEL_BUILD)/$${name}_fault.log 2>&1 || status=$$?; \
 	  case $$name in \
 	    record_path) expect="$(record_path_fault_error)" ;; \
 	    alloc_pipeline) expect="$(alloc_pipeline_fault_error)" ;; \

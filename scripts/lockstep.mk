@@ -10,6 +10,12 @@ LOCKSTEP_CYCLES := 100000
 # both partitions elaborate in one run.
 LOCKSTEP_RENAME := sed -E 's/\<($(subst $(space),|,$(LOCKSTEP_MODULES)))\>/release_\1/g'
 
+# The release's drain takes the present wait rule, under which a plain read of
+# another device leaves a wait as it is, so that the registered priority choice
+# is compared against the combinational one under the same rule.
+LOCKSTEP_WAIT_OLD := end else if (wait_q\[d\] != WAIT_W.(DRAIN_WAIT)) begin
+LOCKSTEP_WAIT_NEW := end else if ((starving != 0 || plain_pick == 0) \&\& wait_q[d] != WAIT_W'(DRAIN_WAIT)) begin
+
 .PHONY: drain-lockstep
 
 drain-lockstep:
@@ -19,6 +25,13 @@ drain-lockstep:
 	for module in $(LOCKSTEP_MODULES); do
 	  git show $(LOCKSTEP_RELEASE):rtl/$$module.sv | $(LOCKSTEP_RENAME) > $(LOCKSTEP_DIR)/release/$$module.sv
 	done
+	drain=$(LOCKSTEP_DIR)/release/cfm_quad_drain.sv
+	if [[ $$(grep -c "$(LOCKSTEP_WAIT_OLD)" $$drain) != 1 ]]; then
+	  echo "drain-lockstep: the release's wait rule is not found once in $$drain"
+	  exit 1
+	fi
+	sed -i "s/$(LOCKSTEP_WAIT_OLD)/$(LOCKSTEP_WAIT_NEW)/" $$drain
+	grep -n "plain_pick == 0" $$drain
 	printf '%s\n' $(RTL) $(addprefix $(LOCKSTEP_DIR)/release/,$(addsuffix .sv,$(LOCKSTEP_MODULES))) \
 	  scripts/drain_lockstep_tb.sv $(SIM_MODELS) > $(LOCKSTEP_DIR)/files.f
 	failed=0

@@ -463,13 +463,14 @@ module cfm_quad_checks
           if (read[d] && !starving[d] && request[e] && write_bank[e] == read_bank[d])
             $error("partition %s: drain read bank %0d for local device %0d ahead of the writer of device %0d",
                    path, read_bank[d], d, e);
+      // a plain read of another device, made while none starves, leaves the count as it is
       for (int d = 0; d < QUAD_DEV; d++) begin
-        if (eligible[d] && !read[d])
-          reads_passed[d]++;
-        else
+        if (!eligible[d] || read[d])
           reads_passed[d] = 0;
+        else if (read == '0 || starving != '0)
+          reads_passed[d]++;
         if (reads_passed[d] > READ_BOUND)
-          $error("partition %s: local device %0d not read for %0d cycles with records in its ring and a credit",
+          $error("partition %s: local device %0d passed over in %0d cycles without a plain read of another device, with records in its ring and a credit",
                  path, d, reads_passed[d]);
       end
 
