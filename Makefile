@@ -170,7 +170,7 @@ early-top: $(TOP_EARLY) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j 4 --early $< --out build/ci/early_cfm_top
 
 # continuous integration
-CI_STEPS := kit-views bench-quad bench-top partition-checks synth-quad synth-top place-quad equiv early-quad \
+CI_STEPS := kit-views bench-quad bench-top partition-checks load-bench synth-quad synth-top place-quad equiv early-quad \
   early-top check-floorplan bound-check
 CI_STATUS := build/ci/status
 
@@ -194,6 +194,7 @@ $(CI_STATUS)/check-floorplan: check-floorplan
 $(CI_STATUS)/bench-quad: bench-quad
 $(CI_STATUS)/bench-top: bench-top
 $(CI_STATUS)/partition-checks: partition-checks
+$(CI_STATUS)/load-bench: load-bench
 $(CI_STATUS)/bound-check: bound-check
 
 $(addprefix $(CI_STATUS)/,$(CI_STEPS)):
@@ -245,6 +246,7 @@ versions:
 # own checks
 include scripts/checks.mk
 include scripts/lockstep.mk
+include scripts/load.mk
 include scripts/grade.mk
 include scripts/handoff.mk
 
