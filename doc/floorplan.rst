@@ -373,7 +373,7 @@ Each region is a rectangle of rows that the level's own logic uses, with a regul
      - device channels
    * - ``cfm_quad``
      - ``xbar``
-     - 804.56, 390.68 to 964.32, 1,383.48
+     - 804.56, 390.68 to 964.32, 1,387.26
      - 1 x 5
      - crossbar strip: allocator, merge, drain
    * - ``cfm_quad``
@@ -383,7 +383,7 @@ Each region is a rectangle of rows that the level's own logic uses, with a regul
      - logic channels: write muxes and read registers
    * - ``cfm_quad``
      - ``northw``, ``northe``
-     - 10.08 to 373.00 and 601.00 to 804.56, 1,350.46 to 1,383.48
+     - 10.08 to 373.00 and 601.00 to 804.56, 1,354.24 to 1,387.26
      - 2 x 1, 1 x 1
      - north channel
    * - ``cfm_top``

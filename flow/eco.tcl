@@ -123,17 +123,22 @@ proc find_pin {name} {
 }
 
 # find
-set before [limit_pins $eco_margin]
-set nets {}
-set timing_nets {}
-foreach row $before {
-  set timing_net [[find_pin [lindex $row 2]] net]
-  set net [sta::sta_to_db_net $timing_net]
-  if {$net ni $nets} {
-    lappend nets $net
-    lappend timing_nets $timing_net
+proc row_nets {rows} {
+  set nets {}
+  set timing_nets {}
+  foreach row $rows {
+    set timing_net [[find_pin [lindex $row 2]] net]
+    set net [sta::sta_to_db_net $timing_net]
+    if {$net ni $nets} {
+      lappend nets $net
+      lappend timing_nets $timing_net
+    }
   }
+  return [list $nets $timing_nets]
 }
+
+set before [limit_pins $eco_margin]
+lassign [row_nets $before] nets timing_nets
 puts "eco: [llength $before] pins near or over their limits on [llength $nets] nets"
 
 # edits
@@ -157,33 +162,36 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set edits {}
 set touched {}
-set index 0
-foreach net $nets timing_net $timing_nets {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
+proc buffer_nets {nets timing_nets} {
+  global block dbu eco_buffer edits touched
+  foreach net $nets timing_net $timing_nets {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "eco: net [$net getName] has [llength $drivers] cell drivers"
+    }
+    set box [[lindex $drivers 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set index [llength $edits]
+    set net_name [$net getName]
+    set buffer [insert_buffer -buffer_cell $eco_buffer -net $timing_net -location [list $x $y] \
+      -buffer_name eco_buf_$index -net_name eco_net_$index]
+    set buffer_inst [sta::sta_to_db_inst $buffer]
+    lappend edits [list [$buffer_inst getName] $net_name $x $y]
+    foreach iterm [$buffer_inst getITerms] {
+      set buffer_net [$iterm getNet]
+      if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND} && $buffer_net ni $touched} {
+        lappend touched $buffer_net
+      }
     }
   }
-  if {[llength $drivers] != 1} {
-    error "eco: net [$net getName] has [llength $drivers] cell drivers"
-  }
-  set box [[lindex $drivers 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set net_name [$net getName]
-  set buffer [insert_buffer -buffer_cell $eco_buffer -net $timing_net -location [list $x $y] \
-    -buffer_name eco_buf_$index -net_name eco_net_$index]
-  set buffer_inst [sta::sta_to_db_inst $buffer]
-  lappend edits [list [$buffer_inst getName] $net_name $x $y]
-  foreach iterm [$buffer_inst getITerms] {
-    set buffer_net [$iterm getNet]
-    if {$buffer_net ne "NULL" && [$buffer_net getSigType] ni {POWER GROUND} && $buffer_net ni $touched} {
-      lappend touched $buffer_net
-    }
-  }
-  incr index
 }
+buffer_nets $nets $timing_nets
 
 # Setup is repaired on the extracted wires by upsizing and buffering, with no cell moved. A cell
 # made smaller here would break the slew limits that the buffers above have just met.
@@ -352,24 +360,20 @@ proc reroute_changes {nets} {
 set start_masters $masters
 set touched [reroute_changes $touched]
 
-set moves {}
-foreach edit $edits {
-  lassign $edit name net_name x y
-  set location [[$block findInst $name] getLocation]
-  set placed_x [expr {double([lindex $location 0]) / $dbu}]
-  set placed_y [expr {double([lindex $location 1]) / $dbu}]
-  lappend moves [list $name $net_name $x $y $placed_x $placed_y]
-}
-
 # The reroute can send a net that it did not change round congestion, which took a 100 fF net of
 # the partition from 100 to 400 fF, past its limit. A pin left within the margin of a limit gets one
 # more round on the new extraction. Slews that are over the stages' margin but far from the limit
 # are only counted: a round for the top's 167 of them took 0.17 ns from its worst path, which no
-# repair before the reroute could foresee.
+# repair before the reroute could foresee. The nets of those pins get the strong buffer of the
+# first round, because the repair judges them on global routes, which run straight where the
+# detailed routes went round congestion over the banks (a 450 um net of the partition came back
+# at 1,957 um and 335 fF against a limit of 300 fF, run record R35). The reroute of one round can
+# send other nets round, so rounds repeat up to eco_rounds.
+set eco_rounds 4
 set rounds 1
 set after [limit_pins $eco_margin]
 set slews_over [list [slews_over_margin]]
-if {[llength $after]} {
+while {[llength $after] && $rounds < $eco_rounds} {
   incr rounds
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $fill_cells} {
@@ -379,12 +383,23 @@ if {[llength $after]} {
   }
   remove_fillers
   global_route -start_incremental
+  set first [llength $touched]
+  buffer_nets {*}[row_nets $after]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_setup
   repair_hold
-  lappend touched {*}[reroute_changes {}]
+  lappend touched {*}[reroute_changes [lrange $touched $first end]]
   set after [limit_pins $eco_margin]
   lappend slews_over [slews_over_margin]
+}
+
+set moves {}
+foreach edit $edits {
+  lassign $edit name net_name x y
+  set location [[$block findInst $name] getLocation]
+  set placed_x [expr {double([lindex $location 0]) / $dbu}]
+  set placed_y [expr {double([lindex $location 1]) / $dbu}]
+  lappend moves [list $name $net_name $x $y $placed_x $placed_y]
 }
 
 # figures after, against the sizes at the start
