@@ -227,10 +227,10 @@ ruleset pattern : 0..(1 << NDEV)-1; ready : boolean do
       plain_read := !urgent[reader];
     end;
     for i : device_t do
-      if ring_used[i] = 0 | reader = i then
+      if ring_used[i] = 0 | credits = 0 | reader = i then
         wait[i] := 0;
         read_starve[i] := 0;
-      elsif credits > 0 & !plain_read then
+      elsif !plain_read then
         if wait[i] < DRAIN_WAIT then
           wait[i] := wait[i] + 1;
         end;
