@@ -21,7 +21,7 @@ Rebuilding
    * - ``make handoff``
      - the plain SDC files, abstracts and slice views built from the last stages and sign-off's parasitics, every view collected into ``build/handoff`` with ``MANIFEST.tsv``, whatever the verdicts, and the set then read alone (``handoff-check``)
    * - ``make eco-trial``
-     - the neutral metal-only ECO trial of release 1.2, not part of ``make``: the patches ``eco/cfm_quad_trial.patch`` and ``eco/cfm_top_trial.patch`` mapped onto the spare cells of each level's released ``7_eco`` database, and then sign-off of frozen, equivalence and timing on the result
+     - the neutral metal-only ECO trial of release 1.2, not part of ``make``: the patches ``eco/cfm_quad_trial.patch`` and ``eco/cfm_top_trial.patch`` mapped onto the spare cells of each level's released ``7_eco`` database, and then sign-off of frozen, equivalence and timing on the result. ``eco/cfm_top_trial_3_0.patch`` names nets of release 3.0's top and runs on a build of commit 9fd1e2d, where it is ``eco/cfm_top_trial.patch``
    * - ``make ci``
      - what CI runs on each landing
 
