@@ -18,7 +18,10 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
      - no control output is X or Z after its reset has acted
    * - ``drain-lockstep``
      - ``drain_lockstep_tb.sv``, the simulator
-     - every port of the partition equals release 2.1's in every cycle of each seed, and each seed has a drain priority read
+     - every port of the partition equals release 2.1's, with the present wait rule substituted in its drain, in every cycle of each seed, and each seed has a drain priority read
+   * - ``load-bench``
+     - ``cfm_load_tb.sv``, the simulator
+     - in each of the five cases every record and counter matches the bench's own count, no hold flag rises while three devices of each partition fail on every word, and a ``clk_core`` register written during ``rst_core_n`` reads back after the release
    * - ``trunk-report``
      - ``clock_arrivals.tcl``, ``trunk_report.py``
      - every clock tree figure of the specification is met at the slow and fast corners

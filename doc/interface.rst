@@ -262,7 +262,7 @@ Each cycle, each bank takes at most one access. A device requests bank b when th
 Drain and credits
 ~~~~~~~~~~~~~~~~~
 
-The partition's drain reads at most one record a cycle, round-robin over local devices whose ring holds records and whose next read bank no requesting writer wants that cycle. A device passed over for ``DRAIN_WAIT`` (4) consecutive cycles in which the partition held a credit takes its bank ahead of the writers. Devices that have waited that long go first, round-robin among themselves. Ring space is returned in ring order, at the edge at which the read is issued, and reads finish in the order they were issued. When the drain and a writer meet on one bank, the writer wins unless the drain's device has waited ``DRAIN_WAIT`` cycles. A read is issued only while the partition holds a credit. Each record read is pushed on ``drn_*`` two cycles later, one per cycle at most, and costs one credit. The partition resets to ``CREDITS`` (8) credits. The top returns one credit on ``drn_credit`` for each record that it writes into the upload FIFO. When a partition is idle, its credit count equals ``CREDITS``.
+The partition's drain reads at most one record a cycle. A plain read goes round-robin to a local device whose ring holds records and whose next read bank no requesting writer wants that cycle. A device is eligible while its ring holds records and the partition holds a credit. Its wait counts the cycles in which it is eligible and the drain makes no plain read, that is, reads no device or reads one by priority. A plain read of another device leaves the wait as it is, and a read of the device or a cycle in which it is not eligible sets it to zero. A device whose wait reaches ``DRAIN_WAIT`` (4) takes its bank ahead of the writers. Devices that have waited that long go first, round-robin among themselves. An eligible device is thus passed over in at most ``DRAIN_WAIT`` + 3 (seven) cycles without a plain read of another device. Plain reads of other devices do not count towards this bound, and they take only banks that no writer wants. Ring space is returned in ring order, at the edge at which the read is issued, and reads finish in the order they were issued. When the drain and a writer meet on one bank, the writer wins unless the drain's device has reached ``DRAIN_WAIT``. A read is issued only while the partition holds a credit. Each record read is pushed on ``drn_*`` two cycles later, one per cycle at most, and costs one credit. The partition resets to ``CREDITS`` (8) credits. The top returns one credit on ``drn_credit`` for each record that it writes into the upload FIFO. When a partition is idle, its credit count equals ``CREDITS``.
 
 The top merges the four partitions' streams round-robin, writes ``{4q + drn_dev, drn_data}`` into the upload FIFO, and returns the credit. The upload FIFO holds 512 records. While it is full, the top stops taking records, the partitions run out of credits and their rings fill.
 
@@ -284,7 +284,7 @@ Each reset is synchronised in its own domain. Assertion is asynchronous for the 
      - other domains
    * - ``rst_core_n``
      - Partitions emptied: compare pipelines, skid buffers, rings, credits. Every hold flag 1. Counters, ``DROP_STICKY`` and ``FIFO_FULL_SEEN`` cleared. The top's merge buffers emptied.
-     - Upload side: a record already offered stays until taken; then every record still in the FIFO is discarded and the FIFO restarts empty. Registers on ``clk_cfg`` keep their values; a counter read during the reset returns 0 or its value before.
+     - Upload side: a record already offered stays until taken; then every record still in the FIFO is discarded and the FIFO restarts empty. Registers on ``clk_cfg`` keep their values; a counter read during the reset returns 0 or its value before. A write to a ``clk_core`` register (``DROP_STICKY``, ``STATUS``, ``UPLOAD_COUNT``, ``DISCARD_COUNT`` and the counters) is taken, and from the second ``clk_core`` edge after the pin falls until the second after it rises it waits with no response. It then takes effect and is answered. Later writes wait behind it, and reads are answered meanwhile. A write answered up to that first edge is cleared by the reset, like the register that it wrote.
    * - ``rst_cfg_n``
      - Every register returns to its reset value, including ``DEV_ENABLE`` (all 0) and ``HOLD_REACT`` (its cap). ``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0 while it is applied; a transfer in progress is abandoned without a response.
      - Devices are disabled as by a write of 0 to ``DEV_ENABLE``: words already compared still become records. Counters, ``DROP_STICKY``, ``FIFO_FULL_SEEN``, records and the upload are unchanged.
@@ -443,7 +443,7 @@ Collisions
    * - two devices on one bank in one cycle
      - round-robin grant; the other waits; the order between devices is free
    * - the drain and a writer on one bank
-     - the writer wins, unless the drain's device has waited ``DRAIN_WAIT`` cycles
+     - the writer wins, unless the drain's device has reached ``DRAIN_WAIT`` (Drain and credits)
    * - a hold edge while a word is in flight
      - the word is active or stopped by the hold protocol when presented; the edge does not affect it
    * - ``rst_core_n`` during an upload transfer

@@ -80,7 +80,7 @@ The pipeline is a faithful smaller one. One compare stage stands for C1 to C3, s
 * ring ownership, record data and per-device order as in the record path model, checked at the bank write, the bank read and the ``drn_*`` push
 * no bank takes two accesses in one cycle, and the top's merge buffer never overflows
 * credits are conserved, and an idle partition holds all of them
-* a device with records is passed over by the drain for at most 6 consecutive cycles in which the drain holds a credit, and a requesting writer waits at most 4 consecutive cycles
+* a device with records is passed over by the drain in at most 6 consecutive cycles in which the drain holds a credit and makes no plain read of another device, and a requesting writer waits at most 4 consecutive cycles
 * no state is a lock in which every input leads back to the same state (rumur's deadlock check)
 
 The two bounds replace a ``liveness`` property, whose proof did not finish in ten minutes on this model. A credit comes back five cycles after its read whenever the upload FIFO has room. With the two bounds, this means that the convoy of a drain reading every cycle can slow the writers but not stop them.
@@ -90,7 +90,7 @@ Covers confirm that the checks are reached: a device held while its ring still h
 Results
 -------
 
-Both models were run with rumur v2025.02.02 on four threads. ``make model`` passes when each verifier reports no error, every cover is hit and each run ends within five minutes.
+Both models were run with rumur v2025.02.02 on four threads (run R35). ``make model`` passes when each verifier reports no error, every cover is hit and each run ends within five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -103,12 +103,12 @@ Both models were run with rumur v2025.02.02 on four threads. ``make model`` pass
    * - ``record_path.m``
      - 956,556
      - 4,842,504
-     - 17 to 20
+     - 10
      - no error
    * - ``alloc_pipeline.m``
-     - 1,747,084
-     - 13,976,672
-     - 45 to 47
+     - 814,792
+     - 6,518,336
+     - 15
      - no error
 
 Run times exclude about 15 s of rumur's code generation per model. With the design's three compare stages and an eight-entry skid, an earlier and larger form of the pipeline model passed 39 million states in 15 minutes without finishing, so the pipeline was cut to one stage.
@@ -129,14 +129,14 @@ Run times exclude about 15 s of rumur's code generation per model. With the desi
    * - ``alloc_pipeline.m``
      - ``SHORT_RESERVE``: the reserve is one word short
      - record dropped: skid buffer full under the hold protocol
-     - 415,286
+     - 247,454
 
 Decisions not in the specification
 ----------------------------------
 
 The models fix the following points, which the interface chapter leaves open. The RTL must either follow them or the models must be changed with it.
 
-* A device is passed over only in a cycle in which the drain holds a credit, the device's ring holds records and another device or none is read. A cycle without a credit leaves its wait count unchanged.
+* A device's wait counts a cycle in which the drain holds a credit, the device's ring holds records and the drain reads no device or reads another one by priority. A plain read of another device leaves it unchanged, and a cycle without a credit sets it to zero, as in the RTL.
 * Devices that have waited ``DRAIN_WAIT`` cycles are read ahead of the others, round-robin among themselves. The drain's round-robin pointer moves to the device read.
 * A bank's round-robin pointer moves only when the bank is granted. A cycle in which the drain takes the bank leaves it unchanged.
 * A failing word is dropped when the skid was full at the start of the cycle, even if the head leaves the skid at the same edge.

@@ -75,7 +75,7 @@ The reserve counts the words that can still arrive after the hold decision:
 The first two items make up ``HOLD_STAGES`` (5), and the reserve is 5 + ``HOLD_REACT``. Three conditions fix the skid depth and the cap on ``HOLD_REACT``:
 
 1. An empty skid must not be held. This needs ``SKID_DEPTH`` >= reserve + 1 = 6 + ``HOLD_REACT``.
-2. A device whose records leave as fast as they arrive keeps one entry occupied, and a bank collision or a drain read can briefly make it two. These two entries (``HOLD_WORK``) must also stay clear of the reserve, so that such a device is not held while its banks are taking records. This gives ``SKID_DEPTH`` >= 8 + ``HOLD_REACT``.
+2. A device whose records leave as fast as they arrive keeps one entry occupied. A device failing on every word never wins back a write that it loses, to another writer or to a drain read on its bank, so each loss keeps one more entry occupied for as long as it goes on failing. ``HOLD_WORK`` (2) entries, the working one and one loss, must also stay clear of the reserve, so that such a device is not held while its banks are taking records. This gives ``SKID_DEPTH`` >= 8 + ``HOLD_REACT``. The drain takes a writer's bank only in a cycle in which it makes no plain read (Drain and credits), so while one bank of the partition is free of writers in every cycle, as with three of its devices failing on every word, the drain reads from the free bank and takes no write. With all four failing, every bank has a writer in every cycle, each drain read costs a write and the devices are held by turns.
 3. ``HOLD_REACT`` is therefore capped at ``HOLD_REACT_MAX`` = ``SKID_DEPTH`` - 8, and a write above the cap stores the cap. Because the register resets to the cap, a ``clk_cfg`` reset alone cannot shrink the reserve below the sequencer's reaction.
 
 Of the accepted skid depths (4 to 16), only 8 to 16 leave a usable reaction. At a depth of 8 the cap is 0 cycles, and each entry above 8 allows one more cycle. The 4-bit field (``HOLD_REACT_W``) covers the largest cap, 8. The device keeps ``HOLD_REACT_MAX`` + 1 cycles of history of its hold flag (``HOLD_HIST``) to decide whether an arriving word is active or stopped.
@@ -140,9 +140,11 @@ Bank read data is registered next to the macro pins with no logic in between. Th
 Drain and credits
 ~~~~~~~~~~~~~~~~~
 
-The drain reads at most one record a cycle. It chooses round-robin among the local devices whose ring holds records and whose next read bank no writer with a pending record wants in that cycle. A device passed over for ``DRAIN_WAIT`` (4) cycles takes its bank ahead of the writers. Both rules are needed. A drain that always wins its bank costs four writes per read when four devices fail on each word, and the writers fall into a convoy at one write a cycle. A hot-spot device also meets its read on its write bank whenever its ring holds a multiple of four records.
+The drain reads at most one record a cycle. It chooses round-robin among the local devices whose ring holds records and whose next read bank no writer with a pending record wants in that cycle. A device that has waited ``DRAIN_WAIT`` (4) cycles takes its bank ahead of the writers. Both rules are needed. A drain that always wins its bank costs four writes per read when four devices fail on each word, and the writers fall into a convoy at one write a cycle. A hot-spot device also meets its read on its write bank whenever its ring holds a multiple of four records.
 
-A device is eligible for the drain in a cycle when its ring holds records and the partition holds a credit. A cycle in which an eligible device is not read counts towards its wait, and a cycle in which it is read or not eligible sets the wait back to zero. A device whose wait has reached ``DRAIN_WAIT`` is read in that cycle or, when several have, one of them is, round-robin, whichever banks the writers want. Otherwise the drain reads only a device whose next read bank no requesting writer wants. Both choices share one pointer, the device read last. A waiting device is read within ``QUAD_DEV`` cycles, so an eligible device is passed over for at most ``DRAIN_WAIT`` + ``QUAD_DEV`` - 1 consecutive cycles (seven).
+A device is eligible for the drain in a cycle when its ring holds records and the partition holds a credit. A cycle in which an eligible device is not read and the drain makes no plain read counts towards its wait. A plain read of another device, on a bank that no writer wants, leaves the wait as it is, and a cycle in which the device is read or not eligible sets it back to zero. A device whose wait has reached ``DRAIN_WAIT`` is read in that cycle or, when several have, one of them is, round-robin, whichever banks the writers want. Otherwise the drain reads only a device whose next read bank no requesting writer wants. Both choices share one pointer, the device read last. A waiting device is read within ``QUAD_DEV`` cycles, so an eligible device is passed over in at most ``DRAIN_WAIT`` + ``QUAD_DEV`` - 1 (seven) cycles without a plain read of another device.
+
+Plain reads of other devices are left out of the wait because they cost no write. While a bank is free of writers, the drain keeps reading at its full rate from the devices whose read bank is free, and the free bank moves on with the writers' stripes in every cycle. A device whose read bank a writer holds then waits for that bank to come free rather than take it from the writer, which the writer could not make up when its device fails on every word (Hold reserve and skid depth, condition 2). Only when no plain read is possible, as when every bank has a writer, does the wait run and the priority read take a writer's bank. With four devices failing, every read is a priority read, and these keep one partition at the upload port's full rate (the testbench's ``hotspot`` run, partition 0 at 1.000 records per ``clk_up`` cycle).
 
 The allocator takes the priority bank from the writers in the cycle of the read, so the priority choice lies in front of the grant. At 133 MHz (7.5 ns) the drain's wait counters and credit flag, the choice among the waiting devices and the grant no longer fit one cycle together with ``pop``, the channels' head registers and the write-data mux to the bank pins. The priority choice is therefore registered a cycle ahead. At each edge the drain takes the values that its own registers are about to load (waits, credit flag, last device read and next read banks) and the rings' next non-empty flags from the allocator, and it registers from them the choice for the next cycle. Only these registers lie between the drain and the grant.
 
@@ -159,7 +161,7 @@ The allocator takes the priority bank from the writers in the cycle of the read,
    * - ``priority_bank_q``
      - that device's next read bank, which the allocator takes as ``priority_bank``
 
-Reset clears the three registers, which is the choice in the first cycle after reset, when every wait is zero. The drain reads ``priority_pick_q`` whenever ``starving_q`` is not zero and its plain choice otherwise. The plain choice stays combinational, because it depends on the writers' requests of its own cycle and does not feed the grant. Since every register is loaded with what the combinational choice of release 2.1 gives from the state of the next cycle, the partition's ports behave exactly as in release 2.1, cycle by cycle. The lockstep check in the verification chapter (Lockstep with release 2.1) compares the two partitions at every port.
+Reset clears the three registers, which is the choice in the first cycle after reset, when every wait is zero. The drain reads ``priority_pick_q`` whenever ``starving_q`` is not zero and its plain choice otherwise. The plain choice stays combinational, because it depends on the writers' requests of its own cycle and does not feed the grant. Since every register is loaded with what a combinational choice gives from the state of the next cycle, the partition's ports behave exactly as those of release 2.1, whose choice was combinational, once that release's drain counts waits by the rule above. The lockstep check in the verification chapter (Lockstep with release 2.1) compares the two partitions at every port.
 
 A read is issued only while the partition holds a credit. The credit returns when the top writes the record into the upload FIFO, and the round trip is counted in ``clk_core`` edges from the read:
 
@@ -534,4 +536,4 @@ The partition's constraints carry the top's figures, and the constraints chapter
 Models
 ------
 
-The record path and the allocator pipeline are model-checked in Murphi at the smallest size at which requests collide (two devices, two banks, two-entry rings, skid and credits at their smallest). The models check record order, loss, ownership of ring entries and deadlock. The model chapter describes them and what each leaves out. Each counterexample becomes a testbench run. Both models pass at that size with no counterexample (commit 9581f52), and the points that they fixed are stated in the interface chapter.
+The record path and the allocator pipeline are model-checked in Murphi at the smallest size at which requests collide (two devices, two banks, two-entry rings, skid and credits at their smallest). The models check record order, loss, ownership of ring entries and deadlock. The model chapter describes them and what each leaves out. Each counterexample becomes a testbench run. Both models pass at that size with no counterexample (run R35), and the points that they fixed are stated in the interface chapter.

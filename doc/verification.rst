@@ -168,7 +168,7 @@ The ``workload`` run prints two figures, which the sign-off command reads as ``b
      - at least 0.95
      - passed, 1.0 (R04, R05, R10, R15)
 
-The write window is taken while the drains are stopped, so no drain read takes a bank from the writers and the ceiling of 16 is reached. A window with the drains running would lose about one write in ``DRAIN_WAIT`` + 1 cycles per partition (16 - 4 / 5 = 15.2). A cap of ``SKID_DEPTH`` - 6 on ``HOLD_REACT`` would hold a device as soon as one entry is occupied and end the window early with a low figure, which is how this figure covers S1. The drain's share of the banks under load (R2) is checked by ``hotspot``.
+The write window is taken while the drains are stopped, so no drain read takes a bank from the writers and the ceiling of 16 is reached. With the drains running, every bank has a writer in every cycle, so each drain read costs a write. Over the 400 cycles after the first failing word the slice then writes 13.83 records a cycle at ``HOLD_REACT`` 0, with 1.04 drain reads a cycle and devices held 12.0% of the time, and 10.78 at ``HOLD_REACT`` 4, held 32.1% (Load bench, cases ``load16_r0`` and ``load16_r4``, run R35). A cap of ``SKID_DEPTH`` - 6 on ``HOLD_REACT`` would hold a device as soon as one entry is occupied and end the window early with a low figure, which is how this figure covers S1. The drain's share of the banks under load (R2) is checked by ``hotspot``.
 
 Partition checks
 ----------------
@@ -201,7 +201,7 @@ Some rules of the specification act only inside the partition: the clock gates, 
      - A requested bank is left idle or goes to another device than the next requester after its pointer, or a device waits for more than three grants to others. A device is written with an empty skid or a full ring.
      - RTL, the mutants' netlist and the partition's netlists
    * - drain
-     - While devices have waited ``DRAIN_WAIT`` cycles the drain reads none of them, a plain read takes a bank that a writer wants, or an eligible device is passed over for more than seven cycles. A read finds an empty ring or no credit, two reads meet at one edge, or the credits leave 0 to ``CREDITS``.
+     - While devices have waited ``DRAIN_WAIT`` cycles the drain reads none of them, a plain read takes a bank that a writer wants, or an eligible device is passed over in more than seven cycles without a plain read of another device. A read finds an empty ring or no credit, two reads meet at one edge, or the credits leave 0 to ``CREDITS``.
      - RTL, the mutants' netlist and the partition's netlists
 
 The gate-level bench is built with the same defines as the RTL bench (``FUNCTIONAL`` and an empty ``UNIT_DELAY``), so no define can leave a check out. Instead, each netlist takes the place of ``cfm_quad`` as one flat module of that name, in which standard cells, clock gates included, are plain logic and only the macros remain instances. The gate probes therefore find no cell in a netlist, and the gate rules are checked on the RTL and the mutants' netlist alone. The skid probe is bound into ``cfm_dev_channel``, which exists only in the RTL, and the mutants' netlist renames the registers, so the skid buffer rule runs on the RTL alone. The region checker drops out where the top's netlist flattens ``cfm_clock_root``. The bank probes remain, so the allocator and drain rules would also be checked on the netlists. A partition in which only some of its four channel gates, its 44 body gates or its four skid probes report fails the run, and so does a clock gate under a channel that is neither kind, and the local breaks below show the gate checks at work on the RTL. The mutants are simulated in a flat netlist that keeps the cell and macro instances with their RTL paths, so all probes run there.
@@ -225,10 +225,34 @@ The sign-off command cannot run these checks, because its design check rejects a
    * - partition netlists
      - not run
 
+Load bench
+----------
+
+``tb/cfm_load_tb.sv`` drives the top from its ports only, after the integration chapter's power-up, with a sequencer for each device that obeys the hold protocol with reaction R. Its scoreboard checks every record taken at the upload port against the failing words, in order per device, and after each case it drains the slice and checks ``FAIL_COUNT``, ``SKIP_COUNT``, ``DROP_COUNT``, ``UPLOAD_COUNT`` and ``DISCARD_COUNT`` against its own counts. Only the figures of the load cases read the bank write enables and drain reads inside the partitions. ``make load-bench`` runs the five cases at 7.5 ns and is a step of ``make ci``. A case passes on a line ``LOAD PASS`` and no ``LOAD FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - stimulus and pass rule
+     - result (R35)
+   * - ``hold3_r0``, ``hold3_r4``
+     - ``HOLD_REACT`` 0 or 4, ``DEV_ENABLE`` 0xFFFF, a word every cycle with all mask bits set, devices 0 to 2, 4 to 6, 8 to 10 and 12 to 14 failing on every word, ``up_ready`` at 1. No hold flag may rise in the 400 cycles after the first failing word.
+     - passed, no hold, 11.85 bank writes a cycle. Release 3.0 fails both: ``dev_hold[10]`` rises 175 and 31 cycles after the first failing word.
+   * - ``core_reset_write``
+     - ``FAIL_COUNT[0]`` and then ``UPLOAD_COUNT`` written with 0x00001234 four cycles into ``rst_core_n``, which is released twelve cycles after the write is presented. The read ``RESET_SETTLE`` + 8 cycles after the release must return 0x00001234, and no write may be answered OKAY in the reset and then lost.
+     - passed, each write answered 5 cycles after the release. Release 3.0 answers both in the reset, and both read 0.
+   * - ``load16_r0``, ``load16_r4``
+     - all sixteen devices failing on every word with ``up_ready`` at 1, 4,000 words. Every record and counter must match.
+     - passed. The figures are given under Figures, above.
+
+At 8.333 ns the same five cases pass with the same figures over 400 cycles.
+
 Lockstep with release 2.1
 -------------------------
 
-The drain registers its priority choice a cycle ahead (specification, Drain and credits), which must leave the partition's behaviour at its ports unchanged. ``make drain-lockstep`` checks this in the simulator. It takes release 2.1's partition RTL from commit def76cb, gives its modules and package the prefix ``release_``, and runs that partition and the present one side by side on the same inputs. Both are compared at every port in every cycle, and the run stops at the first cycle in which a port differs, printing the port, the cycle and both values.
+The drain registers its priority choice a cycle ahead (specification, Drain and credits), which must leave the partition's behaviour at its ports unchanged. ``make drain-lockstep`` checks this in the simulator. It takes release 2.1's partition RTL from commit def76cb, gives its modules and package the prefix ``release_``, replaces the one line of its drain that counts a wait with the present wait rule (the substitution must match exactly once), and runs that partition and the present one side by side on the same inputs. Both are compared at every port in every cycle, and the run stops at the first cycle in which a port differs, printing the port, the cycle and both values.
 
 The inputs are random capture words against random expected words, drawn in phases of 200 to 3,000 cycles: devices failing at 20 to 90%, one hot-spot device failing on 97% of words, all four failing on every word, and near-quiet phases. Credits return one a cycle, only for records already seen on ``drn_valid``, at a random rate with stalls of up to 200 cycles, and ``rst_core_n`` is applied every 500 to 8,000 cycles. Each run counts the cycles with a priority read by release 2.1's drain, and a run without one fails.
 
@@ -238,8 +262,10 @@ The inputs are random capture words against random expected words, drawn in phas
 
    * - build
      - result
-   * - present RTL, seeds 1 to 6, 100,000 cycles each
-     - passed. Each seed had 22 to 28 resets, 49,000 to 59,000 records and 2,949 to 6,630 priority reads, of which 620 to 1,704 took a bank that a writer requested.
+   * - present RTL, seeds 1 to 6, 100,000 cycles each (R35)
+     - passed. Each seed had 20 to 25 resets, 49,095 to 55,680 records and 134 to 836 priority reads, of which 100 to 672 took a bank that a writer requested.
+   * - release 2.1's drain left with its own wait rule (R35)
+     - failed at cycle 55 of seed 1 on ``drn_dev`` and ``drn_data``
    * - a copy whose registered waiting flags are loaded from the present state, one cycle late
      - failed at cycle 21 of seed 1 and cycle 185 of seed 2 on ``drn_dev`` and ``drn_data``. The drain's own assertions on the registered choice failed as well.
 
@@ -263,9 +289,9 @@ Two Murphi models are run by ``make model``, outside CI. Each is sized at the sm
    * - ``alloc_pipeline``
      - The allocator and drain pipeline cycle by cycle, with its tables and only the stalls and bypasses of the specification. The same properties, and the convoy state of R2.
      - R2
-     - passed, 1,747,084 states (commit 9581f52)
+     - passed, 814,792 states (R35)
 
-Neither model found a counterexample, and each fails on its fault variant (``make model-fault``). Each counterexample becomes a testbench run or a case in an existing run.
+Neither model found a counterexample, and each fails on its fault variant (``make model-fault``). The drain's progress bound of ``alloc_pipeline`` fails on a drain that issues no read with one credit left ("drain passes over a device without bound"). At the model's size it does not fail on a drain without the priority read, because a ring of four records fills and frees its banks before a device is passed over for long. The need for the priority read is therefore shown by the partition checks and the ``hotspot`` run, not by the model. Each counterexample becomes a testbench run or a case in an existing run.
 
 Project scripts
 ---------------
