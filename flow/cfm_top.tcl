@@ -95,8 +95,9 @@ set balance_limit 12
 # spread of register middles over both levels reached 0.659 ns.
 set own_tree_allowance 0.05
 # The routed trunk reached the partition pins 0.06 to 0.12 ns under its padding on estimated wires
-# (R33), so it is padded this much over the latency that the partition assumes.
-set trunk_routing_allowance 0.05
+# (R33, and 0.105 ns in R35, where 0.05 left the pins 0.103 ns under the latency), so it is padded
+# this much over the latency that the partition assumes.
+set trunk_routing_allowance 0.10
 
 # global route, lighter than in the partition because the bands are narrow
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
