@@ -299,7 +299,7 @@ Clocks
      - tester, shift only
      - replaces every clock while ``test_mode`` is 1
 
-These are the periods of the 133 MHz grade of release 3.0. Release 2.1 is the 120 MHz grade, with ``clk_core`` at 8.333 ns and ``clk_cfg`` at 16.666 ns, exactly two ``clk_core`` periods, which meets the specification's longest period of 16.667 ns. A layout closed at 7.5 ns and 15.0 ns also closes at 8.333 ns and 16.666 ns, because every ``clk_core`` and ``clk_cfg`` setup check gains the change of period, the port budgets are the same in ns, ``clk_up`` is asynchronous and hold does not depend on the period. ``make grade-timing`` times release 3.0's layouts at 8.333 ns and 16.666 ns as the evidence of this. Each grade is built from its own commit (README, Releases). Each clock pin enters a test mux under the north pins (``u_clock_root.u_mux_core``, ``u_mux_cfg`` and ``u_mux_up``), which ``test_mode`` switches to ``scan_clk``.
+These are the periods of the 133 MHz grade of releases 3.0 and 3.1. Release 2.1 is the 120 MHz grade, with ``clk_core`` at 8.333 ns and ``clk_cfg`` at 16.666 ns, exactly two ``clk_core`` periods, which meets the specification's longest period of 16.667 ns. A layout closed at 7.5 ns and 15.0 ns also closes at 8.333 ns and 16.666 ns, because every ``clk_core`` and ``clk_cfg`` setup check gains the change of period, the port budgets are the same in ns, ``clk_up`` is asynchronous and hold does not depend on the period. ``make grade-timing`` times release 3.0's layouts at 8.333 ns and 16.666 ns as the evidence of this. Each grade is built from its own commit (README, Releases). Each clock pin enters a test mux under the north pins (``u_clock_root.u_mux_core``, ``u_mux_cfg`` and ``u_mux_up``), which ``test_mode`` switches to ``scan_clk``.
 
 Trunk and region gates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -439,7 +439,7 @@ In ``shift`` every budget is against ``scan_clk``. Each scan bit is timed in ``f
 Grades
 ~~~~~~
 
-Release 3.0 (commit 9fd1e2d) is built for 133 MHz and is signed off at that grade alone. Its layouts also close at 120 MHz with ``clk_core`` at 8.333 ns and ``clk_cfg`` at 16.666 ns, as ``make grade-timing`` shows at both levels and flat (R34). A chip that runs the slice at 120 MHz can take release 3.0 with the plain SDC files of the hand-off rewritten for those periods, or release 2.1 (commit def76cb), which is signed off at 120 MHz and is rebuilt from its commit beside a lock folder made from its own limits, testbench and model (README, Rebuilding an earlier release). Each grade's views come from ``make handoff`` in a checkout of its commit.
+Release 3.1 (commit d6f8947) is built for 133 MHz and is signed off at that grade alone. Its layouts also close at 120 MHz with ``clk_core`` at 8.333 ns and ``clk_cfg`` at 16.666 ns, as ``make grade-timing`` shows at both levels and flat (R35). A chip that runs the slice at 120 MHz can take release 3.1 with the plain SDC files of the hand-off rewritten for those periods, or release 2.1 (commit def76cb), which is signed off at 120 MHz and is rebuilt from its commit beside a lock folder made from its own limits, testbench and model (README, Rebuilding an earlier release). Each grade's views come from ``make handoff`` in a checkout of its commit.
 
 Modes and exceptions
 ~~~~~~~~~~~~~~~~~~~~
@@ -498,32 +498,32 @@ The chip's TopMetal2 grid joins the slice's TopMetal2 stripes, which are its sup
      - limit
      - release 1.3 (R15, R20)
      - release 2.0 (R27), at 120 MHz
-     - release 3.0 (R34), at 133 MHz
+     - release 3.1 (R35), at 133 MHz
    * - static IR drop, partition
      - 1.5% (18 mV)
      - 0.089%, 1.065 mV
      - 0.081%, 0.967 mV
-     - 0.097%, 1.168 mV
+     - 0.096%, 1.154 mV
    * - static IR drop, top
      - 1.0% (12 mV)
      - 0.179%, 2.149 mV
      - 0.163%, 1.958 mV
-     - 0.161%
+     - 0.142%
    * - power on the sign-off workload, partition
      -
      - 33.90 mW
      - 18.44 mW
-     - 20.09 mW
+     - 19.95 mW
    * - power on the sign-off workload, slice
      - 145 mW, a goal of release 2.0
      - 180.17 mW, of which 147.18 mW in the macros, that is the two FIFO SRAMs and the four partitions, each counted at its own 33.90 mW
      - 108.55 mW, of which 85.34 mW in the macros
-     - 117.19 mW, of which 91.62 mW in the macros; 879 pJ a ``clk_core`` cycle against 905 pJ
+     - 116.68 mW, of which 91.04 mW in the macros; 875 pJ a ``clk_core`` cycle against 905 pJ
    * - power on the hotspot stretch, partition and the top's own cells without macros
      -
      - 48.01 mW, 31.16 mW (R22)
      - 32.77 mW, 21.22 mW (R29, on these layouts; 32.46 mW and 20.52 mW on R26's)
-     - 34.33 mW, 23.51 mW
+     - 34.55 mW, 23.62 mW
 
 The workload is the testbench's ``workload`` run, in which all sixteen devices fail on each word, the rings fill behind a stalled upload and then drain. The hotspot stretch is the opening of the ``hotspot`` run, with every word valid and one device failing (specification, Power), from 366.625 ns to 83,671.2 ns at 7.5 ns (407.185 ns to 83,902.7 ns at 8.333 ns). Release 2.0 writes each skid buffer's body in place behind a clock gate per entry and gates each counter, so the partition's register clock pins draw 9.09 mW against 20.33 mW.
 
@@ -718,14 +718,15 @@ In release 1.3 the flop of ``FIFO_FULL_SEEN`` was a spare flop in no scan chain,
 What is open
 ------------
 
-Release 2.0 (commit b0dd7d0) is signed off at both levels with an empty ``signoff/pending`` (run record R27). One release bar is not met:
+Release 3.1 (commit d6f8947) is signed off at both levels, and ``signoff run --release`` passes at both (run record R35). One item stays on ``signoff/pending``:
 
-* The partition's control mutant bar at a release. Sign-off meets it with the partition checks as an extra bench (17 of 20 caught), but at a release only the locked testbench counts, and it catches 13 of 20 against 14. ``signoff run --release`` therefore fails the partition on ``mutants`` and the top on ``levels``, every other check passing at both levels (R27). The new survivor of release 2.0, ``full_q`` without its reset, changes no port, the other six change only when a clock gate opens, and the testbench is locked (verification chapter, Mutant survivors).
+* The top's own ``clk_core`` tree has not been shortened, and the partition assumes 2.53 ns of clock latency. Four attempts with a root of its own for the south band missed setup or hold elsewhere (R33).
 
 These limits of the design and its checks remain:
 
-* Skew over every ``clk_core`` register is 0.461 ns at slow against the 0.6 ns target (R27), 0.09 ns more than in release 1.3.
-* The partition has the least room: +0.081 ns of setup at slow and +0.066 ns of hold at fast, and flat hold at fast is +0.060 ns (R27).
+* Skew over every ``clk_core`` register is 0.375 ns at slow against the 0.6 ns target (R35).
+* The partition has the least room: +0.099 ns of setup at slow and +0.062 ns of hold at fast, and flat hold at fast is +0.046 ns (R35).
+* The drain's bound of seven cycles counts only cycles without a plain read of another device. Plain reads of other devices on free banks can pass a device over for longer, and no check bounds that time (specification, Drain and credits).
 * The top's ECO stage added 2,036 cells in R27, most of them hold buffers, against 1,043 in R26, and its power recovery took its own result back, so no top cell was downsized. The top's hold buffers draw 1.25 mW on the workload (1.21 mW in R26, 0.89 mW in R22) and were not taken back. The top's 3,064 hold cells in R27 pad 729 register data pins, 438 scan data pins and 440 logic inputs, and the drain arbiter's merge buffers, which take the partitions' records, have 476 of those data pins (858 cells) and 403 of the scan pins (511 cells). At fast the arbiter's registers are clocked 0.036 ns before the partitions' on average, so the padding covers the spread of both trees under the 5% derates, the 0.05 ns uncertainty and the top's hold margin of 0.05 ns, not a skew in the wrong direction. A top hold margin of 0.03 ns instead of 0.05 ns gave more hold cells and no saving (R27). The trunk's delay cells follow the partition's assumed latency. The ECO stage's downsizing gave no measurable power saving (R23).
 * The partition's budgets were derived from the first top with the new counters, before the top was bounded by them; the bounded top now delivers every pin at least 0.27 ns inside its budget, and up to 2.97 ns inside on the events, so the partition is held to more than the top needs (R27).
 * The router reads the partition's outputs up to 0.18 ns under sign-off, and its repair follows that reading. The final and ECO stages report sign-off's own timer beside it (R23).

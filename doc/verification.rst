@@ -568,6 +568,36 @@ Release 3.0 registers the drain's priority choice (specification, Drain and cred
 
 In the draw of all mutants, 10 (bit 2 of the ring count held at 1 in the full flag's comparison, which the partition checks catch in ``all_fail``), 13 and 26 (the linger counters of channels 2 and 3, caught by the partition checks) and 14 (``fail_c3_q`` of channel 2 without its reset, equivalent as mutant 12 above) survive the own testbench. Mutant 94, the allocator's pointers without their reset, is caught by the replay as before.
 
+Release 3.1 changes the drain's wait rule (specification, Drain and credits), and the draw moved again. The partition's own testbench now catches 26 of 30 and 15 of 20, which meets both bars, and ``signoff run --release`` passes at both levels (R35). Its survivors are 9, 12, 14 and 24 of all mutants and 93, 98, 104, 106 and 108 of the control mutants. With the partition checks as the extra bench only 14 and 104 survive. Mutant 9 holds bit 2 of the ring count at 1 in the full flag's comparison, as 10 did, and the gate mutants 12, 24, 93, 98, 106 and 108 change only what a channel gate passes. Mutant 14 is ``fail_c3_q`` of channel 2 without its reset, equivalent as mutant 12 above, and mutant 104 takes the drain's access stage out of ``busy`` (``rtl/cfm_quad_drain.sv:242``), equivalent as mutant 105 of release 3.0.
+
+The top's own testbench catches 28 of 30 and 16 of 20 (R35). Its survivors are listed below with the case that would kill each. No test was added for them, so they stay listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change (line at commit d6f8947)
+     - why no test at the ports sees it, and the case that would
+   * - 7
+     - bit 3 of ``u_quad2``'s settle count inverted in its test of zero, as channel 0 reads it (``rtl/cfm_quad.sv:90``)
+     - the flag feeds only that channel's gate enable, whose clock then stays open after the settle, which costs only power; a check of the edges that the gate passes, as the partition checks make, would see it
+   * - 24
+     - ``fail_pending`` of channel 2 of ``u_quad0`` left out of ``evt_busy`` (``rtl/cfm_quad.sv:288``)
+     - the term differs only when a device is disabled while its failing word is in C3 and nothing else keeps the partition busy; a read of ``STATUS`` bit 0 in that cycle would show it
+   * - 99
+     - ``!plain_read`` held at 0 in ``u_quad1``'s wait count (``rtl/cfm_quad_drain.sv:128``)
+     - partition 1 never reads by priority; ``hotspot`` loads partition 0, where the same change fails the testbench (0.351 records per ``clk_up`` cycle against 0.95, the change made in every partition), and the partition checks catch it in every partition. A hot spot in partition 1 would show it
+   * - 104
+     - bit 0 of ``u_quad1``'s wait count held at 1 (``rtl/cfm_quad_drain.sv:134``)
+     - the count never reaches ``DRAIN_WAIT`` in partition 1, as for 99
+   * - 105
+     - ``gate_enable_q`` of channel 3 of ``u_quad0`` held at 1 (``rtl/cfm_dev_channel.sv:92``)
+     - the channel clock runs while idle, which costs only power; the partition checks see it
+   * - 109
+     - the linger counter's test of zero inverted in channel 0 of ``u_quad1`` (``rtl/cfm_dev_channel.sv:81``)
+     - the channel clock runs while idle; as for 105
+
 CI
 --
 

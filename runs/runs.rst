@@ -436,6 +436,28 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 0
      - 18,398 / 36,931
      - 393,086 / 623,435
+   * - R35
+     - 728ffd6
+     - both
+     - release 3.1's first candidate: ``make signoff`` (SIGNOFF PASS at both levels), ``--release`` passed at both levels, budget check failed on 4 of 22 assumptions
+     - +0.105 / +0.217
+     - 0
+     - +0.061 / +0.105 (fast)
+     -
+     - 0
+     - 17,996 / 37,577
+     - 394,461 / 642,200
+   * - R35
+     - d6f8947
+     - both
+     - release 3.1: ``make signoff`` (SIGNOFF PASS, 29 and 30 checks, every own check passed), ``--release`` (SIGNOFF PASS, 30 and 31 checks), ``make handoff``, ``make eco-trial``, ``make checks-selftest``, hotspot power, timing at 8.333 ns, ``make load-bench``
+     - +0.099 / +0.217
+     - 0
+     - +0.062 / +0.100 (fast)
+     -
+     - 0
+     - 18,377 / 39,786
+     - 393,961 / 654,547
 
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
@@ -475,6 +497,14 @@ Each release is named by the commit that its release run was made from. The repo
      - def76cb
      - R28, R29, R30
      - release 2.0's layouts and hand-off unchanged, with the testbench's replay after a core reset and the interface chapter's rule that the slice repeats itself after one; the partition's own testbench meets the control mutant bar at a release
+   * - 3.0
+     - 9fd1e2d
+     - R31 to R34
+     - the 133 MHz grade: the drain's priority choice registered a cycle ahead, the bank pins' hold on the short legs, constraints whose bounds follow the period, a new layout of both levels; the partition's control mutant bar missed at a release
+   * - 3.1
+     - d6f8947
+     - R35
+     - the drain's wait counted only in cycles without a plain read, ``clk_core`` register writes held through a core reset, the load bench, budgets derived again, a new layout of both levels; both levels meet the release bars
 
 CI
 --
