@@ -733,4 +733,4 @@ These limits of the design and its checks remain:
 * The abstracts' cut-backs were checked geometrically and by the top's own router. No chip-level router that refuses covered pins was run on them, and two slices side by side have not been laid out together.
 * The floorplan check's chain rule is judged on the placed levels in CI. On the final DEFs the chains of the routed levels rest on the scan shift check, which passed all 36 chains in R26 and R27.
 * A fix whose spare flop needs ``clk_cfg`` or ``clk_up`` still moves its clock pin to a leaf of that clock. The trial patches name nets of one layout and must be written again after every rebuild.
-* The weaknesses of revision 2 as a metal-only change (its setup cost, its TopMetal1 masks and its gate patch bound to release 1.2's netlist) ended with release 1.3. In release 2.0 ``FIFO_FULL_SEEN`` is an ordinary register of the top and sits in a scan chain. The testbench's allowance of 16 records for the FIFO's full flag is still not stated in the interface chapter.
+* The weaknesses of revision 2 as a metal-only change (its setup cost, its TopMetal1 masks and its gate patch bound to release 1.2's netlist) ended with release 1.3. In release 2.0 ``FIFO_FULL_SEEN`` is an ordinary register of the top and sits in a scan chain.

@@ -26,8 +26,8 @@ Clocks and cycles
      - same source, rising edges aligned with every other ``clk_core`` edge
      - ``axil_*``
    * - ``clk_up``
-     - 10.0
-     - asynchronous to both
+     - 10.0 or more
+     - asynchronous to both, any period of 10.0 ns or more. It may stop and restart without a reset, and a FIFO restart waits for it.
      - ``up_*``
    * - ``scan_clk``
      - 40.0
@@ -185,7 +185,7 @@ Partition ports
    * - ``evt_busy``
      - out
      - 1
-     - the partition holds a word in its compare pipeline, a record or an outstanding credit
+     - registered, 1 after a cycle in which a valid broadcast word is in C1 to C3 while any device of the partition is enabled, or a failing word is in C3, or the partition holds a record, a raised hold flag or its history, or an outstanding read or credit
 
 Record path
 -----------
@@ -238,7 +238,7 @@ Each device channel has a skid buffer of ``SKID_DEPTH`` records. A failing word 
 
 The reserve, 5 + R, is the number of words that can still arrive after the decision: those in C1 to C4 and at the pins during the output stage (five), and R more during the sequencer's reaction. Because occupancy rises by at most one a cycle, hold first rises with exactly 5 + R entries free, so no word is lost under the protocol. A device whose records leave at the rate they arrive keeps one entry occupied. ``HOLD_REACT_MAX = SKID_DEPTH - 8`` leaves two entries of that working occupancy above the reserve, so a device failing every word is held only when its banks stop taking records. ``HOLD_REACT`` is capped at ``HOLD_REACT_MAX`` and resets to it.
 
-While ``rst_core_n`` is applied every hold flag is 1. After the reset ends, each flag falls within ``RESET_SETTLE`` + 4 cycles.
+While ``rst_core_n`` is applied every hold flag is 1. After the reset ends, each flag falls within ``RESET_SETTLE`` + 4 cycles. Stopped words presented in the ``RESET_SETTLE`` + 4 + R cycles after ``rst_core_n`` is released may or may not count in ``SKIP_COUNT[d]``.
 
 Hold protocol
 ~~~~~~~~~~~~~
@@ -250,7 +250,7 @@ A hold edge while a word is in flight changes nothing for that word: a word is a
 Device enable
 ~~~~~~~~~~~~~
 
-``DEV_ENABLE`` bit d enables device d. A change takes effect in the partition at most 12 ``clk_core`` cycles after the AXI4-Lite write response. Words presented between the response and that point may be compared or not. A device that is not enabled produces no records, no events and no skipped-word counts, and its hold flag reflects its skid buffer alone. Records already in a partition when its device is disabled are still uploaded. On enable, compares start only once the channel's capture registers hold fresh words, so no word captured while the channel's clock was stopped is compared.
+``DEV_ENABLE`` bit d enables device d. A change takes effect in the partition at most 12 ``clk_core`` cycles after ``axil_bvalid`` rises. Words presented between the rise and that point may be compared or not. A change of ``HOLD_REACT`` takes effect at most 12 ``clk_core`` cycles after ``axil_bvalid`` rises, and words presented in between are judged with either value. A device that is not enabled produces no records, no events and no skipped-word counts, and its hold flag reflects its skid buffer alone. Records already in a partition when its device is disabled are still uploaded. On enable, compares start only once the channel's capture registers hold fresh words, so no word captured while the channel's clock was stopped is compared.
 
 Fail banks and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,17 +264,17 @@ Drain and credits
 
 The partition's drain reads at most one record a cycle. A plain read goes round-robin to a local device whose ring holds records and whose next read bank no requesting writer wants that cycle. A device is eligible while its ring holds records and the partition holds a credit. Its wait counts the cycles in which it is eligible and the drain makes no plain read, that is, reads no device or reads one by priority. A plain read of another device leaves the wait as it is, and a read of the device or a cycle in which it is not eligible sets it to zero. A device whose wait reaches ``DRAIN_WAIT`` (4) takes its bank ahead of the writers. Devices that have waited that long go first, round-robin among themselves. An eligible device is thus passed over in at most ``DRAIN_WAIT`` + 3 (seven) cycles without a plain read of another device. Plain reads of other devices do not count towards this bound, and they take only banks that no writer wants. Ring space is returned in ring order, at the edge at which the read is issued, and reads finish in the order they were issued. When the drain and a writer meet on one bank, the writer wins unless the drain's device has reached ``DRAIN_WAIT``. A read is issued only while the partition holds a credit. Each record read is pushed on ``drn_*`` two cycles later, one per cycle at most, and costs one credit. The partition resets to ``CREDITS`` (8) credits. The top returns one credit on ``drn_credit`` for each record that it writes into the upload FIFO. When a partition is idle, its credit count equals ``CREDITS``.
 
-The top merges the four partitions' streams round-robin, writes ``{4q + drn_dev, drn_data}`` into the upload FIFO, and returns the credit. The upload FIFO holds 512 records. While it is full, the top stops taking records, the partitions run out of credits and their rings fill.
+The top merges the four partitions' streams round-robin, writes ``{4q + drn_dev, drn_data}`` into the upload FIFO, and returns the credit. The upload FIFO holds 512 records. It is full when 512 records have been written into it and not yet taken at the upload port, as the write side sees the taken count through its synchroniser. The write side sees a take two or three ``clk_core`` edges after the ``clk_up`` edge of the take, and its full flag follows at the next edge, so the flag falls at most four ``clk_core`` cycles after the take. While the FIFO is full, the top stops taking records, the partitions run out of credits and their rings fill.
 
 Upload port
 ~~~~~~~~~~~
 
-``up_valid`` and ``up_data`` are registers on ``clk_up``. A record is transferred at a rising edge of ``clk_up`` with ``up_valid`` and ``up_ready`` both 1. An offered record stays stable until it is taken, whatever happens in other clock domains. With ``up_ready`` held at 1 the port delivers one record every ``clk_up`` cycle while the FIFO holds records.
+``up_valid`` and ``up_data`` are registers on ``clk_up``. A record is transferred at a rising edge of ``clk_up`` with ``up_valid`` and ``up_ready`` both 1. An offered record stays stable until it is taken, whatever happens in other clock domains. With ``up_ready`` held at 1 the port delivers one record every ``clk_up`` cycle while the FIFO holds records. A failing word's record, with nothing else in the slice, is offered on ``up_data`` at most 11 ``clk_core`` plus 8 ``clk_up`` cycles after the word is presented: the word is captured at the next edge, written into its bank four edges later and read in the cycle after, and the record is written into the FIFO four edges after the read and its write pointer leaves ``clk_core`` at the edge after that. Two ``clk_up`` edges of the synchroniser, one for the read side's pointer and four for the read path follow, the first within one ``clk_up`` cycle, and one edge more when the synchroniser's first stage resolves late.
 
 Resets
 ------
 
-Each reset is synchronised in its own domain. Assertion is asynchronous for the registers that drive ports, and synchronous for the registers read across the timed ``clk_cfg`` to ``clk_core`` paths, so no flop that another domain samples changes between clock edges. No port accepts a transfer while the logic behind it is in reset.
+Each reset is synchronised in its own domain. Each reset, also when applied alone, is held for at least three rising edges of its own clock, which must run meanwhile. A shorter pulse resets the registers that drive ports but not the registers behind the synchronous reset. Assertion is asynchronous for the registers that drive ports, and synchronous for the registers read across the timed ``clk_cfg`` to ``clk_core`` paths, so no flop that another domain samples changes between clock edges. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ A tester repeats a pattern after a core reset and compares the new fail stream w
 - find the same configuration, ``DEV_ENABLE`` and ``HOLD_REACT``;
 - are followed by the same values on every ``dev_*``, ``exp_*`` and ``axil_*`` input at every ``clk_core`` edge with the same count.
 
-Then ``dev_hold`` repeats cycle by cycle, and every counter reads the same. Every AXI4-Lite output repeats cycle by cycle from the first cycle after both releases in which the port is out of ``rst_cfg_n`` (a release that comes with ``rst_cfg_n``, as at power-up, sees the port's own reset end a few cycles later). At the partition ports, with the same values on the partition's inputs, every output on ``clk_core`` repeats cycle by cycle. The upload stream repeats record by record: the same records in the same order. It does not in general repeat in the same ``clk_up`` cycles, since ``clk_up`` is asynchronous. It repeats record by record whatever ``up_ready`` does and whatever the ``clk_up`` phase, as long as the upload FIFO never fills and its restart (Upload FIFO restart) has finished before the first record reaches it. Where the FIFO fills, the moment it takes records again depends on ``clk_up``, and the stream is held to repeat only where the phase of ``clk_up`` at the release and the ``up_ready`` sequence counted from it repeat too.
+Then ``dev_hold`` repeats cycle by cycle, and every counter reads the same. Every AXI4-Lite output repeats cycle by cycle from the first cycle after both releases in which the port is out of ``rst_cfg_n`` (a release that comes with ``rst_cfg_n``, as at power-up, sees the port's own reset end a few cycles later), except the read data of ``UPLOAD_COUNT``, ``DISCARD_COUNT`` and ``STATUS`` bits 6 to 4, which follow ``clk_up``, ``up_ready`` and ``rst_up_n``. At the partition ports, with the same values on the partition's inputs, every output on ``clk_core`` repeats cycle by cycle. The upload stream repeats record by record: the same records in the same order. It does not in general repeat in the same ``clk_up`` cycles, since ``clk_up`` is asynchronous. It repeats record by record whatever ``up_ready`` does and whatever the ``clk_up`` phase, as long as the upload FIFO never fills and its restart (Upload FIFO restart) has finished before the first record reaches it. Where the FIFO fills, the moment it takes records again depends on ``clk_up``, and the stream is held to repeat only where the phase of ``clk_up`` at the release and the ``up_ready`` sequence counted from it repeat too.
 
 In particular the allocator's round-robin pointers and the drain's pointers return to the same values at every core reset, whatever they stood at before it, even though the order between devices that they give is otherwise free (Fail banks and allocator; Drain and credits).
 
@@ -313,7 +313,7 @@ A core reset does not clear:
 Upload FIFO restart
 ~~~~~~~~~~~~~~~~~~~
 
-Either reset restarts both sides of the upload FIFO through a handshake, so no record is delivered twice and none older than the restart is delivered after it. The write side counts taken records through a Gray pointer of accepted records kept on ``clk_up``, which ``rst_up_n`` does not clear. After ``rst_up_n``, the write side waits until that pointer has settled, adds the difference between records written and records taken to ``DISCARD_COUNT``, zeroes its write pointer and requests a flush. The read side then zeroes its read and accepted pointers and acknowledges. Neither side runs until the acknowledge has returned and the pointer synchronisers hold zero. After ``rst_core_n``, the read side stops fetching within three ``clk_up`` cycles of the reset pin, completes the offered transfer, and flushes at the write side's request. The flush drops every record between the FIFO SRAMs and the output register, in the read register, the landing register and the queue. Records taken in the three cycles before it stops are the only records delivered after the core reset was applied. ``UPLOAD_COUNT`` counts every record taken outside a restart. The record completed during a core-reset restart is not counted, because the core reset has just cleared the counters.
+Either reset restarts both sides of the upload FIFO through a handshake, so no record is delivered twice and none older than the restart is delivered after it. The write side counts taken records through a Gray pointer of accepted records kept on ``clk_up``, which ``rst_up_n`` does not clear. After ``rst_up_n`` is applied, the write side stops taking records within four ``clk_core`` cycles of the pin, and the records that it wrote until then and that were not taken are discarded and counted. It waits until the accepted pointer has settled, adds the difference between records written and records taken to ``DISCARD_COUNT``, zeroes its write pointer and requests a flush. The read side then zeroes its read and accepted pointers and acknowledges. Neither side runs until the acknowledge has returned and the pointer synchronisers hold zero. After ``rst_core_n``, the read side stops fetching within three ``clk_up`` cycles of the reset pin, completes the offered transfer, and flushes at the write side's request. The flush drops every record between the FIFO SRAMs and the output register, in the read register, the landing register and the queue. After the ``rst_core_n`` pin, only the records taken in the next three ``clk_up`` cycles and the record then offered are delivered. That record stays offered until it is taken. ``UPLOAD_COUNT`` counts every record taken outside a restart. The record completed during a core-reset restart is not counted, because the core reset has just cleared the counters. A restart ends, and both sides run again, at most 40 ``clk_core`` plus 12 ``clk_up`` cycles after the reset is released, or after the record offered at a core reset is taken if that is later.
 
 Registers
 ---------
@@ -337,12 +337,12 @@ Registers are 32 bits wide, at word addresses on ``axil_awaddr`` and ``axil_arad
      - ``DEV_ENABLE``
      - RW
      - 0
-     - bit d enables device d
+     - bit d enables device d; bits 31..16 are ignored and read 0
    * - 0x008
      - ``HOLD_REACT``
      - RW
      - ``HOLD_REACT_MAX``
-     - bits 3..0: sequencer reaction in ``clk_core`` cycles; a write above ``HOLD_REACT_MAX`` stores ``HOLD_REACT_MAX``
+     - bits 3..0: sequencer reaction in ``clk_core`` cycles; a write above ``HOLD_REACT_MAX`` stores ``HOLD_REACT_MAX``. Bits 31..4 are ignored and read 0, and the cap applies to the value written to bits 3..0.
    * - 0x00C
      - ``DROP_STICKY``
      - RW1C
@@ -352,7 +352,7 @@ Registers are 32 bits wide, at word addresses on ``axil_awaddr`` and ``axil_arad
      - ``STATUS``
      - RO, bit 6 RW1C
      - 0
-     - bits 3..0: partition q busy (``evt_busy``); bit 4: upload FIFO restart in progress; bit 5: upload FIFO full; bit 6: ``FIFO_FULL_SEEN`` in revision 2, 0 in revision 1
+     - bits 3..0: partition q busy (``evt_busy``); bit 4: upload FIFO restart in progress, 1 while the FIFO's write side restarts, from at most five ``clk_core`` cycles after the ``rst_up_n`` pin or from the end of the core's synchronous reset, until the write side runs again (the read side runs again at most four ``clk_up`` cycles later); bit 5: upload FIFO full, as Drain and credits defines it, one ``clk_core`` cycle after the write side's flag; bit 6: ``FIFO_FULL_SEEN`` in revision 2, 0 in revision 1
    * - 0x014
      - ``UPLOAD_COUNT``
      - RW
@@ -434,6 +434,8 @@ Collisions
      - the read returns the value before the write
    * - AXI4-Lite write address and write data in different cycles
      - each is accepted when it arrives; the write takes place when both are held, and the response follows
+   * - AXI4-Lite read accepted after a write to the same address was accepted and before that write's response is taken (``axil_bready`` stalls, or a second write waits behind a first)
+     - the read returns the value before or after the write. A read accepted after the response returns the written value.
    * - write to a counter in the cycle it counts
      - the counter takes the written value plus that cycle's events
    * - write of 1 to a ``DROP_STICKY`` bit in the cycle a drop sets it
@@ -452,5 +454,7 @@ Collisions
      - the offered record is withdrawn, since its domain is in reset, and is counted as discarded
    * - ``rst_cfg_n`` during an AXI4-Lite transfer
      - The transfer is abandoned without a response. A write whose response was still pending (``axil_bvalid`` waiting for ``axil_bready``) has already reached the ``clk_core`` registers (counters, ``DROP_STICKY``, ``FIFO_FULL_SEEN``), because ``write_strobe`` leaves ``clk_cfg`` at the edge that raises ``axil_bvalid``, before the response. This holds in revision 1 as well. A write still waiting for its address or its data writes no register.
+   * - ``rst_cfg_n`` after a write's address and data are both taken and before ``axil_bvalid`` rises
+     - the write may or may not take effect
    * - a device disabled while its failing word is in the compare pipeline
      - the word still becomes a record; the region and channel clocks stay on until it is in the skid buffer
