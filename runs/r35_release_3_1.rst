@@ -160,5 +160,10 @@ What was not run
 
 * Gate simulation at 8.333 ns on the 3.1 netlists was not run; sign-off's gate simulation ran at 7.5 ns.
 * The typical corner is timed by sign-off alone.
-* ``make model`` and ``make drain-lockstep`` ran in the working tree, not in the release clone.
+* ``make model``, ``make model-fault``, ``make drain-lockstep`` and ``make load-bench`` ran in the working tree on the release's RTL, not in the release clone. ``make load-bench`` also runs in CI.
 * The top's control survivors 99 and 104 get no new test: a hot spot in partition 1 would need a change to the locked testbench, and no bench of the project's own is counted by the top's sign-off.
+
+CI
+--
+
+``.ci/run`` on a clean clone of a64b219 (the release records on top of d6f8947) with an empty HOME ended ``13 passed, 0 failed`` in 8 minutes 23 seconds, the load bench among the steps.
