@@ -262,7 +262,7 @@ Each cycle, each bank takes at most one access. A device requests bank b when th
 Drain and credits
 ~~~~~~~~~~~~~~~~~
 
-The partition's drain reads at most one record a cycle. A plain read goes round-robin to a local device whose ring holds records and whose next read bank no requesting writer wants that cycle. A device is eligible while its ring holds records and the partition holds a credit. Its wait counts the cycles in which it is eligible and the drain makes no plain read, that is, reads no device or reads one by priority. A plain read of another device leaves the wait as it is, and a read of the device or a cycle in which it is not eligible sets it to zero. A device whose wait reaches ``DRAIN_WAIT`` (4) takes its bank ahead of the writers. Devices that have waited that long go first, round-robin among themselves. An eligible device is thus passed over in at most ``DRAIN_WAIT`` + 3 (seven) cycles without a plain read of another device. Plain reads of other devices do not count towards this bound, and they take only banks that no writer wants. Ring space is returned in ring order, at the edge at which the read is issued, and reads finish in the order they were issued. When the drain and a writer meet on one bank, the writer wins unless the drain's device has reached ``DRAIN_WAIT``. A read is issued only while the partition holds a credit. Each record read is pushed on ``drn_*`` two cycles later, one per cycle at most, and costs one credit. The partition resets to ``CREDITS`` (8) credits. The top returns one credit on ``drn_credit`` for each record that it writes into the upload FIFO. When a partition is idle, its credit count equals ``CREDITS``.
+The partition's drain reads at most one record a cycle. A plain read goes round-robin to a local device whose ring holds records and whose next read bank no requesting writer wants that cycle. A device is eligible while its ring holds records and the partition holds a credit. Its wait counts the cycles in which it is eligible and the drain makes no plain read, that is, reads no device or reads one by priority. A plain read of another device leaves the wait as it is, and a read of the device or a cycle in which it is not eligible sets it to zero. A device whose wait reaches ``DRAIN_WAIT`` (4) takes its bank ahead of the writers. Devices that have waited that long go first, round-robin among themselves. Both choices share one pointer, the local device read last, and take the first candidate after it in the order 0, 1, 2, 3, 0. The pointer's value after a core reset is left free, but it is the same after every core reset (Repeating after a core reset). An eligible device is thus passed over in at most ``DRAIN_WAIT`` + 3 (seven) cycles without a plain read of another device. Plain reads of other devices do not count towards this bound, and they take only banks that no writer wants. Ring space is returned in ring order, at the edge at which the read is issued, and reads finish in the order they were issued. When the drain and a writer meet on one bank, the writer wins unless the drain's device has reached ``DRAIN_WAIT``. A read is issued only while the partition holds a credit. Each record read is pushed on ``drn_*`` two cycles later, one per cycle at most, and costs one credit. The partition resets to ``CREDITS`` (8) credits. The top returns one credit on ``drn_credit`` for each record that it writes into the upload FIFO. When a partition is idle, its credit count equals ``CREDITS``.
 
 The top merges the four partitions' streams round-robin, writes ``{4q + drn_dev, drn_data}`` into the upload FIFO, and returns the credit. The upload FIFO holds 512 records. It is full when 512 records have been written into it and not yet taken at the upload port, as the write side sees the taken count through its synchroniser. The write side sees a take two or three ``clk_core`` edges after the ``clk_up`` edge of the take, and its full flag follows at the next edge, so the flag falls at most four ``clk_core`` cycles after the take. While the FIFO is full, the top stops taking records, the partitions run out of credits and their rings fill.
 
@@ -303,7 +303,7 @@ A tester repeats a pattern after a core reset and compares the new fail stream w
 
 Then ``dev_hold`` repeats cycle by cycle, and every counter reads the same. Every AXI4-Lite output repeats cycle by cycle from the first cycle after both releases in which the port is out of ``rst_cfg_n`` (a release that comes with ``rst_cfg_n``, as at power-up, sees the port's own reset end a few cycles later), except the read data of ``UPLOAD_COUNT``, ``DISCARD_COUNT`` and ``STATUS`` bits 6 to 4, which follow ``clk_up``, ``up_ready`` and ``rst_up_n``. At the partition ports, with the same values on the partition's inputs, every output on ``clk_core`` repeats cycle by cycle. The upload stream repeats record by record: the same records in the same order. It does not in general repeat in the same ``clk_up`` cycles, since ``clk_up`` is asynchronous. It repeats record by record whatever ``up_ready`` does and whatever the ``clk_up`` phase, as long as the upload FIFO never fills and its restart (Upload FIFO restart) has finished before the first record reaches it. Where the FIFO fills, the moment it takes records again depends on ``clk_up``, and the stream is held to repeat only where the phase of ``clk_up`` at the release and the ``up_ready`` sequence counted from it repeat too.
 
-In particular the allocator's round-robin pointers and the drain's pointers return to the same values at every core reset, whatever they stood at before it, even though the order between devices that they give is otherwise free (Fail banks and allocator; Drain and credits).
+In particular the allocator's round-robin pointers and the drain's pointers return to the same values at every core reset, whatever they stood at before it. The order between devices that the allocator gives is otherwise free, and the drain's order from the device read last is fixed but its first device after a core reset is not (Fail banks and allocator; Drain and credits).
 
 A core reset does not clear:
 

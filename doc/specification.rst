@@ -142,7 +142,7 @@ Drain and credits
 
 The drain reads at most one record a cycle. It chooses round-robin among the local devices whose ring holds records and whose next read bank no writer with a pending record wants in that cycle. A device that has waited ``DRAIN_WAIT`` (4) cycles takes its bank ahead of the writers. Both rules are needed. A drain that always wins its bank costs four writes per read when four devices fail on each word, and the writers fall into a convoy at one write a cycle. A hot-spot device also meets its read on its write bank whenever its ring holds a multiple of four records.
 
-A device is eligible for the drain in a cycle when its ring holds records and the partition holds a credit. A cycle in which an eligible device is not read and the drain makes no plain read counts towards its wait. A plain read of another device, on a bank that no writer wants, leaves the wait as it is, and a cycle in which the device is read or not eligible sets it back to zero. A device whose wait has reached ``DRAIN_WAIT`` is read in that cycle or, when several have, one of them is, round-robin, whichever banks the writers want. Otherwise the drain reads only a device whose next read bank no requesting writer wants. Both choices share one pointer, the device read last. A waiting device is read within ``QUAD_DEV`` cycles, so an eligible device is passed over in at most ``DRAIN_WAIT`` + ``QUAD_DEV`` - 1 (seven) cycles without a plain read of another device.
+A device is eligible for the drain in a cycle when its ring holds records and the partition holds a credit. A cycle in which an eligible device is not read and the drain makes no plain read counts towards its wait. A plain read of another device, on a bank that no writer wants, leaves the wait as it is, and a cycle in which the device is read or not eligible sets it back to zero. A device whose wait has reached ``DRAIN_WAIT`` is read in that cycle or, when several have, one of them is, round-robin, whichever banks the writers want. Otherwise the drain reads only a device whose next read bank no requesting writer wants. Both choices share one pointer, the device read last, and take the first candidate after it in the order 0, 1, 2, 3, 0, the order in which a bank's pointer moves. A waiting device is read within ``QUAD_DEV`` cycles, so an eligible device is passed over in at most ``DRAIN_WAIT`` + ``QUAD_DEV`` - 1 (seven) cycles without a plain read of another device.
 
 Plain reads of other devices are left out of the wait because they cost no write. While a bank is free of writers, the drain keeps reading at its full rate from the devices whose read bank is free, and the free bank moves on with the writers' stripes in every cycle. A device whose read bank a writer holds then waits for that bank to come free rather than take it from the writer, which the writer could not make up when its device fails on every word (Hold reserve and skid depth, condition 2). Only when no plain read is possible, as when every bank has a writer, does the wait run and the priority read take a writer's bank. With four devices failing, every read is a priority read, and these keep one partition at the upload port's full rate (the testbench's ``hotspot`` run, partition 0 at 1.000 records per ``clk_up`` cycle).
 
