@@ -170,8 +170,8 @@ early-top: $(TOP_EARLY) $(QUAD_VIEWS)
 	signoff run signoff/cfm_top.toml -j 4 --early $< --out build/ci/early_cfm_top
 
 # continuous integration
-CI_STEPS := kit-views bench-quad bench-top partition-checks load-bench synth-quad synth-top place-quad equiv early-quad \
-  early-top check-floorplan bound-check
+CI_STEPS := kit-views bench-quad bench-top partition-checks load-bench load-fault synth-quad synth-top place-quad equiv \
+  early-quad early-top check-floorplan bound-check
 CI_STATUS := build/ci/status
 
 ci:
@@ -195,6 +195,7 @@ $(CI_STATUS)/bench-quad: bench-quad
 $(CI_STATUS)/bench-top: bench-top
 $(CI_STATUS)/partition-checks: partition-checks
 $(CI_STATUS)/load-bench: load-bench
+$(CI_STATUS)/load-fault: load-fault
 $(CI_STATUS)/bound-check: bound-check
 
 $(addprefix $(CI_STATUS)/,$(CI_STEPS)):

@@ -21,7 +21,10 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
      - every port of the partition equals release 2.1's, with the present wait rule substituted in its drain, in every cycle of each seed, and each seed has a drain priority read
    * - ``load-bench``
      - ``cfm_load_tb.sv``, the simulator
-     - in each of the five cases every record and counter matches the bench's own count, no hold flag rises while three devices of each partition fail on every word, and a ``clk_core`` register written during ``rst_core_n`` reads back after the release
+     - in each of the six cases every record and counter matches the bench's own count, no hold flag rises while three devices of each partition fail on every word, a ``clk_core`` register written during ``rst_core_n`` reads back after the release, and each partition's drain reads its local devices in the order 0, 1, 2, 3, 0 from the device read last, by plain and by priority reads
+   * - ``load-fault``
+     - ``cfm_load_tb.sv``, the simulator
+     - the load bench's ``drain_order`` case fails on a copy of the drain whose round robin steps down, for the order of its plain reads and of its priority reads
    * - ``trunk-report``
      - ``clock_arrivals.tcl``, ``trunk_report.py``
      - every clock tree figure of the specification is met at the slow and fast corners
@@ -47,7 +50,7 @@ Sign-off judges each level of Kanpur-CFM on its own and leaves some of the speci
      - all of the above, and the checks that ``make handoff`` makes on the abstracts and the plain SDC files
      - each check fails on its bad input in ``tests/cases`` for the expected reason
 
-``own-checks`` runs the first seven, and ``make handoff`` the hand-off check. ``make signoff`` runs them after both levels' sign-off. ``gds_layers.py`` is run by hand on a metal-only change against its release. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
+``own-checks`` runs ``scan-sim``, ``four-state``, ``reset-crossing``, ``trunk-report``, ``flat-timing``, ``budget-check``, ``targets`` and ``spare-report``, and ``make handoff`` the hand-off check. ``make signoff`` runs ``own-checks`` after both levels' sign-off. ``drain-lockstep``, ``load-bench`` and ``load-fault`` run on their own, the last two as steps of ``make ci``. ``gds_layers.py`` is run by hand on a metal-only change against its release. The timing scripts take OpenROAD commands and share ``timing_session.tcl``, which loads a level for one corner. The router's command from ``tools/tools.mk`` runs them.
 
 Inputs
 ------

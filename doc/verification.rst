@@ -228,7 +228,7 @@ The sign-off command cannot run these checks, because its design check rejects a
 Load bench
 ----------
 
-``tb/cfm_load_tb.sv`` drives the top from its ports only, after the integration chapter's power-up, with a sequencer for each device that obeys the hold protocol with reaction R. Its scoreboard checks every record taken at the upload port against the failing words, in order per device, and after each case it drains the slice and checks ``FAIL_COUNT``, ``SKIP_COUNT``, ``DROP_COUNT``, ``UPLOAD_COUNT`` and ``DISCARD_COUNT`` against its own counts. Only the figures of the load cases read the bank write enables and drain reads inside the partitions. ``make load-bench`` runs the five cases at 7.5 ns and is a step of ``make ci``. A case passes on a line ``LOAD PASS`` and no ``LOAD FAIL``.
+``tb/cfm_load_tb.sv`` drives the top from its ports only, after the integration chapter's power-up, with a sequencer for each device that obeys the hold protocol with reaction R. Its scoreboard checks every record taken at the upload port against the failing words, in order per device, and after each case it drains the slice and checks ``FAIL_COUNT``, ``SKIP_COUNT``, ``DROP_COUNT``, ``UPLOAD_COUNT`` and ``DISCARD_COUNT`` against its own counts. Only the figures of the load cases read the bank write enables and drain reads inside the partitions, and ``drain_order`` reads each drain's ``read_issue`` and ``plain_read`` to show that its stimulus gives the reads that each phase is named for. ``make load-bench`` runs the six cases at 7.5 ns and is a step of ``make ci``. A case passes on a line ``LOAD PASS`` and no ``LOAD FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +246,13 @@ Load bench
    * - ``load16_r0``, ``load16_r4``
      - all sixteen devices failing on every word with ``up_ready`` at 1, 4,000 words. Every record and counter must match.
      - passed. The figures are given under Figures, above.
+   * - ``drain_order``
+     - the drain's order between the local devices of a partition (interface chapter, Drain and credits), read from the device tags at ``up_data``, all four partitions at once, ``HOLD_REACT`` 0. Each phase starts with the rings empty and the stripes aligned, and ends when every record has been taken and 40 cycles more. First all sixteen devices fail on one word after the power-up: each partition's four records land at one edge in four banks, no writer follows, every read is a plain read, and the four local devices must come in the order 0, 1, 2, 3, 0 from any first device. Then, for each local device l, l alone fails on four words, so it is the device read last, and the four fail on one word (plain reads) or on sixteen. With sixteen words every bank has a writer in each cycle, no plain read is possible, the four waits reach ``DRAIN_WAIT`` together and the first four reads are priority reads. In both, the partition's first four records must come from l + 1, l + 2, l + 3 and l, modulo four. Inside each partition, the first four reads of a phase must all be plain reads, or all priority reads in the phases of sixteen words, or the case fails on its stimulus; with the two kinds swapped in this rule the case failed on it (R36). In round j (0 to 3) partition q takes l = (j + q) mod 4, so each partition starts from each device. Every record and counter must match.
+     - passed in R36, 1,232 records. ``make load-fault`` runs the case on a copy of the drain whose round robin steps down from the device read last (``index = last - DEV_W'(step)`` in its ``round_robin`` function) and must see it fail: partition 0 takes 2, 1, 0, 3 after the power-up and 3, 2, 1, 0 by priority after device 0, and 36 order checks fail in all (R36).
 
-At 8.333 ns the same five cases pass with the same figures over 400 cycles.
+At 8.333 ns the five earlier cases pass with the same figures over 400 cycles (R35), and ``drain_order`` passes with the same orders (R36).
+
+The drain's order is checked only here and in ``make drain-lockstep``: the locked testbench checks in ``hotspot`` that partition 0's first four records come from four different devices and that backlogs drain with no two records of one device in a row, which a round robin in either direction meets, the locked reference model does not model the order between devices, the partition checks do not check the direction of the drain's round robin, and the Murphi models leave the arbitration free. With the drain that steps down, the testbench's twelve runs with the partition checks bound in all passed (R36). ``make drain-lockstep`` compares the drain with release 2.1's at every partition port; with the drain that steps down it fails at cycle 18 of seed 1 on ``drn_dev`` (R36), but it needs release 2.1's commit in the checkout and runs outside CI. ``make load-fault`` is a step of ``make ci``.
 
 Lockstep with release 2.1
 -------------------------

@@ -67,7 +67,7 @@ module cfm_load_tb;
 
   task automatic fail(string text);
     failures++;
-    if (failures <= 20)
+    if (failures <= 40)
       $display("LOAD FAIL %s: %s", case_name, text);
   endtask
 
@@ -295,12 +295,16 @@ module cfm_load_tb;
     end
   end
 
+  // the local devices of each partition's records, in the order taken at the upload port
+  int order_seen [NUM_QUAD][$];
+
   // upload sink, up_ready held at 1
   always @(up_sample)
     if (rst_up_n && up_valid === 1'b1 && up_ready) begin
       int d;
       d = int'(up_data[UP_W-1 -: 4]);
       records_taken[d]++;
+      order_seen[d / QUAD_DEV].push_back(d % QUAD_DEV);
       last_take = cycle;
       if (expected[d].size() == 0)
         fail($sformatf("record %h of device %0d matches no failing word", up_data, d));
@@ -427,6 +431,166 @@ module cfm_load_tb;
     reset_write(REG_UPLOAD, "UPLOAD_COUNT");
   endtask
 
+  // The kind of each partition's first four drain reads in a phase of drain_order, read inside the
+  // partitions only to show that the stimulus gives the reads that the phase is named for.
+  bit [NUM_QUAD-1:0] read_issue_now;
+  bit [NUM_QUAD-1:0] plain_read_now;
+  int                watch_reads [NUM_QUAD];
+  int                watch_plain [NUM_QUAD];
+
+  assign read_issue_now = {dut.u_quad3.u_drain.read_issue, dut.u_quad2.u_drain.read_issue,
+                           dut.u_quad1.u_drain.read_issue, dut.u_quad0.u_drain.read_issue};
+  assign plain_read_now = {dut.u_quad3.u_drain.plain_read, dut.u_quad2.u_drain.plain_read,
+                           dut.u_quad1.u_drain.plain_read, dut.u_quad0.u_drain.plain_read};
+
+  always @(core_sample)
+    for (int q = 0; q < NUM_QUAD; q++)
+      if (read_issue_now[q] === 1'b1 && watch_reads[q] < QUAD_DEV) begin
+        watch_reads[q]++;
+        watch_plain[q] += int'(plain_read_now[q] === 1'b1);
+      end
+
+  task automatic watch_start();
+    foreach (watch_reads[q]) begin
+      watch_reads[q] = 0;
+      watch_plain[q] = 0;
+    end
+  endtask
+
+  task automatic watch_check(string phase, bit plain);
+    foreach (watch_reads[q])
+      if (watch_reads[q] != QUAD_DEV || watch_plain[q] != (plain ? QUAD_DEV : 0))
+        fail($sformatf("%s: stimulus gave partition %0d %0d plain reads among its first %0d, expected %0d", phase, q,
+                       watch_plain[q], watch_reads[q], plain ? QUAD_DEV : 0));
+  endtask
+
+  // The drain's order between the local devices of a partition (interface chapter, Drain and
+  // credits): both choices take the first device after the one read last in the order
+  // 0, 1, 2, 3, 0. Each phase starts with every ring empty and the stripes aligned.
+  task automatic present(bit [NUM_DEV-1:0] mask, int count);
+    @(core_drive);
+    failing    = mask;
+    words_left = count;
+    wait (words_left == 0);
+  endtask
+
+  // until every failing word has reached the upload port, then until the credits are back
+  task automatic settle(string phase);
+    longint owed;
+    longint start;
+    start = cycle;
+    do begin
+      core_cycles(10);
+      owed = 0;
+      foreach (expected[d])
+        owed += expected[d].size();
+    end while (owed > 0 && cycle - start < DRAIN_IDLE);
+    if (owed > 0)
+      fail($sformatf("%s: %0d failing words gave no record in %0d cycles", phase, owed, DRAIN_IDLE));
+    core_cycles(40);
+  endtask
+
+  function automatic string device_list(int devices [$]);
+    string text;
+    text = "";
+    foreach (devices[i])
+      if (i < 8)
+        text = {text, (i == 0) ? "" : " ", $sformatf("%0d", devices[i])};
+    if (devices.size() > 8)
+      text = {text, $sformatf(" and %0d more", devices.size() - 8)};
+    return text;
+  endfunction
+
+  // the first `count` records of each partition since the phase began against `wanted`,
+  // where wanted[q] lists local devices and an entry of -1 means any device
+  task automatic check_order(string phase, int wanted [NUM_QUAD][$]);
+    for (int q = 0; q < NUM_QUAD; q++) begin
+      int seen [$];
+      bit wrong;
+      seen  = order_seen[q];
+      wrong = seen.size() < wanted[q].size();
+      for (int i = 0; i < wanted[q].size() && !wrong; i++)
+        wrong = wanted[q][i] != seen[i];
+      if (wrong)
+        fail($sformatf("%s: partition %0d took local devices %s, expected %s first", phase, q, device_list(seen),
+                       device_list(wanted[q])));
+      else
+        $display("LOAD ORDER %s partition %0d: %s", phase, q, device_list(seen));
+      order_seen[q].delete();
+    end
+  endtask
+
+  task automatic drain_order_case();
+    int wanted [NUM_QUAD][$];
+    react = 0;
+    write(REG_HOLD_REACT, react);
+    write(REG_DEV_ENABLE, 32'hFFFF);
+    core_cycles(13);
+    foreach (order_seen[q])
+      order_seen[q].delete();
+    // One word on which all sixteen fail: the four records of a partition land at one edge in four
+    // banks and no writer follows, so every read is a plain read. The start is free after reset,
+    // the direction is not.
+    watch_start();
+    present('1, 1);
+    settle("after reset");
+    watch_check("after reset", 1'b1);
+    for (int q = 0; q < NUM_QUAD; q++) begin
+      int seen [$];
+      seen = order_seen[q];
+      if (seen.size() != QUAD_DEV)
+        fail($sformatf("after reset: partition %0d took %0d records, expected %0d", q, seen.size(), QUAD_DEV));
+      else begin
+        for (int i = 1; i < QUAD_DEV; i++)
+          if (seen[i] != (seen[0] + i) % QUAD_DEV) begin
+            fail($sformatf("after reset: partition %0d took local devices %s, not in the order 0, 1, 2, 3, 0",
+                           q, device_list(seen)));
+            break;
+          end
+        $display("LOAD ORDER after reset partition %0d: %s", q, device_list(seen));
+      end
+      order_seen[q].delete();
+    end
+    // From each device read last: that device alone fails on four words, which keeps the stripes
+    // aligned, then the four fail on one word (plain reads) or on sixteen (every bank has a
+    // writer, no plain read is possible, the four waits reach DRAIN_WAIT together and the first
+    // four reads are priority reads).
+    for (int burst = 0; burst < 2; burst++)
+      for (int j = 0; j < QUAD_DEV; j++) begin
+        bit [NUM_DEV-1:0] lone;
+        string            kind;
+        kind = burst ? "priority" : "plain";
+        lone = '0;
+        for (int q = 0; q < NUM_QUAD; q++) begin
+          int last;
+          last = (j + q) % QUAD_DEV;
+          lone[QUAD_DEV * q + last] = 1'b1;
+          wanted[q] = '{};
+          for (int i = 1; i <= QUAD_DEV; i++)
+            wanted[q].push_back((last + i) % QUAD_DEV);
+        end
+        present(lone, QUAD_DEV);
+        settle($sformatf("lone %s %0d", kind, j));
+        foreach (order_seen[q]) begin
+          int seen [$];
+          bit wrong;
+          seen  = order_seen[q];
+          wrong = seen.size() != QUAD_DEV;
+          foreach (seen[i])
+            wrong |= !lone[QUAD_DEV * q + seen[i]];
+          if (wrong)
+            fail($sformatf("lone %s %0d: partition %0d took local devices %s", kind, j, q, device_list(seen)));
+          order_seen[q].delete();
+        end
+        watch_start();
+        present('1, burst ? 16 : 1);
+        settle($sformatf("%s %0d", kind, j));
+        watch_check($sformatf("%s %0d", kind, j), !burst);
+        check_order($sformatf("%s %0d", kind, j), wanted);
+      end
+    drain_and_balance();
+  endtask
+
   initial begin
     #(2ms);
     fail("watchdog at 2 ms");
@@ -444,6 +608,7 @@ module cfm_load_tb;
       "load16_r0":        begin react = 0; load_case(); end
       "load16_r4":        begin react = 4; load_case(); end
       "core_reset_write": core_reset_case();
+      "drain_order":      drain_order_case();
       default:            fail("unknown case, give +case=NAME");
     endcase
     if (failures == 0)
