@@ -459,6 +459,18 @@ One row per run that reached a stage. Figures come from the run's own reports at
      - 18,377 / 39,786
      - 393,961 / 654,547
 
+   * - R36
+     - 136ace6
+     - testbench
+     - ``.ci/run`` on a clean clone (14 passed, 0 failed) with the load bench's ``drain_order`` case, which passed at 7.5 and 8.333 ns; the drain whose round robin steps down fails it (``make load-fault``) and ``make drain-lockstep``, and passes the testbench with the partition checks (``runs/r36_drain_order.rst``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Placed cell counts and areas of R02 are standard cells counted in the placed DEF. Overflow is the number of congested gcells in the global router's report. The top's timing in R02, R03 and R05 uses the partition's timing views, so it is marked as an estimate. 
 
 Releases
@@ -509,4 +521,4 @@ Each release is named by the commit that its release run was made from. The repo
 CI
 --
 
-A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. With the partition checks as a step, a trial of commit 7952ef1 on a clean clone with an empty HOME ended ``10 passed, 0 failed`` in 8 minutes, the new step taking 22 s. With the kit-views check as a step, a trial of commit 3a08df6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes. A trial of commit 8d3499b, after the release 1.2 records, ended ``11 passed, 0 failed`` in 8 minutes. With revision 2's bench and its ``DROP_STICKY`` test on both revisions as steps, a trial of commit 7a055f7 on a clean clone with an empty HOME ended ``13 passed, 0 failed`` in 13 minutes, revision 2's bench and mutants being the longest step. A trial of commit fc44c69, after the release 1.3 records, ended ``13 passed, 0 failed`` in 10 minutes. With revision 2 in ``rtl/``, ``tb/`` and ``model/`` and revision 2's own steps removed, a trial of commit ab3bcf6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 13 minutes, the top's bench and mutants being the longest step. A trial of commit 8c72f3b failed ``check-floorplan`` alone, because the counter gates moved the top's stitch and the chain case's fixed rename no longer changed the layout; the case now renames whichever flop heads chain 5 (6106cef). Trials of the release commit ab248ca and of b0fa283, after its records, on clean clones with an empty HOME ended ``11 passed, 0 failed`` in about 9 minutes. A trial of commit 1dba071, after release 2.0's signed-off records, on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes 23 seconds; the partition's bench, coverage and mutants, which now run the extra bench with the partition checks too, were the longest step at 9 minutes. With the replay in ``reset_core``, ``make ci`` on a clean clone of commit 850e680 with an empty HOME, the step that installs packages left out, ended ``11 passed, 0 failed`` in 12 minutes 32 seconds, while the release run R29 shared the machine. With the testbench corrected for both grades, ``.ci/run`` on a clean clone of commit e0bfc7c with an empty HOME, packages included, ended ``11 passed, 0 failed`` in 12 minutes 43 seconds. With the 133 MHz grade, ``.ci/run`` on a clean clone of commit a3e659b with an empty HOME, packages included, ended ``12 passed, 0 failed`` in 14 minutes 38 seconds, the bound check among its steps, and on commit e7e1c97, after the release records, in 12 minutes 22 seconds. The trial of the landed commit is in the closing line of CI's own output.
+A CI trial before commit 2983272 failed the early sign-off of both levels on ``ODB-0167``, which reading the platform LEF in the flow fixed (R03). A trial of commit 6268a5c on a clean clone ended ``8 passed, 1 failed`` in about 11 minutes: the top's early run lacked the partition's typical-corner view, which ``early-top`` now waits for (9ae59db). A trial of commit e3b233f on a clean clone ended ``9 passed, 0 failed`` in about 9 minutes, the bench and mutants of the top being the longest step. With the partition checks as a step, a trial of commit 7952ef1 on a clean clone with an empty HOME ended ``10 passed, 0 failed`` in 8 minutes, the new step taking 22 s. With the kit-views check as a step, a trial of commit 3a08df6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes. A trial of commit 8d3499b, after the release 1.2 records, ended ``11 passed, 0 failed`` in 8 minutes. With revision 2's bench and its ``DROP_STICKY`` test on both revisions as steps, a trial of commit 7a055f7 on a clean clone with an empty HOME ended ``13 passed, 0 failed`` in 13 minutes, revision 2's bench and mutants being the longest step. A trial of commit fc44c69, after the release 1.3 records, ended ``13 passed, 0 failed`` in 10 minutes. With revision 2 in ``rtl/``, ``tb/`` and ``model/`` and revision 2's own steps removed, a trial of commit ab3bcf6 on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 13 minutes, the top's bench and mutants being the longest step. A trial of commit 8c72f3b failed ``check-floorplan`` alone, because the counter gates moved the top's stitch and the chain case's fixed rename no longer changed the layout; the case now renames whichever flop heads chain 5 (6106cef). Trials of the release commit ab248ca and of b0fa283, after its records, on clean clones with an empty HOME ended ``11 passed, 0 failed`` in about 9 minutes. A trial of commit 1dba071, after release 2.0's signed-off records, on a clean clone with an empty HOME ended ``11 passed, 0 failed`` in 9 minutes 23 seconds; the partition's bench, coverage and mutants, which now run the extra bench with the partition checks too, were the longest step at 9 minutes. With the replay in ``reset_core``, ``make ci`` on a clean clone of commit 850e680 with an empty HOME, the step that installs packages left out, ended ``11 passed, 0 failed`` in 12 minutes 32 seconds, while the release run R29 shared the machine. With the testbench corrected for both grades, ``.ci/run`` on a clean clone of commit e0bfc7c with an empty HOME, packages included, ended ``11 passed, 0 failed`` in 12 minutes 43 seconds. With the 133 MHz grade, ``.ci/run`` on a clean clone of commit a3e659b with an empty HOME, packages included, ended ``12 passed, 0 failed`` in 14 minutes 38 seconds, the bound check among its steps, and on commit e7e1c97, after the release records, in 12 minutes 22 seconds. With the load bench's fault trial as a step, ``.ci/run`` on a clean clone of commit 136ace6 with an empty HOME ended ``14 passed, 0 failed`` in 7 minutes 55 seconds (R36). The trial of the landed commit is in the closing line of CI's own output.
