@@ -197,7 +197,7 @@ A broadcast word is the set of ``exp_*`` values presented in one cycle with ``ex
 
 ``fail_bits = (dev_cap[32d+31:32d] ^ exp_data) & exp_mask``
 
-is non-zero. Each failing word yields exactly one upload record, ``up_data = {d[3:0], exp_addr[27:0], fail_bits[31:0]}``. Records of one device are uploaded in the order of their words. The order between devices is free.
+is non-zero. Each failing word yields exactly one upload record, ``up_data = {d[3:0], exp_addr[27:0], fail_bits[31:0]}``. Records of one device are uploaded in the order of their words. Between devices, the order follows the round robins of Fail banks and allocator and of Drain and credits, and is otherwise free.
 
 Every failing word is counted in ``FAIL_COUNT[d]``. A failing word that finds the device's skid buffer full is dropped: it yields no record, is counted in ``DROP_COUNT[d]`` and sets ``DROP_STICKY`` bit d. With a sequencer that obeys the hold protocol, no word is ever dropped.
 
@@ -257,7 +257,7 @@ Fail banks and allocator
 
 Each partition has four single-port 512x64 fail banks. Each local device owns a quarter of every bank (entries 128d to 128d+127). Local device d's k-th record goes to bank (k + d) mod 4 at entry 128d + (k / 4) mod 128, so each device has a ring of 512 records striped over all four banks. A record occupies bits 59..0 of its entry as ``{address, fail_bits}``. Bits 63..60 are written as 0.
 
-Each cycle, each bank takes at most one access. A device requests bank b when the head of its skid buffer is valid, its ring is not full and its next write bank is b. The allocator grants each bank round-robin among its requesters, unless the drain reads that bank in that cycle. A bank's round-robin pointer moves only on a grant. Two devices can never collide on one bank once their stripes are aligned, but when they do, one is granted and the other waits a cycle; the order between devices is free, but the same after every core reset (Repeating after a core reset).
+Each cycle, each bank takes at most one access. A device requests bank b when the head of its skid buffer is valid, its ring is not full and its next write bank is b. The allocator grants each bank round-robin among its requesters, unless the drain reads that bank in that cycle. A bank's round-robin pointer moves only on a grant. Two devices can never collide on one bank once their stripes are aligned, but when they do, one is granted and the other waits a cycle; the bank goes to the first requesting device after the device that it granted last, in the order 0, 1, 2, 3, 0. That pointer's value after a core reset is free, but it is the same after every core reset (Repeating after a core reset).
 
 Drain and credits
 ~~~~~~~~~~~~~~~~~
@@ -303,7 +303,7 @@ A tester repeats a pattern after a core reset and compares the new fail stream w
 
 Then ``dev_hold`` repeats cycle by cycle, and every counter reads the same. Every AXI4-Lite output repeats cycle by cycle from the first cycle after both releases in which the port is out of ``rst_cfg_n`` (a release that comes with ``rst_cfg_n``, as at power-up, sees the port's own reset end a few cycles later), except the read data of ``UPLOAD_COUNT``, ``DISCARD_COUNT`` and ``STATUS`` bits 6 to 4, which follow ``clk_up``, ``up_ready`` and ``rst_up_n``. At the partition ports, with the same values on the partition's inputs, every output on ``clk_core`` repeats cycle by cycle. The upload stream repeats record by record: the same records in the same order. It does not in general repeat in the same ``clk_up`` cycles, since ``clk_up`` is asynchronous. It repeats record by record whatever ``up_ready`` does and whatever the ``clk_up`` phase, as long as the upload FIFO never fills and its restart (Upload FIFO restart) has finished before the first record reaches it. Where the FIFO fills, the moment it takes records again depends on ``clk_up``, and the stream is held to repeat only where the phase of ``clk_up`` at the release and the ``up_ready`` sequence counted from it repeat too.
 
-In particular the allocator's round-robin pointers and the drain's pointers return to the same values at every core reset, whatever they stood at before it. The order between devices that the allocator gives is otherwise free, and the drain's order from the device read last is fixed but its first device after a core reset is not (Fail banks and allocator; Drain and credits).
+In particular the allocator's round-robin pointers and the drain's pointers return to the same values at every core reset, whatever they stood at before it. Those values are free (Fail banks and allocator; Drain and credits).
 
 A core reset does not clear:
 
@@ -443,7 +443,7 @@ Collisions
    * - write of 1 to ``FIFO_FULL_SEEN`` in a cycle in which the FIFO is full
      - the bit stays set
    * - two devices on one bank in one cycle
-     - round-robin grant; the other waits; the order between devices is free
+     - the first requester after the device granted last, in the order 0, 1, 2, 3, 0, is granted (Fail banks and allocator); the other waits
    * - the drain and a writer on one bank
      - the writer wins, unless the drain's device has reached ``DRAIN_WAIT`` (Drain and credits)
    * - a hold edge while a word is in flight

@@ -388,7 +388,7 @@ Because simulation runs without delays, the crossings between ``clk_cfg`` and ``
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off command's draw for ``cfm_quad`` left twelve survivors at 25 of 30 and 13 of 20 caught (R04). The first records of partition 0 in ``hotspot`` now catch mutant 100, because a device whose wait runs past ``DRAIN_WAIT`` loses its turn and another device is read twice among the first four. Mutant 29 fails the same run in the backlog check that follows, where a device uploads two records in a row, although no port check follows from the allocator's bound itself. A device's next write bank moves after each grant, so a device that loses a collision meets a different requester in the next cycle, and the interface chapter leaves the order between devices free. With both caught, the draw gives 26 of 30 and 14 of 20 on the RTL, which meets both bars (R10, and again in R15). The ten survivors below remain, the same ten in R15. The seven gate mutants change only when a clock runs, and the partition checks catch them. The other three are equivalent to the design. With ``tb/cfm_quad_checks.sv`` among the bench files, the draw gave 29 of 30 and 18 of 20 before the change in ``hotspot``, and the design check fails on the binds.
+The sign-off command's draw for ``cfm_quad`` left twelve survivors at 25 of 30 and 13 of 20 caught (R04). The first records of partition 0 in ``hotspot`` now catch mutant 100, because a device whose wait runs past ``DRAIN_WAIT`` loses its turn and another device is read twice among the first four. Mutant 29 fails the same run in the backlog check that follows, where a device uploads two records in a row, although no port check follows from the allocator's bound itself. A device's next write bank moves after each grant, so a device that loses a collision meets a different requester in the next cycle. With both caught, the draw gives 26 of 30 and 14 of 20 on the RTL, which meets both bars (R10, and again in R15). The ten survivors below remain, the same ten in R15. The seven gate mutants change only when a clock runs, and the partition checks catch them. The other three are equivalent to the design. With ``tb/cfm_quad_checks.sv`` among the bench files, the draw gave 29 of 30 and 18 of 20 before the change in ``hotspot``, and the design check fails on the binds.
 
 .. list-table::
    :header-rows: 1
